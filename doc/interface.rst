@@ -1,0 +1,284 @@
+Interface
+=========
+
+Everything that can be seen at the ports of ``vgc_top`` is given here: the
+ports, the AXI4-Lite register bank and memory windows, and the outcome
+wherever two requests can meet on one address or resource. The function
+behind them is given in :doc:`specification`.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``core_clk``
+     - in
+     - core clock, 0.909 ns; pixel path, estimator and every memory
+   * - ``axil_clk``
+     - in
+     - AXI4-Lite clock, 1.818 ns, ``core_clk`` divided by two with rising
+       edges aligned at the pins
+   * - ``core_rst_n``
+     - in
+     - core reset, active low, at least 16 ``core_clk`` cycles
+   * - ``axil_rst_n``
+     - in
+     - AXI4-Lite reset, active low, at least 8 ``axil_clk`` cycles
+
+Stream ports
+------------
+
+Both streams follow AXI4-Stream on ``core_clk``. Pixel 0 of a beat occupies
+``tdata[47:0]`` with R in the low 16 bits, then G and B. Pixel 1 occupies
+``tdata[95:48]`` in the same order. ``tuser`` marks the first beat of a
+frame and ``tlast`` the last beat of a line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+   * - ``s_axis_tdata``
+     - in
+     - 96
+   * - ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser``
+     - in
+     - 1
+   * - ``s_axis_tready``
+     - out
+     - 1
+   * - ``m_axis_tdata``
+     - out
+     - 96
+   * - ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``
+     - out
+     - 1
+   * - ``m_axis_tready``
+     - in
+     - 1
+
+Every stream port is registered at its edge except ``m_axis_tready``, which
+drives the output register's enable directly.
+
+AXI4-Lite ports
+---------------
+
+The slave is AXI4-Lite on ``axil_clk`` with 17-bit byte addresses and 32-bit
+data. It has no protection inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+   * - ``s_axil_awaddr``, ``s_axil_araddr``
+     - in
+     - 17
+   * - ``s_axil_awvalid``, ``s_axil_wvalid``, ``s_axil_bready``,
+       ``s_axil_arvalid``, ``s_axil_rready``
+     - in
+     - 1
+   * - ``s_axil_wdata``
+     - in
+     - 32
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+   * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``,
+       ``s_axil_arready``, ``s_axil_rvalid``
+     - out
+     - 1
+   * - ``s_axil_bresp``, ``s_axil_rresp``
+     - out
+     - 2
+   * - ``s_axil_rdata``
+     - out
+     - 32
+
+The slave serves one transaction at a time. A write is performed once both
+its address and its data have been accepted, in either order. When a whole
+write and a read are both waiting, the write is served first. Responses are
+OKAY (0), SLVERR (2) for a refused access, and DECERR (3) for an address
+that nothing occupies. ``wstrb`` selects the bytes written, in registers and
+memory windows alike.
+
+Scan ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``scan_en``
+     - in
+     - 1
+     - shift enable; opens every clock gate
+   * - ``scan_mode``
+     - in
+     - 1
+     - test mode; bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 16
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - chain outputs, driven low in the RTL until the chains are stitched
+
+Both scan controls are low in functional operation.
+
+Address map
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Contents
+   * - ``0x00000``
+     - registers
+   * - ``0x04000``
+     - column accumulators, 128 words of 64 bits
+   * - ``0x08000``
+     - row cache, 128 words of 64 bits
+   * - ``0x0C000 + 0x1000 l``
+     - kernel memory of level ``l`` (0 to 3), 256 words of 128 bits
+   * - ``0x10000``
+     - level-0 store, 2048 words of 39 bits
+   * - ``0x14000``
+     - pyramid store, 2048 words of 39 bits
+   * - ``0x18000``
+     - glare map, 2048 words of 39 bits
+
+Addresses from ``0x1C000`` up, and register addresses that no register
+occupies, respond with DECERR. Reads return zero there, and writes change
+nothing.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - ``0x000``
+     - ID
+     - RO
+     - ``0x56474301``
+     - block identifier and revision
+   * - ``0x004``
+     - CAPS
+     - RO
+     - LANES
+     - [3:0] number of lanes
+   * - ``0x008``
+     - CTRL
+     - RW
+     - 0
+     - [0] ENABLE: frames are accumulated, estimated and corrected
+   * - ``0x00C``
+     - START
+     - WO
+     - 0
+     - [0] writing 1 issues the start command; reads return 0
+   * - ``0x010``
+     - STATUS
+     - RO, W1C
+     - 0
+     - [0] FRAME, [1] BUSY, [2] MAP_VALID (read only); [8] OVERRUN,
+       [9] CUT (sticky, write 1 to clear)
+   * - ``0x014``
+     - FRAME_SIZE
+     - RW
+     - 7680, 4320
+     - [12:0] width, bit 0 reads as zero; [28:16] height
+   * - ``0x018``
+     - ALPHA
+     - RW
+     - 16
+     - [7:0] temporal blend coefficient, in 256ths
+   * - ``0x020`` to ``0x02C``
+     - ZONE_THRESHOLD0 to 3
+     - RW
+     - ``0x1FFFFFF``
+     - [24:0] squared radius in square pixels
+
+Bits that no field occupies read as zero and ignore writes.
+
+FRAME is high while a frame is in progress, and BUSY while the blanking
+work runs. OVERRUN is set by a start-of-frame beat during the work, and CUT
+by one during a frame. Both are cleared by a core reset, and not by an
+AXI4-Lite reset.
+
+A FRAME_SIZE write whose resulting width (bit 0 taken as zero) is outside
+256 to 7680, or whose resulting height is outside 128 to 4320, completes
+with SLVERR and leaves the register unchanged.
+
+Writing 1 to START while no frame is in progress and no work runs starts
+the work (see :doc:`specification`) and completes with OKAY. At any other
+time it completes with SLVERR and changes nothing. Writing 0 does nothing.
+
+Memory windows
+--------------
+
+Each memory word takes 8 bytes of the window (16 for a kernel memory
+word). The 32-bit part at byte offset ``4 q`` of word ``i`` holds bits
+``32 q + 31`` to ``32 q``. Bits above the memory's width read as zero and
+ignore writes. A write changes only the bytes that ``wstrb`` selects, by a
+read-modify-write of the whole word inside the block.
+
+The kernel memories can be reached whenever the blanking work is not
+running. The other memories can be reached only while no frame is in
+progress and the work is not running. An access at any other time completes
+with SLVERR and has no effect. A write to the glare map or the row cache
+marks the map invalid.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A window access and a start of frame, start of the work or start
+       command
+     - The core decides when it takes the access. An access taken before
+       the other event completes with OKAY, in full, before the engine uses
+       the memory. An access taken after it completes with SLVERR and has no
+       effect. Either outcome is allowed, and the testbench accepts both.
+   * - Two AXI4-Lite requests
+     - Served one at a time, a waiting write before a waiting read.
+   * - A STATUS write clearing a bit, and the event that sets it, in one
+       cycle
+     - The bit is set.
+   * - The start command and a start-of-frame beat
+     - Whichever the core sees first wins. A start command after the beat
+       gets SLVERR. A beat after the start command stops the work with
+       OVERRUN.
+   * - Register writes and the shadow copy at a start of frame
+     - Each register is copied whole, with its old or its new value.
+   * - The two register-file write ports on one entry, or a loader write
+       and a read of one entry, in one cycle
+     - Never issued by the sequencer, and checked by assertions. A read of
+       the entry that the recombination port writes in that cycle returns
+       the new value.
+   * - A core reset and an AXI4-Lite access that needs the core
+     - SLVERR; the slave does not hang.
+   * - An AXI4-Lite reset and a transaction in flight
+     - Not allowed: assert ``axil_rst_n`` only with no transaction
+       outstanding, or together with the interconnect port's reset.

@@ -1,0 +1,122 @@
+Microarchitecture
+=================
+
+The block has two clock domains. ``vgc_axil`` runs on ``axil_clk``, and
+everything else on ``core_clk``. The two clocks are related (``axil_clk``
+is ``core_clk`` divided by two, edges aligned), so every path between them
+is timed as one core period and needs no synchronizer. Requests between the
+domains use a four-phase level handshake, which holds whichever phase the
+two edges have and survives a reset of either side.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``vgc_top``
+     - ports, reset synchronizers, memory wrappers and the memory port
+       multiplexers
+   * - ``vgc_control``
+     - frame and work state, shadow configuration, map validity, status,
+       order of the blanking work
+   * - ``vgc_axil``
+     - AXI4-Lite slave and register bank (``axil_clk``)
+   * - ``vgc_window``
+     - core side of memory windows, START and STATUS writes;
+       read-modify-write of memory words
+   * - ``vgc_ingress``
+     - input registers, beat and line counters, ``s_axis_tready``
+   * - ``vgc_front``
+     - block sums, column accumulators, close of block rows, edge-block
+       division (``vgc_divider``), level-0 writes
+   * - ``vgc_estimator``
+     - the estimate: ``vgc_sequencer``, ``vgc_pyramid``, ``vgc_loader``,
+       ``vgc_regfile``, ``LANES`` instances of ``vgc_lane``,
+       ``vgc_coefbuf`` and ``vgc_recombine``
+   * - ``vgc_rowcache``
+     - row cache fills, vertical interpolation for each block column
+   * - ``vgc_correct``
+     - horizontal interpolation, subtraction, clamp
+   * - ``vgc_egress``
+     - skid FIFO and output registers
+   * - ``vgc_reset_sync``
+     - reset synchronizer wrapper
+   * - ``vgc_clock_gate``
+     - clock gate wrapper (the kit's integrated clock gate, LVT)
+   * - ``vgc_sram_2048x39``, ``vgc_sram_256x128``, ``vgc_sram_128x64``
+     - memory wrappers
+
+Conventions
+-----------
+
+Registers take the synchronized reset of their domain as a synchronous,
+active-high input (``rst``). Only the ready outputs and the synchronizer
+stages differ: the ready registers are cleared by ``ready_rst``, which
+``vgc_reset_sync`` raises one edge before ``rst``.
+
+Every memory wrapper has the ports ``clk``, ``en``, ``we``, ``addr``,
+``wdata`` and ``rdata``. A read issued with ``en`` high and ``we`` low at
+edge ``n`` returns its word on ``rdata`` after edge ``n + 2``, because the
+wrapper registers the macro's output. ``rdata`` holds until the next read.
+A write replaces the whole word.
+
+Memory ownership
+----------------
+
+``vgc_top`` multiplexes each memory's port by the state that
+``vgc_control`` gives. Only one user drives a memory in any state, so the
+multiplexers need no arbitration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - During a frame
+     - During the work
+     - Otherwise
+   * - column accumulators
+     - ``vgc_front``
+     - ``vgc_front`` (close of the last block row)
+     - window
+   * - level-0 store
+     - ``vgc_front``
+     - ``vgc_front`` (close), then ``vgc_estimator``
+     - window
+   * - pyramid store
+     - window refused
+     - ``vgc_estimator``
+     - window
+   * - glare map
+     - ``vgc_rowcache``
+     - ``vgc_estimator``, then ``vgc_rowcache`` (fill)
+     - window
+   * - kernel memories
+     - window
+     - ``vgc_estimator``
+     - window
+   * - row cache
+     - ``vgc_rowcache``
+     - ``vgc_rowcache`` (fill)
+     - window
+
+Inside the estimator, ``vgc_sequencer`` orders the users of each memory,
+and the pyramid store is shared by the loader and the recombination unit
+cycle by cycle.
+
+Estimator
+---------
+
+``vgc_control`` starts the estimator with a pulse on ``start`` once the
+front end has closed the last block row, or at once for the start command.
+The estimator builds the pyramid, convolves levels 3 to 0, blends level 0
+into the map, and then pulses ``done``. ``abort`` stops it within one cycle
+and leaves it idle. The shadow configuration and ``map_valid`` are stable
+while ``busy`` is high.
+
+The register-file read, from the address register through the entry
+multiplexer and the recombination bypass to the lane's operand register,
+and the lane multiplier set the clock. The multiplier has a pipeline stage
+ahead of the accumulator, and every memory output is registered before use.

@@ -1,0 +1,294 @@
+Alderney-VGC specification
+==========================
+
+Alderney-VGC removes veiling glare from the linear RGB stream of one ISP
+pipe. While a frame passes, the block sums the scene in 128 x 128 pixel
+blocks. In the vertical blanking that follows, it builds a four-level
+pyramid of block means, convolves every level with 13 x 13 glare kernels
+chosen by radial zone, recombines the levels and blends the result into a
+glare map. The next frame subtracts the map, interpolated to each pixel.
+
+The block is one flat level, ``vgc``, with the top module ``vgc_top``. It
+runs on ASAP7 at 1.1 GHz at the slow corner (SS, 0.63 V, 100 C). Ports,
+registers and memory windows are given in :doc:`interface`. This document
+gives the function exactly, so that the reference model and the testbench
+can be written from it, and derives the main sizes.
+
+Frame geometry
+--------------
+
+A frame is ``W`` pixels wide and ``H`` lines high, taken from the
+FRAME_SIZE register. ``W`` is even, from 256 to 7680, and ``H`` is from 128
+to 4320. Every beat carries two pixels of one line, so a line has ``W/2``
+beats. The beat that carries the start-of-frame flag (``s_axis_tuser``) is
+pixel pair 0 of line 0. The block counts beats itself and uses the
+end-of-line flag (``s_axis_tlast``) only to forward it.
+
+The level-0 grid has ``GW = ceil(W/128)`` columns and ``GH = ceil(H/128)``
+rows, at most 60 x 34. Block ``(bx, by)`` holds the pixels ``px`` from
+``128 bx`` to ``min(128 bx + 128, W) - 1`` and the lines ``py`` from
+``128 by`` to ``min(128 by + 128, H) - 1``. A block that the frame edge cuts
+short is an edge block.
+
+Level ``l`` (1 to 3) has the grid ``GW_l = ceil(GW_(l-1) / 2)`` by
+``GH_l = ceil(GH_(l-1) / 2)``. At 7680 x 4320 the four grids are 60 x 34,
+30 x 17, 15 x 9 and 8 x 5.
+
+Frames and the blanking work
+----------------------------
+
+A frame starts when a beat with ``s_axis_tuser`` high is accepted and
+ENABLE is set. The block then takes its shadow copy of the configuration
+(ENABLE, FRAME_SIZE, ALPHA and the four zone thresholds). The frame ends
+when its last beat (beat ``W/2 - 1`` of line ``H - 1``) is accepted. The
+blanking work then starts at once. It runs these steps in order:
+
+1. close the last block row (level-0 means of block row ``GH - 1``),
+2. build levels 1 to 3,
+3. convolve levels 3, 2, 1 and 0, storing the recombination sums of levels
+   3, 2 and 1,
+4. blend the level-0 result into the glare map,
+5. fill the row cache with map rows 0 and ``min(1, GH - 1)``.
+
+When the work ends the map is valid and records the grid ``GW x GH`` that
+built it.
+
+The start command (START register) runs steps 2 to 5 on the level-0 store
+as it stands. It is accepted only while no frame is in progress and no work
+runs, and otherwise completes with SLVERR. It takes the shadow copies
+itself. If the map is valid but records another grid than the new shadow
+copies give, the map is marked invalid before the work begins.
+
+Beats that arrive outside a frame (after a frame has ended and before the
+next start-of-frame beat, after a reset, or while ENABLE is clear) are
+forwarded unchanged at the normal latency. They are not accumulated and do
+not count as a frame in progress.
+
+Map validity
+------------
+
+The map is invalid after a core reset. These events also mark it invalid:
+
+- a start-of-frame beat whose shadow copies give another grid than the map
+  records,
+- a start-of-frame beat while the shadow ENABLE it takes is clear,
+- a start-of-frame beat while a frame is in progress (the frame is cut
+  short; status CUT is set, and no work follows the cut frame),
+- a start-of-frame beat while the work runs (the work stops at once; status
+  OVERRUN is set),
+- a start command whose grid differs from the map's, as above,
+- a write through the window to the glare map or to the row cache.
+
+A frame that starts while the map is invalid passes unchanged. A frame that
+starts while the map is valid is corrected.
+
+Level-0 means
+-------------
+
+For each channel ``c`` (R, G or B) of block ``(bx, by)`` with ``n`` pixels,
+the 16-bit mean is ``floor(sum_c / n)``, and the level-0 value is that mean
+shifted right by three bits:
+
+``L0_c(bx, by) = floor(sum_c / n) >> 3``
+
+This is a 13-bit value. For a full block, ``n = 16384`` and the value is
+``sum_c >> 17``. Edge blocks use a shared sequential divider. The means of
+block row ``by`` are written when its last line has been accepted. Those of
+the last block row are written by step 1 of the work.
+
+The column accumulators hold 30-bit sums, two words per block column.
+Word ``2 bx`` holds the R sum in bits 29:0 and the G sum in bits 59:30, and
+word ``2 bx + 1`` holds the B sum in bits 29:0. The first line of a block
+row writes the sums, and later lines add to them, so after a frame the words
+hold the sums of the last block row.
+
+Pyramid
+-------
+
+Value ``(x, y)`` of level ``l`` averages the blocks ``(2x + i, 2y + j)``
+with ``i, j`` in {0, 1} that lie inside the grid of level ``l - 1``. With
+``k`` such blocks (four, two at an odd edge, one at the corner of two odd
+edges) and their sum ``s``, the value is ``floor((s + floor(k/2)) / k)``,
+so it is rounded half up. A uniform level therefore stays uniform.
+
+Zones
+-----
+
+Each output of each level lies in one of five zones. For output
+``(ox, oy)`` of level ``l`` with block size ``S = 128 * 2^l`` pixels, the
+block centre is ``(ox S + S/2, oy S + S/2)`` in pixels, even where the block
+reaches past the frame edge. With ``dx`` and ``dy`` its distance from the
+frame centre ``(W/2, H/2)``, the zone is the number of thresholds
+``T0`` to ``T3`` (ZONE_THRESHOLD0 to 3, 25 bits each) that
+``dx^2 + dy^2`` exceeds. The thresholds need not be in order.
+
+Convolution and recombination
+-----------------------------
+
+Level ``l`` has one kernel memory. Zone ``z`` holds 169 taps ``K[ky][kx]``
+(``ky`` and ``kx`` from 0 to 12). Tap ``t = 13 ky + kx`` lies in word
+``43 z + floor(t / 4)``, bits ``32 (t mod 4) + 31`` to ``32 (t mod 4)``,
+with the R coefficient in bits 9:0, G in bits 19:10 and B in bits 29:20.
+Coefficients are unsigned fractions of 1024.
+
+For output ``(ox, oy)`` of level ``l`` in zone ``z``, each channel's 32-bit
+accumulator is::
+
+    acc = sum over ky, kx of K[ky][kx] * P_l(ox + kx - 6, oy + ky - 6)
+
+where ``P_l`` is the level's value, and zero outside its grid. For levels
+0 to 2, four upsample taps then add the next coarser level's recombination
+sum ``R_(l+1)``::
+
+    acc += 576 R(cx0, cy0) + 192 R(cx1, cy0) + 192 R(cx0, cy1) + 64 R(cx1, cy1)
+
+with ``cx0 = floor(ox / 2)``, ``cx1 = cx0 - 1`` for even ``ox`` and
+``cx0 + 1`` for odd ``ox``, clamped to the coarser grid (0 to
+``GW_(l+1) - 1``), and ``cy0``, ``cy1`` alike. The weights are 9/16, 3/16,
+3/16 and 1/16 in fractions of 1024. The recombination sum is::
+
+    R_l = min(8191, (acc + 512) >> 10)
+
+Level 3 has no upsample taps. The sums of levels 1 to 3 are stored in the
+pyramid store.
+
+The accumulator never overflows: 169 x 1023 x 8191 + 1024 x 8191 is below
+2^31.
+
+Blend
+-----
+
+For each output of level 0 and each channel, with the map value ``M`` and
+``d = R_0 - M``:
+
+- while the map is invalid, ``M' = R_0``;
+- otherwise ``M' = M + sign(d) * floor((ALPHA * |d| + 255) / 256)``.
+
+The step is rounded away from zero, so the map reaches ``R_0`` from either
+side whenever ALPHA is not zero, and never passes it.
+
+Correction
+----------
+
+Block centres lie at ``64 + 128 k``. For a pixel at ``(px, py)``:
+
+- ``j = min(floor((py - 64) / 128), GH - 1)`` and
+  ``wy = (py - 64) mod 128`` when ``64 <= py < 64 + 128 (GH - 1)``;
+  otherwise the pixel takes the edge row, ``j = 0`` above the first centre
+  or ``j = GH - 1`` below the last, with ``wy = 0``;
+- ``k`` and ``wx`` likewise from ``px`` and ``GW``.
+
+The vertical interpolation, done once per line and block column, is::
+
+    V(k) = (M(k, j) (128 - wy) + M(k, j + 1) wy + 64) >> 7
+
+and the horizontal one, done for each pixel, is::
+
+    C = (V(k) (128 - wx) + V(k + 1) wx + 64) >> 7
+
+where a term whose weight is zero does not read its row or column. Each
+output channel is ``max(0, in - 8 C)``, since the map is in 13-bit scale and
+the pixels in 16-bit scale. The map used is the one that was valid at the
+frame's start, with the grid that it records.
+
+Pixel path timing
+-----------------
+
+A beat is accepted when ``s_axis_tvalid`` and ``s_axis_tready`` are both
+high at a ``core_clk`` edge, and leaves when ``m_axis_tvalid`` and
+``m_axis_tready`` are both high. Beats leave in order, with ``tdata``
+corrected and ``tlast`` and ``tuser`` unchanged.
+
+- A beat accepted at edge ``a`` leaves at edge ``b <= a + 8`` when
+  ``m_axis_tready`` was high at every edge from ``a - 8`` to ``b``.
+- ``s_axis_tready`` is low only in reset and after back-pressure: after an
+  edge with ``m_axis_tvalid`` high and ``m_axis_tready`` low it may stay low
+  until the beats held up have drained. With ``m_axis_tready`` high at every
+  edge, ``s_axis_tready`` never falls outside reset.
+
+The testbench's latency figure is the largest ``b - a`` over the beats of
+the first rule, and its stall figure counts edges with ``s_axis_tvalid``
+high and ``s_axis_tready`` low while ``m_axis_tready`` has been high at
+every edge since the end of reset.
+
+Resets
+------
+
+``core_rst_n`` and ``axil_rst_n`` are active low. Each is synchronized to
+its clock for both assertion and release, so every register sees its reset
+change only at its clock edge. The ready outputs of a domain are cleared one
+edge before the logic behind them, so no port accepts a transfer while that
+logic is in reset. In the shift mode (``scan_mode`` high) the synchronizers
+are bypassed.
+
+Each reset must be held low for at least 16 ``core_clk`` cycles (8
+``axil_clk`` cycles), with both clocks running. This covers the
+synchronizer, the ready registers, the reset of the pipelines, and the
+longest request between the domains.
+
+A core reset alone:
+
+- stops the pixel path. ``m_axis_tvalid`` falls and beats in flight are
+  lost, but no beat leaves with changed contents;
+- stops the work, marks the map invalid and ends any frame in progress, so
+  the next frame passes unchanged and beats before its start-of-frame beat
+  are forwarded unchanged;
+- clears the status bits OVERRUN and CUT;
+- completes an AXI4-Lite access that needs the core (memory windows, START,
+  STATUS writes) with SLVERR, so the slave never hangs. Register accesses
+  that stay in the AXI4-Lite domain complete normally.
+
+An AXI4-Lite reset alone returns the register bank to its reset values and
+drops any response in flight. The core keeps running on its shadow copies,
+and the new values take effect at the next start of frame or start command.
+A memory access that the core has already taken completes in the core, and
+its response is dropped. Because a response cannot be returned across a
+reset, ``axil_rst_n`` must be asserted only with no transaction
+outstanding, or together with the reset of the interconnect port.
+
+Sizes and budgets
+-----------------
+
+Register file
+~~~~~~~~~~~~~
+
+The lanes work on tiles of two output rows by ``LANES`` output columns. A
+kernel row needs ``12 + LANES`` pixels of each of two image rows, and the
+loader fills a third row while two are read, so the file holds
+``3 (12 + LANES)`` entries of 39 bits, 48 at four lanes, with ``LANES``
+read ports, a loader write port and a recombination write port.
+
+Estimate time
+~~~~~~~~~~~~~
+
+A tile applies 169 kernel taps and four upsample taps to each of its two
+rows, one tap a cycle, which is 346 cycles, or 338 at level 3. At four
+lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Tiles
+     - Cycles
+   * - 0
+     - 60 x 34
+     - 255
+     - 88,230
+   * - 1
+     - 30 x 17
+     - 72
+     - 24,912
+   * - 2
+     - 15 x 9
+     - 20
+     - 6,920
+   * - 3
+     - 8 x 5
+     - 6
+     - 2,028
+
+With the pyramid (about 3,500 cycles), the last block row's division (about
+6,000), tile changes and drains, the work takes about 137,000 cycles against
+the shortest blanking of 400,000. The time scales as ``4 / LANES``.

@@ -1,0 +1,62 @@
+package vgc_pkg;
+
+  // sizing
+  localparam int LANES = 4;
+  localparam int ROW_ENTRIES = 12 + LANES;
+  localparam int RF_ENTRIES = 3 * ROW_ENTRIES;
+
+  // widths
+  localparam int PIXEL_BITS = 16;
+  localparam int VALUE_BITS = 13;
+  localparam int WORD_BITS = 3 * VALUE_BITS;
+  localparam int COEF_BITS = 10;
+  localparam int ACC_BITS = 32;
+  localparam int SUM_BITS = 30;
+  localparam int THRESHOLD_BITS = 25;
+  localparam int WIDTH_BITS = 13;
+  localparam int HEIGHT_BITS = 13;
+  localparam int GRID_X_BITS = 6;
+  localparam int GRID_Y_BITS = 6;
+  localparam int AXIL_ADDR_BITS = 17;
+
+  // memory sizes
+  localparam int STORE_ADDR_BITS = 11;
+  localparam int KERNEL_ADDR_BITS = 8;
+  localparam int KERNEL_WORD_BITS = 128;
+  localparam int SMALL_ADDR_BITS = 7;
+  localparam int SMALL_WORD_BITS = 64;
+
+  // pyramid store layout
+  localparam logic [10:0] LEVEL1_BASE = 11'd0;
+  localparam logic [10:0] LEVEL2_BASE = 11'd512;
+  localparam logic [10:0] LEVEL3_BASE = 11'd768;
+  localparam logic [10:0] SUM1_BASE = 11'd1024;
+  localparam logic [10:0] SUM2_BASE = 11'd1536;
+  localparam logic [10:0] SUM3_BASE = 11'd1792;
+
+  // kernel memory layout
+  localparam int ZONES = 5;
+  localparam int ZONE_WORDS = 43;
+  localparam int TAPS = 169;
+
+  // upsample weights in 1024ths
+  localparam int UP_NEAR = 576;
+  localparam int UP_SIDE = 192;
+  localparam int UP_FAR = 64;
+
+  // register map
+  localparam logic [31:0] ID_VALUE = 32'h5647_4301;
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CAPS = 12'h004;
+  localparam logic [11:0] REG_CTRL = 12'h008;
+  localparam logic [11:0] REG_START = 12'h00C;
+  localparam logic [11:0] REG_STATUS = 12'h010;
+  localparam logic [11:0] REG_FRAME_SIZE = 12'h014;
+  localparam logic [11:0] REG_ALPHA = 12'h018;
+  localparam logic [11:0] REG_THRESHOLD0 = 12'h020;
+
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+  localparam logic [1:0] RESP_DECERR = 2'b11;
+
+endpackage
