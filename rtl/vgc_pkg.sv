@@ -59,4 +59,34 @@ package vgc_pkg;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
   localparam logic [1:0] RESP_DECERR = 2'b11;
 
+  // store word layout: R in bits 12:0, G in 25:13, B in 38:26
+  localparam int R_LSB = 0;
+  localparam int G_LSB = VALUE_BITS;
+  localparam int B_LSB = 2 * VALUE_BITS;
+
+  // grids are stored row by row with a fixed stride (word = stride * y + x)
+  localparam int LEVEL0_STRIDE = 60;
+  localparam int LEVEL1_STRIDE = 30;
+  localparam int LEVEL2_STRIDE = 15;
+  localparam int LEVEL3_STRIDE = 8;
+  localparam int MAP_STRIDE = LEVEL0_STRIDE;
+
+  // row cache: map row r in words 64 (r mod 2) + x
+  localparam int ROW_SLOT_WORDS = 64;
+
+  // window targets
+  typedef enum logic [3:0] {
+    TARGET_COLUMN  = 4'd0,
+    TARGET_ROW     = 4'd1,
+    TARGET_KERNEL0 = 4'd2,
+    TARGET_KERNEL1 = 4'd3,
+    TARGET_KERNEL2 = 4'd4,
+    TARGET_KERNEL3 = 4'd5,
+    TARGET_LEVEL0  = 4'd6,
+    TARGET_PYRAMID = 4'd7,
+    TARGET_MAP     = 4'd8,
+    TARGET_START   = 4'd9,
+    TARGET_STATUS  = 4'd10
+  } target_t;
+
 endpackage
