@@ -1,0 +1,385 @@
+Floorplan, clocks and power
+===========================
+
+The block is laid out in the order in which the pixels flow. Beats enter at
+the west edge, cross the three long 2048x39 memories that stand north to
+south through the core, and leave at the east edge. The estimator sits
+between the level-0 store and the other two long memories, with its kernel
+memories along the south edge and the AXI4-Lite slave under the clock and
+register pins at the north. Figures marked as estimates rest on the plan's
+cell area, on the kit's typical-only memory models or on hand calculation.
+Measured figures are kept in the run records.
+
+Macros
+------
+
+Sizes are those of the kit's LEF abstracts. Every memory has its signal pins
+on the M4 layer along its west edge, with the read data at the south end,
+then the write data, and the address, control and clock pins at the north
+end. The supply pins are horizontal M4 stripes across the whole macro, which
+is obstructed on M1 to M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Use
+     - Size (um)
+     - Count
+     - Area (um\ :sup:`2`)
+   * - ``fakeram7_2048x39``
+     - level-0 store, pyramid store, glare map
+     - 20.33 x 166.60
+     - 3
+     - 10,160.9
+   * - ``fakeram_256x128``
+     - kernel memories
+     - 16.72 x 84.00
+     - 4
+     - 5,617.9
+   * - ``fakeram7_128x64``
+     - column accumulators, row cache
+     - 16.72 x 21.60
+     - 2
+     - 722.3
+   * - Total
+     -
+     -
+     - 9
+     - 16,501.2
+
+Outline
+-------
+
+The outline is a rectangle of 1.6 : 1, sized so that the cells of the scan
+netlist and the macros fill 52% of the core. The plan's cell area is
+6,500 um\ :sup:`2` (estimate, about 50,000 cells), which gives a core of
+44,233 um\ :sup:`2`, or 266.0 x 166.3 um.
+
+That core is lower than the 166.6 um long memories, which must stand north to
+south over the full core height (see `Macro placement`_). A row is 0.27 um
+high, so 617 rows give only 166.59 um, and the core needs at least 618 rows
+(166.86 um). The strips then stand on the south edge of the core with no
+halo at either end. The core is rounded up to that height and keeps the
+ratio, at 4,944 sites of 0.054 um. Rounding up lowers the utilization, which
+stays at 51.5% or more, and so rounds to 52%, while the cells take at least
+6,441 um\ :sup:`2`. With more than 6,664 um\ :sup:`2` of cells the core
+grows beyond 618 rows at 52%. A first synthesis with less than
+6,441 um\ :sup:`2` sends the floorplan back for redesign, starting with a
+routing trial of turned strips' pins, and the shortfall is recorded.
+
+The die adds 4 rows (1.08 um) at the north and south and 32 sites (1.728 um)
+at the west and east. These margins keep the die at 1.6 : 1 as well, and
+leave the pin shapes outside the rows and the strips' ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - At the plan's cell area (estimate)
+   * - Core
+     - 266.976 x 166.86 um (4,944 sites by 618 rows), 44,548 um\ :sup:`2`
+   * - Die
+     - 270.432 x 169.02 um
+   * - Utilization of the core by cells and macros
+     - 51.6%
+   * - Well taps, counted in the measured utilization
+     - about 200 um\ :sup:`2`, 0.4% more
+
+Placement, the clock tree, hold buffers and timing repair add cell area after
+the scan netlist (estimate: 10 to 25%), which the free area of the core
+absorbs. The outline is derived again by the same rule from the first
+synthesis.
+
+Macro placement
+---------------
+
+The long memories stand north to south in the R0 or MY orientation. Turned
+by 90 degrees, they would bring their M4 pin squares onto a vertical edge
+that M4 cannot reach cleanly. R0 and MY also keep the clock pin 1.9 um below
+the memory's north end, near the clock roots, where MX or R180 would put it
+at the south. R0 has the pins on the west side and MY on the east side.
+
+Every macro keeps a 2 um halo, widened to 10 um on its pin side. The wider
+side leaves room for pin access and for the hold buffers on the memory
+inputs, about five for each input (estimate). The halo is left out where a
+long memory meets the north or south edge of the core.
+
+The core is divided into five bands. The widths of the west and estimator
+bands are estimates that hold for the first synthesis, and the east band
+takes the remainder. A pin-side channel is taken from the band that it
+faces.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band, west to east
+     - Starts at (um)
+     - Width (um)
+     - Contents
+   * - West
+     - 0
+     - 36.0 (estimate)
+     - stream-in pins and registers, ``vgc_ingress``, ``vgc_front``, column
+       accumulators in the south corner
+   * - Strip A
+     - 36.0
+     - 20.33
+     - level-0 store, MY, pins east
+   * - Estimator
+     - 56.33
+     - 120.0 (estimate)
+     - AXI4-Lite slave under the north pins, register file with the lanes
+       around it, coefficient buffer, kernel memories along the south edge,
+       the transport registers of the pixel path
+   * - Strips B and C
+     - 176.33
+     - 40.66
+     - pyramid store, R0, pins west, abutting the glare map, MY, pins east
+   * - East
+     - 216.99
+     - 49.99 (remainder)
+     - row cache in the south corner, ``vgc_rowcache``, ``vgc_correct``,
+       ``vgc_egress``, stream-out pins
+   * - Core
+     -
+     - 266.976
+     -
+
+The level-0 store faces the estimator, which reads it. The front end writes it
+over the strip on M5 and above. The pyramid store faces the estimator too,
+and the glare map faces the east band, whose row cache reads it during every
+frame.
+
+The four kernel memories take 66.88 um of the estimator band's south edge and
+84 um of its height. They stand as two back-to-back pairs (R0 beside MY), so
+each pair has its pins on its two outer sides. The inner pin sides share one
+20 um channel between the pairs, which leads north to the coefficient buffer.
+The outer pin sides share the channels beside strips A and B, where two rows
+of pins face each other over the southern 84 um. The row takes
+66.88 + 20 + 2 x 10 = 106.9 um of the band's 120 um, and the 13 um left
+widens the two shared channels. Above the kernel memories and their halo,
+about 80.9 um by 100 um remain for the register file, the lanes and the rest
+of the estimator. This area is the densest in the block and the main
+congestion risk.
+
+The pixel bus crosses the strips on M6. Its two transport registers stand in
+the estimator band, so no hop between registers is longer than about 110 um.
+
+Pins
+----
+
+Pins on the west and east edges use M4, and those on the north and south
+edges use M5. No pin stands in front of a macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Placement
+   * - West
+     - stream in
+     - 100
+     - spread over the edge north of the column accumulators
+   * - East
+     - stream out
+     - 100
+     - spread over the edge north of the row cache
+   * - North
+     - AXI4-Lite (116), clocks and resets (4)
+     - 120
+     - within the estimator band, clocks at the centre of the edge
+   * - South
+     - scan
+     - 34
+     - between the macros
+   * - Total
+     -
+     - 354
+     -
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Direction
+     - Use
+   * - M1, M2
+     - horizontal
+     - rails on every row boundary
+   * - M5
+     - vertical
+     - straps that tie the rails and cross the macros' M4 supply pins
+   * - M6
+     - horizontal
+     - straps
+   * - M8
+     - horizontal
+     - mesh
+   * - M9
+     - vertical
+     - mesh, whose straps over the full height are the block's ``VDD`` and
+       ``VSS`` pins
+
+M7 carries signals only, and the vias from M6 to M8 pass through it. The
+static drop on each supply net is limited to 3% of the supply. The drop is
+measured at the typical corner (0.70 V), which gives 21 mV on ``VDD`` and
+21 mV on ``VSS``, fed from the M9 pins. The memories are taken at the powers
+that the limits give, and the cells at the power of the workload run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power (mW)
+     - Current at 0.70 V (mA)
+     - Area (um\ :sup:`2`)
+     - Current density (uA/um\ :sup:`2`)
+   * - each ``fakeram7_2048x39``
+     - 5
+     - 7.1
+     - 3,387
+     - 2.1
+   * - each ``fakeram_256x128``
+     - 4
+     - 5.7
+     - 1,404
+     - 4.1
+   * - each ``fakeram7_128x64``
+     - 2
+     - 2.9
+     - 361
+     - 7.9
+   * - all nine memories
+     - 35
+     - 50
+     - 16,501
+     -
+   * - cells (estimate)
+     - 30
+     - 43
+     - 28,046 free
+     - 1.5
+   * - block (estimate)
+     - 65
+     - 93
+     - 44,548
+     -
+
+The small memories draw the densest current, so the straps over the column
+accumulators and the row cache are at least as dense as over the cells. The
+block's drop counts from its M9 pins, and the drop in the chip's grid down
+to them comes on top.
+
+Clocks
+------
+
+``core_clk`` and ``axil_clk`` enter side by side at the centre of the north
+edge. Each tree runs a trunk south on M7 and branches east and west on M6,
+which cross the strips, so both sides of every strip are reached without a
+detour around its ends. The farthest registers lie about 300 um of wire from
+the root (133.5 um across and 166.9 um down). The memories' clock pins hang
+on the register tree, so each memory is clocked with the registers that feed
+it and read it. Flops, clock gates and clock buffers are LVT, and at most
+35% of all cells are SLVT.
+
+Both trees are built to about 280 ps of insertion delay at the slow corner.
+That leaves 70 ps under the limit of 350 ps, which holds for both clocks at
+every corner, and the typical and fast corners are quicker. The estimate for
+the ``core_clk`` tree uses the kit's LVT buffers at moderate load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Delay at the slow corner (estimate, ps)
+   * - trunk to the band centres, three buffers
+     - 130
+   * - branches to the leaf clusters, two buffers
+     - 80
+   * - clock gate with its leaf load
+     - 60
+   * - leaf wiring
+     - 10
+   * - total
+     - 280
+
+The ``axil_clk`` tree drives only the AXI4-Lite slave and its register bank,
+which stand near the root, so it is built with added delay to the arrival of
+the ``core_clk`` tree. Paths between the domains share no part of the two
+trees, and any difference between their arrivals comes off those paths'
+budget. The registers at the ports are kept near the mean arrival of their
+clock, and the clock pins' slew is held within 60 ps at the typical corner.
+
+Timing budgets
+--------------
+
+The register-file read, from the address register through the 48-to-1
+multiplexer and the bypass to the operand register, and the lane multiplier
+set the clock. The budgets below are what each kind of path has inside the
+block. External delays count from the mean clock arrival at the registers, so
+the insertion delay takes nothing from them. Setup uncertainty is 27 ps, and
+on-chip variation is 5%, early and late, on cells and nets.
+
+At a port, the register's clock can arrive 5% of its 280 ps from the mean,
+which costs 14 ps, and the path inside is derated by 5%, so the derated
+budget is (budget - 14) / 1.05. Between registers of one clock, launch and
+capture share the trunk, and about 100 ps of unshared tree costs 10 ps
+(estimate). Between the two clocks no tree is shared, which costs 28 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Clock period (ps)
+     - Outside (ps)
+     - Inside, after uncertainty (ps)
+     - Inside, after variation (ps, estimate)
+   * - stream inputs, ``m_axis_tready`` to the output register enables,
+       stream outputs
+     - 909
+     - 360
+     - 522
+     - 484
+   * - AXI4-Lite inputs, ``s_axil_bready`` and ``s_axil_rready`` to the
+       output register enables, AXI4-Lite outputs
+     - 1,818
+     - 1,000
+     - 791
+     - 740
+   * - scan inputs and outputs in the shift mode
+     - 5,000
+     - 2,000
+     - 2,973
+     - 2,818
+   * - register to register on ``core_clk``
+     - 909
+     -
+     - 882
+     - 830
+   * - between ``core_clk`` and ``axil_clk``, one core period
+     - 909
+     -
+     - 882
+     - 813
+
+Every port other than the three ready inputs is registered at its edge, so
+the port budgets are wide except for those enables. They fan out to about a
+hundred flops for ``m_axis_tready`` and up to 35 for ``s_axil_rready``.
+Timing through a memory rests on the kit's typical-only memory views and is
+an estimate.
+
+Hold uncertainty is 8 ps, and the external minimum delays are zero. Each
+input path therefore needs the capture flop's hold time, 8 ps and 14 ps of
+variation beyond the mean clock arrival, and each memory input about 50 ps,
+which the buffers in the pin-side channels provide. Hold is met at the slow
+and the fast corner.
+
+Placed timing at the slow corner, with scan flops, clock gates, variation and
+uncertainty, must come within 5% of the period (45 ps) before the first
+netlist is accepted.
