@@ -105,10 +105,10 @@ side leaves room for pin access and for the hold buffers on the memory
 inputs, about five for each input (estimate). The halo is left out where a
 long memory meets the north or south edge of the core.
 
-The core is divided into five bands. The widths of the west and estimator
-bands are estimates that hold for the first synthesis, and the east band
-takes the remainder. A pin-side channel is taken from the band that it
-faces.
+The core is divided into five bands. The three logic bands share the width
+left beside the strips in the ratio 36 : 120 : 50, an estimate of their
+units' needs that is kept when the core is derived again. A pin-side channel
+is taken from the band that it faces.
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +121,7 @@ faces.
      - 0
      - 36.0 (estimate)
      - stream-in pins and registers, ``vgc_ingress``, ``vgc_front``, column
-       accumulators in the south corner
+       accumulators
    * - Strip A
      - 36.0
      - 20.33
@@ -138,9 +138,9 @@ faces.
      - pyramid store, R0, pins west, abutting the glare map, MY, pins east
    * - East
      - 216.99
-     - 49.99 (remainder)
-     - row cache in the south corner, ``vgc_rowcache``, ``vgc_correct``,
-       ``vgc_egress``, stream-out pins
+     - 50.0 (estimate)
+     - row cache, ``vgc_rowcache``, ``vgc_correct``, ``vgc_egress``,
+       stream-out pins
    * - Core
      -
      - 266.976
@@ -149,16 +149,19 @@ faces.
 The level-0 store faces the estimator, which reads it. The front end writes it
 over the strip on M5 and above. The pyramid store faces the estimator too,
 and the glare map faces the east band, whose row cache reads it during every
-frame.
+frame. The column accumulators stand at mid-height against the west side of
+strip A, with their pins west toward the front end. The row cache stands at
+mid-height in the middle of the east band, with its pins west toward the
+glare map.
 
 The four kernel memories take 66.88 um of the estimator band's south edge and
 84 um of its height. They stand as two back-to-back pairs (R0 beside MY), so
-each pair has its pins on its two outer sides. The inner pin sides share one
-20 um channel between the pairs, which leads north to the coefficient buffer.
-The outer pin sides share the channels beside strips A and B, where two rows
-of pins face each other over the southern 84 um. The row takes
-66.88 + 20 + 2 x 10 = 106.9 um of the band's 120 um, and the 13 um left
-widens the two shared channels. Above the kernel memories and their halo,
+each pair has its pins on its two outer sides. The 53.1 um left in the band
+is shared out evenly between three channels of 17.7 um. The middle one takes
+the inner pin sides of both pairs and leads north to the coefficient buffer.
+The outer two hold the pin sides of strips A and B as well, so two rows of
+pins face each other there over the southern 84 um, each with at least its
+10 um. Above the kernel memories and their halo,
 about 80.9 um by 100 um remain for the register file, the lanes and the rest
 of the estimator. This area is the densest in the block and the main
 congestion risk.
@@ -182,11 +185,11 @@ edges use M5. No pin stands in front of a macro.
    * - West
      - stream in
      - 100
-     - spread over the edge north of the column accumulators
+     - spread over the edge
    * - East
      - stream out
      - 100
-     - spread over the edge north of the row cache
+     - spread over the edge
    * - North
      - AXI4-Lite (116), clocks and resets (4)
      - 120
@@ -194,7 +197,7 @@ edges use M5. No pin stands in front of a macro.
    * - South
      - scan
      - 34
-     - between the macros
+     - below the west and east bands
    * - Total
      -
      - 354

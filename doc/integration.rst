@@ -1,0 +1,241 @@
+Integration notes
+=================
+
+Each ISP pipe holds one instance of ``vgc_top``, between the demosaic stage at
+its west edge and the tone-mapping stage at its east edge, with the AXI4-Lite
+interconnect at its north edge. The block is delivered as one flat hard
+macro. These notes give what the chip needs to place, connect, time and test
+it. The function is given in :doc:`specification` and every port and
+register in :doc:`interface`.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Functional mode
+     - Shift mode
+     - Drives
+   * - ``core_clk``
+     - 1.1 GHz (0.909 ns)
+     - tester clock, 200 MHz
+     - pixel path, estimator, every memory
+   * - ``axil_clk``
+     - 550 MHz (1.818 ns)
+     - tester clock, 200 MHz
+     - AXI4-Lite slave and register bank
+
+``axil_clk`` is ``core_clk`` divided by two in the chip's clock controller,
+and the two must reach the block's pins with their rising edges aligned. The
+block times every path between them as synchronous, in one core period, and
+has no synchronizer on them. Any skew between the two clock pins therefore
+comes off those paths, which have about 813 ps inside the block (see
+:doc:`floorplan`, Timing budgets). There is no asynchronous clock.
+
+Both trees inside the block are built to about 280 ps of insertion delay at
+the slow corner, within the limit of 350 ps at every corner. The stream
+neighbours are expected to be built to the same latency, because the port
+budgets count from the mean clock arrival at the registers on both sides.
+
+Resets
+------
+
+``core_rst_n`` and ``axil_rst_n`` are active low. The block synchronizes both
+their assertion and their release to the clock of each reset's domain, so
+neither edge needs any timing relation to the clocks. From each reset port to its synchronizer the delay is bounded to one core
+period (0.909 ns). Each reset must be held low for at least 16 ``core_clk``
+cycles (8 ``axil_clk`` cycles) with both clocks running. When a reset is
+asserted, the ready outputs of its domain fall one edge before the logic
+behind them is reset, so no transfer is accepted into logic in reset. The
+effect of each reset alone is given in :doc:`specification`, Resets. The
+main points for the chip are these:
+
+- A core reset alone drops the beats in flight, ends any frame, marks the
+  glare map invalid, and lets the next frame pass uncorrected. AXI4-Lite
+  accesses that need the core complete with SLVERR meanwhile.
+- An AXI4-Lite reset alone returns the registers to their reset values. The
+  core keeps running on the configuration that it took at the last start of
+  frame or start command.
+- A response in flight cannot be returned across an AXI4-Lite reset.
+  ``axil_rst_n`` must therefore be asserted only while no transaction is
+  outstanding, or together with the reset of the interconnect port that
+  serves the block.
+
+In the shift mode the synchronizers are bypassed, so the tester drives the
+registers' resets directly from the reset ports.
+
+Stream ports
+------------
+
+The stream ports follow AXI4-Stream on ``core_clk``, with two 48-bit pixels a
+beat. ``s_axis_tuser`` marks the first beat of a frame and ``s_axis_tlast``
+the last beat of a line, and both are passed through unchanged beside the
+corrected ``tdata``. The block counts beats against the configured frame size
+and uses ``tlast`` only to forward it.
+
+A beat leaves at most 8 ``core_clk`` cycles after it is accepted, provided
+that ``m_axis_tready`` was high from 8 cycles before its acceptance until it
+leaves. The ISP's sideband metadata, which runs at a fixed delay beside the
+pixels, relies on this bound. The block never stalls the stream on its own account, so
+``s_axis_tready`` is low only in reset and after back-pressure. After a cycle
+with ``m_axis_tvalid`` high and ``m_axis_tready`` low, ``s_axis_tready`` can
+stay low until the beats held up have drained. With ``m_axis_tready`` held
+high, ``s_axis_tready`` never falls outside reset.
+
+Beats that arrive outside a frame are forwarded unchanged at the same
+latency. This covers beats after a core reset, beats after the last beat of
+the configured size, and every beat while ENABLE is clear. A start-of-frame
+beat in the middle of a frame cuts that frame short, marks the map invalid
+and sets the CUT status bit.
+
+AXI4-Lite port
+--------------
+
+The slave serves one transaction at a time, a waiting write before a waiting
+read. It answers OKAY, SLVERR for an access refused at that time and DECERR
+for an empty address. Configuration is taken by the core only at a start of
+frame or a start command, so registers can be written at any time and take
+effect at the next one. The memories behind the windows are reachable only
+while the core does not use them, as :doc:`interface` sets out under Memory
+windows.
+
+Port timing
+-----------
+
+Every stream and AXI4-Lite port is registered at its edge, except the ready
+inputs ``m_axis_tready``, ``s_axil_bready`` and ``s_axil_rready``. These
+drive the enables of their output registers directly, since a registered
+ready would repeat or lose a transfer. No combinational path runs from an
+input port to an output port. The external budgets below count from the mean
+clock arrival at the block's registers. Every input is driven by the kit's
+``BUFx4`` cell, and every output drives 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Mode
+     - Outside the block, input and output
+   * - ``s_axis_*``, ``m_axis_*``
+     - ``core_clk``
+     - functional
+     - 360 ps of 909 ps
+   * - ``s_axil_*``
+     - ``axil_clk``
+     - functional
+     - 1,000 ps of 1,818 ps
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - tester clock
+     - shift
+     - 2.0 ns of 5.0 ns
+
+The minimum external delay is zero at every port. The block holds its
+outputs until after the mean clock arrival and accepts inputs that change
+right after it, so any hold time that the neighbours' own registers need is
+covered on their side.
+
+Pins and supplies
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+   * - west
+     - stream in
+     - M4
+   * - east
+     - stream out
+     - M4
+   * - north
+     - AXI4-Lite, clocks and resets
+     - M5
+   * - south
+     - scan
+     - M5
+
+Signals inside the block use M1 to M7, and M8 and M9 carry its power mesh, so
+no chip wiring crosses the block. The supply pins ``VDD`` and ``VSS`` are the
+vertical M9 straps of that mesh over the full height of the block, and the
+chip's grid connects to them there. The block keeps its static drop within 3%
+of the supply from these pins. The drop in the chip's grid down to them adds
+to it, so the chip's own share of the supply tolerance must leave the block
+its 3%.
+
+Scan
+----
+
+The block has 16 scan chains with full scan and clock gating. Its scan ports
+are ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en`` and ``scan_mode``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - Clocks
+   * - functional
+     - 0
+     - 0
+     - ``core_clk`` 0.909 ns, ``axil_clk`` 1.818 ns
+   * - shift
+     - 1
+     - 1
+     - both ports carry the 200 MHz tester clock
+
+``scan_en`` opens every clock gate through its test enable, and ``scan_mode``
+bypasses the reset synchronizers. Capture cycles lower ``scan_en`` while
+``scan_mode`` stays high, and run at the functional mode's timing. In
+functional use both controls are tied low.
+
+Hand-off views
+--------------
+
+All views are built from the routed database of the signed-off block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - layout of the block, with the kit's cells merged in
+   * - LEF
+     - abstract with the outline, the pins and the obstructions on M1 to M9
+   * - Liberty
+     - timing model of the ports at the slow, typical and fast corners
+   * - netlist
+     - final Verilog netlist with the scan chains stitched
+   * - SPEF
+     - parasitics extracted from the routed layout
+   * - SDC
+     - constraints of the functional and shift modes, with the clocks, port
+       budgets, drivers and loads above
+
+The memories are the kit's abstract models, which have no layout, so the GDS
+holds them as empty cells. They also have only a typical-corner timing view,
+so every timing figure through a memory is an estimate.
+
+What the block expects
+----------------------
+
+- Both clocks from the chip's clock controller, ``axil_clk`` at half the
+  rate of ``core_clk`` with aligned rising edges at the pins, and running
+  while either reset is held.
+- Stream neighbours whose clock trees have the same latency as the block's
+  and which keep to the 360 ps external budget, an upstream stage that holds
+  each beat while ``s_axis_tready`` is low, and a downstream stage that
+  tolerates ``m_axis_tvalid`` falling in a core reset.
+- Frames whose first beat carries ``tuser`` and whose size matches the
+  FRAME_SIZE register as it stands at that beat.
+- An interconnect port that keeps to the 1,000 ps budget, and that is reset
+  together with ``axil_rst_n`` or idle when it is asserted.
+- Resets of at least 16 ``core_clk`` cycles.
+- A supply grid that meets the M9 pins, and scan controls tied low outside
+  test.
