@@ -1,0 +1,194 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it: areas and pins against the floorplan, budgets across clocks and
+corners, and the design's own hazards. The table is the result of the plan's
+reviews. Each row gives a case that failed, its severity, the fix now in the
+specification or the plan, and the testbench run or check that covers it. A
+serious fault breaks the function, a transfer, the latency bound or the
+layout, and a minor one gives a small error or a wrong figure.
+Runs of the testbench are named by their test argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 30 14
+
+   * - Subject
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Zones within a tile
+     - At 8K on level 0, the tile of output rows 16 and 17 and columns 28 to
+       31 spans squared radii from 6,400 to 43,264 px\ :sup:`2`. With a
+       threshold of 16,384 px\ :sup:`2`, its two middle lanes lie in zone 0
+       and its outer lanes in zone 1, yet one coefficient went to all four
+       lanes. Some level-0 tiles are split in this way at any threshold in
+       use.
+     - serious
+     - Each lane and row takes the coefficient of its own output's zone. For
+       every four taps the kernel memory is read once for each zone in the
+       tile, at most five reads in eight cycles, into a coefficient buffer
+       beside the lanes. A tile still takes 346 cycles.
+     - ``test=workload``, whose thresholds split tiles, with every output
+       checked against the model and the estimate cycles measured
+   * - Map from another grid
+     - An 8K estimate builds a 60 x 34 map, and a 4K frame (30 x 17 grid)
+       follows. The 4K frame is corrected with the 8K map read through its own
+       geometry, and later blends mix the two. The error decays only by a
+       factor of (1 - ALPHA/256) a frame.
+     - serious
+     - The map records the grid that built it. A start of frame with another
+       grid marks it invalid, that frame passes unchanged, and the next
+       estimate writes the map directly.
+     - ``test=size_change``
+   * - Start command on stale configuration
+     - Software programs 8K after reset, preloads the level-0 store and
+       writes START. The shadow copies still hold what they took at reset,
+       and closing the last block row would write unset accumulator sums over
+       block row 33, which the pyramid spreads over the whole map. Written at
+       line 1,000 of an 8K frame, the command would also collide with the
+       front end's level-0 writes and with the row cache.
+     - serious
+     - START is accepted only while no frame is in progress and no estimate
+       runs, and completes with SLVERR otherwise. It takes the shadow copies
+       itself and starts at the pyramid, on the level-0 store as it stands.
+     - ``test=start_command`` (START during a frame and during the work),
+       ``test=workload`` (an estimate from START on the programmed grid,
+       checked against the model)
+   * - Registered ready inputs
+     - With ``m_axis_tready`` registered before use, a beat held while it is
+       low is taken at the edge after it rises and again at the next edge.
+       When it falls, the output register moves past a beat that was never
+       taken. ``s_axil_bready`` and ``s_axil_rready`` behave alike.
+     - serious
+     - These three inputs drive the enables of their output registers
+       directly, which leaves them 522 ps (stream) and 791 ps (AXI4-Lite)
+       inside the block. Every other port stays registered at its edge.
+     - ``test=backpressure`` and ``test=random`` (random readies, every beat
+       and response checked exactly once), the sign-off timing check
+   * - Reset asserted during a handshake
+     - ``axil_rst_n`` falls between two edges while ``s_axil_arvalid`` and
+       ``s_axil_arready`` are high. ``s_axil_arready``, reset synchronously,
+       is still high at the next edge, so the read is accepted while the
+       slave clears its state, and no response follows. ``s_axis_tready``
+       behaves alike under a core reset.
+     - serious
+     - The first fix, ready outputs cleared asynchronously and kept off the
+       scan chains, was superseded by the fix for reset assertion between
+       edges below. The rule that ``axil_rst_n`` is asserted only with no
+       transaction outstanding, or with the interconnect port's reset,
+       stands in :doc:`integration`.
+     - ``test=reset_core``, ``test=reset_axil``, ``test=reset_both``
+   * - Outline lower than the strips
+     - 6,500 um\ :sup:`2` of cells and 16,501 um\ :sup:`2` of macros at 52%
+       and 1.6 : 1 give a core of 266.0 x 166.3 um, lower than the 166.6 um
+       long memories. The bands with their halos also came to 273 um, wider
+       than the core.
+     - serious
+     - The long memories stand north to south (R0 or MY) over a core of at
+       least 618 rows, rounded up where needed, with the utilization kept at
+       51.5% or more. A first synthesis with too little cell area for that
+       sends the floorplan back for redesign. The band widths add up to the
+       core width, and each pin-side channel comes out of the band that it
+       faces (see :doc:`floorplan`).
+     - the floorplan run at the first synthesis, the floorplan check in CI
+       (utilization, core height, orientation, pin sides)
+   * - Latency figure after back-pressure
+     - ``m_axis_tready`` low for three cycles in mid-line leaves a backlog
+       that lasts until the next gap in the input, so later beats that met no
+       back-pressure leave three cycles late, and the latency figure fails.
+     - minor
+     - The first fix counted only beats accepted while the skid FIFO was
+       empty. It was superseded by the fix for lasting latency after one
+       cycle of back-pressure below.
+     - ``test=backpressure``
+   * - Upsample at the grid edges
+     - A uniform coarse level gives 12/16 of its value along the borders and
+       9/16 at the corners, because the outer upsample taps read outside the
+       grid.
+     - minor
+     - The coarse addresses of the upsample taps are clamped to the coarser
+       grid. Zeros outside the grid remain only for the 13 x 13 taps.
+     - ``test=edges``, a uniform scene checked against the model at the
+       borders and corners
+   * - Coarse sums through the bypass
+     - By each of the eight upsample cycles of a tile, 2, 2, 4, 4, 6, 8, 10
+       and 12 distinct coarse sums are needed, while the recombination port
+       writes one a cycle.
+     - minor
+     - The first sums are written during kernel row 12, into entries whose
+       last read has passed. The rest are read through the bypass in the
+       cycle in which they are written.
+     - the register-file assertions in the RTL, ``test=random`` (a random
+       pyramid checked against the model)
+   * - Dead band in the blend
+     - With ALPHA at 16 and a static result of 1000, a map that starts at 900
+       stops at 985, while one that starts at 1100 reaches 1000, because the
+       step was rounded down.
+     - minor
+     - The step is rounded away from zero, so the map reaches the result
+       from either side.
+     - ``test=blend``, a static scene over several frames from a map above
+       and below the result
+   * - Reset assertion between edges
+     - A reset port falling between edges reached the registers' synchronous
+       reset inputs directly, so a register could see it change close to its
+       edge, and parts of a pipeline could reset one cycle apart. The ready
+       outputs, cleared asynchronously, fell in mid-cycle while the other
+       side was already committing a transfer.
+     - serious
+     - Assertion passes the two-stage synchronizer as release does. The
+       ready registers are cleared one edge before the logic behind them and
+       return one edge after it, under ``vgc_reset_sync``. Each reset must be
+       held low for at least 16 ``core_clk`` cycles (8 ``axil_clk``
+       cycles).
+     - ``test=reset_core``, ``test=reset_axil``, ``test=reset_both``
+   * - Frame cut short
+     - A start-of-frame beat arrives in the middle of a frame. The row cache
+       still holds the map rows for the line where the frame was cut, not the
+       first two, so the new frame would be corrected with the wrong rows.
+     - serious
+     - A start of frame during a frame marks the map invalid and sets the
+       CUT status bit. The new frame passes unchanged, and no estimate
+       follows the cut frame.
+     - ``test=frame_cut``
+   * - Start command on another grid
+     - The map was built on a 60 x 34 grid, and software then programs a 4K
+       size and writes START. The estimate on the 30 x 17 grid would be
+       blended into the map of the other grid.
+     - serious
+     - The start command compares the grid of its shadow copies with the
+       map's and marks the map invalid first, so the estimate writes the map
+       directly.
+     - ``test=size_change``
+   * - Lasting latency after one cycle of back-pressure
+     - ``m_axis_tready`` is low for one cycle while beats arrive at full
+       rate. The beats held in the skid FIFO never drain, because the input
+       never pauses, so every later beat leaves more than 8 cycles after its
+       acceptance, long after the back-pressure has ended.
+     - serious
+     - ``s_axis_tready`` falls after back-pressure and stays low until the
+       held beats have drained. The latency bound, and the figure, cover
+       every beat for which ``m_axis_tready`` was high from 8 edges before
+       its acceptance until it leaves.
+     - ``test=backpressure``, ``test=workload``
+   * - Beats outside a frame
+     - Beats that arrive after a core reset and before the next start of
+       frame, or after the last beat of the configured size, had no defined
+       outcome.
+     - minor
+     - They are forwarded unchanged at the normal latency and are not
+       accumulated, and no frame is in progress until the next start-of-frame
+       beat.
+     - ``test=reset_core``, ``test=frame_cut``
+   * - Averaging at odd edges
+     - A grid with an odd number of rows or columns (17 rows at level 1, 15
+       columns and 9 rows at level 2) leaves the last 2 x 2 average of the
+       next level with source blocks outside the grid, and the average was
+       undefined there.
+     - minor
+     - The value averages the source blocks that lie inside the grid, one,
+       two or four of them, rounded half up.
+     - ``test=edges``, ``test=workload``
