@@ -379,9 +379,9 @@ an estimate.
 
 Hold uncertainty is 8 ps, and the external minimum delays are zero. Each
 input path therefore needs the capture flop's hold time, 8 ps and 14 ps of
-variation beyond the mean clock arrival, and each memory input about 50 ps,
-which the buffers in the pin-side channels provide. Hold is met at the slow
-and the fast corner.
+variation beyond the mean clock arrival. Each memory input needs about 50 ps
+(estimate), which the buffers in the pin-side channels provide. Hold is met
+at the slow and the fast corner.
 
 Placed timing at the slow corner, with scan flops, clock gates, variation and
 uncertainty, must come within 5% of the period (45 ps) before the first

@@ -109,8 +109,9 @@ inputs ``m_axis_tready``, ``s_axil_bready`` and ``s_axil_rready``. These
 drive the enables of their output registers directly, since a registered
 ready would repeat or lose a transfer. No combinational path runs from an
 input port to an output port. The external budgets below count from the mean
-clock arrival at the block's registers. Every input is driven by the kit's
-``BUFx4`` cell, and every output drives 5 fF.
+clock arrival at the block's registers. Every input is timed as driven by the
+kit's ``BUFx4`` cell (``BUFx8`` for the clocks), and every output as driving
+5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +198,7 @@ functional use both controls are tied low.
 Hand-off views
 --------------
 
-All views are built from the routed database of the signed-off block.
+All views are built from the final routed database of the block.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,15 @@
+Alderney-VGC
+============
+
+Alderney-VGC is the veiling-glare correction block of one ISP pipe, built
+flat on ASAP7 at 1.1 GHz.
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   microarchitecture
+   floorplan
+   integration
+   design_review
