@@ -374,8 +374,8 @@ capture share the trunk, and about 100 ps of unshared tree costs 10 ps
 Every port other than the three ready inputs is registered at its edge, so
 the port budgets are wide except for those enables. They fan out to about a
 hundred flops for ``m_axis_tready`` and up to 35 for ``s_axil_rready``.
-Timing through a memory rests on the kit's typical-only memory views and is
-an estimate.
+The memories have a typical-corner view only, so their own delays take 10%
+of variation instead of 5%, and timing through a memory is an estimate.
 
 Hold uncertainty is 8 ps, and the external minimum delays are zero. Each
 input path therefore needs the capture flop's hold time, 8 ps and 14 ps of

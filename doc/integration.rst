@@ -128,7 +128,7 @@ kit's ``BUFx4`` cell (``BUFx8`` for the clocks), and every output as driving
      - ``axil_clk``
      - functional
      - 1,000 ps of 1,818 ps
-   * - ``scan_in``, ``scan_out``, ``scan_en``
+   * - ``scan_in``, ``scan_out``
      - tester clock
      - shift
      - 2.0 ns of 5.0 ns
