@@ -63,7 +63,8 @@ frame and ``tlast`` the last beat of a line.
      - 1
 
 Every stream port is registered at its edge except ``m_axis_tready``, which
-drives the output register's enable directly.
+drives the output register's enable directly. A registered ready would
+repeat a beat when it rises and lose one when it falls.
 
 AXI4-Lite ports
 ---------------
@@ -100,6 +101,10 @@ data. It has no protection inputs.
    * - ``s_axil_rdata``
      - out
      - 32
+
+Every AXI4-Lite port is registered at its edge except ``s_axil_bready``
+and ``s_axil_rready``, which drive the enables of the response registers
+directly.
 
 The slave serves one transaction at a time. A write is performed once both
 its address and its data have been accepted, in either order. When a whole

@@ -37,9 +37,11 @@ Level ``l`` (1 to 3) has the grid ``GW_l = ceil(GW_(l-1) / 2)`` by
 Frames and the blanking work
 ----------------------------
 
-A frame starts when a beat with ``s_axis_tuser`` high is accepted and
-ENABLE is set. The block then takes its shadow copy of the configuration
-(ENABLE, FRAME_SIZE, ALPHA and the four zone thresholds). The frame ends
+Every accepted beat with ``s_axis_tuser`` high is a start-of-frame beat.
+It takes the shadow copy of the configuration (ENABLE, FRAME_SIZE, ALPHA
+and the four zone thresholds), and starts a frame if the copied ENABLE is
+set. A start-of-frame beat that arrives during a frame ends that frame
+early and starts the next one in the same way. The frame ends
 when its last beat (beat ``W/2 - 1`` of line ``H - 1``) is accepted. The
 blanking work then starts at once. It runs these steps in order:
 
@@ -71,7 +73,7 @@ The map is invalid after a core reset. These events also mark it invalid:
 
 - a start-of-frame beat whose shadow copies give another grid than the map
   records,
-- a start-of-frame beat while the shadow ENABLE it takes is clear,
+- a start-of-frame beat that copies a clear ENABLE (it starts no frame),
 - a start-of-frame beat while a frame is in progress (the frame is cut
   short; status CUT is set, and no work follows the cut frame),
 - a start-of-frame beat while the work runs (the work stops at once; status
@@ -201,10 +203,13 @@ corrected and ``tlast`` and ``tuser`` unchanged.
 
 - A beat accepted at edge ``a`` leaves at edge ``b <= a + 8`` when
   ``m_axis_tready`` was high at every edge from ``a - 8`` to ``b``.
-- ``s_axis_tready`` is low only in reset and after back-pressure: after an
-  edge with ``m_axis_tvalid`` high and ``m_axis_tready`` low it may stay low
-  until the beats held up have drained. With ``m_axis_tready`` high at every
-  edge, ``s_axis_tready`` never falls outside reset.
+- Beats of the first rule all take the same number of cycles, because the
+  ISP's sideband metadata runs at a fixed delay beside the pixels.
+- ``s_axis_tready`` is low only in reset and after back-pressure. After an
+  edge with ``m_axis_tvalid`` high and ``m_axis_tready`` low, it stays low
+  until the beats held up have drained, so that later beats return to the
+  fixed latency. With ``m_axis_tready`` high at every edge,
+  ``s_axis_tready`` never falls outside reset.
 
 The testbench's latency figure is the largest ``b - a`` over the beats of
 the first rule, and its stall figure counts edges with ``s_axis_tvalid``
@@ -217,8 +222,9 @@ Resets
 ``core_rst_n`` and ``axil_rst_n`` are active low. Each is synchronized to
 its clock for both assertion and release, so every register sees its reset
 change only at its clock edge. The ready outputs of a domain are cleared one
-edge before the logic behind them, so no port accepts a transfer while that
-logic is in reset. In the shift mode (``scan_mode`` high) the synchronizers
+edge before the logic behind them enters reset and released one edge after
+it leaves reset, so no port accepts a transfer while that logic is in
+reset. In the shift mode (``scan_mode`` high) the synchronizers
 are bypassed.
 
 Each reset must be held low for at least 16 ``core_clk`` cycles (8
