@@ -1,0 +1,51 @@
+include = "signoff/vgc.limits.toml"
+design = "design.json"
+related_clocks = [["core_clk", "axil_clk"]]
+
+[files]
+synth = "build/vgc/synth.v"
+def = "build/vgc/final.def"
+gds = "build/vgc/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vgc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vgc_shift.sdc"]
+
+# the kit's models merge a write into the old word by OR, and the 128x64 has none
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "axil_rst_n"]
+modes = ["func"]
+stages = 2
+reason = "each reset is asserted and released through a two-stage synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "axil_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses both synchronizers and the tester holds the resets while it shifts"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after the first global placement"
+
+[power]
+workload = "test=workload"
