@@ -1,0 +1,456 @@
+
+namespace eval flow {
+  source flow/settings.tcl
+}
+
+# targets
+set target_aspect 1.6
+set target_utilization 0.52
+set least_utilization 0.515
+set least_core_rows 618
+set strip_master fakeram7_2048x39
+set strip_orientations {R0 MY}
+set least_halo 2.0
+set least_pin_side_halo 10.0
+set top_signal_level 7
+set pin_sides {
+  s_axis_* west
+  m_axis_* east
+  s_axil_* north
+  core_clk north
+  axil_clk north
+  core_rst_n north
+  axil_rst_n north
+  scan_* south
+}
+set scan_chains 16
+
+set passed 0
+set failed 0
+
+proc verdict {item holds text} {
+  if {$holds} {
+    puts "PASS $item: $text"
+    incr ::passed
+  } else {
+    puts "FAIL $item: $text"
+    incr ::failed
+  }
+}
+
+proc listed {names} {
+  set count [llength $names]
+  if {$count > 6} {
+    return "[join [lrange $names 0 5] {, }] and [expr {$count - 6}] more"
+  }
+  return [join $names {, }]
+}
+
+proc top_level {range} {
+  if {![regexp {^M(\d+)-M(\d+)$} $range -> bottom top]} {
+    error "layer range '$range' is not of the form Mn-Mm"
+  }
+  return $top
+}
+
+# the flow's settings
+set settings_problems {}
+foreach name {target_utilization least_utilization aspect_ratio least_core_rows macro_halo pin_side_halo signal_layers clock_layers} {
+  if {![info exists flow::$name]} {
+    puts "FAIL settings: the flow's settings have no $name"
+    exit 1
+  }
+}
+if {$flow::target_utilization != $target_utilization} {
+  lappend settings_problems "target_utilization is $flow::target_utilization"
+}
+if {$flow::least_utilization < $least_utilization} {
+  lappend settings_problems "least_utilization is $flow::least_utilization"
+}
+if {$flow::least_core_rows < $least_core_rows} {
+  lappend settings_problems "least_core_rows is $flow::least_core_rows"
+}
+if {$flow::macro_halo < $least_halo} {
+  lappend settings_problems "macro_halo is $flow::macro_halo um"
+}
+if {$flow::pin_side_halo < $least_pin_side_halo} {
+  lappend settings_problems "pin_side_halo is $flow::pin_side_halo um"
+}
+if {$flow::aspect_ratio != $target_aspect} {
+  lappend settings_problems "aspect_ratio is $flow::aspect_ratio"
+}
+foreach name {signal_layers clock_layers} {
+  if {[top_level [set flow::$name]] > $top_signal_level} {
+    lappend settings_problems "$name reach [set flow::$name]"
+  }
+}
+verdict settings [expr {$settings_problems eq {}}] \
+  [expr {$settings_problems eq {} ? "utilization 0.52 (least 0.515), aspect 1.6, 618 rows, halos 2 and 10 um, signals $flow::signal_layers, clocks $flow::clock_layers" : [join $settings_problems {; }]}]
+
+# the layout
+if {![info exists ::env(FLOORPLAN_DEF)] || ![file exists $::env(FLOORPLAN_DEF)]} {
+  puts "FAIL read: set FLOORPLAN_DEF to a DEF that exists"
+  exit 1
+}
+read_lef $flow::tech_lef
+foreach lef [concat $flow::cell_lefs $flow::macro_lefs] {
+  read_lef $lef
+}
+read_def $::env(FLOORPLAN_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set core_left [um [$core xMin]]
+set core_bottom [um [$core yMin]]
+set core_right [um [$core xMax]]
+set core_top [um [$core yMax]]
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+
+# outline
+set aspect [expr {$die_width / $die_height}]
+verdict outline [expr {abs($aspect / $target_aspect - 1) <= 0.001}] \
+  [format "die %.3f x %.3f um, %.4f to 1" $die_width $die_height $aspect]
+
+set rows [expr {round($core_height / $flow::row_height)}]
+verdict core_rows [expr {$rows >= $least_core_rows}] \
+  [format "core %.3f x %.3f um, %d rows of %.3f um" $core_width $core_height $rows $flow::row_height]
+
+# utilization of cells and memories, taps and fill left out
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {[$master getType] eq "CORE"} {
+    set cell_area [expr {$cell_area + $area}]
+    lappend cells $inst
+  }
+}
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+verdict utilization [expr {$utilization >= $least_utilization}] \
+  [format "%.2f %% (cells %.1f um2, memories %.1f um2)" [expr {100 * $utilization}] $cell_area $macro_area]
+
+# memories: fakeram pins lie on the west edge of the master, so R0 and MX face
+# west and MY and R180 face east
+set unplaced {}
+set badly_turned {}
+set short_strips {}
+set strips 0
+foreach inst $macros {
+  set name [$inst getName]
+  if {![$inst isPlaced]} {
+    lappend unplaced $name
+    continue
+  }
+  if {[[$inst getMaster] getName] ne $strip_master} {
+    continue
+  }
+  incr strips
+  set orientation [$inst getOrient]
+  if {$orientation ni $strip_orientations} {
+    lappend badly_turned "$name $orientation"
+  }
+  set box [$inst getBBox]
+  set gap_below [expr {[um [$box yMin]] - $core_bottom}]
+  set gap_above [expr {$core_top - [um [$box yMax]]}]
+  if {$gap_below < 0 || $gap_above < 0 || $gap_below + $gap_above >= $flow::row_height} {
+    lappend short_strips [format "%s spans %.3f to %.3f um" $name [um [$box yMin]] [um [$box yMax]]]
+  }
+}
+verdict macros_placed [expr {$unplaced eq {} && [llength $macros] == 9}] \
+  "[llength $macros] memories, [llength $unplaced] unplaced[expr {$unplaced eq {} ? {} : ": [listed $unplaced]"}]"
+verdict strip_orientation [expr {$strips == 3 && $badly_turned eq {}}] \
+  "$strips strips of $strip_master, [expr {$badly_turned eq {} ? {all R0 or MY} : [listed $badly_turned]}]"
+verdict strip_height [expr {$strips == 3 && $short_strips eq {}}] \
+  [expr {$short_strips eq {} ? "every strip spans the core height to within one row" : [listed $short_strips]}]
+
+# keep-outs: no cell within the halo of a memory, or within the wider one on
+# its pin side; a side on the core edge needs none
+proc pin_side {orientation} {
+  return [expr {$orientation in {R0 MX} ? "west" : "east"}]
+}
+
+set intruders {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set side [pin_side [$inst getOrient]]
+  set west [expr {$side eq "west" ? $least_pin_side_halo : $least_halo}]
+  set east [expr {$side eq "east" ? $least_pin_side_halo : $least_halo}]
+  set left [expr {max([um [$box xMin]] - $west, $core_left)}]
+  set right [expr {min([um [$box xMax]] + $east, $core_right)}]
+  set bottom [expr {max([um [$box yMin]] - $least_halo, $core_bottom)}]
+  set top [expr {min([um [$box yMax]] + $least_halo, $core_top)}]
+  set keepout($inst) [list $left $bottom $right $top]
+}
+foreach cell $cells {
+  set box [$cell getBBox]
+  set x0 [um [$box xMin]]
+  set y0 [um [$box yMin]]
+  set x1 [um [$box xMax]]
+  set y1 [um [$box yMax]]
+  foreach inst $macros {
+    lassign $keepout($inst) left bottom right top
+    if {$x0 < $right && $x1 > $left && $y0 < $top && $y1 > $bottom} {
+      lappend intruders "[$cell getName] by [$inst getName]"
+      break
+    }
+  }
+}
+verdict keepouts [expr {$intruders eq {}}] \
+  "[llength $intruders] cells within $least_halo um of a memory or $least_pin_side_halo um of its pin side[expr {$intruders eq {} ? {} : ": [listed $intruders]"}]"
+
+# pins
+proc edge_of {box} {
+  set gaps [list \
+    west [expr {[$box xMin] - [$::die xMin]}] \
+    east [expr {[$::die xMax] - [$box xMax]}] \
+    south [expr {[$box yMin] - [$::die yMin]}] \
+    north [expr {[$::die yMax] - [$box yMax]}]]
+  set nearest ""
+  set least ""
+  foreach {edge gap} $gaps {
+    if {$least eq "" || $gap < $least} {
+      set nearest $edge
+      set least $gap
+    }
+  }
+  return [expr {$least == 0 ? $nearest : "inside"}]
+}
+
+set wrong_side {}
+set unplaced_pins {}
+set high_pins {}
+set unmatched {}
+set pin_count 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr pin_count
+  set name [$bterm getName]
+  set wanted ""
+  foreach {pattern edge} $pin_sides {
+    if {[string match $pattern $name]} {
+      set wanted $edge
+      break
+    }
+  }
+  if {$wanted eq ""} {
+    lappend unmatched $name
+  }
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    if {[$bpin getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+      continue
+    }
+    foreach box [$bpin getBoxes] {
+      lappend boxes $box
+    }
+  }
+  if {$boxes eq {}} {
+    lappend unplaced_pins $name
+    continue
+  }
+  foreach box $boxes {
+    set edge [edge_of $box]
+    if {$edge ne $wanted} {
+      lappend wrong_side "$name $edge"
+      break
+    }
+  }
+  foreach box $boxes {
+    set layer [$box getTechLayer]
+    if {[$layer getRoutingLevel] > $top_signal_level} {
+      lappend high_pins "$name [$layer getName]"
+      break
+    }
+  }
+}
+verdict pins_placed [expr {$unplaced_pins eq {} && $unmatched eq {}}] \
+  "$pin_count signal pins, [llength $unplaced_pins] unplaced, [llength $unmatched] with no side in the plan[expr {$unplaced_pins eq {} && $unmatched eq {} ? {} : ": [listed [concat $unplaced_pins $unmatched]]"}]"
+verdict pin_sides [expr {$wrong_side eq {}}] \
+  [expr {$wrong_side eq {} ? "stream in west, stream out east, AXI4-Lite, clocks and resets north, scan south" : [listed $wrong_side]}]
+
+# signal layers: pins, and any routed wire of a signal net
+set high_wires {}
+set def [open $::env(FLOORPLAN_DEF)]
+set in_nets 0
+set net ""
+while {[gets $def line] >= 0} {
+  if {[regexp {^\s*NETS\s+\d+} $line]} {
+    set in_nets 1
+  } elseif {[regexp {^\s*END\s+NETS} $line]} {
+    set in_nets 0
+  } elseif {$in_nets} {
+    regexp {^\s*-\s+(\S+)} $line -> net
+    if {[regexp {(?:ROUTED|NEW)\s+M(\d+)} $line -> level] && $level > $top_signal_level} {
+      lappend high_wires $net
+    }
+  }
+}
+close $def
+set high_wires [lsort -unique $high_wires]
+verdict signal_layers [expr {$high_pins eq {} && $high_wires eq {}}] \
+  "[llength $high_pins] pins and [llength $high_wires] nets above M$top_signal_level[expr {$high_pins eq {} && $high_wires eq {} ? {} : ": [listed [concat $high_pins $high_wires]]"}]"
+
+# scan chains: each scan_in reaches its scan_out through scan flops, SI to QN,
+# with only buffers and inverters between them
+proc is_scan_flop {inst} {
+  return [string match SDF* [[$inst getMaster] getName]]
+}
+
+proc passes_through {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+# the scan inputs and scan_out ports that a net reaches, through buffers and inverters
+proc chain_sinks {net} {
+  set found {}
+  if {$net eq "NULL"} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_scan_flop $inst]} {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      }
+    } elseif {[passes_through $inst]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal]} {
+          lappend found {*}[chain_sinks [$out getNet]]
+        }
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend found $bterm
+    }
+  }
+  return $found
+}
+
+set scan_flops {}
+set plain_flops {}
+foreach inst $cells {
+  if {[is_scan_flop $inst]} {
+    lappend scan_flops $inst
+  } elseif {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+    lappend plain_flops [$inst getName]
+  }
+}
+
+# whether a net is held by a tie cell, through buffers and inverters
+proc tied {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    if {[passes_through $inst]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          return [tied [$input getNet]]
+        }
+      }
+    }
+    return 0
+  }
+  return 0
+}
+
+if {$scan_flops eq {}} {
+  set driven {}
+  foreach bterm [$block getBTerms] {
+    if {[string match scan_out* [$bterm getName]] && ![tied [$bterm getNet]]} {
+      lappend driven [$bterm getName]
+    }
+  }
+  verdict scan_chains [expr {$driven eq {}}] \
+    [expr {$driven eq {} ? "not stitched in this layout: no scan flop, every scan_out tied" : "no scan flop, yet [listed $driven] driven by logic"}]
+} else {
+  set problems {}
+  set lengths {}
+  set seen {}
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set start [$block findBTerm "scan_in\[$chain\]"]
+    if {$start eq "NULL"} {
+      lappend problems "no port scan_in\[$chain\]"
+      continue
+    }
+    set sinks [chain_sinks [$start getNet]]
+    set length 0
+    set last ""
+    while {1} {
+      if {[llength $sinks] != 1} {
+        lappend problems "chain $chain forks or stops after $length flops ([llength $sinks] successors)"
+        break
+      }
+      set next [lindex $sinks 0]
+      if {[string match *dbBTerm* $next]} {
+        if {[$next getName] ne "scan_out\[$chain\]"} {
+          lappend problems "chain $chain ends at [$next getName]"
+        }
+        if {[string match *.meta* $last]} {
+          lappend problems "chain $chain ends on the synchronizer stage $last"
+        }
+        break
+      }
+      if {[dict exists $seen [$next getName]]} {
+        lappend problems "[$next getName] is on two chains"
+        break
+      }
+      dict set seen [$next getName] $chain
+      set last [$next getName]
+      incr length
+      set sinks {}
+      foreach iterm [$next getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend sinks {*}[chain_sinks [$iterm getNet]]
+        }
+      }
+    }
+    lappend lengths $length
+  }
+  if {[dict size $seen] != [llength $scan_flops]} {
+    lappend problems "[expr {[llength $scan_flops] - [dict size $seen]}] scan flops on no chain"
+  }
+  set stray {}
+  foreach name $plain_flops {
+    if {![string match *ready* $name]} {
+      lappend stray $name
+    }
+  }
+  if {$stray ne {}} {
+    lappend problems "[llength $stray] flops other than the ready registers have no scan twin: [listed $stray]"
+  }
+  verdict scan_chains [expr {$problems eq {}}] \
+    [expr {$problems eq {} ? "[llength $lengths] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, [llength $plain_flops] flops off the chains" : [join $problems {; }]}]
+}
+
+puts "floorplan check: $passed of [expr {$passed + $failed}] items hold"
+exit [expr {$failed > 0}]
