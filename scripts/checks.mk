@@ -1,5 +1,5 @@
 # floorplan and scan targets on the flow's placed layout
-FLOORPLAN_DEF ?= build/vgc/placed.def
+FLOORPLAN_DEF ?= build/vgc/global_place.def
 
 .PHONY: check-floorplan test-check-floorplan
 check-floorplan:
