@@ -1,9 +1,10 @@
 # equivalence of the flow's last netlist with the RTL, scan held off
-EQUIVALENCE_NETLIST ?= build/vgc/placed.v
+EQUIVALENCE_NETLIST ?= build/vgc/global_place.v
 EQUIVALENCE_STAGES ?= build/vgc/synth_stages
 
 # eqcheck refuses a path through a symbolic link, and build may be one
-EQUIVALENCE_DIR = $(shell mkdir -p build/equivalence && cd build/equivalence && pwd -P)
+EQUIVALENCE_BUILD ?= build/equivalence
+EQUIVALENCE_DIR = $(shell mkdir -p $(EQUIVALENCE_BUILD) && cd $(EQUIVALENCE_BUILD) && pwd -P)
 
 equivalence_libraries = $(foreach vt,L R SL,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*))) \
