@@ -1,0 +1,102 @@
+DESIGN = vgc
+BUILD ?= build/$(DESIGN)
+STAMPS = $(BUILD)/stamps
+LOGS = $(BUILD)/logs
+THREADS ?= 8
+
+RTL_FILES ?= rtl/vgc_pkg.sv $(filter-out rtl/vgc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILE ?= constraints/vgc_func.sdc
+PICTURE_DEF ?= $(BUILD)/place.def
+PICTURE_RESOLUTION ?= 0.25
+
+export BUILD_DIR := $(BUILD)
+export RTL_FILES SDC_FILE THREADS
+export SYNTH_THREADS := $(THREADS)
+
+include tools/tools.mk
+-include tools/simulation.mk
+
+.PHONY: all synth floorplan scan global_place place ci-place check picture \
+        cts route final signoff views clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# content stamps: a stage is redone when the content of an input changes, not its date
+stamps = $(addprefix $(STAMPS)/,$(addsuffix .sha256,$(1)))
+
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* | cmp -s - $@ || sha256sum $* > $@
+
+$(STAMPS)/rtl.list: FORCE
+	@mkdir -p $(@D)
+	@echo $(RTL_FILES) | cmp -s - $@ || echo $(RTL_FILES) > $@
+
+# runs one stage with its log, its run time and, on failure, the end of its log
+define run_stage
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	@echo "$(1)"
+	@start=$$(date +%s); $(2) > $(LOGS)/$(1).log 2>&1; status=$$?; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s" > $(LOGS)/$(1).time; \
+	  if [ $$status -ne 0 ]; then tail -40 $(LOGS)/$(1).log; exit $$status; fi
+endef
+
+layout_inputs = $(SDC_FILE) flow/settings.tcl
+
+# synthesis
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.v: $(STAMPS)/rtl.list $(call stamps,$(RTL_FILES) $(SDC_FILE) tools/synthesis.tcl tools/tools.mk flow/settings.tcl)
+	$(call run_stage,synth,$(synthesis_run))
+
+# layout stages, each from the database of the one before
+floorplan: $(BUILD)/floorplan.odb
+scan: $(BUILD)/scan.odb
+global_place: $(BUILD)/global_place.odb
+place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.odb
+
+$(BUILD)/floorplan.odb $(BUILD)/floorplan.def &: $(call stamps,$(BUILD)/synth.v flow/floorplan.tcl $(layout_inputs))
+	$(call run_stage,floorplan,$(router_run) flow/floorplan.tcl)
+
+define layout_stage
+$(BUILD)/$(1).odb $(BUILD)/$(1).def &: $(call stamps,$(BUILD)/$(2).odb flow/$(1).tcl $(layout_inputs))
+	$$(call run_stage,$(1),$$(router_run) flow/$(1).tcl)
+endef
+$(eval $(call layout_stage,scan,floorplan))
+$(eval $(call layout_stage,global_place,scan))
+$(eval $(call layout_stage,place,global_place))
+$(eval $(call layout_stage,cts,place))
+$(eval $(call layout_stage,route,cts))
+$(eval $(call layout_stage,final,route))
+
+# the stamp of a built file follows the file
+$(foreach file,synth.v floorplan.odb scan.odb global_place.odb place.odb cts.odb route.odb,\
+  $(eval $(STAMPS)/$(BUILD)/$(file).sha256: $(BUILD)/$(file)))
+
+# the flow as CI runs it: through global placement, then the constraints, memories and supplies
+ci-place: $(BUILD)/global_place.odb
+	$(call run_stage,check,env CHECK_DB=$(BUILD)/global_place.odb $(router_run) flow/check.tcl)
+
+check: $(BUILD)/place.odb
+	$(call run_stage,check,env CHECK_DB=$(BUILD)/place.odb $(router_run) flow/check.tcl)
+
+# layout picture, drawn from the DEF by the open tool
+picture: $(BUILD)/place.png
+
+$(BUILD)/place.png: $(PICTURE_DEF) flow/picture.tcl flow/settings.tcl
+	$(call run_stage,picture,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$@ \
+	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) openroad -no_init -no_splash -exit flow/picture.tcl)
+
+# sign-off and hand-off views come with the routed database
+signoff: $(BUILD)/final.odb
+	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff
+
+views: $(BUILD)/final.odb
+	@echo "the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) are not written yet"; exit 1
+
+clean:
+	rm -rf $(BUILD)

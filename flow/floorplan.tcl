@@ -1,0 +1,272 @@
+source flow/settings.tcl
+set build $::env(BUILD_DIR)
+file mkdir $build/reports
+
+read_views
+read_verilog $build/synth.v
+link_design vgc_top
+read_constraints
+set_wire_values
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+# area of the scan netlist, each flop counted as its scan twin
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    continue
+  }
+  set twin [scan_twin [$master getName]]
+  if {$twin ne ""} {
+    set master [$db findMaster $twin]
+  }
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+# outline: 1.6 to 1 die at 52%, no lower than the strips need
+set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set rows [expr {int(ceil(sqrt($core_area / $aspect_ratio) / $row_height))}]
+if {$rows < $least_core_rows} {
+  set rows $least_core_rows
+}
+set core_height [expr {$rows * $row_height}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set sites [expr {int(round(($aspect_ratio * $die_height - 2 * $core_margin) / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$utilization < $least_utilization} {
+  error "utilization [format %.3f $utilization] is below $least_utilization: the floorplan needs a new design"
+}
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+set report [open $build/reports/floorplan.txt w]
+puts $report [format "scan netlist cell area  %.1f um2" $cell_area]
+puts $report [format "macro area              %.1f um2" $macro_area]
+puts $report [format "die                     %.3f x %.3f um" $die_width $die_height]
+puts $report [format "core                    %.3f x %.3f um, %d rows" $core_width $core_height $rows]
+puts $report [format "utilization             %.2f %%" [expr {100 * $utilization}]]
+
+# memories by role
+proc memories {master pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc memory {role} {
+  foreach {name master pattern} $::memory_roles {
+    if {$name eq $role} {
+      return [memories $master $pattern]
+    }
+  }
+  error "no memory role $role"
+}
+
+proc one_memory {role} {
+  set found [memory $role]
+  if {[llength $found] != 1} {
+    error "memory role $role matches [llength $found] instances: $found"
+  }
+  return [lindex $found 0]
+}
+
+proc master_size {master_name} {
+  set master [$::db findMaster $master_name]
+  return [list [um [$master getWidth]] [um [$master getHeight]]]
+}
+
+# places a memory and notes its keep-out: pin_side_halo on the pin side, macro_halo
+# on the others, and a gap to the core edge narrower than pin_side_halo closed
+# whole, so that no sliver of rows is left there
+set keepouts {}
+proc place_memory {name x y orientation} {
+  global macro_halo pin_side_halo core_left core_bottom core_right core_top
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  set inst [$::block findInst $name]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  set west [expr {$orientation eq "R0" ? $pin_side_halo : $macro_halo}]
+  set east [expr {$orientation eq "R0" ? $macro_halo : $pin_side_halo}]
+  set keepout {}
+  foreach {edge halo core_edge direction} [list \
+    [um [$box xMin]] $west $core_left -1 \
+    [um [$box yMin]] $macro_halo $core_bottom -1 \
+    [um [$box xMax]] $east $core_right 1 \
+    [um [$box yMax]] $macro_halo $core_top 1] {
+    set gap [expr {abs($core_edge - $edge)}]
+    lappend keepout [expr {$gap < $pin_side_halo ? $core_edge : $edge + $direction * $halo}]
+  }
+  lappend ::keepouts $keepout
+}
+
+# the row cutter takes one halo for all sides, so the rows are cut here, on the
+# site grid, before the taps go in
+proc clear_rows {left bottom right top} {
+  lassign [list [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]] left bottom right top
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $top || [$box yMax] <= $bottom || [$box xMin] >= $right || [$box xMax] <= $left} {
+      continue
+    }
+    set site [$row getSite]
+    set step [$site getWidth]
+    set name [$row getName]
+    set orientation [$row getOrient]
+    set count [$row getSiteCount]
+    lassign [$row getOrigin] x y
+    set before [expr {max(0, ($left - $x) / $step)}]
+    set after [expr {min($count, ($right - $x + $step - 1) / $step)}]
+    odb::dbRow_destroy $row
+    if {$before > 0} {
+      odb::dbRow_create $::block ${name}_w $site $x $y $orientation HORIZONTAL $before $step
+    }
+    if {$after < $count} {
+      odb::dbRow_create $::block ${name}_e $site [expr {$x + $after * $step}] $y $orientation HORIZONTAL [expr {$count - $after}] $step
+    }
+  }
+}
+
+set core_left $core_margin
+set core_bottom $core_margin
+set core_right [expr {$core_margin + $core_width}]
+set core_top [expr {$core_margin + $core_height}]
+
+# bands west to east: west, strip A, estimator, strips B and C, east
+lassign [master_size fakeram7_2048x39] strip_width strip_height
+set logic_width [expr {$core_width - 3 * $strip_width}]
+set share_total 0
+foreach {band share} $band_shares {
+  set share_total [expr {$share_total + $share}]
+}
+foreach {band share} $band_shares {
+  set band_width($band) [expr {$logic_width * $share / $share_total}]
+}
+set strip_a_x [snap [expr {$core_left + $band_width(west)}] $site_width]
+set estimator_left [expr {$strip_a_x + $strip_width}]
+set strip_b_x [snap [expr {$estimator_left + $band_width(estimator)}] $site_width]
+set strip_c_x [expr {$strip_b_x + $strip_width}]
+set estimator_right $strip_b_x
+set east_left [expr {$strip_c_x + $strip_width}]
+
+# strips over the full core height: level-0 store with pins east toward the estimator,
+# pyramid store with pins west, glare map with pins east
+place_memory [one_memory level0_store] $strip_a_x $core_bottom MY
+place_memory [one_memory pyramid_store] $strip_b_x $core_bottom R0
+place_memory [one_memory glare_map] $strip_c_x $core_bottom MY
+
+# kernel memories along the south edge of the estimator band, two back-to-back pairs
+# with pins outward, and the three channels between them shared out evenly
+set kernels [memory kernels]
+if {[llength $kernels] != 4} {
+  error "expected four kernel memories, found [llength $kernels]"
+}
+lassign [master_size fakeram_256x128] kernel_width kernel_height
+set channel [expr {($estimator_right - $estimator_left - 4 * $kernel_width) / 3}]
+set x [snap [expr {$estimator_left + $channel}] $site_width]
+place_memory [lindex $kernels 0] $x $core_bottom R0
+place_memory [lindex $kernels 1] [expr {$x + $kernel_width}] $core_bottom MY
+set x [snap [expr {$estimator_right - $channel - 2 * $kernel_width}] $site_width]
+place_memory [lindex $kernels 2] $x $core_bottom R0
+place_memory [lindex $kernels 3] [expr {$x + $kernel_width}] $core_bottom MY
+
+# column accumulators against strip A, pins west toward the front end;
+# row cache in the middle of the east band, pins west toward the glare map
+lassign [master_size fakeram7_128x64] small_width small_height
+set middle [snap [expr {$core_bottom + ($core_height - $small_height) / 2}] $row_height]
+place_memory [one_memory column_accumulators] [snap [expr {$strip_a_x - $macro_halo - $small_width}] $site_width] $middle R0
+place_memory [one_memory row_cache] [snap [expr {$east_left + ($core_right - $east_left - $small_width) / 2}] $site_width] $middle R0
+
+puts $report [format "bands                   west %.1f, strip A at %.1f, estimator %.1f to %.1f, strips B and C at %.1f, east from %.1f um" \
+  [expr {$strip_a_x - $core_left}] $strip_a_x $estimator_left $estimator_right $strip_b_x $east_left]
+puts $report [format "kernel channels         %.1f um" $channel]
+
+# rows cut by the keep-outs, which also bar global placement, and taps
+foreach keepout $keepouts {
+  clear_rows {*}$keepout
+  create_blockage -region $keepout
+}
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# power grid: rails on M1 and M2, straps on M5 and M6 that cross the memories and
+# meet their M4 pins, and an M8 and M9 mesh whose M9 straps are the supply pins;
+# M6 and M8 both run east to west, so M7 straps under the M9 ones join them
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch_m5_m6 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_m5_m6 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$mesh_pitch / 2 - 0.544}] -pitch $mesh_pitch -offset [expr {2.0 + ($mesh_width - 0.544) / 2}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# vias above M6 keep the deck's cut spacing only at these pitches
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+define_pdn_grid -name memories -macro -cells $macro_masters -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid memories -layers {M4 M5}
+pdngen
+
+# pins: stream in west, stream out east, AXI4-Lite, clocks and resets north over the
+# estimator band, scan south beside the strips
+proc port_names {pattern} {
+  set names {}
+  foreach port [get_ports $pattern] {
+    lappend names [get_full_name $port]
+  }
+  if {$names eq {}} {
+    error "no port matches $pattern"
+  }
+  return $names
+}
+
+set middle_x [snap [expr {($estimator_left + $estimator_right) / 2}] 0.048]
+place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list [expr {$middle_x - 0.96}] $die_height] -force_to_die_boundary
+place_pin -pin_name axil_clk -layer $pin_layer_vertical -location [list [expr {$middle_x + 0.96}] $die_height] -force_to_die_boundary
+set_io_pin_constraint -pin_names [port_names s_axis_*] -region left:*
+set_io_pin_constraint -pin_names [port_names m_axis_*] -region right:*
+set_io_pin_constraint -pin_names [concat [port_names s_axil_*] [port_names *_rst_n]] \
+  -region top:[format %.3f-%.3f [expr {$estimator_left + $pin_side_halo}] [expr {$estimator_right - $pin_side_halo}]]
+set_io_pin_constraint -pin_names [port_names scan_*] -region bottom:*
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+  -exclude bottom:[format %.3f-%.3f [expr {$strip_a_x - $pin_side_halo}] [expr {$east_left + $pin_side_halo}]]
+
+close $report
+
+write_db $build/floorplan.odb
+write_def $build/floorplan.def

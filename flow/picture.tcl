@@ -1,0 +1,25 @@
+source flow/settings.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# cells, memories and pins, without the power grid
+set options {}
+foreach {control value} {
+  Nets/Power false
+  Nets/Ground false
+  Layers/M6 false
+  Layers/M7 false
+  Layers/M8 false
+  Layers/M9 false
+  Layers/V5 false
+  Layers/V6 false
+  Layers/V7 false
+  Layers/V8 false
+} {
+  lappend options -display_option [list $control $value]
+}
+save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(PICTURE_PNG)

@@ -1,0 +1,156 @@
+source flow/settings.tcl
+set build $::env(BUILD_DIR)
+
+read_views
+read_db $build/floorplan.odb
+set_wire_values
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+proc term_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    return NULL
+  }
+  return [$iterm getNet]
+}
+
+proc connect {inst pin net} {
+  [$inst findITerm $pin] connect $net
+}
+
+# every flop becomes its scan twin, with its enable on the scan enable port; the
+# database cannot swap masters whose pins differ, so each flop is built anew
+set scan_enable [[$block findBTerm $scan_enable_port] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+  set twin [scan_twin [[$inst getMaster] getName]]
+  if {$twin eq ""} {
+    continue
+  }
+  set name [$inst getName]
+  set data [term_net $inst D]
+  set clock [term_net $inst CLK]
+  set output [term_net $inst QN]
+  $inst rename $name.plain
+  set scan_flop [odb::dbInst_create $block [$db findMaster $twin] $name]
+  connect $scan_flop D $data
+  connect $scan_flop CLK $clock
+  if {$output ne "NULL"} {
+    connect $scan_flop QN $output
+  }
+  connect $scan_flop SE $scan_enable
+  odb::dbInst_destroy $inst
+  incr swapped
+}
+global_connect
+puts "scan flops: $swapped"
+
+read_constraints
+
+# first placement, for the chains' order
+global_placement -skip_io -density 0.6
+
+# chains by clock, shared out by flop count
+set flops_of_clock [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
+  if {[llength $clocks] != 1} {
+    error "scan flop [$inst getName] has [llength $clocks] clocks"
+  }
+  dict lappend flops_of_clock [get_name [lindex $clocks 0]] $inst
+}
+set total 0
+dict for {clock flops} $flops_of_clock {
+  incr total [llength $flops]
+}
+set chains_of_clock [dict create]
+set given 0
+set largest ""
+dict for {clock flops} $flops_of_clock {
+  set count [expr {max(1, int(round($scan_chains * [llength $flops] / double($total))))}]
+  dict set chains_of_clock $clock $count
+  incr given $count
+  if {$largest eq "" || [llength $flops] > [llength [dict get $flops_of_clock $largest]]} {
+    set largest $clock
+  }
+}
+dict incr chains_of_clock $largest [expr {$scan_chains - $given}]
+
+proc x_of {inst} {
+  return [lindex [$inst getLocation] 0]
+}
+
+proc y_of {inst} {
+  return [lindex [$inst getLocation] 1]
+}
+
+proc by_x {a b} {
+  return [expr {[x_of $a] - [x_of $b]}]
+}
+
+proc by_y {a b} {
+  return [expr {[y_of $a] - [y_of $b]}]
+}
+
+# each clock's flops are cut into slices west to east, one a chain; a chain
+# climbs the west half of its slice and comes down the east half
+set chains {}
+dict for {clock flops} $flops_of_clock {
+  set count [dict get $chains_of_clock $clock]
+  set flops [lsort -command by_x $flops]
+  set size [expr {double([llength $flops]) / $count}]
+  for {set i 0} {$i < $count} {incr i} {
+    set slice [lrange $flops [expr {int(round($i * $size))}] [expr {int(round(($i + 1) * $size)) - 1}]]
+    set half [expr {[llength $slice] / 2}]
+    set chain [concat [lsort -command by_y [lrange $slice 0 [expr {$half - 1}]]] \
+                      [lsort -decreasing -command by_y [lrange $slice $half end]]]
+    # never end on a synchronizer's first stage
+    while {[string match $synchronizer_first_stages [[lindex $chain end] getName]]} {
+      set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
+    }
+    lappend chains $chain
+  }
+}
+
+# stitch: scan_in[i], the flops, scan_out[i]; the output's tie cell goes
+set index 0
+set report [open $build/reports/scan_chains.txt w]
+foreach chain [lsort -command {apply {{a b} {expr {[x_of [lindex $a 0]] - [x_of [lindex $b 0]]}}}} $chains] {
+  set previous [[$block findBTerm scan_in\[$index\]] getNet]
+  foreach flop $chain {
+    connect $flop SI $previous
+    set previous [term_net $flop QN]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block [$flop getName].scan]
+      connect $flop QN $previous
+    }
+  }
+  set out [$block findBTerm scan_out\[$index\]]
+  set tied [$out getNet]
+  foreach iterm [$tied getITerms] {
+    odb::dbInst_destroy [$iterm getInst]
+  }
+  $out connect $previous
+  odb::dbNet_destroy $tied
+  puts $report "chain $index: [llength $chain] flops, [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
+  incr index
+}
+close $report
+
+# scan pins follow their chains' ends
+foreach bterm [$block getBTerms] {
+  if {![string match scan_* [$bterm getName]]} {
+    foreach bpin [$bterm getBPins] {
+      $bpin setPlacementStatus FIRM
+    }
+  }
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+write_db $build/scan.odb
+write_def $build/scan.def

@@ -1,0 +1,129 @@
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+# threshold flavours; the first gives the flops and clock buffers
+set vts {L R SL}
+set cell_lefs {}
+foreach vt $vts {
+  lappend cell_lefs $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+# memories
+set macro_masters {fakeram7_2048x39 fakeram_256x128 fakeram7_128x64}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $lef_dir/$master.lef
+  lappend macro_libs $lib_dir/$master.lib
+}
+
+# liberty of one corner (SS or FF), every flavour
+proc cell_libraries {corner} {
+  global lib_dir vts
+  set files {}
+  foreach vt $vts {
+    foreach {group release} {INVBUF 220122.lib.gz SIMPLE 211120.lib.gz AO 211120.lib.gz OA 211120.lib.gz SEQ 220123.lib} {
+      lappend files $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_$release
+    }
+  }
+  return $files
+}
+
+# layout views of both corners; the memories have one view, used in both
+proc read_views {} {
+  global tech_lef cell_lefs macro_lefs macro_libs
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  define_corners slow fast
+  foreach library [concat [cell_libraries SS] $macro_libs] {
+    read_liberty -corner slow $library
+  }
+  foreach library [concat [cell_libraries FF] $macro_libs] {
+    read_liberty -corner fast $library
+  }
+}
+
+# wire values; the kit gives M8 and M9 no resistance
+proc set_wire_values {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_extraction_rules_file $platform_dir/rcx_patterns.rules
+}
+
+# constraints; any warning while they are read, such as a name that matches
+# nothing, stops the stage
+proc read_constraints {} {
+  tee -variable messages [list read_sdc $::env(SDC_FILE)]
+  set faults [regexp -all -inline -line {^.*WARNING STA-.*$} $messages]
+  if {$faults ne {}} {
+    error "the constraints read with [llength $faults] warnings:\n[join $faults \n]"
+  }
+}
+
+# cells kept out of synthesis and repair: DFFHQx4 has no scan twin, the smallest
+# drive strengths crowd the pins, and flops stay LVT
+set dont_use_cells {*DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
+
+# floorplan
+set target_utilization 0.52
+set least_utilization 0.515
+set aspect_ratio 1.6
+set least_core_rows 618
+set core_margin 1.08
+set macro_halo 2.0
+set pin_side_halo 10.0
+
+# logic bands west to east, as shares of the core width beside the strips
+set band_shares {west 36 estimator 120 east 50}
+
+# memories by role: master and instance name pattern
+set memory_roles {
+  column_accumulators fakeram7_128x64 *column_memory*
+  row_cache fakeram7_128x64 *row_memory*
+  level0_store fakeram7_2048x39 *level0_memory*
+  pyramid_store fakeram7_2048x39 *pyramid_memory*
+  glare_map fakeram7_2048x39 *map_memory*
+  kernels fakeram_256x128 *kernel_memory*
+}
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# power grid
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set strap_pitch_m5_m6 5.4
+set mesh_width 1.6
+set mesh_pitch 21.6
+
+# scan
+set scan_chains 16
+set scan_enable_port scan_en
+# a chain may pass a synchronizer's first stage but never ends on one
+set synchronizer_first_stages {*_reset.meta*}
+
+# scan twin of a flop master, or nothing
+proc scan_twin {master_name} {
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> drive flavour]} {
+    return SDFHx${drive}_ASAP7_75t_$flavour
+  }
+  return ""
+}
+
+# placement
+set place_density 0.6
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
