@@ -57,13 +57,15 @@ set_max_delay 909 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # scan chains out of use
+# scan_in reaches only the scan inputs of the chain heads, which take it only
+# while scan_en is high; chains of both clocks start there, so it is bounded
+# like an asynchronous input and not timed to one clock
 set scan_inputs [get_ports scan_in*]
-set_input_delay {*}$core 0 $scan_inputs
+set_max_delay 909 -ignore_clock_latency -from $scan_inputs
+# its value is never captured in this mode, so no hold applies
+set_false_path -hold -from $scan_inputs
 set scan_outputs [get_ports scan_out*]
 set_output_delay {*}$core 0 $scan_outputs
-# with scan_en low no scan flop takes its chain input, so scan_in feeds no
-# register here
-set_false_path -from $scan_inputs
 # the tester strobes scan_out only in shift mode, so the chain ends have no
 # functional budget
 set_false_path -to $scan_outputs
