@@ -55,7 +55,7 @@ proc top_level {range} {
 
 # the flow's settings
 set settings_problems {}
-foreach name {target_utilization least_utilization aspect_ratio least_core_rows macro_halo pin_side_halo signal_layers clock_layers} {
+foreach name {target_utilization least_utilization aspect_ratio least_core_rows macro_halo pin_side_halo signal_layers clock_layers scan_chains} {
   if {![info exists flow::$name]} {
     puts "FAIL settings: the flow's settings have no $name"
     exit 1
@@ -76,6 +76,9 @@ if {$flow::macro_halo < $least_halo} {
 if {$flow::pin_side_halo < $least_pin_side_halo} {
   lappend settings_problems "pin_side_halo is $flow::pin_side_halo um"
 }
+if {$flow::scan_chains != $scan_chains} {
+  lappend settings_problems "scan_chains is $flow::scan_chains"
+}
 if {$flow::aspect_ratio != $target_aspect} {
   lappend settings_problems "aspect_ratio is $flow::aspect_ratio"
 }
@@ -85,7 +88,7 @@ foreach name {signal_layers clock_layers} {
   }
 }
 verdict settings [expr {$settings_problems eq {}}] \
-  [expr {$settings_problems eq {} ? "utilization 0.52 (least 0.515), aspect 1.6, 618 rows, halos 2 and 10 um, signals $flow::signal_layers, clocks $flow::clock_layers" : [join $settings_problems {; }]}]
+  [expr {$settings_problems eq {} ? "utilization 0.52 (least 0.515), aspect 1.6, 618 rows, halos 2 and 10 um, 16 scan chains, signals $flow::signal_layers, clocks $flow::clock_layers" : [join $settings_problems {; }]}]
 
 # the layout
 if {![info exists ::env(FLOORPLAN_DEF)] || ![file exists $::env(FLOORPLAN_DEF)]} {
@@ -144,11 +147,12 @@ set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)
 verdict utilization [expr {$utilization >= $least_utilization}] \
   [format "%.2f %% (cells %.1f um2, memories %.1f um2)" [expr {100 * $utilization}] $cell_area $macro_area]
 
-# memories: fakeram pins lie on the west edge of the master, so R0 and MX face
-# west and MY and R180 face east
+# memories; a strip stands on the south or north core edge, and the core may be
+# taller than the strip where the cells need it
 set unplaced {}
 set badly_turned {}
 set short_strips {}
+set strip_gaps {}
 set strips 0
 foreach inst $macros {
   set name [$inst getName]
@@ -167,51 +171,118 @@ foreach inst $macros {
   set box [$inst getBBox]
   set gap_below [expr {[um [$box yMin]] - $core_bottom}]
   set gap_above [expr {$core_top - [um [$box yMax]]}]
-  if {$gap_below < 0 || $gap_above < 0 || $gap_below + $gap_above >= $flow::row_height} {
+  set inside [expr {[um [$box xMin]] >= $core_left && [um [$box xMax]] <= $core_right && $gap_below >= 0 && $gap_above >= 0}]
+  if {!$inside || min($gap_below, $gap_above) >= $flow::row_height} {
     lappend short_strips [format "%s spans %.3f to %.3f um" $name [um [$box yMin]] [um [$box yMax]]]
+  } else {
+    lappend strip_gaps [format %.2f [expr {max($gap_below, $gap_above)}]]
   }
 }
 verdict macros_placed [expr {$unplaced eq {} && [llength $macros] == 9}] \
   "[llength $macros] memories, [llength $unplaced] unplaced[expr {$unplaced eq {} ? {} : ": [listed $unplaced]"}]"
 verdict strip_orientation [expr {$strips == 3 && $badly_turned eq {}}] \
   "$strips strips of $strip_master, [expr {$badly_turned eq {} ? {all R0 or MY} : [listed $badly_turned]}]"
-verdict strip_height [expr {$strips == 3 && $short_strips eq {}}] \
-  [expr {$short_strips eq {} ? "every strip spans the core height to within one row" : [listed $short_strips]}]
+verdict strip_span [expr {$strips == 3 && $short_strips eq {}}] \
+  [expr {$short_strips eq {} ? "every strip stands inside the core on its south or north edge, with [join [lsort -unique $strip_gaps] { and }] um to the other" : [listed $short_strips]}]
 
-# keep-outs: no cell within the halo of a memory, or within the wider one on
-# its pin side; a side on the core edge needs none
+# keep-outs: the halo around each memory and the wider channel on its pin
+# side, clipped to the core
+set legal 1
+foreach cell $cells {
+  set box [$cell getBBox]
+  if {([$box xMin] - [$core xMin]) % round($flow::site_width * $dbu) != 0 || ([$box yMin] - [$core yMin]) % round($flow::row_height * $dbu) != 0} {
+    set legal 0
+    break
+  }
+}
+
+# fakeram pins lie on the west edge of the master, so R0 and MX face west
 proc pin_side {orientation} {
   return [expr {$orientation in {R0 MX} ? "west" : "east"}]
 }
 
-set intruders {}
+proc clipped {left bottom right top} {
+  list [expr {max($left, $::core_left)}] [expr {max($bottom, $::core_bottom)}] \
+    [expr {min($right, $::core_right)}] [expr {min($top, $::core_top)}]
+}
+
+set regions {}
 foreach inst $macros {
   set box [$inst getBBox]
-  set side [pin_side [$inst getOrient]]
-  set west [expr {$side eq "west" ? $least_pin_side_halo : $least_halo}]
-  set east [expr {$side eq "east" ? $least_pin_side_halo : $least_halo}]
-  set left [expr {max([um [$box xMin]] - $west, $core_left)}]
-  set right [expr {min([um [$box xMax]] + $east, $core_right)}]
-  set bottom [expr {max([um [$box yMin]] - $least_halo, $core_bottom)}]
-  set top [expr {min([um [$box yMax]] + $least_halo, $core_top)}]
-  set keepout($inst) [list $left $bottom $right $top]
-}
-foreach cell $cells {
-  set box [$cell getBBox]
   set x0 [um [$box xMin]]
   set y0 [um [$box yMin]]
   set x1 [um [$box xMax]]
   set y1 [um [$box yMax]]
-  foreach inst $macros {
-    lassign $keepout($inst) left bottom right top
-    if {$x0 < $right && $x1 > $left && $y0 < $top && $y1 > $bottom} {
-      lappend intruders "[$cell getName] by [$inst getName]"
-      break
-    }
+  lappend regions halo $inst [clipped [expr {$x0 - $least_halo}] [expr {$y0 - $least_halo}] \
+    [expr {$x1 + $least_halo}] [expr {$y1 + $least_halo}]]
+  if {[pin_side [$inst getOrient]] eq "west"} {
+    lappend regions channel $inst [clipped [expr {$x0 - $least_pin_side_halo}] [expr {$y0 - $least_halo}] $x0 [expr {$y1 + $least_halo}]]
+  } else {
+    lappend regions channel $inst [clipped $x1 [expr {$y0 - $least_halo}] [expr {$x1 + $least_pin_side_halo}] [expr {$y1 + $least_halo}]]
   }
 }
-verdict keepouts [expr {$intruders eq {}}] \
-  "[llength $intruders] cells within $least_halo um of a memory or $least_pin_side_halo um of its pin side[expr {$intruders eq {} ? {} : ": [listed $intruders]"}]"
+
+# a keep-out holds where no row reaches into it or a hard placement blockage
+# covers it
+set rows_boxes [lmap row [$block getRows] { $row getBBox }]
+set hard_boxes {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend hard_boxes [$blockage getBBox]
+  }
+}
+
+proc open_to_cells {region} {
+  lassign $region left bottom right top
+  foreach box $::hard_boxes {
+    if {[um [$box xMin]] <= $left && [um [$box yMin]] <= $bottom && [um [$box xMax]] >= $right && [um [$box yMax]] >= $top} {
+      return 0
+    }
+  }
+  foreach box $::rows_boxes {
+    if {[um [$box xMin]] < $right && [um [$box xMax]] > $left && [um [$box yMin]] < $top && [um [$box yMax]] > $bottom} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set open(halo) {}
+set open(channel) {}
+foreach {kind inst region} $regions {
+  lassign $region left bottom right top
+  if {$right > $left && $top > $bottom && [open_to_cells $region]} {
+    lappend open($kind) [$inst getName]
+  }
+}
+set openings [concat $open(halo) $open(channel)]
+verdict keepouts [expr {$openings eq {}}] \
+  "[llength $open(halo)] halos of $least_halo um and [llength $open(channel)] pin-side channels of $least_pin_side_halo um open to cells[expr {$openings eq {} ? {} : ": [listed [lsort -unique $openings]]"}]"
+
+# cells inside a keep-out, once the placement is legal
+if {$legal} {
+  set intruders(halo) {}
+  set intruders(channel) {}
+  foreach cell $cells {
+    set box [$cell getBBox]
+    set x0 [um [$box xMin]]
+    set y0 [um [$box yMin]]
+    set x1 [um [$box xMax]]
+    set y1 [um [$box yMax]]
+    foreach {kind inst region} $regions {
+      lassign $region left bottom right top
+      if {$x0 < $right && $x1 > $left && $y0 < $top && $y1 > $bottom} {
+        lappend intruders($kind) "[$cell getName] by [$inst getName]"
+        break
+      }
+    }
+  }
+  set intrusions [concat $intruders(halo) $intruders(channel)]
+  verdict keepout_cells [expr {$intrusions eq {}}] \
+    "[llength $intruders(halo)] cells within $least_halo um of a memory, [llength $intruders(channel)] within $least_pin_side_halo um of its pin side[expr {$intrusions eq {} ? {} : ": [listed $intrusions]"}]"
+} else {
+  puts "NOTE keepout_cells: the placement is not legal yet, so cells are judged only on a legal one"
+}
 
 # pins
 proc edge_of {box} {
