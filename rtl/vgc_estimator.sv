@@ -3,6 +3,7 @@ module vgc_estimator
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
 
   // work control
   input  logic start,
@@ -43,5 +44,268 @@ module vgc_estimator
   output logic [KERNEL_ADDR_BITS-1:0] kernel_addr,
   input  logic [3:0][KERNEL_WORD_BITS-1:0] kernel_rdata
 );
+
+  localparam int ENTRY_BITS = $clog2(RF_ENTRIES);
+
+  logic clear;
+  logic [3:0][GRID_X_BITS-1:0] level_width;
+  logic [3:0][GRID_Y_BITS-1:0] level_height;
+
+  logic build_start;
+  logic build_done;
+  logic build_level0_en;
+  logic [STORE_ADDR_BITS-1:0] build_level0_addr;
+  logic build_pyramid_en;
+  logic build_pyramid_we;
+  logic [STORE_ADDR_BITS-1:0] build_pyramid_addr;
+  logic [WORD_BITS-1:0] build_pyramid_wdata;
+
+  logic read_valid;
+  logic [LANES-1:0][ENTRY_BITS-1:0] read_entry;
+  logic [LANES-1:0][WORD_BITS-1:0] operand;
+  logic tap_row;
+  logic tap_first;
+
+  logic select_upsample;
+  logic [1:0] select_tap;
+  logic [LANES-1:0][2:0] lane_zone;
+  logic advance;
+  logic fill_valid;
+  logic [2:0] fill_zone;
+  logic [1:0] fill_level;
+  logic [LANES-1:0][3*COEF_BITS-1:0] coefficient;
+
+  logic row_start;
+  logic [1:0] row_level;
+  logic signed [7:0] row_y;
+  logic signed [7:0] row_x;
+  logic [1:0] row_slot;
+  logic loader_level0_en;
+  logic [STORE_ADDR_BITS-1:0] loader_level0_addr;
+  logic loader_pyramid_en;
+  logic loader_pyramid_next;
+  logic [STORE_ADDR_BITS-1:0] loader_pyramid_addr;
+  logic load_en;
+  logic [ENTRY_BITS-1:0] load_entry;
+  logic [WORD_BITS-1:0] load_data;
+
+  logic coarse_start;
+  logic [1:0] coarse_level;
+  logic [6:0] coarse_column;
+  logic [5:0] coarse_row;
+  logic [1:0] coarse_slot;
+  logic capture;
+  logic [1:0] capture_level;
+  logic [6:0] capture_column;
+  logic [5:0] capture_row;
+  logic recombine_busy;
+  logic recombine_pyramid_en;
+  logic recombine_pyramid_we;
+  logic [STORE_ADDR_BITS-1:0] recombine_pyramid_addr;
+  logic [WORD_BITS-1:0] recombine_pyramid_wdata;
+  logic coarse_en;
+  logic [ENTRY_BITS-1:0] coarse_entry;
+  logic [WORD_BITS-1:0] coarse_data;
+
+  logic [LANES-1:0][1:0][2:0][ACC_BITS-1:0] accumulator;
+
+  // abort acts as a reset of the control state
+  assign clear = rst | abort;
+
+  // level grids
+  assign level_width[0] = grid_width;
+  assign level_height[0] = grid_height;
+  for (genvar l = 1; l < 4; l++) begin : g_level
+    assign level_width[l] = (level_width[l-1] + 1'b1) >> 1;
+    assign level_height[l] = (level_height[l-1] + 1'b1) >> 1;
+  end
+
+  vgc_sequencer u_sequencer (
+    .clk(clk),
+    .rst(clear),
+    .start(start),
+    .busy(busy),
+    .done(done),
+    .level_width(level_width),
+    .level_height(level_height),
+    .frame_width(frame_width),
+    .frame_height(frame_height),
+    .zone_threshold(zone_threshold),
+    .build_start(build_start),
+    .build_done(build_done),
+    .read_valid(read_valid),
+    .read_entry(read_entry),
+    .tap_row(tap_row),
+    .tap_first(tap_first),
+    .select_upsample(select_upsample),
+    .select_tap(select_tap),
+    .lane_zone(lane_zone),
+    .advance(advance),
+    .fill_valid(fill_valid),
+    .fill_zone(fill_zone),
+    .fill_level(fill_level),
+    .kernel_en(kernel_en),
+    .kernel_addr(kernel_addr),
+    .row_start(row_start),
+    .row_level(row_level),
+    .row_y(row_y),
+    .row_x(row_x),
+    .row_slot(row_slot),
+    .coarse_start(coarse_start),
+    .coarse_level(coarse_level),
+    .coarse_column(coarse_column),
+    .coarse_row(coarse_row),
+    .coarse_slot(coarse_slot),
+    .capture(capture),
+    .capture_level(capture_level),
+    .capture_column(capture_column),
+    .capture_row(capture_row),
+    .recombine_busy(recombine_busy)
+  );
+
+  vgc_pyramid u_pyramid (
+    .clk(clk),
+    .rst(clear),
+    .start(build_start),
+    .done(build_done),
+    .level_width(level_width),
+    .level_height(level_height),
+    .level0_en(build_level0_en),
+    .level0_addr(build_level0_addr),
+    .level0_rdata(level0_rdata),
+    .pyramid_en(build_pyramid_en),
+    .pyramid_we(build_pyramid_we),
+    .pyramid_addr(build_pyramid_addr),
+    .pyramid_wdata(build_pyramid_wdata),
+    .pyramid_rdata(pyramid_rdata)
+  );
+
+  vgc_loader u_loader (
+    .clk(clk),
+    .rst(clear),
+    .row_start(row_start),
+    .row_level(row_level),
+    .row_y(row_y),
+    .row_x(row_x),
+    .row_slot(row_slot),
+    .level_width(level_width),
+    .level_height(level_height),
+    .level0_en(loader_level0_en),
+    .level0_addr(loader_level0_addr),
+    .level0_rdata(level0_rdata),
+    .pyramid_en(loader_pyramid_en),
+    .pyramid_next(loader_pyramid_next),
+    .pyramid_addr(loader_pyramid_addr),
+    .pyramid_rdata(pyramid_rdata),
+    .load_en(load_en),
+    .load_entry(load_entry),
+    .load_data(load_data)
+  );
+
+  vgc_regfile u_regfile (
+    .clk(clk),
+    .scan_en(scan_en),
+    .read_valid(read_valid),
+    .read_entry(read_entry),
+    .operand(operand),
+    .load_en(load_en),
+    .load_entry(load_entry),
+    .load_data(load_data),
+    .coarse_en(coarse_en),
+    .coarse_entry(coarse_entry),
+    .coarse_data(coarse_data)
+  );
+
+  vgc_coefbuf u_coefbuf (
+    .clk(clk),
+    .rst(clear),
+    .scan_en(scan_en),
+    .fill_valid(fill_valid),
+    .fill_zone(fill_zone),
+    .fill_level(fill_level),
+    .kernel_rdata(kernel_rdata),
+    .advance(advance),
+    .select_upsample(select_upsample),
+    .select_tap(select_tap),
+    .lane_zone(lane_zone),
+    .coefficient(coefficient)
+  );
+
+  for (genvar k = 0; k < LANES; k++) begin : g_lane
+    vgc_lane u_lane (
+      .clk(clk),
+      .rst(clear),
+      .scan_en(scan_en),
+      .tap_valid(read_valid),
+      .tap_row(tap_row),
+      .tap_first(tap_first),
+      .operand(operand[k]),
+      .coefficient(coefficient[k]),
+      .accumulator(accumulator[k])
+    );
+  end
+
+  vgc_recombine u_recombine (
+    .clk(clk),
+    .rst(clear),
+    .scan_en(scan_en),
+    .level_width(level_width),
+    .level_height(level_height),
+    .alpha(alpha),
+    .map_valid(map_valid),
+    .coarse_start(coarse_start),
+    .coarse_level(coarse_level),
+    .coarse_column(coarse_column),
+    .coarse_row(coarse_row),
+    .coarse_slot(coarse_slot),
+    .capture(capture),
+    .capture_level(capture_level),
+    .capture_column(capture_column),
+    .capture_row(capture_row),
+    .accumulator(accumulator),
+    .busy(recombine_busy),
+    .loader_pyramid_next(loader_pyramid_next),
+    .pyramid_en(recombine_pyramid_en),
+    .pyramid_we(recombine_pyramid_we),
+    .pyramid_addr(recombine_pyramid_addr),
+    .pyramid_wdata(recombine_pyramid_wdata),
+    .pyramid_rdata(pyramid_rdata),
+    .map_en(map_en),
+    .map_we(map_we),
+    .map_addr(map_addr),
+    .map_wdata(map_wdata),
+    .map_rdata(map_rdata),
+    .coarse_en(coarse_en),
+    .coarse_entry(coarse_entry),
+    .coarse_data(coarse_data)
+  );
+
+  // memory ports: the users of each port never meet in one cycle
+  assign level0_en = build_level0_en | loader_level0_en;
+  assign level0_addr = build_level0_en ? build_level0_addr : loader_level0_addr;
+
+  assign pyramid_en = build_pyramid_en | loader_pyramid_en | recombine_pyramid_en;
+  assign pyramid_we = build_pyramid_we | recombine_pyramid_we;
+
+  always_comb begin
+    if (build_pyramid_en) begin
+      pyramid_addr = build_pyramid_addr;
+      pyramid_wdata = build_pyramid_wdata;
+    end else if (loader_pyramid_en) begin
+      pyramid_addr = loader_pyramid_addr;
+      pyramid_wdata = recombine_pyramid_wdata;
+    end else begin
+      pyramid_addr = recombine_pyramid_addr;
+      pyramid_wdata = recombine_pyramid_wdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!clear) begin
+      assert (!(loader_pyramid_en && recombine_pyramid_en));
+      assert (!(build_pyramid_en && (loader_pyramid_en || recombine_pyramid_en)));
+      assert (!(build_level0_en && loader_level0_en));
+    end
+  end
 
 endmodule

@@ -1,0 +1,80 @@
+module vgc_regfile
+  import vgc_pkg::*;
+#(
+  localparam int ENTRY_BITS = $clog2(RF_ENTRIES)
+)
+(
+  input  logic clk,
+  input  logic scan_en,
+
+  // lane reads, addressed from the sequencer's address registers
+  input  logic read_valid,
+  input  logic [LANES-1:0][ENTRY_BITS-1:0] read_entry,
+  output logic [LANES-1:0][WORD_BITS-1:0] operand,
+
+  // loader port
+  input  logic load_en,
+  input  logic [ENTRY_BITS-1:0] load_entry,
+  input  logic [WORD_BITS-1:0] load_data,
+
+  // recombination port
+  input  logic coarse_en,
+  input  logic [ENTRY_BITS-1:0] coarse_entry,
+  input  logic [WORD_BITS-1:0] coarse_data
+);
+
+  logic [WORD_BITS-1:0] entry [RF_ENTRIES];
+
+  // entries
+  for (genvar e = 0; e < RF_ENTRIES; e++) begin : g_entry
+    logic load_hit;
+    logic coarse_hit;
+    logic entry_clk;
+
+    assign load_hit = load_en & (load_entry == ENTRY_BITS'(e));
+    assign coarse_hit = coarse_en & (coarse_entry == ENTRY_BITS'(e));
+
+    vgc_clock_gate u_gate (
+      .clk(clk),
+      .enable(load_hit | coarse_hit),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (coarse_hit) begin
+        entry[e] <= coarse_data;
+      end else begin
+        entry[e] <= load_data;
+      end
+    end
+  end
+
+  // read ports with recombination bypass
+  for (genvar k = 0; k < LANES; k++) begin : g_read
+    logic bypass;
+
+    assign bypass = coarse_en & (coarse_entry == read_entry[k]);
+
+    always_ff @(posedge clk) begin
+      if (bypass) begin
+        operand[k] <= coarse_data;
+      end else begin
+        operand[k] <= entry[read_entry[k]];
+      end
+    end
+  end
+
+  // write ordering guaranteed by the sequencer
+  always_ff @(posedge clk) begin
+    if (load_en && coarse_en) begin
+      assert (load_entry != coarse_entry);
+    end
+    for (int k = 0; k < LANES; k++) begin
+      if (load_en && read_valid) begin
+        assert (load_entry != read_entry[k]);
+      end
+    end
+  end
+
+endmodule
