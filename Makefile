@@ -16,7 +16,7 @@ export SYNTH_THREADS := $(THREADS)
 include tools/tools.mk
 -include tools/simulation.mk
 
-.PHONY: all synth floorplan scan global_place place ci-place check picture \
+.PHONY: all synth floorplan scan global_place place ci-place check test-check picture \
         cts route final signoff views clean FORCE
 .DELETE_ON_ERROR:
 
@@ -83,6 +83,35 @@ ci-place: $(BUILD)/global_place.odb
 
 check: $(BUILD)/place.odb
 	$(call run_stage,check,env CHECK_DB=$(BUILD)/place.odb $(router_run) flow/check.tcl)
+
+# the checks pass the design as built, and reject a broken database or broken
+# constraints, each for its own fault
+check_cases = memory_overlap:overlap memory_turned:stands.MX supply_open:supply.pin \
+  sdc_unmatched:no_such_port sdc_unconstrained:m_axis_tvalid
+
+test-check: $(BUILD)/global_place.odb
+	@mkdir -p $(BUILD)/cases
+	@env CHECK_DB=$(BUILD)/global_place.odb $(router_run) flow/check.tcl > $(BUILD)/cases/as_built.log 2>&1 \
+	  || { echo "as built: the checks fail, see $(BUILD)/cases/as_built.log"; exit 1; }
+	@for entry in $(check_cases); do \
+	  case=$${entry%%:*}; fault=$$(echo $${entry#*:} | tr . ' '); \
+	  db=$(BUILD)/global_place.odb; sdc=$(SDC_FILE); log=$(BUILD)/cases/$$case.log; \
+	  case $$case in \
+	    sdc_unmatched) sdc=$(BUILD)/cases/$$case.sdc; \
+	      { cat $(SDC_FILE); echo 'set_false_path -from [get_ports no_such_port]'; } > $$sdc ;; \
+	    sdc_unconstrained) sdc=$(BUILD)/cases/$$case.sdc; \
+	      { cat $(SDC_FILE); echo 'unset_output_delay -clock core_clk [get_ports m_axis_tvalid]'; } > $$sdc ;; \
+	    *) db=$(BUILD)/cases/$$case.odb; \
+	      env CHECK_DB=$(BUILD)/global_place.odb CHECK_CASE=$$case CASE_DB=$$db \
+	        $(router_run) flow/check_cases.tcl > $(BUILD)/cases/$$case.make.log 2>&1 \
+	        || { echo "$$case: the broken database was not made"; exit 1; } ;; \
+	  esac; \
+	  if env CHECK_DB=$$db SDC_FILE=$$sdc $(router_run) flow/check.tcl > $$log 2>&1; then \
+	    echo "$$case: the checks passed a broken design"; exit 1; \
+	  fi; \
+	  grep -q "$$fault" $$log || { echo "$$case: no fault '$$fault' in $$log"; exit 1; }; \
+	  echo "$$case: rejected for $$fault"; \
+	done
 
 # layout picture, drawn from the DEF by the open tool
 picture: $(BUILD)/place.png
