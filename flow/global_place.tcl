@@ -6,7 +6,7 @@ read_db $build/scan.odb
 read_constraints
 set_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use $dont_use_cells
+set_dont_use $repair_dont_use_cells
 
 global_placement -timing_driven -density $place_density
 

@@ -7,7 +7,7 @@ read_db $build/global_place.odb
 read_constraints
 set_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use $dont_use_cells
+set_dont_use $repair_dont_use_cells
 estimate_parasitics -placement
 
 # ports, then slew, load and fanout; scan_en is held by case analysis in this
@@ -33,6 +33,37 @@ foreach report {
   {report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew capacitance fanout}}
 } {
   tee -append -file $reports/place_timing.txt $report
+}
+
+# cells by kind and flavour; SLVT may take at most 35% of the cells
+set count [dict create cells 0 area 0.0 scan_flops 0 clock_gates 0 L 0 R 0 SL 0]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  dict incr count cells
+  dict set count area [expr {[dict get $count area] + [$master getWidth] * [$master getHeight] / 1e6}]
+  if {[string match SDF* [$master getName]]} {
+    dict incr count scan_flops
+  }
+  if {[string match ICG* [$master getName]]} {
+    dict incr count clock_gates
+  }
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
+    dict incr count $flavour
+  }
+}
+set report [open $reports/place_cells.txt w]
+puts $report [format "cells        %7d, %.1f um2" [dict get $count cells] [dict get $count area]]
+puts $report [format "scan flops   %7d" [dict get $count scan_flops]]
+puts $report [format "clock gates  %7d" [dict get $count clock_gates]]
+foreach flavour {L R SL} {
+  puts $report [format "%-12s %7d  %5.1f %%" $flavour [dict get $count $flavour] [expr {100.0 * [dict get $count $flavour] / [dict get $count cells]}]]
+}
+close $report
+if {[dict get $count SL] > 0.35 * [dict get $count cells]} {
+  error "SLVT cells are [dict get $count SL] of [dict get $count cells], over 35%"
 }
 
 write_db $build/place.odb

@@ -70,9 +70,13 @@ proc read_constraints {} {
   }
 }
 
-# cells kept out of synthesis and repair: DFFHQx4 has no scan twin, the smallest
-# drive strengths crowd the pins, and flops stay LVT
+# cells kept out of synthesis: DFFHQx4 has no scan twin, the smallest drive
+# strengths crowd the pins, scan flops and clock gates come by other ways, and
+# flops stay LVT
 set dont_use_cells {*DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
+
+# repairs may size the scan flops, in LVT only
+set repair_dont_use_cells {*DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* ICG* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL}
 
 # floorplan
 set target_utilization 0.52
