@@ -79,10 +79,10 @@ $(foreach file,synth.v floorplan.odb scan.odb global_place.odb place.odb cts.odb
 
 # the flow as CI runs it: through global placement, then the constraints, memories and supplies
 ci-place: $(BUILD)/global_place.odb
-	$(call run_stage,check,env CHECK_DB=$(BUILD)/global_place.odb $(router_run) flow/check.tcl)
+	$(call run_stage,check,env CHECK_DB=$(BUILD)/global_place.odb CHECK_LEGAL=0 $(router_run) flow/check.tcl)
 
 check: $(BUILD)/place.odb
-	$(call run_stage,check,env CHECK_DB=$(BUILD)/place.odb $(router_run) flow/check.tcl)
+	$(call run_stage,check,env CHECK_DB=$(BUILD)/place.odb CHECK_LEGAL=1 $(router_run) flow/check.tcl)
 
 # the checks pass the design as built, and reject a broken database or broken
 # constraints, each for its own fault
@@ -91,7 +91,7 @@ check_cases = memory_overlap:overlap memory_turned:stands.MX supply_open:supply.
 
 test-check: $(BUILD)/global_place.odb
 	@mkdir -p $(BUILD)/cases
-	@env CHECK_DB=$(BUILD)/global_place.odb $(router_run) flow/check.tcl > $(BUILD)/cases/as_built.log 2>&1 \
+	@env CHECK_DB=$(BUILD)/global_place.odb CHECK_LEGAL=0 $(router_run) flow/check.tcl > $(BUILD)/cases/as_built.log 2>&1 \
 	  || { echo "as built: the checks fail, see $(BUILD)/cases/as_built.log"; exit 1; }
 	@for entry in $(check_cases); do \
 	  case=$${entry%%:*}; fault=$$(echo $${entry#*:} | tr . ' '); \
@@ -106,7 +106,7 @@ test-check: $(BUILD)/global_place.odb
 	        $(router_run) flow/check_cases.tcl > $(BUILD)/cases/$$case.make.log 2>&1 \
 	        || { echo "$$case: the broken database was not made"; exit 1; } ;; \
 	  esac; \
-	  if env CHECK_DB=$$db SDC_FILE=$$sdc $(router_run) flow/check.tcl > $$log 2>&1; then \
+	  if env CHECK_DB=$$db CHECK_LEGAL=0 SDC_FILE=$$sdc $(router_run) flow/check.tcl > $$log 2>&1; then \
 	    echo "$$case: the checks passed a broken design"; exit 1; \
 	  fi; \
 	  grep -q "$$fault" $$log || { echo "$$case: no fault '$$fault' in $$log"; exit 1; }; \

@@ -72,9 +72,11 @@ foreach inst [$block getInsts] {
 if {$open_supplies > 0} {
   lappend faults "$open_supplies supply pins are open"
 }
-# the rails meet the cells only once they are legal, so the grid alone is checked here
+# the rails meet the cells only once they are legal, so before that the grid alone
+# is checked
+set grid_options [expr {$::env(CHECK_LEGAL) ? {} : {-floorplanning}}]
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net -floorplanning} message]} {
+  if {[catch {check_power_grid -net $net {*}$grid_options} message]} {
     lappend faults "the $net grid is not whole: $message"
   }
 }
