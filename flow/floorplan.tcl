@@ -127,6 +127,7 @@ proc place_memory {name x y orientation} {
 
 # the row cutter takes one halo for all sides, so the rows are cut here, on the
 # site grid, before the taps go in
+set row_pieces 0
 proc clear_rows {left bottom right top} {
   lassign [list [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]] left bottom right top
   foreach row [$::block getRows] {
@@ -144,10 +145,10 @@ proc clear_rows {left bottom right top} {
     set after [expr {min($count, ($right - $x + $step - 1) / $step)}]
     odb::dbRow_destroy $row
     if {$before > 0} {
-      odb::dbRow_create $::block ${name}_w $site $x $y $orientation HORIZONTAL $before $step
+      odb::dbRow_create $::block ${name}_[incr ::row_pieces] $site $x $y $orientation HORIZONTAL $before $step
     }
     if {$after < $count} {
-      odb::dbRow_create $::block ${name}_e $site [expr {$x + $after * $step}] $y $orientation HORIZONTAL [expr {$count - $after}] $step
+      odb::dbRow_create $::block ${name}_[incr ::row_pieces] $site [expr {$x + $after * $step}] $y $orientation HORIZONTAL [expr {$count - $after}] $step
     }
   }
 }
@@ -181,17 +182,18 @@ place_memory [one_memory pyramid_store] $strip_b_x $core_bottom R0
 place_memory [one_memory glare_map] $strip_c_x $core_bottom MY
 
 # kernel memories along the south edge of the estimator band, two back-to-back pairs
-# with pins outward, and the three channels between them shared out evenly
+# with pins outward; the outer pins share the strips' pin channels, and the middle
+# channel is wide enough for logic between the two pin sides
 set kernels [memory kernels]
 if {[llength $kernels] != 4} {
   error "expected four kernel memories, found [llength $kernels]"
 }
 lassign [master_size fakeram_256x128] kernel_width kernel_height
-set channel [expr {($estimator_right - $estimator_left - 4 * $kernel_width) / 3}]
-set x [snap [expr {$estimator_left + $channel}] $site_width]
+set x [snap [expr {$estimator_left + $pin_side_halo}] $site_width]
 place_memory [lindex $kernels 0] $x $core_bottom R0
 place_memory [lindex $kernels 1] [expr {$x + $kernel_width}] $core_bottom MY
-set x [snap [expr {$estimator_right - $channel - 2 * $kernel_width}] $site_width]
+set x [snap [expr {$estimator_right - $pin_side_halo - 2 * $kernel_width}] $site_width]
+set channel [expr {$x - $estimator_left - $pin_side_halo - 2 * $kernel_width}]
 place_memory [lindex $kernels 2] $x $core_bottom R0
 place_memory [lindex $kernels 3] [expr {$x + $kernel_width}] $core_bottom MY
 
@@ -204,7 +206,7 @@ place_memory [one_memory row_cache] [snap [expr {$east_left + ($core_right - $ea
 
 puts $report [format "bands                   west %.1f, strip A at %.1f, estimator %.1f to %.1f, strips B and C at %.1f, east from %.1f um" \
   [expr {$strip_a_x - $core_left}] $strip_a_x $estimator_left $estimator_right $strip_b_x $east_left]
-puts $report [format "kernel channels         %.1f um" $channel]
+puts $report [format "kernel middle channel   %.1f um" $channel]
 
 # rows cut by the keep-outs, which also bar global placement, and taps
 foreach keepout $keepouts {
