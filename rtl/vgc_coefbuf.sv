@@ -31,7 +31,7 @@ module vgc_coefbuf
   logic [KERNEL_WORD_BITS-1:0] fill_word;
   logic [ZONES-1:0][3:0][TAP_BITS-1:0] next_word;
   logic [ZONES-1:0][3:0][TAP_BITS-1:0] current_word;
-  logic [ZONES-1:0][TAP_BITS-1:0] zone_tap;
+  logic [7:0][TAP_BITS-1:0] zone_tap;
   logic [COEF_BITS-1:0] weight;
 
   // read tags follow the two-cycle memory latency
@@ -80,6 +80,10 @@ module vgc_coefbuf
     end
 
     assign zone_tap[z] = current_word[z][select_tap];
+  end
+
+  for (genvar z = ZONES; z < 8; z++) begin : g_unused_zone
+    assign zone_tap[z] = '0;
   end
 
   // upsample weights

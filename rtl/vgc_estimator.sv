@@ -48,8 +48,17 @@ module vgc_estimator
   localparam int ENTRY_BITS = $clog2(RF_ENTRIES);
 
   logic clear;
+  logic take_config;
+  logic config_clk;
+  logic [3:0][GRID_X_BITS-1:0] start_width;
+  logic [3:0][GRID_Y_BITS-1:0] start_height;
   logic [3:0][GRID_X_BITS-1:0] level_width;
   logic [3:0][GRID_Y_BITS-1:0] level_height;
+  logic [WIDTH_BITS-1:0] work_frame_width;
+  logic [HEIGHT_BITS-1:0] work_frame_height;
+  logic [3:0][THRESHOLD_BITS-1:0] work_threshold;
+  logic [7:0] work_alpha;
+  logic work_map_valid;
 
   logic build_start;
   logic build_done;
@@ -112,12 +121,31 @@ module vgc_estimator
   // abort acts as a reset of the control state
   assign clear = rst | abort;
 
-  // level grids
-  assign level_width[0] = grid_width;
-  assign level_height[0] = grid_height;
+  // configuration taken at start, so that no path starts outside the unit
+  assign take_config = start & ~busy;
+
+  vgc_clock_gate u_config_gate (
+    .clk(clk),
+    .enable(take_config),
+    .test_enable(scan_en),
+    .gated_clk(config_clk)
+  );
+
+  assign start_width[0] = grid_width;
+  assign start_height[0] = grid_height;
   for (genvar l = 1; l < 4; l++) begin : g_level
-    assign level_width[l] = (level_width[l-1] + 1'b1) >> 1;
-    assign level_height[l] = (level_height[l-1] + 1'b1) >> 1;
+    assign start_width[l] = (start_width[l-1] + 1'b1) >> 1;
+    assign start_height[l] = (start_height[l-1] + 1'b1) >> 1;
+  end
+
+  always_ff @(posedge config_clk) begin
+    level_width <= start_width;
+    level_height <= start_height;
+    work_frame_width <= frame_width;
+    work_frame_height <= frame_height;
+    work_threshold <= zone_threshold;
+    work_alpha <= alpha;
+    work_map_valid <= map_valid;
   end
 
   vgc_sequencer u_sequencer (
@@ -128,9 +156,9 @@ module vgc_estimator
     .done(done),
     .level_width(level_width),
     .level_height(level_height),
-    .frame_width(frame_width),
-    .frame_height(frame_height),
-    .zone_threshold(zone_threshold),
+    .frame_width(work_frame_width),
+    .frame_height(work_frame_height),
+    .zone_threshold(work_threshold),
     .build_start(build_start),
     .build_done(build_done),
     .read_valid(read_valid),
@@ -251,8 +279,8 @@ module vgc_estimator
     .scan_en(scan_en),
     .level_width(level_width),
     .level_height(level_height),
-    .alpha(alpha),
-    .map_valid(map_valid),
+    .alpha(work_alpha),
+    .map_valid(work_map_valid),
     .coarse_start(coarse_start),
     .coarse_level(coarse_level),
     .coarse_column(coarse_column),

@@ -1,6 +1,9 @@
 module vgc_lane
   import vgc_pkg::*;
 #(
+  localparam int LOW_BITS = 4,
+  localparam int MIDDLE_BITS = 3,
+  localparam int HIGH_BITS = COEF_BITS - LOW_BITS - MIDDLE_BITS,
   localparam int PRODUCT_BITS = VALUE_BITS + COEF_BITS
 )
 (
@@ -23,33 +26,56 @@ module vgc_lane
   logic operand_valid;
   logic operand_row;
   logic operand_first;
+  logic partial_valid;
+  logic partial_row;
+  logic partial_first;
   logic product_valid;
   logic product_row;
-  logic product_first;
+  logic [2:0] product_first;
+  logic [2:0][VALUE_BITS+LOW_BITS-1:0] low_product;
+  logic [2:0][VALUE_BITS+MIDDLE_BITS-1:0] middle_product;
+  logic [2:0][VALUE_BITS+HIGH_BITS-1:0] high_product;
   logic [2:0][PRODUCT_BITS-1:0] product;
 
-  // control alongside the operand register
+  // control alongside the operand register; the first-tap flag is kept
+  // once for each channel, since it selects all 32 accumulator bits
   always_ff @(posedge clk) begin
     if (rst) begin
       operand_valid <= 1'b0;
+      partial_valid <= 1'b0;
       product_valid <= 1'b0;
     end else begin
       operand_valid <= tap_valid;
-      product_valid <= operand_valid;
+      partial_valid <= operand_valid;
+      product_valid <= partial_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     operand_row <= tap_row;
     operand_first <= tap_first;
-    product_row <= operand_row;
-    product_first <= operand_first;
+    partial_row <= operand_row;
+    partial_first <= operand_first;
+    product_row <= partial_row;
+    product_first <= {3{partial_first}};
   end
 
-  // multipliers
+  // multipliers in two stages: partial products of three slices of the
+  // coefficient, then their sum
   for (genvar c = 0; c < 3; c++) begin : g_multiply
+    logic [VALUE_BITS-1:0] value;
+    logic [COEF_BITS-1:0] weight;
+
+    assign value = operand[c*VALUE_BITS +: VALUE_BITS];
+    assign weight = coefficient[c*COEF_BITS +: COEF_BITS];
+
     always_ff @(posedge clk) begin
-      product[c] <= operand[c*VALUE_BITS +: VALUE_BITS] * coefficient[c*COEF_BITS +: COEF_BITS];
+      low_product[c] <= value * weight[LOW_BITS-1:0];
+      middle_product[c] <= value * weight[LOW_BITS+MIDDLE_BITS-1:LOW_BITS];
+      high_product[c] <= value * weight[COEF_BITS-1:LOW_BITS+MIDDLE_BITS];
+      product[c] <= PRODUCT_BITS'(low_product[c])
+                  + (PRODUCT_BITS'(middle_product[c]) << LOW_BITS)
+                  + (PRODUCT_BITS'(high_product[c]) << (LOW_BITS + MIDDLE_BITS));
     end
   end
 
@@ -65,12 +91,12 @@ module vgc_lane
     );
 
     for (genvar c = 0; c < 3; c++) begin : g_channel
+      logic [ACC_BITS-1:0] base;
+
+      assign base = product_first[c] ? '0 : accumulator[h][c];
+
       always_ff @(posedge row_clk) begin
-        if (product_first) begin
-          accumulator[h][c] <= ACC_BITS'(product[c]);
-        end else begin
-          accumulator[h][c] <= accumulator[h][c] + ACC_BITS'(product[c]);
-        end
+        accumulator[h][c] <= base + ACC_BITS'(product[c]);
       end
     end
   end

@@ -61,6 +61,8 @@ module vgc_pyramid
   logic [2:0][1:0] tag_count;
   logic [WORD_BITS-1:0] data;
   logic [2:0][SUM_WIDTH-1:0] sum;
+  logic [2:0][SUM_WIDTH-1:0] final_sum;
+  logic [1:0] final_count;
   logic [WORD_BITS-1:0] average;
 
   // level 1 reads the level-0 store, so its write shares a slot with a read
@@ -205,7 +207,7 @@ module vgc_pyramid
 
   assign data = tag_level0[2] ? level0_rdata : pyramid_rdata;
 
-  // sums and the rounded mean of 1, 2 or 4 values
+  // sums, and the rounded mean of 1, 2 or 4 values as it is written
   for (genvar c = 0; c < 3; c++) begin : g_channel
     logic [SUM_WIDTH-1:0] addend;
     logic [SUM_WIDTH-1:0] total;
@@ -218,12 +220,22 @@ module vgc_pyramid
         sum[c] <= total;
       end
       if (tag_valid[2] && tag_final[2]) begin
-        case (tag_count[2])
-          2'b11: average[c*VALUE_BITS +: VALUE_BITS] <= VALUE_BITS'((total + SUM_WIDTH'(2)) >> 2);
-          2'b00: average[c*VALUE_BITS +: VALUE_BITS] <= VALUE_BITS'(total);
-          default: average[c*VALUE_BITS +: VALUE_BITS] <= VALUE_BITS'((total + SUM_WIDTH'(1)) >> 1);
-        endcase
+        final_sum[c] <= total;
       end
+    end
+
+    always_comb begin
+      case (final_count)
+        2'b11: average[c*VALUE_BITS +: VALUE_BITS] = VALUE_BITS'((final_sum[c] + SUM_WIDTH'(2)) >> 2);
+        2'b00: average[c*VALUE_BITS +: VALUE_BITS] = VALUE_BITS'(final_sum[c]);
+        default: average[c*VALUE_BITS +: VALUE_BITS] = VALUE_BITS'((final_sum[c] + SUM_WIDTH'(1)) >> 1);
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_valid[2] && tag_final[2]) begin
+      final_count <= tag_count[2];
     end
   end
 

@@ -58,6 +58,7 @@ module vgc_recombine
     BLEND_WAIT,
     BLEND_READY,
     BLEND_DIFFERENCE,
+    BLEND_SCALE,
     BLEND_STEP
   } blend_state_t;
 
@@ -109,6 +110,8 @@ module vgc_recombine
   logic [2:0] difference_negative;
   logic [2:0][VALUE_BITS-1:0] difference_magnitude;
   logic [2:0][VALUE_BITS-1:0] blend_map;
+  logic [2:0][VALUE_BITS+3:0] step_low;
+  logic [2:0][VALUE_BITS+3:0] step_high;
   logic [2:0][VALUE_BITS+7:0] step_scaled;
   logic [WORD_BITS-1:0] blend_word;
   logic map_read_next;
@@ -329,6 +332,9 @@ module vgc_recombine
           blend_state <= BLEND_DIFFERENCE;
         end
         BLEND_DIFFERENCE: begin
+          blend_state <= BLEND_SCALE;
+        end
+        BLEND_SCALE: begin
           blend_state <= BLEND_STEP;
         end
         default: begin
@@ -350,7 +356,7 @@ module vgc_recombine
   assign map_write_next = (pending & (result_level == 2'd0) & (blend_state == BLEND_SELECT) & output_inside & ~map_valid)
                         | (blend_state == BLEND_STEP);
 
-  // difference, scaled step, new value: one stage each
+  // difference, two partial products, scaled step, new value: one stage each
   for (genvar c = 0; c < 3; c++) begin : g_blend
     logic [VALUE_BITS-1:0] result_value;
     logic [VALUE_BITS-1:0] map_value;
@@ -371,7 +377,11 @@ module vgc_recombine
         end
       end
       if (blend_state == BLEND_DIFFERENCE) begin
-        step_scaled[c] <= difference_magnitude[c] * alpha + (VALUE_BITS+8)'(255);
+        step_low[c] <= difference_magnitude[c] * alpha[3:0];
+        step_high[c] <= difference_magnitude[c] * alpha[7:4];
+      end
+      if (blend_state == BLEND_SCALE) begin
+        step_scaled[c] <= (VALUE_BITS+8)'(step_low[c]) + ((VALUE_BITS+8)'(step_high[c]) << 4) + (VALUE_BITS+8)'(255);
       end
     end
 

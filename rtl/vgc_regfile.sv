@@ -53,14 +53,25 @@ module vgc_regfile
   // read ports with recombination bypass
   for (genvar k = 0; k < LANES; k++) begin : g_read
     logic bypass;
+    logic [WORD_BITS-1:0] selected;
 
     assign bypass = coarse_en & (coarse_entry == read_entry[k]);
+
+    // one-hot selection reads zero past the last entry
+    always_comb begin
+      selected = '0;
+      for (int e = 0; e < RF_ENTRIES; e++) begin
+        if (read_entry[k] == ENTRY_BITS'(e)) begin
+          selected = selected | entry[e];
+        end
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (bypass) begin
         operand[k] <= coarse_data;
       end else begin
-        operand[k] <= entry[read_entry[k]];
+        operand[k] <= selected;
       end
     end
   end

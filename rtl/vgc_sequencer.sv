@@ -75,6 +75,7 @@ module vgc_sequencer
   localparam int PERIOD_SHARED = KERNEL_CYCLES + GAP + UPSAMPLE_CYCLES;
   localparam int PERIOD_COARSEST = 341;
   localparam int VIRTUAL_START = 290;
+  localparam int CAPTURE_TICK = 3;
   localparam int TICK_BITS = 9;
 
   typedef enum logic [2:0] {
@@ -139,13 +140,17 @@ module vgc_sequencer
   logic [6:0] zone_column;
   logic [5:0] zone_row;
   logic zone_inside;
-  logic [3:0] zone_inside_pipe;
-  logic [3:0] zone_line_pipe;
-  logic [3:0][LANE_BITS-1:0] zone_lane_pipe;
+  logic [7:0] zone_request_tag;
+  logic [7:0] zone_result_tag;
+  logic zone_result_inside;
+  logic zone_result_line;
+  logic [LANE_BITS-1:0] zone_result_lane;
   logic zone_valid;
   logic [2:0] zone_value;
 
   // kernel reads
+  logic [7:0] current_present_padded;
+  logic [7:0] next_present_padded;
   logic current_read;
   logic next_read;
   logic [2:0] read_zone;
@@ -225,7 +230,7 @@ module vgc_sequencer
           end
         end
         DRAIN: begin
-          if (tick >= TICK_BITS'(4) && !recombine_busy) begin
+          if (tick > TICK_BITS'(CAPTURE_TICK + 1) && !recombine_busy) begin
             state <= FINISH;
           end
         end
@@ -401,13 +406,15 @@ module vgc_sequencer
   // kernel words: for each word of four taps, one read for each zone of
   // the tile, issued during the word before; the next tile's first words
   // come at the end of this one
+  assign current_present_padded = 8'(current_present);
+  assign next_present_padded = 8'(next_present);
   assign read_zone = tick[2:0];
   assign read_word = tick[8:3] + 6'd1;
   assign next_read_zone = 3'(tick - (period - TICK_BITS'(8)));
   assign current_read = kernel_phase && (tick < TICK_BITS'(8 * (ZONE_WORDS - 1)))
-                      && (read_zone < 3'(ZONES)) && current_present[read_zone];
+                      && current_present_padded[read_zone];
   assign next_read = (state == TILES) && next_valid && (tick >= period - TICK_BITS'(8))
-                   && (tick < period - TICK_BITS'(3)) && next_present[next_read_zone];
+                   && (tick < period - TICK_BITS'(3)) && next_present_padded[next_read_zone];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -479,7 +486,7 @@ module vgc_sequencer
       capture <= 1'b0;
     end else begin
       coarse_start <= (state == TILES) && current_valid && (current_level != 2'd3) && (tick == coarse_tick);
-      capture <= ((state == TILES) || (state == DRAIN)) && previous_valid && (tick == TICK_BITS'(2));
+      capture <= ((state == TILES) || (state == DRAIN)) && previous_valid && (tick == TICK_BITS'(CAPTURE_TICK));
     end
   end
 
@@ -523,10 +530,13 @@ module vgc_sequencer
   assign zone_row = next_row + 6'(zone_line);
   assign zone_inside = (zone_column < 7'(level_width[next_level])) && (zone_row < level_height[next_level]);
 
+  assign zone_request_tag = 8'({zone_inside, zone_line, zone_lane});
+
   vgc_zone u_zone (
     .clk(clk),
     .rst(rst),
     .request(zone_request),
+    .request_tag(zone_request_tag),
     .level(next_level),
     .column(zone_column),
     .row(zone_row),
@@ -534,31 +544,30 @@ module vgc_sequencer
     .frame_height(frame_height),
     .zone_threshold(zone_threshold),
     .result_valid(zone_valid),
+    .result_tag(zone_result_tag),
     .zone(zone_value)
   );
 
-  always_ff @(posedge clk) begin
-    zone_inside_pipe <= {zone_inside_pipe[2:0], zone_inside};
-    zone_line_pipe <= {zone_line_pipe[2:0], zone_line};
-    zone_lane_pipe <= {zone_lane_pipe[2:0], zone_lane};
-  end
+  assign zone_result_inside = zone_result_tag[LANE_BITS+1];
+  assign zone_result_line = zone_result_tag[LANE_BITS];
+  assign zone_result_lane = zone_result_tag[LANE_BITS-1:0];
 
   // outputs outside the grid take the zone of the tile's first output,
   // so they add no kernel reads
   always_ff @(posedge clk) begin
     if (state == BUILD || switch_tile) begin
       next_present <= '0;
-    end else if (zone_valid && zone_inside_pipe[3]) begin
+    end else if (zone_valid && zone_result_inside) begin
       next_present[zone_value] <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (zone_valid) begin
-      if (zone_inside_pipe[3]) begin
-        next_zone[zone_line_pipe[3]][zone_lane_pipe[3]] <= zone_value;
+      if (zone_result_inside) begin
+        next_zone[zone_result_line][zone_result_lane] <= zone_value;
       end else begin
-        next_zone[zone_line_pipe[3]][zone_lane_pipe[3]] <= next_zone[0][0];
+        next_zone[zone_result_line][zone_result_lane] <= next_zone[0][0];
       end
     end
   end
