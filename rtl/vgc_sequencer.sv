@@ -73,7 +73,7 @@ module vgc_sequencer
   localparam int UPSAMPLE_CYCLES = 8;
   localparam int PERIOD_FINE = KERNEL_CYCLES + UPSAMPLE_CYCLES;
   localparam int PERIOD_SHARED = KERNEL_CYCLES + GAP + UPSAMPLE_CYCLES;
-  localparam int PERIOD_COARSEST = 341;
+  localparam int PERIOD_COARSEST = 344;
   localparam int VIRTUAL_START = 290;
   localparam int CAPTURE_TICK = 3;
   localparam int TICK_BITS = 9;
