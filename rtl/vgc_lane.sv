@@ -37,8 +37,9 @@ module vgc_lane
   logic [2:0][VALUE_BITS+HIGH_BITS-1:0] high_product;
   logic [2:0][PRODUCT_BITS-1:0] product;
 
-  // control alongside the operand register; the first-tap flag is kept
-  // once for each channel, since it selects all 32 accumulator bits
+  // control alongside the data
+  // the first-tap flag is kept once for each channel, since it selects all
+  // 32 accumulator bits
   always_ff @(posedge clk) begin
     if (rst) begin
       operand_valid <= 1'b0;

@@ -239,7 +239,7 @@ module vgc_recombine
     end
   end
 
-  // results in order: upper row lanes 0 up, then lower row
+  // results, upper row first
   always_ff @(posedge clk) begin
     if (rst) begin
       pending <= 1'b0;
@@ -356,7 +356,7 @@ module vgc_recombine
   assign map_write_next = (pending & (result_level == 2'd0) & (blend_state == BLEND_SELECT) & output_inside & ~map_valid)
                         | (blend_state == BLEND_STEP);
 
-  // difference, two partial products, scaled step, new value: one stage each
+  // blend stages, difference, partial products, step and new value
   for (genvar c = 0; c < 3; c++) begin : g_blend
     logic [VALUE_BITS-1:0] result_value;
     logic [VALUE_BITS-1:0] map_value;

@@ -64,6 +64,13 @@ module vgc_sequencer
 );
 
   // tile schedule, in cycles of the register-file read from the tile start
+  // the next tile's first row follows row 13 at once, and its second row
+  // waits for cycle 325, from which kernel row 12 stays ahead of the writes
+  // in its upper row's slot
+  // the coarse sums are written one a cycle, so late that the last ones
+  // reach the upsample through the bypass
+  // the work opens with the end of a tile without taps, which loads the
+  // first tile's rows, zones and kernel words
   localparam int KERNEL_CYCLES = 2 * TAPS;
   localparam int ROW_LEAD = 4;
   localparam int FIRST_ROW_WRITE = 302 + LANES;
@@ -93,7 +100,7 @@ module vgc_sequencer
   logic [TICK_BITS-1:0] coarse_tick;
   logic switch_tile;
 
-  // tiles: previous, current and next
+  // previous, current and next tile
   logic current_valid;
   logic [1:0] current_level;
   logic [6:0] current_column;
@@ -180,9 +187,9 @@ module vgc_sequencer
     end
   endfunction
 
-  // period and phases of the current tile; levels 1 and 2 leave a gap
-  // before the upsample, because their loader and coarse reads share the
-  // pyramid store
+  // period and phases of the current tile
+  // levels 1 and 2 wait before the upsample, because there the loader and
+  // the coarse reads share the pyramid store
   always_comb begin
     if (!current_valid || current_level == 2'd3) begin
       period = TICK_BITS'(PERIOD_COARSEST);
@@ -255,7 +262,7 @@ module vgc_sequencer
     end
   end
 
-  // tile order: levels 3 to 0, strips of two rows, LANES columns a tile
+  // tile order, levels 3 to 0 in strips of two rows
   always_comb begin
     after_valid = 1'b1;
     after_level = next_level;
@@ -316,7 +323,7 @@ module vgc_sequencer
   assign next_slot = slot_after(current_slot, 2'd2);
   assign coarse_slot_of_tile = slot_after(current_slot, 2'd1);
 
-  // kernel taps: 13 rows of 13 columns, upper then lower output row
+  // kernel taps, upper then lower output row
   always_ff @(posedge clk) begin
     if (state == BUILD || switch_tile) begin
       kernel_row <= '0;
@@ -348,7 +355,7 @@ module vgc_sequencer
 
   assign free_slot = 2'd3 - upper_slot - lower_slot;
 
-  // upsample taps: near, side, side across rows, far
+  // upsample taps, near, side, side across rows and far
   assign upsample_step = 3'(tick - upsample_start);
   assign upsample_tap = upsample_step[2:1];
   assign upsample_line = upsample_step[0];
@@ -403,9 +410,9 @@ module vgc_sequencer
     select_tap <= upsample_phase ? upsample_tap : word_tap;
   end
 
-  // kernel words: for each word of four taps, one read for each zone of
-  // the tile, issued during the word before; the next tile's first words
-  // come at the end of this one
+  // kernel words
+  // each word of four taps is read once for each zone of the tile during
+  // the word before, and the next tile's first words at the end of this one
   assign current_present_padded = 8'(current_present);
   assign next_present_padded = 8'(next_present);
   assign read_zone = tick[2:0];
@@ -445,8 +452,9 @@ module vgc_sequencer
     end
   end
 
-  // loader rows: rows 2 to 13 of this tile in its kernel rows 0 to 11,
-  // rows 0 and 1 of the next tile late in kernel rows 11 and 12
+  // loader rows
+  // rows 2 to 13 of this tile load in its kernel rows 0 to 11, and rows 0
+  // and 1 of the next tile late in kernel rows 11 and 12
   assign own_row = kernel_phase && !tap_line && kernel_column == 4'd0 && kernel_row <= 4'd11;
   assign first_row = (state == TILES) && next_valid && tick == TICK_BITS'(FIRST_ROW_WRITE - ROW_LEAD);
   assign second_row = (state == TILES) && next_valid && tick == TICK_BITS'(SECOND_ROW_WRITE - ROW_LEAD);
@@ -478,8 +486,8 @@ module vgc_sequencer
     end
   end
 
-  // coarse sums during kernel row 12 and the upsample; rounded results
-  // of the previous tile before the accumulators restart
+  // coarse sums and results
+  // the previous tile's results are taken before the accumulators restart
   always_ff @(posedge clk) begin
     if (rst) begin
       coarse_start <= 1'b0;
