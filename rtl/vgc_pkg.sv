@@ -89,4 +89,27 @@ package vgc_pkg;
     TARGET_STATUS  = 4'd10
   } target_t;
 
+  // annotated beat between the ingress and the consumers
+  localparam int BEAT_X_BITS = 12;
+  localparam int BEAT_Y_BITS = 13;
+  localparam int STREAM_BITS = 6 * PIXEL_BITS;
+
+  typedef struct packed {
+    logic valid;
+    logic [STREAM_BITS-1:0] data;
+    logic last;
+    logic user;
+    logic frame;
+    logic [BEAT_X_BITS-1:0] x;
+    logic [BEAT_Y_BITS-1:0] y;
+    logic line_end;
+    logic row_end;
+    logic frame_end;
+    logic line_start;
+    logic pop;
+    logic shift;
+    logic interior;
+    logic [6:0] weight;
+  } beat_t;
+
 endpackage

@@ -9,6 +9,7 @@ module vgc_reset_sync (
   logic meta;
   logic stable;
   logic logic_rst;
+  logic ready_hold;
 
   // assertion and release both pass the two stages, so no register sees
   // its reset input change between edges
@@ -19,7 +20,11 @@ module vgc_reset_sync (
   end
 
   // ready outputs clear one edge before the logic and return one edge after it
-  assign ready_rst = scan_mode ? ~rst_n : (~stable | logic_rst);
+  always_ff @(posedge clk) begin
+    ready_hold <= ~meta | ~stable | logic_rst;
+  end
+
+  assign ready_rst = scan_mode ? ~rst_n : ready_hold;
   assign rst = scan_mode ? ~rst_n : logic_rst;
 
 endmodule

@@ -1,0 +1,358 @@
+module vgc_front
+  import vgc_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+
+  input  beat_t beat,
+  input  logic [WIDTH_BITS-1:0] frame_width,
+  input  logic [HEIGHT_BITS-1:0] frame_height,
+  input  logic [GRID_X_BITS-1:0] grid_width,
+  input  logic [GRID_Y_BITS-1:0] grid_height,
+  output logic close_done,
+
+  output logic column_en,
+  output logic column_we,
+  output logic [SMALL_ADDR_BITS-1:0] column_addr,
+  output logic [SMALL_WORD_BITS-1:0] column_wdata,
+  input  logic [SMALL_WORD_BITS-1:0] column_rdata,
+
+  output logic level0_en,
+  output logic [STORE_ADDR_BITS-1:0] level0_addr,
+  output logic [WORD_BITS-1:0] level0_wdata
+);
+
+  localparam int SEGMENT_BITS = PIXEL_BITS + 7;
+
+  typedef struct packed {
+    logic [GRID_X_BITS-1:0] column;
+    logic [GRID_Y_BITS-1:0] row;
+    logic first_line;
+    logic row_end;
+    logic frame_end;
+    logic [2:0][SEGMENT_BITS-1:0] sums;
+  } segment_t;
+
+  logic restart;
+  logic beat_used;
+
+  // a start of frame, enabled or not, abandons whatever the last one left
+  assign restart = beat.valid & beat.user;
+  assign beat_used = beat.valid & beat.frame;
+
+  // sums of one line across one block column
+  logic [2:0][SEGMENT_BITS-1:0] segment_sums;
+  logic segment_done;
+  segment_t segment_info;
+
+  always_ff @(posedge clk) begin
+    if (beat_used) begin
+      for (int c = 0; c < 3; c++) begin
+        segment_sums[c] <= (beat.x[5:0] == '0 ? '0 : segment_sums[c])
+                         + SEGMENT_BITS'(beat.data[PIXEL_BITS*c +: PIXEL_BITS])
+                         + SEGMENT_BITS'(beat.data[PIXEL_BITS*(c+3) +: PIXEL_BITS]);
+      end
+      segment_info.column <= beat.x[BEAT_X_BITS-1:6];
+      segment_info.row <= beat.y[BEAT_Y_BITS-1:7];
+      segment_info.first_line <= beat.y[6:0] == '0;
+      segment_info.row_end <= beat.row_end & beat.line_end;
+      segment_info.frame_end <= beat.frame_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      segment_done <= 1'b0;
+    end else begin
+      segment_done <= beat_used & ((beat.x[5:0] == 6'd63) | beat.line_end);
+    end
+  end
+
+  // segments waiting for their read-modify-write
+  segment_t [1:0] queue;
+  logic queue_head;
+  logic queue_tail;
+  logic [1:0] queue_count;
+  logic queue_pop;
+  segment_t current;
+
+  always_ff @(posedge clk) begin
+    if (segment_done) begin
+      queue[queue_tail] <= '{
+        column: segment_info.column,
+        row: segment_info.row,
+        first_line: segment_info.first_line,
+        row_end: segment_info.row_end,
+        frame_end: segment_info.frame_end,
+        sums: segment_sums
+      };
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      queue_head <= 1'b0;
+      queue_tail <= 1'b0;
+      queue_count <= '0;
+    end else begin
+      queue_head <= queue_head ^ queue_pop;
+      queue_tail <= queue_tail ^ segment_done;
+      queue_count <= queue_count + segment_done - queue_pop;
+    end
+  end
+
+  // column accumulator port: segment updates first, then block row reads
+  typedef enum logic [2:0] {
+    PORT_IDLE,
+    PORT_UPDATE_READ_LOW,
+    PORT_UPDATE_READ_HIGH,
+    PORT_UPDATE_WAIT,
+    PORT_UPDATE_WRITE_LOW,
+    PORT_UPDATE_WRITE_HIGH,
+    PORT_CLOSE_READ_LOW,
+    PORT_CLOSE_READ_HIGH
+  } port_state_t;
+
+  port_state_t port_state;
+  logic close_wants_port;
+  logic close_row_request;
+  logic [GRID_X_BITS-1:0] close_column;
+  logic [3:0] close_read_pipe;
+
+  assign queue_pop = port_state == PORT_IDLE && queue_count != '0;
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      port_state <= PORT_IDLE;
+      close_row_request <= 1'b0;
+    end else begin
+      close_row_request <= 1'b0;
+      case (port_state)
+        PORT_IDLE: begin
+          if (queue_count != '0) begin
+            port_state <= PORT_UPDATE_READ_LOW;
+          end else if (close_wants_port) begin
+            port_state <= PORT_CLOSE_READ_LOW;
+          end
+        end
+        PORT_UPDATE_READ_LOW: begin
+          port_state <= PORT_UPDATE_READ_HIGH;
+        end
+        PORT_UPDATE_READ_HIGH: begin
+          port_state <= current.first_line ? PORT_IDLE : PORT_UPDATE_WAIT;
+          close_row_request <= current.first_line & current.row_end;
+        end
+        PORT_UPDATE_WAIT: begin
+          port_state <= PORT_UPDATE_WRITE_LOW;
+        end
+        PORT_UPDATE_WRITE_LOW: begin
+          port_state <= PORT_UPDATE_WRITE_HIGH;
+        end
+        PORT_UPDATE_WRITE_HIGH: begin
+          port_state <= PORT_IDLE;
+          close_row_request <= current.row_end;
+        end
+        PORT_CLOSE_READ_LOW: begin
+          port_state <= PORT_CLOSE_READ_HIGH;
+        end
+        default: begin
+          port_state <= PORT_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      current <= queue[queue_head];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      column_en <= 1'b0;
+      column_we <= 1'b0;
+    end else begin
+      column_en <= port_state != PORT_IDLE && port_state != PORT_UPDATE_WAIT;
+      column_we <= port_state == PORT_UPDATE_WRITE_LOW || port_state == PORT_UPDATE_WRITE_HIGH
+                || (current.first_line && (port_state == PORT_UPDATE_READ_LOW || port_state == PORT_UPDATE_READ_HIGH));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case (port_state)
+      PORT_UPDATE_READ_LOW: begin
+        column_addr <= {current.column, 1'b0};
+        column_wdata <= {4'd0, SUM_BITS'(current.sums[1]), SUM_BITS'(current.sums[0])};
+      end
+      PORT_UPDATE_READ_HIGH: begin
+        column_addr <= {current.column, 1'b1};
+        column_wdata <= {34'd0, SUM_BITS'(current.sums[2])};
+      end
+      PORT_UPDATE_WRITE_LOW: begin
+        column_addr <= {current.column, 1'b0};
+        column_wdata <= {4'd0,
+                         column_rdata[2*SUM_BITS-1:SUM_BITS] + SUM_BITS'(current.sums[1]),
+                         column_rdata[SUM_BITS-1:0] + SUM_BITS'(current.sums[0])};
+      end
+      PORT_UPDATE_WRITE_HIGH: begin
+        column_addr <= {current.column, 1'b1};
+        column_wdata <= {34'd0, column_rdata[SUM_BITS-1:0] + SUM_BITS'(current.sums[2])};
+      end
+      PORT_CLOSE_READ_LOW: begin
+        column_addr <= {close_column, 1'b0};
+      end
+      default: begin
+        column_addr <= {close_column, 1'b1};
+      end
+    endcase
+  end
+
+  // close of a block row: level-0 means of every block column
+  typedef enum logic [2:0] {
+    CLOSE_IDLE,
+    CLOSE_READ,
+    CLOSE_WAIT,
+    CLOSE_SIZE,
+    CLOSE_DIVIDE,
+    CLOSE_DIVIDING,
+    CLOSE_WRITE
+  } close_state_t;
+
+  close_state_t close_state;
+  logic [GRID_Y_BITS-1:0] close_row;
+  logic close_final;
+  logic pending;
+  logic [GRID_Y_BITS-1:0] pending_row;
+  logic pending_final;
+  logic [2:0][SUM_BITS-1:0] block_sums;
+  logic [2:0][VALUE_BITS-1:0] block_means;
+  logic [1:0] channel;
+  logic edge_width;
+  logic edge_height;
+  logic [7:0] block_width;
+  logic [7:0] block_height;
+  logic [14:0] block_area;
+  logic [17:0] block_divisor;
+  logic divider_start;
+  logic divider_done;
+  logic [VALUE_BITS-1:0] divider_quotient;
+
+  assign close_wants_port = close_state == CLOSE_READ;
+  assign edge_width = close_column == grid_width - 1'b1 && frame_width[6:0] != '0;
+  assign edge_height = close_row == grid_height - 1'b1 && frame_height[6:0] != '0;
+  assign block_width = edge_width ? {1'b0, frame_width[6:0]} : 8'd128;
+  assign block_height = edge_height ? {1'b0, frame_height[6:0]} : 8'd128;
+  assign block_area = block_width * block_height;
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      close_read_pipe <= '0;
+    end else begin
+      close_read_pipe <= {close_read_pipe[2:0], port_state == PORT_CLOSE_READ_LOW};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (close_read_pipe[2]) begin
+      block_sums[0] <= column_rdata[SUM_BITS-1:0];
+      block_sums[1] <= column_rdata[2*SUM_BITS-1:SUM_BITS];
+    end
+    if (close_read_pipe[3]) begin
+      block_sums[2] <= column_rdata[SUM_BITS-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      close_state <= CLOSE_IDLE;
+      pending <= 1'b0;
+      close_done <= 1'b0;
+      divider_start <= 1'b0;
+      level0_en <= 1'b0;
+    end else begin
+      close_done <= 1'b0;
+      divider_start <= 1'b0;
+      level0_en <= 1'b0;
+      if (close_row_request) begin
+        pending <= 1'b1;
+        pending_row <= current.row;
+        pending_final <= current.frame_end;
+      end
+      case (close_state)
+        CLOSE_IDLE: begin
+          if (pending) begin
+            pending <= close_row_request;
+            close_row <= pending_row;
+            close_final <= pending_final;
+            close_column <= '0;
+            close_state <= CLOSE_READ;
+          end
+        end
+        CLOSE_READ: begin
+          if (port_state == PORT_IDLE && queue_count == '0) begin
+            close_state <= CLOSE_WAIT;
+          end
+        end
+        CLOSE_WAIT: begin
+          if (close_read_pipe[3]) begin
+            close_state <= CLOSE_SIZE;
+          end
+        end
+        CLOSE_SIZE: begin
+          block_divisor <= {block_area, 3'b000};
+          channel <= '0;
+          if (edge_width || edge_height) begin
+            close_state <= CLOSE_DIVIDE;
+          end else begin
+            for (int c = 0; c < 3; c++) begin
+              block_means[c] <= block_sums[c][SUM_BITS-1:SUM_BITS-VALUE_BITS];
+            end
+            close_state <= CLOSE_WRITE;
+          end
+        end
+        CLOSE_DIVIDE: begin
+          divider_start <= 1'b1;
+          close_state <= CLOSE_DIVIDING;
+        end
+        CLOSE_DIVIDING: begin
+          if (divider_done) begin
+            block_means[channel] <= divider_quotient;
+            channel <= channel + 1'b1;
+            close_state <= channel == 2'd2 ? CLOSE_WRITE : CLOSE_DIVIDE;
+          end
+        end
+        CLOSE_WRITE: begin
+          level0_en <= 1'b1;
+          level0_addr <= STORE_ADDR_BITS'(close_row) * STORE_ADDR_BITS'(LEVEL0_STRIDE) + STORE_ADDR_BITS'(close_column);
+          level0_wdata <= {block_means[2], block_means[1], block_means[0]};
+          close_column <= close_column + 1'b1;
+          if (close_column == grid_width - 1'b1) begin
+            close_done <= close_final;
+            close_state <= CLOSE_IDLE;
+          end else begin
+            close_state <= CLOSE_READ;
+          end
+        end
+        default: begin
+          close_state <= CLOSE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  vgc_divider #(
+    .DIVIDEND_BITS(SUM_BITS),
+    .DIVISOR_BITS(18),
+    .QUOTIENT_BITS(VALUE_BITS)
+  ) u_divider (
+    .clk(clk),
+    .rst(rst | restart),
+    .start(divider_start),
+    .dividend(block_sums[channel]),
+    .divisor(block_divisor),
+    .done(divider_done),
+    .quotient(divider_quotient)
+  );
+
+endmodule

@@ -1,0 +1,34 @@
+module vgc_sram_256x128
+  import vgc_pkg::*;
+(
+  input  logic clk,
+  input  logic en,
+  input  logic we,
+  input  logic [KERNEL_ADDR_BITS-1:0] addr,
+  input  logic [KERNEL_WORD_BITS-1:0] wdata,
+  output logic [KERNEL_WORD_BITS-1:0] rdata
+);
+
+  logic [KERNEL_WORD_BITS-1:0] macro_rdata;
+  logic read_pending;
+
+  fakeram_256x128 u_macro (
+    .rd_out(macro_rdata),
+    .addr_in(addr),
+    .we_in(we),
+    .wd_in(wdata),
+    .clk(clk),
+    .ce_in(en)
+  );
+
+  always_ff @(posedge clk) begin
+    read_pending <= en & ~we;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      rdata <= macro_rdata;
+    end
+  end
+
+endmodule
