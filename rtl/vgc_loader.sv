@@ -125,8 +125,10 @@ module vgc_loader
     end else begin
       level0_en <= read & (level == 2'd0);
       pyramid_en <= pyramid_next;
-      level0_addr <= address;
-      pyramid_addr <= address;
+      if (read) begin
+        level0_addr <= address;
+        pyramid_addr <= address;
+      end
     end
   end
 

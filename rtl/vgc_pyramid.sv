@@ -173,12 +173,14 @@ module vgc_pyramid
       pyramid_addr <= '0;
     end else begin
       level0_en <= read & (source == 2'd0);
-      level0_addr <= input_address;
       pyramid_en <= (read & (source != 2'd0)) | write;
       pyramid_we <= write;
+      if (read) begin
+        level0_addr <= input_address;
+      end
       if (write) begin
         pyramid_addr <= previous_address;
-      end else begin
+      end else if (read) begin
         pyramid_addr <= input_address;
       end
     end

@@ -302,7 +302,7 @@ module vgc_recombine
       pyramid_we <= sum_next;
       if (coarse_next) begin
         pyramid_addr <= coarse_address;
-      end else begin
+      end else if (sum_next) begin
         pyramid_addr <= output_sum_address + STORE_ADDR_BITS'(output_offset) + STORE_ADDR_BITS'(output_x);
       end
     end
@@ -402,7 +402,9 @@ module vgc_recombine
     end else begin
       map_en <= map_read_next | map_write_next;
       map_we <= map_write_next;
-      map_addr <= STORE_ADDR_BITS'(output_offset) + STORE_ADDR_BITS'(output_x);
+      if (map_read_next || map_write_next) begin
+        map_addr <= STORE_ADDR_BITS'(output_offset) + STORE_ADDR_BITS'(output_x);
+      end
     end
   end
 

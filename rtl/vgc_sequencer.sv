@@ -441,12 +441,20 @@ module vgc_sequencer
   end
 
   always_ff @(posedge clk) begin
-    if (current_read) begin
+    if (rst) begin
+      kernel_addr <= '0;
+    end else if (current_read) begin
       kernel_addr <= KERNEL_ADDR_BITS'(ZONE_WORDS * 32'(read_zone)) + KERNEL_ADDR_BITS'(read_word);
+    end else if (next_read) begin
+      kernel_addr <= KERNEL_ADDR_BITS'(ZONE_WORDS * 32'(next_read_zone));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (current_read) begin
       fill_zone <= read_zone;
       fill_level <= current_level;
     end else begin
-      kernel_addr <= KERNEL_ADDR_BITS'(ZONE_WORDS * 32'(next_read_zone));
       fill_zone <= next_read_zone;
       fill_level <= next_level;
     end
