@@ -19,6 +19,7 @@ include tools/tools.mk
 .PHONY: all synth floorplan scan global_place place ci-place check test-check picture \
         cts route final signoff views clean FORCE
 .DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
 
 all: place
 
@@ -50,7 +51,8 @@ synth: $(BUILD)/synth.v
 $(BUILD)/synth.v: $(STAMPS)/rtl.list $(call stamps,$(RTL_FILES) $(SDC_FILE) tools/synthesis.tcl tools/tools.mk flow/settings.tcl)
 	$(call run_stage,synth,$(synthesis_run))
 
-# layout stages, each from the database of the one before
+# layout stages, each from the database of the one before, each writing its
+# database, its DEF and its netlist
 floorplan: $(BUILD)/floorplan.odb
 scan: $(BUILD)/scan.odb
 global_place: $(BUILD)/global_place.odb
@@ -59,11 +61,11 @@ cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 final: $(BUILD)/final.odb
 
-$(BUILD)/floorplan.odb $(BUILD)/floorplan.def &: $(call stamps,$(BUILD)/synth.v flow/floorplan.tcl $(layout_inputs))
+$(BUILD)/floorplan.odb $(BUILD)/floorplan.def $(BUILD)/floorplan.v &: $(call stamps,$(BUILD)/synth.v flow/floorplan.tcl $(layout_inputs))
 	$(call run_stage,floorplan,$(router_run) flow/floorplan.tcl)
 
 define layout_stage
-$(BUILD)/$(1).odb $(BUILD)/$(1).def &: $(call stamps,$(BUILD)/$(2).odb flow/$(1).tcl $(layout_inputs))
+$(BUILD)/$(1).odb $(BUILD)/$(1).def $(BUILD)/$(1).v &: $(call stamps,$(BUILD)/$(2).odb flow/$(1).tcl $(layout_inputs))
 	$$(call run_stage,$(1),$$(router_run) flow/$(1).tcl)
 endef
 $(eval $(call layout_stage,scan,floorplan))

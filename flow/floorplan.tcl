@@ -272,3 +272,4 @@ close $report
 
 write_db $build/floorplan.odb
 write_def $build/floorplan.def
+write_verilog $build/floorplan.v

@@ -154,3 +154,4 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 write_db $build/scan.odb
 write_def $build/scan.def
+write_verilog $build/scan.v
