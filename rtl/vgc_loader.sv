@@ -58,10 +58,10 @@ module vgc_loader
   // row start address, stride times row plus column
   always_comb begin
     case (row_level)
-      2'd0: start_offset = (13'(row_y) <<< 6) - (13'(row_y) <<< 2);
-      2'd1: start_offset = (13'(row_y) <<< 5) - (13'(row_y) <<< 1);
-      2'd2: start_offset = (13'(row_y) <<< 4) - 13'(row_y);
-      default: start_offset = 13'(row_y) <<< 3;
+      2'd0: start_offset = 13'(row_y) * 13'(LEVEL0_STRIDE);
+      2'd1: start_offset = 13'(row_y) * 13'(LEVEL1_STRIDE);
+      2'd2: start_offset = 13'(row_y) * 13'(LEVEL2_STRIDE);
+      default: start_offset = 13'(row_y) * 13'(LEVEL3_STRIDE);
     endcase
   end
 

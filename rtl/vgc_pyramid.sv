@@ -139,9 +139,9 @@ module vgc_pyramid
 
   always_comb begin
     case (source)
-      2'd0: input_offset = (12'(input_row) << 6) - (12'(input_row) << 2);
-      2'd1: input_offset = (12'(input_row) << 5) - (12'(input_row) << 1);
-      default: input_offset = (12'(input_row) << 4) - 12'(input_row);
+      2'd0: input_offset = 12'(input_row) * 12'(LEVEL0_STRIDE);
+      2'd1: input_offset = 12'(input_row) * 12'(LEVEL1_STRIDE);
+      default: input_offset = 12'(input_row) * 12'(LEVEL2_STRIDE);
     endcase
     case (source)
       2'd0: source_base = '0;
@@ -149,9 +149,9 @@ module vgc_pyramid
       default: source_base = LEVEL2_BASE;
     endcase
     case (level)
-      2'd1: output_offset = (12'(y) << 5) - (12'(y) << 1);
-      2'd2: output_offset = (12'(y) << 4) - 12'(y);
-      default: output_offset = 12'(y) << 3;
+      2'd1: output_offset = 12'(y) * 12'(LEVEL1_STRIDE);
+      2'd2: output_offset = 12'(y) * 12'(LEVEL2_STRIDE);
+      default: output_offset = 12'(y) * 12'(LEVEL3_STRIDE);
     endcase
     case (level)
       2'd1: output_base = LEVEL1_BASE;

@@ -183,9 +183,9 @@ module vgc_recombine
 
   always_comb begin
     case (coarse_grid)
-      2'd1: line_offset = (12'(clamped_y) << 5) - (12'(clamped_y) << 1);
-      2'd2: line_offset = (12'(clamped_y) << 4) - 12'(clamped_y);
-      default: line_offset = 12'(clamped_y) << 3;
+      2'd1: line_offset = 12'(clamped_y) * 12'(LEVEL1_STRIDE);
+      2'd2: line_offset = 12'(clamped_y) * 12'(LEVEL2_STRIDE);
+      default: line_offset = 12'(clamped_y) * 12'(LEVEL3_STRIDE);
     endcase
     case (coarse_grid)
       2'd1: sum_base = SUM1_BASE;
@@ -275,10 +275,10 @@ module vgc_recombine
 
   always_comb begin
     case (result_level)
-      2'd0: output_offset = (12'(output_y) << 6) - (12'(output_y) << 2);
-      2'd1: output_offset = (12'(output_y) << 5) - (12'(output_y) << 1);
-      2'd2: output_offset = (12'(output_y) << 4) - 12'(output_y);
-      default: output_offset = 12'(output_y) << 3;
+      2'd0: output_offset = 12'(output_y) * 12'(MAP_STRIDE);
+      2'd1: output_offset = 12'(output_y) * 12'(LEVEL1_STRIDE);
+      2'd2: output_offset = 12'(output_y) * 12'(LEVEL2_STRIDE);
+      default: output_offset = 12'(output_y) * 12'(LEVEL3_STRIDE);
     endcase
     case (result_level)
       2'd1: output_sum_address = SUM1_BASE;
