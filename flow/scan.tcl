@@ -117,7 +117,8 @@ dict for {clock flops} $flops_of_clock {
   }
 }
 
-# stitch: scan_in[i], the flops, scan_out[i]; the output's tie cell goes
+# stitch: scan_in[i], the flops, scan_out[i]; the output's tie cell goes once
+# nothing else reads it
 set index 0
 set report [open $build/reports/scan_chains.txt w]
 foreach chain [lsort -command {apply {{a b} {expr {[x_of [lindex $a 0]] - [x_of [lindex $b 0]]}}}} $chains] {
@@ -132,11 +133,23 @@ foreach chain [lsort -command {apply {{a b} {expr {[x_of [lindex $a 0]] - [x_of 
   }
   set out [$block findBTerm scan_out\[$index\]]
   set tied [$out getNet]
-  foreach iterm [$tied getITerms] {
-    odb::dbInst_destroy [$iterm getInst]
-  }
+  $out disconnect
   $out connect $previous
-  odb::dbNet_destroy $tied
+  set drivers {}
+  set loads 0
+  foreach iterm [$tied getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$tied getBTerms]] == 0} {
+    foreach driver $drivers {
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $tied
+  }
   puts $report "chain $index: [llength $chain] flops, [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
   incr index
 }
