@@ -28,11 +28,11 @@ package vgc_pkg;
 
   // pyramid store layout
   localparam logic [10:0] LEVEL1_BASE = 11'd0;
-  localparam logic [10:0] LEVEL2_BASE = 11'd512;
-  localparam logic [10:0] LEVEL3_BASE = 11'd768;
-  localparam logic [10:0] SUM1_BASE = 11'd1024;
-  localparam logic [10:0] SUM2_BASE = 11'd1536;
-  localparam logic [10:0] SUM3_BASE = 11'd1792;
+  localparam logic [10:0] LEVEL2_BASE = 11'd510;
+  localparam logic [10:0] LEVEL3_BASE = 11'd645;
+  localparam logic [10:0] SUM1_BASE = 11'd685;
+  localparam logic [10:0] SUM2_BASE = 11'd1195;
+  localparam logic [10:0] SUM3_BASE = 11'd1330;
 
   // kernel memory layout
   localparam int ZONES = 5;
