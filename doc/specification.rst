@@ -66,6 +66,43 @@ next start-of-frame beat, after a reset, or while ENABLE is clear) are
 forwarded unchanged at the normal latency. They are not accumulated and do
 not count as a frame in progress.
 
+Memory layout
+-------------
+
+Every store word holds one value of each channel, R in bits 12:0, G in
+bits 25:13 and B in bits 38:26. Rows are laid out at the stride of the
+largest grid, whatever the frame size:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Contents
+     - Memory
+     - Word of value ``(x, y)``
+   * - level 0
+     - level-0 store
+     - ``60 y + x``
+   * - level 1
+     - pyramid store
+     - ``30 y + x``
+   * - level 2
+     - pyramid store
+     - ``510 + 15 y + x``
+   * - level 3
+     - pyramid store
+     - ``645 + 8 y + x``
+   * - recombination sums of levels 1 to 3
+     - pyramid store
+     - 685 above the level's own word
+   * - glare map
+     - glare map
+     - ``60 y + x``
+
+The row cache has two slots of 64 words. When the work ends, slot 0
+(words 0 to 63) holds map row 0 and slot 1 (words 64 to 127) holds map row
+``min(1, GH - 1)``, word ``x`` of a slot holding column ``x`` in bits 38:0.
+During a frame the slots are refilled with later rows.
+
 Map validity
 ------------
 
@@ -122,7 +159,9 @@ block centre is ``(ox S + S/2, oy S + S/2)`` in pixels, even where the block
 reaches past the frame edge. With ``dx`` and ``dy`` its distance from the
 frame centre ``(W/2, H/2)``, the zone is the number of thresholds
 ``T0`` to ``T3`` (ZONE_THRESHOLD0 to 3, 25 bits each) that
-``dx^2 + dy^2`` exceeds. The thresholds need not be in order.
+``dx^2 + dy^2`` exceeds. The thresholds need not be in order. Since ``H``
+may be odd, the comparison is made exactly in doubled units, as
+``(2 dx)^2 + (2 dy)^2 > 4 T``.
 
 Convolution and recombination
 -----------------------------
@@ -268,8 +307,12 @@ Estimate time
 ~~~~~~~~~~~~~
 
 A tile applies 169 kernel taps and four upsample taps to each of its two
-rows, one tap a cycle, which is 346 cycles, or 338 at level 3. At four
-lanes:
+rows, one tap a cycle, which is 346 cycles, or 338 at level 3 without the
+upsample taps. The plan's table below uses those figures. The sequencer
+adds 8 cycles to the tiles of levels 1 and 2, where the loader and the
+coarse reads share the pyramid store, and 6 to those of level 3, so that no
+eight cycles hold more than five kernel reads while the next tile's words
+are fetched ahead. At four lanes:
 
 .. list-table::
    :header-rows: 1
