@@ -26,6 +26,8 @@ module vgc_axil
   output logic config_enable,
   output logic [WIDTH_BITS-1:0] config_width,
   output logic [HEIGHT_BITS-1:0] config_height,
+  output logic [GRID_X_BITS-1:0] config_grid_width,
+  output logic [GRID_Y_BITS-1:0] config_grid_height,
   output logic [7:0] config_alpha,
   output logic [3:0][THRESHOLD_BITS-1:0] config_threshold,
 
@@ -132,6 +134,19 @@ module vgc_axil
     end
   end
 
+  // the core's answer, taken at one edge so that it is seen whole
+  logic core_acknowledge;
+  logic [1:0] core_response;
+  logic [31:0] core_rdata;
+  logic core_in_reset;
+
+  always_ff @(posedge clk) begin
+    core_acknowledge <= acknowledge;
+    core_response <= response;
+    core_rdata <= response_rdata;
+    core_in_reset <= core_rst;
+  end
+
   // one transaction at a time, a waiting write first
   typedef enum logic [1:0] {
     IDLE,
@@ -150,8 +165,8 @@ module vgc_axil
   logic register_hit;
   logic [31:0] register_value;
 
-  assign write_start = state == IDLE && !acknowledge && aw_full && w_full;
-  assign read_start = state == IDLE && !acknowledge && !(aw_full && w_full) && ar_full;
+  assign write_start = state == IDLE && !core_acknowledge && aw_full && w_full;
+  assign read_start = state == IDLE && !core_acknowledge && !(aw_full && w_full) && ar_full;
   assign address = write_start ? aw_addr : ar_addr;
   assign region = address[16:14];
   assign register_word = address[13:2];
@@ -216,6 +231,8 @@ module vgc_axil
       config_enable <= 1'b0;
       config_width <= 13'd7680;
       config_height <= 13'd4320;
+      config_grid_width <= 6'd60;
+      config_grid_height <= 6'd34;
       config_alpha <= 8'd16;
       config_threshold <= '1;
     end else if (write_start && register_hit) begin
@@ -225,6 +242,8 @@ module vgc_axil
           if (size_valid) begin
             config_width <= written_width;
             config_height <= written_height;
+            config_grid_width <= GRID_X_BITS'((written_width + 13'd127) >> 7);
+            config_grid_height <= GRID_Y_BITS'((written_height + 13'd127) >> 7);
           end
         end
         12'd6: config_alpha <= written[7:0];
@@ -288,21 +307,21 @@ module vgc_axil
           end
         end
         CORE: begin
-          if (acknowledge || core_rst) begin
+          if (core_acknowledge || core_in_reset) begin
             request <= 1'b0;
             state <= RELEASE;
             if (serving_write) begin
               s_axil_bvalid <= 1'b1;
-              s_axil_bresp <= acknowledge ? response : RESP_SLVERR;
+              s_axil_bresp <= core_acknowledge ? core_response : RESP_SLVERR;
             end else begin
               s_axil_rvalid <= 1'b1;
-              s_axil_rresp <= acknowledge ? response : RESP_SLVERR;
-              s_axil_rdata <= acknowledge && response == RESP_OKAY ? response_rdata : '0;
+              s_axil_rresp <= core_acknowledge ? core_response : RESP_SLVERR;
+              s_axil_rdata <= core_acknowledge && core_response == RESP_OKAY ? core_rdata : '0;
             end
           end
         end
         RELEASE: begin
-          if (!acknowledge) begin
+          if (!core_acknowledge) begin
             state <= RESPOND;
           end
         end

@@ -3,10 +3,13 @@ module vgc_control
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
 
   input  logic config_enable,
   input  logic [WIDTH_BITS-1:0] config_width,
   input  logic [HEIGHT_BITS-1:0] config_height,
+  input  logic [GRID_X_BITS-1:0] config_grid_width,
+  input  logic [GRID_Y_BITS-1:0] config_grid_height,
   input  logic [7:0] config_alpha,
   input  logic [3:0][THRESHOLD_BITS-1:0] config_threshold,
 
@@ -28,6 +31,8 @@ module vgc_control
 
   output logic [WIDTH_BITS-1:0] frame_width,
   output logic [HEIGHT_BITS-1:0] frame_height,
+  output logic [BEAT_X_BITS-1:0] last_beat,
+  output logic [BEAT_Y_BITS-1:0] last_line,
   output logic [GRID_X_BITS-1:0] grid_width,
   output logic [GRID_Y_BITS-1:0] grid_height,
   output logic [7:0] alpha,
@@ -53,14 +58,10 @@ module vgc_control
   phase_t phase;
   logic [GRID_X_BITS-1:0] map_grid_width;
   logic [GRID_Y_BITS-1:0] map_grid_height;
-  logic [GRID_X_BITS-1:0] config_grid_width;
-  logic [GRID_Y_BITS-1:0] config_grid_height;
   logic same_grid;
   logic frame_keeps_map;
   logic take_shadow;
 
-  assign config_grid_width = GRID_X_BITS'((config_width + 13'd127) >> 7);
-  assign config_grid_height = GRID_Y_BITS'((config_height + 13'd127) >> 7);
   assign same_grid = config_grid_width == map_grid_width && config_grid_height == map_grid_height;
   assign frame_keeps_map = map_valid & ~invalidate_map & ~busy & ~frame_active & config_enable & same_grid;
   assign take_shadow = sof_now | start_command;
@@ -70,18 +71,32 @@ module vgc_control
   assign work_fill = phase == FILL;
   assign rowcache_run = frame_active & correct_frame;
 
-  // shadow configuration
-  always_ff @(posedge clk) begin
+  // shadow configuration, on a clock gated by its load so that the
+  // start-of-frame beat reaches one gate rather than every bit
+  logic shadow_clk;
+
+  vgc_clock_gate u_shadow_gate (
+    .clk(clk),
+    .enable(take_shadow | rst),
+    .test_enable(scan_en),
+    .gated_clk(shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
     if (rst) begin
       frame_width <= 13'd7680;
       frame_height <= 13'd4320;
+      last_beat <= 12'd3839;
+      last_line <= 13'd4319;
       grid_width <= 6'd60;
       grid_height <= 6'd34;
       alpha <= 8'd16;
       zone_threshold <= '1;
-    end else if (take_shadow) begin
+    end else begin
       frame_width <= config_width;
       frame_height <= config_height;
+      last_beat <= config_width[WIDTH_BITS-1:1] - 1'b1;
+      last_line <= config_height - 1'b1;
       grid_width <= config_grid_width;
       grid_height <= config_grid_height;
       alpha <= config_alpha;

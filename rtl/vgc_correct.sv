@@ -3,6 +3,7 @@ module vgc_correct
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
 
   input  beat_t beat,
   input  logic correct_frame,
@@ -30,13 +31,21 @@ module vgc_correct
   logic t2_pop;
   logic t2_shift;
   logic t2_interior;
-  logic [6:0] t2_weight;
+  logic t2_use;
+  logic t2_load;
+  logic [1:0] t2_pop_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       t2_valid <= 1'b0;
+      t2_use <= 1'b0;
+      t2_load <= 1'b0;
+      t2_pop_count <= '0;
     end else begin
       t2_valid <= beat.valid;
+      t2_use <= beat.valid & beat.frame & correct_frame;
+      t2_load <= beat.valid & beat.frame & correct_frame & (beat.line_start | beat.pop);
+      t2_pop_count <= !(beat.valid && beat.frame && correct_frame) ? 2'd0 : beat.line_start ? 2'd2 : beat.pop ? 2'd1 : 2'd0;
     end
   end
 
@@ -49,31 +58,69 @@ module vgc_correct
     t2_pop <= beat.pop;
     t2_shift <= beat.shift;
     t2_interior <= beat.interior;
-    t2_weight <= beat.weight;
   end
 
   // block column values for the current segment
-  logic use_beat;
-  logic [WORD_BITS-1:0] left_value;
+  logic segment_start;
   logic [WORD_BITS-1:0] right_value;
-  logic [2:0][DIFF_BITS-1:0] difference;
   logic [WORD_BITS-1:0] new_left;
   logic [WORD_BITS-1:0] new_right;
+  logic [2:0][DIFF_BITS-1:0] new_difference;
+  logic [2:0][DIFF_BITS-1:0] difference;
 
-  assign use_beat = t2_valid & t2_correct;
-  assign pop_count = !use_beat ? 2'd0 : t2_line_start ? 2'd2 : t2_pop ? 2'd1 : 2'd0;
+  assign segment_start = t2_line_start | t2_pop | t2_shift;
+  assign pop_count = t2_pop_count;
   assign new_left = t2_line_start ? head0 : right_value;
   assign new_right = t2_line_start ? head1 : head0;
 
-  always_ff @(posedge clk) begin
-    if (use_beat && (t2_line_start || t2_pop || t2_shift)) begin
-      left_value <= new_left;
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      new_difference[c] = {1'b0, new_right[VALUE_BITS*c +: VALUE_BITS]} - {1'b0, new_left[VALUE_BITS*c +: VALUE_BITS]};
     end
-    if (use_beat && (t2_line_start || t2_pop)) begin
-      right_value <= new_right;
-      for (int c = 0; c < 3; c++) begin
-        difference[c] <= {1'b0, new_right[VALUE_BITS*c +: VALUE_BITS]} - {1'b0, new_left[VALUE_BITS*c +: VALUE_BITS]};
-      end
+  end
+
+  // both banks sit on gated clocks, which keeps the late T2 flags off
+  // their enables
+  logic load_clk;
+  logic use_clk;
+
+  vgc_clock_gate u_load_gate (
+    .clk(clk),
+    .enable(t2_load),
+    .test_enable(scan_en),
+    .gated_clk(load_clk)
+  );
+
+  vgc_clock_gate u_use_gate (
+    .clk(clk),
+    .enable(t2_use),
+    .test_enable(scan_en),
+    .gated_clk(use_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    right_value <= new_right;
+    difference <= new_difference;
+  end
+
+  // the weight grows by two pixels a beat across a segment, so the
+  // interpolation sum is kept running instead of multiplied out
+  logic [2:0][TOTAL_BITS-1:0] running;
+  logic [2:0][TOTAL_BITS-1:0] beat_total;
+  logic [2:0][TOTAL_BITS-1:0] step;
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      beat_total[c] = segment_start ? {1'b0, new_left[VALUE_BITS*c +: VALUE_BITS], 7'd64} : running[c];
+      step[c] = !t2_interior ? '0
+              : segment_start ? TOTAL_BITS'({{(TOTAL_BITS-DIFF_BITS-1){new_difference[c][DIFF_BITS-1]}}, new_difference[c], 1'b0})
+              : TOTAL_BITS'({{(TOTAL_BITS-DIFF_BITS-1){difference[c][DIFF_BITS-1]}}, difference[c], 1'b0});
+    end
+  end
+
+  always_ff @(posedge use_clk) begin
+    for (int c = 0; c < 3; c++) begin
+      running[c] <= beat_total[c] + step[c];
     end
   end
 
@@ -83,7 +130,7 @@ module vgc_correct
   logic c1_last;
   logic c1_user;
   logic c1_interior;
-  logic [6:0] c1_weight;
+  logic [2:0][TOTAL_BITS-1:0] c1_total;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -99,24 +146,18 @@ module vgc_correct
     c1_last <= t2_last;
     c1_user <= t2_user;
     c1_interior <= t2_interior;
-    c1_weight <= t2_weight;
+    c1_total <= beat_total;
   end
 
-  // horizontal interpolation
+  // second pixel of the beat, one weight step further
   logic [1:0][2:0][VALUE_BITS-1:0] glare;
-  logic [1:0][6:0] pixel_weight;
-
-  assign pixel_weight[0] = c1_weight;
-  assign pixel_weight[1] = {c1_weight[6:1], c1_interior};
 
   always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      for (int c = 0; c < 3; c++) begin
-        logic signed [TOTAL_BITS:0] total;
-        total = $signed({2'b00, left_value[VALUE_BITS*c +: VALUE_BITS], 7'd64})
-              + $signed(difference[c]) * $signed({1'b0, pixel_weight[p]});
-        glare[p][c] = total[VALUE_BITS+6:7];
-      end
+    for (int c = 0; c < 3; c++) begin
+      logic [TOTAL_BITS-1:0] second;
+      second = c1_total[c] + (c1_interior ? TOTAL_BITS'({{(TOTAL_BITS-DIFF_BITS){difference[c][DIFF_BITS-1]}}, difference[c]}) : '0);
+      glare[0][c] = c1_total[c][VALUE_BITS+6:7];
+      glare[1][c] = second[VALUE_BITS+6:7];
     end
   end
 

@@ -39,7 +39,6 @@ module vgc_egress
   logic [ENTRY_BITS-1:0] taken_beat;
   logic held_push;
 
-  assign empty = count == '0;
   assign load = m_axis_tready | ~m_axis_tvalid;
 
   assign taken_push = in_valid & ~empty;
@@ -73,15 +72,18 @@ module vgc_egress
       head <= '0;
       tail <= '0;
       count <= '0;
+      empty <= 1'b1;
       accept_allow <= 1'b0;
     end else if (load) begin
       head <= head + !empty;
       tail <= tail + taken_push;
       count <= taken_count;
+      empty <= taken_count == '0;
       accept_allow <= taken_allow;
     end else begin
       tail <= tail + held_push;
       count <= count + held_push;
+      empty <= empty & ~held_push;
       accept_allow <= 1'b0;
     end
   end

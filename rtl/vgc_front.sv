@@ -3,6 +3,7 @@ module vgc_front
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
 
   input  beat_t beat,
   input  logic [WIDTH_BITS-1:0] frame_width,
@@ -30,6 +31,10 @@ module vgc_front
     logic first_line;
     logic row_end;
     logic frame_end;
+  } place_t;
+
+  typedef struct packed {
+    place_t place;
     logic [2:0][SEGMENT_BITS-1:0] sums;
   } segment_t;
 
@@ -40,52 +45,83 @@ module vgc_front
   assign restart = beat.valid & beat.user;
   assign beat_used = beat.valid & beat.frame;
 
-  // sums of one line across one block column
+  // pixel pairs, then sums of one line across one block column
+  logic [2:0][PIXEL_BITS:0] pair_sums;
+  logic pair_valid;
+  logic pair_first;
+  logic pair_last;
+  place_t pair_info;
   logic [2:0][SEGMENT_BITS-1:0] segment_sums;
   logic segment_done;
-  segment_t segment_info;
+  place_t segment_info;
 
   always_ff @(posedge clk) begin
-    if (beat_used) begin
-      for (int c = 0; c < 3; c++) begin
-        segment_sums[c] <= (beat.x[5:0] == '0 ? '0 : segment_sums[c])
-                         + SEGMENT_BITS'(beat.data[PIXEL_BITS*c +: PIXEL_BITS])
-                         + SEGMENT_BITS'(beat.data[PIXEL_BITS*(c+3) +: PIXEL_BITS]);
-      end
-      segment_info.column <= beat.x[BEAT_X_BITS-1:6];
-      segment_info.row <= beat.y[BEAT_Y_BITS-1:7];
-      segment_info.first_line <= beat.y[6:0] == '0;
-      segment_info.row_end <= beat.row_end & beat.line_end;
-      segment_info.frame_end <= beat.frame_end;
+    for (int c = 0; c < 3; c++) begin
+      pair_sums[c] <= (PIXEL_BITS+1)'(beat.data[PIXEL_BITS*c +: PIXEL_BITS]) + (PIXEL_BITS+1)'(beat.data[PIXEL_BITS*(c+3) +: PIXEL_BITS]);
     end
+    pair_first <= beat.x[5:0] == '0;
+    pair_last <= beat.x[5:0] == 6'd63 || beat.line_end;
+    pair_info.column <= beat.x[BEAT_X_BITS-1:6];
+    pair_info.row <= beat.y[BEAT_Y_BITS-1:7];
+    pair_info.first_line <= beat.y[6:0] == '0;
+    pair_info.row_end <= beat.row_end & beat.line_end;
+    pair_info.frame_end <= beat.frame_end;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      pair_valid <= 1'b0;
+    end else begin
+      pair_valid <= beat_used;
+    end
+  end
+
+  // wide banks below load on gated clocks rather than through enables
+  logic sum_clk;
+
+  vgc_clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(pair_valid),
+    .test_enable(scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    for (int c = 0; c < 3; c++) begin
+      segment_sums[c] <= (pair_first ? '0 : segment_sums[c]) + SEGMENT_BITS'(pair_sums[c]);
+    end
+    segment_info <= pair_info;
+  end
+
+  // a beat of the last frame still in the pair stage ends no segment
+  always_ff @(posedge clk) begin
+    if (rst) begin
       segment_done <= 1'b0;
     end else begin
-      segment_done <= beat_used & ((beat.x[5:0] == 6'd63) | beat.line_end);
+      segment_done <= pair_valid & pair_last & ~restart;
     end
   end
 
   // segments waiting for their read-modify-write
-  segment_t [1:0] queue;
+  segment_t queue [2];
   logic queue_head;
   logic queue_tail;
   logic [1:0] queue_count;
   logic queue_pop;
   segment_t current;
 
-  always_ff @(posedge clk) begin
-    if (segment_done) begin
-      queue[queue_tail] <= '{
-        column: segment_info.column,
-        row: segment_info.row,
-        first_line: segment_info.first_line,
-        row_end: segment_info.row_end,
-        frame_end: segment_info.frame_end,
-        sums: segment_sums
-      };
+  for (genvar i = 0; i < 2; i++) begin : g_queue
+    logic entry_clk;
+
+    vgc_clock_gate u_gate (
+      .clk(clk),
+      .enable(segment_done && queue_tail == i),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue[i] <= '{place: segment_info, sums: segment_sums};
     end
   end
 
@@ -102,11 +138,12 @@ module vgc_front
   end
 
   // column accumulator port: segment updates first, then block row reads
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     PORT_IDLE,
     PORT_UPDATE_READ_LOW,
     PORT_UPDATE_READ_HIGH,
     PORT_UPDATE_WAIT,
+    PORT_UPDATE_TAKE,
     PORT_UPDATE_WRITE_LOW,
     PORT_UPDATE_WRITE_HIGH,
     PORT_CLOSE_READ_LOW,
@@ -118,6 +155,8 @@ module vgc_front
   logic close_row_request;
   logic [GRID_X_BITS-1:0] close_column;
   logic [3:0] close_read_pipe;
+  logic [2*SUM_BITS-1:0] read_low;
+  logic [SUM_BITS-1:0] read_high;
 
   assign queue_pop = port_state == PORT_IDLE && queue_count != '0;
 
@@ -139,10 +178,13 @@ module vgc_front
           port_state <= PORT_UPDATE_READ_HIGH;
         end
         PORT_UPDATE_READ_HIGH: begin
-          port_state <= current.first_line ? PORT_IDLE : PORT_UPDATE_WAIT;
-          close_row_request <= current.first_line & current.row_end;
+          port_state <= current.place.first_line ? PORT_IDLE : PORT_UPDATE_WAIT;
+          close_row_request <= current.place.first_line & current.place.row_end;
         end
         PORT_UPDATE_WAIT: begin
+          port_state <= PORT_UPDATE_TAKE;
+        end
+        PORT_UPDATE_TAKE: begin
           port_state <= PORT_UPDATE_WRITE_LOW;
         end
         PORT_UPDATE_WRITE_LOW: begin
@@ -150,7 +192,7 @@ module vgc_front
         end
         PORT_UPDATE_WRITE_HIGH: begin
           port_state <= PORT_IDLE;
-          close_row_request <= current.row_end;
+          close_row_request <= current.place.row_end;
         end
         PORT_CLOSE_READ_LOW: begin
           port_state <= PORT_CLOSE_READ_HIGH;
@@ -162,9 +204,26 @@ module vgc_front
     end
   end
 
+  logic current_clk;
+
+  vgc_clock_gate u_current_gate (
+    .clk(clk),
+    .enable(queue_pop),
+    .test_enable(scan_en),
+    .gated_clk(current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    current <= queue[queue_head];
+  end
+
+  // read data of an update, one edge after each word arrives
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      current <= queue[queue_head];
+    if (port_state == PORT_UPDATE_TAKE) begin
+      read_low <= column_rdata[2*SUM_BITS-1:0];
+    end
+    if (port_state == PORT_UPDATE_WRITE_LOW) begin
+      read_high <= column_rdata[SUM_BITS-1:0];
     end
   end
 
@@ -173,31 +232,31 @@ module vgc_front
       column_en <= 1'b0;
       column_we <= 1'b0;
     end else begin
-      column_en <= port_state != PORT_IDLE && port_state != PORT_UPDATE_WAIT;
+      column_en <= port_state != PORT_IDLE && port_state != PORT_UPDATE_WAIT && port_state != PORT_UPDATE_TAKE;
       column_we <= port_state == PORT_UPDATE_WRITE_LOW || port_state == PORT_UPDATE_WRITE_HIGH
-                || (current.first_line && (port_state == PORT_UPDATE_READ_LOW || port_state == PORT_UPDATE_READ_HIGH));
+                || (current.place.first_line && (port_state == PORT_UPDATE_READ_LOW || port_state == PORT_UPDATE_READ_HIGH));
     end
   end
 
   always_ff @(posedge clk) begin
     case (port_state)
       PORT_UPDATE_READ_LOW: begin
-        column_addr <= {current.column, 1'b0};
+        column_addr <= {current.place.column, 1'b0};
         column_wdata <= {4'd0, SUM_BITS'(current.sums[1]), SUM_BITS'(current.sums[0])};
       end
       PORT_UPDATE_READ_HIGH: begin
-        column_addr <= {current.column, 1'b1};
+        column_addr <= {current.place.column, 1'b1};
         column_wdata <= {34'd0, SUM_BITS'(current.sums[2])};
       end
       PORT_UPDATE_WRITE_LOW: begin
-        column_addr <= {current.column, 1'b0};
+        column_addr <= {current.place.column, 1'b0};
         column_wdata <= {4'd0,
-                         column_rdata[2*SUM_BITS-1:SUM_BITS] + SUM_BITS'(current.sums[1]),
-                         column_rdata[SUM_BITS-1:0] + SUM_BITS'(current.sums[0])};
+                         read_low[2*SUM_BITS-1:SUM_BITS] + SUM_BITS'(current.sums[1]),
+                         read_low[SUM_BITS-1:0] + SUM_BITS'(current.sums[0])};
       end
       PORT_UPDATE_WRITE_HIGH: begin
-        column_addr <= {current.column, 1'b1};
-        column_wdata <= {34'd0, column_rdata[SUM_BITS-1:0] + SUM_BITS'(current.sums[2])};
+        column_addr <= {current.place.column, 1'b1};
+        column_wdata <= {34'd0, read_high + SUM_BITS'(current.sums[2])};
       end
       PORT_CLOSE_READ_LOW: begin
         column_addr <= {close_column, 1'b0};
@@ -230,8 +289,11 @@ module vgc_front
   logic [1:0] channel;
   logic edge_width;
   logic edge_height;
+  logic edge_block;
   logic [7:0] block_width;
   logic [7:0] block_height;
+  logic [11:0] area_low;
+  logic [11:0] area_high;
   logic [14:0] block_area;
   logic [17:0] block_divisor;
   logic divider_start;
@@ -241,9 +303,20 @@ module vgc_front
   assign close_wants_port = close_state == CLOSE_READ;
   assign edge_width = close_column == grid_width - 1'b1 && frame_width[6:0] != '0;
   assign edge_height = close_row == grid_height - 1'b1 && frame_height[6:0] != '0;
-  assign block_width = edge_width ? {1'b0, frame_width[6:0]} : 8'd128;
-  assign block_height = edge_height ? {1'b0, frame_height[6:0]} : 8'd128;
-  assign block_area = block_width * block_height;
+
+  // block size and area, settled while the column's sums are read
+  always_ff @(posedge clk) begin
+    if (close_state == CLOSE_READ) begin
+      edge_block <= edge_width | edge_height;
+      block_width <= edge_width ? {1'b0, frame_width[6:0]} : 8'd128;
+      block_height <= edge_height ? {1'b0, frame_height[6:0]} : 8'd128;
+    end
+    if (close_state == CLOSE_WAIT) begin
+      area_low <= block_height * block_width[3:0];
+      area_high <= block_height * block_width[7:4];
+      block_area <= 15'(area_low) + {area_high[10:0], 4'd0};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst || restart) begin
@@ -276,8 +349,8 @@ module vgc_front
       level0_en <= 1'b0;
       if (close_row_request) begin
         pending <= 1'b1;
-        pending_row <= current.row;
-        pending_final <= current.frame_end;
+        pending_row <= current.place.row;
+        pending_final <= current.place.frame_end;
       end
       case (close_state)
         CLOSE_IDLE: begin
@@ -302,7 +375,7 @@ module vgc_front
         CLOSE_SIZE: begin
           block_divisor <= {block_area, 3'b000};
           channel <= '0;
-          if (edge_width || edge_height) begin
+          if (edge_block) begin
             close_state <= CLOSE_DIVIDE;
           end else begin
             for (int c = 0; c < 3; c++) begin

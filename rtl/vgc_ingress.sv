@@ -13,8 +13,8 @@ module vgc_ingress
 
   input  logic accept_allow,
   input  logic config_enable,
-  input  logic [WIDTH_BITS-1:0] frame_width,
-  input  logic [HEIGHT_BITS-1:0] frame_height,
+  input  logic [BEAT_X_BITS-1:0] last_beat,
+  input  logic [BEAT_Y_BITS-1:0] last_line,
   input  logic [GRID_X_BITS-1:0] grid_width,
 
   output logic sof_now,
@@ -63,8 +63,8 @@ module vgc_ingress
   assign sof_now = accepted & in_user;
 
   // beat position
-  assign x_at_end = next_x == frame_width[WIDTH_BITS-1:1] - 1'b1;
-  assign y_at_end = next_y == frame_height - 1'b1;
+  assign x_at_end = next_x == last_beat;
+  assign y_at_end = next_y == last_line;
   assign in_frame = in_user ? config_enable : frame_active;
   assign beat_x = in_user ? '0 : next_x;
   assign beat_y = in_user ? '0 : next_y;
@@ -118,7 +118,6 @@ module vgc_ingress
     beat.pop <= ~from_centre[BEAT_X_BITS] && from_centre[5:0] == '0 && segment != '0 && segment < grid_width - 1'b1;
     beat.shift <= ~from_centre[BEAT_X_BITS] && from_centre[5:0] == '0 && segment == grid_width - 1'b1;
     beat.interior <= interior;
-    beat.weight <= interior ? {from_centre[5:0], 1'b0} : '0;
   end
 
 endmodule

@@ -109,7 +109,6 @@ package vgc_pkg;
     logic pop;
     logic shift;
     logic interior;
-    logic [6:0] weight;
   } beat_t;
 
 endpackage

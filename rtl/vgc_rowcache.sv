@@ -28,7 +28,7 @@ module vgc_rowcache
 
   localparam int QUEUE_DEPTH = 4;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     REFILL,
     READ_UPPER,
@@ -36,9 +36,9 @@ module vgc_rowcache
     WAIT,
     TAKE_UPPER,
     TAKE_LOWER,
+    SCALE,
     PUSH
   } state_t;
-
 
   typedef enum logic [1:0] {
     ABOVE,
@@ -106,16 +106,19 @@ module vgc_rowcache
 
   assign refill_base = STORE_ADDR_BITS'(refill_row) * STORE_ADDR_BITS'(MAP_STRIDE);
 
-  // vertical interpolation operands
+  // vertical interpolation, the weighted difference added bit by bit of
+  // the weight
+  localparam int TOTAL_BITS = VALUE_BITS + 8;
+
   logic [WORD_BITS-1:0] upper_value;
-  logic [2:0][VALUE_BITS:0] lower_difference;
+  logic [2:0][TOTAL_BITS-1:0] total;
+  logic [2:0][TOTAL_BITS-1:0] shifted;
+  logic [6:0] weight_bits;
+  logic [2:0] steps;
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      logic signed [VALUE_BITS+8:0] total;
-      total = $signed({2'b00, upper_value[VALUE_BITS*c +: VALUE_BITS], 7'd64})
-            + $signed(lower_difference[c]) * $signed({1'b0, row_weight});
-      push_value[VALUE_BITS*c +: VALUE_BITS] = total[VALUE_BITS+6:7];
+      push_value[VALUE_BITS*c +: VALUE_BITS] = total[c][VALUE_BITS+6:7];
     end
   end
 
@@ -178,7 +181,12 @@ module vgc_rowcache
           state <= TAKE_LOWER;
         end
         TAKE_LOWER: begin
-          state <= PUSH;
+          state <= SCALE;
+        end
+        SCALE: begin
+          if (steps == 3'd6) begin
+            state <= PUSH;
+          end
         end
         PUSH: begin
           state <= IDLE;
@@ -223,8 +231,19 @@ module vgc_rowcache
     end
     if (state == TAKE_LOWER) begin
       for (int c = 0; c < 3; c++) begin
-        lower_difference[c] <= {1'b0, row_rdata[VALUE_BITS*c +: VALUE_BITS]} - {1'b0, upper_value[VALUE_BITS*c +: VALUE_BITS]};
+        total[c] <= {1'b0, upper_value[VALUE_BITS*c +: VALUE_BITS], 7'd64};
+        shifted[c] <= TOTAL_BITS'($signed({1'b0, row_rdata[VALUE_BITS*c +: VALUE_BITS]}) - $signed({1'b0, upper_value[VALUE_BITS*c +: VALUE_BITS]}));
       end
+      weight_bits <= row_weight;
+      steps <= '0;
+    end
+    if (state == SCALE) begin
+      for (int c = 0; c < 3; c++) begin
+        total[c] <= total[c] + (weight_bits[0] ? shifted[c] : '0);
+        shifted[c] <= {shifted[c][TOTAL_BITS-2:0], 1'b0};
+      end
+      weight_bits <= weight_bits >> 1;
+      steps <= steps + 1'b1;
     end
   end
 

@@ -70,6 +70,8 @@ module vgc_top
   logic config_enable;
   logic [WIDTH_BITS-1:0] config_width;
   logic [HEIGHT_BITS-1:0] config_height;
+  logic [GRID_X_BITS-1:0] config_grid_width;
+  logic [GRID_Y_BITS-1:0] config_grid_height;
   logic [7:0] config_alpha;
   logic [3:0][THRESHOLD_BITS-1:0] config_threshold;
   logic request;
@@ -113,6 +115,8 @@ module vgc_top
     .config_enable(config_enable),
     .config_width(config_width),
     .config_height(config_height),
+    .config_grid_width(config_grid_width),
+    .config_grid_height(config_grid_height),
     .config_alpha(config_alpha),
     .config_threshold(config_threshold),
     .status_frame(frame_active),
@@ -196,6 +200,8 @@ module vgc_top
   logic fill_done;
   logic [WIDTH_BITS-1:0] frame_width;
   logic [HEIGHT_BITS-1:0] frame_height;
+  logic [BEAT_X_BITS-1:0] last_beat;
+  logic [BEAT_Y_BITS-1:0] last_line;
   logic [GRID_X_BITS-1:0] grid_width;
   logic [GRID_Y_BITS-1:0] grid_height;
   logic [7:0] alpha;
@@ -208,9 +214,12 @@ module vgc_top
   vgc_control u_control (
     .clk(core_clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .config_enable(config_enable),
     .config_width(config_width),
     .config_height(config_height),
+    .config_grid_width(config_grid_width),
+    .config_grid_height(config_grid_height),
     .config_alpha(config_alpha),
     .config_threshold(config_threshold),
     .sof_now(sof_now),
@@ -228,6 +237,8 @@ module vgc_top
     .fill_done(fill_done),
     .frame_width(frame_width),
     .frame_height(frame_height),
+    .last_beat(last_beat),
+    .last_line(last_line),
     .grid_width(grid_width),
     .grid_height(grid_height),
     .alpha(alpha),
@@ -257,8 +268,8 @@ module vgc_top
     .s_axis_tready(s_axis_tready),
     .accept_allow(accept_allow),
     .config_enable(config_enable),
-    .frame_width(frame_width),
-    .frame_height(frame_height),
+    .last_beat(last_beat),
+    .last_line(last_line),
     .grid_width(grid_width),
     .sof_now(sof_now),
     .frame_end_now(frame_end_now),
@@ -277,6 +288,7 @@ module vgc_top
   vgc_front u_front (
     .clk(core_clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .beat(beat),
     .frame_width(frame_width),
     .frame_height(frame_height),
@@ -333,6 +345,7 @@ module vgc_top
   vgc_correct u_correct (
     .clk(core_clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .beat(beat),
     .correct_frame(correct_frame),
     .pop_count(pop_count),
