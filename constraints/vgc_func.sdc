@@ -49,9 +49,12 @@ set_output_delay {*}$axil -max 1000 $axil_outputs
 set_output_delay {*}$axil -min 0 $axil_outputs
 
 # resets
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock axil_clk 0 [get_ports axil_rst_n]
 set resets [get_ports {core_rst_n axil_rst_n}]
 # each reset enters only the first stage of its own two-stage synchronizer,
-# so it is bounded by one core period instead of being timed to a clock
+# so it is bounded by one core period instead of being timed to its clock,
+# which the zero input delay above only names
 set_max_delay 909 -ignore_clock_latency -from $resets
 # assertion is asynchronous and release is resampled, so no hold applies
 set_false_path -hold -from $resets
@@ -61,6 +64,7 @@ set_false_path -hold -from $resets
 # while scan_en is high; chains of both clocks start there, so it is bounded
 # like an asynchronous input and not timed to one clock
 set scan_inputs [get_ports scan_in*]
+set_input_delay -clock core_clk 0 $scan_inputs
 set_max_delay 909 -ignore_clock_latency -from $scan_inputs
 # its value is never captured in this mode, so no hold applies
 set_false_path -hold -from $scan_inputs

@@ -67,9 +67,12 @@ set_false_path -from [concat $stream_inputs $axil_inputs]
 set_false_path -to [concat $stream_outputs $axil_outputs]
 
 # resets
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock axil_clk 0 [get_ports axil_rst_n]
 set resets [get_ports {core_rst_n axil_rst_n}]
-# through the synchronizer bypass each reset reaches its registers directly,
-# and it keeps the functional bound of one core period
+# through the synchronizer bypass each reset reaches its registers directly;
+# it keeps the functional bound of one core period, and the zero input delay
+# above only names its clock
 set_max_delay 909 -ignore_clock_latency -from $resets
 # assertion is asynchronous and the tester holds the reset while it shifts,
 # so no hold applies
