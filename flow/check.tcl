@@ -10,8 +10,9 @@ set faults {}
 
 # every endpoint timed, every clock pin clocked, no loop
 tee -variable setup {check_setup -verbose}
-if {[regexp {Warning: There (is|are) } $setup]} {
-  lappend faults "the constraints leave gaps"
+set gaps [regexp -all -inline -line {^Warning: There (?:is|are) .*$} $setup]
+if {$gaps ne {}} {
+  lappend faults "the constraints leave gaps: [join [lmap gap $gaps {string range $gap 9 end}] {; }]"
 }
 
 # memories: fixed, inside the core, on the manufacturing grid, in an allowed
