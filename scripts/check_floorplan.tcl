@@ -25,13 +25,34 @@ set pin_sides {
 }
 set scan_chains 16
 
+# misses listed as pending (floorplan.ITEM) are reported and do not fail the
+# check, and a listed item that holds fails until its row is removed
+set pending_file [expr {[info exists ::env(FLOORPLAN_PENDING)] ? $::env(FLOORPLAN_PENDING) : "signoff/pending"}]
+set pending [dict create]
+if {[file exists $pending_file]} {
+  set listing [open $pending_file]
+  while {[gets $listing line] >= 0} {
+    if {[regexp {^floorplan\.(\S+)\s+(.*)$} $line -> item reason]} {
+      dict set pending $item $reason
+    }
+  }
+  close $listing
+}
+
 set passed 0
 set failed 0
+set open 0
 
 proc verdict {item holds text} {
-  if {$holds} {
+  if {$holds && [dict exists $::pending $item]} {
+    puts "FAIL $item: $text, yet signoff/pending still lists it"
+    incr ::failed
+  } elseif {$holds} {
     puts "PASS $item: $text"
     incr ::passed
+  } elseif {[dict exists $::pending $item]} {
+    puts "OPEN $item: $text (pending: [dict get $::pending $item])"
+    incr ::open
   } else {
     puts "FAIL $item: $text"
     incr ::failed
@@ -247,17 +268,17 @@ proc open_to_cells {region} {
   return 0
 }
 
-set open(halo) {}
-set open(channel) {}
+set unguarded(halo) {}
+set unguarded(channel) {}
 foreach {kind inst region} $regions {
   lassign $region left bottom right top
   if {$right > $left && $top > $bottom && [open_to_cells $region]} {
-    lappend open($kind) [$inst getName]
+    lappend unguarded($kind) [$inst getName]
   }
 }
-set openings [concat $open(halo) $open(channel)]
+set openings [concat $unguarded(halo) $unguarded(channel)]
 verdict keepouts [expr {$openings eq {}}] \
-  "[llength $open(halo)] halos of $least_halo um and [llength $open(channel)] pin-side channels of $least_pin_side_halo um open to cells[expr {$openings eq {} ? {} : ": [listed [lsort -unique $openings]]"}]"
+  "[llength $unguarded(halo)] halos of $least_halo um and [llength $unguarded(channel)] pin-side channels of $least_pin_side_halo um open to cells[expr {$openings eq {} ? {} : ": [listed [lsort -unique $openings]]"}]"
 
 # cells inside a keep-out, once the placement is legal
 if {$legal} {
@@ -523,5 +544,5 @@ if {$scan_flops eq {}} {
     [expr {$problems eq {} ? "[llength $lengths] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, [llength $plain_flops] flops off the chains" : [join $problems {; }]}]
 }
 
-puts "floorplan check: $passed of [expr {$passed + $failed}] items hold"
+puts "floorplan check: $passed of [expr {$passed + $failed + $open}] items hold, $open open, $failed failed"
 exit [expr {$failed > 0}]

@@ -16,7 +16,7 @@ test-check-floorplan:
 	for entry in $(floorplan_cases); do \
 	  case=$${entry%%:*}; rest=$${entry#*:}; broken=$${rest%%:*}; kept=$${rest#*:}; \
 	  log=build/constraints/checks/$$case.log; \
-	  if FLOORPLAN_DEF=tests/cases/$$case.def openroad -no_init -exit scripts/check_floorplan.tcl > $$log 2>&1; then \
+	  if FLOORPLAN_PENDING=/dev/null FLOORPLAN_DEF=tests/cases/$$case.def openroad -no_init -exit scripts/check_floorplan.tcl > $$log 2>&1; then \
 	    echo "$$case: the check passed a broken floorplan"; exit 1; \
 	  fi; \
 	  grep -q "^FAIL $$broken:" $$log || { echo "$$case: no FAIL line for $$broken"; exit 1; }; \
