@@ -267,7 +267,10 @@ module vgc_front
     endcase
   end
 
-  // close of a block row: level-0 means of every block column
+  // close of a block row: level-0 means of every block column. The close
+  // reads a column within a few cycles of the last update, while the next
+  // block row overwrites that column only at the end of its 64-beat segment,
+  // so no copy of the sums is kept.
   typedef enum logic [2:0] {
     CLOSE_IDLE,
     CLOSE_READ,

@@ -65,6 +65,9 @@ module vgc_window
 
   assign is_memory = target <= TARGET_MAP;
   assign is_kernel = target >= TARGET_KERNEL0 && target <= TARGET_KERNEL3;
+  // a start-of-frame beat still in the input registers already counts as a
+  // frame, so an access taken here has written its word before the row cache
+  // reads its memory, at the earliest five edges after that beat
   assign allowed = ~busy & (is_kernel | ~(frame_active | sof_now));
 
   always_comb begin
