@@ -29,7 +29,7 @@ module vgc_correct
   logic t2_user;
   logic t2_line_start;
   logic t2_pop;
-  logic t2_shift;
+  logic t2_segment_start;
   logic t2_interior;
   logic t2_use;
   logic t2_load;
@@ -56,19 +56,17 @@ module vgc_correct
     t2_user <= beat.user;
     t2_line_start <= beat.line_start;
     t2_pop <= beat.pop;
-    t2_shift <= beat.shift;
+    t2_segment_start <= beat.line_start | beat.pop | beat.shift;
     t2_interior <= beat.interior;
   end
 
   // block column values for the current segment
-  logic segment_start;
   logic [WORD_BITS-1:0] right_value;
   logic [WORD_BITS-1:0] new_left;
   logic [WORD_BITS-1:0] new_right;
   logic [2:0][DIFF_BITS-1:0] new_difference;
   logic [2:0][DIFF_BITS-1:0] difference;
 
-  assign segment_start = t2_line_start | t2_pop | t2_shift;
   assign pop_count = t2_pop_count;
   assign new_left = t2_line_start ? head0 : right_value;
   assign new_right = t2_line_start ? head1 : head0;
@@ -111,9 +109,9 @@ module vgc_correct
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      beat_total[c] = segment_start ? {1'b0, new_left[VALUE_BITS*c +: VALUE_BITS], 7'd64} : running[c];
+      beat_total[c] = t2_segment_start ? {1'b0, new_left[VALUE_BITS*c +: VALUE_BITS], 7'd64} : running[c];
       step[c] = !t2_interior ? '0
-              : segment_start ? TOTAL_BITS'({{(TOTAL_BITS-DIFF_BITS-1){new_difference[c][DIFF_BITS-1]}}, new_difference[c], 1'b0})
+              : t2_segment_start ? TOTAL_BITS'({{(TOTAL_BITS-DIFF_BITS-1){new_difference[c][DIFF_BITS-1]}}, new_difference[c], 1'b0})
               : TOTAL_BITS'({{(TOTAL_BITS-DIFF_BITS-1){difference[c][DIFF_BITS-1]}}, difference[c], 1'b0});
     end
   end

@@ -89,7 +89,6 @@ module vgc_rowcache
   logic needs_refill;
   logic producing;
 
-  assign last_column = column == grid_width - 1'b1;
   assign needs_lower = region == BETWEEN && row_weight != '0;
   assign needs_refill = needs_lower && row != cached_row;
   assign producing = fill | run;
@@ -132,6 +131,7 @@ module vgc_rowcache
       row <= '0;
       row_weight <= '0;
       column <= '0;
+      last_column <= 1'b0;
       cached_row <= '0;
       rows_loaded <= '0;
       refill_issuing <= 1'b0;
@@ -191,6 +191,7 @@ module vgc_rowcache
         PUSH: begin
           state <= IDLE;
           column <= last_column ? '0 : column + 1'b1;
+          last_column <= !last_column && column + 2'd2 == grid_width;
           if (last_column) begin
             case (region)
               ABOVE: begin
