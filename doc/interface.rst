@@ -165,8 +165,10 @@ Address map
    * - ``0x18000``
      - glare map, 2048 words of 39 bits
 
-Addresses from ``0x1C000`` up, and register addresses that no register
-occupies, respond with DECERR. Reads return zero there, and writes change
+The low two address bits are ignored. Addresses from ``0x1C000`` up, the
+parts of the column accumulator and row cache windows above their 128
+words (``0x04400`` to ``0x07FFF`` and ``0x08400`` to ``0x0BFFF``), and
+register addresses that no register occupies, respond with DECERR. Reads return zero there, and writes change
 nothing.
 
 Registers
@@ -236,6 +238,8 @@ with SLVERR and leaves the register unchanged.
 Writing 1 to START while no frame is in progress and no work runs starts
 the work (see :doc:`specification`) and completes with OKAY. At any other
 time it completes with SLVERR and changes nothing. Writing 0 does nothing.
+START and STATUS writes are carried out in the core, so during a core reset
+they complete with SLVERR, whatever their data.
 
 Memory windows
 --------------
@@ -283,7 +287,9 @@ Where requests meet
        the entry that the recombination port writes in that cycle returns
        the new value.
    * - A core reset and an AXI4-Lite access that needs the core
-     - SLVERR; the slave does not hang.
+     - SLVERR; the slave does not hang. A window write that the reset cuts
+       may or may not have changed its word, since memories keep their
+       contents through a reset.
    * - An AXI4-Lite reset and a transaction in flight
      - Not allowed: assert ``axil_rst_n`` only with no transaction
        outstanding, or together with the interconnect port's reset.
