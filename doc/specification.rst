@@ -341,3 +341,15 @@ are fetched ahead. At four lanes:
 With the pyramid (about 3,500 cycles), the last block row's division (about
 6,000), tile changes and drains, the work takes about 137,000 cycles against
 the shortest blanking of 400,000. The time scales as ``4 / LANES``.
+
+Lane count
+~~~~~~~~~~
+
+``LANES`` (in ``vgc_pkg``) may be 3 to 6 and is set to come nearest the
+planned 50,000 placed cells. At four lanes the first full synthesis gave
+44,524 cells (23,164 um2 with the memories), and placement with scan flops,
+repair and taps gave 50,145 cells, at commit 3a8d59c. A lane with its share
+of the register file and coefficient buffer is about 7,000 placed cells, so
+three lanes would give about 43,000 and five about 57,000. ``LANES`` is
+therefore 4. These counts are from the flow's placement reports, not from a
+run at three or five lanes.
