@@ -348,8 +348,8 @@ Lane count
 ``LANES`` (in ``vgc_pkg``) may be 3 to 6 and is set to come nearest the
 planned 50,000 placed cells. At four lanes the first full synthesis gave
 44,524 cells (23,164 um2 with the memories), and placement with scan flops,
-repair and taps gave 50,145 cells, at commit 3a8d59c. A lane with its share
-of the register file and coefficient buffer is about 7,000 placed cells, so
-three lanes would give about 43,000 and five about 57,000. ``LANES`` is
-therefore 4. These counts are from the flow's placement reports, not from a
-run at three or five lanes.
+repair and taps gave 50,145 cells, at commit 3a8d59c. By the unit areas of
+that synthesis, a lane with its read port and its three register-file
+entries adds roughly 4,000 to 6,000 placed cells, so three lanes would give
+about 44,000 to 46,000 and five about 54,000 to 56,000. ``LANES`` is
+therefore 4. The figures for three and five lanes are estimates, not runs.
