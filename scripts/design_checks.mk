@@ -7,19 +7,18 @@ CHECKS_BUILD ?= build/checks
 CHECK_RTL ?= rtl/vgc_pkg.sv $(filter-out rtl/vgc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 run_check = scripts/run_check.sh
 
-.PHONY: check-vt check-reset-x test-check-vt test-check-reset-x test-design-checks
+.PHONY: check-vt check-reset-x check-scan test-check-vt test-check-reset-x test-check-scan test-design-checks
 
-test-design-checks: test-check-vt test-check-reset-x
+test-design-checks: test-check-vt test-check-reset-x test-check-scan
 
-# simulation models: the kit's RVT cells, shells that give their LVT and SLVT
-# names the same function, the project's own flops, clock gate and memories
+# netlist models: the kit's RVT cells, shells that give their LVT and SLVT
+# names the same function, and the project's memory models
 kit_cell_models = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v
-own_cell_models = scripts/sequential_cells.v tb/models/ICGx1_ASAP7_75t_L.v
 memory_models = tb/models/fakeram7_128x64.v tb/models/fakeram7_2048x39.v tb/models/fakeram_256x128.v
 
 # cell_shells(netlist, folder)
-cell_shells = tclsh scripts/cell_models.tcl $(1) $(2)/cell_shells.v $(own_cell_models) $(memory_models)
-netlist_models = $(kit_cell_models) $(1)/cell_shells.v $(own_cell_models) $(memory_models)
+cell_shells = tclsh scripts/cell_models.tcl $(1) $(2)/cell_shells.v $(memory_models)
+netlist_models = $(kit_cell_models) $(1)/cell_shells.v $(memory_models)
 
 # threshold mix of the placed standard cells
 VT_DEF ?= build/vgc/place.def
@@ -55,3 +54,44 @@ endif
 test-check-reset-x:
 	$(run_check) --reject 'unknown: s_axil_bvalid m_axis_tdata$$' reset_x $(reset_x_build)/case.log 600 \
 	  $(check_simulator) --top reset_x_tb tests/cases/reset_x_unknown_outputs.sv scripts/reset_x_tb.sv
+
+# scan chains traced from a stitched netlist, then shifted through in the
+# simulator; the stitching report must agree where there is one
+SCAN_NETLIST ?= build/vgc/place.v
+SCAN_CHAIN_REPORT ?= $(dir $(SCAN_NETLIST))reports/scan_chains.txt
+SCAN_CHAIN_COUNT = 16
+scan_build = $(CHECKS_BUILD)/scan
+
+# scan_check(netlist, report, folder)
+define scan_check
+	mkdir -p $(3)
+	$(run_check) scan_chains $(3)/chains.log 600 \
+	  env SCAN_NETLIST=$(1) SCAN_CHAIN_REPORT=$(2) SCAN_CHAIN_COUNT=$(SCAN_CHAIN_COUNT) SCAN_CHAIN_FILE=$(3)/chains.txt \
+	  $(check_router) scripts/scan_chains.tcl
+	$(call cell_shells,$(1),$(3))
+	$(run_check) scan_shift $(3)/shift.log 1200 \
+	  $(check_netlist_simulator) --top scan_shift_tb $(call netlist_models,$(3)) $(1) scripts/scan_shift_tb.sv +chains=$(3)/chains.txt
+endef
+
+check-scan:
+	$(call scan_check,$(SCAN_NETLIST),$(SCAN_CHAIN_REPORT),$(scan_build))
+
+# the first case ties one flop's scan enable low, which the trace cannot see
+# and the shift must; its chain 3 passes an inverter, so it inverts although
+# it holds two flops. The second changes clock inside a chain with no lockup
+# latch.
+test-check-scan:
+	mkdir -p $(scan_build)/case_enable
+	$(run_check) scan_chains $(scan_build)/case_enable/chains.log 600 \
+	  env SCAN_NETLIST=tests/cases/scan_enable_tied.v SCAN_CHAIN_REPORT= SCAN_CHAIN_COUNT=$(SCAN_CHAIN_COUNT) \
+	  SCAN_CHAIN_FILE=$(scan_build)/case_enable/chains.txt $(check_router) scripts/scan_chains.tcl
+	$(call cell_shells,tests/cases/scan_enable_tied.v,$(scan_build)/case_enable)
+	$(run_check) --reject 'FAIL scan_shift: 1 of 16 chains' scan_shift $(scan_build)/case_enable/shift.log 600 \
+	  $(check_netlist_simulator) --top scan_shift_tb $(call netlist_models,$(scan_build)/case_enable) \
+	  tests/cases/scan_enable_tied.v scripts/scan_shift_tb.sv +chains=$(scan_build)/case_enable/chains.txt
+	grep -q '^chain  3:    2 flops, inverting, .* 0 wrong bits' $(scan_build)/case_enable/shift.log
+	grep -q '^chain  5:    2 flops, not inverting, .* [1-9][0-9]* wrong bits' $(scan_build)/case_enable/shift.log
+	$(run_check) --reject 'fault: chain 5: .* on axil_clk follows a flop on core_clk with no lockup latch' scan_chains \
+	  $(scan_build)/case_clock/chains.log 600 \
+	  env SCAN_NETLIST=tests/cases/scan_clock_change.v SCAN_CHAIN_REPORT= SCAN_CHAIN_COUNT=$(SCAN_CHAIN_COUNT) \
+	  SCAN_CHAIN_FILE=$(scan_build)/case_clock/chains.txt $(check_router) scripts/scan_chains.tcl
