@@ -7,9 +7,10 @@ CHECKS_BUILD ?= build/checks
 CHECK_RTL ?= rtl/vgc_pkg.sv $(filter-out rtl/vgc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 run_check = scripts/run_check.sh
 
-.PHONY: check-vt check-reset-x check-scan test-check-vt test-check-reset-x test-check-scan test-design-checks
+.PHONY: check-vt check-reset-x check-scan check-insertion test-check-vt test-check-reset-x test-check-scan \
+        test-check-insertion test-design-checks
 
-test-design-checks: test-check-vt test-check-reset-x test-check-scan
+test-design-checks: test-check-vt test-check-reset-x test-check-scan test-check-insertion
 
 # netlist models: the kit's RVT cells, shells that give their LVT and SLVT
 # names the same function, and the project's memory models
@@ -95,3 +96,37 @@ test-check-scan:
 	  $(scan_build)/case_clock/chains.log 600 \
 	  env SCAN_NETLIST=tests/cases/scan_clock_change.v SCAN_CHAIN_REPORT= SCAN_CHAIN_COUNT=$(SCAN_CHAIN_COUNT) \
 	  SCAN_CHAIN_FILE=$(scan_build)/case_clock/chains.txt $(check_router) scripts/scan_chains.tcl
+
+# clock arrival at every register and memory clock pin, one corner a session;
+# until the routed database exists, name the clock tree's
+INSERTION_DEF ?= build/vgc/route.def
+INSERTION_SPEF ?= $(basename $(INSERTION_DEF)).spef
+INSERTION_SDC ?= constraints/vgc_func.sdc
+INSERTION_CORNERS = SS FF TT
+INSERTION_LIMIT_PS = 350
+insertion_build = $(CHECKS_BUILD)/insertion
+
+# insertion_run(corner, def, spef, sdc, log, reject)
+insertion_run = $(run_check) $(6) insertion_$(1) $(5) 900 \
+  env INSERTION_DEF=$(2) INSERTION_SPEF=$(3) SDC_FILE=$(4) INSERTION_CORNER=$(1) INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) \
+  $(check_router) scripts/check_insertion.tcl
+
+check-insertion:
+	@mkdir -p $(insertion_build)
+	@rm -f $(insertion_build)/report.txt
+	@status=0; \
+	for corner in $(INSERTION_CORNERS); do \
+	  $(call insertion_run,$$corner,$(INSERTION_DEF),$(INSERTION_SPEF),$(INSERTION_SDC),$(insertion_build)/$$corner.log) || status=1; \
+	  sed -n '/^corner /,/^mean arrival/p' $(insertion_build)/$$corner.log >> $(insertion_build)/report.txt; \
+	done; \
+	cat $(insertion_build)/report.txt; \
+	exit $$status
+
+# the case's core_clk passes seven delay cells, over the limit at the slow
+# corner and under it at the fast one, which its own session must show
+insertion_case_fault = fault: core_clk reaches core_flop1/CLK at 4[0-9]{2}\.[0-9] ps, over 350 ps
+
+test-check-insertion:
+	$(call insertion_run,SS,tests/cases/insertion_slow_tree.def,,tests/cases/insertion_slow_tree.sdc,$(insertion_build)/case_SS.log,\
+	  --reject '$(insertion_case_fault)')
+	$(call insertion_run,FF,tests/cases/insertion_slow_tree.def,,tests/cases/insertion_slow_tree.sdc,$(insertion_build)/case_FF.log)
