@@ -6,18 +6,19 @@ THREADS ?= 8
 
 RTL_FILES ?= rtl/vgc_pkg.sv $(filter-out rtl/vgc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILE ?= constraints/vgc_func.sdc
+SHIFT_SDC_FILE ?= constraints/vgc_shift.sdc
 PICTURE_DEF ?= $(BUILD)/place.def
 PICTURE_RESOLUTION ?= 0.25
 
 export BUILD_DIR := $(BUILD)
-export RTL_FILES SDC_FILE THREADS
+export RTL_FILES SDC_FILE SHIFT_SDC_FILE THREADS
 export SYNTH_THREADS := $(THREADS)
 
 include tools/tools.mk
 -include tools/simulation.mk
 
 .PHONY: all synth floorplan scan global_place place ci-place check test-check picture \
-        cts route final signoff views clean FORCE
+        cts route final signoff views layout-image clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -59,21 +60,28 @@ global_place: $(BUILD)/global_place.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
-final: $(BUILD)/final.odb
+final: $(BUILD)/final.gds
 
 $(BUILD)/floorplan.odb $(BUILD)/floorplan.def $(BUILD)/floorplan.v &: $(call stamps,$(BUILD)/synth.v flow/floorplan.tcl $(layout_inputs))
 	$(call run_stage,floorplan,$(router_run) flow/floorplan.tcl)
 
+# from the clock tree on, repair and reports time the shift mode too
 define layout_stage
-$(BUILD)/$(1).odb $(BUILD)/$(1).def $(BUILD)/$(1).v &: $(call stamps,$(BUILD)/$(2).odb flow/$(1).tcl $(layout_inputs))
+$(BUILD)/$(1).odb $(BUILD)/$(1).def $(BUILD)/$(1).v &: $(call stamps,$(BUILD)/$(2).odb flow/$(1).tcl $(layout_inputs) $(3))
 	$$(call run_stage,$(1),$$(router_run) flow/$(1).tcl)
 endef
 $(eval $(call layout_stage,scan,floorplan))
 $(eval $(call layout_stage,global_place,scan))
 $(eval $(call layout_stage,place,global_place))
-$(eval $(call layout_stage,cts,place))
-$(eval $(call layout_stage,route,cts))
-$(eval $(call layout_stage,final,route))
+$(eval $(call layout_stage,cts,place,$(SHIFT_SDC_FILE)))
+$(eval $(call layout_stage,route,cts,$(SHIFT_SDC_FILE)))
+$(eval $(call layout_stage,final,route,$(SHIFT_SDC_FILE)))
+
+# the final layout streamed with the kit's cell layouts by the open layout tool,
+# from the views that the final stage lists
+$(BUILD)/final.gds: $(BUILD)/final.def flow/stream.py
+	$(call run_stage,stream,klayout -zz -r flow/stream.py -rd def_file=$(BUILD)/final.def \
+	  -rd views_file=$(BUILD)/stream_views.txt -rd gds_file=$@)
 
 # the stamp of a built file follows the file
 $(foreach file,synth.v floorplan.odb scan.odb global_place.odb place.odb cts.odb route.odb,\
@@ -115,15 +123,27 @@ test-check: $(BUILD)/global_place.odb
 	  echo "$$case: rejected for $$fault"; \
 	done
 
-# layout picture, drawn from the DEF by the open tool
-picture: $(BUILD)/place.png
+# layout picture of any stage's DEF, drawn by the open tool beside the DEF
+picture: $(PICTURE_DEF:.def=.png)
 
-$(BUILD)/place.png: $(PICTURE_DEF) flow/picture.tcl flow/settings.tcl
-	$(call run_stage,picture,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$@ \
-	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) openroad -no_init -no_splash -exit flow/picture.tcl)
+draw_picture = env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_RESOLUTION=$(3) \
+  openroad -no_init -no_splash -exit flow/picture.tcl
+
+$(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl flow/settings.tcl
+	$(call run_stage,picture,$(call draw_picture,$<,$@,$(PICTURE_RESOLUTION)))
+
+# the documents' picture of the final layout, coarse enough to stay small
+LAYOUT_IMAGE = doc/images/vgc_layout.png
+LAYOUT_IMAGE_RESOLUTION ?= 0.4
+
+layout-image: $(LAYOUT_IMAGE)
+
+$(LAYOUT_IMAGE): $(BUILD)/final.def flow/picture.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	$(call run_stage,layout_image,$(call draw_picture,$<,$@,$(LAYOUT_IMAGE_RESOLUTION)))
 
 # sign-off and hand-off views come with the routed database
-signoff: $(BUILD)/final.odb
+signoff: $(BUILD)/final.gds
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff
 
 views: $(BUILD)/final.odb

@@ -10,8 +10,10 @@ set site_width 0.054
 # threshold flavours; the first gives the flops and clock buffers
 set vts {L R SL}
 set cell_lefs {}
+set cell_layouts {}
 foreach vt $vts {
   lappend cell_lefs $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  lappend cell_layouts $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
 }
 
 # memories
@@ -35,19 +37,20 @@ proc cell_libraries {corner} {
   return $files
 }
 
-# layout views of both corners; the memories have one view, used in both
-proc read_views {} {
-  global tech_lef cell_lefs macro_lefs macro_libs
+# layout views, and timing views of both corners or of the one named; the
+# memories have one view, used in both
+array set corner_libraries {slow SS fast FF}
+proc read_views {{corners {slow fast}}} {
+  global tech_lef cell_lefs macro_lefs macro_libs corner_libraries
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
   }
-  define_corners slow fast
-  foreach library [concat [cell_libraries SS] $macro_libs] {
-    read_liberty -corner slow $library
-  }
-  foreach library [concat [cell_libraries FF] $macro_libs] {
-    read_liberty -corner fast $library
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach library [concat [cell_libraries $corner_libraries($corner)] $macro_libs] {
+      read_liberty -corner $corner $library
+    }
   }
 }
 
@@ -61,10 +64,15 @@ proc set_wire_values {} {
 }
 
 # constraints; any warning while they are read, such as a name that matches
-# nothing, stops the stage
-proc read_constraints {} {
-  tee -variable messages [list read_sdc $::env(SDC_FILE)]
-  set faults [regexp -all -inline -line {^.*WARNING STA-.*$} $messages]
+# nothing, stops the stage. Once the tree is built the constraints time the
+# design as they are read, and the FF RVT library's note on its XOR arcs
+# (STA-1122) then comes with them, so it is passed over.
+proc read_constraints {{sdc_file ""}} {
+  if {$sdc_file eq ""} {
+    set sdc_file $::env(SDC_FILE)
+  }
+  tee -variable messages [list read_sdc $sdc_file]
+  set faults [regexp -all -inline -line {^.*WARNING STA-(?!1122).*$} $messages]
   if {$faults ne {}} {
     error "the constraints read with [llength $faults] warnings:\n[join $faults \n]"
   }
@@ -128,6 +136,63 @@ proc scan_twin {master_name} {
 # placement
 set place_density 0.6
 
-# routing
+# routing; from the clock tree on, the nets of the trunk, which reach no
+# register or memory, keep to M6 and M7 over the strips
 set signal_layers M2-M7
 set clock_layers M4-M7
+set clock_trunk_layers M6-M7
+set routing_adjustment 0.25
+
+# fill
+set fill_cells {}
+foreach vt $vts {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# timing repair
+set setup_margin 10
+set hold_margin 10
+
+# the shift mode beside the functional one, each at both corners, as sign-off
+# times them; the functional mode keeps the scenes slow and fast, and its
+# constraints must be read after set_mode func
+proc add_shift_mode {} {
+  global macro_libs corner_libraries
+  set_mode shift
+  foreach corner {slow fast} {
+    define_scene ${corner}_shift -mode shift -liberty [concat [cell_libraries $corner_libraries($corner)] $macro_libs]
+  }
+  read_constraints $::env(SHIFT_SDC_FILE)
+  set_mode func
+}
+
+# timing of a stage in every scene, appended to a report
+proc report_stage_timing {file} {
+  foreach report {
+    {report_worst_slack -max -digits 1}
+    {report_worst_slack -min -digits 1}
+    {report_tns -max -digits 1}
+    {report_tns -min -digits 1}
+    {report_design_area}
+  } {
+    tee -append -file $file $report
+  }
+  foreach scene {slow fast slow_shift fast_shift} {
+    foreach report [list \
+      [list report_checks -corner $scene -path_delay max -group_path_count 5 -format end] \
+      [list report_checks -corner $scene -path_delay min -group_path_count 5 -format end]] {
+      tee -append -file $file $report
+    }
+  }
+  foreach report {
+    {report_checks -corner slow -path_delay max -fields {slew capacitance fanout}}
+    {report_checks -corner fast -path_delay min -fields {slew capacitance fanout}}
+    {report_clock_latency -corner slow -digits 1}
+    {report_clock_latency -corner fast -digits 1}
+    {report_clock_skew -digits 1}
+    {report_clock_skew -hold -digits 1}
+    {report_check_types -violators -max_slew -max_capacitance -max_fanout}
+  } {
+    tee -append -file $file $report
+  }
+}
