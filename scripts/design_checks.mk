@@ -1,5 +1,4 @@
-# the project's own checks of targets and test structure that sign-off does not
-# measure, each with a bad input that it must reject
+# checks that sign-off does not make
 
 include tools/checks.mk
 
@@ -90,15 +89,16 @@ test-check-scan:
 	$(run_check) --reject 'FAIL scan_shift: 1 of 16 chains' scan_shift $(scan_build)/case_enable/shift.log 600 \
 	  $(check_netlist_simulator) --top scan_shift_tb $(call netlist_models,$(scan_build)/case_enable) \
 	  tests/cases/scan_enable_tied.v scripts/scan_shift_tb.sv +chains=$(scan_build)/case_enable/chains.txt
-	grep -q '^chain  3:    2 flops, inverting, .* 0 wrong bits' $(scan_build)/case_enable/shift.log
-	grep -q '^chain  5:    2 flops, not inverting, .* [1-9][0-9]* wrong bits' $(scan_build)/case_enable/shift.log
+	@grep -q '^chain  3:    2 flops, inverting, .* 0 wrong bits' $(scan_build)/case_enable/shift.log \
+	  || { echo "FAIL scan_shift: the case's chain 3 was not shifted as an inverting chain"; exit 1; }
+	@grep -q '^chain  5:    2 flops, not inverting, .* [1-9][0-9]* wrong bits' $(scan_build)/case_enable/shift.log \
+	  || { echo "FAIL scan_shift: the case's chain 5 was not the one rejected"; exit 1; }
 	$(run_check) --reject 'fault: chain 5: .* on axil_clk follows a flop on core_clk with no lockup latch' scan_chains \
 	  $(scan_build)/case_clock/chains.log 600 \
 	  env SCAN_NETLIST=tests/cases/scan_clock_change.v SCAN_CHAIN_REPORT= SCAN_CHAIN_COUNT=$(SCAN_CHAIN_COUNT) \
 	  SCAN_CHAIN_FILE=$(scan_build)/case_clock/chains.txt $(check_router) scripts/scan_chains.tcl
 
-# clock arrival at every register and memory clock pin, one corner a session;
-# until the routed database exists, name the clock tree's
+# clock arrival at every register and memory clock pin, one corner a session
 INSERTION_DEF ?= build/vgc/route.def
 INSERTION_SPEF ?= $(basename $(INSERTION_DEF)).spef
 INSERTION_SDC ?= constraints/vgc_func.sdc
