@@ -14,6 +14,8 @@ equivalence_quoted = $(subst $(space),$(comma) ,$(foreach library,$(equivalence_
 space := $(subst ,, )
 comma := ,
 
+# where the reference holds an x, such as a read past the end of an array,
+# the netlist may take any value there, and the job says so
 .PHONY: equivalence
 equivalence:
 	test -s $(EQUIVALENCE_NETLIST) && test -d $(EQUIVALENCE_STAGES) && test -n "$(EQUIVALENCE_RTL)"
@@ -23,6 +25,8 @@ equivalence:
 	gatesyn ref --top vgc_top $(addprefix --lib ,$(equivalence_libraries)) --remove-port scan_out \
 	  --findings $(EQUIVALENCE_DIR)/findings.txt -o $(EQUIVALENCE_DIR)/in/ref.v $(EQUIVALENCE_RTL) \
 	  > $(EQUIVALENCE_DIR)/ref.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/ref.log; exit 1; }
+	golden_x=$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIVALENCE_DIR)/findings.txt && echo dont_care || echo free); \
+	echo "golden_x: $$golden_x, by the reference's findings"; \
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -31,7 +35,7 @@ equivalence:
 	  "verilog_design2_top: 'vgc_top'" \
 	  "liberty_files: [$(equivalence_quoted)]" \
 	  "mode: replace" \
-	  "golden_x: free" \
+	  "golden_x: $$golden_x" \
 	  "coarse_cells: true" \
 	  "clock: ['core_clk', 'axil_clk']" \
 	  "control_rule: off" \
