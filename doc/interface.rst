@@ -140,7 +140,10 @@ Scan ports
      - 16
      - chain outputs, driven low in the RTL until the chains are stitched
 
-Both scan controls are low in functional operation.
+Both scan controls are low in functional operation. Once the chains are
+stitched, each ``scan_out`` bit is the output of its chain's last flop, so
+in functional operation it follows that flop's data and has no defined
+value after reset.
 
 Address map
 -----------

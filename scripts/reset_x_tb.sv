@@ -93,6 +93,7 @@ module reset_x_tb;
   end
 
   // control outputs by name; the data buses count only while their valid is high
+  // scan_out carries the chains' last flops, which hold data, so it is left out
   function automatic string unknown_outputs();
     string names = "";
     if ($isunknown(s_axis_tready)) names = {names, " s_axis_tready"};
@@ -106,7 +107,6 @@ module reset_x_tb;
     if ($isunknown(s_axil_arready)) names = {names, " s_axil_arready"};
     if ($isunknown(s_axil_rresp)) names = {names, " s_axil_rresp"};
     if ($isunknown(s_axil_rvalid)) names = {names, " s_axil_rvalid"};
-    if ($isunknown(scan_out)) names = {names, " scan_out"};
     if (m_axis_tvalid !== 1'b0 && $isunknown(m_axis_tdata)) names = {names, " m_axis_tdata"};
     if (s_axil_rvalid !== 1'b0 && $isunknown(s_axil_rdata)) names = {names, " s_axil_rdata"};
     return names;
