@@ -1,5 +1,6 @@
 # floorplan and scan targets on the flow's placed layout
 FLOORPLAN_DEF ?= build/vgc/global_place.def
+CHECKS_LOGS ?= build/checks/floorplan
 
 .PHONY: check-floorplan test-check-floorplan
 check-floorplan:
@@ -12,10 +13,10 @@ floorplan_cases = \
   floorplan_pin_side:pin_sides:strip_orientation
 
 test-check-floorplan:
-	mkdir -p build/constraints/checks
+	mkdir -p $(CHECKS_LOGS)
 	for entry in $(floorplan_cases); do \
 	  case=$${entry%%:*}; rest=$${entry#*:}; broken=$${rest%%:*}; kept=$${rest#*:}; \
-	  log=build/constraints/checks/$$case.log; \
+	  log=$(CHECKS_LOGS)/$$case.log; \
 	  if FLOORPLAN_PENDING=/dev/null FLOORPLAN_DEF=tests/cases/$$case.def openroad -no_init -exit scripts/check_floorplan.tcl > $$log 2>&1; then \
 	    echo "$$case: the check passed a broken floorplan"; exit 1; \
 	  fi; \

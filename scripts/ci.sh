@@ -1,13 +1,10 @@
 #!/usr/bin/env bash
-# every step runs, and the summary counts the steps that failed
 set -u
 cd "$(dirname "$0")/.."
 
-FLOW_TARGET=${FLOW_TARGET:-ci-place}
-PLACED_DEF=${PLACED_DEF:-build/vgc/global_place.def}
-PLACED_NETLIST=${PLACED_NETLIST:-build/vgc/global_place.v}
-SYNTH_STAGES=${SYNTH_STAGES:-build/vgc/synth_stages}
-LOGS=build/ci
+FLOW_BUILD=${FLOW_BUILD:-build/vgc}
+CI_BUILD=${CI_BUILD:-build/ci}
+LOGS=$CI_BUILD/logs
 mkdir -p "$LOGS"
 
 passed=0
@@ -31,17 +28,17 @@ step() {
 }
 
 # sign-off's checks of the sources
-step signoff-bench signoff run signoff/vgc.toml --only lock,design,bench --out build/ci/signoff-bench
+step signoff-bench signoff run signoff/vgc.toml --only lock,design,bench --out "$CI_BUILD/signoff-bench"
 
 # the flow through global placement, and what is checked on its result
-step flow make "$FLOW_TARGET"
-step equivalence make -f tools/equivalence.mk equivalence \
-  EQUIVALENCE_NETLIST="$PLACED_NETLIST" EQUIVALENCE_STAGES="$SYNTH_STAGES"
-step signoff-early signoff run signoff/vgc.toml --early "$PLACED_DEF" --out build/ci/signoff-early
-step floorplan make -f scripts/checks.mk check-floorplan FLOORPLAN_DEF="$PLACED_DEF"
+step flow make ci-place BUILD="$FLOW_BUILD"
+step equivalence make -f tools/equivalence.mk equivalence EQUIVALENCE_BUILD="$CI_BUILD/equivalence" \
+  EQUIVALENCE_NETLIST="$FLOW_BUILD/global_place.v" EQUIVALENCE_STAGES="$FLOW_BUILD/synth_stages"
+step signoff-early signoff run signoff/vgc.toml --early "$FLOW_BUILD/global_place.def" --out "$CI_BUILD/signoff-early"
+step floorplan make -f scripts/checks.mk check-floorplan FLOORPLAN_DEF="$FLOW_BUILD/global_place.def"
 
 # the floorplan check rejects broken floorplans
-step floorplan-cases make -f scripts/checks.mk test-check-floorplan
+step floorplan-cases make -f scripts/checks.mk test-check-floorplan CHECKS_LOGS="$CI_BUILD/floorplan-cases"
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
