@@ -146,8 +146,25 @@ $(LAYOUT_IMAGE): $(BUILD)/final.def flow/picture.tcl flow/settings.tcl
 signoff: $(BUILD)/final.gds
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff
 
-views: $(BUILD)/final.odb
-	@echo "the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) are not written yet"; exit 1
+# hand-off views: GDS, LEF, netlist, SDC of both modes, and Liberty and SPEF
+# for each corner, one corner a session; the timing models are made from the
+# functional constraints without their driving cells, which the models would
+# count into every arc
+VIEWS = $(BUILD)/views
+VIEW_CORNERS = slow typical fast
+
+views: $(VIEWS)/vgc.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/vgc_$(corner).lib)
+
+$(VIEWS)/vgc.gds: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/vgc_views.sdc: $(SDC_FILE)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(VIEWS)/vgc_%.lib: $(BUILD)/final.gds $(VIEWS)/vgc_views.sdc flow/views.tcl
+	$(call run_stage,views_$*,env VIEW_CORNER=$* VIEW_SDC_FILE=$(VIEWS)/vgc_views.sdc $(router_run) flow/views.tcl)
 
 clean:
 	rm -rf $(BUILD)

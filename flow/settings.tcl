@@ -39,7 +39,7 @@ proc cell_libraries {corner} {
 
 # layout views, and timing views of both corners or of the one named; the
 # memories have one view, used in both
-array set corner_libraries {slow SS fast FF}
+array set corner_libraries {slow SS typical TT fast FF}
 proc read_views {{corners {slow fast}}} {
   global tech_lef cell_lefs macro_lefs macro_libs corner_libraries
   read_lef $tech_lef
@@ -156,10 +156,10 @@ set hold_margin 10
 # the shift mode beside the functional one, each at both corners, as sign-off
 # times them; the functional mode keeps the scenes slow and fast, and its
 # constraints must be read after set_mode func
-proc add_shift_mode {} {
+proc add_shift_mode {{corners {slow fast}}} {
   global macro_libs corner_libraries
   set_mode shift
-  foreach corner {slow fast} {
+  foreach corner $corners {
     define_scene ${corner}_shift -mode shift -liberty [concat [cell_libraries $corner_libraries($corner)] $macro_libs]
   }
   read_constraints $::env(SHIFT_SDC_FILE)
