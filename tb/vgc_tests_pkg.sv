@@ -1,0 +1,856 @@
+package vgc_tests_pkg;
+
+  import vgc_model_pkg::*;
+  import vgc_tb_pkg::*;
+  import vgc_env_pkg::*;
+
+  localparam int ACCESS_KINDS = 8;
+
+  class vgc_tests extends vgc_env;
+
+    function new(virtual vgc_tb_if vif, string test_name, int unsigned seed);
+      super.new(vif, test_name, seed);
+    endfunction
+
+    task automatic run();
+      case (test_name)
+        "workload": test_workload();
+        "backpressure": test_backpressure();
+        "reset_core": test_reset(1'b1, 1'b0);
+        "reset_axil": test_reset(1'b0, 1'b1);
+        "reset_both": test_reset(1'b1, 1'b1);
+        "size_change": test_size_change();
+        "start_command": test_start_command();
+        "frame_cut": test_frame_cut();
+        "edges": test_edges();
+        "windows": test_windows();
+        "blend": test_blend();
+        "random": test_random();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      finish_bench();
+    endtask
+
+    int lanes;
+
+    // both resets from time zero, longer than the minimum
+    task automatic initialize();
+      logic [31:0] data;
+      repeat (RESET_CYCLES + 4) @(posedge vif.core_clk);
+      @(negedge vif.core_clk);
+      release_resets(1'b1, 1'b1);
+      repeat (8) @(posedge vif.core_clk);
+      check_identity();
+      read_check(REG_CAPS, data);
+      lanes = (data[3:0] >= 3 && data[3:0] <= 6) ? int'(data[3:0]) : 4;
+    endtask
+
+    task automatic finish_bench();
+      repeat (64) @(posedge vif.core_clk);
+      if (expected_beats.size() != 0)
+        fail($sformatf("%0d accepted beats never left", expected_beats.size()));
+      if (aw_handshakes != w_handshakes || w_handshakes != b_handshakes || ar_handshakes != r_handshakes)
+        fail($sformatf("responses owed at the end: %0d addresses, %0d data, %0d write responses, %0d reads, %0d read responses",
+                       aw_handshakes, w_handshakes, b_handshakes, ar_handshakes, r_handshakes));
+      note($sformatf("%0d beats in, %0d out, %0d changed by the correction, %0d lost to resets",
+                     beats_in, beats_out, beats_changed, beats_lost));
+      note($sformatf("frames %0d started, %0d corrected; works %0d started, %0d ended, %0d stopped",
+                     model.frames_started, model.frames_corrected,
+                     model.works_started, model.works_completed, model.works_aborted));
+      note($sformatf("%0d reads with data compared, %0d bits known to the model", reads_checked, read_bits_checked));
+      if (latency_beats > 0)
+        $display("FIGURE latency_cycles %0d", latency_max);
+      if (test_name == "workload")
+        $display("FIGURE stall_cycles %0d", stall_cycles);
+      if (errors == 0)
+        $display("BENCH PASS");
+      else begin
+        $display("BENCH FAIL %s: %0d errors", test_name, errors);
+        $error("bench failed");
+      end
+      $finish;
+    endtask
+
+    // tiles of level 0 that hold outputs of more than one zone
+    function automatic int split_tiles();
+      int count;
+      count = 0;
+      for (int y = 0; y < model.grid_rows[0]; y += 2)
+        for (int x = 0; x < model.grid_columns[0]; x += lanes) begin
+          bit mixed;
+          mixed = 0;
+          for (int j = y; j < y + 2 && j < model.grid_rows[0]; j++)
+            for (int i = x; i < x + lanes && i < model.grid_columns[0]; i++)
+              if (model.level_zone[0][j][i] != model.level_zone[0][y][x])
+                mixed = 1;
+          count += mixed;
+        end
+      return count;
+    endfunction
+
+    task automatic test_workload();
+      scene grid;
+      scene picture;
+      logic [24:0] thresholds [4];
+      longint start_cycle;
+      longint end_cycle;
+      watchdog_cycles = 2_000_000;
+      initialize();
+
+      // estimate on a preloaded 8K grid
+      radial_thresholds(7680, 4320, thresholds);
+      configure(7680, 4320, 40, thresholds);
+      program_kernels(KERNEL_GLARE, seed);
+      grid = new(SCENE_NATURAL, seed + 11);
+      preload_level0(grid, GRID_COLUMNS, GRID_ROWS);
+      check_level0(GRID_COLUMNS, 1);
+      write_register(REG_START, 32'd1);
+      start_cycle = last_write_accept_cycle;
+      wait_work(end_cycle);
+      $display("FIGURE estimate_cycles %0d", end_cycle - start_cycle);
+      note($sformatf("%0d of the level-0 tiles at %0d lanes hold more than one zone", split_tiles(), lanes));
+      if (split_tiles() == 0)
+        fail("bench: the thresholds split no tile");
+      check_work_results();
+
+      // frames of a smaller size at two pixels per clock
+      radial_thresholds(512, 256, thresholds);
+      configure(512, 256, 40, thresholds);
+      picture = new(SCENE_NATURAL, seed + 12);
+      frame_expect(picture, 512, 256, 0);
+      finish_work();
+      check_map();
+      frame_expect(picture, 512, 256, 1);
+      finish_work();
+      frame_expect(picture, 512, 256, 1);
+      finish_work();
+      check_work_results();
+      check_level0(4, 2);
+      check_columns(4);
+    endtask
+
+    // AXI4-Lite traffic while a frame passes, ending before its last lines
+    task automatic frame_traffic(int height);
+      logic [31:0] data;
+      while (stream_line < 1)
+        @(posedge vif.core_clk);
+      while (stream_line < height - 4) begin
+        int choice;
+        int level;
+        int word;
+        choice = int'($urandom % 10);
+        level = int'($urandom % 4);
+        word = int'($urandom % 215);
+        case (choice)
+          0: read_check(REG_ALPHA, data);
+          1: write_register(REG_ALPHA, $urandom % 256);
+          2: check_status();
+          3: read_check(WINDOW_KERNEL + 17'(4096 * level + 16 * word + 4 * ($urandom % 4)), data);
+          4: write_check(WINDOW_KERNEL + 17'(4096 * level + 16 * word + 4 * ($urandom % 4)),
+                         {2'b0, kernel_tap(KERNEL_GLARE, $urandom, level, 0, 6, 6)}, 4'($urandom));
+          5: read_check(WINDOW_LEVEL0 + 17'(8 * ($urandom % 2048)), data);
+          6: write_check(WINDOW_MAP + 17'(8 * ($urandom % 2048)), $urandom);
+          7: read_check(17'h1C000 + 17'(4 * ($urandom % 4096)), data);
+          8: read_check(REG_ZONE_THRESHOLD0 + 17'(4 * ($urandom % 4)), data);
+          default: read_check(WINDOW_PYRAMID + 17'(8 * ($urandom % 2048)), data);
+        endcase
+      end
+    endtask
+
+    task automatic frame_with_traffic(scene picture, int width, int height, bit corrected);
+      fork
+        frame_expect(picture, width, height, corrected);
+        frame_traffic(height);
+      join
+    endtask
+
+    task automatic test_backpressure();
+      scene picture;
+      logic [24:0] thresholds [4];
+      watchdog_cycles = 1_500_000;
+      initialize();
+      axil_valid_delay_max = 3;
+      axil_ready_percent = 50;
+      set_backpressure(1);
+      stream_gap_percent = 8;
+      radial_thresholds(256, 256, thresholds);
+      configure(256, 256, 64, thresholds);
+      program_kernels(KERNEL_GLARE, seed, 4'hF, 5'h1F);
+      picture = new(SCENE_NATURAL, seed + 3);
+      frame_with_traffic(picture, 256, 256, 0);
+      finish_work();
+      check_work_results();
+      frame_with_traffic(picture, 256, 256, 1);
+      finish_work();
+      check_map();
+      frame_with_traffic(picture, 256, 256, 1);
+      finish_work();
+      check_work_results();
+    endtask
+
+    // one access of each kind, reaching the core or staying in the AXI4-Lite domain
+    function automatic bit access_writes(int kind);
+      return kind == 1 || kind == 3 || kind == 4 || kind == 5;
+    endfunction
+
+    task automatic access(int kind, bit core_may_reset);
+      logic [31:0] data;
+      logic [31:0] old_word;
+      logic [31:0] known;
+      logic [1:0] response;
+      int allow;
+      int word;
+      word = int'($urandom % 43);
+      allow = core_may_reset ? ALLOW_OKAY_OR_SLVERR : ALLOW_MODEL;
+      case (kind)
+        0: read_check(WINDOW_KERNEL + 17'(16 * word), data, allow);
+        1: begin
+          // the word's own value, so either outcome leaves it as the model has it
+          model.read(WINDOW_KERNEL + 17'(16 * word + 4), response, old_word, known);
+          write_check(WINDOW_KERNEL + 17'(16 * word + 4), old_word, 4'($urandom), allow);
+        end
+        2: read_check(REG_ALPHA, data);
+        3: write_register(REG_ALPHA, $urandom % 256);
+        4: write_check(REG_STATUS, 32'h0, 4'hF, allow);
+        5: write_check(REG_START, 32'h1, 4'hF, allow);
+        6: read_check(REG_STATUS, data, ALLOW_MODEL, 32'hFFFF_FFFF);
+        default: read_check(WINDOW_LEVEL0 + 17'(8 * word), data, allow);
+      endcase
+    endtask
+
+    int accesses_inside_reset;
+
+    // an access that starts and ends inside a core reset must be refused
+    task automatic access_inside_reset(bit use_write);
+      logic [31:0] data;
+      logic [31:0] old_word;
+      logic [31:0] known;
+      logic [1:0] response;
+      bit done;
+      int word;
+      word = int'($urandom % 43);
+      if (use_write) begin
+        if (write_channel_busy)
+          return;
+        model.read(WINDOW_KERNEL + 17'(16 * word), response, old_word, known);
+        axil_write(WINDOW_KERNEL + 17'(16 * word), old_word, 4'hF, response, done);
+      end
+      else begin
+        if (read_channel_busy)
+          return;
+        axil_read(WINDOW_KERNEL + 17'(16 * word), data, response, done);
+      end
+      if (!done)
+        return;
+      if (core_reset_active) begin
+        accesses_inside_reset++;
+        if (response !== RESP_SLVERR)
+          fail($sformatf("a memory access inside a core reset got %s", response_name(response)));
+      end
+      else if (response !== RESP_SLVERR && response !== RESP_OKAY)
+        fail($sformatf("a memory access around a core reset got %s", response_name(response)));
+    endtask
+
+    // accesses in the first cycle after a reset ends, on the channels that are free
+    task automatic access_after_reset();
+      logic [31:0] data;
+      fork
+        if (!read_channel_busy)
+          read_check(WINDOW_KERNEL + 17'(16 * ($urandom % 43)), data, ALLOW_OKAY_OR_SLVERR);
+        if (!write_channel_busy)
+          write_register(REG_ALPHA, $urandom % 256);
+      join
+    endtask
+
+    // the register bank after an AXI4-Lite reset
+    task automatic check_register_reset();
+      logic [31:0] data;
+      read_check(REG_CTRL, data);
+      read_check(REG_FRAME_SIZE, data);
+      read_check(REG_ZONE_THRESHOLD0 + 17'(4 * ($urandom % 4)), data);
+      read_check(REG_ID, data);
+    endtask
+
+    // a frame starts, an access starts, and a reset hits offset core cycles after the access
+    task automatic reset_iteration(scene picture, bit core, bit axil, int offset, int kind);
+      set_backpressure(offset % 3 == 2);
+      fork
+        stream_beats(picture, 256, 0, 320);
+        begin
+          repeat (40 + $urandom % 4) @(posedge vif.core_clk);
+          @(posedge vif.axil_clk);
+          fork
+            access(kind, core);
+            begin
+              repeat (offset) @(posedge vif.core_clk);
+              @(posedge vif.core_clk);
+              assert_resets(core, axil);
+              fork
+                if (core && !axil) begin
+                  repeat (4) @(posedge vif.core_clk);
+                  access_inside_reset(!access_writes(kind));
+                end
+                begin
+                  repeat (RESET_CYCLES) @(posedge vif.core_clk);
+                  @(negedge vif.core_clk);
+                  release_resets(core, axil);
+                  access_after_reset();
+                end
+              join
+            end
+          join
+        end
+      join
+      set_backpressure(0);
+      repeat (16) @(posedge vif.core_clk);
+      if (axil) begin
+        check_register_reset();
+        configure_zone0(256, 128, 64);
+      end
+      if (core)
+        check_status();
+    endtask
+
+    // AXI4-Lite resets while a corrected frame passes on its shadow copies
+    task automatic axil_reset_iterations(scene picture);
+      fork
+        frame_expect(picture, 256, 128, 1);
+        begin
+          while (stream_line < 2)
+        @(posedge vif.core_clk);
+          for (int iteration = 0; stream_line < 120; iteration++) begin
+            int offset;
+            int kind;
+            offset = iteration % 24;
+            kind = (iteration / 2) % ACCESS_KINDS;
+            @(posedge vif.axil_clk);
+            fork
+              access(kind, 1'b0);
+              begin
+                repeat (offset) @(posedge vif.core_clk);
+                @(posedge vif.core_clk);
+                assert_resets(1'b0, 1'b1);
+                repeat (RESET_CYCLES) @(posedge vif.core_clk);
+                @(negedge vif.core_clk);
+                release_resets(1'b0, 1'b1);
+                access_after_reset();
+              end
+            join
+            check_register_reset();
+            write_register(REG_ALPHA, 32'(1 + $urandom % 255));
+          end
+        end
+      join
+    endtask
+
+    // a core reset while the work runs
+    task automatic reset_during_work(bit core, bit axil, int delay);
+      scene grid;
+      grid = new(SCENE_NATURAL, seed + 40 + delay);
+      preload_level0(grid, 2, 1);
+      write_register(REG_START, 32'd1);
+      repeat (delay) @(posedge vif.core_clk);
+      pulse_resets(core, axil);
+      repeat (8) @(posedge vif.core_clk);
+      check_status();
+      if (axil)
+        configure_zone0(256, 128, 64);
+    endtask
+
+    task automatic test_reset(bit core, bit axil);
+      scene picture;
+      watchdog_cycles = 1_500_000;
+      accesses_inside_reset = 0;
+      initialize();
+      configure_zone0(256, 128, 64);
+      program_kernels(KERNEL_GLARE, seed, 4'hF, 5'h01);
+      picture = new(SCENE_NATURAL, seed + 5);
+      frame_expect(picture, 256, 128, 0);
+      finish_work();
+      frame_expect(picture, 256, 128, 1);
+      finish_work();
+
+      if (core) begin
+        for (int iteration = 0; iteration < 3 * 24; iteration++)
+          reset_iteration(picture, core, axil, iteration % 24, (iteration * 5 + iteration / 24) % ACCESS_KINDS);
+        for (int delay = 1; delay < 3000; delay += 733)
+          reset_during_work(core, axil, delay);
+        if (!axil && accesses_inside_reset == 0)
+          fail("bench: no memory access completed inside a core reset");
+        note($sformatf("%0d memory accesses completed inside a core reset", accesses_inside_reset));
+        frame_expect(picture, 256, 128, 0);
+        finish_work();
+        check_work_results();
+      end
+      else begin
+        axil_reset_iterations(picture);
+        finish_work();
+        check_work_results();
+        // the next start of frame takes the reset bank, with ENABLE clear
+        assert_resets(1'b0, 1'b1);
+        repeat (RESET_CYCLES) @(posedge vif.core_clk);
+        @(negedge vif.core_clk);
+        release_resets(1'b0, 1'b1);
+        frame_expect(picture, 256, 128, 0);
+        repeat (32) @(posedge vif.core_clk);
+        check_status();
+        configure_zone0(256, 128, 64);
+        frame_expect(picture, 256, 128, 0);
+        finish_work();
+      end
+      frame_expect(picture, 256, 128, 1);
+      finish_work();
+      check_map();
+    endtask
+
+    task automatic test_size_change();
+      scene picture;
+      scene grid;
+      watchdog_cycles = 1_500_000;
+      initialize();
+      configure_zone0(256, 128, 80);
+      program_kernels(KERNEL_GLARE, seed, 4'hF, 5'h01);
+      picture = new(SCENE_NATURAL, seed + 6);
+
+      frame_expect(picture, 256, 128, 0);
+      finish_work();
+      frame_expect(picture, 256, 128, 1);
+      finish_work();
+
+      // another grid: the first frame passes, the next is corrected
+      configure_zone0(384, 256, 80);
+      frame_expect(picture, 384, 256, 0);
+      finish_work();
+      check_work_results();
+      frame_expect(picture, 384, 256, 1);
+      finish_work();
+
+      // the same 3 x 2 grid from another frame size keeps the map
+      configure_zone0(300, 200, 80);
+      frame_expect(picture, 300, 200, 1);
+      finish_work();
+      check_work_results();
+
+      // a start command on another grid writes the map directly
+      configure_zone0(256, 128, 80);
+      grid = new(SCENE_NATURAL, seed + 7);
+      preload_level0(grid, 2, 1);
+      write_register(REG_START, 32'd1);
+      if (model.map_valid)
+        fail("bench: the model kept the map across a grid change");
+      finish_work();
+      check_work_results();
+      frame_expect(picture, 256, 128, 1);
+      finish_work();
+      check_map();
+    endtask
+
+    task automatic test_start_command();
+      scene picture;
+      scene grid;
+      longint end_cycle;
+      logic [31:0] data;
+      watchdog_cycles = 1_000_000;
+      initialize();
+      configure_zone0(256, 128, 100);
+      program_kernels(KERNEL_GLARE, seed, 4'hF, 5'h01);
+      picture = new(SCENE_NATURAL, seed + 8);
+      grid = new(SCENE_NATURAL, seed + 9);
+
+      // accepted while idle, refused while its work runs
+      preload_level0(grid, 2, 1);
+      write_register(REG_START, 32'd1);
+      write_register(REG_START, 32'd1);
+      write_check(WINDOW_KERNEL + 17'h10, 32'h0);
+      read_check(WINDOW_LEVEL0, data);
+      finish_work();
+      check_work_results();
+
+      // a second command blends into the valid map
+      write_register(REG_START, 32'd1);
+      finish_work();
+      check_work_results();
+
+      // refused in mid-frame and while the frame's work runs
+      fork
+        stream_frame(picture, 256, 128);
+        begin
+          while (stream_line < 20)
+        @(posedge vif.core_clk);
+          write_register(REG_START, 32'd1);
+        end
+      join
+      write_register(REG_START, 32'd1);
+      finish_work();
+      check_work_results();
+
+      // writing zero does nothing, reads return zero
+      write_register(REG_START, 32'd0);
+      write_check(REG_START, 32'h1, 4'hE);
+      read_check(REG_START, data);
+      repeat (40) @(posedge vif.core_clk);
+      check_status();
+
+      // a start of frame after the command stops its work
+      write_register(REG_START, 32'd1);
+      repeat (20) @(posedge vif.core_clk);
+      frame_expect(picture, 256, 128, 0);
+      if (!model.status_overrun)
+        fail("bench: the model saw no overrun");
+      finish_work();
+      check_work_results();
+      write_register(REG_STATUS, 32'h100);
+      check_status();
+
+      // accepted with ENABLE clear
+      write_register(REG_CTRL, 32'd0);
+      write_register(REG_START, 32'd1);
+      finish_work();
+      check_work_results();
+      write_register(REG_CTRL, 32'd1);
+      frame_expect(picture, 256, 128, 1);
+      finish_work();
+    endtask
+
+    task automatic test_frame_cut();
+      scene picture;
+      scene other;
+      int cuts [7];
+      watchdog_cycles = 1_500_000;
+      initialize();
+      configure_zone0(256, 256, 64);
+      program_kernels(KERNEL_GLARE, seed, 4'hF, 5'h01);
+      picture = new(SCENE_NATURAL, seed + 10);
+      other = new(SCENE_NATURAL, seed + 20);
+      frame_expect(picture, 256, 256, 0);
+      finish_work();
+
+      // cut at several beats; the new frame passes and its work writes the map
+      cuts = '{1, 128 * 1, 128 * 60, 128 * 127, 128 * 128, 128 * 200 + 17, 128 * 255 + 127};
+      foreach (cuts[i]) begin
+        stream_beats(picture, 256, 0, cuts[i]);
+        frame_expect(other, 256, 256, 0);
+        if (!model.status_cut)
+          fail("bench: the model saw no cut");
+        finish_work();
+        check_map();
+        write_register(REG_STATUS, 32'h200);
+        check_status();
+      end
+
+      // a start of frame during the work
+      frame_expect(picture, 256, 256, 1);
+      repeat (3) @(posedge vif.core_clk);
+      frame_expect(other, 256, 256, 0);
+      finish_work();
+      check_work_results();
+      check_status();
+      write_register(REG_STATUS, 32'h300);
+      check_status();
+
+      // a cut by a start of frame with ENABLE clear leaves no frame and no work
+      frame_expect(picture, 256, 256, 1);
+      finish_work();
+      stream_beats(picture, 256, 0, 128 * 30);
+      write_register(REG_CTRL, 32'd0);
+      stream_beats(other, 256, 0, 128 * 3);
+      repeat (32) @(posedge vif.core_clk);
+      check_status();
+      write_register(REG_CTRL, 32'd1);
+      frame_expect(picture, 256, 256, 0);
+      finish_work();
+      frame_expect(picture, 256, 256, 1);
+      finish_work();
+    endtask
+
+    task automatic edge_frames(scene picture, int width, int height);
+      configure_zone0(width, height, 96);
+      frame_expect(picture, width, height, 0);
+      finish_work();
+      check_work_results();
+      check_level0(model.grid_columns[0], model.grid_rows[0]);
+      check_columns(model.grid_columns[0]);
+      frame_expect(picture, width, height, 1);
+      finish_work();
+      check_map();
+    endtask
+
+    task automatic test_edges();
+      scene uniform;
+      scene picture;
+      logic [24:0] thresholds [4];
+      watchdog_cycles = 1_500_000;
+      initialize();
+      program_kernels(KERNEL_GLARE, seed, 4'hF, 5'h1F);
+      uniform = new(SCENE_UNIFORM, seed + 30);
+      picture = new(SCENE_NATURAL, seed + 31);
+
+      // a uniform 9 x 5 grid: odd edges at every level
+      radial_thresholds(1090, 600, thresholds);
+      configure(1090, 600, 96, thresholds);
+      preload_level0(uniform, 9, 5);
+      write_register(REG_START, 32'd1);
+      finish_work();
+      check_work_results();
+
+      // edge blocks of 44 x 2 pixels, uniform and natural, around the smallest frame
+      edge_frames(uniform, 300, 130);
+      edge_frames(picture, 256, 128);
+      edge_frames(picture, 300, 130);
+
+      // edge blocks of 6 x 2 pixels on a 4 x 3 grid, odd height
+      edge_frames(picture, 390, 259);
+    endtask
+
+    task automatic test_windows();
+      scene picture;
+      logic [31:0] data;
+      logic [1:0] response;
+      bit done;
+      watchdog_cycles = 1_000_000;
+      initialize();
+
+      // unoccupied addresses
+      read_check(17'h0001C, data);
+      read_check(17'h00030, data);
+      read_check(17'h03FFC, data);
+      read_check(17'h1C000, data);
+      read_check(17'h1FFFC, data);
+      write_check(17'h0001C, 32'hFFFF_FFFF);
+      write_check(17'h1C008, 32'hFFFF_FFFF);
+      write_check(17'h00030, 32'hFFFF_FFFF);
+
+      // register fields, reset values and strobes
+      read_check(REG_FRAME_SIZE, data);
+      read_check(REG_ALPHA, data);
+      read_check(REG_ZONE_THRESHOLD0 + 17'h8, data);
+      read_check(REG_CTRL, data);
+      write_check(REG_ALPHA, 32'hFFFF_FF5A, 4'h1);
+      read_check(REG_ALPHA, data);
+      write_check(REG_ALPHA, 32'h0000_00C3, 4'hE);
+      read_check(REG_ALPHA, data);
+      write_check(REG_ZONE_THRESHOLD0 + 17'h4, 32'hFFAB_CDEF, 4'hA);
+      read_check(REG_ZONE_THRESHOLD0 + 17'h4, data);
+      write_check(REG_CTRL, 32'hFFFF_FFFF);
+      read_check(REG_CTRL, data);
+      write_check(REG_ID, 32'h0, 4'hF, ALLOW_OKAY_OR_SLVERR);
+      write_check(REG_CAPS, 32'h0, 4'hF, ALLOW_OKAY_OR_SLVERR);
+      read_check(REG_ID, data);
+      check_identity();
+
+      // FRAME_SIZE range
+      write_check(REG_FRAME_SIZE, {16'd128, 16'd254});
+      write_check(REG_FRAME_SIZE, {16'd128, 16'd255});
+      write_check(REG_FRAME_SIZE, {16'd128, 16'd7682});
+      write_check(REG_FRAME_SIZE, {16'd127, 16'd256});
+      write_check(REG_FRAME_SIZE, {16'd4321, 16'd7680});
+      write_check(REG_FRAME_SIZE, {16'd4320, 16'd7681});
+      read_check(REG_FRAME_SIZE, data);
+      write_check(REG_FRAME_SIZE, {16'd128, 16'd257});
+      read_check(REG_FRAME_SIZE, data);
+      write_check(REG_FRAME_SIZE, {16'd4320, 16'hFFFF}, 4'hC);
+      write_check(REG_FRAME_SIZE, {16'h0001, 16'h0000}, 4'h4);
+      write_check(REG_FRAME_SIZE, {16'h0000, 16'h0100}, 4'h2);
+      read_check(REG_FRAME_SIZE, data);
+      write_check(REG_FRAME_SIZE, {16'h0000, 16'h0000}, 4'h2);
+      read_check(REG_FRAME_SIZE, data);
+      write_check(REG_FRAME_SIZE, {16'd0, 16'h1E00}, 4'h3);
+      read_check(REG_FRAME_SIZE, data);
+
+      // memories: strobes and bits above each width
+      write_check(WINDOW_LEVEL0 + 17'h18, 32'h1234_5678);
+      write_check(WINDOW_LEVEL0 + 17'h1C, 32'hFFFF_FFFF);
+      read_check(WINDOW_LEVEL0 + 17'h1C, data);
+      write_check(WINDOW_LEVEL0 + 17'h18, 32'hAABB_CCDD, 4'h5);
+      read_check(WINDOW_LEVEL0 + 17'h18, data);
+      write_check(WINDOW_LEVEL0 + 17'h1C, 32'h0000_0011, 4'h2);
+      read_check(WINDOW_LEVEL0 + 17'h1C, data);
+      write_check(WINDOW_PYRAMID + 17'h3FF8, 32'hCAFE_F00D);
+      write_check(WINDOW_PYRAMID + 17'h3FFC, 32'h0000_0055);
+      read_check(WINDOW_PYRAMID + 17'h3FF8, data);
+      read_check(WINDOW_PYRAMID + 17'h3FFC, data);
+      write_check(WINDOW_COLUMN + 17'h3F8, 32'h8765_4321);
+      write_check(WINDOW_COLUMN + 17'h3FC, 32'hFEDC_BA98);
+      write_check(WINDOW_COLUMN + 17'h3FC, 32'h0000_0000, 4'h8);
+      read_check(WINDOW_COLUMN + 17'h3F8, data);
+      read_check(WINDOW_COLUMN + 17'h3FC, data);
+      for (int l = 0; l < LEVELS; l++) begin
+        write_check(WINDOW_KERNEL + 17'(4096 * l + 16 * 255), 32'h1111_1111 * (l + 1));
+        write_check(WINDOW_KERNEL + 17'(4096 * l + 16 * 255 + 12), 32'hF0F0_F0F0, 4'h9);
+        read_check(WINDOW_KERNEL + 17'(4096 * l + 16 * 255), data);
+        read_check(WINDOW_KERNEL + 17'(4096 * l + 16 * 255 + 12), data);
+      end
+
+      // a write and a read waiting together: the write goes first
+      fork
+        write_check(REG_ALPHA, 32'h0000_0077);
+        begin
+          logic [1:0] read_response;
+          bit read_done;
+          axil_read(REG_ALPHA, data, read_response, read_done);
+          if (!read_done || read_response !== RESP_OKAY || data !== 32'h77)
+            fail($sformatf("a read waiting with a write to ALPHA returned %h %s", data, response_name(read_response)));
+        end
+      join
+      fork
+        write_check(WINDOW_KERNEL + 17'h2020, 32'h0ABC_DEF0);
+        begin
+          logic [1:0] read_response;
+          bit read_done;
+          axil_read(WINDOW_KERNEL + 17'h2020, data, read_response, read_done);
+          if (!read_done || read_response !== RESP_OKAY || data !== 32'h0ABC_DEF0)
+            fail($sformatf("a kernel read waiting with a write returned %h %s", data, response_name(read_response)));
+        end
+      join
+
+      // a valid map, then accesses refused during frames and during the work
+      configure_zone0(256, 128, 64);
+      program_kernels(KERNEL_GLARE, seed, 4'hF, 5'h01);
+      picture = new(SCENE_NATURAL, seed + 50);
+      frame_expect(picture, 256, 128, 0);
+      finish_work();
+      check_work_results();
+      fork
+        frame_expect(picture, 256, 128, 1);
+        begin
+          while (stream_line < 10)
+        @(posedge vif.core_clk);
+          read_check(WINDOW_LEVEL0, data);
+          write_check(WINDOW_LEVEL0 + 17'h8, 32'h5);
+          read_check(WINDOW_PYRAMID + 17'h10, data);
+          write_check(WINDOW_PYRAMID, 32'h5);
+          read_check(WINDOW_MAP, data);
+          write_check(WINDOW_MAP + 17'h8, 32'h5);
+          read_check(WINDOW_COLUMN, data);
+          write_check(WINDOW_COLUMN, 32'h5);
+          read_check(WINDOW_ROWCACHE, data);
+          write_check(WINDOW_ROWCACHE, 32'h5);
+          read_check(WINDOW_KERNEL + 17'h30, data);
+          write_check(WINDOW_KERNEL + 17'h3FF0, 32'h0);
+          check_status();
+        end
+      join
+      repeat (40) @(posedge vif.core_clk);
+      read_check(WINDOW_KERNEL + 17'h1000, data);
+      write_check(WINDOW_KERNEL + 17'h3FF4, 32'h0);
+      read_check(WINDOW_MAP, data);
+      write_check(WINDOW_LEVEL0 + 17'h3FF8, 32'h0);
+      read_check(WINDOW_ROWCACHE + 17'h8, data);
+      finish_work();
+      check_work_results();
+
+      // a write to the map or the row cache invalidates it
+      write_check(WINDOW_MAP + 17'h8, 32'h0000_2000, 4'h6);
+      check_status();
+      frame_expect(picture, 256, 128, 0);
+      finish_work();
+      check_map();
+      write_check(WINDOW_ROWCACHE + 17'h204, 32'h0000_0001, 4'h1);
+      read_check(WINDOW_ROWCACHE + 17'h204, data);
+      check_status();
+      frame_expect(picture, 256, 128, 0);
+      finish_work();
+      frame_expect(picture, 256, 128, 1);
+      finish_work();
+      check_map();
+    endtask
+
+    task automatic test_blend();
+      scene bright;
+      scene dim;
+      watchdog_cycles = 1_500_000;
+      initialize();
+      configure_zone0(256, 128, 160);
+      program_kernels(KERNEL_GLARE, seed, 4'hF, 5'h01);
+      bright = new(SCENE_NATURAL, seed + 60);
+      dim = new(SCENE_NATURAL, seed + 60);
+      for (int c = 0; c < 3; c++)
+        dim.level[c] = bright.level[c] / 4;
+      dim.spots = 0;
+
+      frame_expect(bright, 256, 128, 0);
+      finish_work();
+      blend_phase(bright, "bright scene");
+      blend_phase(dim, "dim scene, from above");
+      blend_phase(bright, "bright scene, from below");
+    endtask
+
+    // frames of one static scene until the model's map equals R0
+    task automatic blend_phase(scene picture, string name);
+      int frames;
+      bit reached;
+      bit above;
+      bit below;
+      above = 0;
+      below = 0;
+      reached = 0;
+      for (frames = 0; frames < 20 && !reached; frames++) begin
+        frame_expect(picture, 256, 128, 1);
+        if (frames == 0)
+          for (int y = 0; y < model.grid_rows[0]; y++)
+            for (int x = 0; x < model.grid_columns[0]; x++)
+              for (int c = 0; c < 3; c++) begin
+                int map_value;
+                map_value = rgb13_channel(model.glare_map[map_address(x, y)], c);
+                above |= map_value > model.level_sum[0][y][x][c];
+                below |= map_value < model.level_sum[0][y][x][c];
+              end
+        finish_work();
+        check_map();
+        reached = 1;
+        for (int y = 0; y < model.grid_rows[0]; y++)
+          for (int x = 0; x < model.grid_columns[0]; x++)
+            for (int c = 0; c < 3; c++)
+              if (rgb13_channel(model.glare_map[map_address(x, y)], c) != model.level_sum[0][y][x][c])
+                reached = 0;
+      end
+      note($sformatf("blend, %s: map reached R0 after %0d frames, from above %0d, from below %0d",
+                     name, frames, above, below));
+      if (!reached)
+        fail($sformatf("bench: the map did not reach R0 in the %s", name));
+      check_work_results();
+    endtask
+
+    task automatic test_random();
+      scene picture;
+      logic [24:0] thresholds [4];
+      watchdog_cycles = 2_000_000;
+      initialize();
+      for (int round = 0; round < 4; round++) begin
+        int width;
+        int height;
+        int kind;
+        width = 256 + 2 * int'($urandom % 200);
+        height = 128 + int'($urandom % 200);
+        if (round % 2 == 0) begin
+          kind = int'($urandom % 3);
+          program_kernels(kernel_kind_e'(kind), $urandom);
+        end
+        for (int i = 0; i < 4; i++)
+          thresholds[i] = 25'($urandom % (width * width / 4 + height * height / 4));
+        configure(width, height, int'($urandom % 256), thresholds);
+        picture = new(scene_kind_e'($urandom % 3), $urandom);
+        stream_gap_percent = int'($urandom % 2) * 10;
+        set_backpressure($urandom % 2);
+        tlast_random = $urandom % 2;
+        stream_loose(int'($urandom % 20));
+        note($sformatf("random round %0d: %0dx%0d", round, width, height));
+
+        // a short frame cut by the next
+        if ($urandom % 2)
+          stream_beats(picture, width, 0, int'($urandom % (width / 2 * height)));
+        frame_expect(picture, width, height, 2);
+        stream_loose(int'($urandom % 20));
+        finish_work();
+        check_work_results($urandom % 2);
+        frame_expect(picture, width, height, 1);
+        finish_work();
+        check_map();
+      end
+      set_backpressure(0);
+      tlast_random = 0;
+    endtask
+
+  endclass
+
+endpackage
