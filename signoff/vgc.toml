@@ -35,12 +35,6 @@ modes = ["func"]
 stages = 2
 reason = "each reset is asserted and released through a two-stage synchronizer of its own clock"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "axil_rst_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses both synchronizers and the tester holds the resets while it shifts"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
