@@ -1,0 +1,67 @@
+# the testbench in the simulator, in four states or from a random start, and
+# in Verilator as the sign-off builds it; runs and files come from design.json
+
+SIMULATOR = poppy
+VERILATOR = verilator
+SIM_BUILD ?= build/tb
+SIM_THREADS ?= 4
+BENCH_TOP = vgc_tb
+BENCH_PERIOD = +period_ns=0.909
+
+design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+BENCH_FILES = $(call design_field,d["files"] + d["bench"]["files"])
+BENCH_RUNS = $(call design_field,[p.split()[0][len("+test="):] for p in d["bench"]["plusargs"]])
+bench_plusargs = $(call design_field,[p for p in d["bench"]["plusargs"] if p.split()[0] == "+test=$(1)"])
+bench_seed = $(or $(patsubst +seed=%,%,$(filter +seed=%,$(call bench_plusargs,$(1)))),1)
+
+# a run passes when its log holds BENCH PASS and no error
+bench_verdict = grep -qx 'BENCH PASS' $(1) && ! grep -q 'BENCH FAIL\|%Error\|^ERROR' $(1) \
+  || { tail -30 $(1); echo "$(1): failed"; exit 1; }
+
+.PHONY: sim sim-random-start bench model-check
+.PHONY: $(addprefix sim-,$(BENCH_RUNS)) $(addprefix sim-random-start-,$(BENCH_RUNS)) $(addprefix bench-,$(BENCH_RUNS))
+
+$(SIM_BUILD)/files.f: design.json FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(BENCH_FILES) | cmp -s - $@ || printf '%s\n' $(BENCH_FILES) > $@
+
+# simulator, four states from an unknown start
+sim_command = $(SIMULATOR) sim -f $(SIM_BUILD)/files.f --top $(BENCH_TOP) --threads $(SIM_THREADS) \
+  --timescale 1ns/1ps --seed $(call bench_seed,$(1)) $(2) $(call bench_plusargs,$(1)) $(BENCH_PERIOD)
+
+sim: $(addprefix sim-,$(BENCH_RUNS))
+
+$(addprefix sim-,$(BENCH_RUNS)): sim-%: $(SIM_BUILD)/files.f
+	@mkdir -p $(SIM_BUILD)/sim
+	@echo "sim $*"
+	@$(call sim_command,$*,) > $(SIM_BUILD)/sim/$*.log 2>&1; $(call bench_verdict,$(SIM_BUILD)/sim/$*.log)
+
+# simulator, the block's registers and memories drawn at random before the first reset
+sim-random-start: $(addprefix sim-random-start-,$(BENCH_RUNS))
+
+$(addprefix sim-random-start-,$(BENCH_RUNS)): sim-random-start-%: $(SIM_BUILD)/files.f
+	@mkdir -p $(SIM_BUILD)/random-start
+	@echo "sim from a random start $*"
+	@$(call sim_command,$*,--two-state=random:$(call bench_seed,$*) --two-state-module vgc_top) \
+	  > $(SIM_BUILD)/random-start/$*.log 2>&1; $(call bench_verdict,$(SIM_BUILD)/random-start/$*.log)
+
+# Verilator, as the sign-off builds and runs the bench
+$(SIM_BUILD)/verilator/$(BENCH_TOP): $(SIM_BUILD)/files.f $(BENCH_FILES)
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(SIM_THREADS) --Mdir $(@D) \
+	  --top-module $(BENCH_TOP) -f $(SIM_BUILD)/files.f -o $(BENCH_TOP) > $(@D)/build.log 2>&1 \
+	  || { grep %Error $(@D)/build.log; exit 1; }
+
+bench: $(addprefix bench-,$(BENCH_RUNS))
+
+$(addprefix bench-,$(BENCH_RUNS)): bench-%: $(SIM_BUILD)/verilator/$(BENCH_TOP)
+	@echo "bench $*"
+	@$< $(call bench_plusargs,$*) $(BENCH_PERIOD) > $(SIM_BUILD)/verilator/$*.log 2>&1; \
+	  $(call bench_verdict,$(SIM_BUILD)/verilator/$*.log)
+
+# the reference model against hand-worked values
+model-check:
+	@mkdir -p $(SIM_BUILD)
+	@$(SIMULATOR) sim model/vgc_model_pkg.sv tb/vgc_model_check.sv --top vgc_model_check \
+	  > $(SIM_BUILD)/model_check.log 2>&1; grep -qx 'MODEL CHECK PASS' $(SIM_BUILD)/model_check.log \
+	  || { cat $(SIM_BUILD)/model_check.log; exit 1; }
