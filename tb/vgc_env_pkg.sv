@@ -98,6 +98,7 @@ package vgc_env_pkg;
     longint mready_low_cycle;
     bit mready_low_since_reset;
     int latency_max;
+    int latency_fixed;
     longint latency_beats;
     longint stall_cycles;
     bit out_held;
@@ -203,11 +204,16 @@ package vgc_env_pkg;
                            beat.data, beat.last, beat.user, pixel_difference(vif.m_axis_tdata, beat.data)));
           latency = vif.core_cycle - beat.accepted;
           if (mready_low_cycle < beat.accepted - 8) begin
+            if (latency_beats == 0)
+              latency_fixed = int'(latency);
             latency_beats++;
             if (latency > latency_max)
               latency_max = int'(latency);
             if (latency > 8)
               fail($sformatf("beat accepted at %0d left after %0d cycles without back-pressure", beat.accepted, latency));
+            else if (latency != latency_fixed)
+              fail($sformatf("beat accepted at %0d left after %0d cycles, others without back-pressure after %0d",
+                             beat.accepted, latency, latency_fixed));
           end
         end
       end
