@@ -263,8 +263,13 @@ its clock for both assertion and release, so every register sees its reset
 change only at its clock edge. The ready outputs of a domain are cleared one
 edge before the logic behind them enters reset and released one edge after
 it leaves reset, so no port accepts a transfer while that logic is in
-reset. In the shift mode (``scan_mode`` high) the synchronizers
-are bypassed.
+reset. After the reset port falls, the ready outputs are low from the
+fourth edge of the domain's own clock, and the logic is reset at the fifth.
+After the port rises, the logic runs from the fifth edge and the ready
+outputs from the sixth.
+
+In the shift mode (``scan_mode`` high) the synchronizers are bypassed, and
+the reset port reaches the logic through the two reset registers.
 
 Each reset must be held low for at least 16 ``core_clk`` cycles (8
 ``axil_clk`` cycles), with both clocks running. This covers the

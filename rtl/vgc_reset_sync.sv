@@ -8,6 +8,7 @@ module vgc_reset_sync (
 
   logic meta;
   logic stable;
+  logic stable_delayed;
   logic logic_rst;
   logic ready_hold;
 
@@ -16,15 +17,22 @@ module vgc_reset_sync (
   always_ff @(posedge clk) begin
     meta <= rst_n;
     stable <= meta;
-    logic_rst <= ~stable;
+    stable_delayed <= stable;
+  end
+
+  // the test bypass selects the port at the D inputs of the two reset
+  // registers, so in functional mode the raw reset reaches nothing past the
+  // first stage and both resets leave this block straight from registers
+  always_ff @(posedge clk) begin
+    logic_rst <= scan_mode ? ~rst_n : ~stable_delayed;
   end
 
   // ready outputs clear one edge before the logic and return one edge after it
   always_ff @(posedge clk) begin
-    ready_hold <= ~meta | ~stable | logic_rst;
+    ready_hold <= scan_mode ? ~rst_n : (~stable | logic_rst);
   end
 
-  assign ready_rst = scan_mode ? ~rst_n : ready_hold;
-  assign rst = scan_mode ? ~rst_n : logic_rst;
+  assign ready_rst = ready_hold;
+  assign rst = logic_rst;
 
 endmodule
