@@ -1,4 +1,3 @@
-
 namespace eval flow {
   source flow/settings.tcl
 }
