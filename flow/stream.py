@@ -35,4 +35,7 @@ if unexpected:
     print(f"masters without a layout: {' '.join(unexpected)}")
     sys.exit(1)
 
-layout.write(gds_file)
+# no time stamps, so the same DEF gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
