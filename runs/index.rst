@@ -1,0 +1,124 @@
+Runs
+====
+
+Each run below starts from the placed database unless it says otherwise.
+Slacks are the worst over both modes at the slow and the fast corner, in ps,
+from the router's estimates up to global routing and from extraction after
+it. Overflow counts gcell edges short of real tracks, with the edges over
+the routing reserve in brackets. Area is the cell area with taps, clock
+trees and hold buffers. Runs on the work tree before a commit name the
+commit that took their result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um\ :sup:`2`)
+     - Commit
+     - Record
+   * - clock trees, memories on leaf-master buffers
+     - clock trees, before repair
+     - -66.6
+     -
+     - -105.0
+     -
+     -
+     -
+     - before afa2a13
+     - :doc:`clock-tree`
+   * - memories on own buffers, delay chain on axil_clk
+     - clock trees, before repair
+     - -67.7
+     - -532.8
+     - -23.2
+     -
+     -
+     -
+     - before afa2a13
+     - :doc:`clock-tree`
+   * - hold margin 20 ps, functional constraints
+     - clock trees, repaired
+     - +25.4
+     - 0
+     - +15.3 (func)
+     -
+     -
+     -
+     - before afa2a13
+     - :doc:`hold-repair`
+   * - hold margin 10 ps, functional constraints
+     - clock trees, repaired
+     - +25.4
+     - 0
+     - -31.0 (shift)
+     -
+     -
+     -
+     - before afa2a13
+     - :doc:`hold-repair`
+   * - hold in both modes
+     - clock trees, repaired
+     - +25.4
+     - 0
+     - +10.0
+     -
+     -
+     -
+     - before afa2a13
+     - :doc:`hold-repair`
+   * - trunk on M6 and M7, whole flow
+     - GDS
+     - +54.1
+     - 0
+     - +3.9 (routed), +7.8 (filled)
+     - 0 (44)
+     - 0
+     - 25,524
+     - afa2a13
+     - :doc:`first-route`
+   * - routing reserve from 0.10 to 0.35
+     - global route
+     -
+     -
+     -
+     - 0 (1 to 5,735)
+     -
+     - 25,257
+     - 322feea
+     - :doc:`global-route-reserve`
+   * - sign-off slack, electrical, clocks
+     - sign-off timing
+     - +62.1
+     - 0
+     - +4.1
+     -
+     -
+     -
+     - afa2a13
+     - :doc:`signoff-timing`
+   * - whole sign-off
+     - sign-off
+     - +62.1
+     - 0
+     - +4.1
+     -
+     - 0
+     - 8,878 without taps and fill, 54.4% utilisation
+     - 322feea
+     - :doc:`signoff-full`
+
+.. toctree::
+   :hidden:
+
+   clock-tree
+   hold-repair
+   first-route
+   global-route-reserve
+   signoff-timing
+   signoff-full
