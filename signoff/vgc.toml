@@ -35,6 +35,11 @@ modes = ["func"]
 stages = 2
 reason = "each reset is asserted and released through a two-stage synchronizer of its own clock"
 
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "every access is a 32-bit word, so the byte offset within it is never read"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
