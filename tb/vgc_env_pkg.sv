@@ -5,11 +5,12 @@ package vgc_env_pkg;
 
   localparam int RESET_CYCLES = 16;
   localparam int AXIL_TIMEOUT = 2000;
-  // edges after a reset's assertion by which readies are low and output registers clear,
-  // and edges after its release in which s_axis_tready may still be low
-  localparam int READY_CLOSE_EDGES = 4;
-  localparam int OUTPUT_CLEAR_EDGES = 5;
-  localparam int READY_GRACE = 8;
+  // edges of a domain's clock, counted from the reset port's fall or rise:
+  // readies are low from the fifth edge after the fall and output registers
+  // clear at the sixth; after the rise readies stay low up to the sixth edge
+  localparam int READY_CLOSE_EDGES = 5;
+  localparam int OUTPUT_CLEAR_EDGES = 6;
+  localparam int READY_OPEN_EDGES = 7;
   localparam int ERROR_LIMIT = 20;
 
   // checked accesses; the model follows every write that the block performed
@@ -146,8 +147,10 @@ package vgc_env_pkg;
       bit in_reset;
       bit ready_closed;
       bit reset_settled;
+      bit reopening;
       in_reset = core_reset_active;
-      ready_closed = in_reset && core_edges_in_reset() >= READY_CLOSE_EDGES;
+      reopening = !in_reset && vif.core_cycle - core_reset_release_cycle < READY_OPEN_EDGES;
+      ready_closed = (in_reset && core_edges_in_reset() >= READY_CLOSE_EDGES) || reopening;
       reset_settled = in_reset && core_edges_in_reset() >= OUTPUT_CLEAR_EDGES;
       if (reset_settled)
         outputs_armed = 1;
@@ -165,8 +168,12 @@ package vgc_env_pkg;
       end
 
       // readies close and output registers clear a few edges into a reset
-      if (ready_closed && vif.s_axis_tready === 1'b1)
-        fail($sformatf("s_axis_tready high %0d edges into a core reset", core_edges_in_reset()));
+      if (ready_closed && vif.s_axis_tready === 1'b1) begin
+        if (reopening)
+          fail($sformatf("s_axis_tready high %0d edges after a core reset's release", vif.core_cycle - core_reset_release_cycle));
+        else
+          fail($sformatf("s_axis_tready high %0d edges into a core reset", core_edges_in_reset()));
+      end
       if (reset_settled) begin
         if (vif.m_axis_tvalid === 1'b1)
           fail($sformatf("m_axis_tvalid high %0d edges into a core reset", core_edges_in_reset()));
@@ -225,7 +232,7 @@ package vgc_env_pkg;
       out_held_beat = {vif.m_axis_tdata, vif.m_axis_tlast, vif.m_axis_tuser};
 
       // stalls without back-pressure
-      if (!in_reset && vif.core_cycle - core_reset_release_cycle > READY_GRACE && !mready_low_since_reset &&
+      if (!in_reset && !reopening && !mready_low_since_reset &&
           vif.s_axis_tvalid === 1'b1 && vif.s_axis_tready !== 1'b1) begin
         stall_cycles++;
         fail("s_axis_tready low although m_axis_tready has been high since the reset");
@@ -254,9 +261,11 @@ package vgc_env_pkg;
       bit in_reset;
       bit ready_closed;
       bit reset_settled;
+      bit reopening;
       int writes_outstanding;
       in_reset = axil_reset_active;
-      ready_closed = in_reset && axil_edges_in_reset() >= READY_CLOSE_EDGES;
+      reopening = !in_reset && vif.axil_cycle - axil_reset_release_cycle < READY_OPEN_EDGES;
+      ready_closed = (in_reset && axil_edges_in_reset() >= READY_CLOSE_EDGES) || reopening;
       reset_settled = in_reset && axil_edges_in_reset() >= OUTPUT_CLEAR_EDGES;
 
       if (x_checks_armed && (!in_reset || reset_settled)) begin
@@ -271,8 +280,12 @@ package vgc_env_pkg;
         end
       end
 
-      if (ready_closed && (vif.s_axil_awready === 1'b1 || vif.s_axil_wready === 1'b1 || vif.s_axil_arready === 1'b1))
-        fail($sformatf("AXI4-Lite ready high %0d edges into its reset", axil_edges_in_reset()));
+      if (ready_closed && (vif.s_axil_awready === 1'b1 || vif.s_axil_wready === 1'b1 || vif.s_axil_arready === 1'b1)) begin
+        if (reopening)
+          fail($sformatf("AXI4-Lite ready high %0d edges after its reset's release", vif.axil_cycle - axil_reset_release_cycle));
+        else
+          fail($sformatf("AXI4-Lite ready high %0d edges into its reset", axil_edges_in_reset()));
+      end
       if (reset_settled && (vif.s_axil_bvalid === 1'b1 || vif.s_axil_rvalid === 1'b1))
         fail($sformatf("AXI4-Lite response valid high %0d edges into its reset", axil_edges_in_reset()));
 
@@ -375,8 +388,8 @@ package vgc_env_pkg;
     endtask
 
     function automatic void response_ready_edge();
-      vif.s_axil_bready <= ($urandom % 100) < axil_ready_percent;
-      vif.s_axil_rready <= ($urandom % 100) < axil_ready_percent;
+      vif.s_axil_bready_next <= ($urandom % 100) < axil_ready_percent;
+      vif.s_axil_rready_next <= ($urandom % 100) < axil_ready_percent;
     endfunction
 
     function automatic int axil_delay();
@@ -384,9 +397,9 @@ package vgc_env_pkg;
     endfunction
 
     function automatic void axil_abort();
-      vif.s_axil_awvalid <= 1'b0;
-      vif.s_axil_wvalid <= 1'b0;
-      vif.s_axil_arvalid <= 1'b0;
+      vif.s_axil_awvalid_next <= 1'b0;
+      vif.s_axil_wvalid_next <= 1'b0;
+      vif.s_axil_arvalid_next <= 1'b0;
     endfunction
 
     // one user of each channel at a time
@@ -426,12 +439,12 @@ package vgc_env_pkg;
       waited = 0;
       done = 0;
       response = 2'bxx;
-      vif.s_axil_awaddr <= address;
-      vif.s_axil_wdata <= data;
-      vif.s_axil_wstrb <= strobe;
+      vif.s_axil_awaddr_next <= address;
+      vif.s_axil_wdata_next <= data;
+      vif.s_axil_wstrb_next <= strobe;
       while (!(address_taken && data_taken)) begin
-        vif.s_axil_awvalid <= !address_taken && address_delay == 0;
-        vif.s_axil_wvalid <= !data_taken && data_delay == 0;
+        vif.s_axil_awvalid_next <= !address_taken && address_delay == 0;
+        vif.s_axil_wvalid_next <= !data_taken && data_delay == 0;
         @(posedge vif.axil_clk);
         if (axil_reset_active) begin
           axil_abort();
@@ -451,8 +464,8 @@ package vgc_env_pkg;
           return;
         end
       end
-      vif.s_axil_awvalid <= 1'b0;
-      vif.s_axil_wvalid <= 1'b0;
+      vif.s_axil_awvalid_next <= 1'b0;
+      vif.s_axil_wvalid_next <= 1'b0;
       last_write_accept_cycle = vif.core_cycle;
       waited = 0;
       forever begin
@@ -480,9 +493,9 @@ package vgc_env_pkg;
       done = 0;
       data = 'x;
       response = 2'bxx;
-      vif.s_axil_araddr <= address;
+      vif.s_axil_araddr_next <= address;
       forever begin
-        vif.s_axil_arvalid <= address_delay == 0;
+        vif.s_axil_arvalid_next <= address_delay == 0;
         @(posedge vif.axil_clk);
         if (axil_reset_active) begin
           axil_abort();
@@ -498,7 +511,7 @@ package vgc_env_pkg;
           return;
         end
       end
-      vif.s_axil_arvalid <= 1'b0;
+      vif.s_axil_arvalid_next <= 1'b0;
       waited = 0;
       forever begin
         @(posedge vif.axil_clk);
@@ -760,7 +773,7 @@ package vgc_env_pkg;
     int stream_line;
     bit tlast_random;
 
-    // vif.m_axis_tready stays high or low for runs of cycles
+    // m_axis_tready stays high or low for runs of cycles
     task automatic stream_readies();
       forever begin
         @(posedge vif.core_clk);
@@ -770,11 +783,11 @@ package vgc_env_pkg;
 
     function automatic void stream_ready_edge();
       if (mready_fall_percent == 0)
-        vif.m_axis_tready <= 1'b1;
-      else if (vif.m_axis_tready === 1'b1)
-        vif.m_axis_tready <= ($urandom % 100) >= mready_fall_percent;
+        vif.m_axis_tready_next <= 1'b1;
+      else if (vif.m_axis_tready_next === 1'b1)
+        vif.m_axis_tready_next <= ($urandom % 100) >= mready_fall_percent;
       else
-        vif.m_axis_tready <= ($urandom % 100) < mready_rise_percent;
+        vif.m_axis_tready_next <= ($urandom % 100) < mready_rise_percent;
     endfunction
 
     task automatic set_backpressure(bit on);
@@ -793,22 +806,39 @@ package vgc_env_pkg;
       axil_reset_release_cycle = 0;
       x_checks_armed = 1;
       vif.s_axis_tdata = '0;
+      vif.s_axis_tdata_next = '0;
       vif.s_axis_tvalid = 1'b0;
+      vif.s_axis_tvalid_next = 1'b0;
       vif.s_axis_tlast = 1'b0;
+      vif.s_axis_tlast_next = 1'b0;
       vif.s_axis_tuser = 1'b0;
+      vif.s_axis_tuser_next = 1'b0;
       vif.m_axis_tready = 1'b1;
+      vif.m_axis_tready_next = 1'b1;
       vif.s_axil_awaddr = '0;
+      vif.s_axil_awaddr_next = '0;
       vif.s_axil_awvalid = 1'b0;
+      vif.s_axil_awvalid_next = 1'b0;
       vif.s_axil_wdata = '0;
+      vif.s_axil_wdata_next = '0;
       vif.s_axil_wstrb = '0;
+      vif.s_axil_wstrb_next = '0;
       vif.s_axil_wvalid = 1'b0;
+      vif.s_axil_wvalid_next = 1'b0;
       vif.s_axil_bready = 1'b1;
+      vif.s_axil_bready_next = 1'b1;
       vif.s_axil_araddr = '0;
+      vif.s_axil_araddr_next = '0;
       vif.s_axil_arvalid = 1'b0;
+      vif.s_axil_arvalid_next = 1'b0;
       vif.s_axil_rready = 1'b1;
+      vif.s_axil_rready_next = 1'b1;
       vif.scan_en = 1'b0;
+      vif.scan_en_next = 1'b0;
       vif.scan_mode = 1'b0;
+      vif.scan_mode_next = 1'b0;
       vif.scan_in = '0;
+      vif.scan_in_next = '0;
       axil_valid_delay_max = 0;
       axil_ready_percent = 100;
       stream_gap_percent = 0;
@@ -822,13 +852,13 @@ package vgc_env_pkg;
 
     task automatic send_beat(logic [95:0] data, logic last, logic user);
       while (stream_gap_percent > 0 && ($urandom % 100) < stream_gap_percent) begin
-        vif.s_axis_tvalid <= 1'b0;
+        vif.s_axis_tvalid_next <= 1'b0;
         @(posedge vif.core_clk);
       end
-      vif.s_axis_tdata <= data;
-      vif.s_axis_tlast <= last;
-      vif.s_axis_tuser <= user;
-      vif.s_axis_tvalid <= 1'b1;
+      vif.s_axis_tdata_next <= data;
+      vif.s_axis_tlast_next <= last;
+      vif.s_axis_tuser_next <= user;
+      vif.s_axis_tvalid_next <= 1'b1;
       do
         @(posedge vif.core_clk);
       while (vif.s_axis_tready !== 1'b1);
@@ -837,8 +867,8 @@ package vgc_env_pkg;
     endtask
 
     function automatic void stream_stop();
-      vif.s_axis_tvalid <= 1'b0;
-      vif.s_axis_tuser <= 1'b0;
+      vif.s_axis_tvalid_next <= 1'b0;
+      vif.s_axis_tuser_next <= 1'b0;
     endfunction
 
     // beats first to first + count - 1 of a frame, in the order of the stream

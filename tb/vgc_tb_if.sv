@@ -1,3 +1,5 @@
+`timescale 1ns / 1ps
+
 interface vgc_tb_if;
 
   // clocks and resets
@@ -44,5 +46,46 @@ interface vgc_tb_if;
   logic scan_mode;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
+
+  // the bench's inputs change just after a falling core_clk edge, away from
+  // every rising edge, so that no register on a derived clock sees them early
+  logic [95:0] s_axis_tdata_next;
+  logic s_axis_tvalid_next;
+  logic s_axis_tlast_next;
+  logic s_axis_tuser_next;
+  logic m_axis_tready_next;
+  logic [16:0] s_axil_awaddr_next;
+  logic s_axil_awvalid_next;
+  logic [31:0] s_axil_wdata_next;
+  logic [3:0] s_axil_wstrb_next;
+  logic s_axil_wvalid_next;
+  logic s_axil_bready_next;
+  logic [16:0] s_axil_araddr_next;
+  logic s_axil_arvalid_next;
+  logic s_axil_rready_next;
+  logic scan_en_next;
+  logic scan_mode_next;
+  logic [15:0] scan_in_next;
+
+  always @(negedge core_clk) begin
+    #10ps;
+    s_axis_tdata = s_axis_tdata_next;
+    s_axis_tvalid = s_axis_tvalid_next;
+    s_axis_tlast = s_axis_tlast_next;
+    s_axis_tuser = s_axis_tuser_next;
+    m_axis_tready = m_axis_tready_next;
+    s_axil_awaddr = s_axil_awaddr_next;
+    s_axil_awvalid = s_axil_awvalid_next;
+    s_axil_wdata = s_axil_wdata_next;
+    s_axil_wstrb = s_axil_wstrb_next;
+    s_axil_wvalid = s_axil_wvalid_next;
+    s_axil_bready = s_axil_bready_next;
+    s_axil_araddr = s_axil_araddr_next;
+    s_axil_arvalid = s_axil_arvalid_next;
+    s_axil_rready = s_axil_rready_next;
+    scan_en = scan_en_next;
+    scan_mode = scan_mode_next;
+    scan_in = scan_in_next;
+  end
 
 endinterface

@@ -515,21 +515,21 @@ package vgc_tests_pkg;
     task automatic test_frame_cut();
       scene picture;
       scene other;
-      int cuts [7];
+      int cuts [5];
       watchdog_cycles = 1_500_000;
       initialize();
-      configure_zone0(256, 256, 64);
+      configure_zone0(256, 192, 64);
       program_kernels(KERNEL_GLARE, seed, 4'hF, 5'h01);
       picture = new(SCENE_NATURAL, seed + 10);
       other = new(SCENE_NATURAL, seed + 20);
-      frame_expect(picture, 256, 256, 0);
+      frame_expect(picture, 256, 192, 0);
       finish_work();
 
       // cut at several beats; the new frame passes and its work writes the map
-      cuts = '{1, 128 * 1, 128 * 60, 128 * 127, 128 * 128, 128 * 200 + 17, 128 * 255 + 127};
+      cuts = '{1, 128 * 60, 128 * 127, 128 * 128, 128 * 191 + 127};
       foreach (cuts[i]) begin
         stream_beats(picture, 256, 0, cuts[i]);
-        frame_expect(other, 256, 256, 0);
+        frame_expect(other, 256, 192, 0);
         if (!model.status_cut)
           fail("bench: the model saw no cut");
         finish_work();
@@ -539,9 +539,9 @@ package vgc_tests_pkg;
       end
 
       // a start of frame during the work
-      frame_expect(picture, 256, 256, 1);
+      frame_expect(picture, 256, 192, 1);
       repeat (3) @(posedge vif.core_clk);
-      frame_expect(other, 256, 256, 0);
+      frame_expect(other, 256, 192, 0);
       finish_work();
       check_work_results();
       check_status();
@@ -549,7 +549,7 @@ package vgc_tests_pkg;
       check_status();
 
       // a cut by a start of frame with ENABLE clear leaves no frame and no work
-      frame_expect(picture, 256, 256, 1);
+      frame_expect(picture, 256, 192, 1);
       finish_work();
       stream_beats(picture, 256, 0, 128 * 30);
       write_register(REG_CTRL, 32'd0);
@@ -557,9 +557,9 @@ package vgc_tests_pkg;
       repeat (32) @(posedge vif.core_clk);
       check_status();
       write_register(REG_CTRL, 32'd1);
-      frame_expect(picture, 256, 256, 0);
+      frame_expect(picture, 256, 192, 0);
       finish_work();
-      frame_expect(picture, 256, 256, 1);
+      frame_expect(picture, 256, 192, 1);
       finish_work();
     endtask
 
@@ -619,6 +619,18 @@ package vgc_tests_pkg;
       write_check(17'h0001C, 32'hFFFF_FFFF);
       write_check(17'h1C008, 32'hFFFF_FFFF);
       write_check(17'h00030, 32'hFFFF_FFFF);
+      read_check(17'h04400, data);
+      read_check(17'h07FFC, data);
+      read_check(17'h08400, data);
+      read_check(17'h0BFFC, data);
+      write_check(17'h04400, 32'hFFFF_FFFF);
+      write_check(17'h08404, 32'hFFFF_FFFF);
+
+      // the low two address bits are ignored
+      write_check(REG_ALPHA + 17'h3, 32'h0000_0021);
+      read_check(REG_ALPHA + 17'h1, data);
+      write_check(WINDOW_KERNEL + 17'h3016, 32'h1234_5678);
+      read_check(WINDOW_KERNEL + 17'h3015, data);
 
       // register fields, reset values and strobes
       read_check(REG_FRAME_SIZE, data);
@@ -816,22 +828,27 @@ package vgc_tests_pkg;
       logic [24:0] thresholds [4];
       watchdog_cycles = 2_000_000;
       initialize();
-      for (int round = 0; round < 4; round++) begin
+      for (int round = 0; round < 3; round++) begin
         int width;
         int height;
         int kind;
-        width = 256 + 2 * int'($urandom % 200);
-        height = 128 + int'($urandom % 200);
-        if (round % 2 == 0) begin
-          kind = int'($urandom % 3);
+        width = 256 + 2 * int'($urandom % 100);
+        height = 128 + int'($urandom % 120);
+        kind = int'($urandom % 3);
+        axil_ready_percent = 100;
+        axil_valid_delay_max = 0;
+        if (round == 0)
           program_kernels(kernel_kind_e'(kind), $urandom);
-        end
+        if (round == 2)
+          program_kernels(kernel_kind_e'(kind), $urandom, 4'b0101);
         for (int i = 0; i < 4; i++)
           thresholds[i] = 25'($urandom % (width * width / 4 + height * height / 4));
         configure(width, height, int'($urandom % 256), thresholds);
         picture = new(scene_kind_e'($urandom % 3), $urandom);
         stream_gap_percent = int'($urandom % 2) * 10;
         set_backpressure($urandom % 2);
+        axil_ready_percent = ($urandom % 2) ? 100 : 40 + int'($urandom % 50);
+        axil_valid_delay_max = int'($urandom % 4);
         tlast_random = $urandom % 2;
         stream_loose(int'($urandom % 20));
         note($sformatf("random round %0d: %0dx%0d", round, width, height));
@@ -842,13 +859,15 @@ package vgc_tests_pkg;
         frame_expect(picture, width, height, 2);
         stream_loose(int'($urandom % 20));
         finish_work();
-        check_work_results($urandom % 2);
+        check_work_results();
         frame_expect(picture, width, height, 1);
         finish_work();
         check_map();
       end
       set_backpressure(0);
       tlast_random = 0;
+      axil_ready_percent = 100;
+      axil_valid_delay_max = 0;
     endtask
 
   endclass

@@ -1,0 +1,314 @@
+Verification
+============
+
+The block is verified at the ports of ``vgc_top`` by a self-checking
+testbench, ``vgc_tb``, against a bit-exact reference model. Both were
+written from :doc:`specification` and :doc:`interface` alone. The model is
+fed only with what the testbench programs and streams: every accepted input
+beat, every AXI4-Lite write that completed with OKAY, and the end of the
+blanking work as STATUS shows it. It never reads anything back from the
+block. Every beat that leaves and every AXI4-Lite response is compared with
+it.
+
+Reference model
+---------------
+
+The model is the class ``vgc_model`` in the package ``vgc_model_pkg``. It
+holds the register bank, the shadow copies, the frame and work state, map
+validity with the grid that built the map, STATUS, and a copy of every
+memory that the windows reach. For each accepted beat it returns the beat
+that must leave. It accumulates the block sums, writes the level-0 means of
+each block row as it closes, and starts the work at the last beat of a frame
+or at an accepted start command. The work is computed whole when it starts:
+the pyramid, the zone of every output, the convolution with the upsample
+taps and the rounding of each level, and the blend. Its results enter the
+model's memories when the testbench sees BUSY fall, and are dropped if a
+start of frame or a core reset stops the work.
+
+Each memory word carries a mask of the bits that the model knows. Memories
+start unknown, a window write makes its bytes known, and the work makes its
+results known. A cut frame, a core reset or a stopped work makes unknown
+whatever the block may or may not have written at that moment: the column
+sums, the row cache, the level-0 rows of the frame in progress, the
+pyramid store and the map. A read compares only known bits. A work that
+starts on an unknown level-0 word or an unknown tap is a testbench error.
+
+The memories are laid out as :doc:`specification`, Memory layout, gives.
+
+The model's hand-worked checks (``vgc_model_check``) compare it with values
+worked out from the formulas: zones of the 8K tile that the design review
+names and of an odd frame height, a uniform level with centre taps of one
+half (each level adds half of its value, and R1 and R0 clamp at 8191), one
+bright block through the pyramid and the upsample, a spread kernel at the
+borders and corners, the blend step in both directions, edge-block means
+and the horizontal and vertical interpolation weights.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/vgc_tb.sv``
+     - top: both clocks, the block as ``dut``, the run chosen by ``+test``
+   * - ``tb/vgc_tb_if.sv``
+     - the ports as one interface
+   * - ``tb/vgc_env_pkg.sv``
+     - monitors and scoreboards, AXI4-Lite master, stream driver, resets,
+       result checks
+   * - ``tb/vgc_tests_pkg.sv``
+     - the runs
+   * - ``tb/vgc_tb_pkg.sv``
+     - scenes and kernels, each value computed from its coordinates and a
+       seed
+   * - ``tb/vgc_model_check.sv``
+     - the model's hand-worked checks
+   * - ``tb/models/``
+     - memory and clock gate models
+
+``core_clk`` takes its period from ``+period_ns`` (0.909 ns by default), and
+``axil_clk`` toggles at every rising edge of ``core_clk``, so its rising
+edges are aligned with every second core edge. Inputs are driven just after
+an edge and outputs sampled at the edge. Resets are asserted and released
+half a period after a core edge. A run ends with BENCH PASS, or with BENCH
+FAIL after its first 20 errors or when a watchdog of 1 to 2 million core
+cycles expires.
+
+These checks apply in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - every leaving beat equals the model's beat for the next accepted
+       beat in order, data, ``tlast`` and ``tuser``
+     - specification, Correction and Pixel path timing
+   * - a beat accepted at edge a leaves by a + 8 if ``m_axis_tready`` was
+       high from a - 8 until it left, and all such beats take the same
+       number of cycles
+     - specification, Pixel path timing
+   * - ``s_axis_tready`` is never low with ``s_axis_tvalid`` high while
+       ``m_axis_tready`` has been high since the end of a reset
+     - specification, Pixel path timing
+   * - a held output beat (``m_axis_tvalid`` high, ``m_axis_tready`` low)
+       stays unchanged until it leaves
+     - AXI4-Stream
+   * - one write response for each address and data pair, one read response
+       for each read address, held unchanged until its ready
+     - interface, AXI4-Lite ports
+   * - response codes, read data of known bits, zero data with DECERR
+     - interface, Address map, Registers and Memory windows
+   * - no unknown value on a ready or valid output, nor on a payload while
+       it is valid, after the first reset has settled
+     - four-state simulation
+   * - the ready outputs of a domain sampled low from the fifth edge of its
+       clock after its reset port falls up to the sixth edge after it rises,
+       and ``m_axis_tvalid``, ``s_axil_bvalid`` and ``s_axil_rvalid`` from
+       the sixth edge after the fall
+     - specification, Resets
+   * - no response waits longer than 2,000 ``axil_clk`` cycles
+     - specification, Resets (the slave never hangs)
+
+Edges are counted from the change at the port, the first edge after it
+counting one. The specification has the readies cleared at the fourth edge
+and the logic at the fifth, so a sampled ready is low from the fifth edge and
+a sampled output valid from the sixth. Beats accepted at the first four
+edges are taken as lost with the pipeline, and a beat or a response that
+leaves before the reset takes hold must still match. After the release the
+readies return at the sixth edge, and the stall check applies from the
+seventh.
+
+Runs
+----
+
+Each run is selected by its plusargs, which the sign-off names it after.
+The design review cases are named by their subject in :doc:`design_review`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - Run
+     - What it does and checks
+     - Specification
+     - Review case
+   * - ``+test=workload``
+     - Programs 7680 x 4320, ALPHA 40, thresholds at 0.04, 0.16, 0.36 and
+       0.64 of the squared corner radius, and glare kernels for every level
+       and zone. Preloads the 60 x 34 level-0 store, issues START and
+       measures the work. Checks every level and sum of the pyramid store,
+       the map and both row cache rows, and that the thresholds split level-0
+       tiles between zones. Then streams three 512 x 256 frames at two pixels
+       per clock with ``m_axis_tready`` high: the first passes unchanged
+       because the grid changed, the next two are corrected. Checks the
+       level-0 store and column sums at the end.
+     - Frames and the blanking work, Zones, Convolution and recombination,
+       Pixel path timing
+     - zones within a tile, start command on stale configuration, averaging
+       at odd edges, lasting latency after back-pressure
+   * - ``+test=backpressure +seed=1``
+     - Random ``m_axis_tready`` in runs, random gaps in the input, random
+       ``s_axil_bready`` and ``s_axil_rready`` and random delays of the
+       master's valids. Three 256 x 256 frames with all five zones, each
+       with random AXI4-Lite traffic: register and kernel writes and reads,
+       STATUS, refused window accesses and DECERR.
+     - Pixel path timing, interface (Memory windows)
+     - registered ready inputs, latency figure after back-pressure
+   * - ``+test=reset_core +seed=2``
+     - 72 core resets of exactly 16 cycles, each a few lines into a new
+       frame, at offsets of 0 to 23 core cycles after the start of an
+       AXI4-Lite access of one of eight kinds (kernel read and write, ALPHA
+       read and write, STATUS write, START, STATUS read, level-0 read), a
+       third of them with back-pressure. A memory access issued inside the
+       reset must get SLVERR if it completes there. A stream beat and an
+       AXI4-Lite access wait in the first cycle after release. Then four
+       resets during a work from START, and two frames: the first passes
+       unchanged, the second is corrected. STATUS is checked after every
+       reset.
+     - Resets, Map validity
+     - reset asserted during a handshake, reset assertion between edges,
+       beats outside a frame
+   * - ``+test=reset_axil +seed=3``
+     - AXI4-Lite resets of 16 core cycles at offsets of 0 to 23 core cycles
+       into an access, with the master reset with them, while a corrected
+       frame passes. After each, an access in the first cycle and the
+       register bank read back at its reset values. The frame's work runs on
+       the shadow copies. A later start of frame copies the reset ENABLE and
+       passes unchanged.
+     - Resets
+     - reset asserted during a handshake, reset assertion between edges
+   * - ``+test=reset_both +seed=4``
+     - As ``reset_core`` with both resets asserted and released together.
+     - Resets
+     - reset asserted during a handshake
+   * - ``+test=size_change``
+     - 256 x 128 frames, then 384 x 256: the first frame of the new grid
+       passes unchanged and the next is corrected. 300 x 200 keeps the
+       3 x 2 grid and the map. START on a 2 x 1 grid after a valid 3 x 2 map
+       writes the map directly, and the next frame is corrected with it.
+     - Map validity, Frames and the blanking work
+     - map from another grid, start command on another grid
+   * - ``+test=start_command``
+     - START while idle, again during its work (SLVERR, with a kernel write
+       and a level-0 read refused), again on a valid map (blend), in
+       mid-frame and just after the last beat (SLVERR), with data 0 or
+       without strobe 0 (no work), followed by a start of frame (OVERRUN),
+       and with ENABLE clear.
+     - Frames and the blanking work, interface (Registers)
+     - start command on stale configuration
+   * - ``+test=frame_cut``
+     - 256 x 192 frames cut by a start of frame after 1 beat, at lines 60,
+       127 and 128, and before the last beat: CUT set, the new frame passes
+       unchanged and its work writes the map. A start of frame 3 cycles
+       after a frame's last beat: OVERRUN. A start of frame that copies a
+       clear ENABLE during a frame: CUT, no frame and no work. CUT and
+       OVERRUN cleared by writing 1.
+     - Map validity, interface (Registers)
+     - frame cut short, beats outside a frame
+   * - ``+test=edges``
+     - A uniform 9 x 5 grid (odd at every level) from START. Frames of
+       300 x 130 (edge blocks 44 x 2), uniform and natural, 256 x 128, and
+       390 x 259 (4 x 3 grid, edge blocks 6 x 3). Each first frame passes,
+       its work is checked with the level-0 store and column sums, and the
+       next is corrected.
+     - Frame geometry, Level-0 means, Pyramid, Correction
+     - upsample at the grid edges, averaging at odd edges
+   * - ``+test=windows``
+     - DECERR addresses, the holes above the column accumulator and row
+       cache windows, ignored low address bits, register fields and strobes,
+       FRAME_SIZE range and
+       merged strobes, memory strobes and bits above each width, a write
+       and a read waiting together (on ALPHA and on a kernel word), windows
+       refused during a frame and during the work, and a map and a row
+       cache write that make the map invalid.
+     - interface (Address map, Registers, Memory windows, Where requests
+       meet)
+     - none
+   * - ``+test=blend``
+     - ALPHA 160, 256 x 128. A bright scene, then a dim one (the map above
+       R0), then the bright one again (the map below R0). Each phase runs
+       until the map equals R0 at every output and channel, which must
+       happen within 20 frames.
+     - Blend
+     - dead band in the blend
+   * - ``+test=random +seed=5``
+     - Three rounds of random frame sizes, kernels (glare, wide or centre),
+       ALPHA, thresholds, scenes, gaps, back-pressure on the stream and on
+       the AXI4-Lite responses, ``tlast``, beats outside frames and frames
+       cut short. Checks the pyramid, the map and the row cache after every
+       work.
+     - all of the above
+     - coarse sums through the bypass, registered ready inputs
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Run
+     - Measured
+   * - ``FIGURE estimate_cycles N``
+     - ``workload``
+     - core cycles from the edge at which the START write's address and data
+       have both been accepted to the edge at which the first STATUS read
+       that shows BUSY low returns. STATUS is read back to back, so the
+       figure is late by at most one read.
+   * - ``FIGURE latency_cycles N``
+     - every run that streams
+     - the largest b - a over the beats for which ``m_axis_tready`` was high
+       from a - 8 to b
+   * - ``FIGURE stall_cycles N``
+     - ``workload``
+     - edges with ``s_axis_tvalid`` high and ``s_axis_tready`` low while
+       ``m_axis_tready`` has been high since the end of the last reset
+
+The START command skips the close of the last block row, so the estimate
+figure leaves out that step (see :doc:`specification`, Estimate time).
+
+Running
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+   * - ``make sim``, ``make sim-RUN``
+     - every run, or one, in the simulator in four states
+   * - ``make sim-random-start``, ``make sim-random-start-RUN``
+     - the same with every register and memory of ``vgc_top`` drawn at random
+       before the first reset
+   * - ``make bench``, ``make bench-RUN``
+     - every run, or one, in Verilator as the sign-off builds the bench
+   * - ``make model-check``
+     - the model's hand-worked checks
+
+RUN is the value of ``+test``. The runs and their plusargs are those of
+``design.json``, and logs go to ``build/tb``.
+
+Not covered
+-----------
+
+- The shift mode, ``scan_en`` and ``scan_mode``, which stay low in every
+  run. The scan chains are checked by the project's scan check.
+- The outcome of requests that race by design, where the interface allows
+  either: a window access against a start of frame or of the work, START
+  against a start-of-frame beat, and a register write against the shadow
+  copy. The runs keep these apart, except for cut window writes in the reset
+  runs, which write a word's own value so that either outcome leaves it as
+  the model has it.
+- The response to a write to a read-only register, which the interface does
+  not give. The testbench accepts OKAY or SLVERR and checks that the
+  register is unchanged.
+- STATUS while a frame starts or ends. STATUS is compared only at quiet
+  moments, when no beat has been accepted for a few cycles.
+- Streaming at 8K. Only the workload's estimate uses the 8K grid, from a
+  preloaded level-0 store, so the close of block row 33 by a frame and the
+  division of 8K edge blocks are not exercised.
+- In Verilator every register starts at zero, since the sign-off builds the
+  bench without a random start. The random start runs in the simulator only.
