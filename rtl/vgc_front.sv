@@ -103,7 +103,7 @@ module vgc_front
   end
 
   // segments waiting for their read-modify-write
-  segment_t queue [2];
+  segment_t [1:0] queue;
   logic queue_head;
   logic queue_tail;
   logic [1:0] queue_count;
@@ -112,6 +112,7 @@ module vgc_front
 
   for (genvar i = 0; i < 2; i++) begin : g_queue
     logic entry_clk;
+    segment_t entry;
 
     vgc_clock_gate u_gate (
       .clk(clk),
@@ -121,8 +122,10 @@ module vgc_front
     );
 
     always_ff @(posedge entry_clk) begin
-      queue[i] <= '{place: segment_info, sums: segment_sums};
+      entry <= '{place: segment_info, sums: segment_sums};
     end
+
+    assign queue[i] = entry;
   end
 
   always_ff @(posedge clk) begin

@@ -23,13 +23,14 @@ module vgc_regfile
   input  logic [WORD_BITS-1:0] coarse_data
 );
 
-  logic [WORD_BITS-1:0] entry [RF_ENTRIES];
+  logic [RF_ENTRIES-1:0][WORD_BITS-1:0] entry;
 
   // entries
   for (genvar e = 0; e < RF_ENTRIES; e++) begin : g_entry
     logic load_hit;
     logic coarse_hit;
     logic entry_clk;
+    logic [WORD_BITS-1:0] value;
 
     assign load_hit = load_en & (load_entry == ENTRY_BITS'(e));
     assign coarse_hit = coarse_en & (coarse_entry == ENTRY_BITS'(e));
@@ -43,11 +44,13 @@ module vgc_regfile
 
     always_ff @(posedge entry_clk) begin
       if (coarse_hit) begin
-        entry[e] <= coarse_data;
+        value <= coarse_data;
       end else begin
-        entry[e] <= load_data;
+        value <= load_data;
       end
     end
+
+    assign entry[e] = value;
   end
 
   // read ports with recombination bypass
