@@ -165,8 +165,14 @@ module vgc_axil
   logic register_hit;
   logic [31:0] register_value;
 
+  // each channel's ready pulses in a phase of its own, so a write raised
+  // together with a read can be taken an edge after the read. a write whose
+  // address and data are both taken or still offered holds the read back.
+  logic write_waiting;
+
+  assign write_waiting = (aw_full | aw_valid_in) & (w_full | w_valid_in);
   assign write_start = state == IDLE && !core_acknowledge && aw_full && w_full;
-  assign read_start = state == IDLE && !core_acknowledge && !(aw_full && w_full) && ar_full;
+  assign read_start = state == IDLE && !core_acknowledge && !write_waiting && ar_full;
   assign address = write_start ? aw_addr : ar_addr;
   assign region = address[16:14];
   assign register_word = address[13:2];
