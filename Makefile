@@ -18,7 +18,7 @@ include tools/tools.mk
 -include tools/simulation.mk
 
 .PHONY: all synth floorplan scan global_place place ci-place check test-check picture \
-        cts route final signoff views layout-image clean FORCE
+        cts route eco final signoff views layout-image clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -60,6 +60,7 @@ global_place: $(BUILD)/global_place.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.gds
 
 $(BUILD)/floorplan.odb $(BUILD)/floorplan.def $(BUILD)/floorplan.v &: $(call stamps,$(BUILD)/synth.v flow/floorplan.tcl $(layout_inputs))
@@ -75,7 +76,8 @@ $(eval $(call layout_stage,global_place,scan))
 $(eval $(call layout_stage,place,global_place))
 $(eval $(call layout_stage,cts,place,$(SHIFT_SDC_FILE)))
 $(eval $(call layout_stage,route,cts,$(SHIFT_SDC_FILE)))
-$(eval $(call layout_stage,final,route,$(SHIFT_SDC_FILE)))
+$(eval $(call layout_stage,eco,route,$(SHIFT_SDC_FILE)))
+$(eval $(call layout_stage,final,eco,$(SHIFT_SDC_FILE)))
 
 # the final layout streamed with the kit's cell layouts by the open layout tool,
 # from the views that the final stage lists
@@ -84,7 +86,7 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/stream.py
 	  -rd views_file=$(BUILD)/stream_views.txt -rd gds_file=$@)
 
 # the stamp of a built file follows the file
-$(foreach file,synth.v floorplan.odb scan.odb global_place.odb place.odb cts.odb route.odb,\
+$(foreach file,synth.v floorplan.odb scan.odb global_place.odb place.odb cts.odb route.odb eco.odb,\
   $(eval $(STAMPS)/$(BUILD)/$(file).sha256: $(BUILD)/$(file)))
 
 # the flow as CI runs it: through global placement, then the constraints, memories and supplies

@@ -3,7 +3,7 @@ set build $::env(BUILD_DIR)
 set reports $build/reports
 
 read_views
-read_db $build/route.odb
+read_db $build/eco.odb
 set_mode func
 set ::clock_tree_built 1
 read_constraints

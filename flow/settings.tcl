@@ -166,6 +166,16 @@ proc add_shift_mode {{corners {slow fast}}} {
   set_mode func
 }
 
+# slew, load and fanout repair; the scan controls are freed for it, since
+# case analysis leaves the scan enable tree with no transitions to judge,
+# though sign-off holds it to the limits
+proc repair_design_with_scan_tree {} {
+  set_mode func
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design
+  read_constraints
+}
+
 # timing of a stage in every scene, appended to a report
 proc report_stage_timing {file} {
   foreach report {
