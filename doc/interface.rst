@@ -107,8 +107,11 @@ and ``s_axil_rready``, which drive the enables of the response registers
 directly.
 
 The slave serves one transaction at a time. A write is performed once both
-its address and its data have been accepted, in either order. When a whole
-write and a read are both waiting, the write is served first. Responses are
+its address and its data have been accepted, in either order. A write is
+waiting from the first edge at which its address and its data have each been
+accepted or are offered, and a read from the edge at which its address is
+offered. When a whole write and a read are both waiting, the write is served
+first, so back-to-back writes can hold a read back. Responses are
 OKAY (0), SLVERR (2) for a refused access, and DECERR (3) for an address
 that nothing occupies. ``wstrb`` selects the bytes written, in registers and
 memory windows alike.

@@ -58,9 +58,10 @@ stages differ: the ready registers are cleared by ``ready_rst``, which
 ``vgc_reset_sync`` raises one edge before ``rst``.
 
 Every memory wrapper has the ports ``clk``, ``en``, ``we``, ``addr``,
-``wdata`` and ``rdata``. A read issued with ``en`` high and ``we`` low at
-edge ``n`` returns its word on ``rdata`` after edge ``n + 2``, because the
-wrapper registers the macro's output. ``rdata`` holds until the next read.
+``wdata`` and ``rdata``. A read whose ``en`` (high, with ``we`` low) is driven
+from a register loaded at edge ``n`` returns its word on ``rdata`` after
+edge ``n + 2``. The macro samples the request at edge ``n + 1``, and the
+wrapper registers the macro's output at ``n + 2``. ``rdata`` holds until the next read.
 A write replaces the whole word.
 
 Memory ownership
