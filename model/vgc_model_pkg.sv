@@ -203,6 +203,14 @@ package vgc_model_pkg;
       map_columns = 0;
       map_rows = 0;
       frame_corrects = 0;
+      frame_rows_closed = 0;
+      work_closes_row = 0;
+      frames_started = 0;
+      frames_completed = 0;
+      frames_corrected = 0;
+      works_started = 0;
+      works_completed = 0;
+      works_aborted = 0;
       for (int i = 0; i < 2048; i++) begin
         level0[i] = '0;
         level0_known[i] = '0;

@@ -33,6 +33,41 @@ package vgc_env_pkg;
       errors = 0;
       watchdog_cycles = 3_000_000;
       model = new();
+      // every counter and flag starts cleared, also where a run fills variables at random
+      core_reset_active = 1;
+      axil_reset_active = 1;
+      core_reset_assert_cycle = 0;
+      core_reset_release_cycle = 0;
+      axil_reset_assert_cycle = 0;
+      axil_reset_release_cycle = 0;
+      x_checks_armed = 1;
+      outputs_armed = 0;
+      beats_in = 0;
+      beats_out = 0;
+      beats_lost = 0;
+      beats_changed = 0;
+      reads_checked = 0;
+      read_bits_checked = 0;
+      mready_low_cycle = -1000;
+      mready_low_since_reset = 0;
+      latency_max = 0;
+      latency_fixed = 0;
+      latency_beats = 0;
+      stall_cycles = 0;
+      out_held = 0;
+      aw_handshakes = 0;
+      w_handshakes = 0;
+      b_handshakes = 0;
+      ar_handshakes = 0;
+      r_handshakes = 0;
+      b_held = 0;
+      r_held = 0;
+      core_edge_cycle = -1;
+      write_channel_busy = 0;
+      read_channel_busy = 0;
+      last_write_accept_cycle = 0;
+      last_response_cycle = 0;
+      stream_line = 0;
     endfunction
 
     // reporting
