@@ -12,8 +12,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # scan_en high puts every scan flop on its chain input and opens every clock
 # gate
 set_case_analysis 1 [get_ports scan_en]
-# scan_mode high bypasses the reset synchronizers, so the tester holds both
-# resets directly
+# scan_mode high takes both resets from their ports past the synchronizer
+# stages, so the tester holds them directly
 set_case_analysis 1 [get_ports scan_mode]
 
 # on-chip variation
@@ -70,9 +70,9 @@ set_false_path -to [concat $stream_outputs $axil_outputs]
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock axil_clk 0 [get_ports axil_rst_n]
 set resets [get_ports {core_rst_n axil_rst_n}]
-# through the synchronizer bypass each reset reaches its registers directly;
-# it keeps the functional bound of one core period, and the zero input delay
-# above only names its clock
+# through the test bypass each reset reaches the inputs of its domain's two
+# reset registers; it keeps the functional bound of one core period, and the
+# zero input delay above only names its clock
 set_max_delay 909 -ignore_clock_latency -from $resets
 # assertion is asynchronous and the tester holds the reset while it shifts,
 # so no hold applies
