@@ -73,8 +73,6 @@ package vgc_model_pkg;
   endfunction
 
   // store layouts
-  // Each level has a fixed row stride of its 8K grid width, and the
-  // recombination sums follow the three levels in the pyramid store.
   function automatic int level_columns_8k(int level);
     case (level)
       0: return 60;

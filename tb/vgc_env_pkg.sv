@@ -400,7 +400,7 @@ package vgc_env_pkg;
       end
     endtask
 
-    // a reset of exactly the minimum length, starting half a high phase after an edge
+    // a reset of exactly the minimum length, from one falling edge to another
     task automatic pulse_resets(bit core, bit axil, int cycles = RESET_CYCLES);
       @(posedge vif.core_clk);
       assert_resets(core, axil);

@@ -598,7 +598,7 @@ package vgc_tests_pkg;
       edge_frames(picture, 256, 128);
       edge_frames(picture, 300, 130);
 
-      // edge blocks of 6 x 2 pixels on a 4 x 3 grid, odd height
+      // edge blocks of 6 x 3 pixels on a 4 x 3 grid, odd height
       edge_frames(picture, 390, 259);
     endtask
 
