@@ -110,10 +110,15 @@ module vgc_window
   end
 
   always_comb begin
+    // parts are picked by constant selects, since a variable part-select
+    // becomes a signed base in the mutation netlist, which the simulator
+    // there misreads
     merged = word;
-    for (int b = 0; b < 4; b++) begin
-      if (wstrb[b]) begin
-        merged[32*part + 8*b +: 8] = wdata[8*b +: 8];
+    for (int q = 0; q < 4; q++) begin
+      for (int b = 0; b < 4; b++) begin
+        if (part == 2'(q) && wstrb[b]) begin
+          merged[32*q + 8*b +: 8] = wdata[8*b +: 8];
+        end
       end
     end
     merged = merged & width_mask;
@@ -195,7 +200,12 @@ module vgc_window
           state <= MERGE;
         end
         MERGE: begin
-          response_rdata <= word[32*part +: 32];
+          case (part)
+            2'd0: response_rdata <= word[31:0];
+            2'd1: response_rdata <= word[63:32];
+            2'd2: response_rdata <= word[95:64];
+            default: response_rdata <= word[127:96];
+          endcase
           if (write) begin
             mem_en <= 1'b1;
             mem_we <= 1'b1;
