@@ -12,4 +12,5 @@ flat on ASAP7 at 1.1 GHz.
    microarchitecture
    floorplan
    integration
+   verification
    design_review
