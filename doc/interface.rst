@@ -230,7 +230,9 @@ Registers
      - ``0x1FFFFFF``
      - [24:0] squared radius in square pixels
 
-Bits that no field occupies read as zero and ignore writes.
+Bits that no field occupies read as zero and ignore writes. A write to
+ID, CAPS or another read-only field completes with OKAY and changes
+nothing. The start command does not depend on ENABLE.
 
 FRAME is high while a frame is in progress, and BUSY while the blanking
 work runs. OVERRUN is set by a start-of-frame beat during the work, and CUT

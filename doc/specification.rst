@@ -137,7 +137,8 @@ the last block row are written by step 1 of the work.
 
 The column accumulators hold 30-bit sums, two words per block column.
 Word ``2 bx`` holds the R sum in bits 29:0 and the G sum in bits 59:30, and
-word ``2 bx + 1`` holds the B sum in bits 29:0. The first line of a block
+word ``2 bx + 1`` holds the B sum in bits 29:0. The other bits are
+written as zero. The first line of a block
 row writes the sums, and later lines add to them, so after a frame the words
 hold the sums of the last block row.
 
