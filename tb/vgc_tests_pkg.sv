@@ -357,6 +357,60 @@ package vgc_tests_pkg;
         configure_zone0(256, 128, 64);
     endtask
 
+    // in test mode the reset port loads both reset registers of its domain at
+    // the first edge, so the readies and the output valids are cleared at the
+    // second and sampled low from the third; the reset then ends as a
+    // functional one
+    task automatic scan_mode_reset(bit core, bit axil);
+      vif.scan_mode_next = 1'b1;
+      repeat (4) @(posedge vif.core_clk);
+      fork
+        if (core)
+          stream_loose(48);
+        begin
+          bit valid_at_fall;
+          repeat (20) @(posedge vif.core_clk);
+          valid_at_fall = vif.m_axis_tvalid === 1'b1;
+          read_channel_busy = 1;
+          assert_resets(core, axil);
+          if (axil) begin
+            vif.s_axil_araddr_next = REG_ID;
+            vif.s_axil_arvalid_next = 1'b1;
+          end
+          fork
+            if (core) begin
+              repeat (3) @(posedge vif.core_clk);
+              if (vif.s_axis_tready !== 1'b0)
+                fail("s_axis_tready high at the third edge of a test-mode core reset");
+              if (vif.m_axis_tvalid !== 1'b0)
+                fail("m_axis_tvalid high at the third edge of a test-mode core reset");
+              if (!valid_at_fall)
+                fail("bench: no beat in flight when the test-mode core reset fell");
+            end
+            if (axil) begin
+              repeat (3) @(posedge vif.axil_clk);
+              if (vif.s_axil_arready !== 1'b0 || vif.s_axil_awready !== 1'b0 || vif.s_axil_wready !== 1'b0)
+                fail("an AXI4-Lite ready high at the third edge of a test-mode reset");
+              if (vif.s_axil_rvalid !== 1'b0 || vif.s_axil_bvalid !== 1'b0)
+                fail("an AXI4-Lite response valid high at the third edge of a test-mode reset");
+              axil_abort();
+            end
+          join
+          read_channel_busy = 0;
+          @(posedge vif.core_clk);
+          vif.scan_mode_next = 1'b0;
+          repeat (RESET_CYCLES) @(posedge vif.core_clk);
+          @(negedge vif.core_clk);
+          release_resets(core, axil);
+        end
+      join
+      repeat (16) @(posedge vif.core_clk);
+      if (axil)
+        check_register_reset();
+      if (core)
+        check_status();
+    endtask
+
     task automatic test_reset(bit core, bit axil);
       scene picture;
       watchdog_cycles = 1_500_000;
@@ -378,6 +432,9 @@ package vgc_tests_pkg;
         if (!axil && accesses_inside_reset == 0)
           fail("bench: no memory access completed inside a core reset");
         note($sformatf("%0d memory accesses completed inside a core reset", accesses_inside_reset));
+        scan_mode_reset(core, axil);
+        if (axil)
+          configure_zone0(256, 128, 64);
         frame_expect(picture, 256, 128, 0);
         finish_work();
         check_work_results();
@@ -386,6 +443,8 @@ package vgc_tests_pkg;
         axil_reset_iterations(picture);
         finish_work();
         check_work_results();
+        scan_mode_reset(1'b0, 1'b1);
+
         // the next start of frame takes the reset bank, with ENABLE clear
         assert_resets(1'b0, 1'b1);
         repeat (RESET_CYCLES) @(posedge vif.core_clk);
@@ -575,6 +634,48 @@ package vgc_tests_pkg;
       check_map();
     endtask
 
+    // squared distance in square pixels from the frame centre to an output's block centre
+    function automatic longint centre_square(int width, int height, int level, int x, int y);
+      longint size;
+      longint dx;
+      longint dy;
+      size = 128 << level;
+      dx = (2 * x + 1) * size - width;
+      dy = (2 * y + 1) * size - height;
+      if ((dx * dx + dy * dy) % 4 != 0)
+        fail("bench: a centre's squared distance is not whole");
+      return (dx * dx + dy * dy) / 4;
+    endfunction
+
+    // thresholds exactly at, then one below, the squared distances of four
+    // block centres of three levels, so an error of a few units in the
+    // squared distance moves those outputs to another zone
+    task automatic zone_boundaries(scene grid);
+      int centres [4][3];
+      int exact_zone [4];
+      logic [24:0] thresholds [4];
+      centres = '{'{0, 2, 1}, '{1, 1, 1}, '{0, 7, 3}, '{2, 0, 0}};
+      for (int below = 0; below < 2; below++) begin
+        for (int i = 0; i < 4; i++)
+          thresholds[i] = 25'(centre_square(1088, 600, centres[i][0], centres[i][1], centres[i][2]) - below);
+        configure(1088, 600, 96, thresholds);
+        if (below == 0)
+          preload_level0(grid, 9, 5);
+        write_register(REG_START, 32'd1);
+        finish_work();
+        check_work_results();
+        for (int i = 0; i < 4; i++) begin
+          int zone;
+          zone = model.level_zone[centres[i][0]][centres[i][2]][centres[i][1]];
+          if (below == 0)
+            exact_zone[i] = zone;
+          else if (zone != exact_zone[i] + 1)
+            fail($sformatf("bench: a threshold one below centre %0d moved its zone from %0d to %0d",
+                           i, exact_zone[i], zone));
+        end
+      end
+    endtask
+
     task automatic test_edges();
       scene uniform;
       scene picture;
@@ -592,6 +693,7 @@ package vgc_tests_pkg;
       write_register(REG_START, 32'd1);
       finish_work();
       check_work_results();
+      zone_boundaries(picture);
 
       // edge blocks of 44 x 2 pixels, uniform and natural, around the smallest frame
       edge_frames(uniform, 300, 130);
