@@ -112,6 +112,26 @@ commit that took their result.
      - 8,878 without taps and fill, 54.4% utilisation
      - 322feea
      - :doc:`signoff-full`
+   * - sign-off timing and layout after an RTL change
+     - sign-off
+     - +47.6
+     - 0
+     - -9.9 (shift FF)
+     -
+     - 0
+     -
+     - 7c210c2
+     - :doc:`eco`
+   * - ECO stage, scan enable tree repaired
+     - GDS
+     - +53.9
+     - 0
+     - -6.7 routed, +10.3 after the ECO
+     - 0 (9)
+     - 0
+     - 25,526
+     - b8f0e53
+     - :doc:`eco`
 
 .. toctree::
    :hidden:
@@ -122,3 +142,4 @@ commit that took their result.
    global-route-reserve
    signoff-timing
    signoff-full
+   eco
