@@ -165,9 +165,9 @@ The design review cases are named by their subject in :doc:`design_review`.
        third of them with back-pressure. A memory access issued inside the
        reset must get SLVERR if it completes there. A stream beat and an
        AXI4-Lite access wait in the first cycle after release. Then four
-       resets during a work from START, and two frames: the first passes
-       unchanged, the second is corrected. STATUS is checked after every
-       reset.
+       resets during a work from START, a reset in test mode, and two
+       frames: the first passes unchanged, the second is corrected. STATUS
+       is checked after every reset.
      - Resets, Map validity
      - reset asserted during a handshake, reset assertion between edges,
        beats outside a frame
@@ -176,8 +176,8 @@ The design review cases are named by their subject in :doc:`design_review`.
        into an access, with the master reset with them, while a corrected
        frame passes. After each, an access in the first cycle and the
        register bank read back at its reset values. The frame's work runs on
-       the shadow copies. A later start of frame copies the reset ENABLE and
-       passes unchanged.
+       the shadow copies. Then a reset in test mode. A later start of frame
+       copies the reset ENABLE and passes unchanged.
      - Resets
      - reset asserted during a handshake, reset assertion between edges
    * - ``+test=reset_both +seed=4``
@@ -209,12 +209,15 @@ The design review cases are named by their subject in :doc:`design_review`.
      - Map validity, interface (Registers)
      - frame cut short, beats outside a frame
    * - ``+test=edges``
-     - A uniform 9 x 5 grid (odd at every level) from START. Frames of
+     - A uniform 9 x 5 grid (odd at every level) from START. Two more
+       works from START on a 1088 x 600 frame, with the zone thresholds
+       first exactly at and then one below the squared distances of four
+       block centres (see Zone boundaries). Frames of
        300 x 130 (edge blocks 44 x 2), uniform and natural, 256 x 128, and
        390 x 259 (4 x 3 grid, edge blocks 6 x 3). Each first frame passes,
        its work is checked with the level-0 store and column sums, and the
        next is corrected.
-     - Frame geometry, Level-0 means, Pyramid, Correction
+     - Frame geometry, Level-0 means, Pyramid, Zones, Correction
      - upsample at the grid edges, averaging at odd edges
    * - ``+test=windows``
      - DECERR addresses, the holes above the column accumulator and row
@@ -242,6 +245,35 @@ The design review cases are named by their subject in :doc:`design_review`.
        work.
      - all of the above
      - coarse sums through the bypass, registered ready inputs
+
+Test-mode reset
+---------------
+
+The three reset runs each assert their reset ports once with ``scan_mode``
+high and ``scan_en`` low. In that mode the port reaches the two reset
+registers of its domain directly (specification, Resets), so both registers
+load at the first edge after the port falls, and the ready outputs and the
+logic behind them are cleared at the second. The bench therefore requires
+the readies and the output valids of the domain to be sampled low at the
+third edge. The core reset falls while loose beats stream, so that beats are
+in flight, and the AXI4-Lite reset falls while a read address is offered.
+The specification gives no ready-before-logic order in this mode, so a
+transfer taken at the second edge is allowed. While the port is still low,
+``scan_mode`` returns low, and the reset is then held for the full minimum
+length and released as a functional one before further traffic.
+
+Zone boundaries
+---------------
+
+A frame of 1088 x 600 gives a 9 x 5 grid whose block centres all have
+whole squared distances in square pixels, since both sizes are even. The
+``edges`` run puts the four thresholds exactly at the squared distances of
+the centres of output (2, 1) and (7, 3) of level 0, (1, 1) of level 1 and
+(0, 0) of level 2, where those outputs stay in the lower zone, and then one
+below them, where each moves up by one zone. The bench checks both zone
+assignments in the model, and the pyramid store and the map against it. An
+error of even a few units in the doubled squared distance moves one of these
+outputs to another kernel.
 
 Figures
 -------
@@ -294,8 +326,9 @@ RUN is the value of ``+test``. The runs and their plusargs are those of
 Not covered
 -----------
 
-- The shift mode, ``scan_en`` and ``scan_mode``, which stay low in every
-  run. The scan chains are checked by the project's scan check.
+- The shift mode, apart from the test-mode reset above. ``scan_en`` stays
+  low in every run. The scan chains are checked by the project's scan
+  check.
 - The outcome of requests that race by design, where the interface allows
   either: a window access against a start of frame or of the work, START
   against a start-of-frame beat, and a register write against the shadow
@@ -312,3 +345,44 @@ Not covered
   division of 8K edge blocks are not exercised.
 - In Verilator every register starts at zero, since the sign-off builds the
   bench without a random start. The random start runs in the simulator only.
+
+Mutants that survive
+--------------------
+
+The sign-off's mutants check draws 30 mutants over all modules and 20 more
+in control logic. These survivors change nothing that any input sequence
+can show at the ports, as read from the RTL and the specification. None of
+them has been proved equivalent. The check sets some survivors aside by its
+own rules when its analysis finishes in time and draws others in their
+place, so a run names only some of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port shows it
+   * - ``vgc_rowcache``, ``row_weight != 0`` true at a zero weight
+     - The lower row is read where its weight is zero, which changes no
+       value. Its refill of map row ``j + 1`` comes one line early, into the
+       slot of row ``j - 1``, which no later line of the frame reads. The
+       last line of a frame is never such a line, and the fill at the end
+       of every work rewrites both slots before the next corrected frame.
+   * - ``vgc_rowcache``, map read enable while producing
+     - The extra map reads return words that no refill writes, since the
+       row cache write follows its own refill pipeline.
+   * - ``vgc_sram_2048x39`` (glare map), output register loaded every cycle
+     - Every user of the map takes ``rdata`` in the cycle after it is
+       loaded by its read, so the value held between reads is never used.
+   * - ``vgc_sram_256x128``, output register loaded after a write
+     - Kernel words are written only through the window while the work is
+       not running, and every window access and every work reads the word
+       again before it uses ``rdata``.
+   * - ``vgc_sequencer``, ``busy`` stuck at 0
+     - ``busy`` only guards the estimator's copy of the configuration at
+       ``start``, and the control starts the estimator only while it is
+       idle, since a start of frame stops the work before its frame can end.
+   * - ``vgc_lane``, operand valid held high outside reset
+     - The lanes apply the taps of a tile one a cycle (specification,
+       Estimate), and every result is taken before the next tile's first
+       tap clears the accumulator, so the extra products are never summed
+       into a result.
