@@ -28,7 +28,7 @@ step() {
 }
 
 # sign-off's checks of the sources
-step signoff-bench signoff run signoff/vgc.toml --only lock,design,bench,mutants --out "$CI_BUILD/signoff-bench"
+step signoff-bench signoff run signoff/vgc.toml --only lock,design,bench,coverage,mutants --out "$CI_BUILD/signoff-bench"
 
 # the flow through global placement, and what is checked on its result
 step flow make ci-place BUILD="$FLOW_BUILD"
