@@ -132,6 +132,26 @@ commit that took their result.
      - 25,526
      - b8f0e53
      - :doc:`eco`
+   * - whole sign-off on 2244c6f
+     - sign-off
+     - +56.3
+     - 0
+     - +10.0
+     -
+     - 0
+     - 8,880 without taps and fill
+     - 2244c6f
+     - :doc:`signoff-recorded`
+   * - whole sign-off, recorded
+     - sign-off
+     - +44.3
+     - 0
+     - +7.0
+     - 0 (3)
+     - 0
+     - 9,009 without taps and fill, 54.6% utilisation
+     - 2ecc5b4
+     - :doc:`signoff-recorded`
 
 .. toctree::
    :hidden:
@@ -143,3 +163,4 @@ commit that took their result.
    signoff-timing
    signoff-full
    eco
+   signoff-recorded
