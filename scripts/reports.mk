@@ -1,0 +1,45 @@
+# reports that the specification asks for as deliverables
+
+include tools/reports.mk
+
+REPORTS_BUILD ?= build/vgc/reports
+run_check = scripts/run_check.sh
+
+.PHONY: report-regfile test-report-regfile
+
+# register file area and its read and bypass slack, one corner a session; the
+# flow extracts the routed database once, so each corner reads that extraction
+REGFILE_DEF ?= build/vgc/final.def
+REGFILE_SPEF_SS ?= $(basename $(REGFILE_DEF)).spef
+REGFILE_SPEF_FF ?= $(basename $(REGFILE_DEF)).spef
+REGFILE_SDC ?= constraints/vgc_func.sdc
+REGFILE_PREFIX ?= u_estimator.u_regfile
+REGFILE_CORNERS = SS FF
+REGFILE_REPORT ?= $(REPORTS_BUILD)/regfile.txt
+regfile_build = build/regfile
+
+# regfile_run(corner, def, spef, prefix, log, reject)
+regfile_run = $(run_check) $(6) regfile_$(1) $(5) 900 \
+  env REGFILE_DEF=$(2) REGFILE_SPEF=$(3) SDC_FILE=$(REGFILE_SDC) REGFILE_CORNER=$(1) REGFILE_PREFIX=$(4) \
+  $(report_router) scripts/report_regfile.tcl
+
+report-regfile:
+	@mkdir -p $(regfile_build) $(dir $(REGFILE_REPORT))
+	@rm -f $(REGFILE_REPORT)
+	@status=0; \
+	for corner in $(REGFILE_CORNERS); do \
+	  case $$corner in SS) spef=$(REGFILE_SPEF_SS) ;; FF) spef=$(REGFILE_SPEF_FF) ;; esac; \
+	  $(call regfile_run,$$corner,$(REGFILE_DEF),$$spef,$(REGFILE_PREFIX),$(regfile_build)/$$corner.log) || status=1; \
+	  sed -n '/^corner /,/^\(PASS\|FAIL\) /p' $(regfile_build)/$$corner.log >> $(REGFILE_REPORT); \
+	  grep -q "^PASS regfile_$$corner:" $(REGFILE_REPORT) || status=1; \
+	done; \
+	cat $(REGFILE_REPORT); \
+	exit $$status
+
+# a prefix that names no instance, and a corner whose extraction is missing,
+# must each fail
+test-report-regfile:
+	$(call regfile_run,SS,$(REGFILE_DEF),$(REGFILE_SPEF_SS),u_estimator.u_regfiles,$(regfile_build)/case_prefix.log,\
+	  --reject "FAIL regfile_SS: no instance of .* has a name beginning with 'u_estimator.u_regfiles.'")
+	$(call regfile_run,FF,$(REGFILE_DEF),$(regfile_build)/missing.spef,$(REGFILE_PREFIX),$(regfile_build)/case_spef.log,\
+	  --reject 'FAIL regfile_FF: no file .*/missing.spef')
