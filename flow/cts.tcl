@@ -19,12 +19,11 @@ set block [ord::get_db_block]
 
 # memory clock pins off the tree; the builder would give them a tree of their
 # own, clocked well before the registers that feed them
-set memory_clocks {}
+set memories {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    lappend memory_clocks $inst [$pin getNet]
-    $pin disconnect
+    lappend memories $inst
+    [$inst findITerm clk] disconnect
   }
 }
 
@@ -74,7 +73,7 @@ proc leaf_buffers {root} {
 set memory_clock_buffer BUFx12f_ASAP7_75t_L
 set leaves [leaf_buffers [[$block findBTerm core_clk] getNet]]
 set memory_report [open $reports/cts_memory_clocks.txt w]
-foreach {inst net} $memory_clocks {
+foreach inst $memories {
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found x y
   set nearest ""
@@ -133,7 +132,7 @@ detailed_placement
 read_constraints
 estimate_parasitics -placement
 
-# setup, then hold, in both modes at both corners
+# slew and load, setup, then hold, in both modes at both corners
 add_shift_mode
 estimate_parasitics -placement
 tee -file $reports/cts_before_repair.txt {report_worst_slack -max -digits 1}
