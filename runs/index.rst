@@ -152,6 +152,16 @@ commit that took their result.
      - 9,009 without taps and fill, 54.6% utilisation
      - 2ecc5b4
      - :doc:`signoff-recorded`
+   * - whole sign-off after the pending list was emptied
+     - signed off
+     - +44.3
+     - 0
+     - +7.0
+     - 0 (3)
+     - 0
+     - 9,009 without taps and fill, 54.6% utilisation
+     - 65163bd
+     - :doc:`signoff-recorded`
 
 .. toctree::
    :hidden:

@@ -21,9 +21,16 @@ synthesis, with ``--record``, in 24 minutes. It wrote the main figures to
    SIGNOFF FAIL vgc (not signed off): 27 passed; failed: mutants; not applicable: frozen,
      antenna, rebuilt, levels, faults, record
 
-Every other check passed. The mutants check fails only because the pending
-list still names it while this draw caught enough mutants. The row is not
-part of the layout, and removing it is left to the owner of that list.
+Every other check passed. The mutants check failed only because the pending
+list still named it while this draw caught enough mutants. Once the row was
+removed from the list (commit 65163bd), a third run on the same DEF and GDS
+passed whole in 24 minutes 32 seconds, its figures within the recorded ones:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1286 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS vgc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1
