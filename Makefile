@@ -18,7 +18,7 @@ include tools/tools.mk
 -include tools/simulation.mk
 
 .PHONY: all synth floorplan scan global_place place ci-place check test-check picture \
-        cts route eco final signoff views layout-image clean FORCE
+        cts route eco final signoff own-checks views layout-image clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -147,6 +147,26 @@ $(LAYOUT_IMAGE): $(BUILD)/final.def flow/picture.tcl flow/settings.tcl
 # sign-off and hand-off views come with the routed database
 signoff: $(BUILD)/final.gds
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff
+	$(MAKE) own-checks
+
+# the project's own checks and reports on the final layout; every one runs,
+# and the target fails if any of them fails
+own_checks = \
+  "-f scripts/design_checks.mk check-vt VT_DEF=$(BUILD)/final.def" \
+  "-f scripts/design_checks.mk check-scan SCAN_NETLIST=$(BUILD)/final.v" \
+  "-f scripts/design_checks.mk check-reset-x" \
+  "-f scripts/design_checks.mk check-reset-x RESET_X_NETLIST=$(BUILD)/final.v" \
+  "-f scripts/design_checks.mk check-insertion INSERTION_DEF=$(BUILD)/final.def" \
+  "-f scripts/checks.mk check-floorplan FLOORPLAN_DEF=$(BUILD)/final.def" \
+  "-f scripts/reports.mk report-regfile REGFILE_DEF=$(BUILD)/final.def"
+
+own-checks: $(BUILD)/final.gds
+	@failed=""; \
+	for check in $(own_checks); do \
+	  echo "== $$check"; \
+	  $(MAKE) -f Makefile $$check || failed="$$failed; $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed$$failed"; exit 1; fi
 
 # hand-off views: GDS, LEF, netlist, SDC of both modes, and Liberty and SPEF
 # for each corner, one corner a session; the timing models are made from the
