@@ -291,8 +291,10 @@ on the register tree, so each memory is clocked with the registers that feed
 it and read it. Flops, clock gates and clock buffers are LVT, and at most
 35% of all cells are SLVT.
 
-Both trees are built to about 280 ps of insertion delay at the slow corner.
-That leaves 70 ps under the limit of 350 ps, which holds for both clocks at
+Both trees are planned at about 280 ps of insertion delay at the slow
+corner (an estimate; the routed layout measured 238.6 ps mean and 268.6 ps
+at the latest register, see :doc:`integration`). That leaves 70 ps under the
+limit of 350 ps, which holds for both clocks at
 every corner, and the typical and fast corners are quicker. The estimate for
 the ``core_clk`` tree uses the kit's LVT buffers at moderate load.
 

@@ -34,10 +34,14 @@ has no synchronizer on them. Any skew between the two clock pins therefore
 comes off those paths, which have about 813 ps inside the block (see
 :doc:`floorplan`, Timing budgets). There is no asynchronous clock.
 
-Both trees inside the block are built to about 280 ps of insertion delay at
-the slow corner, within the limit of 350 ps at every corner. The stream
-neighbours are expected to be built to the same latency, because the port
-budgets count from the mean clock arrival at the registers on both sides.
+The plan put both trees inside the block at about 280 ps of insertion delay
+at the slow corner, within the limit of 350 ps at every corner. The
+signed-off layout has a mean clock arrival at the registers of 238.6 ps
+(``core_clk``) and 237.3 ps (``axil_clk``) at SS, 176.6 and 171.2 ps at TT,
+and 142.4 and 133.7 ps at FF, with the latest register at 268.6 ps at SS
+(run table, whole sign-off with the ECO stage). The stream neighbours are
+expected to be built to the same latency, because the port budgets count
+from the mean clock arrival at the registers on both sides.
 
 Resets
 ------

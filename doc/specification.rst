@@ -359,3 +359,14 @@ that synthesis, a lane with its read port and its three register-file
 entries adds roughly 4,000 to 6,000 placed cells, so three lanes would give
 about 44,000 to 46,000 and five about 54,000 to 56,000. ``LANES`` is
 therefore 4. The figures for three and five lanes are estimates, not runs.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a7d4aa0. The 52% outline at 1.6 : 1 gave a die
+of 276.912 x 173.070 um (47,925 um2) and a core of 274.752 x 170.910 um
+(633 rows), from 7,758 um2 of scan-netlist cells and 16,501 um2 of
+memories. The whole sign-off run recorded in the run table (whole
+sign-off with the ECO stage) was made on this RTL and gave SIGNOFF PASS.
+From the freeze on, a change of the RTL needs a reason from a report, a
+review or a failing test.

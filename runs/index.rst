@@ -163,6 +163,9 @@ commit that took their result.
      - 65163bd
      - :doc:`signoff-recorded`
 
+The project's own checks on the signed-off layout are in
+:doc:`own-checks`.
+
 .. toctree::
    :hidden:
 
@@ -174,3 +177,4 @@ commit that took their result.
    signoff-full
    eco
    signoff-recorded
+   own-checks
