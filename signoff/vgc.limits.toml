@@ -33,9 +33,10 @@ modes = ["func"]
 period_ns = 1.818
 uncertainty_ns = [0.008, 0.027]
 
+# tester clock on both clock ports, shifting and capturing
 [[timing.clock]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.027]
 
@@ -69,7 +70,7 @@ load_ff = 5.0
 
 [[timing.port]]
 name = ["*"]
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -90,3 +91,8 @@ max = 0
 [[goal]]
 figure = "macro_area_um2"
 min = 16501.0
+
+# outline at 52% starting utilization and 1.6 : 1, fixed at RTL freeze (276.912 x 173.070 um)
+[[goal]]
+figure = "die_area_um2"
+max = 47926.0
