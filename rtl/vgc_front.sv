@@ -305,6 +305,7 @@ module vgc_front
   logic divider_start;
   logic divider_done;
   logic [VALUE_BITS-1:0] divider_quotient;
+  logic [SUM_BITS-1:0] divider_dividend;
 
   assign close_wants_port = close_state == CLOSE_READ;
   assign edge_width = close_column == grid_width - 1'b1 && frame_width[6:0] != '0;
@@ -420,6 +421,16 @@ module vgc_front
     end
   end
 
+  // the channel count passes the last channel after the third quotient, while
+  // the divider samples its dividend only at a start
+  always_comb begin
+    case (channel)
+      2'd0: divider_dividend = block_sums[0];
+      2'd1: divider_dividend = block_sums[1];
+      default: divider_dividend = block_sums[2];
+    endcase
+  end
+
   vgc_divider #(
     .DIVIDEND_BITS(SUM_BITS),
     .DIVISOR_BITS(18),
@@ -428,7 +439,7 @@ module vgc_front
     .clk(clk),
     .rst(rst | restart),
     .start(divider_start),
-    .dividend(block_sums[channel]),
+    .dividend(divider_dividend),
     .divisor(block_divisor),
     .done(divider_done),
     .quotient(divider_quotient)

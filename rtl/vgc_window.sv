@@ -91,7 +91,7 @@ module vgc_window
         width_mask = KERNEL_WORD_BITS'({SMALL_WORD_BITS{1'b1}});
       end
       TARGET_KERNEL0, TARGET_KERNEL1, TARGET_KERNEL2, TARGET_KERNEL3: begin
-        word = kernel_rdata[target - TARGET_KERNEL0];
+        word = kernel_rdata[2'(target - TARGET_KERNEL0)];
         width_mask = '1;
       end
       TARGET_LEVEL0: begin
