@@ -14,9 +14,33 @@ equivalence_quoted = $(subst $(space),$(comma) ,$(foreach library,$(equivalence_
 space := $(subst ,, )
 comma := ,
 
-# where the reference holds an x, such as a read past the end of an array,
-# the netlist may take any value there, and the job says so
-.PHONY: equivalence
+# cell models for the literal check, which reads them without judging them
+equivalence_models = $(wildcard tb/models/*.v)
+
+# The job runs with golden_x: free, so the netlist must agree with the RTL
+# whatever an x of the reference holds. A reference whose findings leave a
+# value of the RTL undefined (a read past the end of an array, an undriven
+# signal, a full or parallel case) is refused before the proof, with the
+# findings named. The reference writer gives x Const for every register that
+# some arm of its block leaves unassigned, where the register's enable hides
+# the x, so that line passes alone when no literal of the sources holds x or z.
+# $(1) findings, $(2) top, $(3) sources, $(4) log of the literal check
+equivalence_findings = \
+  test -s $(1) || { echo "equivalence: no findings in $(1)"; exit 1; }; \
+  test -n "$(equivalence_models)" || { echo "equivalence: no cell models in tb/models"; exit 1; }; \
+  undefined=$$(grep -E '^(x|undriven|full_case|parallel_case) |can pass the end' $(1) | grep -vx "x Const in $(2)"); \
+  if grep -qx "x Const in $(2)" $(1) && ! gatesyn lint --top $(2) --known-constants \
+      $(addprefix --ours ,$(equivalence_models)) $(3) > $(4) 2>&1; then \
+    undefined=$$(printf '%s\n%s\n%s' "$$undefined" "x Const in $(2), and the sources are not free of x and z literals:" \
+      "$$(grep -v '^generated-by' $(4))"); \
+  fi; \
+  if [ -n "$$undefined" ]; then \
+    echo "equivalence: refused, the reference's findings leave values of the RTL undefined:"; \
+    printf '%s\n' "$$undefined" | sed '/^$$/d; s/^/  /'; \
+    exit 1; \
+  fi
+
+.PHONY: equivalence test-equivalence-findings
 equivalence:
 	test -s $(EQUIVALENCE_NETLIST) && test -d $(EQUIVALENCE_STAGES) && test -n "$(EQUIVALENCE_RTL)"
 	test -d "$(EQUIVALENCE_DIR)" && rm -rf "$(EQUIVALENCE_DIR)/in" && mkdir "$(EQUIVALENCE_DIR)/in"
@@ -25,8 +49,7 @@ equivalence:
 	gatesyn ref --top vgc_top $(addprefix --lib ,$(equivalence_libraries)) --remove-port scan_out \
 	  --findings $(EQUIVALENCE_DIR)/findings.txt -o $(EQUIVALENCE_DIR)/in/ref.v $(EQUIVALENCE_RTL) \
 	  > $(EQUIVALENCE_DIR)/ref.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/ref.log; exit 1; }
-	golden_x=$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIVALENCE_DIR)/findings.txt && echo dont_care || echo free); \
-	echo "golden_x: $$golden_x, by the reference's findings"; \
+	@( $(call equivalence_findings,$(EQUIVALENCE_DIR)/findings.txt,vgc_top,$(EQUIVALENCE_RTL),$(EQUIVALENCE_DIR)/literals.log) )
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -35,7 +58,7 @@ equivalence:
 	  "verilog_design2_top: 'vgc_top'" \
 	  "liberty_files: [$(equivalence_quoted)]" \
 	  "mode: replace" \
-	  "golden_x: $$golden_x" \
+	  "golden_x: free" \
 	  "coarse_cells: true" \
 	  "clock: ['core_clk', 'axil_clk']" \
 	  "control_rule: off" \
@@ -48,4 +71,25 @@ equivalence:
 	  > $(EQUIVALENCE_DIR)/job.yaml
 	cd $(EQUIVALENCE_DIR) && eqcheck --config job.yaml > run.log 2>&1 \
 	  || { status=$$?; tail -20 run.log; echo "equivalence: not proved, exit $$status"; exit 1; }
-	grep -m1 "Verdict" $(EQUIVALENCE_DIR)/run.log
+	@grep -m1 "Verdict" $(EQUIVALENCE_DIR)/run.log
+	@echo "equivalence: golden_x: $$(sed -n 's/^golden_x: //p' $(EQUIVALENCE_DIR)/job.yaml)"
+
+# the findings rule on a read past the end of an array and on a written x,
+# each of which must be refused for that reason
+equivalence_cases = findings_read_past_end:'^ *x Index in findings_read_past_end$$' \
+  findings_x_literal:'^ *x Const in findings_x_literal, and the sources are not free'
+
+test-equivalence-findings:
+	@rm -rf $(EQUIVALENCE_DIR)/cases && mkdir -p $(EQUIVALENCE_DIR)/cases
+	@for entry in $(equivalence_cases); do \
+	  case=$${entry%%:*}; reason=$${entry#*:}; log=$(EQUIVALENCE_DIR)/cases/$$case; \
+	  gatesyn ref --top $$case --findings $$log.findings -o $$log.ref.v tests/cases/$$case.sv > $$log.ref.log 2>&1 \
+	    || { tail -20 $$log.ref.log; echo "$$case: no reference written"; exit 1; }; \
+	  ( $(call equivalence_findings,$$log.findings,$$case,tests/cases/$$case.sv,$$log.literals) ) > $$log.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^equivalence: refused' $$log.log && grep -q "$$reason" $$log.log; then \
+	    echo "$$case: refused"; \
+	  else \
+	    cat $$log.log; echo "$$case: not refused for its reason"; exit 1; \
+	  fi; \
+	done
