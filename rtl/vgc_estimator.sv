@@ -232,6 +232,7 @@ module vgc_estimator
 
   vgc_regfile u_regfile (
     .clk(clk),
+    .rst(rst),
     .scan_en(scan_en),
     .read_valid(read_valid),
     .read_entry(read_entry),

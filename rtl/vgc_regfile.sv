@@ -5,6 +5,7 @@ module vgc_regfile
 )
 (
   input  logic clk,
+  input  logic rst,
   input  logic scan_en,
 
   // lane reads, addressed from the sequencer's address registers
@@ -79,14 +80,28 @@ module vgc_regfile
     end
   end
 
-  // write ordering guaranteed by the sequencer
+  // write ordering guaranteed by the sequencer, judged only after the
+  // estimator's reset has been seen at an edge. A random start state can hold
+  // any request before that, and the reset register itself can start low.
+  // The flag starts low by its initial value, which a random start leaves
+  // alone, and nothing but the assertions reads it, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (load_en && coarse_en) begin
-      assert (load_entry != coarse_entry);
+    if (rst) begin
+      reset_seen <= 1'b1;
     end
-    for (int k = 0; k < LANES; k++) begin
-      if (load_en && read_valid) begin
-        assert (load_entry != read_entry[k]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
+      if (load_en && coarse_en) begin
+        assert (load_entry != coarse_entry);
+      end
+      for (int k = 0; k < LANES; k++) begin
+        if (load_en && read_valid) begin
+          assert (load_entry != read_entry[k]);
+        end
       end
     end
   end
