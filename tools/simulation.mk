@@ -65,3 +65,24 @@ model-check:
 	@$(SIMULATOR) sim model/vgc_model_pkg.sv tb/vgc_model_check.sv --top vgc_model_check \
 	  > $(SIM_BUILD)/model_check.log 2>&1; grep -qx 'MODEL CHECK PASS' $(SIM_BUILD)/model_check.log \
 	  || { cat $(SIM_BUILD)/model_check.log; exit 1; }
+
+# the register file's write-port assertion on a case that collides both write
+# ports on one entry, once before any reset and once after one: passes only
+# when the case runs to its end and the assertion fails after the reset alone
+REGFILE_CASE = tests/cases/regfile_write_collision_tb.sv
+regfile_case_files = rtl/vgc_pkg.sv rtl/vgc_clock_gate.sv rtl/vgc_regfile.sv tb/models/ICGx1_ASAP7_75t_L.v $(REGFILE_CASE)
+
+.PHONY: test-regfile-assertion
+test-regfile-assertion:
+	@mkdir -p $(SIM_BUILD)/cases
+	@log=$(SIM_BUILD)/cases/regfile_write_collision.log; \
+	line=$$(grep -n 'assert (load_entry != coarse_entry)' rtl/vgc_regfile.sv | cut -d: -f1); \
+	test -n "$$line" || { echo "rtl/vgc_regfile.sv: no write-port assertion"; exit 1; }; \
+	$(SIMULATOR) sim $(regfile_case_files) --top regfile_write_collision_tb --threads $(SIM_THREADS) \
+	  --timescale 1ns/1ps > $$log 2>&1; status=$$?; \
+	grep -qx 'CASE DONE' $$log || { tail -20 $$log; echo "$$log: the case did not run to its end"; exit 1; }; \
+	awk -v place="rtl/vgc_regfile.sv:$$line: [ProcAssertFail]" \
+	  '/^CASE collision after reset$$/ { after = 1 } /ProcAssertFail/ { if (index($$0, place) && after) hits++; else others++ } \
+	   END { exit !(hits > 0 && others == 0) }' $$log && [ $$status -ne 0 ] \
+	  && echo "regfile assertion: fires on the collision after the reset, at rtl/vgc_regfile.sv:$$line" \
+	  || { cat $$log; echo "$$log: the write-port assertion did not fire after the reset alone"; exit 1; }
