@@ -121,3 +121,12 @@ The register-file read, from the address register through the entry
 multiplexer and the recombination bypass to the lane's operand register,
 and the lane multiplier set the clock. The multiplier has a pipeline stage
 ahead of the accumulator, and every memory output is registered before use.
+
+Two immediate assertions in ``vgc_regfile`` check the orderings that the
+sequencer guarantees: the loader and the recombination port never write one
+entry in the same cycle, and the loader never writes an entry that a lane
+reads in that cycle. They judge only edges at which the estimator's reset is
+low and after an edge at which it was seen high. A flag records that edge.
+It starts low by its initial value, and nothing but the assertions reads it,
+so synthesis removes it and the netlist is the same as without the
+assertions.

@@ -275,6 +275,36 @@ assignments in the model, and the pyramid store and the map against it. An
 error of even a few units in the doubled squared distance moves one of these
 outputs to another kernel.
 
+Random start
+------------
+
+Every run of ``design.json`` passes from a random start (``make
+sim-random-start``), with the register
+and memory contents of ``vgc_top`` drawn from the run's seed. The register
+file's ordering assertions (:doc:`microarchitecture`, Estimator) judge only
+the edges after the estimator's reset has been seen, since the states drawn
+before it need not be reachable.
+
+The case ``tests/cases/regfile_write_collision_tb.sv`` shows that the
+assertions still fire. A testbench around ``vgc_regfile`` writes entry 17
+from the loader port and the recombination port in one cycle, once before
+any reset and once after a reset of four cycles. ``make
+test-regfile-assertion`` passes only when the case runs to its end and the
+simulator reports the write-port assertion failing at the collision after
+the reset, and at no other place.
+
+Equivalence
+-----------
+
+The netlist of global placement is proved equal to the RTL with every
+unknown value of the RTL left free, so the netlist must agree whatever value
+it takes. The RTL is refused before the proof when the reference's findings
+name a read that can pass the end of an array, an undriven signal, a full or
+parallel case, or a literal with an x or z bit. ``make -f
+tools/equivalence.mk test-equivalence-findings`` passes only when both
+cases, ``tests/cases/findings_read_past_end.sv`` and
+``tests/cases/findings_x_literal.sv``, are refused for their own finding.
+
 Figures
 -------
 
@@ -319,6 +349,8 @@ Running
      - every run, or one, in Verilator as the sign-off builds the bench
    * - ``make model-check``
      - the model's hand-worked checks
+   * - ``make test-regfile-assertion``
+     - the register-file collision case (Random start)
 
 RUN is the value of ``+test``. The runs and their plusargs are those of
 ``design.json``, and logs go to ``build/tb``.
