@@ -279,11 +279,11 @@ Random start
 ------------
 
 Every run of ``design.json`` passes from a random start (``make
-sim-random-start``), with the register
-and memory contents of ``vgc_top`` drawn from the run's seed. The register
-file's ordering assertions (:doc:`microarchitecture`, Estimator) judge only
-the edges after the estimator's reset has been seen, since the states drawn
-before it need not be reachable.
+sim-random-start``), with the register and memory contents of ``vgc_top``
+drawn from the run's seed. The register file's ordering assertions
+(:doc:`microarchitecture`, Estimator) judge only the edges after the
+estimator's reset has been seen, since the states drawn before it need not
+be reachable.
 
 The case ``tests/cases/regfile_write_collision_tb.sv`` shows that the
 assertions still fire. A testbench around ``vgc_regfile`` writes entry 17
