@@ -15,6 +15,18 @@ sdc = ["constraints/vgc_func.sdc"]
 name = "shift"
 sdc = ["constraints/vgc_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/vgc_capture.sdc"]
+
+# capture mode times every port against the tester clock, with the scan
+# ports' budgets of shift mode
+[[timing.port]]
+name = ["*"]
+modes = ["capture"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 # the kit's models merge a write into the old word by OR, and the 128x64 has none
 [[macro]]
 name = "fakeram7_2048x39"
@@ -34,6 +46,13 @@ from = ["core_rst_n", "axil_rst_n"]
 modes = ["func"]
 stages = 2
 reason = "each reset is asserted and released through a two-stage synchronizer of its own clock"
+
+# the tester drives both resets as timed inputs of the tester clock in capture mode
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "axil_rst_n"]
+modes = ["capture"]
+reason = "scan_mode takes each reset port past its synchronizer to the domain's two reset registers, and the tester changes it only with the other inputs, one tester period ahead of the capture edge, so the path is timed as a synchronous input of the tester clock and not resynchronized"
 
 [[allow]]
 what = "unread_input"
