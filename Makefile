@@ -7,11 +7,12 @@ THREADS ?= 8
 RTL_FILES ?= rtl/vgc_pkg.sv $(filter-out rtl/vgc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILE ?= constraints/vgc_func.sdc
 SHIFT_SDC_FILE ?= constraints/vgc_shift.sdc
+CAPTURE_SDC_FILE ?= constraints/vgc_capture.sdc
 PICTURE_DEF ?= $(BUILD)/place.def
 PICTURE_RESOLUTION ?= 0.25
 
 export BUILD_DIR := $(BUILD)
-export RTL_FILES SDC_FILE SHIFT_SDC_FILE THREADS
+export RTL_FILES SDC_FILE SHIFT_SDC_FILE CAPTURE_SDC_FILE THREADS
 export SYNTH_THREADS := $(THREADS)
 
 include tools/tools.mk
@@ -66,7 +67,7 @@ final: $(BUILD)/final.gds
 $(BUILD)/floorplan.odb $(BUILD)/floorplan.def $(BUILD)/floorplan.v &: $(call stamps,$(BUILD)/synth.v flow/floorplan.tcl $(layout_inputs))
 	$(call run_stage,floorplan,$(router_run) flow/floorplan.tcl)
 
-# from the clock tree on, repair and reports time the shift mode too
+# from the clock tree on, repair and reports time the test modes too
 define layout_stage
 $(BUILD)/$(1).odb $(BUILD)/$(1).def $(BUILD)/$(1).v &: $(call stamps,$(BUILD)/$(2).odb flow/$(1).tcl $(layout_inputs) $(3))
 	$$(call run_stage,$(1),$$(router_run) flow/$(1).tcl)
@@ -74,10 +75,10 @@ endef
 $(eval $(call layout_stage,scan,floorplan))
 $(eval $(call layout_stage,global_place,scan))
 $(eval $(call layout_stage,place,global_place))
-$(eval $(call layout_stage,cts,place,$(SHIFT_SDC_FILE)))
-$(eval $(call layout_stage,route,cts,$(SHIFT_SDC_FILE)))
-$(eval $(call layout_stage,eco,route,$(SHIFT_SDC_FILE)))
-$(eval $(call layout_stage,final,eco,$(SHIFT_SDC_FILE)))
+$(eval $(call layout_stage,cts,place,$(SHIFT_SDC_FILE) $(CAPTURE_SDC_FILE)))
+$(eval $(call layout_stage,route,cts,$(SHIFT_SDC_FILE) $(CAPTURE_SDC_FILE)))
+$(eval $(call layout_stage,eco,route,$(SHIFT_SDC_FILE) $(CAPTURE_SDC_FILE)))
+$(eval $(call layout_stage,final,eco,$(SHIFT_SDC_FILE) $(CAPTURE_SDC_FILE)))
 
 # the final layout streamed with the kit's cell layouts by the open layout tool,
 # from the views that the final stage lists
@@ -168,7 +169,7 @@ own-checks: $(BUILD)/final.gds
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed$$failed"; exit 1; fi
 
-# hand-off views: GDS, LEF, netlist, SDC of both modes, and Liberty and SPEF
+# hand-off views: GDS, LEF, netlist, SDC of the three modes, and Liberty and SPEF
 # for each corner, one corner a session; the timing models are made from the
 # functional constraints without their driving cells, which the models would
 # count into every arc
@@ -185,7 +186,7 @@ $(VIEWS)/vgc_views.sdc: $(SDC_FILE)
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(VIEWS)/vgc_%.lib: $(BUILD)/final.gds $(VIEWS)/vgc_views.sdc flow/views.tcl
+$(VIEWS)/vgc_%.lib: $(BUILD)/final.gds $(VIEWS)/vgc_views.sdc $(SHIFT_SDC_FILE) $(CAPTURE_SDC_FILE) flow/views.tcl
 	$(call run_stage,views_$*,env VIEW_CORNER=$* VIEW_SDC_FILE=$(VIEWS)/vgc_views.sdc $(router_run) flow/views.tcl)
 
 clean:

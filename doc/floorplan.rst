@@ -52,44 +52,36 @@ Outline
 -------
 
 The outline is a rectangle of 1.6 : 1, sized so that the cells of the scan
-netlist and the macros fill 52% of the core. The plan's cell area is
-6,500 um\ :sup:`2` (estimate, about 50,000 cells), which gives a core of
-44,233 um\ :sup:`2`, or 266.0 x 166.3 um.
-
-That core is lower than the 166.6 um long memories, which must stand north to
-south over the full core height (see `Macro placement`_). A row is 0.27 um
-high, so 617 rows give only 166.59 um, and the core needs at least 618 rows
-(166.86 um). The strips then stand on the south edge of the core with no
-halo at either end. The core is rounded up to that height and keeps the
-ratio, at 4,944 sites of 0.054 um. Rounding up lowers the utilization, which
-stays at 51.5% or more, and so rounds to 52%, while the cells take at least
-6,441 um\ :sup:`2`. With more than 6,664 um\ :sup:`2` of cells the core
-grows beyond 618 rows at 52%. A first synthesis with less than
-6,441 um\ :sup:`2` sends the floorplan back for redesign, starting with a
-routing trial of turned strips' pins, and the shortfall is recorded.
-
-The die adds 4 rows (1.08 um) at the north and south and 32 sites (1.728 um)
-at the west and east. These margins keep the die at 1.6 : 1 as well, and
-leave the pin shapes outside the rows and the strips' ends.
+netlist and the macros fill 52% of the core. It was derived by that rule from
+the synthesis of the frozen RTL and then frozen with it, so the floorplan
+keeps the die and core below whatever the synthesized area. The goal on die
+area in the sign-off limits (at most 47,926 um\ :sup:`2`) holds it there.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - At the plan's cell area (estimate)
+     - Frozen outline
    * - Core
-     - 266.976 x 166.86 um (4,944 sites by 618 rows), 44,548 um\ :sup:`2`
+     - 274.752 x 170.910 um (5,088 sites of 0.054 um by 633 rows of 0.27 um),
+       46,958 um\ :sup:`2`
    * - Die
-     - 270.432 x 169.02 um
-   * - Utilization of the core by cells and macros
-     - 51.6%
-   * - Well taps, counted in the measured utilization
-     - about 200 um\ :sup:`2`, 0.4% more
+     - 276.912 x 173.070 um, 47,925 um\ :sup:`2`, 1.6000 : 1
+   * - Margin from die to core
+     - 1.08 um on every side (4 rows, 20 sites)
+
+The strips are 166.6 um long and must stand north to south over the full core
+height (see `Macro placement`_), so the core needs at least 618 rows. At 633
+rows each strip stands on the south or north edge of the core with 4.3 um to
+the other. The margins leave the pin shapes outside the rows and the strips'
+ends.
 
 Placement, the clock tree, hold buffers and timing repair add cell area after
-the scan netlist (estimate: 10 to 25%), which the free area of the core
-absorbs. The outline is derived again by the same rule from the first
-synthesis.
+the scan netlist (10 to 25% in the flow's runs), which the free area of the
+core absorbs. The floorplan check holds the die and core to the frozen
+figures, and fails when cells and macros fill less than 50% or more than 58%
+of the core. A synthesis outside that band needs a new outline and a new
+freeze.
 
 Macro placement
 ---------------
@@ -107,7 +99,7 @@ long memory meets the north or south edge of the core.
 
 The core is divided into five bands. The three logic bands share the width
 left beside the strips in the ratio 36 : 120 : 50, an estimate of their
-units' needs that is kept when the core is derived again. A pin-side channel
+units' needs. A pin-side channel
 is taken from the band that it faces.
 
 .. list-table::

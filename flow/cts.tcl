@@ -133,7 +133,7 @@ read_constraints
 estimate_parasitics -placement
 
 # slew and load, setup, then hold, in both modes at both corners
-add_shift_mode
+add_test_modes
 estimate_parasitics -placement
 tee -file $reports/cts_before_repair.txt {report_worst_slack -max -digits 1}
 tee -append -file $reports/cts_before_repair.txt {report_worst_slack -min -digits 1}

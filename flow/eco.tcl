@@ -7,7 +7,7 @@ read_db $build/route.odb
 set_mode func
 set ::clock_tree_built 1
 read_constraints
-add_shift_mode
+add_test_modes
 set_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set_dont_use $repair_dont_use_cells

@@ -7,7 +7,7 @@ read_db $build/eco.odb
 set_mode func
 set ::clock_tree_built 1
 read_constraints
-add_shift_mode
+add_test_modes
 set_wire_values
 
 # every gap in the rows filled; plain fill only, since decap cells put in

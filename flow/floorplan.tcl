@@ -40,21 +40,12 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
-# outline: 1.6 to 1 die at 52%, no lower than the strips need
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set rows [expr {int(ceil(sqrt($core_area / $aspect_ratio) / $row_height))}]
-if {$rows < $least_core_rows} {
-  set rows $least_core_rows
-}
-set core_height [expr {$rows * $row_height}]
+# frozen outline
+set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-set sites [expr {int(round(($aspect_ratio * $die_height - 2 * $core_margin) / $site_width))}]
-set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-if {$utilization < $least_utilization} {
-  error "utilization [format %.3f $utilization] is below $least_utilization: the floorplan needs a new design"
-}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -65,7 +56,7 @@ set report [open $build/reports/floorplan.txt w]
 puts $report [format "scan netlist cell area  %.1f um2" $cell_area]
 puts $report [format "macro area              %.1f um2" $macro_area]
 puts $report [format "die                     %.3f x %.3f um" $die_width $die_height]
-puts $report [format "core                    %.3f x %.3f um, %d rows" $core_width $core_height $rows]
+puts $report [format "core                    %.3f x %.3f um, %d rows" $core_width $core_height $core_rows]
 puts $report [format "utilization             %.2f %%" [expr {100 * $utilization}]]
 
 # memories by role

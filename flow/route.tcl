@@ -7,7 +7,7 @@ read_db $build/cts.odb
 set_mode func
 set ::clock_tree_built 1
 read_constraints
-add_shift_mode
+add_test_modes
 set_wire_values
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers

@@ -86,11 +86,10 @@ set dont_use_cells {*DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*_ASAP7_75t
 # repairs may size the scan flops, in LVT only
 set repair_dont_use_cells {*DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* ICG* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL}
 
-# floorplan
-set target_utilization 0.52
-set least_utilization 0.515
-set aspect_ratio 1.6
-set least_core_rows 618
+# floorplan; the outline was frozen with the RTL at 52% starting utilization
+# and 1.6 : 1, and stays whatever the synthesized area
+set core_rows 633
+set core_sites 5088
 set core_margin 1.08
 set macro_halo 2.0
 set pin_side_halo 10.0
@@ -153,16 +152,18 @@ foreach vt $vts {
 set setup_margin 10
 set hold_margin 10
 
-# the shift mode beside the functional one, each at both corners, as sign-off
+# the test modes beside the functional one, each at both corners, as sign-off
 # times them; the functional mode keeps the scenes slow and fast, and its
 # constraints must be read after set_mode func
-proc add_shift_mode {{corners {slow fast}}} {
+proc add_test_modes {{corners {slow fast}}} {
   global macro_libs corner_libraries
-  set_mode shift
-  foreach corner $corners {
-    define_scene ${corner}_shift -mode shift -liberty [concat [cell_libraries $corner_libraries($corner)] $macro_libs]
+  foreach {mode sdc_file} [list shift $::env(SHIFT_SDC_FILE) capture $::env(CAPTURE_SDC_FILE)] {
+    set_mode $mode
+    foreach corner $corners {
+      define_scene ${corner}_$mode -mode $mode -liberty [concat [cell_libraries $corner_libraries($corner)] $macro_libs]
+    }
+    read_constraints $sdc_file
   }
-  read_constraints $::env(SHIFT_SDC_FILE)
   set_mode func
 }
 
@@ -187,7 +188,7 @@ proc report_stage_timing {file} {
   } {
     tee -append -file $file $report
   }
-  foreach scene {slow fast slow_shift fast_shift} {
+  foreach scene {slow fast slow_shift fast_shift slow_capture fast_capture} {
     foreach report [list \
       [list report_checks -corner $scene -path_delay max -group_path_count 5 -format end] \
       [list report_checks -corner $scene -path_delay min -group_path_count 5 -format end]] {

@@ -23,6 +23,7 @@ if {$corner eq "slow"} {
   write_abstract_lef $views/vgc.lef
   write_verilog -remove_cells $fill_cells $views/vgc.v
   write_sdc -mode func $views/vgc_func.sdc
-  add_shift_mode [list $corner]
+  add_test_modes [list $corner]
   write_sdc -mode shift $views/vgc_shift.sdc
+  write_sdc -mode capture $views/vgc_capture.sdc
 }

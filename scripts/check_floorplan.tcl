@@ -4,9 +4,10 @@ namespace eval flow {
 
 # targets
 set target_aspect 1.6
-set target_utilization 0.52
-set least_utilization 0.515
-set least_core_rows 618
+set frozen_die {276.912 173.070}
+set frozen_core {274.752 170.910}
+set frozen_rows 633
+set utilization_band {0.50 0.58}
 set strip_master fakeram7_2048x39
 set strip_orientations {R0 MY}
 set least_halo 2.0
@@ -75,20 +76,18 @@ proc top_level {range} {
 
 # the flow's settings
 set settings_problems {}
-foreach name {target_utilization least_utilization aspect_ratio least_core_rows macro_halo pin_side_halo signal_layers clock_layers scan_chains} {
+foreach name {core_rows core_sites core_margin macro_halo pin_side_halo signal_layers clock_layers scan_chains} {
   if {![info exists flow::$name]} {
     puts "FAIL settings: the flow's settings have no $name"
     exit 1
   }
 }
-if {$flow::target_utilization != $target_utilization} {
-  lappend settings_problems "target_utilization is $flow::target_utilization"
+if {$flow::core_rows != $frozen_rows} {
+  lappend settings_problems "core_rows is $flow::core_rows"
 }
-if {$flow::least_utilization < $least_utilization} {
-  lappend settings_problems "least_utilization is $flow::least_utilization"
-}
-if {$flow::least_core_rows < $least_core_rows} {
-  lappend settings_problems "least_core_rows is $flow::least_core_rows"
+set frozen_width [expr {$flow::core_sites * $flow::site_width}]
+if {abs($frozen_width - [lindex $frozen_core 0]) > 0.0005} {
+  lappend settings_problems "core_sites gives [format %.3f $frozen_width] um"
 }
 if {$flow::macro_halo < $least_halo} {
   lappend settings_problems "macro_halo is $flow::macro_halo um"
@@ -99,16 +98,13 @@ if {$flow::pin_side_halo < $least_pin_side_halo} {
 if {$flow::scan_chains != $scan_chains} {
   lappend settings_problems "scan_chains is $flow::scan_chains"
 }
-if {$flow::aspect_ratio != $target_aspect} {
-  lappend settings_problems "aspect_ratio is $flow::aspect_ratio"
-}
 foreach name {signal_layers clock_layers} {
   if {[top_level [set flow::$name]] > $top_signal_level} {
     lappend settings_problems "$name reach [set flow::$name]"
   }
 }
 verdict settings [expr {$settings_problems eq {}}] \
-  [expr {$settings_problems eq {} ? "utilization 0.52 (least 0.515), aspect 1.6, 618 rows, halos 2 and 10 um, 16 scan chains, signals $flow::signal_layers, clocks $flow::clock_layers" : [join $settings_problems {; }]}]
+  [expr {$settings_problems eq {} ? "frozen core of $frozen_rows rows by $flow::core_sites sites, halos 2 and 10 um, 16 scan chains, signals $flow::signal_layers, clocks $flow::clock_layers" : [join $settings_problems {; }]}]
 
 # the layout
 if {![info exists ::env(FLOORPLAN_DEF)] || ![file exists $::env(FLOORPLAN_DEF)]} {
@@ -138,13 +134,13 @@ set core_top [um [$core yMax]]
 set core_width [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]
 
-# outline
+# outline, frozen with the RTL
 set aspect [expr {$die_width / $die_height}]
-verdict outline [expr {abs($aspect / $target_aspect - 1) <= 0.001}] \
-  [format "die %.3f x %.3f um, %.4f to 1" $die_width $die_height $aspect]
+verdict outline [expr {abs($aspect / $target_aspect - 1) <= 0.001 && abs($die_width - [lindex $frozen_die 0]) < 0.0005 && abs($die_height - [lindex $frozen_die 1]) < 0.0005}] \
+  [format "die %.3f x %.3f um (frozen %.3f x %.3f), %.4f to 1" $die_width $die_height {*}$frozen_die $aspect]
 
 set rows [expr {round($core_height / $flow::row_height)}]
-verdict core_rows [expr {$rows >= $least_core_rows}] \
+verdict core_rows [expr {$rows == $frozen_rows && abs($core_width - [lindex $frozen_core 0]) < 0.0005 && abs($core_height - [lindex $frozen_core 1]) < 0.0005}] \
   [format "core %.3f x %.3f um, %d rows of %.3f um" $core_width $core_height $rows $flow::row_height]
 
 # utilization of cells and memories, taps and fill left out
@@ -164,7 +160,7 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-verdict utilization [expr {$utilization >= $least_utilization}] \
+verdict utilization [expr {$utilization >= [lindex $utilization_band 0] && $utilization <= [lindex $utilization_band 1]}] \
   [format "%.2f %% (cells %.1f um2, memories %.1f um2)" [expr {100 * $utilization}] $cell_area $macro_area]
 
 # memories; a strip stands on the south or north core edge, and the core may be
