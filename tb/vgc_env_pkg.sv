@@ -66,8 +66,12 @@ package vgc_env_pkg;
       write_channel_busy = 0;
       read_channel_busy = 0;
       last_write_accept_cycle = 0;
+      last_read_accept_cycle = 0;
+      write_accepts = 0;
+      read_accepts = 0;
       last_response_cycle = 0;
       stream_line = 0;
+      model_held = 0;
     endfunction
 
     // reporting
@@ -139,6 +143,19 @@ package vgc_env_pkg;
     longint stall_cycles;
     bit out_held;
     logic [97:0] out_held_beat;
+
+    // beats kept while the model is held
+    typedef struct {
+      logic [95:0] data;
+      logic last;
+      logic user;
+      longint cycle;
+      longint ready_low_cycle;
+    } port_beat_t;
+
+    bit model_held;
+    port_beat_t held_inputs [$];
+    port_beat_t held_outputs [$];
 
     // AXI4-Lite scoreboard
     longint aw_handshakes;
@@ -218,46 +235,18 @@ package vgc_env_pkg;
       if (vif.s_axis_tvalid === 1'b1 && vif.s_axis_tready === 1'b1) begin
         if (in_reset)
           beats_lost++;
-        else begin
-          beat_t beat;
-          beat.data = model.stream_beat(vif.s_axis_tdata, vif.s_axis_tlast, vif.s_axis_tuser);
-          beat.last = vif.s_axis_tlast;
-          beat.user = vif.s_axis_tuser;
-          beat.accepted = vif.core_cycle;
-          expected_beats.push_back(beat);
-          beats_in++;
-          if (beat.data !== vif.s_axis_tdata)
-            beats_changed++;
-        end
+        else if (model_held)
+          held_inputs.push_back('{vif.s_axis_tdata, vif.s_axis_tlast, vif.s_axis_tuser, vif.core_cycle, mready_low_cycle});
+        else
+          take_beat(vif.s_axis_tdata, vif.s_axis_tlast, vif.s_axis_tuser, vif.core_cycle);
       end
 
       // leaving beat
       if (outputs_armed && vif.m_axis_tvalid === 1'b1 && vif.m_axis_tready === 1'b1) begin
-        if (expected_beats.size() == 0)
-          fail($sformatf("a beat left with none expected: %h", vif.m_axis_tdata));
-        else begin
-          beat_t beat;
-          longint latency;
-          beat = expected_beats.pop_front();
-          beats_out++;
-          if (vif.m_axis_tdata !== beat.data || vif.m_axis_tlast !== beat.last || vif.m_axis_tuser !== beat.user)
-            fail($sformatf("beat accepted at %0d: seen %h last %b user %b, expected %h last %b user %b (%s)",
-                           beat.accepted, vif.m_axis_tdata, vif.m_axis_tlast, vif.m_axis_tuser,
-                           beat.data, beat.last, beat.user, pixel_difference(vif.m_axis_tdata, beat.data)));
-          latency = vif.core_cycle - beat.accepted;
-          if (mready_low_cycle < beat.accepted - 8) begin
-            if (latency_beats == 0)
-              latency_fixed = int'(latency);
-            latency_beats++;
-            if (latency > latency_max)
-              latency_max = int'(latency);
-            if (latency > 8)
-              fail($sformatf("beat accepted at %0d left after %0d cycles without back-pressure", beat.accepted, latency));
-            else if (latency != latency_fixed)
-              fail($sformatf("beat accepted at %0d left after %0d cycles, others without back-pressure after %0d",
-                             beat.accepted, latency, latency_fixed));
-          end
-        end
+        if (model_held)
+          held_outputs.push_back('{vif.m_axis_tdata, vif.m_axis_tlast, vif.m_axis_tuser, vif.core_cycle, mready_low_cycle});
+        else
+          leave_beat(vif.m_axis_tdata, vif.m_axis_tlast, vif.m_axis_tuser, vif.core_cycle, mready_low_cycle);
       end
 
       // a held beat stays until it leaves
@@ -272,6 +261,64 @@ package vgc_env_pkg;
         stall_cycles++;
         fail("s_axis_tready low although m_axis_tready has been high since the reset");
       end
+    endfunction
+
+    function automatic void take_beat(logic [95:0] data, logic last, logic user, longint cycle);
+      beat_t beat;
+      beat.data = model.stream_beat(data, last, user);
+      beat.last = last;
+      beat.user = user;
+      beat.accepted = cycle;
+      expected_beats.push_back(beat);
+      beats_in++;
+      if (beat.data !== data)
+        beats_changed++;
+    endfunction
+
+    function automatic void leave_beat(logic [95:0] data, logic last, logic user, longint cycle, longint ready_low_cycle);
+      beat_t beat;
+      longint latency;
+      if (expected_beats.size() == 0) begin
+        fail($sformatf("a beat left with none expected: %h", data));
+        return;
+      end
+      beat = expected_beats.pop_front();
+      beats_out++;
+      if (data !== beat.data || last !== beat.last || user !== beat.user)
+        fail($sformatf("beat accepted at %0d: seen %h last %b user %b, expected %h last %b user %b (%s)",
+                       beat.accepted, data, last, user, beat.data, beat.last, beat.user,
+                       pixel_difference(data, beat.data)));
+      latency = cycle - beat.accepted;
+      if (ready_low_cycle < beat.accepted - 8) begin
+        if (latency_beats == 0)
+          latency_fixed = int'(latency);
+        latency_beats++;
+        if (latency > latency_max)
+          latency_max = int'(latency);
+        if (latency > 8)
+          fail($sformatf("beat accepted at %0d left after %0d cycles without back-pressure", beat.accepted, latency));
+        else if (latency != latency_fixed)
+          fail($sformatf("beat accepted at %0d left after %0d cycles, others without back-pressure after %0d",
+                         beat.accepted, latency, latency_fixed));
+      end
+    endfunction
+
+    // while the outcome of two requests that meet is open, the model waits:
+    // accepted and leaving beats are kept, and the test releases them once it
+    // has told the model what the block did
+    function automatic void hold_model();
+      model_held = 1;
+    endfunction
+
+    function automatic void release_model();
+      model_held = 0;
+      foreach (held_inputs[i])
+        take_beat(held_inputs[i].data, held_inputs[i].last, held_inputs[i].user, held_inputs[i].cycle);
+      foreach (held_outputs[i])
+        leave_beat(held_outputs[i].data, held_outputs[i].last, held_outputs[i].user, held_outputs[i].cycle,
+                   held_outputs[i].ready_low_cycle);
+      held_inputs.delete();
+      held_outputs.delete();
     endfunction
 
     function automatic string pixel_difference(logic [95:0] seen, logic [95:0] expected);
@@ -413,7 +460,10 @@ package vgc_env_pkg;
     int axil_valid_delay_max;
     int axil_ready_percent;
     longint last_write_accept_cycle;
+    longint last_read_accept_cycle;
     longint last_response_cycle;
+    longint write_accepts;
+    longint read_accepts;
 
     task automatic response_readies();
       forever begin
@@ -502,6 +552,7 @@ package vgc_env_pkg;
       vif.s_axil_awvalid_next <= 1'b0;
       vif.s_axil_wvalid_next <= 1'b0;
       last_write_accept_cycle = vif.core_cycle;
+      write_accepts++;
       waited = 0;
       forever begin
         @(posedge vif.axil_clk);
@@ -547,6 +598,8 @@ package vgc_env_pkg;
         end
       end
       vif.s_axil_arvalid_next <= 1'b0;
+      last_read_accept_cycle = vif.core_cycle;
+      read_accepts++;
       waited = 0;
       forever begin
         @(posedge vif.axil_clk);
@@ -905,6 +958,86 @@ package vgc_env_pkg;
       vif.s_axis_tvalid_next <= 1'b0;
       vif.s_axis_tuser_next <= 1'b0;
     endfunction
+
+    // returns at the core edge before the given one, so that a value driven
+    // now is sampled at that edge
+    task automatic wait_before_edge(longint target, string what);
+      while (vif.core_cycle < target - 1)
+        @(posedge vif.core_clk);
+      if (vif.core_cycle != target - 1)
+        fail($sformatf("bench: %s planned for edge %0d comes too late", what, target));
+    endtask
+
+    // one beat accepted at exactly the given edge; the stream is idle around it
+    task automatic send_beat_at(longint target, logic [95:0] data, logic last, logic user, string what);
+      wait_before_edge(target, what);
+      send_beat(data, last, user);
+      stream_stop();
+      if (vif.core_cycle != target)
+        fail($sformatf("bench: %s planned for edge %0d was accepted at %0d", what, target, vif.core_cycle));
+    endtask
+
+    // the first edge from the given one at which the idle read channel will
+    // take an address; its ready is high at every second AXI4-Lite edge
+    task automatic next_read_edge(longint earliest, output longint target);
+      bit ready_before;
+      @(posedge vif.axil_clk);
+      ready_before = vif.s_axil_arready === 1'b1;
+      @(posedge vif.axil_clk);
+      if ((vif.s_axil_arready === 1'b1) == ready_before)
+        fail("bench: arready does not alternate while the read channel is idle");
+      target = (vif.s_axil_arready === 1'b1) ? vif.core_cycle : vif.core_cycle + 2;
+      while (target < earliest)
+        target += 4;
+    endtask
+
+    // a STATUS read whose address is taken at the given AXI4-Lite edge
+    task automatic status_read_at(longint target, output logic [31:0] status);
+      int waited;
+      while (read_channel_busy)
+        @(posedge vif.axil_clk);
+      read_channel_busy = 1;
+      status = 'x;
+      wait_before_edge(target, "a STATUS read");
+      vif.s_axil_araddr_next <= REG_STATUS;
+      vif.s_axil_arvalid_next <= 1'b1;
+      @(posedge vif.axil_clk);
+      if (vif.core_cycle != target || vif.s_axil_arready !== 1'b1)
+        fail($sformatf("bench: a STATUS read planned for edge %0d was not taken there", target));
+      while (vif.s_axil_arready !== 1'b1)
+        @(posedge vif.axil_clk);
+      vif.s_axil_arvalid_next <= 1'b0;
+      last_read_accept_cycle = vif.core_cycle;
+      waited = 0;
+      do begin
+        @(posedge vif.axil_clk);
+        if (++waited > AXIL_TIMEOUT) begin
+          fail("no response to a STATUS read: the slave hangs");
+          read_channel_busy = 0;
+          return;
+        end
+      end while (!(vif.s_axil_rvalid === 1'b1 && vif.s_axil_rready === 1'b1));
+      if (vif.s_axil_rresp !== RESP_OKAY)
+        fail($sformatf("STATUS read: %s", response_name(vif.s_axil_rresp)));
+      status = vif.s_axil_rdata;
+      last_response_cycle = vif.core_cycle;
+      read_channel_busy = 0;
+    endtask
+
+    // a write whose response is checked by the caller and not yet given to the model
+    task automatic write_raw(logic [16:0] address, logic [31:0] data, logic [3:0] strobe, output logic [1:0] response);
+      bit done;
+      axil_write(address, data, strobe, response, done);
+      if (!done)
+        fail($sformatf("write %h to %h did not complete", data, address));
+    endtask
+
+    task automatic read_raw(logic [16:0] address, output logic [31:0] data, output logic [1:0] response);
+      bit done;
+      axil_read(address, data, response, done);
+      if (!done)
+        fail($sformatf("read of %h did not complete", address));
+    endtask
 
     // beats first to first + count - 1 of a frame, in the order of the stream
     task automatic stream_beats(scene picture, int width, int first, int count, bit start_of_frame = 1);
