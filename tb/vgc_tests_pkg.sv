@@ -6,6 +6,20 @@ package vgc_tests_pkg;
 
   localparam int ACCESS_KINDS = 8;
 
+  // edges from an AXI4-Lite handshake at edge h: a window access or START
+  // command is decided in the cycle after edge h + 5, in which a
+  // start-of-frame beat accepted at edge h + 5 already counts and the last
+  // beat of a frame accepted there has not yet started the work; a register
+  // write is copied by a start-of-frame beat accepted from edge h + 4 on
+  localparam int DECISION_EDGE = 5;
+  localparam int REGISTER_EDGE = 4;
+
+  // offsets swept either side
+  localparam int MEET_SPREAD = 3;
+
+  // registers read back whole
+  localparam int REGISTERS = 11;
+
   class vgc_tests extends vgc_env;
 
     function new(virtual vgc_tb_if vif, string test_name, int unsigned seed);
@@ -704,13 +718,360 @@ package vgc_tests_pkg;
       edge_frames(picture, 390, 259);
     endtask
 
+    function automatic logic [16:0] register_address(int i);
+      logic [16:0] addresses [REGISTERS];
+      addresses = '{REG_ID, REG_CAPS, REG_CTRL, REG_START, REG_STATUS, REG_FRAME_SIZE, REG_ALPHA,
+                    REG_ZONE_THRESHOLD0, REG_ZONE_THRESHOLD0 + 17'h4, REG_ZONE_THRESHOLD0 + 17'h8,
+                    REG_ZONE_THRESHOLD0 + 17'hC};
+      return addresses[i];
+    endfunction
+
+    task automatic read_registers(output logic [31:0] values [REGISTERS]);
+      for (int i = 0; i < REGISTERS; i++)
+        read_check(register_address(i), values[i]);
+    endtask
+
+    // writes to every read-only register and field with several data and
+    // strobes; each completes with OKAY and no register changes
+    task automatic read_only_writes(string state);
+      logic [31:0] values [4];
+      logic [3:0] strobes [5];
+      logic [31:0] earlier [REGISTERS];
+      logic [31:0] later [REGISTERS];
+      values = '{32'h0000_0000, 32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
+      strobes = '{4'hF, 4'h0, 4'h1, 4'h6, 4'hA};
+      read_registers(earlier);
+      foreach (values[v])
+        foreach (strobes[b]) begin
+          logic [31:0] data;
+          data = values[v];
+          write_check(REG_ID, data, strobes[b]);
+          write_check(REG_CAPS, ~data, strobes[b]);
+          write_check(REG_STATUS, data & 32'hFFFF_FCFF, strobes[b]);
+          write_check(REG_STATUS, data | 32'h0000_0300, strobes[b] & 4'hD);
+          write_check(REG_START, data & 32'hFFFF_FFFE, strobes[b]);
+          write_check(REG_CTRL, (data & 32'hFFFF_FFFE) | (earlier[2] & 32'h1), strobes[b]);
+          write_check(REG_FRAME_SIZE, (data & 32'hE000_E001) | (earlier[5] & 32'h1FFF_1FFE), strobes[b]);
+          write_check(REG_ALPHA, (data & 32'hFFFF_FF00) | (earlier[6] & 32'hFF), strobes[b]);
+          for (int t = 0; t < 4; t++)
+            write_check(REG_ZONE_THRESHOLD0 + 17'(4 * t), (data & 32'hFE00_0000) | (earlier[7 + t] & 32'h01FF_FFFF),
+                        strobes[b]);
+        end
+      read_registers(later);
+      for (int i = 0; i < REGISTERS; i++)
+        if (later[i] !== earlier[i])
+          fail($sformatf("%s: register %h read %h before the read-only writes and %h after", state,
+                         register_address(i), earlier[i], later[i]));
+      note($sformatf("read-only writes %s: STATUS %h", state, earlier[4]));
+    endtask
+
+    // ID and CAPS stay in the AXI4-Lite domain, a STATUS write needs the core
+    task automatic read_only_writes_in_reset();
+      assert_resets(1'b1, 1'b0);
+      repeat (8) @(posedge vif.core_clk);
+      write_check(REG_ID, 32'hFFFF_FFFF, 4'hF);
+      write_check(REG_CAPS, 32'h0000_0000, 4'h3);
+      write_check(REG_STATUS, 32'h0000_0007, 4'h1);
+      write_check(REG_STATUS, 32'h0000_0000, 4'h0);
+      repeat (RESET_CYCLES) @(posedge vif.core_clk);
+      @(negedge vif.core_clk);
+      release_resets(1'b1, 1'b0);
+      repeat (8) @(posedge vif.core_clk);
+      check_identity();
+      check_status(32'hFFFF_FFFF);
+    endtask
+
+    task automatic test_read_only();
+      scene picture;
+      scene grid;
+      read_only_writes("after reset");
+      read_only_writes_in_reset();
+
+      // OVERRUN from a start of frame during the work, CUT from one during a
+      // frame, then a valid map
+      configure_zone0(256, 128, 64, 0);
+      program_kernels(KERNEL_GLARE, seed, 4'hF, 5'h01);
+      grid = new(SCENE_NATURAL, seed + 70);
+      picture = new(SCENE_NATURAL, seed + 71);
+      preload_level0(grid, 2, 1);
+      write_register(REG_START, 32'd1);
+      repeat (20) @(posedge vif.core_clk);
+      stream_beats(picture, 256, 0, 1);
+      write_register(REG_CTRL, 32'd1);
+      stream_beats(picture, 256, 0, 300);
+      write_register(REG_CTRL, 32'd0);
+      stream_beats(picture, 256, 0, 1);
+      write_register(REG_START, 32'd1);
+      finish_work();
+      read_only_writes("with MAP_VALID, OVERRUN and CUT set");
+
+      // during a frame and during the work
+      write_register(REG_CTRL, 32'd1);
+      fork
+        stream_frame(picture, 256, 128);
+        begin
+          while (stream_line < 2)
+            @(posedge vif.core_clk);
+          read_only_writes("during a frame");
+        end
+      join
+      finish_work();
+      configure_zone0(2048, 1024, 64, 0);
+      preload_level0(grid, 16, 8);
+      write_register(REG_START, 32'd1);
+      read_only_writes("during the work");
+      finish_work();
+      write_register(REG_STATUS, 32'h300);
+      check_status();
+    endtask
+
+    // an access whose address is taken at edge h, against a beat accepted at
+    // edge h + at
+    task automatic access_against_beat(bit write, logic [16:0] address, logic [31:0] data, int at,
+                                       logic [95:0] beat, logic last, logic user,
+                                       output logic [1:0] response, output logic [31:0] read_data);
+      longint writes_before;
+      longint reads_before;
+      writes_before = write_accepts;
+      reads_before = read_accepts;
+      read_data = '0;
+      fork
+        if (write)
+          write_raw(address, data, 4'hF, response);
+        else
+          read_raw(address, read_data, response);
+        begin
+          if (write) begin
+            wait (write_accepts != writes_before);
+            send_beat_at(last_write_accept_cycle + at, beat, last, user, "a beat against an access");
+          end
+          else begin
+            wait (read_accepts != reads_before);
+            send_beat_at(last_read_accept_cycle + at, beat, last, user, "a beat against an access");
+          end
+        end
+      join
+    endtask
+
+    // the outcome at each offset of a sweep; outcomes may change only once,
+    // in order, and a sweep across a decision must show both sides
+    int sweep_outcome [2 * MEET_SPREAD + 1];
+    string sweep_label [2 * MEET_SPREAD + 1];
+
+    function automatic void sweep_record(int offset, int outcome, string label);
+      sweep_outcome[offset + MEET_SPREAD] = outcome;
+      sweep_label[offset + MEET_SPREAD] = label;
+    endfunction
+
+    function automatic void sweep_report(string pair, bit changes);
+      string line;
+      line = "";
+      for (int i = 0; i <= 2 * MEET_SPREAD; i++) begin
+        line = {line, $sformatf("%s%0d %s", (i == 0) ? "" : ", ", i - MEET_SPREAD, sweep_label[i])};
+        if (i > 0 && sweep_outcome[i] < sweep_outcome[i - 1])
+          fail($sformatf("%s: the outcome at offset %0d comes before that at %0d", pair, i - MEET_SPREAD,
+                         i - 1 - MEET_SPREAD));
+      end
+      note($sformatf("%s, by offset: %s", pair, line));
+      if (changes && sweep_outcome[0] == sweep_outcome[2 * MEET_SPREAD])
+        fail($sformatf("bench: %s: the sweep shows one outcome only, so it missed the meeting edge", pair));
+      if (!changes && sweep_outcome[0] != sweep_outcome[2 * MEET_SPREAD])
+        fail($sformatf("%s: the outcome depends on the offset", pair));
+    endfunction
+
+    // the model takes an access that the block took or refused
+    task automatic access_outcome(string pair, int offset, bit write, logic [16:0] address, logic [31:0] data,
+                                  logic [1:0] response, logic [31:0] read_data);
+      logic [1:0] expected;
+      logic [31:0] expected_data;
+      logic [31:0] known;
+      if (response === RESP_OKAY) begin
+        if (write)
+          model.write_commit(address, data, 4'hF);
+        else begin
+          model.read(address, expected, expected_data, known);
+          if (((read_data ^ expected_data) & known) !== 0)
+            fail($sformatf("%s, offset %0d: read %h, expected %h (known bits %h)", pair, offset, read_data,
+                           expected_data, known));
+        end
+        sweep_record(offset, 1, "OKAY");
+      end
+      else if (response === RESP_SLVERR) begin
+        if (!write && read_data !== 0)
+          fail($sformatf("%s, offset %0d: a refused read returned %h", pair, offset, read_data));
+        sweep_record(offset, 0, "SLVERR");
+      end
+      else begin
+        fail($sformatf("%s, offset %0d: %s", pair, offset, response_name(response)));
+        sweep_record(offset, 2, response_name(response));
+      end
+    endtask
+
+    // a start-of-frame beat with ENABLE clear cuts the frame in progress
+    task automatic cut_frame(scene picture);
+      write_register(REG_CTRL, 32'd0);
+      send_beat(picture.beat(0, 0), 1'b0, 1'b1);
+      stream_stop();
+      repeat (16) @(posedge vif.core_clk);
+      write_register(REG_STATUS, 32'h300);
+      write_register(REG_CTRL, 32'd1);
+      check_status();
+    endtask
+
+    // a window access against a start of frame; each frame starts with a
+    // valid map, so it is corrected unless the access invalidated the map
+    task automatic meet_window_frame(scene picture, string pair, bit write, logic [16:0] address, bit changes);
+      for (int offset = -MEET_SPREAD; offset <= MEET_SPREAD; offset++) begin
+        logic [1:0] response;
+        logic [31:0] data;
+        logic [31:0] read_data;
+        data = mix(seed, offset + 100);
+        write_register(REG_START, 32'd1);
+        finish_work();
+        hold_model();
+        access_against_beat(write, address, data, DECISION_EDGE + offset, picture.beat(0, 0), 1'b0, 1'b1,
+                            response, read_data);
+        access_outcome(pair, offset, write, address, data, response, read_data);
+        release_model();
+        stream_beats(picture, 256, 1, 255, 1'b0);
+        cut_frame(picture);
+        read_check(address, read_data);
+      end
+      sweep_report(pair, changes);
+    endtask
+
+    // a window write against the last beat of a frame, which starts the work
+    task automatic meet_window_work(scene picture, string pair, logic [16:0] address, bit changes);
+      for (int offset = -MEET_SPREAD; offset <= MEET_SPREAD; offset++) begin
+        logic [1:0] response;
+        logic [31:0] data;
+        logic [31:0] read_data;
+        data = {2'b0, kernel_tap(KERNEL_GLARE, mix(seed, offset + 200), 0, 0, 6, 6)};
+        stream_beats(picture, 256, 0, 128 * 128 - 1);
+        hold_model();
+        access_against_beat(1'b1, address, data, DECISION_EDGE + offset, picture.beat(127, 127), 1'b1, 1'b0,
+                            response, read_data);
+        access_outcome(pair, offset, 1'b1, address, data, response, read_data);
+        release_model();
+        finish_work();
+        check_work_results();
+        read_check(address, read_data);
+      end
+      sweep_report(pair, changes);
+    endtask
+
+    // the start command against a start-of-frame beat
+    task automatic meet_start_frame(scene picture);
+      string pair;
+      pair = "START against a start of frame";
+      for (int offset = -MEET_SPREAD; offset <= MEET_SPREAD; offset++) begin
+        logic [1:0] response;
+        logic [31:0] read_data;
+        logic [31:0] status;
+        hold_model();
+        access_against_beat(1'b1, REG_START, 32'd1, DECISION_EDGE + offset, picture.beat(0, 0), 1'b0, 1'b1,
+                            response, read_data);
+        if (response === RESP_OKAY)
+          model.write_commit(REG_START, 32'd1, 4'hF);
+        release_model();
+        repeat (16) @(posedge vif.core_clk);
+        read_status(status);
+        if (response === RESP_SLVERR)
+          sweep_record(offset, 0, "SLVERR");
+        else if (response === RESP_OKAY && status[STATUS_OVERRUN] === 1'b1)
+          sweep_record(offset, 2, "OKAY, work stopped with OVERRUN");
+        else if (response === RESP_OKAY) begin
+          sweep_record(offset, 1, "OKAY, no work and no OVERRUN");
+          fail($sformatf("%s, offset %0d: START completed with OKAY, and neither ran its work nor set OVERRUN",
+                         pair, offset));
+        end
+        else begin
+          sweep_record(offset, 3, response_name(response));
+          fail($sformatf("%s, offset %0d: %s", pair, offset, response_name(response)));
+        end
+        check_status();
+        stream_beats(picture, 256, 1, 127, 1'b0);
+        cut_frame(picture);
+      end
+      sweep_report(pair, 1'b1);
+    endtask
+
+    // a register write against the shadow copy at a start of frame, told
+    // apart by STATUS after the beats of the old frame size
+    task automatic meet_register_shadow(scene picture, string pair, logic [16:0] address, logic [31:0] old_value,
+                                        logic [31:0] new_value);
+      for (int offset = -MEET_SPREAD; offset <= MEET_SPREAD; offset++) begin
+        logic [1:0] response;
+        logic [31:0] read_data;
+        logic [31:0] status;
+        bit new_taken;
+        write_register(address, old_value);
+        hold_model();
+        access_against_beat(1'b1, address, new_value, REGISTER_EDGE + offset, picture.beat(0, 0), 1'b0, 1'b1,
+                            response, read_data);
+        if (response !== RESP_OKAY)
+          fail($sformatf("%s, offset %0d: %s", pair, offset, response_name(response)));
+        if (address == REG_FRAME_SIZE)
+          stream_beats(picture, 256, 1, 128 * 128 - 1, 1'b0);
+        repeat (16) @(posedge vif.core_clk);
+        read_status(status);
+        new_taken = status[STATUS_FRAME];
+        if (new_taken) begin
+          model.write_commit(address, new_value, 4'hF);
+          release_model();
+        end
+        else begin
+          release_model();
+          model.write_commit(address, new_value, 4'hF);
+        end
+        sweep_record(offset, new_taken, new_taken ? "new" : "old");
+        if (address == REG_FRAME_SIZE) begin
+          if (new_taken)
+            stream_beats(picture, int'(new_value[12:0]), 128 * 128,
+                         int'(new_value[12:0]) / 2 * int'(new_value[28:16]) - 128 * 128, 1'b0);
+          finish_work();
+          check_work_results();
+          check_level0(model.grid_columns[0], model.grid_rows[0]);
+        end
+        else if (new_taken)
+          cut_frame(picture);
+        check_status();
+      end
+      sweep_report(pair, 1'b1);
+    endtask
+
+    task automatic test_meeting_requests();
+      scene picture;
+      picture = new(SCENE_NATURAL, seed + 80);
+      configure_zone0(256, 128, 64);
+
+      meet_window_frame(picture, "map write against a start of frame", 1'b1, WINDOW_MAP + 17'h8, 1'b1);
+      meet_window_frame(picture, "map read against a start of frame", 1'b0, WINDOW_MAP, 1'b1);
+      meet_window_frame(picture, "row cache write against a start of frame", 1'b1, WINDOW_ROWCACHE + 17'h208, 1'b1);
+      meet_window_frame(picture, "row cache read against a start of frame", 1'b0, WINDOW_ROWCACHE + 17'h8, 1'b1);
+      meet_window_frame(picture, "column write against a start of frame", 1'b1, WINDOW_COLUMN + 17'h4, 1'b1);
+      meet_window_frame(picture, "level-0 write against a start of frame", 1'b1, WINDOW_LEVEL0 + 17'h3FF8, 1'b1);
+      meet_window_frame(picture, "kernel write against a start of frame", 1'b1, WINDOW_KERNEL + 17'hFF0, 1'b0);
+
+      meet_window_work(picture, "kernel write against the start of the work", WINDOW_KERNEL + 17'(16 * 21), 1'b1);
+      meet_window_work(picture, "level-0 write against the start of the work", WINDOW_LEVEL0 + 17'h3FF8, 1'b0);
+
+      meet_start_frame(picture);
+
+      meet_register_shadow(picture, "FRAME_SIZE write against the shadow copy", REG_FRAME_SIZE,
+                           {16'd128, 16'd256}, {16'd130, 16'd258});
+      meet_register_shadow(picture, "CTRL write against the shadow copy", REG_CTRL, 32'd0, 32'd1);
+      configure_zone0(256, 128, 64);
+    endtask
+
     task automatic test_windows();
       scene picture;
       logic [31:0] data;
       logic [1:0] response;
       bit done;
-      watchdog_cycles = 1_000_000;
+      watchdog_cycles = 2_000_000;
       initialize();
+      test_read_only();
 
       // unoccupied addresses
       read_check(17'h0001C, data);
@@ -747,8 +1108,8 @@ package vgc_tests_pkg;
       read_check(REG_ZONE_THRESHOLD0 + 17'h4, data);
       write_check(REG_CTRL, 32'hFFFF_FFFF);
       read_check(REG_CTRL, data);
-      write_check(REG_ID, 32'h0, 4'hF, ALLOW_OKAY_OR_SLVERR);
-      write_check(REG_CAPS, 32'h0, 4'hF, ALLOW_OKAY_OR_SLVERR);
+      write_check(REG_ID, 32'h0, 4'hF);
+      write_check(REG_CAPS, 32'h0, 4'hF);
       read_check(REG_ID, data);
       check_identity();
 
@@ -867,6 +1228,9 @@ package vgc_tests_pkg;
       frame_expect(picture, 256, 128, 1);
       finish_work();
       check_map();
+
+      // requests that meet, at offsets around the edge at which they meet
+      test_meeting_requests();
     endtask
 
     task automatic test_blend();
