@@ -6,6 +6,12 @@ package vgc_tests_pkg;
 
   localparam int ACCESS_KINDS = 8;
 
+  // port timing of the work: a START write whose address and data are both
+  // taken at edge h starts the estimate at edge h + 7, and a STATUS read
+  // taken at edge h shows BUSY as it stands after edge h + 3
+  localparam int START_TO_ESTIMATE = 7;
+  localparam int STATUS_SAMPLE = 3;
+
   // edges from an AXI4-Lite handshake at edge h: a window access or START
   // command is decided in the cycle after edge h + 5, in which a
   // start-of-frame beat accepted at edge h + 5 already counts and the last
@@ -694,7 +700,8 @@ package vgc_tests_pkg;
       scene uniform;
       scene picture;
       logic [24:0] thresholds [4];
-      watchdog_cycles = 1_500_000;
+      int measured;
+      watchdog_cycles = 2_500_000;
       initialize();
       program_kernels(KERNEL_GLARE, seed, 4'hF, 5'h1F);
       uniform = new(SCENE_UNIFORM, seed + 30);
@@ -716,6 +723,166 @@ package vgc_tests_pkg;
 
       // edge blocks of 6 x 3 pixels on a 4 x 3 grid, odd height
       edge_frames(picture, 390, 259);
+
+      // the close of the last block row: full rows, an edge column, an edge
+      // row of 96 lines as at 8K, one of a single line ending in a one-beat
+      // segment, and 60 columns of edge blocks
+      close_case(picture, uniform, 384, 128, measured);
+      close_case(picture, uniform, 300, 128, measured);
+      close_case(picture, uniform, 384, 224, measured);
+      close_case(picture, uniform, 258, 129, measured);
+      close_case(picture, uniform, 7680, 130, measured);
+      if (measured >= 0)
+        $display("FIGURE close_cycles %0d", measured);
+      configure_zone0(256, 128, 96);
+    endtask
+
+    // close of the last block row, in core cycles from the edge that accepts
+    // the last beat to the edge at which the estimate starts
+    function automatic int close_cycles(int width, int height);
+      int columns;
+      int edge_blocks;
+      int segment;
+      columns = vgc_model::grid_columns_of(width);
+      segment = (width % 128 == 0) ? 64 : (width % 128) / 2;
+      if (height % 128 != 0)
+        edge_blocks = columns;
+      else
+        edge_blocks = (width % 128 != 0) ? 1 : 0;
+      if (height % 128 == 1)
+        return 10 + 8 * columns + 48 * edge_blocks + ((segment < 3) ? 3 - segment : 0);
+      return 14 + 8 * columns + 48 * edge_blocks + ((segment < 7) ? 7 - segment : 0);
+    endfunction
+
+    // a map word that no grid uses
+    task automatic invalidate_map();
+      write_check(WINDOW_MAP + 17'(8 * 2047), 32'h0);
+    endtask
+
+    // a start-of-frame beat at the given edge while ENABLE is clear: it starts
+    // no frame, and stops a work that still runs after that edge
+    task automatic stop_probe(longint target, output bit stopped);
+      hold_model();
+      send_beat_at(target, '0, 1'b0, 1'b1, "a start-of-frame probe");
+      probe_outcome(stopped);
+    endtask
+
+    // the model follows what the probe did
+    task automatic probe_outcome(output bit stopped);
+      logic [31:0] status;
+      repeat (8) @(posedge vif.core_clk);
+      read_status(status);
+      stopped = status[STATUS_OVERRUN];
+      if (status[STATUS_BUSY] !== 1'b0)
+        fail("BUSY high after a start-of-frame beat");
+      if (!stopped && model.work_running)
+        model.finish_work();
+      release_model();
+      if (stopped)
+        write_register(REG_STATUS, 32'h100);
+      check_status();
+    endtask
+
+    // cycles from the start of the estimate to the edge after which BUSY is
+    // low, on the configured grid with an invalid map: a START work polled
+    // back to back, then works stopped by a probe between the two polls that
+    // bracket the end, until one cycle remains
+    task automatic measure_estimate(output int cycles);
+      logic [31:0] status;
+      longint start;
+      int still_busy;
+      int ended;
+      bit stopped;
+      invalidate_map();
+      write_register(REG_START, 32'd1);
+      start = last_write_accept_cycle + START_TO_ESTIMATE;
+      still_busy = -1;
+      forever begin
+        read_status(status);
+        if (status[STATUS_BUSY] !== 1'b1)
+          break;
+        still_busy = int'(last_read_accept_cycle + STATUS_SAMPLE - start);
+      end
+      ended = int'(last_read_accept_cycle + STATUS_SAMPLE - start);
+      model.finish_work();
+      check_status();
+      if (still_busy < 0)
+        fail("bench: BUSY was low at the first poll after START");
+      while (ended - still_busy > 1) begin
+        int middle;
+        middle = (still_busy + ended) / 2;
+        invalidate_map();
+        write_register(REG_START, 32'd1);
+        start = last_write_accept_cycle + START_TO_ESTIMATE;
+        stop_probe(start + middle, stopped);
+        if (stopped)
+          still_busy = middle;
+        else
+          ended = middle;
+      end
+      cycles = ended;
+    endtask
+
+    // a frame whose work must end exactly at its last beat plus the close and
+    // the estimate: BUSY is still high one edge before, and a probe at that
+    // edge finds the work ended
+    task automatic close_case(scene picture, scene grid, int width, int height, output int measured);
+      int beats;
+      int tail;
+      int expected;
+      int estimate;
+      longint read_edge;
+      longint last_edge;
+      longint end_edge;
+      logic [31:0] status;
+      bit busy_before;
+      bit stopped;
+      configure_zone0(width, height, 96, 0);
+      preload_level0(grid, vgc_model::grid_columns_of(width), vgc_model::grid_rows_of(height));
+      measure_estimate(estimate);
+      expected = close_cycles(width, height);
+
+      // the frame pauses before its last 64 beats, which then arrive back to back
+      invalidate_map();
+      write_register(REG_CTRL, 32'd1);
+      beats = width / 2 * height;
+      tail = 64;
+      stream_beats(picture, width, 0, beats - tail);
+      write_register(REG_CTRL, 32'd0);
+
+      // placed so that the poll one edge before the end falls on an edge at
+      // which the read channel takes an address
+      next_read_edge(vif.core_cycle + 8, read_edge);
+      last_edge = vif.core_cycle + tail + 4;
+      while ((last_edge + expected + estimate - 1 - STATUS_SAMPLE - read_edge) % 4 != 0)
+        last_edge++;
+      wait_before_edge(last_edge - tail + 1, "the last beats");
+      stream_beats(picture, width, beats - tail, tail, 1'b0);
+      if (vif.core_cycle != last_edge)
+        fail($sformatf("bench: the last beat was accepted at %0d, not at %0d", vif.core_cycle, last_edge));
+
+      end_edge = last_edge + expected + estimate;
+      hold_model();
+      fork
+        status_read_at(end_edge - 1 - STATUS_SAMPLE, status);
+        send_beat_at(end_edge, '0, 1'b0, 1'b1, "a start-of-frame probe");
+      join
+      busy_before = status[STATUS_BUSY];
+      probe_outcome(stopped);
+
+      measured = (busy_before && !stopped) ? expected : -1;
+      note($sformatf("close of a %0dx%0d frame: %0d cycles expected, estimate %0d; BUSY one edge before the end %b, work stopped by a probe at the end %b",
+                     width, height, expected, estimate, busy_before, stopped));
+      if (!busy_before)
+        fail($sformatf("the work of a %0dx%0d frame ended before its last beat + %0d + %0d: the close is shorter than %0d cycles",
+                       width, height, expected, estimate, expected));
+      if (stopped)
+        fail($sformatf("the work of a %0dx%0d frame still ran at its last beat + %0d + %0d: the close is longer than %0d cycles",
+                       width, height, expected, estimate, expected));
+      if (!stopped) begin
+        check_level0(vgc_model::grid_columns_of(width), vgc_model::grid_rows_of(height));
+        check_work_results();
+      end
     endtask
 
     function automatic logic [16:0] register_address(int i);
