@@ -230,9 +230,41 @@ Registers
      - ``0x1FFFFFF``
      - [24:0] squared radius in square pixels
 
-Bits that no field occupies read as zero and ignore writes. A write to
-ID, CAPS or another read-only field completes with OKAY and changes
-nothing. The start command does not depend on ENABLE.
+Bits that no field occupies read as zero and ignore writes. A write never
+changes a read-only bit, whatever its data and ``wstrb`` (a ``wstrb`` of
+zero included), and completes as a write to the register as a whole:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Read-only bits
+     - Response to a write
+   * - ID, CAPS
+     - all
+     - OKAY, also during a core reset
+   * - CTRL
+     - 31:1
+     - OKAY
+   * - START
+     - 31:1
+     - as given below
+   * - STATUS
+     - 31:10, 7:0
+     - OKAY, or SLVERR during a core reset
+   * - FRAME_SIZE
+     - 31:29, 15:13, 0
+     - OKAY, or SLVERR for a size out of range
+   * - ALPHA
+     - 31:8
+     - OKAY
+   * - ZONE_THRESHOLD0 to 3
+     - 31:25
+     - OKAY
+
+A STATUS write clears OVERRUN or CUT where it carries a 1 in bit 8 or 9
+with ``wstrb[1]`` set, and does nothing else. The start command does not
+depend on ENABLE.
 
 FRAME is high while a frame is in progress, and BUSY while the blanking
 work runs. OVERRUN is set by a start-of-frame beat during the work, and CUT
@@ -243,9 +275,10 @@ A FRAME_SIZE write whose resulting width (bit 0 taken as zero) is outside
 256 to 7680, or whose resulting height is outside 128 to 4320, completes
 with SLVERR and leaves the register unchanged.
 
-Writing 1 to START while no frame is in progress and no work runs starts
-the work (see :doc:`specification`) and completes with OKAY. At any other
-time it completes with SLVERR and changes nothing. Writing 0 does nothing.
+Writing 1 to START (bit 0, with ``wstrb[0]`` set) while no frame is in
+progress and no work runs starts the work (see :doc:`specification`) and
+completes with OKAY. At any other time it completes with SLVERR and changes
+nothing. Any other write to START does nothing and completes with OKAY.
 START and STATUS writes are carried out in the core, so during a core reset
 they complete with SLVERR, whatever their data.
 
@@ -261,8 +294,8 @@ read-modify-write of the whole word inside the block.
 The kernel memories can be reached whenever the blanking work is not
 running. The other memories can be reached only while no frame is in
 progress and the work is not running. An access at any other time completes
-with SLVERR and has no effect. A write to the glare map or the row cache
-marks the map invalid.
+with SLVERR and has no effect, and a refused read returns zero. A write to
+the glare map or the row cache marks the map invalid.
 
 Where requests meet
 -------------------
@@ -272,23 +305,34 @@ Where requests meet
 
    * - Requests
      - Outcome
-   * - A window access and a start of frame, start of the work or start
-       command
-     - The core decides when it takes the access. An access taken before
-       the other event completes with OKAY, in full, before the engine uses
-       the memory. An access taken after it completes with SLVERR and has no
-       effect. Either outcome is allowed, and the testbench accepts both.
+   * - A window access and a start-of-frame beat
+     - The core decides each access in one cycle. An access to a memory
+       other than the kernels that is decided in the cycle in which the
+       beat reaches the core, or later, completes with SLVERR and has no
+       effect. One decided before completes with OKAY, in full, before the
+       frame uses the memory, and a write to the map or the row cache then
+       leaves the frame uncorrected. Kernel accesses do not depend on frames.
+   * - A window access and the start of the work at a frame's last beat
+     - The work starts in the cycle in which the frame ends, so an access
+       to a memory other than the kernels is refused on either side of the
+       last beat. A kernel access decided before the work starts completes
+       with OKAY before the estimate reads the kernels. One decided after it
+       completes with SLVERR and has no effect. A start command cannot meet
+       a window access, since the slave serves one transaction at a time.
    * - Two AXI4-Lite requests
      - Served one at a time, a waiting write before a waiting read.
    * - A STATUS write clearing a bit, and the event that sets it, in one
        cycle
      - The bit is set.
    * - The start command and a start-of-frame beat
-     - Whichever the core sees first wins. A start command after the beat
-       gets SLVERR. A beat after the start command stops the work with
-       OVERRUN.
+     - Whichever the core sees first wins. A start command decided in the
+       cycle in which the beat reaches the core, or later, gets SLVERR. One
+       decided before completes with OKAY, and the beat then stops its work
+       and sets OVERRUN, also where the beat arrives before the work has
+       begun.
    * - Register writes and the shadow copy at a start of frame
-     - Each register is copied whole, with its old or its new value.
+     - Each register is copied whole, with its old or its new value, so the
+       width and height of a frame always come from one FRAME_SIZE write.
    * - The two register-file write ports on one entry, or a loader write
        and a read of one entry, in one cycle
      - Never issued by the sequencer, and checked by assertions. A read of
