@@ -344,9 +344,70 @@ are fetched ahead. At four lanes:
      - 6
      - 2,028
 
-With the pyramid (about 3,500 cycles), the last block row's division (about
-6,000), tile changes and drains, the work takes about 137,000 cycles against
-the shortest blanking of 400,000. The time scales as ``4 / LANES``.
+With the pyramid (about 3,500 cycles), tile changes and drains, the
+estimate from a start command takes 126,070 cycles on the 60 x 34 grid,
+as the testbench's workload run measures it. The time scales as
+``4 / LANES``.
+
+Close of the last block row
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the last beat of a frame, the front end adds the last segment of the
+line to the column accumulators and then closes the last block row, one
+block column after another. A full block takes 8 cycles, from the reads of
+its two accumulator words to the write of its level-0 word. An edge block
+takes 56, because its three channel means pass one after another through
+the 13-step divider, 16 cycles each. From the edge that accepts the last
+beat to the edge at which the estimate starts, the close takes
+
+``C = 14 + 8 GW + 48 E``
+
+core cycles, where ``E`` is the number of edge blocks in the last block
+row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Last block row
+     - ``E``
+     - ``C``
+   * - full, ``W`` a multiple of 128
+     - 0
+     - ``14 + 8 GW``
+   * - full, ``W`` not a multiple of 128
+     - 1
+     - ``62 + 8 GW``
+   * - edge row (``H`` not a multiple of 128)
+     - ``GW``
+     - ``14 + 56 GW``
+
+An edge row of a single line takes 4 cycles less, since its segments are
+written without being read. Where the last line ends in an edge column of
+``s`` beats and these arrive without a gap after the beats before them, the
+column accumulator port is still busy with the segment before, and the
+close starts ``7 - s`` cycles later if ``s`` is below 7 (``3 - s`` for a
+single-line row).
+
+At 7680 x 4320 the last block row is an edge row of 96 lines and 60
+columns, so the close takes 14 + 56 x 60 = 3,374 cycles. The testbench
+measures the close at the ports (:doc:`verification`, Runs) with these
+timings: the estimate of a start command starts 7 core cycles after the
+edge at which the START write's address and data have both been accepted,
+a STATUS read whose address is accepted at edge ``h`` returns BUSY as it
+stands after edge ``h + 3``, and a start-of-frame beat accepted at edge
+``k`` stops a work that still runs after edge ``k``.
+
+Blanking budget
+~~~~~~~~~~~~~~~
+
+The work after an 8K frame is the close and the estimate:
+3,374 + 126,070 = 129,444 cycles, or 32% of the shortest blanking of
+400,000 cycles. The estimate figure counts from the START write to the
+STATUS read that first shows BUSY low, so it includes the 7 cycles to the
+start of the estimate and up to one read of polling. It is taken with the
+map invalid. With a valid map, the blend reads each map word before it
+writes it, which adds about 6 cycles for each output of the last tile, 48
+at four lanes.
 
 Lane count
 ~~~~~~~~~~
