@@ -5,9 +5,10 @@ The block is verified at the ports of ``vgc_top`` by a self-checking
 testbench, ``vgc_tb``, against a bit-exact reference model. Both were
 written from :doc:`specification` and :doc:`interface` alone. The model is
 fed only with what the testbench programs and streams: every accepted input
-beat, every AXI4-Lite write that completed with OKAY, and the end of the
-blanking work as STATUS shows it. It never reads anything back from the
-block. Every beat that leaves and every AXI4-Lite response is compared with
+beat, every AXI4-Lite write that completed with OKAY, the end of the
+blanking work as STATUS shows it, and, where two requests meet, the order
+in which the block took them as the ports show it. It never reads anything
+back from the block. Every beat that leaves and every AXI4-Lite response is compared with
 it.
 
 Reference model
@@ -34,6 +35,14 @@ pyramid store and the map. A read compares only known bits. A work that
 starts on an unknown level-0 word or an unknown tap is a testbench error.
 
 The memories are laid out as :doc:`specification`, Memory layout, gives.
+
+Where two requests meet and the interface allows more than one outcome,
+the testbench holds the model: accepted and leaving beats are kept, and
+the model receives them only once the port shows which outcome the block
+chose. The AXI4-Lite access is then given to the model before the beats
+if it was taken first (OKAY, or for a register write a start of frame that
+copied the new value), and after them or not at all otherwise. The kept
+leaving beats are then compared as usual.
 
 The model's hand-worked checks (``vgc_model_check``) compare it with values
 worked out from the formulas: zones of the 8K tile that the design review
@@ -216,17 +225,22 @@ The design review cases are named by their subject in :doc:`design_review`.
        300 x 130 (edge blocks 44 x 2), uniform and natural, 256 x 128, and
        390 x 259 (4 x 3 grid, edge blocks 6 x 3). Each first frame passes,
        its work is checked with the level-0 store and column sums, and the
-       next is corrected.
-     - Frame geometry, Level-0 means, Pyramid, Zones, Correction
+       next is corrected. Then the close of the last block row, timed at the
+       ports, on 384 x 128, 300 x 128, 384 x 224, 258 x 129 and 7680 x 130
+       frames (see Close of the last block row).
+     - Frame geometry, Level-0 means, Pyramid, Zones, Correction, Close of
+       the last block row
      - upsample at the grid edges, averaging at odd edges
    * - ``+test=windows``
-     - DECERR addresses, the holes above the column accumulator and row
-       cache windows, ignored low address bits, register fields and strobes,
-       FRAME_SIZE range and
-       merged strobes, memory strobes and bits above each width, a write
-       and a read waiting together (on ALPHA and on a kernel word), windows
-       refused during a frame and during the work, and a map and a row
-       cache write that make the map invalid.
+     - Writes to every read-only register and field (see Read-only
+       registers). DECERR addresses, the holes above the column accumulator
+       and row cache windows, ignored low address bits, register fields and
+       strobes, FRAME_SIZE range and merged strobes, memory strobes and bits
+       above each width, a write and a read waiting together (on ALPHA and
+       on a kernel word), windows refused during a frame and during the
+       work, and a map and a row cache write that make the map invalid.
+       Then the requests that meet, swept over seven offsets each (see
+       Requests that meet).
      - interface (Address map, Registers, Memory windows, Where requests
        meet)
      - none
@@ -246,8 +260,93 @@ The design review cases are named by their subject in :doc:`design_review`.
      - all of the above
      - coarse sums through the bypass, registered ready inputs
 
-Test-mode reset
----------------
+Read-only registers
+-------------------
+
+The ``windows`` run writes ID, CAPS, the read-only bits of STATUS, the
+bits of START, CTRL, FRAME_SIZE, ALPHA and the zone thresholds that no
+field occupies, and FRAME_SIZE bit 0, each with the data 0, all ones,
+``0xA5A5A5A5`` and ``0x5A5A5A5A`` and with ``wstrb`` 1111, 0000, 0001,
+0110 and 1010. The bits that a field occupies are written with the
+register's own value. STATUS is written once without bits 8 and 9 and
+once with them but without ``wstrb[1]``. Every response must be exactly
+the one that the interface gives (OKAY here), and all eleven registers are
+read before and after and must be unchanged. This is done after reset,
+with MAP_VALID, OVERRUN and CUT set, during a frame and during a work. In
+a core reset, writes to ID and CAPS must complete with OKAY and STATUS
+writes with SLVERR.
+
+Requests that meet
+------------------
+
+Each pair of requests that the interface lets meet is made to reach the
+core in the same cycle. The cycle is found from the RTL's pipelines: an
+AXI4-Lite access whose address (and data) handshake is at edge ``h`` is
+decided in the cycle after edge ``h + 5``, in which a start-of-frame beat
+accepted at edge ``h + 5`` already counts and a frame's last beat accepted
+there has not yet started the work, and a register write is copied by a
+start-of-frame beat accepted from edge ``h + 4`` on. The testbench waits for
+the handshake and places the beat at ``h + 5 + o`` (``h + 4 + o`` for
+register writes), for offsets ``o`` from -3 to 3. It prints the outcome at
+each offset, requires every outcome to be one that the interface allows,
+requires the outcome to change at most once along the offsets, and, where
+the outcome can change, requires both outcomes to appear, so that the sweep
+is known to cross the meeting cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Cases
+     - Outcome seen by offset
+   * - window access and start-of-frame beat
+     - map write and read, row cache write and read, column accumulator
+       write, level-0 write (an unused word, read back afterwards), each
+       against a frame that starts on a valid map and is cut after two lines;
+       kernel write
+     - SLVERR up to 0, OKAY from 1; the kernel write OKAY at every offset
+   * - window access and the start of the work
+     - kernel write to the centre tap of level 0, zone 0, and level-0
+       write, each against the last beat of a 256 x 128 frame; the pyramid
+       and the map are checked after the work
+     - kernel write SLVERR up to -1, OKAY from 0; level-0 write SLVERR at
+       every offset
+   * - START and start-of-frame beat
+     - START against a start of frame, the frame then cut after one line
+     - SLVERR up to 0, OKAY with the work stopped and OVERRUN set from 2
+   * - register write and shadow copy
+     - FRAME_SIZE from 256 x 128 to 258 x 130, told apart by FRAME after
+       the beats of the old size, with the work, the level-0 store and the
+       map checked; CTRL from 0 to 1, told apart by FRAME
+     - old value up to -1, new value from 0
+
+At offset 1 of the START sweep the command completes with OKAY while the
+beat reaches the core in the next cycle, and the block then neither runs
+the work nor sets OVERRUN. The interface requires OVERRUN there, so the
+``windows`` run fails at that offset.
+
+Close of the last block row
+---------------------------
+
+The ``edges`` run checks the close formula of :doc:`specification`
+(Close of the last block row) at the ports, exactly to the cycle, on five
+frames: 384 x 128 (full row, 38 cycles), 300 x 128 (edge column, 86),
+384 x 224 (an edge row of 96 lines as at 8K, 182), 258 x 129 (an edge row
+of one line ending in a one-beat segment, 180) and 7680 x 130 (60 edge
+blocks, 3,374). The 7680 x 130 frame has the same last block row as
+7680 x 4320 apart from its height of 2 lines, which the close does not
+depend on, as the 384 x 224 case shows.
+
+For each frame, the length of the estimate and fill after a start command
+is first found on the same grid with an invalid map: one START work is
+polled back to back, which brackets the end of BUSY within 8 cycles, and
+further START works are each stopped by a start-of-frame beat, with
+ENABLE clear, at a chosen edge inside the bracket, until the end is known
+to the cycle. The frame then streams with its last 64 beats back to back,
+the last one placed so that a STATUS read can sample BUSY one edge before
+the end that the formula predicts. That read must show BUSY high, and a
+start-of-frame beat at the predicted end must not set OVERRUN. A close one
+cycle longer or shorter than the formula fails one of the two.
 
 The three reset runs each assert their reset ports once with ``scan_mode``
 high and ``scan_en`` low. In that mode the port reaches the two reset
@@ -328,9 +427,17 @@ Figures
      - ``workload``
      - edges with ``s_axis_tvalid`` high and ``s_axis_tready`` low while
        ``m_axis_tready`` has been high since the end of the last reset
+   * - ``FIGURE close_cycles N``
+     - ``edges``
+     - core cycles from the edge that accepts the last beat of a
+       7680 x 130 frame to the start of the estimate, printed only when the
+       two probes confirm the formula's value to the cycle
 
-The START command skips the close of the last block row, so the estimate
-figure leaves out that step (see :doc:`specification`, Estimate time).
+The sign-off names these ``bench_estimate_cycles``, ``bench_latency_cycles``,
+``bench_stall_cycles`` and ``bench_close_cycles``. The START command skips
+the close of the last block row, so the estimate figure leaves out that
+step, and the work after an 8K frame is the sum of the two
+(:doc:`specification`, Blanking budget).
 
 Running
 -------
@@ -361,20 +468,19 @@ Not covered
 - The shift mode, apart from the test-mode reset above. ``scan_en`` stays
   low in every run. The scan chains are checked by the project's scan
   check.
-- The outcome of requests that race by design, where the interface allows
-  either: a window access against a start of frame or of the work, START
-  against a start-of-frame beat, and a register write against the shadow
-  copy. The runs keep these apart, except for cut window writes in the reset
-  runs, which write a word's own value so that either outcome leaves it as
-  the model has it.
-- The response to a write to a read-only register, which the interface does
-  not give. The testbench accepts OKAY or SLVERR and checks that the
-  register is unchanged.
+- Requests that meet, other than the pairs of Requests that meet: the
+  sweeps use one access kind per pair and register, and the reset runs cut
+  window writes that write a word's own value, so that either outcome
+  leaves it as the model has it. A register write against the shadow copy
+  at a start command is not swept.
 - STATUS while a frame starts or ends. STATUS is compared only at quiet
   moments, when no beat has been accepted for a few cycles.
-- Streaming at 8K. Only the workload's estimate uses the 8K grid, from a
-  preloaded level-0 store, so the close of block row 33 by a frame and the
-  division of 8K edge blocks are not exercised.
+- Streaming at 8K. The workload's estimate uses the 8K grid from a
+  preloaded level-0 store, and the close of a 60-column edge row is
+  timed on a 7680 x 130 frame, but no frame of 4320 lines is streamed, so
+  block rows 1 to 33 are never closed by a frame.
+- The length of the work with a valid map. The estimate and the close are
+  timed with the map invalid.
 - In Verilator every register starts at zero, since the sign-off builds the
   bench without a random start. The random start runs in the simulator only.
 
