@@ -2,10 +2,14 @@ include = "signoff/vgc.limits.toml"
 design = "design.json"
 related_clocks = [["core_clk", "axil_clk"]]
 
+# the flow's build folder; -D flow_build=... judges another build
+[vars]
+flow_build = "build/vgc"
+
 [files]
-synth = "build/vgc/synth.v"
-def = "build/vgc/final.def"
-gds = "build/vgc/final.gds"
+synth = "$flow_build/synth.v"
+def = "$flow_build/final.def"
+gds = "$flow_build/final.gds"
 
 [[mode]]
 name = "func"
