@@ -40,6 +40,11 @@ step floorplan make -f scripts/checks.mk check-floorplan FLOORPLAN_DEF="$FLOW_BU
 # the floorplan check rejects broken floorplans
 step floorplan-cases make -f scripts/checks.mk test-check-floorplan CHECKS_LOGS="$CI_BUILD/floorplan-cases"
 
+# the equivalence job refuses a reference with unknown values, and the
+# register file's write assertion fires on a collision after reset
+step equivalence-cases make -f tools/equivalence.mk test-equivalence-findings EQUIVALENCE_BUILD="$CI_BUILD/equivalence-cases"
+step regfile-assertion make test-regfile-assertion SIM_BUILD="$CI_BUILD/tb"
+
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
 fi
