@@ -176,7 +176,20 @@ own-checks: $(BUILD)/final.gds
 VIEWS = $(BUILD)/views
 VIEW_CORNERS = slow typical fast
 
-views: $(VIEWS)/vgc.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/vgc_$(corner).lib)
+views: $(VIEWS)/vgc.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/vgc_$(corner).lib) \
+  $(VIEWS)/regfile.txt $(VIEWS)/insertion.txt
+
+# reports handed over with the views: the register file's area and its read
+# and bypass slack at SS and FF, and the insertion delay of each clock at
+# every corner
+$(VIEWS)/regfile.txt: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	$(MAKE) -f scripts/reports.mk report-regfile REGFILE_DEF=$(BUILD)/final.def REGFILE_REPORT=$@
+
+$(VIEWS)/insertion.txt: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	$(MAKE) -f scripts/design_checks.mk check-insertion INSERTION_DEF=$(BUILD)/final.def CHECKS_BUILD=$(VIEWS)/checks
+	cp $(VIEWS)/checks/insertion/report.txt $@
 
 $(VIEWS)/vgc.gds: $(BUILD)/final.gds
 	@mkdir -p $(@D)
