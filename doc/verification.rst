@@ -333,9 +333,10 @@ The ``edges`` run checks the close formula of :doc:`specification`
 frames: 384 x 128 (full row, 38 cycles), 300 x 128 (edge column, 86),
 384 x 224 (an edge row of 96 lines as at 8K, 182), 258 x 129 (an edge row
 of one line ending in a one-beat segment, 180) and 7680 x 130 (60 edge
-blocks, 3,374). The 7680 x 130 frame has the same last block row as
-7680 x 4320 apart from its height of 2 lines, which the close does not
-depend on, as the 384 x 224 case shows.
+blocks, 3,374). The 7680 x 130 frame stands in for 7680 x 4320: its last
+block row has the same 60 edge blocks, 2 lines high instead of 96, and the
+close does not depend on that height, as the formula holding for the
+96-line row of 384 x 224 shows.
 
 For each frame, the length of the estimate and fill after a start command
 is first found on the same grid with an invalid map: one START work is
