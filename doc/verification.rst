@@ -313,17 +313,19 @@ is known to cross the meeting cycle.
        every offset
    * - START and start-of-frame beat
      - START against a start of frame, the frame then cut after one line
-     - SLVERR up to 0, OKAY with the work stopped and OVERRUN set from 2
+     - SLVERR up to 0, OKAY with the work stopped and OVERRUN set from 1
    * - register write and shadow copy
      - FRAME_SIZE from 256 x 128 to 258 x 130, told apart by FRAME after
        the beats of the old size, with the work, the level-0 store and the
        map checked; CTRL from 0 to 1, told apart by FRAME
      - old value up to -1, new value from 0
 
-At offset 1 of the START sweep the command completes with OKAY while the
-beat reaches the core in the next cycle, and the block then neither runs
-the work nor sets OVERRUN. The interface requires OVERRUN there, so the
-``windows`` run fails at that offset.
+At offset 1 of the START sweep the command completes with OKAY and the beat
+reaches the core in the next cycle, together with the command. The block
+first let the beat win there without setting OVERRUN, so the command was
+lost, and the run failed at that offset. The control unit now sets OVERRUN
+when a start-of-frame beat meets the start command, as it does for a beat
+during the work.
 
 Close of the last block row
 ---------------------------

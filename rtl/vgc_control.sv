@@ -171,7 +171,7 @@ module vgc_control
       overrun <= 1'b0;
       cut <= 1'b0;
     end else begin
-      overrun <= (sof_now & busy) | (overrun & ~clear_overrun);
+      overrun <= (sof_now & (busy | start_command)) | (overrun & ~clear_overrun);
       cut <= (sof_now & frame_active) | (cut & ~clear_cut);
     end
   end
