@@ -146,8 +146,11 @@ $(LAYOUT_IMAGE): $(BUILD)/final.def flow/picture.tcl flow/settings.tcl
 	$(call run_stage,layout_image,$(call draw_picture,$<,$@,$(LAYOUT_IMAGE_RESOLUTION)))
 
 # sign-off and hand-off views come with the routed database
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff: $(BUILD)/final.gds
-	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff
+	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 
 # the project's own checks and reports on the final layout; every one runs,
