@@ -192,3 +192,61 @@ Runs of the testbench are named by their test argument.
      - The value averages the source blocks that lie inside the grid, one,
        two or four of them, rounded half up.
      - ``test=edges``, ``test=workload``
+
+Review of the signed-off block
+------------------------------
+
+The signed-off block was reviewed again before release 1.0, by reading its
+documents, scripts, constraints and run records. The table gives each
+finding and what closed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 30 14
+
+   * - Subject
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Capture mode
+     - With ``scan_mode`` high and ``scan_en`` low, the reset bypass, the
+       clock gates' enables and every functional path run on the tester
+       clock, and their hold was checked in no mode.
+     - serious
+     - Capture is a third timing mode, with both clocks at 5.0 ns and every
+       port budgeted against the tester clock. The flow repairs hold in all
+       three modes at SS and FF, and the capture constraints are handed over
+       with the views.
+     - whole sign-off, slack in every mode
+   * - Array reads past the end
+     - Two reads could index past the end of their array, so the equivalence
+       job took an unknown value of the RTL as free, which could hide a
+       difference between netlist and RTL.
+     - minor
+     - Both indexes are held in range. The equivalence job takes no unknown
+       as free, and refuses a reference that has one.
+     - equivalence job and its refusal cases
+   * - Register-file assertions
+     - From a random start state the assertions fired before the reset
+       reached the estimator.
+     - minor
+     - They judge only cycles after the estimator's reset has been seen.
+     - every random-start run, register-file collision case
+   * - Requests that meet
+     - The response to a write to a read-only register was not given, and no
+       run made two requests meet in one cycle. Made to meet, a START
+       answered OKAY in the cycle before a start-of-frame beat was lost,
+       with no work and no OVERRUN.
+     - serious
+     - The interface gives the read-only bits of every register and the
+       response. A start-of-frame beat that meets the start command sets
+       OVERRUN.
+     - ``test=windows``
+   * - Close of the last block row
+     - The cycles of the close were not measured, so the whole blanking work
+       at 8K was not known from a run.
+     - minor
+     - The specification gives the close as a function of the grid width and
+       the edge row (3,374 cycles at 8K).
+     - ``test=edges``

@@ -16,7 +16,7 @@ Clocks
 
    * - Port
      - Functional mode
-     - Shift mode
+     - Shift and capture modes
      - Drives
    * - ``core_clk``
      - 1.1 GHz (0.909 ns)
@@ -67,8 +67,9 @@ main points for the chip are these:
   outstanding, or together with the reset of the interconnect port that
   serves the block.
 
-In the shift mode the synchronizers are bypassed, so the tester drives the
-registers' resets directly from the reset ports.
+In the shift and capture modes the synchronizers are bypassed, so the tester
+drives the registers' resets directly from the reset ports. In capture mode
+the reset ports are timed as inputs of the tester clock, with hold checked.
 
 Stream ports
 ------------
@@ -136,6 +137,10 @@ kit's ``BUFx4`` cell (``BUFx8`` for the clocks), and every output as driving
      - tester clock
      - shift
      - 2.0 ns of 5.0 ns
+   * - every port but the clocks, resets included
+     - tester clock
+     - capture
+     - 2.0 ns of 5.0 ns
 
 The minimum external delay is zero at every port. The block holds its
 outputs until after the mean clock arrival and accepts inputs that change
@@ -193,11 +198,17 @@ are ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en`` and ``scan_mode``.
      - 1
      - 1
      - both ports carry the 200 MHz tester clock
+   * - capture
+     - 0
+     - 1
+     - both ports carry the 200 MHz tester clock
 
 ``scan_en`` opens every clock gate through its test enable, and ``scan_mode``
 bypasses the reset synchronizers. Capture cycles lower ``scan_en`` while
-``scan_mode`` stays high, and run at the functional mode's timing. In
-functional use both controls are tied low.
+``scan_mode`` stays high, so every functional path, the clock gates' enables
+and the reset bypass run on the tester clock. All three modes are signed off
+for setup and hold at the slow and fast corners. In functional use both
+controls are tied low.
 
 Hand-off views
 --------------

@@ -424,10 +424,17 @@ therefore 4. The figures for three and five lanes are estimates, not runs.
 RTL freeze
 ----------
 
-The RTL is frozen at commit a7d4aa0. The 52% outline at 1.6 : 1 gave a die
+The RTL was frozen at commit a7d4aa0. The 52% outline at 1.6 : 1 gave a die
 of 276.912 x 173.070 um (47,925 um2) and a core of 274.752 x 170.910 um
 (633 rows), from 7,758 um2 of scan-netlist cells and 16,501 um2 of
-memories. The whole sign-off run recorded in the run table (whole
-sign-off with the ECO stage) was made on this RTL and gave SIGNOFF PASS.
-From the freeze on, a change of the RTL needs a reason from a report, a
+memories. The outline has stayed frozen since, whatever the synthesized
+area. From the freeze on, a change of the RTL needs a reason from a report, a
 review or a failing test.
+
+Release 1.0 changes the RTL in four places, each for a finding of a review
+of the signed-off block. Two array reads are held in range by their index
+(the kernel read data in the window unit and the block sums fed to the
+divider in the front end), so that no read can pass the end of its array.
+The register-file assertions judge only cycles after the estimator's reset
+has been seen. A start-of-frame beat that meets the start command now sets
+OVERRUN. The RTL of the release is that of commit 43b116a.
