@@ -400,8 +400,9 @@ proc is_scan_flop {inst} {
   return [string match SDF* [[$inst getMaster] getName]]
 }
 
+# timing repair may use the clock inverters (CKINVDC) on a data path too
 proc passes_through {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|HB|CKINVDC)} [[$inst getMaster] getName]]
 }
 
 # the scan inputs and scan_out ports that a net reaches, through buffers and inverters
