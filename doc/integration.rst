@@ -35,11 +35,11 @@ comes off those paths, which have about 813 ps inside the block (see
 :doc:`floorplan`, Timing budgets). There is no asynchronous clock.
 
 The plan put both trees inside the block at about 280 ps of insertion delay
-at the slow corner, within the limit of 350 ps at every corner. The
-signed-off layout has a mean clock arrival at the registers of 238.6 ps
-(``core_clk``) and 237.3 ps (``axil_clk``) at SS, 176.6 and 171.2 ps at TT,
-and 142.4 and 133.7 ps at FF, with the latest register at 268.6 ps at SS
-(run table, whole sign-off with the ECO stage). The stream neighbours are
+at the slow corner, within the limit of 350 ps at every corner. The layout of
+release 1.0 has a mean clock arrival at the registers of 213.4 ps
+(``core_clk``) and 211.6 ps (``axil_clk``) at SS, 158.3 and 152.3 ps at TT,
+and 127.9 and 118.8 ps at FF, by the sign-off's timing, with the latest
+register at 235.9 ps at SS (run record, Release 1.0). The stream neighbours are
 expected to be built to the same latency, because the port budgets count
 from the mean clock arrival at the registers on both sides.
 
@@ -213,26 +213,80 @@ controls are tied low.
 Hand-off views
 --------------
 
-All views are built from the final routed database of the block.
+``make views`` builds every view from the final routed database of the
+block, one corner a session, so that each corner's timing model holds that
+corner's delays alone. The files are written to ``build/vgc/views/``.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
+     - View
      - Contents
-   * - GDS
-     - layout of the block, with the kit's cells merged in
-   * - LEF
+   * - ``vgc.gds``
+     - GDS
+     - layout of the block, with the kit's cells merged in and the memories
+       as empty cells
+   * - ``vgc.lef``
+     - LEF
      - abstract with the outline, the pins and the obstructions on M1 to M9
-   * - Liberty
-     - timing model of the ports at the slow, typical and fast corners
-   * - netlist
-     - final Verilog netlist with the scan chains stitched
-   * - SPEF
-     - parasitics extracted from the routed layout
-   * - SDC
-     - constraints of the functional and shift modes, with the clocks, port
+   * - ``vgc_slow.lib``, ``vgc_typical.lib``, ``vgc_fast.lib``
+     - Liberty
+     - timing model of the ports at SS, TT and FF, made from the functional
+       constraints without their driving cells, which the model would
+       otherwise count into every arc
+   * - ``vgc.v``
+     - netlist
+     - final Verilog netlist with the scan chains stitched, fill cells left
+       out
+   * - ``vgc_slow.spef``, ``vgc_typical.spef``, ``vgc_fast.spef``
+     - SPEF
+     - parasitics extracted from the routed layout in each corner's session;
+       the kit has one set of extraction rules, so the three agree but for
+       a few hundred values that differ in their last digits
+   * - ``vgc_func.sdc``, ``vgc_shift.sdc``, ``vgc_capture.sdc``
+     - SDC
+     - constraints of the functional, shift and capture modes as the router
+       read them after the clock trees, with the clocks, case analysis, port
        budgets, drivers and loads above
+   * - ``regfile.txt``
+     - report
+     - the register file's cells and area, and its worst read and bypass
+       setup and hold slack at the operand registers, at SS and FF
+   * - ``insertion.txt``
+     - report
+     - the earliest, mean and latest clock arrival of each clock at its
+       registers and memories, at SS, TT and FF
+
+The release build's reports give the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Register file, cells named for it
+     - 753 um\ :sup:`2`
+     -
+     - 753 um\ :sup:`2`
+   * - Register file, worst read setup and hold slack
+     - +161.0 and +143.5 ps
+     -
+     - +503.7 and +59.4 ps
+   * - Register file, worst bypass setup and hold slack
+     - +169.8 and +140.3 ps
+     -
+     - +514.7 and +69.9 ps
+   * - ``core_clk`` arrival at registers, mean and latest
+     - 219.5 and 235.9 ps
+     - 162.0 and 174.8 ps
+     - 130.2 and 142.7 ps
+   * - ``axil_clk`` arrival at registers, mean and latest
+     - 214.5 and 215.9 ps
+     - 154.1 and 155.3 ps
+     - 120.0 and 121.2 ps
 
 The memories are the kit's abstract models, which have no layout, so the GDS
 holds them as empty cells. They also have only a typical-corner timing view,
