@@ -162,9 +162,19 @@ commit that took their result.
      - 9,009 without taps and fill, 54.6% utilisation
      - 65163bd
      - :doc:`signoff-recorded`
+   * - release 1.0, clean checkout, three timing modes
+     - signed off, release run
+     - +36.6
+     - 0
+     - +9.8
+     - 0 (20)
+     - 0
+     - 8,991 without taps and fill, 54.6% utilisation
+     - a2f2906
+     - :doc:`release`
 
 The project's own checks on the signed-off layout are in
-:doc:`own-checks`.
+:doc:`own-checks`, and those of release 1.0 in :doc:`release`.
 
 .. toctree::
    :hidden:
@@ -178,3 +188,4 @@ The project's own checks on the signed-off layout are in
    eco
    signoff-recorded
    own-checks
+   release
