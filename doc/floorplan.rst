@@ -349,7 +349,8 @@ capture share the trunk, and about 100 ps of unshared tree costs 10 ps
      - 1,000
      - 791
      - 740
-   * - scan inputs and outputs in the shift mode
+   * - scan inputs and outputs in the shift mode, every port in the
+       capture mode
      - 5,000
      - 2,000
      - 2,973

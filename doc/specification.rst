@@ -269,8 +269,9 @@ fourth edge of the domain's own clock, and the logic is reset at the fifth.
 After the port rises, the logic runs from the fifth edge and the ready
 outputs from the sixth.
 
-In the shift mode (``scan_mode`` high) the synchronizers are bypassed, and
-the reset port reaches the logic through the two reset registers.
+In the shift and capture modes (``scan_mode`` high) the synchronizers are
+bypassed, and the reset port reaches the logic through the two reset
+registers.
 
 Each reset must be held low for at least 16 ``core_clk`` cycles (8
 ``axil_clk`` cycles), with both clocks running. This covers the
