@@ -175,7 +175,8 @@ own-checks: $(BUILD)/final.gds
 # hand-off views: GDS, LEF, netlist, SDC of the three modes, and Liberty and SPEF
 # for each corner, one corner a session; the timing models are made from the
 # functional constraints without their driving cells, which the models would
-# count into every arc
+# count into every arc, and carry no arc to scan_out, whose paths those
+# constraints declare false
 VIEWS = $(BUILD)/views
 VIEW_CORNERS = slow typical fast
 
@@ -204,6 +205,7 @@ $(VIEWS)/vgc_views.sdc: $(SDC_FILE)
 
 $(VIEWS)/vgc_%.lib: $(BUILD)/final.gds $(VIEWS)/vgc_views.sdc $(SHIFT_SDC_FILE) $(CAPTURE_SDC_FILE) flow/views.tcl
 	$(call run_stage,views_$*,env VIEW_CORNER=$* VIEW_SDC_FILE=$(VIEWS)/vgc_views.sdc $(router_run) flow/views.tcl)
+	python3 scripts/check_untimed_ports.py $@ 'scan_out*'
 
 clean:
 	rm -rf $(BUILD)

@@ -13,10 +13,34 @@ set ::clock_tree_built 1
 read_constraints $::env(VIEW_SDC_FILE)
 set_wire_values
 
+# port buffers of the chain ends, each with its port as its only load
+set chain_ends [get_ports scan_out*]
+set chain_end_buffers [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $chain_ends] -filter "direction == output"]]
+if {[llength $chain_end_buffers] != [llength $chain_ends]} {
+  error "[llength $chain_ends] scan_out ports have [llength $chain_end_buffers] drivers"
+}
+foreach cell $chain_end_buffers {
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set net [get_nets -of_objects $pin]
+    set ports [get_ports -quiet -of_objects $net]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] > 0 || [llength $ports] != 1 || ![string match scan_out* [get_full_name $ports]]} {
+      error "[get_full_name $cell] drives more than its scan_out port"
+    }
+  }
+}
+
 extract_parasitics
 write_spef $views/vgc_$corner.spef
 read_spef $views/vgc_$corner.spef
+
+# the model writer drops exceptions with -to, so it would give scan_out the
+# arcs that the functional constraints declare false. The port buffers are
+# cut for the model alone, and a buffer with any other load would have taken
+# functional arcs with it.
+set_disable_timing $chain_end_buffers
 write_timing_model -corner $corner -library_name vgc_$corner -cell_name vgc_top $views/vgc_$corner.lib
+unset_disable_timing $chain_end_buffers
 
 # views that do not depend on the corner, with the slow one
 if {$corner eq "slow"} {
