@@ -4,6 +4,10 @@ STAMPS = $(BUILD)/stamps
 LOGS = $(BUILD)/logs
 THREADS ?= 8
 
+# the functional ECO made on the release layout, built beside it
+ECO ?= bypass
+ECO_BUILD ?= $(BUILD)-$(ECO)
+
 RTL_FILES ?= rtl/vgc_pkg.sv $(filter-out rtl/vgc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILE ?= constraints/vgc_func.sdc
 SHIFT_SDC_FILE ?= constraints/vgc_shift.sdc
@@ -149,35 +153,43 @@ $(LAYOUT_IMAGE): $(BUILD)/final.def flow/picture.tcl flow/settings.tcl
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-signoff: $(BUILD)/final.gds
-	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff $(SIGNOFF_FLAGS)
-	$(MAKE) own-checks
+signoff: $(BUILD)/final.gds $(ECO_BUILD)/final.gds
+	@failed=""; \
+	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff $(SIGNOFF_FLAGS) || failed="$$failed release"; \
+	signoff run signoff/$(DESIGN)_$(ECO).toml --out $(ECO_BUILD)/signoff $(SIGNOFF_FLAGS) || failed="$$failed $(ECO)"; \
+	$(MAKE) own-checks || failed="$$failed own-checks"; \
+	$(MAKE) own-checks LAYOUT_BUILD=$(ECO_BUILD) CHECK_RTL="$(ECO_RTL_FILES)" || failed="$$failed own-checks-$(ECO)"; \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 
-# the project's own checks and reports on the final layout; every one runs,
-# and the target fails if any of them fails
+# the project's own checks and reports on a final layout, the release's or
+# the ECO's; every one runs, and the target fails if any of them fails
+LAYOUT_BUILD ?= $(BUILD)
+CHECK_RTL ?= $(RTL_FILES)
+
 own_checks = \
-  "-f scripts/design_checks.mk check-vt VT_DEF=$(BUILD)/final.def" \
-  "-f scripts/design_checks.mk check-scan SCAN_NETLIST=$(BUILD)/final.v" \
+  "-f scripts/design_checks.mk check-vt VT_DEF=$(LAYOUT_BUILD)/final.def" \
+  "-f scripts/design_checks.mk check-scan SCAN_NETLIST=$(LAYOUT_BUILD)/final.v" \
   "-f scripts/design_checks.mk check-reset-x" \
-  "-f scripts/design_checks.mk check-reset-x RESET_X_NETLIST=$(BUILD)/final.v" \
-  "-f scripts/design_checks.mk check-insertion INSERTION_DEF=$(BUILD)/final.def" \
-  "-f scripts/checks.mk check-floorplan FLOORPLAN_DEF=$(BUILD)/final.def" \
-  "-f scripts/reports.mk report-regfile REGFILE_DEF=$(BUILD)/final.def"
+  "-f scripts/design_checks.mk check-reset-x RESET_X_NETLIST=$(LAYOUT_BUILD)/final.v" \
+  "-f scripts/design_checks.mk check-insertion INSERTION_DEF=$(LAYOUT_BUILD)/final.def" \
+  "-f scripts/checks.mk check-floorplan FLOORPLAN_DEF=$(LAYOUT_BUILD)/final.def" \
+  "-f scripts/reports.mk report-regfile REGFILE_DEF=$(LAYOUT_BUILD)/final.def REPORTS_BUILD=$(LAYOUT_BUILD)/reports"
 
-own-checks: $(BUILD)/final.gds
+own-checks: $(LAYOUT_BUILD)/final.gds
 	@failed=""; \
 	for check in $(own_checks); do \
 	  echo "== $$check"; \
-	  $(MAKE) -f Makefile $$check || failed="$$failed; $$check"; \
+	  $(MAKE) -f Makefile $$check CHECKS_BUILD=$(LAYOUT_BUILD)/checks CHECK_RTL="$(CHECK_RTL)" || failed="$$failed; $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed$$failed"; exit 1; fi
 
-# hand-off views: GDS, LEF, netlist, SDC of the three modes, and Liberty and SPEF
-# for each corner, one corner a session; the timing models are made from the
-# functional constraints without their driving cells, which the models would
-# count into every arc, and carry no arc to scan_out, whose paths those
-# constraints declare false
-VIEWS = $(BUILD)/views
+# hand-off views of the ECO layout: GDS, LEF, netlist, SDC of the three modes,
+# and Liberty and SPEF for each corner, one corner a session; the timing
+# models are made from the functional constraints without their driving
+# cells, which the models would count into every arc, and carry no arc to
+# scan_out, whose paths those constraints declare false
+VIEWS_BUILD ?= $(ECO_BUILD)
+VIEWS = $(VIEWS_BUILD)/views
 VIEW_CORNERS = slow typical fast
 
 views: $(VIEWS)/vgc.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/vgc_$(corner).lib) \
@@ -186,16 +198,16 @@ views: $(VIEWS)/vgc.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/vgc_$(corner).
 # reports handed over with the views: the register file's area and its read
 # and bypass slack at SS and FF, and the insertion delay of each clock at
 # every corner
-$(VIEWS)/regfile.txt: $(BUILD)/final.gds
+$(VIEWS)/regfile.txt: $(VIEWS_BUILD)/final.gds
 	@mkdir -p $(@D)
-	$(MAKE) -f scripts/reports.mk report-regfile REGFILE_DEF=$(BUILD)/final.def REGFILE_REPORT=$@
+	$(MAKE) -f scripts/reports.mk report-regfile REGFILE_DEF=$(VIEWS_BUILD)/final.def REGFILE_REPORT=$@
 
-$(VIEWS)/insertion.txt: $(BUILD)/final.gds
+$(VIEWS)/insertion.txt: $(VIEWS_BUILD)/final.gds
 	@mkdir -p $(@D)
-	$(MAKE) -f scripts/design_checks.mk check-insertion INSERTION_DEF=$(BUILD)/final.def CHECKS_BUILD=$(VIEWS)/checks
+	$(MAKE) -f scripts/design_checks.mk check-insertion INSERTION_DEF=$(VIEWS_BUILD)/final.def CHECKS_BUILD=$(VIEWS)/checks
 	cp $(VIEWS)/checks/insertion/report.txt $@
 
-$(VIEWS)/vgc.gds: $(BUILD)/final.gds
+$(VIEWS)/vgc.gds: $(VIEWS_BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -203,9 +215,70 @@ $(VIEWS)/vgc_views.sdc: $(SDC_FILE)
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(VIEWS)/vgc_%.lib: $(BUILD)/final.gds $(VIEWS)/vgc_views.sdc $(SHIFT_SDC_FILE) $(CAPTURE_SDC_FILE) flow/views.tcl
-	$(call run_stage,views_$*,env VIEW_CORNER=$* VIEW_SDC_FILE=$(VIEWS)/vgc_views.sdc $(router_run) flow/views.tcl)
+$(VIEWS)/vgc_%.lib: LOGS = $(VIEWS_BUILD)/logs
+$(VIEWS)/vgc_%.lib: $(VIEWS_BUILD)/final.gds $(VIEWS)/vgc_views.sdc $(SHIFT_SDC_FILE) $(CAPTURE_SDC_FILE) flow/views.tcl
+	$(call run_stage,views_$*,env BUILD_DIR=$(VIEWS_BUILD) VIEW_CORNER=$* VIEW_SDC_FILE=$(VIEWS)/vgc_views.sdc \
+	  $(router_run) flow/views.tcl)
 	python3 scripts/check_untimed_ports.py $@ 'scan_out*'
+
+# functional ECO on the routed release database: the patches of eco/NAME/
+# applied to a copy of the RTL, the testbench and the model
+ECO_SOURCE = $(ECO_BUILD)/source
+ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
+eco_copied = design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v model/*.sv))
+
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE)/design.json
+
+$(ECO_SOURCE)/design.json: $(call stamps,$(eco_copied) $(ECO_PATCHES) scripts/eco_design.py)
+	@rm -rf $(ECO_SOURCE)
+	@mkdir -p $(ECO_SOURCE)
+	@cp --parents $(eco_copied) $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -s -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	@python3 scripts/eco_design.py $(ECO_SOURCE)
+	@echo "patched copy in $(ECO_SOURCE)"
+
+# the patched copy synthesized as the release was
+ECO_RTL_FILES = $(ECO_SOURCE)/rtl/vgc_pkg.sv $(filter-out $(ECO_SOURCE)/rtl/vgc_pkg.sv,$(addprefix $(ECO_SOURCE)/,$(sort $(wildcard rtl/*.sv))))
+
+.PHONY: eco-synth
+eco-synth: $(ECO_BUILD)/synth.v
+
+$(foreach file,$(ECO_RTL_FILES),$(eval $(STAMPS)/$(file).sha256: $(ECO_SOURCE)/design.json))
+
+$(ECO_BUILD)/synth.v: LOGS = $(ECO_BUILD)/logs
+$(ECO_BUILD)/synth.v: $(call stamps,$(ECO_RTL_FILES) $(SDC_FILE) tools/synthesis.tcl tools/tools.mk flow/settings.tcl)
+	$(call run_stage,eco_synth,env BUILD_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" $(synthesis_run))
+
+# the edits: the patched synthesis's logic for every changed register input,
+# and the release logic that it leaves without a load; predicted before the
+# layout is touched
+ECO_LIBERTY = $(foreach vt,L R SL,$(foreach group,INVBUF SIMPLE AO OA,\
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*.lib.gz)))
+
+.PHONY: eco-edits eco-final eco-signoff
+eco-edits: $(ECO_BUILD)/edits.tcl
+
+$(ECO_BUILD)/edits.tcl $(ECO_BUILD)/reports/eco_prediction.txt &: $(ECO_BUILD)/synth.v $(BUILD)/synth.v $(BUILD)/final.v scripts/eco_cones.py
+	@mkdir -p $(ECO_BUILD)/reports
+	$(call run_stage,eco_edits,python3 scripts/eco_cones.py --patched $(ECO_BUILD)/synth.v --release $(BUILD)/synth.v \
+	  --database $(BUILD)/final.v --liberty $(ECO_LIBERTY) --prefix eco_$(ECO) \
+	  --edits $(ECO_BUILD)/edits.tcl --report $(ECO_BUILD)/reports/eco_prediction.txt)
+
+# the edits made on the routed release database, placed, repaired, routed and filled
+eco-final: $(ECO_BUILD)/final.gds
+
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v &: $(ECO_BUILD)/edits.tcl $(BUILD)/final.odb flow/functional_eco.tcl $(layout_inputs) $(SHIFT_SDC_FILE) $(CAPTURE_SDC_FILE)
+	$(call run_stage,eco_layout,env BUILD_DIR=$(ECO_BUILD) ECO_START_DB=$(BUILD)/final.odb ECO_EDITS=$(ECO_BUILD)/edits.tcl \
+	  ECO_PREFIX=eco_$(ECO) $(router_run) flow/functional_eco.tcl)
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/stream.py
+	$(call run_stage,eco_stream,klayout -zz -r flow/stream.py -rd def_file=$(ECO_BUILD)/final.def \
+	  -rd views_file=$(ECO_BUILD)/stream_views.txt -rd gds_file=$@)
+
+$(ECO_BUILD)/edits.tcl $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds: LOGS = $(ECO_BUILD)/logs
 
 clean:
 	rm -rf $(BUILD)
