@@ -407,6 +407,59 @@ tools/equivalence.mk test-equivalence-findings`` passes only when both
 cases, ``tests/cases/findings_read_past_end.sv`` and
 ``tests/cases/findings_x_literal.sv``, are refused for their own finding.
 
+Revision 2 (BYPASS)
+-------------------
+
+The testbench and model of revision 2 are the release's with the patch
+``eco/bypass/bench.patch``, which make applies to a copy beside the patched
+RTL (:doc:`specification`, Correction bypass ECO). The model holds BYPASS in
+the register bank and in the shadow copy, reads and writes CTRL bits 1:0,
+gives ID ``0x56474302``, and corrects a frame only where its copied BYPASS
+is clear. Every run checks ID through its identity read.
+
+The sign-off accepts at most twelve runs, so the tests of BYPASS are added to
+four of the release's runs rather than to a run of their own.
+``size_change`` streams a frame that copies BYPASS on a valid map. Its beats
+must leave unchanged with FRAME and MAP_VALID high, its work must change the
+map, and the next frame with BYPASS clear is corrected with that map and
+compared with the model. A CTRL write that sets BYPASS at line 60 of a
+corrected frame, and one that clears it at line 30 of a bypassed frame, must
+leave the frame as it started. The run then cuts a bypassed frame with a
+start of frame that copies ENABLE clear and BYPASS set (CUT, the map
+invalid, no frame and no work), issues START with BYPASS set, streams with
+CTRL at 2 on a valid map (no frame, the map invalid) and starts a bypassed
+frame on a 3 x 1 grid, whose work writes the map directly.
+
+``reset_axil`` asserts an AXI4-Lite reset at line 40 of a bypassed frame,
+and ``reset_core`` a core reset at line 40 of a corrected frame after CTRL
+was set to 3, each with a CTRL read and an ALPHA write offered in the first
+cycle after the reset. After the AXI4-Lite reset CTRL reads 0, the frame
+stays bypassed on its shadow copies, and its work blends into the map that
+the next frame subtracts. After the core reset CTRL reads 3, later beats
+pass unchanged, and the next frame passes and builds the map. That a core
+reset clears the copied BYPASS cannot be seen at the ports, since every
+start of frame copies it again before it is used. With the reset of that
+copy removed from a scratch copy of the RTL, ``reset_core`` and
+``reset_both`` still passed.
+
+``windows`` writes CTRL bits 31:2 with the read-only data and strobes, with
+CTRL at 3 and at 2 in two of the states, and sweeps four more CTRL writes
+against the shadow copy (1 to 2, 2 to 1, 0 to 3 and 3 to 0). Each frame
+starts on a valid map, and the outcome is told apart by FRAME and by whether
+the start-of-frame beat leaves changed, so a copy that takes one bit old and
+the other new shows as an outcome of neither value, except where it has
+ENABLE clear. Each sweep shows the old value up to offset -1 and the new
+value from 0. The model's hand-worked checks add a frame with BYPASS set on
+a map of 100 and 1000 with kernels of zero: every beat leaves unchanged, the
+map steps to 93 and 937, and the next frame subtracts 8 x 93.
+
+Five faults planted in scratch copies of the patched RTL were each caught:
+BYPASS ignored (``size_change``, ``windows``, ``reset_axil``), its read-back
+bit missing (``windows``, ``size_change``, ``reset_core``), no reset of
+BYPASS (``reset_axil``), BYPASS acting at once instead of at the start of
+frame (``size_change``, ``windows``, ``reset_core``), and BYPASS copied one
+cycle after ENABLE (the ``windows`` sweep).
+
 Figures
 -------
 
