@@ -191,8 +191,8 @@ Registers
    * - ``0x000``
      - ID
      - RO
-     - ``0x56474301``
-     - block identifier and revision
+     - ``0x56474302``
+     - block identifier and revision (``0x56474301`` in revision 1)
    * - ``0x004``
      - CAPS
      - RO
@@ -202,7 +202,9 @@ Registers
      - CTRL
      - RW
      - 0
-     - [0] ENABLE: frames are accumulated, estimated and corrected
+     - [0] ENABLE: frames are accumulated, estimated and corrected;
+       [1] BYPASS: frames are accumulated and estimated but leave
+       uncorrected (revision 2)
    * - ``0x00C``
      - START
      - WO
@@ -244,7 +246,7 @@ zero included), and completes as a write to the register as a whole:
      - all
      - OKAY, also during a core reset
    * - CTRL
-     - 31:1
+     - 31:2 (31:1 in revision 1)
      - OKAY
    * - START
      - 31:1
@@ -261,6 +263,12 @@ zero included), and completes as a write to the register as a whole:
    * - ZONE_THRESHOLD0 to 3
      - 31:25
      - OKAY
+
+ENABLE and BYPASS act from the next start-of-frame beat, which copies them
+(see :doc:`specification`). An AXI4-Lite reset clears both, and a core reset
+clears the copies. Revision 1 (release 1.0) has no BYPASS, so bit 1 of CTRL
+reads as zero there and ignores writes. Revision 2 (release 1.1) differs from
+it only in BYPASS and the ID value.
 
 A STATUS write clears OVERRUN or CUT where it carries a 1 in bit 8 or 9
 with ``wstrb[1]`` set, and does nothing else. The start command does not
@@ -332,7 +340,8 @@ Where requests meet
        begun.
    * - Register writes and the shadow copy at a start of frame
      - Each register is copied whole, with its old or its new value, so the
-       width and height of a frame always come from one FRAME_SIZE write.
+       width and height of a frame always come from one FRAME_SIZE write,
+       and ENABLE and BYPASS from one CTRL write.
    * - The two register-file write ports on one entry, or a loader write
        and a read of one entry, in one cycle
      - Never issued by the sequencer, and checked by assertions. A read of

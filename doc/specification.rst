@@ -38,9 +38,9 @@ Frames and the blanking work
 ----------------------------
 
 Every accepted beat with ``s_axis_tuser`` high is a start-of-frame beat.
-It takes the shadow copy of the configuration (ENABLE, FRAME_SIZE, ALPHA
-and the four zone thresholds), and starts a frame if the copied ENABLE is
-set. A start-of-frame beat that arrives during a frame ends that frame
+It takes the shadow copy of the configuration (ENABLE, BYPASS, FRAME_SIZE,
+ALPHA and the four zone thresholds), and starts a frame if the copied
+ENABLE is set. A start-of-frame beat that arrives during a frame ends that frame
 early and starts the next one in the same way. The frame ends
 when its last beat (beat ``W/2 - 1`` of line ``H - 1``) is accepted. The
 blanking work then starts at once. It runs these steps in order:
@@ -119,7 +119,11 @@ The map is invalid after a core reset. These events also mark it invalid:
 - a write through the window to the glare map or to the row cache.
 
 A frame that starts while the map is invalid passes unchanged. A frame that
-starts while the map is valid is corrected.
+starts while the map is valid is corrected, unless it copied BYPASS set.
+Such a frame also passes unchanged at the normal latency, but it is
+accumulated and its blanking work builds, blends and fills the map as for
+any frame. BYPASS never changes map validity, and with ENABLE clear it has
+no effect. BYPASS exists from revision 2 (release 1.1) on.
 
 Level-0 means
 -------------
@@ -439,3 +443,63 @@ divider in the front end), so that no read can pass the end of its array.
 The register-file assertions judge only cycles after the estimator's reset
 has been seen. A start-of-frame beat that meets the start command now sets
 OVERRUN. The RTL of the release is that of commit 43b116a.
+
+Correction bypass ECO (revision 2)
+----------------------------------
+
+Release 1.1 adds BYPASS to CTRL and raises the revision in ID to 2. It is
+made as a functional ECO on the routed layout of release 1.0, so the
+release's RTL, testbench, model, constraints and layout scripts stay as they
+are and make still rebuilds the release 1.0 layout. The RTL change and the
+testbench and model change are the patches in ``eco/bypass``, which make
+applies to a copy in the build folder. In the RTL, the register bank holds
+BYPASS beside ENABLE on ``axil_clk``, and the start-of-frame beat sets the
+frame's correction flag only where the map is kept and BYPASS is clear.
+
+The ECO stage synthesizes the patched copy as the release was synthesized,
+and compares it with the release synthesis by simulation over random values
+of every register output, memory output and input port. An input of a
+release register or memory that simulation tells apart, or that a new
+register reaches and that z3 cannot prove unchanged, is a changed input. The
+patched netlist's logic that feeds each changed input and each new register
+is copied into the routed database, up to the nets that z3 proves equal to a
+net that the database already has. Release logic that is then left without a
+load is removed. The new cells are placed beside what they connect to, with
+every release cell locked, and only new cells and nets are repaired. The
+touched nets are routed again, and the rows are filled. The equivalence of
+the ECO layout with the patched synthesis is the proof of the edits, since
+simulation can miss a rare difference.
+
+From the patched synthesis, before the stage runs, the edits predict the
+ECO's size:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Predicted
+     - Goal
+   * - Changed register inputs
+     - 3: read data bits 0 and 1 (ID and CTRL), the frame's correction flag
+     -
+   * - New registers
+     - 1: BYPASS
+     -
+   * - Cells added
+     - 61 (60 copied and the new register)
+     - at most 77
+   * - Cells removed
+     - 5 (the old read data logic of bits 0 and 1)
+     - at most 7
+   * - Nets rerouted
+     - 148 (61 new, 84 release nets that gain or lose a pin, and the new
+       register's clock, scan enable and scan input)
+     - at most 185
+
+The goals allow a quarter more than the prediction, for repair buffers and
+for nets that the router moves aside. The ECO's sign-off keeps ports, pin
+shapes, pin order, outline, placement and clock tree frozen against the
+release layout, except for the five removed cells and the new register. The
+new register is a scan flop on the clock leaf of the nearest ``axil_clk``
+register and goes ahead of it on that register's chain, which grows by one
+flop.

@@ -27,8 +27,11 @@ step() {
   fi
 }
 
-# sign-off's checks of the sources
+# sign-off's checks of the sources, of the release and of the ECO's patched copy
 step signoff-bench signoff run signoff/vgc.toml --only lock,design,bench,coverage,mutants --out "$CI_BUILD/signoff-bench"
+step eco-source make eco-source BUILD="$FLOW_BUILD"
+step signoff-bench-eco signoff run signoff/vgc_bypass.toml -D flow_build="$FLOW_BUILD" \
+  --only lock,design,bench,coverage,mutants --out "$CI_BUILD/signoff-bench-eco"
 
 # the flow through global placement, and what is checked on its result
 step flow make ci-place BUILD="$FLOW_BUILD"
