@@ -280,5 +280,19 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/stream.py
 
 $(ECO_BUILD)/edits.tcl $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds: LOGS = $(ECO_BUILD)/logs
 
+# the documents' picture of the ECO: its cells highlighted in the area around
+# them; highlighting needs the open tool's window, drawn off screen
+ECO_IMAGE = doc/images/vgc_eco_$(ECO).png
+
+.PHONY: eco-image
+eco-image: $(ECO_IMAGE)
+
+$(ECO_IMAGE): $(ECO_BUILD)/final.def flow/picture_change.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	$(call run_stage,eco_image,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.08 \
+	  PICTURE_MARGIN=3 PICTURE_CELLS=$(ECO_BUILD)/reports/eco_cells.txt \
+	  openroad -gui -no_init -no_splash flow/picture_change.tcl)
+$(ECO_IMAGE): LOGS = $(ECO_BUILD)/logs
+
 clean:
 	rm -rf $(BUILD)
