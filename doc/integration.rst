@@ -214,8 +214,14 @@ Hand-off views
 --------------
 
 ``make views`` builds every view from the final routed database of the
-block, one corner a session, so that each corner's timing model holds that
-corner's delays alone. The files are written to ``build/vgc/views/``.
+correction bypass ECO, which is revision 2 of the block (release 1.1), one
+corner a session, so that each corner's timing model holds that corner's
+delays alone. The files are written to ``build/vgc-bypass/views/``.
+Revision 2 has the ports, pins, outline and clock trees of release 1.0, so
+the chip's floorplan and wiring stay as they are. In the registers, CTRL
+gains BYPASS in bit 1 and ID reads ``0x56474302`` (see :doc:`interface`).
+One register is added to the register bank, as a scan flop on chain 5,
+which grows from 428 to 429 flops.
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +240,7 @@ corner's delays alone. The files are written to ``build/vgc/views/``.
      - Liberty
      - timing model of the ports at SS, TT and FF, made from the functional
        constraints without their driving cells, which the model would
-       otherwise count into every arc
+       otherwise count into every arc, and with no arc to ``scan_out``
    * - ``vgc.v``
      - netlist
      - final Verilog netlist with the scan chains stitched, fill cells left
@@ -258,7 +264,10 @@ corner's delays alone. The files are written to ``build/vgc/views/``.
      - the earliest, mean and latest clock arrival of each clock at its
        registers and memories, at SS, TT and FF
 
-The release build's reports give the figures below.
+The reports of the ECO layout, from the build of ``make views`` that the run
+record Correction bypass ECO names, give the figures below. The ECO changed
+no cell of the register file or the clock trees, so the register file and
+``core_clk`` figures are those of release 1.0 within 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -272,21 +281,39 @@ The release build's reports give the figures below.
      -
      - 753 um\ :sup:`2`
    * - Register file, worst read setup and hold slack
-     - +161.0 and +143.5 ps
+     - +160.9 and +143.5 ps
      -
-     - +503.7 and +59.4 ps
+     - +503.6 and +59.4 ps
    * - Register file, worst bypass setup and hold slack
-     - +169.8 and +140.3 ps
+     - +169.7 and +140.3 ps
      -
      - +514.7 and +69.9 ps
    * - ``core_clk`` arrival at registers, mean and latest
      - 219.5 and 235.9 ps
      - 162.0 and 174.8 ps
-     - 130.2 and 142.7 ps
+     - 130.3 and 142.7 ps
    * - ``axil_clk`` arrival at registers, mean and latest
-     - 214.5 and 215.9 ps
-     - 154.1 and 155.3 ps
-     - 120.0 and 121.2 ps
+     - 214.7 and 216.0 ps
+     - 154.2 and 155.4 ps
+     - 120.1 and 121.3 ps
+
+The timing models hold the functional mode alone, with ``scan_en`` and
+``scan_mode`` at 0, so these two inputs carry their pin capacitance and
+transition limit but no check. Every path to ``scan_out`` is false in that
+mode, and its pins carry their load and limits but no arc from either
+clock. The model writer leaves out exceptions with ``-to``, so the chain
+ends' port buffers are disabled while the model is written, and
+``make views`` fails if a model carries any arc to ``scan_out``. ``scan_in``
+has a setup check to the clock of its chain's first register (``axil_clk``
+for ``scan_in[5]``, ``core_clk`` for the others) and no hold check, because
+the functional constraints bound it by one core period and waive its hold.
+
+The chip's functional constraints must give ``scan_out`` no budget against
+``core_clk`` or ``axil_clk``. A false path to these ports, as in the block's
+own functional constraints, keeps them out of the functional reports. The
+chain ends are timed in shift mode only, against the tester clock with the
+budget given above, from the netlist, the SPEF and ``vgc_shift.sdc``,
+because the models hold no shift or capture timing.
 
 The memories are the kit's abstract models, which have no layout, so the GDS
 holds them as empty cells. They also have only a typical-corner timing view,
