@@ -18,7 +18,7 @@ bench_seed = $(or $(patsubst +seed=%,%,$(filter +seed=%,$(call bench_plusargs,$(
 bench_verdict = grep -qx 'BENCH PASS' $(1) && ! grep -q 'BENCH FAIL\|%Error\|^ERROR' $(1) \
   || { tail -30 $(1); echo "$(1): failed"; exit 1; }
 
-.PHONY: sim sim-random-start bench model-check
+.PHONY: sim sim-random-start bench model-check FORCE
 .PHONY: $(addprefix sim-,$(BENCH_RUNS)) $(addprefix sim-random-start-,$(BENCH_RUNS)) $(addprefix bench-,$(BENCH_RUNS))
 
 $(SIM_BUILD)/files.f: design.json FORCE
