@@ -8,7 +8,9 @@ SIM_THREADS ?= 4
 BENCH_TOP = vgc_tb
 BENCH_PERIOD = +period_ns=0.909
 
-design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+# DESIGN_JSON may name the ECO's patched copy (build/vgc-bypass/source/design.json)
+DESIGN_JSON ?= design.json
+design_field = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join($(1)))')
 BENCH_FILES = $(call design_field,d["files"] + d["bench"]["files"])
 BENCH_RUNS = $(call design_field,[p.split()[0][len("+test="):] for p in d["bench"]["plusargs"]])
 bench_plusargs = $(call design_field,[p for p in d["bench"]["plusargs"] if p.split()[0] == "+test=$(1)"])
@@ -21,7 +23,7 @@ bench_verdict = grep -qx 'BENCH PASS' $(1) && ! grep -q 'BENCH FAIL\|%Error\|^ER
 .PHONY: sim sim-random-start bench model-check FORCE
 .PHONY: $(addprefix sim-,$(BENCH_RUNS)) $(addprefix sim-random-start-,$(BENCH_RUNS)) $(addprefix bench-,$(BENCH_RUNS))
 
-$(SIM_BUILD)/files.f: design.json FORCE
+$(SIM_BUILD)/files.f: $(DESIGN_JSON) FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' $(BENCH_FILES) | cmp -s - $@ || printf '%s\n' $(BENCH_FILES) > $@
 
