@@ -516,7 +516,10 @@ Running
      - the register-file collision case (Random start)
 
 RUN is the value of ``+test``. The runs and their plusargs are those of
-``design.json``, and logs go to ``build/tb``.
+``design.json``, and logs go to ``build/tb``. With
+``DESIGN_JSON=build/vgc-bypass/source/design.json`` (after ``make
+eco-source``) and a ``SIM_BUILD`` of its own, the same targets run the
+patched copy of revision 2.
 
 Not covered
 -----------
