@@ -288,14 +288,15 @@ A core reset alone:
   lost, but no beat leaves with changed contents;
 - stops the work, marks the map invalid and ends any frame in progress, so
   the next frame passes unchanged and beats before its start-of-frame beat
-  are forwarded unchanged;
+  are forwarded unchanged. The copied BYPASS is cleared with the rest of
+  the frame state, and CTRL keeps its value;
 - clears the status bits OVERRUN and CUT;
 - completes an AXI4-Lite access that needs the core (memory windows, START,
   STATUS writes) with SLVERR, so the slave never hangs. Register accesses
   that stay in the AXI4-Lite domain complete normally.
 
-An AXI4-Lite reset alone returns the register bank to its reset values and
-drops any response in flight. The core keeps running on its shadow copies,
+An AXI4-Lite reset alone returns the register bank to its reset values
+(ENABLE and BYPASS clear) and drops any response in flight. The core keeps running on its shadow copies,
 and the new values take effect at the next start of frame or start command.
 A memory access that the core has already taken completes in the core, and
 its response is dropped. Because a response cannot be returned across a
