@@ -172,9 +172,30 @@ commit that took their result.
      - 8,991 without taps and fill, 54.6% utilisation
      - a2f2906
      - :doc:`release`
+   * - correction bypass ECO, first edits (cones to release nets by name)
+     - ECO layout, equivalence failed on 3 registers
+     - +26.7
+     - 0
+     - +9.9
+     -
+     - 0
+     -
+     - before 12926b6
+     - :doc:`eco-bypass`
+   * - correction bypass ECO, release 1.1, clean checkout
+     - signed off, release run
+     - +36.6
+     - 0
+     - +9.8
+     -
+     - 0
+     - 8,996 without taps and fill, 54.6% utilisation
+     - 14237d2
+     - :doc:`eco-bypass`
 
 The project's own checks on the signed-off layout are in
-:doc:`own-checks`, and those of release 1.0 in :doc:`release`.
+:doc:`own-checks`, those of release 1.0 in :doc:`release`, and those of both
+layouts of release 1.1 in :doc:`eco-bypass`.
 
 .. toctree::
    :hidden:
@@ -189,3 +210,4 @@ The project's own checks on the signed-off layout are in
    signoff-recorded
    own-checks
    release
+   eco-bypass
