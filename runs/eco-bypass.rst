@@ -155,9 +155,9 @@ timing group stands on ``scan_out``, and the register-file and insertion
 reports give the figures of the integration notes.
 
 On the same layout and build folder, ``signoff run
-signoff/vgc_bypass.toml --release`` ran from a clone of commit 2d6864d,
-which adds the recorded figures to 14237d2 and changes no input of the
-layouts. It compared its figures with the recorded ones and ended:
+signoff/vgc_bypass.toml --release`` ran from a clone of commit 2d6864d.
+Since 14237d2 it adds the recorded figures, documents and simulator make
+file changes, and no input of the layouts. It compared its figures with the recorded ones and ended:
 
 .. code-block:: text
 
