@@ -25,7 +25,7 @@ package vgc_model_pkg;
   localparam logic [16:0] REG_ALPHA = 17'h00018;
   localparam logic [16:0] REG_ZONE_THRESHOLD0 = 17'h00020;
 
-  localparam logic [31:0] ID_VALUE = 32'h5647_4301;
+  localparam logic [31:0] ID_VALUE = 32'h5647_4302;
 
   // window bases
   localparam logic [16:0] WINDOW_COLUMN = 17'h04000;
@@ -55,6 +55,7 @@ package vgc_model_pkg;
 
   typedef struct packed {
     logic enable;
+    logic bypass;
     logic [12:0] width;
     logic [12:0] height;
     logic [7:0] alpha;
@@ -64,6 +65,7 @@ package vgc_model_pkg;
   function automatic config_t reset_config();
     config_t c;
     c.enable = 1'b0;
+    c.bypass = 1'b0;
     c.width = 13'd7680;
     c.height = 13'd4320;
     c.alpha = 8'd16;
@@ -528,8 +530,8 @@ package vgc_model_pkg;
       frame_rows = grid_rows_of(frame_height);
       if (map_valid && (map_columns != frame_columns || map_rows != frame_rows))
         map_valid = 0;
-      frame_corrects = map_valid;
-      if (map_valid)
+      frame_corrects = map_valid && !shadow.bypass;
+      if (frame_corrects)
         for (int y = 0; y < frame_rows; y++)
           for (int x = 0; x < frame_columns; x++)
             for (int c = 0; c < 3; c++)
@@ -854,8 +856,10 @@ package vgc_model_pkg;
         return;
       merged = merge(register_value({address[16:2], 2'b00}), data, strobe);
       case ({address[16:2], 2'b00})
-        REG_CTRL:
+        REG_CTRL: begin
           bank.enable = merged[0];
+          bank.bypass = merged[1];
+        end
         REG_START:
           if (data[0] && strobe[0]) begin
             shadow = bank;
@@ -891,7 +895,7 @@ package vgc_model_pkg;
       value = '0;
       case (address)
         REG_ID: value = ID_VALUE;
-        REG_CTRL: value[0] = bank.enable;
+        REG_CTRL: value[1:0] = {bank.bypass, bank.enable};
         REG_STATUS: begin
           value[STATUS_FRAME] = frame_active;
           value[STATUS_BUSY] = work_running;

@@ -24,6 +24,7 @@ module vgc_axil
   input  logic s_axil_rready,
 
   output logic config_enable,
+  output logic config_bypass,
   output logic [WIDTH_BITS-1:0] config_width,
   output logic [HEIGHT_BITS-1:0] config_height,
   output logic [GRID_X_BITS-1:0] config_grid_width,
@@ -203,7 +204,7 @@ module vgc_axil
     case (register_word)
       12'd0: register_value = ID_VALUE;
       12'd1: register_value = 32'(LANES);
-      12'd2: register_value = {31'd0, config_enable};
+      12'd2: register_value = {30'd0, config_bypass, config_enable};
       12'd4: register_value = {22'd0, status_cut, status_overrun, 5'd0, status_map_valid, status_busy, status_frame};
       12'd5: register_value = {3'd0, config_height, 3'd0, config_width};
       12'd6: register_value = {24'd0, config_alpha};
@@ -235,6 +236,7 @@ module vgc_axil
   always_ff @(posedge clk) begin
     if (rst) begin
       config_enable <= 1'b0;
+      config_bypass <= 1'b0;
       config_width <= 13'd7680;
       config_height <= 13'd4320;
       config_grid_width <= 6'd60;
@@ -243,7 +245,10 @@ module vgc_axil
       config_threshold <= '1;
     end else if (write_start && register_hit) begin
       case (register_word)
-        12'd2: config_enable <= written[0];
+        12'd2: begin
+          config_enable <= written[0];
+          config_bypass <= written[1];
+        end
         12'd5: begin
           if (size_valid) begin
             config_width <= written_width;

@@ -6,6 +6,7 @@ module vgc_control
   input  logic scan_en,
 
   input  logic config_enable,
+  input  logic config_bypass,
   input  logic [WIDTH_BITS-1:0] config_width,
   input  logic [HEIGHT_BITS-1:0] config_height,
   input  logic [GRID_X_BITS-1:0] config_grid_width,
@@ -121,7 +122,7 @@ module vgc_control
       fill_start <= 1'b0;
       if (sof_now) begin
         map_valid <= frame_keeps_map;
-        correct_frame <= frame_keeps_map;
+        correct_frame <= frame_keeps_map & ~config_bypass;
         if (busy) begin
           phase <= IDLE;
           estimator_abort <= 1'b1;

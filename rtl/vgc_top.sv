@@ -68,6 +68,7 @@ module vgc_top
 
   // register bank and window handshake
   logic config_enable;
+  logic config_bypass;
   logic [WIDTH_BITS-1:0] config_width;
   logic [HEIGHT_BITS-1:0] config_height;
   logic [GRID_X_BITS-1:0] config_grid_width;
@@ -113,6 +114,7 @@ module vgc_top
     .s_axil_rvalid(s_axil_rvalid),
     .s_axil_rready(s_axil_rready),
     .config_enable(config_enable),
+    .config_bypass(config_bypass),
     .config_width(config_width),
     .config_height(config_height),
     .config_grid_width(config_grid_width),
@@ -216,6 +218,7 @@ module vgc_top
     .rst(core_rst),
     .scan_en(scan_en),
     .config_enable(config_enable),
+    .config_bypass(config_bypass),
     .config_width(config_width),
     .config_height(config_height),
     .config_grid_width(config_grid_width),

@@ -199,6 +199,47 @@ module vgc_model_check;
       end
     end
 
+    // BYPASS on a valid map of 100 and 1000: the frame passes, and with
+    // kernels of zero its work steps the map down by ceil(16 * 100 / 256) = 7
+    // and ceil(16 * 1000 / 256) = 63
+    model = new();
+    configure(model, 256, 128, 16);
+    model.write_commit(REG_CTRL, 32'hFFFF_FFFF, 4'hF);
+    expect_value("CTRL reads both bits", model.register_value(REG_CTRL), 3);
+    for (int l = 0; l < LEVELS; l++)
+      load_kernel(model, l, 0, 0);
+    for (int x = 0; x < 2; x++)
+      model.glare_map[map_address(x, 0)] = pack_rgb13(100, 10, 1000);
+    model.map_valid = 1;
+    model.map_columns = 2;
+    model.map_rows = 1;
+    begin
+      logic [95:0] out;
+      int changed;
+      changed = 0;
+      for (int y = 0; y < 128; y++)
+        for (int b = 0; b < 128; b++) begin
+          out = model.stream_beat(uniform_beat(1000, 1000, 1000), b == 127, y == 0 && b == 0);
+          changed += out !== uniform_beat(1000, 1000, 1000);
+        end
+      expect_value("bypassed frame, beats changed", changed, 0);
+      expect_value("bypassed frame, map still valid", model.map_valid, 1);
+      model.finish_work();
+      expect_value("bypassed frame's work, map R", rgb13_channel(model.glare_map[map_address(1, 0)], 0), 93);
+      expect_value("bypassed frame's work, map B", rgb13_channel(model.glare_map[map_address(0, 0)], 2), 937);
+      model.write_commit(REG_CTRL, 32'd1, 4'hF);
+      for (int b = 0; b < 128; b++) begin
+        out = model.stream_beat(uniform_beat(1000, 1000, 1000), b == 127, b == 0);
+        if (b == 100)
+          expect_value("next frame px 200 R, map 93", out[15:0], 1000 - 8 * 93);
+      end
+      model.write_commit(REG_CTRL, 32'd2, 4'hF);
+      out = model.stream_beat(uniform_beat(1000, 1000, 1000), 1'b0, 1'b1);
+      expect_value("BYPASS with ENABLE clear, beat", out[15:0], 1000);
+      expect_value("BYPASS with ENABLE clear, frame and map", {model.frame_active, model.map_valid}, 0);
+      expect_value("BYPASS with ENABLE clear, cut", model.status_cut, 1);
+    end
+
     // vertical weights of a 256 x 384 frame, map rows of 0, 64 and 128
     model = new();
     configure(model, 256, 384, 16);
