@@ -4,8 +4,9 @@ STAMPS = $(BUILD)/stamps
 LOGS = $(BUILD)/logs
 THREADS ?= 8
 
-# the functional ECO made on the release layout, built beside it
-ECO ?= bypass
+# a functional ECO on the routed layout, built beside it from the patches in
+# eco/NAME/ (make eco-final ECO=NAME)
+ECO ?=
 ECO_BUILD ?= $(BUILD)-$(ECO)
 
 RTL_FILES ?= rtl/vgc_pkg.sv $(filter-out rtl/vgc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -94,6 +95,15 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/stream.py
 $(foreach file,synth.v floorplan.odb scan.odb global_place.odb place.odb cts.odb route.odb eco.odb,\
   $(eval $(STAMPS)/$(BUILD)/$(file).sha256: $(BUILD)/$(file)))
 
+# failing endpoints of a placed stage by unit and path class, before setup
+# repair when MEASURE_STAGE is global_place
+MEASURE_STAGE ?= global_place
+
+.PHONY: measure
+measure: $(BUILD)/$(MEASURE_STAGE).odb flow/measure.tcl
+	$(call run_stage,measure_$(MEASURE_STAGE),env MEASURE_STAGE=$(MEASURE_STAGE) $(router_run) flow/measure.tcl)
+	@sed -n '/^failing endpoints at/,$$p' $(BUILD)/reports/measure_$(MEASURE_STAGE).txt
+
 # the flow as CI runs it: through global placement, then the constraints, memories and supplies
 ci-place: $(BUILD)/global_place.odb
 	$(call run_stage,check,env CHECK_DB=$(BUILD)/global_place.odb CHECK_LEGAL=0 $(router_run) flow/check.tcl)
@@ -153,12 +163,23 @@ $(LAYOUT_IMAGE): $(BUILD)/final.def flow/picture.tcl flow/settings.tcl
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-signoff: $(BUILD)/final.gds $(ECO_BUILD)/final.gds
+# one layout, judged at both speed grades; the 1.2 GHz grade reads a design
+# description that differs from design.json only in its clock periods
+GRADE_DESIGN = $(BUILD)/design_1200.json
+
+.PHONY: grade-design
+grade-design: $(GRADE_DESIGN)
+
+$(GRADE_DESIGN): design.json scripts/grade_design.py FORCE
+	@mkdir -p $(@D)
+	@python3 scripts/grade_design.py design.json 0.833 $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+signoff: $(BUILD)/final.gds $(GRADE_DESIGN)
 	@failed=""; \
-	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff $(SIGNOFF_FLAGS) || failed="$$failed release"; \
-	signoff run signoff/$(DESIGN)_$(ECO).toml --out $(ECO_BUILD)/signoff $(SIGNOFF_FLAGS) || failed="$$failed $(ECO)"; \
+	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff $(SIGNOFF_FLAGS) || failed="$$failed 1100"; \
+	signoff run signoff/$(DESIGN)_1200.toml --out $(BUILD)/signoff_1200 $(SIGNOFF_FLAGS) || failed="$$failed 1200"; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
-	$(MAKE) own-checks LAYOUT_BUILD=$(ECO_BUILD) CHECK_RTL="$(ECO_RTL_FILES)" || failed="$$failed own-checks-$(ECO)"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 
 # the project's own checks and reports on a final layout, the release's or
@@ -183,12 +204,12 @@ own-checks: $(LAYOUT_BUILD)/final.gds
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed$$failed"; exit 1; fi
 
-# hand-off views of the ECO layout: GDS, LEF, netlist, SDC of the three modes,
-# and Liberty and SPEF for each corner, one corner a session; the timing
-# models are made from the functional constraints without their driving
-# cells, which the models would count into every arc, and carry no arc to
-# scan_out, whose paths those constraints declare false
-VIEWS_BUILD ?= $(ECO_BUILD)
+# hand-off views of the layout: GDS, LEF, netlist, SDC of the three modes for
+# each grade, and Liberty and SPEF for each corner, one corner a session; the
+# timing models are made from the 1.2 GHz functional constraints without
+# their driving cells, which the models would count into every arc, and
+# carry no arc to scan_out, whose paths those constraints declare false
+VIEWS_BUILD ?= $(BUILD)
 VIEWS = $(VIEWS_BUILD)/views
 VIEW_CORNERS = slow typical fast
 
@@ -221,8 +242,13 @@ $(VIEWS)/vgc_%.lib: $(VIEWS_BUILD)/final.gds $(VIEWS)/vgc_views.sdc $(SHIFT_SDC_
 	  $(router_run) flow/views.tcl)
 	python3 scripts/check_untimed_ports.py $@ 'scan_out*'
 
-# functional ECO on the routed release database: the patches of eco/NAME/
-# applied to a copy of the RTL, the testbench and the model
+# functional ECO on the routed database: the patches of eco/NAME/ applied to
+# a copy of the RTL, the testbench and the model
+ifneq ($(filter eco-%,$(MAKECMDGOALS)),)
+ifeq ($(ECO),)
+$(error name the change, as in make $(MAKECMDGOALS) ECO=NAME, with its patches in eco/NAME/)
+endif
+endif
 ECO_SOURCE = $(ECO_BUILD)/source
 ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
 eco_copied = design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v model/*.sv))

@@ -1,6 +1,15 @@
+# speed grade
+# the layout is built for the 1.2 GHz grade; the 1.1 GHz grade is timed with
+# the global core_period set to 909 before this file is read
+if {![info exists ::core_period]} {
+  set ::core_period 833
+}
+set core_period $::core_period
+set axil_period [expr {2 * $core_period}]
+
 # clocks
-create_clock -name core_clk -period 909 [get_ports core_clk]
-create_clock -name axil_clk -period 1818 [get_ports axil_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name axil_clk -period $axil_period [get_ports axil_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -55,7 +64,7 @@ set resets [get_ports {core_rst_n axil_rst_n}]
 # each reset enters only the first stage of its own two-stage synchronizer,
 # so it is bounded by one core period instead of being timed to its clock,
 # which the zero input delay above only names
-set_max_delay 909 -ignore_clock_latency -from $resets
+set_max_delay $core_period -ignore_clock_latency -from $resets
 # assertion is asynchronous and release is resampled, so no hold applies
 set_false_path -hold -from $resets
 
@@ -65,7 +74,7 @@ set_false_path -hold -from $resets
 # like an asynchronous input and not timed to one clock
 set scan_inputs [get_ports scan_in*]
 set_input_delay -clock core_clk 0 $scan_inputs
-set_max_delay 909 -ignore_clock_latency -from $scan_inputs
+set_max_delay $core_period -ignore_clock_latency -from $scan_inputs
 # its value is never captured in this mode, so no hold applies
 set_false_path -hold -from $scan_inputs
 set scan_outputs [get_ports scan_out*]

@@ -72,8 +72,9 @@ set_input_delay -clock axil_clk 0 [get_ports axil_rst_n]
 set resets [get_ports {core_rst_n axil_rst_n}]
 # through the test bypass each reset reaches the inputs of its domain's two
 # reset registers; it keeps the functional bound of one core period, and the
-# zero input delay above only names its clock
-set_max_delay 909 -ignore_clock_latency -from $resets
+# zero input delay above only names its clock; the bound is the faster
+# grade's core period, which serves both grades
+set_max_delay 833 -ignore_clock_latency -from $resets
 # assertion is asynchronous and the tester holds the reset while it shifts,
 # so no hold applies
 set_false_path -hold -from $resets

@@ -27,17 +27,20 @@ step() {
   fi
 }
 
-# sign-off's checks of the sources, of the release and of the ECO's patched copy
+# sign-off's checks of the sources at both speed grades; the 1.2 GHz grade
+# runs the same bench at its own clock periods
 step signoff-bench signoff run signoff/vgc.toml --only lock,design,bench,coverage,mutants --out "$CI_BUILD/signoff-bench"
-step eco-source make eco-source BUILD="$FLOW_BUILD"
-step signoff-bench-eco signoff run signoff/vgc_bypass.toml -D flow_build="$FLOW_BUILD" \
-  --only lock,design,bench,coverage,mutants --out "$CI_BUILD/signoff-bench-eco"
+step grade-design make grade-design BUILD="$FLOW_BUILD"
+step signoff-bench-1200 signoff run signoff/vgc_1200.toml -D flow_build="$FLOW_BUILD" --only lock,design,bench \
+  --out "$CI_BUILD/signoff-bench-1200"
 
 # the flow through global placement, and what is checked on its result
 step flow make ci-place BUILD="$FLOW_BUILD"
 step equivalence make -f tools/equivalence.mk equivalence EQUIVALENCE_BUILD="$CI_BUILD/equivalence" \
   EQUIVALENCE_NETLIST="$FLOW_BUILD/global_place.v" EQUIVALENCE_STAGES="$FLOW_BUILD/synth_stages"
-step signoff-early signoff run signoff/vgc.toml --early "$FLOW_BUILD/global_place.def" --out "$CI_BUILD/signoff-early"
+step signoff-early signoff run signoff/vgc_1200.toml -D flow_build="$FLOW_BUILD" --early "$FLOW_BUILD/global_place.def" \
+  --out "$CI_BUILD/signoff-early-1200"
+step signoff-early-1100 signoff run signoff/vgc.toml --early "$FLOW_BUILD/global_place.def" --out "$CI_BUILD/signoff-early-1100"
 step floorplan make -f scripts/checks.mk check-floorplan FLOORPLAN_DEF="$FLOW_BUILD/global_place.def"
 
 # the floorplan check rejects broken floorplans

@@ -11,9 +11,11 @@ synth = "$flow_build/synth.v"
 def = "$flow_build/final.def"
 gds = "$flow_build/final.gds"
 
+# the layout is built for the 1.2 GHz grade; this grade times it at 1.1 GHz
 [[mode]]
 name = "func"
 sdc = ["constraints/vgc_func.sdc"]
+vars = { core_period = "909" }
 
 [[mode]]
 name = "shift"
