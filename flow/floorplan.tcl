@@ -235,29 +235,35 @@ define_pdn_grid -name memories -macro -cells $macro_masters -halo [list $macro_h
 add_pdn_connect -grid memories -layers {M4 M5}
 pdngen
 
-# pins: stream in west, stream out east, AXI4-Lite, clocks and resets north over the
-# estimator band, scan south beside the strips
-proc port_names {pattern} {
-  set names {}
-  foreach port [get_ports $pattern] {
-    lappend names [get_full_name $port]
+# pins as release 1.1 placed them: stream in west, stream out east, AXI4-Lite,
+# clocks and resets north over the estimator band, scan south beside the
+# strips. Each grade is a drop-in replacement, so every signal pin takes its
+# layer, shape and place from the footprint of the release 1.1 layout.
+set footprint [open $pin_footprint]
+set pin_text [read $footprint]
+close $footprint
+set pins_placed 0
+foreach {entry name layer x1 y1 x2 y2 x y} [regexp -all -inline -line -expanded {
+  ^\s+-\s(\S+)\s\+\sNET\s\S+\s\+\sDIRECTION\s(?:INPUT|OUTPUT)\s\+\sUSE\s(?:SIGNAL|CLOCK)\n
+  \s+\+\sPORT\n
+  \s+\+\sLAYER\s(\S+)\s\(\s(-?\d+)\s(-?\d+)\s\)\s\(\s(-?\d+)\s(-?\d+)\s\)\n
+  \s+\+\s(?:FIXED|PLACED)\s\(\s(-?\d+)\s(-?\d+)\s\)\sN\s;
+} $pin_text] {
+  set term [$block findBTerm $name]
+  if {$term eq "NULL"} {
+    error "footprint pin $name is not a port of [$block getName]"
   }
-  if {$names eq {}} {
-    error "no port matches $pattern"
-  }
-  return $names
+  set pin [odb::dbBPin_create $term]
+  odb::dbBox_create $pin [[$db getTech] findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+  $pin setPlacementStatus FIRM
+  incr pins_placed
 }
-
-set middle_x [snap [expr {($estimator_left + $estimator_right) / 2}] 0.048]
-place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list [expr {$middle_x - 0.96}] $die_height] -force_to_die_boundary
-place_pin -pin_name axil_clk -layer $pin_layer_vertical -location [list [expr {$middle_x + 0.96}] $die_height] -force_to_die_boundary
-set_io_pin_constraint -pin_names [port_names s_axis_*] -region left:*
-set_io_pin_constraint -pin_names [port_names m_axis_*] -region right:*
-set_io_pin_constraint -pin_names [concat [port_names s_axil_*] [port_names *_rst_n]] \
-  -region top:[format %.3f-%.3f [expr {$estimator_left + $pin_side_halo}] [expr {$estimator_right - $pin_side_halo}]]
-set_io_pin_constraint -pin_names [port_names scan_*] -region bottom:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -exclude bottom:[format %.3f-%.3f [expr {$strip_a_x - $pin_side_halo}] [expr {$east_left + $pin_side_halo}]]
+foreach term [$block getBTerms] {
+  if {[$term getSigType] ni {POWER GROUND} && [llength [$term getBPins]] != 1} {
+    error "port [$term getName] has [llength [$term getBPins]] pins after the footprint is read"
+  }
+}
+puts $report [format "pins                    %d from %s" $pins_placed $pin_footprint]
 
 close $report
 

@@ -155,15 +155,6 @@ foreach chain [lsort -command {apply {{a b} {expr {[x_of [lindex $a 0]] - [x_of 
 }
 close $report
 
-# scan pins follow their chains' ends
-foreach bterm [$block getBTerms] {
-  if {![string match scan_* [$bterm getName]]} {
-    foreach bpin [$bterm getBPins] {
-      $bpin setPlacementStatus FIRM
-    }
-  }
-}
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 write_db $build/scan.odb
 write_def $build/scan.def

@@ -107,9 +107,8 @@ set memory_roles {
   kernels fakeram_256x128 *kernel_memory*
 }
 
-# pins
-set pin_layer_horizontal M4
-set pin_layer_vertical M5
+# pins; the footprint holds the die, rows, memories and pins of release 1.1
+set pin_footprint flow/footprint_release_1_1.def
 
 # power grid
 set tap_cell TAPCELL_ASAP7_75t_L

@@ -46,8 +46,15 @@ unset_disable_timing $chain_end_buffers
 if {$corner eq "slow"} {
   write_abstract_lef $views/vgc.lef
   write_verilog -remove_cells $fill_cells $views/vgc.v
-  write_sdc -mode func $views/vgc_func.sdc
+  write_sdc -mode func $views/vgc_func_1200.sdc
   add_test_modes [list $corner]
   write_sdc -mode shift $views/vgc_shift.sdc
   write_sdc -mode capture $views/vgc_capture.sdc
+
+  # the 1.1 GHz grade's functional constraints, read in a mode of their own
+  set ::core_period 909
+  set_mode func_1100
+  define_scene ${corner}_func_1100 -mode func_1100 -liberty [concat [cell_libraries $corner_libraries($corner)] $macro_libs]
+  read_constraints $::env(VIEW_SDC_FILE)
+  write_sdc -mode func_1100 $views/vgc_func_1100.sdc
 }

@@ -24,6 +24,12 @@ sdc = ["constraints/vgc_shift.sdc"]
 name = "capture"
 sdc = ["constraints/vgc_capture.sdc"]
 
+# both grades are drop-in replacements for release 1.1: ports, pin shapes,
+# pin order and outline as in its layout
+[frozen]
+start = "flow/footprint_release_1_1.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
 # capture mode times every port against the tester clock, with the scan
 # ports' budgets of shift mode
 [[timing.port]]
