@@ -69,7 +69,7 @@ route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.gds
 
-$(BUILD)/floorplan.odb $(BUILD)/floorplan.def $(BUILD)/floorplan.v &: $(call stamps,$(BUILD)/synth.v flow/floorplan.tcl $(layout_inputs))
+$(BUILD)/floorplan.odb $(BUILD)/floorplan.def $(BUILD)/floorplan.v &: $(call stamps,$(BUILD)/synth.v flow/floorplan.tcl flow/footprint_release_1_1.def $(layout_inputs))
 	$(call run_stage,floorplan,$(router_run) flow/floorplan.tcl)
 
 # from the clock tree on, repair and reports time the test modes too
