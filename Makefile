@@ -242,6 +242,13 @@ $(VIEWS)/vgc_%.lib: $(VIEWS_BUILD)/final.gds $(VIEWS)/vgc_views.sdc $(SHIFT_SDC_
 	  $(router_run) flow/views.tcl)
 	python3 scripts/check_untimed_ports.py $@ 'scan_out*'
 
+# size and pins of the hand-off LEF against those of an earlier release's
+# hand-off LEF (REFERENCE_LEF), which the grades must keep
+.PHONY: compare-pins
+compare-pins: $(VIEWS)/vgc_slow.lib
+	@test -n "$(REFERENCE_LEF)" || { echo "name the earlier release's LEF: REFERENCE_LEF=..."; exit 1; }
+	python3 scripts/compare_lef_pins.py $(REFERENCE_LEF) $(VIEWS)/vgc.lef
+
 # functional ECO on the routed database: the patches of eco/NAME/ applied to
 # a copy of the RTL, the testbench and the model
 ifneq ($(filter eco-%,$(MAKECMDGOALS)),)
