@@ -255,6 +255,9 @@ ifneq ($(filter eco-%,$(MAKECMDGOALS)),)
 ifeq ($(ECO),)
 $(error name the change, as in make $(MAKECMDGOALS) ECO=NAME, with its patches in eco/NAME/)
 endif
+ifeq ($(wildcard eco/$(ECO)/*.patch),)
+$(error eco/$(ECO)/ holds no patch)
+endif
 endif
 ECO_SOURCE = $(ECO_BUILD)/source
 ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
