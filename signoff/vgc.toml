@@ -1,5 +1,8 @@
 include = "signoff/vgc.limits.toml"
 design = "design.json"
+# the final netlist's longest bench run takes about 14 of the 20 minutes
+# that a run is given, and went past them on a loaded machine
+patience = 2
 related_clocks = [["core_clk", "axil_clk"]]
 
 # the flow's build folder; -D flow_build=... judges another build

@@ -1,6 +1,9 @@
 include = "signoff/vgc_1200.limits.toml"
 # design.json with clocks of 0.833 and 1.666 ns (make grade-design)
 design = "$flow_build/design_1200.json"
+# the final netlist's longest bench run takes about 14 of the 20 minutes
+# that a run is given, and went past them on a loaded machine
+patience = 2
 related_clocks = [["core_clk", "axil_clk"]]
 
 # the flow's build folder; -D flow_build=... judges another build
