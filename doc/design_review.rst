@@ -8,7 +8,8 @@ reviews. Each row gives a case that failed, its severity, the fix now in the
 specification or the plan, and the testbench run or check that covers it. A
 serious fault breaks the function, a transfer, the latency bound or the
 layout, and a minor one gives a small error or a wrong figure.
-Runs of the testbench are named by their test argument.
+Runs of the testbench are named by their test argument. The last four rows
+of the first table come from the review of the plan of the 1.2 GHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +66,8 @@ Runs of the testbench are named by their test argument.
      - serious
      - These three inputs drive the enables of their output registers
        directly, which leaves them 522 ps (stream) and 791 ps (AXI4-Lite)
-       inside the block. Every other port stays registered at its edge.
+       inside the block at 1.1 GHz, and 446 ps and 639 ps at 1.2 GHz. Every
+       other port stays registered at its edge.
      - ``test=backpressure`` and ``test=random`` (random readies, every beat
        and response checked exactly once), the sign-off timing check
    * - Reset asserted during a handshake
@@ -192,6 +194,63 @@ Runs of the testbench are named by their test argument.
      - The value averages the source blocks that lie inside the grid, one,
        two or four of them, rounded half up.
      - ``test=edges``, ``test=workload``
+   * - Locked testbench at 1.2 GHz
+     - The race sweeps of the bench expect a START taken at edge h to start
+       the estimate at h + 7, STATUS to show BUSY after h + 3 and requests to
+       be decided after h + 5. A cycle added on the control, window or
+       AXI4-Lite paths to meet 0.833 ns fails locked runs. Rewritten RTL
+       also draws its mutants afresh, and release 1.1 catches 26 of 30, one
+       above the bar, so a single new survivor fails the mutants check while
+       the bench cannot be edited.
+     - serious
+     - The cycle timing of the control unit, the memory windows, the
+       AXI4-Lite slave, the front end and the pixel path is frozen. Their
+       long paths are restructured and never given a cycle, and only the
+       estimate's length may grow. A new survivor is answered by assertions
+       in the RTL or by bench files added beside the locked ones. In the end
+       no RTL changed for timing.
+     - the locked bench's twelve runs, unchanged, and the mutants check in
+       the sign-off of both grades
+   * - Ready input to the output clock gate
+     - ``m_axis_tready`` drives the enable of the clock gate in front of the
+       98 egress output flops. The gate's clock pin is reached about 70 ps
+       before its flops' and its enable needs 41 to 54 ps of setup at SS, so
+       about 300 ps of the 446 ps remain after the derate, not 446 ps to a
+       flop.
+     - minor
+     - About 300 ps are budgeted to the gate's enable, and this path is
+       timed first. The placer leaves the egress between the correction unit
+       and the east pins, and the path keeps its budget there, so the egress
+       is not moved.
+     - the first timing of ``m_axis_tready`` to the gate's enable at
+       0.833 ns (+97.4 ps at placement before setup repair), functional
+       setup at SS in the 1.2 GHz sign-off (+129.1 ps)
+   * - Test constraints and bench period at 1.2 GHz
+     - The shift constraints bounded the reset ports by 909 ps, and the
+       functional constraints bounded the scan inputs by 909 ps, while the
+       limits of the 1.2 GHz grade cap the longest maximum delay at
+       0.833 ns. The bench took its period from the design description
+       (0.909 ns), and the power check needs the bench and constraint
+       periods to agree within 1%.
+     - minor
+     - Every maximum delay in the constraints that the 1.2 GHz grade reads
+       is at most 833 ps. Its configuration reads a design description with
+       clocks of 0.833 and 1.666 ns, generated from ``design.json`` with the
+       same files and runs.
+     - the lock, design and bench checks of the 1.2 GHz configuration in
+       CI, and its constraints and power checks in the whole run
+   * - Register-file slack and data-path derate
+     - The plan scaled +140.3 ps, which is the bypass hold slack, as if it
+       were a setup slack. The setup slacks at 0.909 ns are +160.9 ps (read)
+       and +169.7 ps (bypass), about +85 ps and +94 ps at 0.833 ns. The
+       786 ps budget between registers also left out the 5% late derate on
+       data cells and nets, which leaves about 749 ps, a difference as large
+       as the zone path's projected -40 ps.
+     - minor
+     - Setup and hold are quoted apart, and the budget is given after the
+       data-path derate (see :doc:`floorplan`, Timing budgets).
+     - the register-file report, with setup and hold apart at SS and FF on
+       the final layout
 
 Review of the signed-off block
 ------------------------------
@@ -250,3 +309,79 @@ finding and what closed it.
      - The specification gives the close as a function of the grid width and
        the edge row (3,374 cycles at 8K).
      - ``test=edges``
+
+Review of the 1.2 GHz change plan
+---------------------------------
+
+The plan of the changes for the 1.2 GHz grade was reviewed as well. The
+table gives each finding, its fix or the reason for none, and the run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 30 14
+
+   * - Subject
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - One functional constraints file for both grades
+     - As reported, nothing sets ``core_period`` for the 1.1 GHz grade, so
+       that grade would be timed at 833 ps and its power found at the wrong
+       period.
+     - serious as reported
+     - None needed in the files. The functional mode of the 1.1 GHz
+       configuration sets ``core_period`` to 909 as a mode variable, and the
+       constraints that its sign-off read were checked to give ``core_clk``
+       0.909 ns. A mismatch would also fail the power check, which needs the
+       bench period and the period of the constraints to agree within 1%.
+       The hand-off has one functional constraints file for each grade.
+     - the early and the whole runs of the 1.1 GHz configuration (periods in
+       the constraints as read), and its power check
+   * - Bypass ECO applied twice
+     - Once revision 2 is the mainline, ``make signoff`` would apply the
+       bypass patches to the copy again and fail.
+     - serious
+     - The bypass patches and the ECO's sign-off configuration leave the
+       build. ``make signoff`` builds one layout and judges it at both
+       grades, and release 1.1 is rebuilt from its own commit.
+     - ``make signoff`` from a clean checkout
+   * - Shared test constraints
+     - The shift and capture constraints, which both grades share, must
+       keep every maximum delay at or below 833 ps, scan inputs included.
+     - serious as reported
+     - None needed. The only maximum delay in shift, on the reset ports, is
+       833 ps. The scan inputs in shift are timed by input delays against
+       the tester clock. Capture has no maximum delay, because its resets
+       are tester inputs with 2.0 ns budgets.
+     - the constraints check of both configurations (longest maximum delay)
+   * - Footprint checked against itself
+     - Pins taken from a file and compared with the same file would let a
+       fault of the generator pass.
+     - serious
+     - The footprint is committed as text beside its generator. The
+       floorplan stops if a port has no pin or a pin names no port. The
+       hand-off LEF of the new layout was compared pin by pin with the
+       hand-off LEF of release 1.1 (``make compare-pins``), which found the size
+       and all 356 pins the same.
+     - the frozen check of both configurations, which failed on the moved
+       pins of the first layout
+   * - Memory-path slacks are estimates
+     - The 10% derate on the typical memory views covers 21.8 ps of their
+       218 ps clock-to-output, and a slower memory at SS would take up the
+       margin.
+     - minor
+     - The run record of the 1.2 GHz grade gives the slacks of the memory
+       read and write paths apart and marks them as estimates, as does the
+       README (Open items).
+     - the memory-path table in the run record of the 1.2 GHz grade
+   * - Reports taken at the wrong stage
+     - The SLVT share was quoted at placement, and the register-file slacks
+       were missing.
+     - minor
+     - The SLVT share is measured on the final layout by the project's own
+       check. The register-file report gives the area and the read and
+       bypass slack, setup and hold apart, at SS and FF from the routed
+       database.
+     - the project's own checks in ``make signoff``

@@ -10,6 +10,12 @@ register pins at the north. Figures marked as estimates rest on the plan's
 cell area, on the kit's typical-only memory models or on hand calculation.
 Measured figures are kept in the run records.
 
+The layout is built for the 1.2 GHz grade and signed off at both grades.
+The outline, the positions of the macros, the power grid, the taps, the
+placement density of 0.6 and the clock tree plan are those of release 1.1.
+Nothing was moved, because the first layout at 0.833 ns met timing with
+them. What changed is the way the pins are placed, as given in `Pins`_.
+
 Macros
 ------
 
@@ -164,6 +170,21 @@ the estimator band, so no hop between registers is longer than about 110 um.
 Pins
 ----
 
+Every signal pin takes its layer, shape and position from a footprint of the
+release 1.1 layout (``flow/footprint_release_1_1.def``), which
+``scripts/footprint.py`` generates from that layout's final DEF. The
+footprint holds the die, the rows joined across the macros, the nine
+memories and its 356 pins, which are the 354 signal pins of the table below
+and the two supply pins. The floorplan stops if a port has no pin or a pin
+of the footprint names no port. The scan stitcher orders the chains and
+leaves the scan pins in place. Chains are cut west to east, and
+``scan_in[i]`` and ``scan_out[i]`` serve the i-th chain from the west.
+
+Both sign-off configurations freeze the ports, pin shapes, pin order and
+outline against the footprint. The first layout at 0.833 ns took its pins
+from the pin placer and failed that check with 345 moved pins and 312
+changes of pin order. Taking the pins from the footprint closed it.
+
 Pins on the west and east edges use M4, and those on the north and south
 edges use M5. No pin stands in front of a macro.
 
@@ -284,10 +305,10 @@ it and read it. Flops, clock gates and clock buffers are LVT, and at most
 35% of all cells are SLVT.
 
 Both trees are planned at about 280 ps of insertion delay at the slow
-corner (an estimate; the routed layout measured 238.6 ps mean and 268.6 ps
-at the latest register, see :doc:`integration`). That leaves 70 ps under the
-limit of 350 ps, which holds for both clocks at
-every corner, and the typical and fast corners are quicker. The estimate for
+corner (estimate). That leaves 70 ps under the limit of 350 ps, which holds
+for both clocks at every corner, and the typical and fast corners are
+quicker. The arrivals of the routed layout are reported with the hand-off
+views (see :doc:`integration`). The estimate for
 the ``core_clk`` tree uses the kit's LVT buffers at moderate load.
 
 .. list-table::
@@ -319,58 +340,73 @@ Timing budgets
 The register-file read, from the address register through the 48-to-1
 multiplexer and the bypass to the operand register, and the lane multiplier
 set the clock. The budgets below are what each kind of path has inside the
-block. External delays count from the mean clock arrival at the registers, so
-the insertion delay takes nothing from them. Setup uncertainty is 27 ps, and
-on-chip variation is 5%, early and late, on cells and nets.
+block at each speed grade. The layout is built to the budgets of the
+1.2 GHz grade, and the 1.1 GHz grade has wider ones. External delays count
+from the mean clock arrival at the registers, so the insertion delay takes
+nothing from them. Setup uncertainty is 27 ps, and on-chip variation is 5%,
+early and late, on cells and nets.
 
 At a port, the register's clock can arrive 5% of its 280 ps from the mean,
 which costs 14 ps, and the path inside is derated by 5%, so the derated
 budget is (budget - 14) / 1.05. Between registers of one clock, launch and
-capture share the trunk, and about 100 ps of unshared tree costs 10 ps
-(estimate). Between the two clocks no tree is shared, which costs 28 ps.
+capture share the trunk, and the clock paths that they do not share cost
+about 20 ps of derate (estimate, and twice what release 1.1 assumed). At
+0.833 ns this leaves 833 - 27 - 20 = 786 ps, and about 749 ps of library
+delay after the 5% late derate on data cells and nets. Between the two
+clocks no tree is shared, which costs 28 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - Path
-     - Clock period (ps)
      - Outside (ps)
-     - Inside, after uncertainty (ps)
-     - Inside, after variation (ps, estimate)
+     - Clock period, 1.1 and 1.2 GHz (ps)
+     - Inside, after uncertainty, 1.1 and 1.2 GHz (ps)
+     - Inside, after variation, 1.1 and 1.2 GHz (ps, estimate)
    * - stream inputs, ``m_axis_tready`` to the output register enables,
        stream outputs
-     - 909
      - 360
-     - 522
-     - 484
+     - 909 and 833
+     - 522 and 446
+     - 484 and 411
    * - AXI4-Lite inputs, ``s_axil_bready`` and ``s_axil_rready`` to the
        output register enables, AXI4-Lite outputs
-     - 1,818
      - 1,000
-     - 791
-     - 740
+     - 1,818 and 1,666
+     - 791 and 639
+     - 740 and 595
    * - scan inputs and outputs in the shift mode, every port in the
        capture mode
-     - 5,000
      - 2,000
-     - 2,973
-     - 2,818
+     - 5,000 and 5,000
+     - 2,973 and 2,973
+     - 2,818 and 2,818
    * - register to register on ``core_clk``
-     - 909
      -
-     - 882
-     - 830
+     - 909 and 833
+     - 882 and 806
+     - 821 and 749
    * - between ``core_clk`` and ``axil_clk``, one core period
-     - 909
      -
-     - 882
-     - 813
+     - 909 and 833
+     - 882 and 806
+     - 813 and 741
 
 Every port other than the three ready inputs is registered at its edge, so
 the port budgets are wide except for those enables. They fan out to about a
 hundred flops for ``m_axis_tready`` and up to 35 for ``s_axil_rready``.
 The memories have a typical-corner view only, so their own delays take 10%
 of variation instead of 5%, and timing through a memory is an estimate.
+
+``m_axis_tready`` drives the enable of the clock gate in front of the 98
+egress output flops and the next state of 13 control flops. The gate's
+clock pin is reached about 70 ps before its flops' clock pins, and its
+enable needs 41 to 54 ps of setup at SS. Of the 446 ps at 0.833 ns, about
+300 ps therefore remain from the port to the gate's enable after the derate
+(estimate). This path was timed first, at placement with ideal clocks
+(+97.4 ps before setup repair). With the built clock tree it has +129.1 ps
+of slack at SS in the sign-off of release 2.0, so the egress stays where the
+placer puts it.
 
 Hold uncertainty is 8 ps, and the external minimum delays are zero. Each
 input path therefore needs the capture flop's hold time, 8 ps and 14 ps of

@@ -2,7 +2,7 @@ Alderney-VGC
 ============
 
 Alderney-VGC is the veiling-glare correction block of one ISP pipe, built
-flat on ASAP7 at 1.1 GHz.
+flat on ASAP7 in two speed grades of one layout, at 1.1 GHz and 1.2 GHz.
 
 .. toctree::
    :maxdepth: 2

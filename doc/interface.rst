@@ -17,11 +17,12 @@ Clocks and resets
      - Description
    * - ``core_clk``
      - in
-     - core clock, 0.909 ns; pixel path, estimator and every memory
+     - core clock, 0.909 ns (1.1 GHz grade) or 0.833 ns (1.2 GHz grade);
+       pixel path, estimator and every memory
    * - ``axil_clk``
      - in
-     - AXI4-Lite clock, 1.818 ns, ``core_clk`` divided by two with rising
-       edges aligned at the pins
+     - AXI4-Lite clock, 1.818 ns or 1.666 ns, ``core_clk`` divided by two
+       with rising edges aligned at the pins
    * - ``core_rst_n``
      - in
      - core reset, active low, at least 16 ``core_clk`` cycles
@@ -267,8 +268,9 @@ zero included), and completes as a write to the register as a whole:
 ENABLE and BYPASS act from the next start-of-frame beat, which copies them
 (see :doc:`specification`). An AXI4-Lite reset clears both, and a core reset
 clears the copies. Revision 1 (release 1.0) has no BYPASS, so bit 1 of CTRL
-reads as zero there and ignores writes. Revision 2 (release 1.1) differs from
-it only in BYPASS and the ID value.
+reads as zero there and ignores writes. Revision 2 (release 1.1, and
+release 2.0 at both speed grades) differs from it only in BYPASS and the ID
+value.
 
 A STATUS write clears OVERRUN or CUT where it carries a 1 in bit 8 or 9
 with ``wstrb[1]`` set, and does nothing else. The start command does not

@@ -130,3 +130,19 @@ low and after an edge at which it was seen high. A flag records that edge.
 It starts low by its initial value, and nothing but the assertions reads it,
 so synthesis removes it and the netlist is the same as without the
 assertions.
+
+Timing at 1.2 GHz
+-----------------
+
+The RTL is the same at both speed grades. The revision 2 netlist was
+measured at 0.833 ns, placed in the release floorplan with the release pins,
+scan flops and clock gates, with ideal clocks, derates and uncertainty, and
+with slew and load repaired before any setup repair. It had 223 failing
+endpoints, nearly all in the estimate, the worst at -267.0 ps in the
+pyramid's 2 x 2 sum. The flow's repair by sizing, buffering and threshold
+swaps closed every one of them at placement (+13.4 ps), and again after the
+clock trees and after routing. The sign-off at 0.833 ns gave +35.4 ps of
+setup slack, in the lanes' accumulation. No pipeline stage was added and no
+cycle timing changed. The estimate keeps its 126,070 cycles, and the
+register-file read and its write-to-read bypass stay single-cycle. The run
+record of the 1.2 GHz grade lists the measured endpoints.

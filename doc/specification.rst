@@ -9,10 +9,12 @@ chosen by radial zone, recombines the levels and blends the result into a
 glare map. The next frame subtracts the map, interpolated to each pixel.
 
 The block is one flat level, ``vgc``, with the top module ``vgc_top``. It
-runs on ASAP7 at 1.1 GHz at the slow corner (SS, 0.63 V, 100 C). Ports,
-registers and memory windows are given in :doc:`interface`. This document
-gives the function exactly, so that the reference model and the testbench
-can be written from it, and derives the main sizes.
+runs on ASAP7 in two speed grades of one layout, with the core clock at
+1.1 GHz or 1.2 GHz at the slow corner (SS, 0.63 V, 100 C), as given in
+`Speed grades`_. Ports, registers and memory windows are given in
+:doc:`interface`. This document gives the function exactly, so that the
+reference model and the testbench can be written from it, and derives the
+main sizes.
 
 Frame geometry
 --------------
@@ -255,6 +257,10 @@ corrected and ``tlast`` and ``tuser`` unchanged.
   fixed latency. With ``m_axis_tready`` high at every edge,
   ``s_axis_tready`` never falls outside reset.
 
+The bound of the first rule is that of the 1.1 GHz grade. The 1.2 GHz grade
+has a tighter bound (see `Speed grades`_), and the block meets both with the
+same latency.
+
 The testbench's latency figure is the largest ``b - a`` over the beats of
 the first rule, and its stall figure counts edges with ``s_axis_tvalid``
 high and ``s_axis_tready`` low while ``m_axis_tready`` has been high at
@@ -302,6 +308,82 @@ A memory access that the core has already taken completes in the core, and
 its response is dropped. Because a response cannot be returned across a
 reset, ``axil_rst_n`` must be asserted only with no transaction
 outstanding, or together with the reset of the interconnect port.
+
+Speed grades
+------------
+
+The block is made in two speed grades from one layout. The 1.1 GHz grade
+serves a sensor rate of 2.2 Gpix/s and the 1.2 GHz grade one of 2.4 Gpix/s,
+both at two pixels a clock. The grades have the same function, register map,
+ID, ports, outline, pin positions and pixel latency, so integration changes
+only the clock. The layout is built for 1.2 GHz and signed off at both
+grades, and release 2.0 is that layout. The RTL is the same at both grades.
+The testbench and the reference model of revision 2 are locked, and no
+change made for timing may change them.
+
+The targets that differ between the grades are these, at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - 1.1 GHz grade
+     - 1.2 GHz grade
+   * - ``core_clk`` period, functional mode
+     - 0.909 ns
+     - 0.833 ns
+   * - ``axil_clk`` period, functional mode (``core_clk`` divided by two,
+       rising edges aligned)
+     - 1.818 ns
+     - 1.666 ns
+   * - reset ports to their synchronizers, maximum delay
+     - 0.909 ns
+     - 0.833 ns
+   * - pixel latency without back-pressure
+     - at most 8 cycles
+     - at most 7 cycles
+   * - sensor rate at two pixels a clock
+     - 2.2 Gpix/s
+     - 2.4 Gpix/s
+
+The other targets are the same at both grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Both grades
+   * - clock uncertainty, setup and hold
+     - 27 ps and 8 ps
+   * - on-chip variation
+     - 5% on cells and nets, 10% on the memories, which have typical-corner
+       views only
+   * - stream external delay, input and output
+     - 360 ps
+   * - AXI4-Lite external delay, input and output
+     - 1,000 ps
+   * - scan shift and capture
+     - 200 MHz tester clock, 2.0 ns budgets at the scan ports
+   * - insertion delay, both clocks, every corner
+     - at most 350 ps
+   * - hold
+     - met at SS and FF in every mode
+   * - SLVT cells
+     - at most 35% of cells
+   * - static IR drop
+     - at most 3% per rail
+   * - signal layers
+     - M1 to M7
+   * - outline
+     - 276.912 x 173.070 um
+   * - stall cycles with ``m_axis_tready`` high
+     - 0
+   * - blanking work after an 8K frame
+     - at most 400,000 cycles
+
+The block takes 7 cycles of pixel latency in both grades, so the SoC's
+sideband delay is the same. The blanking work after an 8K frame takes the
+same cycles in both grades, as given in `Blanking budget`_.
 
 Sizes and budgets
 -----------------
@@ -406,14 +488,14 @@ stands after edge ``h + 3``, and a start-of-frame beat accepted at edge
 Blanking budget
 ~~~~~~~~~~~~~~~
 
-The work after an 8K frame is the close and the estimate:
-3,374 + 126,070 = 129,444 cycles, or 32% of the shortest blanking of
-400,000 cycles. The estimate figure counts from the START write to the
-STATUS read that first shows BUSY low, so it includes the 7 cycles to the
-start of the estimate and up to one read of polling. It is taken with the
-map invalid. With a valid map, the blend reads each map word before it
-writes it, which adds about 6 cycles for each output of the last tile, 48
-at four lanes.
+The work after an 8K frame is the close and the estimate: 3,374 + 126,070 =
+129,444 cycles, or 32% of the shortest blanking of 400,000 cycles. These are
+the cycles of release 1.1, since no cycle timing changed for the 1.2 GHz
+grade. The estimate figure counts from the START write to the STATUS read
+that first shows BUSY low, so it includes the 7 cycles to the start of the
+estimate and up to one read of polling. It is taken with the map invalid.
+With a valid map, the blend reads each map word before it writes it, which
+adds about 6 cycles for each output of the last tile, 48 at four lanes.
 
 Lane count
 ~~~~~~~~~~
@@ -445,62 +527,20 @@ The register-file assertions judge only cycles after the estimator's reset
 has been seen. A start-of-frame beat that meets the start command now sets
 OVERRUN. The RTL of the release is that of commit 43b116a.
 
-Correction bypass ECO (revision 2)
-----------------------------------
+Correction bypass (revision 2)
+------------------------------
 
-Release 1.1 adds BYPASS to CTRL and raises the revision in ID to 2. It is
-made as a functional ECO on the routed layout of release 1.0, so the
-release's RTL, testbench, model, constraints and layout scripts stay as they
-are and make still rebuilds the release 1.0 layout. The RTL change and the
-testbench and model change are the patches in ``eco/bypass``, which make
-applies to a copy in the build folder. In the RTL, the register bank holds
-BYPASS beside ENABLE on ``axil_clk``, and the start-of-frame beat sets the
-frame's correction flag only where the map is kept and BYPASS is clear.
+Revision 2 adds BYPASS to CTRL and raises the revision in ID to 2. In the
+RTL, the register bank holds BYPASS beside ENABLE on ``axil_clk``, and the
+start-of-frame beat sets the frame's correction flag only where the map is
+kept and BYPASS is clear. Release 2.0 carries revision 2 in its RTL,
+testbench and model, and changes no RTL for the 1.2 GHz grade.
 
-The ECO stage synthesizes the patched copy as the release was synthesized,
-and compares it with the release synthesis by simulation over random values
-of every register output, memory output and input port. An input of a
-release register or memory that simulation tells apart, or that a new
-register reaches and that z3 cannot prove unchanged, is a changed input. The
-patched netlist's logic that feeds each changed input and each new register
-is copied into the routed database, up to the nets that z3 proves equal to a
-net that the database already has. Release logic that is then left without a
-load is removed. The new cells are placed beside what they connect to, with
-every release cell locked, and only new cells and nets are repaired. The
-touched nets are routed again, and the rows are filled. The equivalence of
-the ECO layout with the patched synthesis is the proof of the edits, since
-simulation can miss a rare difference.
-
-From the patched synthesis, before the stage runs, the edits predict the
-ECO's size:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Predicted
-     - Goal
-   * - Changed register inputs
-     - 3: read data bits 0 and 1 (ID and CTRL), the frame's correction flag
-     -
-   * - New registers
-     - 1: BYPASS
-     -
-   * - Cells added
-     - 61 (60 copied and the new register)
-     - at most 77
-   * - Cells removed
-     - 5 (the old read data logic of bits 0 and 1)
-     - at most 7
-   * - Nets rerouted
-     - 148 (61 new, 84 release nets that gain or lose a pin, and the new
-       register's clock, scan enable and scan input)
-     - at most 185
-
-The goals allow a quarter more than the prediction, for repair buffers and
-for nets that the router moves aside. The ECO's sign-off keeps ports, pin
-shapes, pin order, outline, placement and clock tree frozen against the
-release layout, except for the five removed cells and the new register. The
-new register is a scan flop on the clock leaf of the nearest ``axil_clk``
-register and goes ahead of it on that register's chain, which grows by one
-flop.
+Release 1.1 made this change as a functional ECO on the routed layout of
+release 1.0. Release 1.1 is still built from commit 5a42781 by ``make
+signoff``, which rebuilds the release 1.0 layout and the ECO layout. The
+functional ECO stage stays in the flow for later changes. ``make eco-final
+ECO=NAME`` applies the patches in ``eco/NAME/`` to a copy of the RTL,
+testbench and model, synthesizes the copy, copies the input cones of the
+changed registers into the routed database and routes them. Such an ECO gets
+a sign-off configuration of its own, with a ``[frozen]`` table.
