@@ -16,3 +16,20 @@ vgc,setup_slack_ns,0.111353
 vgc,synth_cells,45749
 vgc,timed_endpoints,72691
 vgc,wire_length_um,578507
+vgc_1200,bench_close_cycles,3374
+vgc_1200,bench_estimate_cycles,126070
+vgc_1200,bench_latency_cycles,7
+vgc_1200,bench_stall_cycles,0
+vgc_1200,cell_area_um2,9101.65
+vgc_1200,core_area_um2,46957.9
+vgc_1200,die_area_um2,47925.2
+vgc_1200,excepted_endpoints,405
+vgc_1200,exceptions,15
+vgc_1200,hold_slack_ns,0.007313
+vgc_1200,max_delays_ns,0.833
+vgc_1200,period_ns,0.833
+vgc_1200,power_mw,80.4683
+vgc_1200,setup_slack_ns,0.035353
+vgc_1200,synth_cells,45749
+vgc_1200,timed_endpoints,72691
+vgc_1200,wire_length_um,578507
