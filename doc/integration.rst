@@ -8,6 +8,13 @@ macro. These notes give what the chip needs to place, connect, time and test
 it. The function is given in :doc:`specification` and every port and
 register in :doc:`interface`.
 
+The block comes in two speed grades of one layout, with the core clock at
+1.1 GHz or 1.2 GHz. Both grades have the same ports, pins, outline,
+register map, ID and pixel latency (7 cycles), so the chip changes only the
+clocks from one grade to the other. Release 2.0 replaces release 1.1 as a
+drop-in. Its ports, pins and outline are identical to those of release 1.1,
+as the sign-off's frozen check shows, and its netlist differs.
+
 Clocks
 ------
 
@@ -15,15 +22,18 @@ Clocks
    :header-rows: 1
 
    * - Port
-     - Functional mode
+     - 1.1 GHz grade
+     - 1.2 GHz grade
      - Shift and capture modes
      - Drives
    * - ``core_clk``
      - 1.1 GHz (0.909 ns)
+     - 1.2 GHz (0.833 ns)
      - tester clock, 200 MHz
      - pixel path, estimator, every memory
    * - ``axil_clk``
      - 550 MHz (1.818 ns)
+     - 600 MHz (1.666 ns)
      - tester clock, 200 MHz
      - AXI4-Lite slave and register bank
 
@@ -31,29 +41,30 @@ Clocks
 and the two must reach the block's pins with their rising edges aligned. The
 block times every path between them as synchronous, in one core period, and
 has no synchronizer on them. Any skew between the two clock pins therefore
-comes off those paths, which have about 813 ps inside the block (see
-:doc:`floorplan`, Timing budgets). There is no asynchronous clock.
+comes off those paths, which have about 813 ps (1.1 GHz) or 741 ps
+(1.2 GHz) inside the block (see :doc:`floorplan`, Timing budgets). There is
+no asynchronous clock.
 
 The plan put both trees inside the block at about 280 ps of insertion delay
-at the slow corner, within the limit of 350 ps at every corner. The layout of
-release 1.0 has a mean clock arrival at the registers of 213.4 ps
-(``core_clk``) and 211.6 ps (``axil_clk``) at SS, 158.3 and 152.3 ps at TT,
-and 127.9 and 118.8 ps at FF, by the sign-off's timing, with the latest
-register at 235.9 ps at SS (run record, Release 1.0). The stream neighbours are
-expected to be built to the same latency, because the port budgets count
-from the mean clock arrival at the registers on both sides.
+at the slow corner, within the limit of 350 ps at every corner. The mean and
+latest clock arrivals of the layout at SS, TT and FF are given in the
+insertion report handed over with the views (see `Hand-off views`_). The
+stream neighbours are expected to be built to the same latency, because the
+port budgets count from the mean clock arrival at the registers on both
+sides.
 
 Resets
 ------
 
-``core_rst_n`` and ``axil_rst_n`` are active low. The block synchronizes both
-their assertion and their release to the clock of each reset's domain, so
-neither edge needs any timing relation to the clocks. From each reset port to its synchronizer the delay is bounded to one core
-period (0.909 ns). Each reset must be held low for at least 16 ``core_clk``
-cycles (8 ``axil_clk`` cycles) with both clocks running. When a reset is
-asserted, the ready outputs of its domain fall one edge before the logic
-behind them is reset, so no transfer is accepted into logic in reset. The
-effect of each reset alone is given in :doc:`specification`, Resets. The
+``core_rst_n`` and ``axil_rst_n`` are active low. The block synchronizes
+both their assertion and their release to the clock of each reset's domain,
+so neither edge needs any timing relation to the clocks. From each reset
+port to its synchronizer the delay is bounded to one core period of the
+grade (0.909 or 0.833 ns). Each reset must be held low for at least 16
+``core_clk`` cycles (8 ``axil_clk`` cycles) with both clocks running. When a
+reset is asserted, the ready outputs of its domain fall one edge before the
+logic behind them is reset, so no transfer is accepted into logic in reset.
+The effect of each reset alone is given in :doc:`specification`, Resets. The
 main points for the chip are these:
 
 - A core reset alone drops the beats in flight, ends any frame, marks the
@@ -80,14 +91,15 @@ the last beat of a line, and both are passed through unchanged beside the
 corrected ``tdata``. The block counts beats against the configured frame size
 and uses ``tlast`` only to forward it.
 
-A beat leaves at most 8 ``core_clk`` cycles after it is accepted, provided
-that ``m_axis_tready`` was high from 8 cycles before its acceptance until it
-leaves. The ISP's sideband metadata, which runs at a fixed delay beside the
-pixels, relies on this bound. The block never stalls the stream on its own account, so
-``s_axis_tready`` is low only in reset and after back-pressure. After a cycle
-with ``m_axis_tvalid`` high and ``m_axis_tready`` low, ``s_axis_tready`` can
-stay low until the beats held up have drained. With ``m_axis_tready`` held
-high, ``s_axis_tready`` never falls outside reset.
+A beat leaves 7 ``core_clk`` cycles after it is accepted, in both grades,
+provided that ``m_axis_tready`` was high from 8 cycles before its acceptance
+until it leaves. The ISP's sideband metadata, which runs at a fixed delay
+beside the pixels, relies on this latency. The block never stalls the stream
+on its own account, so ``s_axis_tready`` is low only in reset and after
+back-pressure. After a cycle with ``m_axis_tvalid`` high and
+``m_axis_tready`` low, ``s_axis_tready`` can stay low until the beats held
+up have drained. With ``m_axis_tready`` held high, ``s_axis_tready`` never
+falls outside reset.
 
 Beats that arrive outside a frame are forwarded unchanged at the same
 latency. This covers beats after a core reset, beats after the last beat of
@@ -128,11 +140,11 @@ kit's ``BUFx4`` cell (``BUFx8`` for the clocks), and every output as driving
    * - ``s_axis_*``, ``m_axis_*``
      - ``core_clk``
      - functional
-     - 360 ps of 909 ps
+     - 360 ps of 909 or 833 ps
    * - ``s_axil_*``
      - ``axil_clk``
      - functional
-     - 1,000 ps of 1,818 ps
+     - 1,000 ps of 1,818 or 1,666 ps
    * - ``scan_in``, ``scan_out``
      - tester clock
      - shift
@@ -193,7 +205,7 @@ are ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en`` and ``scan_mode``.
    * - functional
      - 0
      - 0
-     - ``core_clk`` 0.909 ns, ``axil_clk`` 1.818 ns
+     - ``core_clk`` and ``axil_clk`` at the periods of the grade
    * - shift
      - 1
      - 1
@@ -213,15 +225,14 @@ controls are tied low.
 Hand-off views
 --------------
 
-``make views`` builds every view from the final routed database of the
-correction bypass ECO, which is revision 2 of the block (release 1.1), one
-corner a session, so that each corner's timing model holds that corner's
-delays alone. The files are written to ``build/vgc-bypass/views/``.
-Revision 2 has the ports, pins, outline and clock trees of release 1.0, so
-the chip's floorplan and wiring stay as they are. In the registers, CTRL
-gains BYPASS in bit 1 and ID reads ``0x56474302`` (see :doc:`interface`).
-One register is added to the register bank, as a scan flop on chain 5,
-which grows from 428 to 429 flops.
+``make views`` builds every view from the final routed database of
+release 2.0, one corner a session, so that each corner's timing model holds
+that corner's delays alone. The files are written to
+``build/vgc/views/``. One set of views serves both grades, except for the
+functional constraints, of which each grade has its own. The layout has the
+ports, pins and outline of release 1.1, so the chip's floorplan and wiring
+stay as they are. The registers are those of revision 2, with BYPASS in
+bit 1 of CTRL and ID reading ``0x56474302`` (see :doc:`interface`).
 
 .. list-table::
    :header-rows: 1
@@ -238,9 +249,10 @@ which grows from 428 to 429 flops.
      - abstract with the outline, the pins and the obstructions on M1 to M9
    * - ``vgc_slow.lib``, ``vgc_typical.lib``, ``vgc_fast.lib``
      - Liberty
-     - timing model of the ports at SS, TT and FF, made from the functional
-       constraints without their driving cells, which the model would
-       otherwise count into every arc, and with no arc to ``scan_out``
+     - timing model of the ports at SS, TT and FF, made from the 1.2 GHz
+       functional constraints without their driving cells, which the model
+       would otherwise count into every arc, and with no arc to
+       ``scan_out``
    * - ``vgc.v``
      - netlist
      - final Verilog netlist with the scan chains stitched, fill cells left
@@ -250,11 +262,14 @@ which grows from 428 to 429 flops.
      - parasitics extracted from the routed layout in each corner's session;
        the kit has one set of extraction rules, so the three agree but for
        a few hundred values that differ in their last digits
-   * - ``vgc_func.sdc``, ``vgc_shift.sdc``, ``vgc_capture.sdc``
+   * - ``vgc_func_1100.sdc``, ``vgc_func_1200.sdc``
      - SDC
-     - constraints of the functional, shift and capture modes as the router
-       read them after the clock trees, with the clocks, case analysis, port
-       budgets, drivers and loads above
+     - constraints of the functional mode of the 1.1 GHz and the 1.2 GHz
+       grade, with the clocks, case analysis, port budgets, drivers and
+       loads above
+   * - ``vgc_shift.sdc``, ``vgc_capture.sdc``
+     - SDC
+     - constraints of the shift and capture modes, shared by both grades
    * - ``regfile.txt``
      - report
      - the register file's cells and area, and its worst read and bypass
@@ -264,10 +279,15 @@ which grows from 428 to 429 flops.
      - the earliest, mean and latest clock arrival of each clock at its
        registers and memories, at SS, TT and FF
 
-The reports of the ECO layout, from the build of ``make views`` that the run
-record Correction bypass ECO names, give the figures below. The ECO changed
-no cell of the register file or the clock trees, so the register file and
-``core_clk`` figures are those of release 1.0 within 0.1 ps.
+The constraints are those that the router read after the clock trees. The
+1.1 GHz grade is integrated with ``vgc_func_1100.sdc`` and the 1.2 GHz
+grade with ``vgc_func_1200.sdc``. Both grades use ``vgc_shift.sdc`` and
+``vgc_capture.sdc``.
+
+The reports of the release 2.0 layout, from ``make views`` on the build
+that the run record of the 1.2 GHz grade names, give the figures below. The
+register-file slacks are those of the 1.2 GHz constraints, and at 1.1 GHz
+each setup slack is 76 ps larger.
 
 .. list-table::
    :header-rows: 1
@@ -277,25 +297,25 @@ no cell of the register file or the clock trees, so the register file and
      - TT
      - FF
    * - Register file, cells named for it
-     - 753 um\ :sup:`2`
+     - 754 um\ :sup:`2`
      -
-     - 753 um\ :sup:`2`
+     - 754 um\ :sup:`2`
    * - Register file, worst read setup and hold slack
-     - +160.9 and +143.5 ps
+     - +122.4 and +113.9 ps
      -
-     - +503.6 and +59.4 ps
+     - +440.9 and +49.8 ps
    * - Register file, worst bypass setup and hold slack
-     - +169.7 and +140.3 ps
+     - +185.5 and +96.9 ps
      -
-     - +514.7 and +69.9 ps
+     - +462.5 and +46.1 ps
    * - ``core_clk`` arrival at registers, mean and latest
-     - 219.5 and 235.9 ps
-     - 162.0 and 174.8 ps
-     - 130.3 and 142.7 ps
+     - 233.9 and 257.1 ps
+     - 172.8 and 192.2 ps
+     - 139.0 and 158.6 ps
    * - ``axil_clk`` arrival at registers, mean and latest
-     - 214.7 and 216.0 ps
-     - 154.2 and 155.4 ps
-     - 120.1 and 121.3 ps
+     - 225.0 and 227.0 ps
+     - 161.8 and 163.2 ps
+     - 126.0 and 127.2 ps
 
 The timing models hold the functional mode alone, with ``scan_en`` and
 ``scan_mode`` at 0, so these two inputs carry their pin capacitance and
@@ -305,8 +325,9 @@ clock. The model writer leaves out exceptions with ``-to``, so the chain
 ends' port buffers are disabled while the model is written, and
 ``make views`` fails if a model carries any arc to ``scan_out``. ``scan_in``
 has a setup check to the clock of its chain's first register (``axil_clk``
-for ``scan_in[5]``, ``core_clk`` for the others) and no hold check, because
-the functional constraints bound it by one core period and waive its hold.
+for the chain of the AXI4-Lite slave, ``core_clk`` for the others) and no
+hold check, because the functional constraints bound it by one core period
+and waive its hold.
 
 The chip's functional constraints must give ``scan_out`` no budget against
 ``core_clk`` or ``axil_clk``. A false path to these ports, as in the block's
@@ -319,12 +340,33 @@ The memories are the kit's abstract models, which have no layout, so the GDS
 holds them as empty cells. They also have only a typical-corner timing view,
 so every timing figure through a memory is an estimate.
 
+Power
+-----
+
+The whole sign-off run of release 2.0 gives the power of each grade at the
+activity of the ``workload`` run. The figures are estimates, because the
+memories have typical-corner views only and are taken at their stated
+powers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Block (mW)
+     - Memories (mW)
+   * - 1.1 GHz
+     - 76.8
+     - 62.8
+   * - 1.2 GHz
+     - 80.5
+     - 65.2
+
 What the block expects
 ----------------------
 
-- Both clocks from the chip's clock controller, ``axil_clk`` at half the
-  rate of ``core_clk`` with aligned rising edges at the pins, and running
-  while either reset is held.
+- Both clocks from the chip's clock controller at the periods of one
+  grade, ``axil_clk`` at half the rate of ``core_clk`` with aligned rising
+  edges at the pins, and running while either reset is held.
 - Stream neighbours whose clock trees have the same latency as the block's
   and which keep to the 360 ps external budget, an upstream stage that holds
   each beat while ``s_axis_tready`` is low, and a downstream stage that

@@ -77,7 +77,8 @@ Testbench
    * - ``tb/models/``
      - memory and clock gate models
 
-``core_clk`` takes its period from ``+period_ns`` (0.909 ns by default), and
+``core_clk`` takes its period from ``+period_ns`` (0.909 ns by default, and
+the period of the design description in every run of the make targets), and
 ``axil_clk`` toggles at every rising edge of ``core_clk``, so its rising
 edges are aligned with every second core edge. Inputs are driven just after
 an edge and outputs sampled at the edge. Resets are asserted and released
@@ -407,18 +408,17 @@ tools/equivalence.mk test-equivalence-findings`` passes only when both
 cases, ``tests/cases/findings_read_past_end.sv`` and
 ``tests/cases/findings_x_literal.sv``, are refused for their own finding.
 
-Revision 2 (BYPASS)
--------------------
+Correction bypass
+-----------------
 
-The testbench and model of revision 2 are the release's with the patch
-``eco/bypass/bench.patch``, which make applies to a copy beside the patched
-RTL (:doc:`specification`, Correction bypass ECO). The model holds BYPASS in
-the register bank and in the shadow copy, reads and writes CTRL bits 1:0,
-gives ID ``0x56474302``, and corrects a frame only where its copied BYPASS
-is clear. Every run checks ID through its identity read.
+The testbench and model are those of revision 2 (:doc:`specification`,
+Correction bypass). The model holds BYPASS in the register bank and in the
+shadow copy, reads and writes CTRL bits 1:0, gives ID ``0x56474302``, and
+corrects a frame only where its copied BYPASS is clear. Every run checks ID
+through its identity read.
 
-The sign-off accepts at most twelve runs, so the tests of BYPASS are added to
-four of the release's runs rather than to a run of their own.
+The sign-off accepts at most twelve runs, so the tests of BYPASS are part of
+four runs rather than a run of their own.
 ``size_change`` streams a frame that copies BYPASS on a valid map. Its beats
 must leave unchanged with FRAME and MAP_VALID high, its work must change the
 map, and the next frame with BYPASS clear is corrected with that map and
@@ -453,12 +453,35 @@ value from 0. The model's hand-worked checks add a frame with BYPASS set on
 a map of 100 and 1000 with kernels of zero: every beat leaves unchanged, the
 map steps to 93 and 937, and the next frame subtracts 8 x 93.
 
-Five faults planted in scratch copies of the patched RTL were each caught:
+Five faults planted in scratch copies of the revision 2 RTL were each caught:
 BYPASS ignored (``size_change``, ``windows``, ``reset_axil``), its read-back
 bit missing (``windows``, ``size_change``, ``reset_core``), no reset of
 BYPASS (``reset_axil``), BYPASS acting at once instead of at the start of
 frame (``size_change``, ``windows``, ``reset_core``), and BYPASS copied one
 cycle after ENABLE (the ``windows`` sweep).
+
+Speed grades
+------------
+
+The testbench and the model of revision 2 are locked, and they run
+unchanged at both speed grades. The twelve runs of ``design.json`` are made
+at 0.909 ns, and the same twelve at 0.833 ns (``+period_ns=0.833``) from
+the design description of the 1.2 GHz grade, which ``make grade-design``
+generates from ``design.json`` with only the clock periods changed. No bench
+file was added for the 1.2 GHz grade, since the RTL did not change. The
+equivalence proof and the scan checks are unchanged.
+
+The whole sign-off run of release 2.0 gives these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - mutants
+     - 26 of 30 drawn (86.7%) and 19 of 20 in control logic (95%) at both grades, with the survivors below
+   * - coverage
+     - 99.8% of lines and 99.7% of branches
 
 Figures
 -------
@@ -517,9 +540,9 @@ Running
 
 RUN is the value of ``+test``. The runs and their plusargs are those of
 ``design.json``, and logs go to ``build/tb``. With
-``DESIGN_JSON=build/vgc-bypass/source/design.json`` (after ``make
-eco-source``) and a ``SIM_BUILD`` of its own, the same targets run the
-patched copy of revision 2.
+``DESIGN_JSON=build/vgc/design_1200.json`` (after ``make grade-design``)
+and a ``SIM_BUILD`` of its own, the same targets run at the period of the
+1.2 GHz grade.
 
 Not covered
 -----------
