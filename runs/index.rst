@@ -192,10 +192,41 @@ commit that took their result.
      - 8,996 without taps and fill, 54.6% utilisation
      - 14237d2
      - :doc:`eco-bypass`
+   * - 1.2 GHz, first layout, pins from the pin placer
+     - GDS, frozen check failed on 345 moved pins
+     - +23.1
+     - 0
+     - +9.0
+     -
+     - 0
+     - 25,694 with the memories, 55% utilisation
+     - before 27133e8
+     - :doc:`speed-1200`
+   * - 1.2 GHz, pins from the release 1.1 footprint
+     - GDS
+     - +30.6
+     - 0
+     - +8.4
+     - 0 (17)
+     - 0
+     - 25,748 with the memories, 55% utilisation
+     - 27133e8
+     - :doc:`speed-1200`
+   * - release 2.0, clean checkout, both grades
+     - signed off at 1.1 and 1.2 GHz
+     - +35.4 (1.2 GHz), +111.4 (1.1 GHz)
+     - 0
+     - +7.3
+     -
+     - 0
+     - 9,102 without taps and fill, 54.8% utilisation
+     - 4aea386
+     - :doc:`speed-1200`
 
 The project's own checks on the signed-off layout are in
 :doc:`own-checks`, those of release 1.0 in :doc:`release`, and those of both
-layouts of release 1.1 in :doc:`eco-bypass`.
+layouts of release 1.1 in :doc:`eco-bypass`, and those of release 2.0 in
+:doc:`speed-1200`.
 
 .. toctree::
    :hidden:
@@ -211,3 +242,4 @@ layouts of release 1.1 in :doc:`eco-bypass`.
    own-checks
    release
    eco-bypass
+   speed-1200
