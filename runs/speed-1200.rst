@@ -203,6 +203,14 @@ edges short of tracks, with those over the routing reserve in brackets.
      - 11.8%
      - 58,365
 
+The routed layout of release 2.0 (``make layout-image``) keeps the three
+memory strips, the kernel memories along the south edge and the two small
+memories of release 1.1:
+
+.. image:: ../doc/images/vgc_layout.png
+   :width: 480
+   :alt: routed layout of release 2.0
+
 The first layout placed its pins with the pin placer, as release 1.0 did,
 and so moved them. The frozen check against the release 1.1 footprint
 failed:
