@@ -77,7 +77,7 @@ define layout_stage
 $(BUILD)/$(1).odb $(BUILD)/$(1).def $(BUILD)/$(1).v &: $(call stamps,$(BUILD)/$(2).odb flow/$(1).tcl $(layout_inputs) $(3))
 	$$(call run_stage,$(1),$$(router_run) flow/$(1).tcl)
 endef
-$(eval $(call layout_stage,scan,floorplan))
+$(eval $(call layout_stage,scan,floorplan,flow/spares.tcl))
 $(eval $(call layout_stage,global_place,scan))
 $(eval $(call layout_stage,place,global_place))
 $(eval $(call layout_stage,cts,place,$(SHIFT_SDC_FILE) $(CAPTURE_SDC_FILE)))
@@ -274,6 +274,7 @@ $(ECO_SOURCE)/design.json: $(call stamps,$(eco_copied) $(ECO_PATCHES) scripts/ec
 	  patch -s -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	@python3 scripts/eco_design.py $(ECO_SOURCE)
+	@python3 scripts/grade_design.py $(ECO_SOURCE)/design.json 0.833 $(ECO_SOURCE)/design_1200.json
 	@echo "patched copy in $(ECO_SOURCE)"
 
 # the patched copy synthesized as the release was

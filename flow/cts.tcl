@@ -34,6 +34,14 @@ set clock_max_skew 40
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -apply_ndr root_only
 
+# spare flops are kept from every later repair once the tree has its sinks;
+# the tree builder itself stops on a flop that may not be touched
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_c* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # leaf buffers of a tree: the buffers that drive register clock pins
 proc leaf_buffers {root} {
   set leaves {}

@@ -52,6 +52,10 @@ read_constraints
 # first placement, for the chains' order
 global_placement -skip_io -density 0.6
 
+# spare cells go in where the first placement shows the units, and their
+# flops join the chains below
+source flow/spares.tcl
+
 # chains by clock, shared out by flop count
 set flops_of_clock [dict create]
 foreach inst [$block getInsts] {

@@ -131,6 +131,49 @@ proc scan_twin {master_name} {
   return ""
 }
 
+# spare cells: kind, master and count of a cluster, and of the small
+# clusters in channels too narrow for a whole one
+set spare_kinds {
+  inv INVx2_ASAP7_75t_L 2
+  buf BUFx2_ASAP7_75t_L 2
+  nand2 NAND2x1_ASAP7_75t_L 2
+  nor2 NOR2x1_ASAP7_75t_L 2
+  and2 AND2x2_ASAP7_75t_L 2
+  or2 OR2x2_ASAP7_75t_L 2
+  ao22 AO22x1_ASAP7_75t_L 2
+  oa22 OA22x2_ASAP7_75t_L 2
+  xor2 XOR2x1_ASAP7_75t_L 2
+  flop SDFHx1_ASAP7_75t_L 2
+  tiehi TIEHIx1_ASAP7_75t_L 1
+  tielo TIELOx1_ASAP7_75t_L 1
+}
+set spare_small_kinds {
+  inv INVx2_ASAP7_75t_L 2
+  buf BUFx2_ASAP7_75t_L 2
+  tiehi TIEHIx1_ASAP7_75t_L 1
+  tielo TIELOx1_ASAP7_75t_L 1
+}
+set spare_clusters 61
+set spare_cover 9.0
+set spare_min_spacing 7.0
+set spare_candidate_step 3.0
+set spare_cluster_rows 3
+set spare_edge_clearance 5.0
+set spare_channel_width 20.0
+set spare_channel_pitch 24.0
+set spare_min_cells 8
+set spare_clock_reach 8.0
+set spare_regfile_pattern u_estimator.u_regfile.g_entry*
+
+# units where late changes land, the clock of their spare flops, and where
+# their extra clusters stand around each one's registers (um)
+set spare_focus {
+  axil axil_clk {u_axil.*}
+  control core_clk {u_control.*}
+  map_write core_clk {u_estimator.u_recombine.map_we* u_estimator.u_recombine.map_en* u_estimator.u_recombine.blend_state*}
+}
+set spare_focus_offsets {-9 0 9 0 0 9}
+
 # placement
 set place_density 0.6
 
