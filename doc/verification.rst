@@ -483,6 +483,179 @@ The whole sign-off run of release 2.0 gives these figures:
    * - coverage
      - 99.8% of lines and 99.7% of branches
 
+Map hold control (revision 3)
+-----------------------------
+
+Revision 3 adds HOLD as bit 2 of CTRL and gives ID ``0x56474303``. A work
+whose copy of HOLD is set runs the estimate as before but leaves the glare
+map, MAP_VALID and the map's grid as they were, so the next frame is
+corrected with the held map if it was valid. The testbench and model of
+revision 3 are a patch of the locked revision 2 files in ``eco/hold/``,
+beside the RTL patch, and the functional ECO stage applies both to a copy.
+The twelve runs of ``design.json`` stay as they are, and the new cases are
+part of six of them.
+
+The model holds HOLD in the register bank and in the shadow copy, which a
+start-of-frame beat and the start command each take. A held work computes
+the pyramid and R0 as before, writes no map word and fills the row cache
+from the map as it stands, with the map's known bits. When a start of frame
+or a core reset stops a held work, the map's words stay known to the model,
+since the work never writes them. The testbench compares MAP_VALID at the
+end of every work with the model instead of expecting it set. Every held
+case compares the model's map with its words before the work and requires
+R0 to differ from them, so that a work that wrote the map would show, and
+the map is then read from the block and compared with the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Run
+     - Case
+     - Checks
+   * - every run
+     - the identity read
+     - ID reads ``0x56474303``
+   * - ``size_change``
+     - HOLD written at line 60 of a corrected frame
+     - The frame's work blends into the map, and the next frame copies HOLD.
+   * - ``size_change``
+     - A flash frame (a scene near 50,000, 54,000 and 58,000 in R, G and
+       B) with HOLD set before its start of frame and cleared after its work
+     - The frame is corrected, its pyramid is that of the flash, and the
+       map's words and MAP_VALID stay as they were. The next frame is
+       corrected with the held map, beat by beat against the model, and
+       blends into it.
+   * - ``size_change``
+     - CTRL at 7, written to 1 at line 30
+     - The frame passes unchanged and its work is held.
+   * - ``size_change``
+     - A scene cut, handled by a map write through the window, followed by a
+       held flash frame
+     - The frame passes unchanged, and its work leaves MAP_VALID low and the
+       map's words as they were. The next frame, with HOLD clear, passes
+       unchanged and its work writes the map directly.
+   * - ``start_command``
+     - START with HOLD set on an invalid map, with HOLD cleared during its
+       work, then START with HOLD clear, with HOLD set during its work
+     - The first work leaves the map and MAP_VALID low. The second writes
+       the map and sets MAP_VALID.
+   * - ``start_command``
+     - A held flash frame, then HOLD cleared and START
+     - The work of the START blends the flash frame's level-0 means into the
+       map.
+   * - ``start_command``
+     - A held flash frame, then START with HOLD still set
+     - The map stays as it was before the flash.
+   * - ``start_command``
+     - A held START stopped by a start of frame 1,530 cycles after the START
+       write
+     - OVERRUN is set, MAP_VALID falls and the map's words stay. The frame,
+       held on the invalid map, leaves MAP_VALID low, and the next frame
+       passes unchanged.
+   * - ``reset_core``, ``reset_both``
+     - The run's reset 1,530 cycles into a held START work
+     - MAP_VALID is low and the map's words stay.
+   * - ``reset_core``
+     - A core reset at line 40 of a held frame, with a CTRL read and an
+       ALPHA write offered in the first cycle after it ends
+     - CTRL reads 5, later beats pass unchanged, the next frame passes
+       unchanged and its held work leaves MAP_VALID low, and the frame after
+       it, with HOLD clear, passes and builds the map.
+   * - ``reset_axil``
+     - An AXI4-Lite reset at line 40 of a held flash frame, with a CTRL read
+       and an ALPHA write offered in the first cycle after it ends
+     - CTRL reads 0. The frame stays corrected on its copy, and its work
+       leaves the map. The next frame, with HOLD clear, is corrected with the
+       held map and blends into it.
+   * - ``windows``
+     - CTRL bits 31:3 among the read-only writes, with CTRL at 7 in the state
+       with MAP_VALID, OVERRUN and CUT set, and HOLD written with ``wstrb``
+       0001 and 1110
+     - Bits 31:3 read zero and HOLD reads back as written.
+   * - ``windows``
+     - A CTRL write from 3 to 5 swept against the shadow copy (see Requests
+       that meet), each frame run to the end of its work on a valid map
+     - The old value up to offset -1 and the new one from 0. A HOLD copied at
+       another edge than BYPASS would show as a bypassed frame with a held
+       map, or a corrected one with a blended map.
+
+A stop 1,530 cycles after the START write falls after the edge at which
+the blend would write the map and before the fill ends. On the 2 x 1 grid
+the revision 3 RTL writes the map about 1,500 cycles after the START write
+and ends the fill about 1,590 cycles after it, as found by simulation. A
+shorter work would leave the start-of-frame case without OVERRUN, so that
+case fails rather than passes on a work that ended early.
+
+The model's hand-worked checks add a held frame on a map of 100 and 1000
+with kernels of zero. The frame is corrected by 8 x 100, its work leaves
+the map and MAP_VALID, a START with HOLD clear then steps the map to 93 and
+937, and a held START on an invalid map leaves it invalid.
+
+Nine faults were planted in scratch copies of the revision 3 RTL, and each
+of the six runs above was run against each of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Runs that fail
+   * - the map written whatever the copy of HOLD
+     - ``size_change``, ``start_command``, ``reset_core``, ``reset_axil``,
+       ``reset_both``, ``windows``
+   * - MAP_VALID and the grid set at the end of a held work
+     - ``size_change``, ``start_command``, ``reset_core``
+   * - the map write gated by HOLD in the bank instead of its copy
+     - ``size_change``, ``start_command``, ``reset_axil``, ``windows``
+   * - MAP_VALID gated by HOLD in the bank instead of its copy
+     - ``start_command``
+   * - HOLD copied at a start of frame only, not by START
+     - ``start_command``, ``reset_core``, ``reset_both``, ``windows``
+   * - HOLD copied one cycle after ENABLE and BYPASS
+     - ``windows`` (the sweep, at offset -1)
+   * - HOLD kept through an AXI4-Lite reset
+     - ``reset_axil``
+   * - CTRL bit 2 read as zero
+     - ``size_change``, ``reset_core``, ``windows``
+   * - the copy of HOLD kept through a core reset
+     - none
+
+That a core reset clears the copy of HOLD cannot be seen at the ports,
+because every work takes a new copy before it uses one. The map's grid
+under HOLD cannot be seen either, since a held work that ends on a valid
+map always has that map's grid (a start of frame or a START on another
+grid marks the map invalid first). A CTRL write cannot meet a START,
+because the slave serves one transaction at a time, so the copy that START
+takes is not swept. The ``workload``, ``backpressure``, ``frame_cut``,
+``edges``, ``blend`` and ``random`` runs never set HOLD, so held frames
+meet neither back-pressure nor random traffic, and every held frame is
+256 x 128 (a 2 x 1 grid).
+
+The runs of the patched copy give these results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench, the twelve runs in Verilator at 0.909 ns and at 0.833 ns
+     - all pass, in 45 s and 44 s together (the new cases add about 3 s)
+   * - the twelve runs in the simulator, in four states and from a random
+       start
+     - all 24 pass
+   * - the model's hand-worked checks
+     - pass
+   * - coverage
+     - 99.76% of lines (1,675 of 1,679) and 99.71% of branches (692 of 694)
+   * - mutants, at 0.909 ns
+     - 26 of 30 drawn (86.7%) and 19 of 20 in control logic (95%), with the
+       survivors of Mutants that survive. No mutant was drawn on HOLD, its
+       copy or the map's write enable, and two drawn on the map's recorded
+       grid were proved equivalent.
+
+No place was found where the revision 3 RTL departs from the function given
+above. Coverage and mutants were not run at 0.833 ns.
+
 Figures
 -------
 
