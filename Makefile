@@ -175,10 +175,28 @@ $(GRADE_DESIGN): design.json scripts/grade_design.py FORCE
 	@python3 scripts/grade_design.py design.json 0.833 $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
+# the metal-only ECO of this release, made on the base layout and signed off
+# at both grades beside it
+METAL_ECO = hold
+METAL_ECO_BUILD = $(BUILD)-$(METAL_ECO)
+METAL_ECO_RTL = $(METAL_ECO_BUILD)/source/rtl/vgc_pkg.sv \
+  $(filter-out $(METAL_ECO_BUILD)/source/rtl/vgc_pkg.sv,$(addprefix $(METAL_ECO_BUILD)/source/,$(sort $(wildcard rtl/*.sv))))
+
 signoff: $(BUILD)/final.gds $(GRADE_DESIGN)
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff $(SIGNOFF_FLAGS) || failed="$$failed 1100"; \
 	signoff run signoff/$(DESIGN)_1200.toml --out $(BUILD)/signoff_1200 $(SIGNOFF_FLAGS) || failed="$$failed 1200"; \
+	if $(MAKE) eco-metal ECO=$(METAL_ECO); then \
+	  signoff run signoff/$(DESIGN)_$(METAL_ECO).toml --out $(METAL_ECO_BUILD)/signoff $(SIGNOFF_FLAGS) \
+	    || failed="$$failed $(METAL_ECO)-1100"; \
+	  signoff run signoff/$(DESIGN)_$(METAL_ECO)_1200.toml --out $(METAL_ECO_BUILD)/signoff_1200 $(SIGNOFF_FLAGS) \
+	    || failed="$$failed $(METAL_ECO)-1200"; \
+	  $(MAKE) eco-equivalence ECO=$(METAL_ECO) || failed="$$failed $(METAL_ECO)-equivalence"; \
+	  $(MAKE) own-checks LAYOUT_BUILD=$(METAL_ECO_BUILD) CHECK_RTL="$(METAL_ECO_RTL)" \
+	    || failed="$$failed own-checks-$(METAL_ECO)"; \
+	else \
+	  failed="$$failed eco-metal"; \
+	fi; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 
@@ -213,8 +231,31 @@ VIEWS_BUILD ?= $(BUILD)
 VIEWS = $(VIEWS_BUILD)/views
 VIEW_CORNERS = slow typical fast
 
-views: $(VIEWS)/vgc.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/vgc_$(corner).lib) \
-  $(VIEWS)/regfile.txt $(VIEWS)/insertion.txt
+# the base layout's views, then the metal-only ECO's beside them with its
+# mask list; each spare-cell report marks the spares that are used
+views:
+	$(MAKE) layout-views
+	$(MAKE) eco-metal ECO=$(METAL_ECO)
+	$(MAKE) layout-views VIEWS_BUILD=$(METAL_ECO_BUILD) SPARE_EDIT=eco/$(METAL_ECO)/edit.txt
+	cp $(METAL_ECO_BUILD)/reports/masks.txt $(METAL_ECO_BUILD)/views/masks.txt
+
+.PHONY: layout-views
+layout-views: $(VIEWS)/vgc.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/vgc_$(corner).lib) \
+  $(VIEWS)/regfile.txt $(VIEWS)/insertion.txt $(VIEWS)/spare_cells.txt
+
+# each spare cell with its master, place, cluster, clock and use, the count
+# by kind, the distance from every logic cell to its nearest cluster, and the
+# free spares within 25 um of the logic that late changes reach
+SPARE_EDIT ?=
+spare_near = \
+  'CTRL logic of the AXI4-Lite slave=u_axil.config_enable*,u_axil.config_bypass*,u_axil.s_axil_rdata[0]*,u_axil.s_axil_rdata[2]*,u_axil.w_data[2]*,u_axil.w_strb[0]*' \
+  'shadow copy of the control unit=u_control.u_shadow_gate*,u_control.map_valid*,u_control.map_grid*' \
+  'map write enable=u_estimator.u_recombine.map_we*'
+
+$(VIEWS)/spare_cells.txt: $(VIEWS_BUILD)/final.gds scripts/spare_cells.py $(SPARE_EDIT)
+	@mkdir -p $(@D)
+	python3 scripts/spare_cells.py --def $(VIEWS_BUILD)/final.def --netlist $(VIEWS_BUILD)/final.v --report $@ \
+	  $(addprefix --near ,$(spare_near)) $(if $(SPARE_EDIT),--edit $(SPARE_EDIT))
 
 # reports handed over with the views: the register file's area and its read
 # and bypass slack at SS and FF, and the insertion delay of each clock at
@@ -307,15 +348,74 @@ $(ECO_BUILD)/edits.tcl $(ECO_BUILD)/reports/eco_prediction.txt &: $(ECO_BUILD)/s
 # the edits made on the routed release database, placed, repaired, routed and filled
 eco-final: $(ECO_BUILD)/final.gds
 
+ifeq ($(wildcard eco/$(ECO)/edit.txt),)
 $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v &: $(ECO_BUILD)/edits.tcl $(BUILD)/final.odb flow/functional_eco.tcl $(layout_inputs) $(SHIFT_SDC_FILE) $(CAPTURE_SDC_FILE)
 	$(call run_stage,eco_layout,env BUILD_DIR=$(ECO_BUILD) ECO_START_DB=$(BUILD)/final.odb ECO_EDITS=$(ECO_BUILD)/edits.tcl \
 	  ECO_PREFIX=eco_$(ECO) $(router_run) flow/functional_eco.tcl)
+endif
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/stream.py
 	$(call run_stage,eco_stream,klayout -zz -r flow/stream.py -rd def_file=$(ECO_BUILD)/final.def \
 	  -rd views_file=$(ECO_BUILD)/stream_views.txt -rd gds_file=$@)
 
 $(ECO_BUILD)/edits.tcl $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds: LOGS = $(ECO_BUILD)/logs
+
+# metal-only ECO on the routed base: the gate-level edit of eco/NAME/edit.txt
+# made on its spare cells, with every cell and fill cell of the base in
+# place, only the changed nets routed, and the masks that differ listed
+.PHONY: eco-metal
+ECO_EDIT = eco/$(ECO)/edit.txt
+
+eco-metal: $(ECO_BUILD)/final.gds $(ECO_BUILD)/reports/masks.txt $(ECO_BUILD)/synth.v
+
+ifneq ($(wildcard $(ECO_EDIT)),)
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v &: $(ECO_EDIT) $(BUILD)/final.odb flow/metal_eco.tcl $(layout_inputs) $(SHIFT_SDC_FILE) $(CAPTURE_SDC_FILE)
+	$(call run_stage,eco_metal,env BUILD_DIR=$(ECO_BUILD) ECO_START_DB=$(BUILD)/final.odb ECO_EDIT=$(ECO_EDIT) \
+	  ECO_PREFIX=eco_$(ECO) $(router_run) flow/metal_eco.tcl)
+endif
+
+$(ECO_BUILD)/reports/masks.txt: $(BUILD)/final.gds $(ECO_BUILD)/final.gds scripts/mask_diff.py
+	$(call run_stage,eco_masks,python3 scripts/mask_diff.py $(BUILD)/final.gds $(ECO_BUILD)/final.gds --report $@)
+$(ECO_BUILD)/reports/masks.txt: LOGS = $(ECO_BUILD)/logs
+
+# the stage stops on an edit that names a spare missing from the base, or
+# one that is taken: the edit made a second time on its own result
+.PHONY: test-eco-metal
+test-eco-metal: $(ECO_BUILD)/final.odb
+	@mkdir -p $(ECO_BUILD)/cases
+	@sed '0,/^cell spare_c[0-9]*_/s//cell spare_c99_/' $(ECO_EDIT) > $(ECO_BUILD)/cases/missing.txt
+	@for entry in missing:$(BUILD)/final.odb:$(ECO_BUILD)/cases/missing.txt:missing taken:$(ECO_BUILD)/final.odb:$(ECO_EDIT):taken; do \
+	  set -- $$(echo $$entry | tr : ' '); case=$$1; start=$$2; edit=$$3; fault=$$4; \
+	  if env BUILD_DIR=$(ECO_BUILD)/cases/$$case ECO_START_DB=$$start ECO_EDIT=$$edit ECO_PREFIX=eco_$(ECO) \
+	      $(router_run) flow/metal_eco.tcl > $(ECO_BUILD)/cases/$$case.log 2>&1; then \
+	    echo "$$case: the edit was made"; exit 1; \
+	  fi; \
+	  grep -q "is $$fault" $(ECO_BUILD)/cases/$$case.log || { echo "$$case: no '$$fault' in $(ECO_BUILD)/cases/$$case.log"; exit 1; }; \
+	  echo "$$case: stopped, $$(grep -o "spare [^ ]* is $$fault[^\"]*" $(ECO_BUILD)/cases/$$case.log | head -1)"; \
+	done
+
+# the mask list fails where a base layer differs: one active shape added to
+# a copy of the base
+.PHONY: test-mask-diff
+test-mask-diff: $(BUILD)/final.gds scripts/mask_diff.py
+	@mkdir -p $(ECO_BUILD)/cases
+	python3 -c 'import klayout.db as db, sys; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  layout.top_cell().shapes(layout.layer(11, 0)).insert(db.Box(100000, 100000, 100270, 100540)); layout.write(sys.argv[2])' \
+	  $(BUILD)/final.gds $(ECO_BUILD)/cases/base_active.gds
+	@if python3 scripts/mask_diff.py $(BUILD)/final.gds $(ECO_BUILD)/cases/base_active.gds \
+	    --report $(ECO_BUILD)/cases/base_active.txt > $(ECO_BUILD)/cases/base_active.log 2>&1; then \
+	  echo "a changed base layer passed"; exit 1; \
+	fi
+	@grep -q "base layers differ: 11/0" $(ECO_BUILD)/cases/base_active.log && echo "changed base layer: rejected, 11/0 differs"
+
+# the edited netlist proved equal to the patched RTL, each spare flop named
+# as the register it carries
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO_BUILD)/final.v $(ECO_BUILD)/synth.v scripts/carried_names.py
+	python3 scripts/carried_names.py $(ECO_EDIT) $(ECO_BUILD)/final.v $(ECO_BUILD)/synth.v $(ECO_BUILD)/final_carried.v
+	$(MAKE) -f tools/equivalence.mk equivalence EQUIVALENCE_BUILD=$(ECO_BUILD)/equivalence \
+	  EQUIVALENCE_NETLIST=$(ECO_BUILD)/final_carried.v EQUIVALENCE_STAGES=$(ECO_BUILD)/synth_stages \
+	  EQUIVALENCE_RTL="$(ECO_RTL_FILES)"
 
 # the documents' picture of the ECO: its cells highlighted in the area around
 # them; highlighting needs the open tool's window, drawn off screen
