@@ -190,6 +190,11 @@ proc move_pin {iterm net} {
   }
 }
 
+set cells [open $reports/eco_cells.txt w]
+foreach name [dict keys $spares] {
+  puts $cells "used $name [[[$block findInst $name] getMaster] getName]"
+}
+close $cells
 set used [open $reports/eco_spares.txt w]
 foreach entry $edit_lines {
   set entry [lassign $entry number keyword]

@@ -6,14 +6,14 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(PICTURE_DEF)
 
-# the cells that a change added, highlighted among the placed cells, in the
-# area around them; fill, supplies and wiring hidden
+# the cells that a change added or put to use, highlighted among the placed
+# cells, in the area around them; fill, supplies and wiring hidden
 set block [ord::get_db_block]
 set units [[$block getTech] getDbUnitsPerMicron]
 set list [open $::env(PICTURE_CELLS)]
 set names {}
 foreach line [split [read $list] \n] {
-  if {[lindex $line 0] eq "added"} {
+  if {[lindex $line 0] in {added used}} {
     lappend names [lindex $line 1]
   }
 }

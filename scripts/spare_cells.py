@@ -205,7 +205,6 @@ if arguments.edit:
                 nets.append(reference)
         for net in nets:
             points += [place[cell] for cell in endpoints[net] if cell in place]
-            endpoints[net].append(name)
         kind = spares[name]["kind"]
         clock = spares[name]["clock"]
         free = [other for other, spare in spares.items() if spare["kind"] == kind and spare["clock"] == clock
@@ -217,6 +216,8 @@ if arguments.edit:
         pick = best if arguments.choose else name
         chosen[name] = pick
         taken.add(pick)
+        for net in nets:
+            endpoints[net].append(pick)
         rows.append(f"  {pick:<22} {distance(place[pick], centre):6.1f} um {distance(place[best], centre):6.1f} um  {best}")
         output.append(line.replace(f"cell {name} ", f"cell {pick} ", 1))
     if arguments.choose:

@@ -90,7 +90,7 @@ reason = "the chains are stitched by location after the first global placement"
 workload = "test=workload"
 
 # the edit as predicted from its file before the layout is touched: no cell
-# added, removed, resized or moved, and the 44 nets whose pins it changes,
+# added, removed, resized or moved, and the 45 nets whose pins it changes,
 # with a quarter more for nets that the router moves aside
 [[goal]]
 figure = "cells_added"
@@ -110,4 +110,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 55
+max = 56

@@ -13,7 +13,7 @@ cell spare_c05_and2_1 A=written B=u_axil_reset.logic_rst$_DFF_P_/QN Y=written_ke
 cell spare_c06_ao22_1 A1=written_kept A2=_082374_/Y B1=hold B2=_082375_/Y Y=hold_next
 
 # read data: HOLD in bit 2 of CTRL, and bit 0 of ID
-cell spare_c04_ao22_1 A1=_050185_/Y A2=hold B1=_050209_/Y B2=high Y=read_bit2
+cell spare_c05_ao22_1 A1=_050185_/Y A2=hold B1=_050209_/Y B2=high Y=read_bit2
 connect _050343_/B2 read_bit2
 cell spare_c27_or2_1 A=_050333_/Y B=_050116_/Y Y=read_bit0
 connect _050337_/A2 read_bit0
@@ -28,7 +28,7 @@ cell spare_c43_ao22_1 A1=u_control.u_shadow_gate.u_icg/ENA A2=copy_load B1=shado
 # end of the work: MAP_VALID and the map's grid size kept while the copy is set
 cell spare_c43_and2_2 A=_081728_/Y B=spare_c43_flop_1/QN Y=fill_kept
 cell spare_c43_nand2_2 A=_081728_/Y B=spare_c43_flop_1/QN Y=fill_not_kept
-cell spare_c04_ao22_2 A1=fill_kept A2=_081729_/A2 B1=_081729_/B B2=high Y=grid_load
+cell spare_c04_ao22_1 A1=fill_kept A2=_081729_/A2 B1=_081729_/B B2=high Y=grid_load
 connect _082394_/B2 fill_kept
 connect _082395_/A1 fill_not_kept
 connect _082395_/A2 fill_not_kept
