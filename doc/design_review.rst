@@ -8,8 +8,10 @@ reviews. Each row gives a case that failed, its severity, the fix now in the
 specification or the plan, and the testbench run or check that covers it. A
 serious fault breaks the function, a transfer, the latency bound or the
 layout, and a minor one gives a small error or a wrong figure.
-Runs of the testbench are named by their test argument. The last four rows
-of the first table come from the review of the plan of the 1.2 GHz grade.
+Runs of the testbench are named by their test argument. Four rows of the
+first table, from Locked testbench at 1.2 GHz on, come from the review of
+the plan of the 1.2 GHz grade, and the last five from the review of the plan
+of the spare cells and the map hold ECO (releases 2.1 and 2.2).
 
 .. list-table::
    :header-rows: 1
@@ -251,6 +253,77 @@ of the first table come from the review of the plan of the 1.2 GHz grade.
        data-path derate (see :doc:`floorplan`, Timing budgets).
      - the register-file report, with setup and hold apart at SS and FF on
        the final layout
+   * - HOLD over a scene cut
+     - With ALPHA at its reset value of 16 and HOLD set over a cut from
+       scene A to scene B, the frame after the cut is corrected with A's map
+       alone, and A's weight in the map then falls as 0.9375\ :sup:`k`
+       (49% after 11 frames, 10% after 36), so A's glare is subtracted from
+       B for about 0.6 s. A cut is also known only after its start-of-frame
+       beat, too late to set HOLD.
+     - serious
+     - HOLD serves frames known in advance, such as a flash frame. A scene
+       cut invalidates the map by a window write, so that the next map is
+       written from the new scene alone (see :doc:`specification`, Map
+       hold).
+     - ``test=size_change``, in which a held flash frame leaves the map
+       and the next frame is corrected with the held map, and a cut handled
+       by a map write is followed by a held flash frame
+   * - Spare flops with tied clocks
+     - About 100 spare scan flops with the clock pin tied low give unclocked
+       register pins and about 300 unconstrained endpoints, which the flow's
+       placement check and the sign-off's constrained check fail in every
+       mode at both grades. The scan stage and the scan checks also stop on
+       a scan flop with no clock or on no chain.
+     - serious
+     - Each spare flop is clocked from the net of the clock around it before
+       the tree is built (``axil_clk`` over the AXI4-Lite slave, ``core_clk``
+       elsewhere), has its data input tied low and is stitched into the
+       chains of its clock. An ECO rewires the data input only.
+     - the flow's placement check and the scan checks on the release 2.1
+       layout, and its sign-off at both grades (SIGNOFF PASS at 1.2 GHz, the
+       1.1 GHz run in the run record of the spare cells)
+   * - START after a held frame
+     - Frame N, a flash, is held. Software clears HOLD and writes START
+       before frame N+1, and the start command copies HOLD as clear and
+       blends frame N's means into the map.
+     - minor
+     - The start command copies HOLD at the command like the other
+       registers, and HOLD must stay set until the next start-of-frame beat
+       where START may re-run a held frame's work (see
+       :doc:`specification`, Map hold).
+     - ``test=start_command`` (START after a held flash frame with HOLD
+       cleared and with HOLD still set)
+   * - Resynthesized cone on spare cells
+     - The resynthesized cone of the correction bypass took 60 cells, among
+       them AO332, AND5 and OR4, about 120 to 180 two-input spares. HOLD
+       changes read data bits 0 and 2, the map write enable, MAP_VALID and
+       the 12 grid bits and adds two registers, while clusters of one cell of
+       each kind at a 24 um pitch offer 16 to 32 gates within 25 um, so
+       wires would run 50 to 90 um from the AXI4-Lite slave.
+     - serious
+     - The edit is written at gate level from the RTL difference, reusing
+       the nets of the base, and is proved against the resynthesized
+       patched copy. It takes 15 gates and two flops. Clusters hold two
+       cells of each kind, with extra clusters beside the AXI4-Lite slave,
+       the control unit and the map write control, and the free spares
+       within 25 um of the edit's logic were counted on the release 2.1
+       layout (see :doc:`integration`, Spare cells).
+     - the spare-cell report of the release 2.1 layout, ``make
+       eco-equivalence``, and the goals of the ECO's sign-off (no cell
+       added, removed, resized or moved, at most 56 nets rerouted)
+   * - Spread between the kernel memories
+     - The three channels between the kernel memories were taken as 17.7 um
+       wide and 84 um long, all halo and pin access, so cells at their south
+       ends would lie about 75 um from the nearest cluster above the
+       memories.
+     - minor
+     - In the layout only the middle channel has rows (17.6 um), and four
+       small clusters of inverters, buffers and ties stand in it. The outer
+       channels have no rows and hold no logic. The floorplan states the
+       exception: 98.53% of logic cells are within 25 um of a cluster, the
+       farthest 32.6 um away (see :doc:`floorplan`, Spare cells).
+     - the spare-cell report's distance from every logic cell to its
+       nearest cluster, on the release 2.1 layout
 
 Review of the signed-off block
 ------------------------------

@@ -15,6 +15,8 @@ The outline, the positions of the macros, the power grid, the taps, the
 placement density of 0.6 and the clock tree plan are those of release 1.1.
 Nothing was moved, because the first layout at 0.833 ns met timing with
 them. What changed is the way the pins are placed, as given in `Pins`_.
+Release 2.1 adds spare cells to the same floorplan, as given in
+`Spare cells`_, and changes nothing else.
 
 Macros
 ------
@@ -154,12 +156,14 @@ glare map.
 
 The four kernel memories take 66.88 um of the estimator band's south edge and
 84 um of its height. They stand as two back-to-back pairs (R0 beside MY), so
-each pair has its pins on its two outer sides. The 53.1 um left in the band
-is shared out evenly between three channels of 17.7 um. The middle one takes
-the inner pin sides of both pairs and leads north to the coefficient buffer.
-The outer two hold the pin sides of strips A and B as well, so two rows of
-pins face each other there over the southern 84 um, each with at least its
-10 um. Above the kernel memories and their halo,
+each pair has its pins on its two outer sides. Each pair stands 10 um from
+the strip beside it, so the pin sides of strip A and of the west pair share
+one 10 um channel, and those of strip B and the east pair another. These
+outer channels are halo over their whole width and have no rows. The rest
+of the band, 37.6 um in the layout, is the middle channel. It takes the
+inner pin sides of both pairs, keeps 17.6 um of rows between their halos
+for the logic at the inner kernel pins, and leads north to the coefficient
+buffer. Above the kernel memories and their halo,
 about 80.9 um by 100 um remain for the register file, the lanes and the rest
 of the estimator. This area is the densest in the block and the main
 congestion risk.
@@ -417,3 +421,195 @@ at the slow and the fast corner.
 Placed timing at the slow corner, with scan flops, clock gates, variation and
 uncertainty, must come within 5% of the period (45 ps) before the first
 netlist is accepted.
+
+Spare cells
+-----------
+
+From release 2.1 on, the base layers carry spare cells, so that a later
+change of function can be made in the metal and via masks alone. The flow
+places 1,366 of them in 65 clusters, 61 full and 4 small, which is 2.30% of
+the 59,409 placed cells without taps and fill. Every spare is an LVT cell
+(``_ASAP7_75t_L``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Full cluster
+     - Small cluster
+     - In the layout
+   * - ``inv``
+     - ``INVx2``
+     - 2
+     - 2
+     - 130
+   * - ``buf``
+     - ``BUFx2``
+     - 2
+     - 2
+     - 130
+   * - ``nand2``
+     - ``NAND2x1``
+     - 2
+     - 0
+     - 122
+   * - ``nor2``
+     - ``NOR2x1``
+     - 2
+     - 0
+     - 122
+   * - ``and2``
+     - ``AND2x2``
+     - 2
+     - 0
+     - 122
+   * - ``or2``
+     - ``OR2x2``
+     - 2
+     - 0
+     - 122
+   * - ``ao22``
+     - ``AO22x1``
+     - 2
+     - 0
+     - 122
+   * - ``oa22``
+     - ``OA22x2``
+     - 2
+     - 0
+     - 122
+   * - ``xor2``
+     - ``XOR2x1``
+     - 2
+     - 0
+     - 122
+   * - ``flop``
+     - ``SDFHx1``
+     - 2
+     - 0
+     - 122
+   * - ``tiehi``
+     - ``TIEHIx1``
+     - 1
+     - 1
+     - 65
+   * - ``tielo``
+     - ``TIELOx1``
+     - 1
+     - 1
+     - 65
+   * - Total
+     -
+     - 22
+     - 6
+     - 1,366
+
+A spare is named by its cluster, kind and number, as ``spare_c12_nand2_1``
+or ``spare_c03_flop_2``, and the tie cells as ``spare_c12_tiehi`` and
+``spare_c12_tielo``. The cluster's tie nets are ``spare_c12_high`` and
+``spare_c12_low``. They were first given the names of their tie cells,
+which a netlist reader refused.
+
+The clusters are placed after the first global placement, which orders the
+scan chains and shows where each unit lies, and are fixed before the
+placement that the layout keeps. Each cluster stands in three rows, its
+cells left to right with one site between them. The units where late
+changes most often land get clusters of their own first, 9 um west, 9 um
+east and 9 um north of the centre of their registers: three for the
+AXI4-Lite slave (``u_axil``), three for the control unit (``u_control``) and
+one for the recombination's map write control (``map_we``, ``map_en`` and
+``blend_state``), whose other two sites fell in the register file's region.
+The other 54 full clusters are chosen one at a time. Each stands at the
+point of a 3 um grid that reaches the most logic area within 9 um that no
+earlier cluster reaches, counted in 3 um bins that hold a cell. It keeps at
+least 7 um from the other clusters and 5 um from the core edges, and never
+stands in a row narrower than 20 um or in the register file's region. The
+rows already leave out the macro halos and the 10 um pin-side channels.
+
+The clusters are chosen by the area that they reach, not by the cells.
+Chosen by cells, they crowded the densest logic of the estimator band, and
+the first global route overflowed 61,063 tracks (22,151 in release 2.0),
+with setup at -283.8 ps. Chosen by area, setup after global routing was
+-0.3 ps. The run record of the spare cells gives both layouts.
+
+The register file's region is the spread of its entries in the first
+placement without the outer twentieth on each side, 125.8 to 173.2 um by
+102.4 to 153.5 um. It is kept free of spares, because the file and its
+bypass are the block's main congestion risk.
+
+Between the kernel memories only the middle channel has rows, and at
+17.6 um they are too narrow for a full cluster. Four small clusters of
+inverters, buffers and ties stand in the middle of that channel, at heights
+of 11.8, 33.3, 54.7 and 76.2 um. The two outer channels have no rows, so
+neither logic nor spares stand there. The aim was a cluster within about
+25 um of every logic cell, and the spare-cell report of the release 2.1
+layout measures the distance from each logic cell to the centre of its
+nearest cluster:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1
+   * - logic cells
+     - 58,043
+   * - median distance
+     - 7.0 um
+   * - 90th percentile
+     - 15.2 um
+   * - 99th percentile
+     - 25.9 um
+   * - largest distance
+     - 32.6 um
+   * - cells within 25 um
+     - 98.53%
+
+The cells beyond 25 um stand in the north-east corner of the east band, where
+cells of lane 2's accumulator lie near (273, 167) um at up to 31.5 um, and
+at the south-west corner, where one input buffer lies at (9.1, 1.1) um,
+32.6 um from the nearest cluster.
+
+The spare flops are clocked from the net of the clock port before the trees
+are built, ``axil_clk`` in the three clusters of the AXI4-Lite slave
+(6 flops) and ``core_clk`` in every other cluster (116 flops), so each tree
+takes them as ordinary sinks. A flop with a tied clock pin would be an
+unclocked register with unconstrained endpoints, which the placement check
+and the sign-off's constrained check fail. Each spare flop has its data input
+on its cluster's tie-low net and its scan enable on ``scan_en``, and it is
+stitched into the chains of its clock by location like every other flop.
+The chains of release 2.1 hold 435 to 755 flops. Every input of a spare
+gate is on the tie-low net too, so an unused gate never switches, and its
+output is left open.
+
+The spare gates, the tie cells and the tie nets are marked as not to be
+touched from the start. The spare flops are marked once the clock trees are
+built, since the tree builder stops on a flop that may not be touched. No
+repair, buffer removal, resizing, threshold swap or fill then removes,
+resizes or moves a spare.
+
+The sign-off of the 1.2 GHz grade gave SIGNOFF PASS on both layouts, with
+these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at 1.2 GHz
+     - Release 2.0
+     - Release 2.1
+   * - setup at SS, func
+     - +35.4 ps
+     - +36.0 ps
+   * - worst hold
+     - +7.3 ps
+     - +7.6 ps
+   * - wire length
+     - 578,507 um
+     - 601,651 um
+   * - cell area
+     - 9,101.7 um\ :sup:`2`
+     - 9,136.7 um\ :sup:`2`
+
+In the router's timing at 0.833 ns the release 2.1 layout has +29.6 ps of
+setup and +10.0 ps of hold slack. The figures of the 1.1 GHz grade on the
+release 2.1 layout are given in the run record of the spare cells.

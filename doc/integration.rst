@@ -15,6 +15,12 @@ clocks from one grade to the other. Release 2.0 replaces release 1.1 as a
 drop-in. Its ports, pins and outline are identical to those of release 1.1,
 as the sign-off's frozen check shows, and its netlist differs.
 
+Releases 2.1 and 2.2 replace release 2.0 in the same way, at both grades.
+Release 2.1 has the function of release 2.0 (revision 2) and adds spare
+cells to the layout. Release 2.2 is revision 3, which adds the map hold
+(CTRL.HOLD), made on the spare cells of release 2.1 in the metal and via
+masks alone. Its base layers are those of release 2.1.
+
 Clocks
 ------
 
@@ -72,7 +78,7 @@ main points for the chip are these:
   accesses that need the core complete with SLVERR meanwhile.
 - An AXI4-Lite reset alone returns the registers to their reset values. The
   core keeps running on the configuration that it took at the last start of
-  frame or start command.
+  frame or start command, the copy of HOLD included.
 - A response in flight cannot be returned across an AXI4-Lite reset.
   ``axil_rst_n`` must therefore be asserted only while no transaction is
   outstanding, or together with the reset of the interconnect port that
@@ -225,14 +231,20 @@ controls are tied low.
 Hand-off views
 --------------
 
-``make views`` builds every view from the final routed database of
-release 2.0, one corner a session, so that each corner's timing model holds
-that corner's delays alone. The files are written to
-``build/vgc/views/``. One set of views serves both grades, except for the
-functional constraints, of which each grade has its own. The layout has the
-ports, pins and outline of release 1.1, so the chip's floorplan and wiring
-stay as they are. The registers are those of revision 2, with BYPASS in
-bit 1 of CTRL and ID reading ``0x56474302`` (see :doc:`interface`).
+``make views`` builds every view from the final routed databases, one
+corner a session, so that each corner's timing model holds that corner's
+delays alone. The views of release 2.1 are written to ``build/vgc/views/``
+and those of release 2.2, the metal-only ECO's layout, to
+``build/vgc-hold/views/``. Each set serves both grades, except for the
+functional constraints, of which each grade has its own. Both layouts have
+the ports, pins and outline of release 1.1, so the chip's floorplan and
+wiring stay as they are. The registers of release 2.1 are those of
+revision 2, with BYPASS in bit 1 of CTRL and ID reading ``0x56474302``.
+Those of release 2.2 are revision 3, which adds HOLD in bit 2 of CTRL and
+reads ``0x56474303`` in ID (see :doc:`interface`). Release 2.2 changes no
+port, pin, clock tree or chain order of release 2.1, since its two new
+registers are spare flops that were on their clock trees and chains
+already.
 
 .. list-table::
    :header-rows: 1
@@ -278,6 +290,14 @@ bit 1 of CTRL and ID reading ``0x56474302`` (see :doc:`interface`).
      - report
      - the earliest, mean and latest clock arrival of each clock at its
        registers and memories, at SS, TT and FF
+   * - ``spare_cells.txt``
+     - report
+     - every spare cell, with its master, place, cluster, clock and use
+       (see `Spare cells`_)
+   * - ``masks.txt``
+     - report
+     - in the views of release 2.2 only, the GDS layers that differ from
+       release 2.1 (see `Metal-only ECO`_)
 
 The constraints are those that the router read after the clock trees. The
 1.1 GHz grade is integrated with ``vgc_func_1100.sdc`` and the 1.2 GHz
@@ -287,7 +307,9 @@ grade with ``vgc_func_1200.sdc``. Both grades use ``vgc_shift.sdc`` and
 The reports of the release 2.0 layout, from ``make views`` on the build
 that the run record of the 1.2 GHz grade names, give the figures below. The
 register-file slacks are those of the 1.2 GHz constraints, and at 1.1 GHz
-each setup slack is 76 ps larger.
+each setup slack is 76 ps larger. The reports of the release 2.1 and 2.2
+layouts are given in the run records of the spare cells and of the map hold
+ECO.
 
 .. list-table::
    :header-rows: 1
@@ -361,6 +383,157 @@ powers.
      - 80.5
      - 65.2
 
+On the release 2.1 layout the 1.2 GHz grade gives 80.3 mW (estimate). The
+power of the 1.1 GHz grade on that layout, and of both grades on the
+release 2.2 layout, is given in the run records of the spare cells and of
+the map hold ECO.
+
+Spare cells
+-----------
+
+From release 2.1 on, the layout holds 1,366 spare cells in 65 clusters, so
+that a change of function can be made later in the metal and via masks
+alone (see :doc:`floorplan`, Spare cells). They are ordinary cells of the
+netlist, named ``spare_c`` followed by the cluster, kind and number. Every
+input of a spare gate is tied low in its cluster, and its output is left
+open. The 122 spare flops are clocked by ``axil_clk`` or ``core_clk``
+through the clock trees and stand on the scan chains like every other
+flop. Chip-level checks that report unloaded outputs or tied inputs find
+them there.
+
+``spare_cells.txt`` lists each spare cell with its master, place, cluster,
+clock and use (free or used), and the count of each kind. It gives the
+distance from every logic cell to its nearest cluster, and the free spares
+of each kind within 25 um of the logic that late changes reach: the CTRL
+logic of the AXI4-Lite slave, the shadow configuration and map registers of
+the control unit, and the map write enable. In the views of release 2.2 the
+spares of the edit are marked as used, with the distance of each from the
+cells that it joins. On the release 2.1 layout the free spares near that
+logic are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - CTRL logic
+     - Shadow configuration and map registers
+     - Map write enable
+     - Used by the map hold ECO
+   * - ``inv``
+     - 26
+     - 16
+     - 20
+     - 4
+   * - ``buf``
+     - 25
+     - 16
+     - 20
+     - 0
+   * - ``nand2``
+     - 24
+     - 16
+     - 20
+     - 1
+   * - ``nor2``
+     - 24
+     - 16
+     - 20
+     - 1
+   * - ``and2``
+     - 24
+     - 16
+     - 20
+     - 3
+   * - ``or2``
+     - 24
+     - 15
+     - 20
+     - 1
+   * - ``ao22``
+     - 25
+     - 15
+     - 19
+     - 5
+   * - ``oa22``
+     - 24
+     - 16
+     - 20
+     - 0
+   * - ``xor2``
+     - 24
+     - 16
+     - 20
+     - 0
+   * - ``flop`` on ``axil_clk``
+     - 4
+     - 2
+     - 6
+     - 1
+   * - ``flop`` on ``core_clk``
+     - 21
+     - 14
+     - 13
+     - 1
+
+Metal-only ECO
+--------------
+
+A metal-only ECO makes a change of function on the spare cells of the
+routed base layout, with every cell of the base, fill included, in place.
+The change is written as a gate-level edit in ``eco/NAME/edit.txt``, beside
+its RTL, testbench and model patches. Each line either joins the pins of
+one spare cell to nets (``cell SPARE PIN=NET ...``) or moves a pin of the
+base to another net (``connect CELL/PIN NET``). A net is named by a pin of
+the base on it, by the name of a net that a spare of the edit drives, or as
+the cluster's tie net (``high`` or ``low``). A spare flop also names the
+register of the patched RTL that it carries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make eco-metal ECO=NAME``
+     - the edit made on the routed base, the changed nets routed, the
+       layout streamed to ``build/vgc-NAME/final.gds`` and the mask list
+       written. The stage stops on a spare that the base lacks or that is
+       taken, and on any cell of the base that the edit adds, removes,
+       resizes or moves.
+   * - ``make eco-equivalence ECO=NAME``
+     - the edited netlist proved equal to the patched RTL, each used spare
+       flop named as the register that it carries
+   * - ``make test-eco-metal ECO=NAME``
+     - the stage run on an edit that names a missing spare, and again on
+       its own result, where every spare is taken, both of which must stop
+   * - ``make test-mask-diff ECO=NAME``
+     - the mask list run on a copy of the base with one shape added on
+       Active (11/0), which it must reject
+
+The mask list (``masks.txt``) compares the base GDS and the ECO's GDS layer
+by layer, by an XOR of their shapes, and fails where a base layer differs.
+For release 2.2 it lists 12 of the 43 layers compared, all metal and via:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers that differ
+     - GDS layers
+   * - M2, M3, M4, M5, M6, M7
+     - 20/0, 30/0, 40/0, 50/0, 60/0, 70/0
+   * - V1, V2, V3, V4, V5, V6
+     - 21/0, 25/0, 35/0, 45/0, 55/0, 65/0
+
+Every other layer, M1 included, is that of release 2.1, so release 2.2 is
+made from the base masks of release 2.1 and twelve new masks.
+
+Revision 3 is judged at both grades on the ECO's layout by
+``signoff/vgc_hold.toml`` (1.1 GHz) and ``signoff/vgc_hold_1200.toml``
+(1.2 GHz), which keep the ports, pins, pin order, outline and base layers of
+release 2.1 (see :doc:`specification`, Metal-only ECO). ``make signoff``
+builds both layouts and judges each at both grades, proves the ECO's
+equivalence and runs the project's own checks on both. The results are
+given in the run record of the map hold ECO.
+
 What the block expects
 ----------------------
 
@@ -376,5 +549,9 @@ What the block expects
 - An interconnect port that keeps to the 1,000 ps budget, and that is reset
   together with ``axil_rst_n`` or idle when it is asserted.
 - Resets of at least 16 ``core_clk`` cycles.
+- In revision 3, software that holds a frame sets HOLD before that frame's
+  start-of-frame beat, and keeps it set until the next start-of-frame beat
+  wherever it may re-run the held frame's work by START (see
+  :doc:`specification`, Map hold).
 - A supply grid that meets the M9 pins, and scan controls tied low outside
   test.

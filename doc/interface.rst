@@ -192,8 +192,9 @@ Registers
    * - ``0x000``
      - ID
      - RO
-     - ``0x56474302``
-     - block identifier and revision (``0x56474301`` in revision 1)
+     - ``0x56474303``
+     - block identifier and revision (``0x56474302`` in revision 2,
+       ``0x56474301`` in revision 1)
    * - ``0x004``
      - CAPS
      - RO
@@ -205,7 +206,9 @@ Registers
      - 0
      - [0] ENABLE: frames are accumulated, estimated and corrected;
        [1] BYPASS: frames are accumulated and estimated but leave
-       uncorrected (revision 2)
+       uncorrected (revision 2);
+       [2] HOLD: the blanking work leaves the glare map, MAP_VALID and the
+       map's grid as they were (revision 3)
    * - ``0x00C``
      - START
      - WO
@@ -247,7 +250,7 @@ zero included), and completes as a write to the register as a whole:
      - all
      - OKAY, also during a core reset
    * - CTRL
-     - 31:2 (31:1 in revision 1)
+     - 31:3 (31:2 in revision 2, 31:1 in revision 1)
      - OKAY
    * - START
      - 31:1
@@ -265,12 +268,15 @@ zero included), and completes as a write to the register as a whole:
      - 31:25
      - OKAY
 
-ENABLE and BYPASS act from the next start-of-frame beat, which copies them
-(see :doc:`specification`). An AXI4-Lite reset clears both, and a core reset
-clears the copies. Revision 1 (release 1.0) has no BYPASS, so bit 1 of CTRL
-reads as zero there and ignores writes. Revision 2 (release 1.1, and
-release 2.0 at both speed grades) differs from it only in BYPASS and the ID
-value.
+ENABLE, BYPASS and HOLD act from the next start-of-frame beat, which copies
+them (see :doc:`specification`). The start command takes its own copy of
+HOLD at the command. An AXI4-Lite reset clears all three bits, and a core
+reset clears the copies. Revision 1 (release 1.0) has no BYPASS, so bit 1 of
+CTRL reads as zero there and ignores writes. Revision 2 (release 1.1, and
+releases 2.0 and 2.1 at both speed grades) differs from it only in BYPASS
+and the ID value. Revision 2 has no HOLD, so bit 2 of CTRL reads as zero
+there and ignores writes. Revision 3 (release 2.2) differs from revision 2
+only in HOLD and the ID value.
 
 A STATUS write clears OVERRUN or CUT where it carries a 1 in bit 8 or 9
 with ``wstrb[1]`` set, and does nothing else. The start command does not
@@ -343,7 +349,16 @@ Where requests meet
    * - Register writes and the shadow copy at a start of frame
      - Each register is copied whole, with its old or its new value, so the
        width and height of a frame always come from one FRAME_SIZE write,
-       and ENABLE and BYPASS from one CTRL write.
+       and ENABLE, BYPASS and HOLD from one CTRL write.
+   * - A CTRL write and the start command
+     - Cannot meet, since the slave serves one transaction at a time. The
+       start command copies CTRL as it stands at the command, so a START
+       written after a CTRL write copies the new HOLD.
+   * - A window write to the glare map and a held frame or work
+     - Refused with SLVERR during the frame and its work, as without HOLD.
+       One decided before the frame's start-of-frame beat reaches the core
+       marks the map invalid. The frame then passes unchanged, and its held
+       work leaves the map invalid, so the next frame passes unchanged too.
    * - The two register-file write ports on one entry, or a loader write
        and a read of one entry, in one cycle
      - Never issued by the sequencer, and checked by assertions. A read of

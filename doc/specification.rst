@@ -40,9 +40,9 @@ Frames and the blanking work
 ----------------------------
 
 Every accepted beat with ``s_axis_tuser`` high is a start-of-frame beat.
-It takes the shadow copy of the configuration (ENABLE, BYPASS, FRAME_SIZE,
-ALPHA and the four zone thresholds), and starts a frame if the copied
-ENABLE is set. A start-of-frame beat that arrives during a frame ends that frame
+It takes the shadow copy of the configuration (ENABLE, BYPASS, HOLD,
+FRAME_SIZE, ALPHA and the four zone thresholds), and starts a frame if the
+copied ENABLE is set. A start-of-frame beat that arrives during a frame ends that frame
 early and starts the next one in the same way. The frame ends
 when its last beat (beat ``W/2 - 1`` of line ``H - 1``) is accepted. The
 blanking work then starts at once. It runs these steps in order:
@@ -55,7 +55,7 @@ blanking work then starts at once. It runs these steps in order:
 5. fill the row cache with map rows 0 and ``min(1, GH - 1)``.
 
 When the work ends the map is valid and records the grid ``GW x GH`` that
-built it.
+built it, unless the work is held (see `Map hold`_).
 
 The start command (START register) runs steps 2 to 5 on the level-0 store
 as it stands. It is accepted only while no frame is in progress and no work
@@ -126,6 +126,40 @@ Such a frame also passes unchanged at the normal latency, but it is
 accumulated and its blanking work builds, blends and fills the map as for
 any frame. BYPASS never changes map validity, and with ENABLE clear it has
 no effect. BYPASS exists from revision 2 (release 1.1) on.
+
+Map hold
+--------
+
+HOLD keeps the work of one frame out of the glare map. It exists from
+revision 3 (release 2.2) on. Like ENABLE and BYPASS, it acts through its
+copy, which every start-of-frame beat takes with the rest of the shadow
+configuration. The start command takes a copy of its own at the command, as
+it does for the other registers. A work whose copy of HOLD is set is held.
+
+A held work runs every step as before, but writes no word of the glare map.
+When it ends, MAP_VALID and the grid that the map records are left as they
+were, and the row cache is filled from the map as it stands. The next frame
+is therefore corrected with the held map if that map was valid, and passes
+unchanged if it was not. A held frame is itself corrected, bypassed or
+passed as any other frame, since it uses the map that was valid at its
+start. Window writes to the map and the row cache, and the other events of
+`Map validity`_, mark the map invalid as without HOLD, and a held work never
+makes it valid again.
+
+HOLD serves a frame that the SoC knows in advance must stay out of the
+temporal map, such as a flash frame. The SoC sets HOLD before that frame's
+start-of-frame beat and clears it after the frame's work has ended. HOLD
+does not serve a scene cut. A cut is known only after its start-of-frame
+beat, too late to set HOLD, and a held map would keep the old scene's glare
+for many frames at the reset value of ALPHA. For a scene cut the map is
+invalidated by a window write to it instead, so that the next work writes
+the map from the new scene alone.
+
+A start command that re-runs the work on the level-0 means of a held frame
+runs held only if HOLD is still set at the command. Where software may issue
+such a START, HOLD must therefore stay set until the next start-of-frame
+beat. A START written after HOLD has been cleared puts the held frame into
+the map.
 
 Level-0 means
 -------------
@@ -294,16 +328,19 @@ A core reset alone:
   lost, but no beat leaves with changed contents;
 - stops the work, marks the map invalid and ends any frame in progress, so
   the next frame passes unchanged and beats before its start-of-frame beat
-  are forwarded unchanged. The copied BYPASS is cleared with the rest of
-  the frame state, and CTRL keeps its value;
+  are forwarded unchanged. The copies of BYPASS and HOLD are cleared with
+  the rest of the frame state, and CTRL keeps its value. A held work that
+  the reset stops leaves the map's words as they were, and the map invalid;
 - clears the status bits OVERRUN and CUT;
 - completes an AXI4-Lite access that needs the core (memory windows, START,
   STATUS writes) with SLVERR, so the slave never hangs. Register accesses
   that stay in the AXI4-Lite domain complete normally.
 
 An AXI4-Lite reset alone returns the register bank to its reset values
-(ENABLE and BYPASS clear) and drops any response in flight. The core keeps running on its shadow copies,
-and the new values take effect at the next start of frame or start command.
+(ENABLE, BYPASS and HOLD clear) and drops any response in flight. The core
+keeps running on its shadow copies, so a frame or work that copied HOLD set
+stays held, and the new values take effect at the next start of frame or
+start command.
 A memory access that the core has already taken completes in the core, and
 its response is dropped. Because a response cannot be returned across a
 reset, ``axil_rst_n`` must be asserted only with no transaction
@@ -317,7 +354,9 @@ serves a sensor rate of 2.2 Gpix/s and the 1.2 GHz grade one of 2.4 Gpix/s,
 both at two pixels a clock. The grades have the same function, register map,
 ID, ports, outline, pin positions and pixel latency, so integration changes
 only the clock. The layout is built for 1.2 GHz and signed off at both
-grades, and release 2.0 is that layout. The RTL is the same at both grades.
+grades, and release 2.0 is that layout. Releases 2.1 and 2.2 are built and
+judged in the same way (see `Releases 2.1 and 2.2`_). The RTL is the
+same at both grades.
 The testbench and the reference model of revision 2 are locked, and no
 change made for timing may change them.
 
@@ -544,3 +583,96 @@ ECO=NAME`` applies the patches in ``eco/NAME/`` to a copy of the RTL,
 testbench and model, synthesizes the copy, copies the input cones of the
 changed registers into the routed database and routes them. Such an ECO gets
 a sign-off configuration of its own, with a ``[frozen]`` table.
+
+Releases 2.1 and 2.2
+--------------------
+
+Release 2.1 is release 2.0 with spare cells in its base layers, so that a
+later change of function can be made in the metal and via masks alone. Its
+RTL, testbench and model are those of revision 2, and the flow adds 1,366
+spare cells in 65 clusters after the first placement (see
+:doc:`floorplan`, Spare cells). Release 2.2 is revision 3, the map hold,
+made as a metal-only ECO on the spare cells of release 2.1. Both releases
+keep the ports, outline, pin shapes, pin positions, pin order and pixel
+latency of release 2.0. Each has one layout, built with the 1.2 GHz
+constraints and judged at both grades.
+
+The mainline RTL, testbench and model stay at revision 2. Revision 3 is the
+patches ``eco/hold/rtl.patch`` and ``eco/hold/bench.patch``, which ``make
+eco-source ECO=hold`` applies to a copy in ``build/vgc-hold/source``. In the
+RTL, the register bank holds HOLD beside ENABLE and BYPASS on ``axil_clk``,
+and CTRL reads HOLD in bit 2. The control unit loads the copy of HOLD
+whenever it takes the shadow configuration. The copy has an enable of its
+own on the ungated core clock, instead of standing behind the clock gate of
+the shadow configuration, so that a spare flop can carry it. At the end of
+the work MAP_VALID is set and the map's grid recorded only while the copy is
+clear, and the recombination's map write enable stays low while the copy
+is set.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+The edit is written at gate level from the RTL difference, in
+``eco/hold/edit.txt``. It reuses the nets that the base already has: the
+CTRL write data, strobe and select, the AXI4-Lite reset, the read data
+multiplexer of bits 0 and 2 (HOLD in CTRL, and the revision in ID), the
+enable of the shadow configuration's clock gate, the end of the fill and the
+next map write enable. A resynthesized cone is not mapped onto spare cells,
+because the cone of the correction bypass took 60 cells, many of them wide
+gates, which would take 120 to 180 two-input spares. The patched copy is
+still synthesized as the release was, as the reference against which the
+equivalence checker proves the edited netlist, with each used spare flop
+named as the register that it carries.
+
+Each new register takes a spare flop of its own clock: HOLD takes
+``spare_c01_flop_2`` on ``axil_clk``, and its copy ``spare_c43_flop_1`` on
+``core_clk``. Of their inputs only the data input is rewired, since the
+clock, scan enable and chain of every spare flop are connected in the base.
+The HOLD flop stands 27.9 um from ENABLE and BYPASS, which is as near as an
+``axil_clk`` spare flop stands. Each gate takes a free spare of its kind
+near the centre of the cells that it joins, taken in the edit's order, and
+every one takes the nearest free spare of its kind. The farthest stands
+8.6 um from that centre (the AO22 of read data bit 2, ``spare_c05_ao22_1``).
+
+The edit is predicted from its own file before the layout is touched, and
+the goals of the ECO's sign-off are set from the prediction. The goal on
+rerouted nets allows a quarter more than the prediction, for nets that the
+router moves aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Predicted
+     - Goal
+   * - Spare cells used
+     - 17: two SDFHx1, four INVx2, five AO22x1, three AND2x2, one OR2x2,
+       one NOR2x1 and one NAND2x1
+     -
+   * - New nets
+     - 15, each driven by a spare
+     -
+   * - Pins of the base moved to new nets
+     - 19
+     -
+   * - Nets rerouted
+     - 45, every net that gains or loses a pin
+     - at most 56
+   * - Cells added, removed, resized or moved
+     - 0, fill cells included
+     - 0 of each
+
+The ECO's sign-off configurations, ``signoff/vgc_hold.toml`` (1.1 GHz) and
+``signoff/vgc_hold_1200.toml`` (1.2 GHz), have the limits of the base at
+their grade. They name the patched copy's design description at that grade,
+time the modes func, shift and capture, and freeze the ports, pins, pin
+order, outline and base layers against the final layout of release 2.1.
+
+The stage made the edit as predicted: 45 nets were routed anew, and no cell
+was added, removed, resized or moved. In the router's timing at 0.833 ns,
+the paths through the edit keep +104.8 ps of setup at the data input of
+the map write enable register, where the edit adds an AND2, and +50.6 ps of
+hold at the data input of the copy of HOLD, so no hold repair was needed.
+The masks that differ from release 2.1 are those of M2 to M7 and V1 to V6
+(see :doc:`integration`, Metal-only ECO). The whole sign-off runs of both
+configurations are given in the run record of the map hold ECO.

@@ -491,7 +491,7 @@ whose copy of HOLD is set runs the estimate as before but leaves the glare
 map, MAP_VALID and the map's grid as they were, so the next frame is
 corrected with the held map if it was valid. The testbench and model of
 revision 3 are a patch of the locked revision 2 files in ``eco/hold/``,
-beside the RTL patch, and the functional ECO stage applies both to a copy.
+beside the RTL patch, and ``make eco-source ECO=hold`` applies both to a copy.
 The twelve runs of ``design.json`` stay as they are, and the new cases are
 part of six of them.
 
