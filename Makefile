@@ -378,6 +378,15 @@ $(ECO_BUILD)/reports/masks.txt: $(BUILD)/final.gds $(ECO_BUILD)/final.gds script
 	$(call run_stage,eco_masks,python3 scripts/mask_diff.py $(BUILD)/final.gds $(ECO_BUILD)/final.gds --report $@)
 $(ECO_BUILD)/reports/masks.txt: LOGS = $(ECO_BUILD)/logs
 
+# the base's paths through the nets that the edit joins, before the edit
+.PHONY: eco-paths
+eco-paths: $(ECO_BUILD)/reports/eco_paths_before.txt
+
+$(ECO_BUILD)/reports/eco_paths_before.txt: $(ECO_EDIT) $(BUILD)/final.odb flow/eco_paths.tcl
+	$(call run_stage,eco_paths,env BUILD_DIR=$(ECO_BUILD) ECO_START_DB=$(BUILD)/final.odb \
+	  ECO_START_SPEF=$(BUILD)/final.spef ECO_EDIT=$(ECO_EDIT) $(router_run) flow/eco_paths.tcl)
+$(ECO_BUILD)/reports/eco_paths_before.txt: LOGS = $(ECO_BUILD)/logs
+
 # the stage stops on an edit that names a spare missing from the base, or
 # one that is taken: the edit made a second time on its own result
 .PHONY: test-eco-metal
