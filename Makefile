@@ -372,6 +372,7 @@ ifneq ($(wildcard $(ECO_EDIT)),)
 $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v &: $(ECO_EDIT) $(BUILD)/final.odb flow/metal_eco.tcl $(layout_inputs) $(SHIFT_SDC_FILE) $(CAPTURE_SDC_FILE)
 	$(call run_stage,eco_metal,env BUILD_DIR=$(ECO_BUILD) ECO_START_DB=$(BUILD)/final.odb ECO_EDIT=$(ECO_EDIT) \
 	  ECO_PREFIX=eco_$(ECO) $(router_run) flow/metal_eco.tcl)
+	cp $(BUILD)/reports/scan_chains.txt $(ECO_BUILD)/reports/scan_chains.txt
 endif
 
 $(ECO_BUILD)/reports/masks.txt: $(BUILD)/final.gds $(ECO_BUILD)/final.gds scripts/mask_diff.py

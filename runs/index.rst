@@ -222,11 +222,52 @@ commit that took their result.
      - 9,102 without taps and fill, 54.8% utilisation
      - 4aea386
      - :doc:`speed-1200`
+   * - 65 spare clusters chosen by the cells they reach
+     - global route, then final
+     - -283.8 (global route), -2.1 (final)
+     - -6,530.3, -4.2
+     - +10.4
+     - (1,204 at placement)
+     - 0
+     - 56% utilisation (router)
+     - before 9d5601f
+     - :doc:`spare-cells`
+   * - 65 spare clusters chosen by logic area, tie nets named as their cells
+     - final; sign-off's netlist reader refused it
+     - +39.2
+     - 0
+     - +10.2
+     - 0 (9 at placement)
+     - 0
+     -
+     - before 9d5601f
+     - :doc:`spare-cells`
+   * - release 2.1, spare cells, tie nets renamed
+     - signed off at 1.1 and 1.2 GHz
+     - +36.0 (1.2 GHz), +112.0 (1.1 GHz)
+     - 0
+     - +7.6
+     - 0 (9 at placement)
+     - 0
+     - 9,137 without taps and fill, 54.9% utilisation
+     - 9d5601f
+     - :doc:`spare-cells`
+   * - release 2.2, metal-only map hold ECO on release 2.1
+     - signed off at 1.1 and 1.2 GHz
+     - +36.0 (1.2 GHz), +112.0 (1.1 GHz)
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - the base's cells, 17 spares used
+     - 6d96951
+     - :doc:`eco-hold`
 
 The project's own checks on the signed-off layout are in
 :doc:`own-checks`, those of release 1.0 in :doc:`release`, and those of both
-layouts of release 1.1 in :doc:`eco-bypass`, and those of release 2.0 in
-:doc:`speed-1200`.
+layouts of release 1.1 in :doc:`eco-bypass`, those of release 2.0 in
+:doc:`speed-1200`, and those of releases 2.1 and 2.2 in :doc:`spare-cells`
+and :doc:`eco-hold`.
 
 .. toctree::
    :hidden:
@@ -243,3 +284,5 @@ layouts of release 1.1 in :doc:`eco-bypass`, and those of release 2.0 in
    release
    eco-bypass
    speed-1200
+   spare-cells
+   eco-hold
