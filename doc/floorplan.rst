@@ -531,7 +531,8 @@ The clusters are chosen by the area that they reach, not by the cells.
 Chosen by cells, they crowded the densest logic of the estimator band, and
 the first global route overflowed 61,063 tracks (22,151 in release 2.0),
 with setup at -283.8 ps. Chosen by area, setup after global routing was
--0.3 ps. The run record of the spare cells gives both layouts.
+-0.3 ps in the first such layout and -42.5 ps in the release layout, which
+routed to +29.6 ps. The run record of the spare cells gives the layouts.
 
 The register file's region is the spread of its entries in the first
 placement without the outer twentieth on each side, 125.8 to 173.2 um by
