@@ -250,6 +250,20 @@ Picture
    :width: 480
    :alt: the spare cells that the map hold ECO uses, highlighted
 
+Release runs
+------------
+
+The same clean ``make signoff SIGNOFF_FLAGS=--release`` from commit
+ea05d0d rebuilt the ECO layout byte for byte (final DEF compared), listed
+the same masks, judged it at both grades with the release bars after the
+base, proved it equal to revision 3 and ran the own checks on it:
+
+.. code-block:: text
+
+   SIGNOFF PASS vgc_hold: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vgc_hold_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   Verdict: EQUIVALENT (exit 0)
+
 What failed or went unchecked
 -----------------------------
 
