@@ -175,28 +175,10 @@ $(GRADE_DESIGN): design.json scripts/grade_design.py FORCE
 	@python3 scripts/grade_design.py design.json 0.833 $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-# the metal-only ECO of this release, made on the base layout and signed off
-# at both grades beside it
-METAL_ECO = hold
-METAL_ECO_BUILD = $(BUILD)-$(METAL_ECO)
-METAL_ECO_RTL = $(METAL_ECO_BUILD)/source/rtl/vgc_pkg.sv \
-  $(filter-out $(METAL_ECO_BUILD)/source/rtl/vgc_pkg.sv,$(addprefix $(METAL_ECO_BUILD)/source/,$(sort $(wildcard rtl/*.sv))))
-
 signoff: $(BUILD)/final.gds $(GRADE_DESIGN)
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff $(SIGNOFF_FLAGS) || failed="$$failed 1100"; \
 	signoff run signoff/$(DESIGN)_1200.toml --out $(BUILD)/signoff_1200 $(SIGNOFF_FLAGS) || failed="$$failed 1200"; \
-	if $(MAKE) eco-metal ECO=$(METAL_ECO); then \
-	  signoff run signoff/$(DESIGN)_$(METAL_ECO).toml --out $(METAL_ECO_BUILD)/signoff $(SIGNOFF_FLAGS) \
-	    || failed="$$failed $(METAL_ECO)-1100"; \
-	  signoff run signoff/$(DESIGN)_$(METAL_ECO)_1200.toml --out $(METAL_ECO_BUILD)/signoff_1200 $(SIGNOFF_FLAGS) \
-	    || failed="$$failed $(METAL_ECO)-1200"; \
-	  $(MAKE) eco-equivalence ECO=$(METAL_ECO) || failed="$$failed $(METAL_ECO)-equivalence"; \
-	  $(MAKE) own-checks LAYOUT_BUILD=$(METAL_ECO_BUILD) CHECK_RTL="$(METAL_ECO_RTL)" \
-	    || failed="$$failed own-checks-$(METAL_ECO)"; \
-	else \
-	  failed="$$failed eco-metal"; \
-	fi; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 
@@ -231,13 +213,8 @@ VIEWS_BUILD ?= $(BUILD)
 VIEWS = $(VIEWS_BUILD)/views
 VIEW_CORNERS = slow typical fast
 
-# the base layout's views, then the metal-only ECO's beside them with its
-# mask list; each spare-cell report marks the spares that are used
-views:
-	$(MAKE) layout-views
-	$(MAKE) eco-metal ECO=$(METAL_ECO)
-	$(MAKE) layout-views VIEWS_BUILD=$(METAL_ECO_BUILD) SPARE_EDIT=eco/$(METAL_ECO)/edit.txt
-	cp $(METAL_ECO_BUILD)/reports/masks.txt $(METAL_ECO_BUILD)/views/masks.txt
+# the layout's views with its spare-cell report
+views: layout-views
 
 .PHONY: layout-views
 layout-views: $(VIEWS)/vgc.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/vgc_$(corner).lib) \

@@ -25,7 +25,7 @@ package vgc_model_pkg;
   localparam logic [16:0] REG_ALPHA = 17'h00018;
   localparam logic [16:0] REG_ZONE_THRESHOLD0 = 17'h00020;
 
-  localparam logic [31:0] ID_VALUE = 32'h5647_4302;
+  localparam logic [31:0] ID_VALUE = 32'h5647_4303;
 
   // window bases
   localparam logic [16:0] WINDOW_COLUMN = 17'h04000;
@@ -56,6 +56,7 @@ package vgc_model_pkg;
   typedef struct packed {
     logic enable;
     logic bypass;
+    logic hold;
     logic [12:0] width;
     logic [12:0] height;
     logic [7:0] alpha;
@@ -66,6 +67,7 @@ package vgc_model_pkg;
     config_t c;
     c.enable = 1'b0;
     c.bypass = 1'b0;
+    c.hold = 1'b0;
     c.width = 13'd7680;
     c.height = 13'd4320;
     c.alpha = 8'd16;
@@ -425,32 +427,38 @@ package vgc_model_pkg;
               pack_rgb13(level_sum[l][y][x][0], level_sum[l][y][x][1], level_sum[l][y][x][2]);
             pyramid_known[sum_address(l, x, y)] = '1;
           end
-      for (int y = 0; y < grid_rows[0]; y++)
-        for (int x = 0; x < grid_columns[0]; x++) begin
-          int blended [3];
-          for (int c = 0; c < 3; c++)
-            blended[c] = blend(rgb13_channel(glare_map[map_address(x, y)], c),
-                               level_sum[0][y][x][c], int'(work_config.alpha), map_valid);
-          glare_map[map_address(x, y)] = pack_rgb13(blended[0], blended[1], blended[2]);
-          glare_map_known[map_address(x, y)] = '1;
-        end
-      map_valid = 1;
-      map_columns = grid_columns[0];
-      map_rows = grid_rows[0];
+      if (!work_config.hold) begin
+        for (int y = 0; y < grid_rows[0]; y++)
+          for (int x = 0; x < grid_columns[0]; x++) begin
+            int blended [3];
+            for (int c = 0; c < 3; c++)
+              blended[c] = blend(rgb13_channel(glare_map[map_address(x, y)], c),
+                                 level_sum[0][y][x][c], int'(work_config.alpha), map_valid);
+            glare_map[map_address(x, y)] = pack_rgb13(blended[0], blended[1], blended[2]);
+            glare_map_known[map_address(x, y)] = '1;
+          end
+        map_valid = 1;
+        map_columns = grid_columns[0];
+        map_rows = grid_rows[0];
+      end
       for (int x = 0; x < grid_columns[0]; x++) begin
+        int lower;
+        lower = (grid_rows[0] > 1) ? 1 : 0;
         rowcache[rowcache_address(0, x)] = 64'(glare_map[map_address(x, 0)]);
-        rowcache_known[rowcache_address(0, x)] = '1;
-        rowcache[rowcache_address(1, x)] = 64'(glare_map[map_address(x, (grid_rows[0] > 1) ? 1 : 0)]);
-        rowcache_known[rowcache_address(1, x)] = '1;
+        rowcache_known[rowcache_address(0, x)] = {25'h1FF_FFFF, glare_map_known[map_address(x, 0)]};
+        rowcache[rowcache_address(1, x)] = 64'(glare_map[map_address(x, lower)]);
+        rowcache_known[rowcache_address(1, x)] = {25'h1FF_FFFF, glare_map_known[map_address(x, lower)]};
       end
       work_running = 0;
       works_completed++;
     endfunction
 
+    // a held work never writes the map, so the map stays known
     function void forget_work_results();
       for (int i = 0; i < 2048; i++) begin
         pyramid_known[i] = '0;
-        glare_map_known[i] = '0;
+        if (!work_config.hold)
+          glare_map_known[i] = '0;
       end
       for (int i = 0; i < 128; i++)
         rowcache_known[i] = '0;
@@ -859,6 +867,7 @@ package vgc_model_pkg;
         REG_CTRL: begin
           bank.enable = merged[0];
           bank.bypass = merged[1];
+          bank.hold = merged[2];
         end
         REG_START:
           if (data[0] && strobe[0]) begin
@@ -895,7 +904,7 @@ package vgc_model_pkg;
       value = '0;
       case (address)
         REG_ID: value = ID_VALUE;
-        REG_CTRL: value[1:0] = {bank.bypass, bank.enable};
+        REG_CTRL: value[2:0] = {bank.hold, bank.bypass, bank.enable};
         REG_STATUS: begin
           value[STATUS_FRAME] = frame_active;
           value[STATUS_BUSY] = work_running;

@@ -25,6 +25,7 @@ module vgc_axil
 
   output logic config_enable,
   output logic config_bypass,
+  output logic config_hold,
   output logic [WIDTH_BITS-1:0] config_width,
   output logic [HEIGHT_BITS-1:0] config_height,
   output logic [GRID_X_BITS-1:0] config_grid_width,
@@ -204,7 +205,7 @@ module vgc_axil
     case (register_word)
       12'd0: register_value = ID_VALUE;
       12'd1: register_value = 32'(LANES);
-      12'd2: register_value = {30'd0, config_bypass, config_enable};
+      12'd2: register_value = {29'd0, config_hold, config_bypass, config_enable};
       12'd4: register_value = {22'd0, status_cut, status_overrun, 5'd0, status_map_valid, status_busy, status_frame};
       12'd5: register_value = {3'd0, config_height, 3'd0, config_width};
       12'd6: register_value = {24'd0, config_alpha};
@@ -237,6 +238,7 @@ module vgc_axil
     if (rst) begin
       config_enable <= 1'b0;
       config_bypass <= 1'b0;
+      config_hold <= 1'b0;
       config_width <= 13'd7680;
       config_height <= 13'd4320;
       config_grid_width <= 6'd60;
@@ -248,6 +250,7 @@ module vgc_axil
         12'd2: begin
           config_enable <= written[0];
           config_bypass <= written[1];
+          config_hold <= written[2];
         end
         12'd5: begin
           if (size_valid) begin

@@ -7,6 +7,7 @@ module vgc_control
 
   input  logic config_enable,
   input  logic config_bypass,
+  input  logic config_hold,
   input  logic [WIDTH_BITS-1:0] config_width,
   input  logic [HEIGHT_BITS-1:0] config_height,
   input  logic [GRID_X_BITS-1:0] config_grid_width,
@@ -43,6 +44,7 @@ module vgc_control
   output logic work_fill,
   output logic busy,
   output logic map_valid,
+  output logic map_hold,
   output logic correct_frame,
   output logic rowcache_run,
   output logic overrun,
@@ -105,6 +107,16 @@ module vgc_control
     end
   end
 
+  // map hold, loaded with the shadow configuration but on the free clock,
+  // so that a spare register on that clock can carry it
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      map_hold <= 1'b0;
+    end else if (take_shadow) begin
+      map_hold <= config_hold;
+    end
+  end
+
   // frame and work state
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -156,9 +168,11 @@ module vgc_control
           default: begin
             if (fill_done) begin
               phase <= IDLE;
-              map_valid <= 1'b1;
-              map_grid_width <= grid_width;
-              map_grid_height <= grid_height;
+              if (!map_hold) begin
+                map_valid <= 1'b1;
+                map_grid_width <= grid_width;
+                map_grid_height <= grid_height;
+              end
             end
           end
         endcase

@@ -19,6 +19,7 @@ module vgc_estimator
   input  logic [3:0][THRESHOLD_BITS-1:0] zone_threshold,
   input  logic [7:0] alpha,
   input  logic map_valid,
+  input  logic map_hold,
 
   // level-0 store, read only
   output logic level0_en,
@@ -282,6 +283,7 @@ module vgc_estimator
     .level_height(level_height),
     .alpha(work_alpha),
     .map_valid(work_map_valid),
+    .map_hold(map_hold),
     .coarse_start(coarse_start),
     .coarse_level(coarse_level),
     .coarse_column(coarse_column),

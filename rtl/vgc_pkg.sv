@@ -45,7 +45,7 @@ package vgc_pkg;
   localparam int UP_FAR = 64;
 
   // register map
-  localparam logic [31:0] ID_VALUE = 32'h5647_4302;
+  localparam logic [31:0] ID_VALUE = 32'h5647_4303;
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CAPS = 12'h004;
   localparam logic [11:0] REG_CTRL = 12'h008;

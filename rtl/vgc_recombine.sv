@@ -15,6 +15,7 @@ module vgc_recombine
   input  logic [3:0][GRID_Y_BITS-1:0] level_height,
   input  logic [7:0] alpha,
   input  logic map_valid,
+  input  logic map_hold,
 
   // coarse sums of the tile's next coarser level into one register-file slot
   input  logic coarse_start,
@@ -401,7 +402,7 @@ module vgc_recombine
       map_addr <= '0;
     end else begin
       map_en <= map_read_next | map_write_next;
-      map_we <= map_write_next;
+      map_we <= map_write_next & ~map_hold;
       if (map_read_next || map_write_next) begin
         map_addr <= STORE_ADDR_BITS'(output_offset) + STORE_ADDR_BITS'(output_x);
       end

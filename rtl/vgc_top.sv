@@ -69,6 +69,7 @@ module vgc_top
   // register bank and window handshake
   logic config_enable;
   logic config_bypass;
+  logic config_hold;
   logic [WIDTH_BITS-1:0] config_width;
   logic [HEIGHT_BITS-1:0] config_height;
   logic [GRID_X_BITS-1:0] config_grid_width;
@@ -115,6 +116,7 @@ module vgc_top
     .s_axil_rready(s_axil_rready),
     .config_enable(config_enable),
     .config_bypass(config_bypass),
+    .config_hold(config_hold),
     .config_width(config_width),
     .config_height(config_height),
     .config_grid_width(config_grid_width),
@@ -213,12 +215,15 @@ module vgc_top
   logic correct_frame;
   logic rowcache_run;
 
+  logic map_hold;
+
   vgc_control u_control (
     .clk(core_clk),
     .rst(core_rst),
     .scan_en(scan_en),
     .config_enable(config_enable),
     .config_bypass(config_bypass),
+    .config_hold(config_hold),
     .config_width(config_width),
     .config_height(config_height),
     .config_grid_width(config_grid_width),
@@ -250,6 +255,7 @@ module vgc_top
     .work_fill(work_fill),
     .busy(busy),
     .map_valid(map_valid),
+    .map_hold(map_hold),
     .correct_frame(correct_frame),
     .rowcache_run(rowcache_run),
     .overrun(overrun),
@@ -405,6 +411,7 @@ module vgc_top
     .zone_threshold(zone_threshold),
     .alpha(alpha),
     .map_valid(map_valid),
+    .map_hold(map_hold),
     .level0_en(estimator_level0_en),
     .level0_addr(estimator_level0_addr),
     .level0_rdata(level0_rdata),

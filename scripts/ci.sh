@@ -34,11 +34,6 @@ step grade-design make grade-design BUILD="$FLOW_BUILD"
 step signoff-bench-1200 signoff run signoff/vgc_1200.toml -D flow_build="$FLOW_BUILD" --only lock,design,bench \
   --out "$CI_BUILD/signoff-bench-1200"
 
-# revision 3, the metal-only ECO's patched copy, at the 1.1 GHz grade
-step eco-source make eco-source ECO=hold BUILD="$FLOW_BUILD"
-step signoff-bench-hold signoff run signoff/vgc_hold.toml -D flow_build="$FLOW_BUILD" --only lock,design,bench \
-  --out "$CI_BUILD/signoff-bench-hold"
-
 # the flow through global placement, and what is checked on its result
 step flow make ci-place BUILD="$FLOW_BUILD"
 step equivalence make -f tools/equivalence.mk equivalence EQUIVALENCE_BUILD="$CI_BUILD/equivalence" \

@@ -100,3 +100,8 @@ min = 16501.0
 [[goal]]
 figure = "die_area_um2"
 max = 47926.0
+
+# power at the workload run, with each memory clocked only when it is accessed
+[[goal]]
+figure = "power_mw"
+max = 55.0

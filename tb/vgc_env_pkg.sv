@@ -835,7 +835,7 @@ package vgc_env_pkg;
       if (polls == 1)
         fail("STATUS showed BUSY low at the first poll after the work started");
       model.finish_work();
-      if (status[STATUS_FRAME] !== 1'b0 || status[STATUS_MAP_VALID] !== 1'b1 ||
+      if (status[STATUS_FRAME] !== 1'b0 || status[STATUS_MAP_VALID] !== model.map_valid ||
           status[STATUS_OVERRUN] !== model.status_overrun || status[STATUS_CUT] !== model.status_cut)
         fail($sformatf("STATUS %h at the end of the work, expected %h", status, model.register_value(REG_STATUS)));
     endtask

@@ -205,7 +205,8 @@ module vgc_model_check;
     model = new();
     configure(model, 256, 128, 16);
     model.write_commit(REG_CTRL, 32'hFFFF_FFFF, 4'hF);
-    expect_value("CTRL reads both bits", model.register_value(REG_CTRL), 3);
+    expect_value("CTRL reads its three bits", model.register_value(REG_CTRL), 7);
+    model.write_commit(REG_CTRL, 32'd3, 4'hF);
     for (int l = 0; l < LEVELS; l++)
       load_kernel(model, l, 0, 0);
     for (int x = 0; x < 2; x++)
@@ -238,6 +239,44 @@ module vgc_model_check;
       expect_value("BYPASS with ENABLE clear, beat", out[15:0], 1000);
       expect_value("BYPASS with ENABLE clear, frame and map", {model.frame_active, model.map_valid}, 0);
       expect_value("BYPASS with ENABLE clear, cut", model.status_cut, 1);
+    end
+
+    // HOLD on the same map: the frame is corrected by 8 x 100, its work
+    // leaves the map and MAP_VALID, and a START with HOLD clear then steps
+    // the map to 93 and 937; HOLD on an invalid map leaves it invalid
+    model = new();
+    configure(model, 256, 128, 16);
+    model.write_commit(REG_CTRL, 32'd5, 4'hF);
+    for (int l = 0; l < LEVELS; l++)
+      load_kernel(model, l, 0, 0);
+    for (int x = 0; x < 2; x++)
+      model.glare_map[map_address(x, 0)] = pack_rgb13(100, 10, 1000);
+    model.map_valid = 1;
+    model.map_columns = 2;
+    model.map_rows = 1;
+    begin
+      logic [95:0] out;
+      for (int y = 0; y < 128; y++)
+        for (int b = 0; b < 128; b++) begin
+          out = model.stream_beat(uniform_beat(1000, 1000, 1000), b == 127, y == 0 && b == 0);
+          if (y == 64 && b == 100)
+            expect_value("held frame px 200 R, map 100", out[15:0], 1000 - 8 * 100);
+        end
+      model.finish_work();
+      expect_value("held frame's work, map R", rgb13_channel(model.glare_map[map_address(1, 0)], 0), 100);
+      expect_value("held frame's work, map B", rgb13_channel(model.glare_map[map_address(0, 0)], 2), 1000);
+      expect_value("held frame's work, map still valid", model.map_valid, 1);
+      model.write_commit(REG_CTRL, 32'd1, 4'hF);
+      model.write_commit(REG_START, 32'd1, 4'hF);
+      model.finish_work();
+      expect_value("START with HOLD clear, map R", rgb13_channel(model.glare_map[map_address(1, 0)], 0), 93);
+      expect_value("START with HOLD clear, map B", rgb13_channel(model.glare_map[map_address(0, 0)], 2), 937);
+      model.write_commit(WINDOW_MAP + 17'(8 * 2047), 32'd0, 4'hF);
+      model.write_commit(REG_CTRL, 32'd4, 4'hF);
+      model.write_commit(REG_START, 32'd1, 4'hF);
+      model.finish_work();
+      expect_value("START with HOLD on an invalid map, map R", rgb13_channel(model.glare_map[map_address(1, 0)], 0), 93);
+      expect_value("START with HOLD on an invalid map, valid", model.map_valid, 0);
     end
 
     // vertical weights of a 256 x 384 frame, map rows of 0, 64 and 128

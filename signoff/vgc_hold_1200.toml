@@ -1,112 +1,0 @@
-include = "signoff/vgc_1200.limits.toml"
-# revision 3, the patched copy's design description with clocks of 0.833
-# and 1.666 ns
-design = "$eco_build/source/design_1200.json"
-# the final netlist's longest bench run takes about 14 of the 20 minutes
-# that a run is given, and went past them on a loaded machine
-patience = 2
-related_clocks = [["core_clk", "axil_clk"]]
-
-# the metal-only ECO's build folder beside the base layout's; -D
-# flow_build=... judges another pair
-[vars]
-flow_build = "build/vgc"
-eco_build = "$flow_build-hold"
-
-# the netlist synthesized from revision 3 is the reference that the edited
-# layout is proved against
-[files]
-synth = "$eco_build/synth.v"
-def = "$eco_build/final.def"
-gds = "$eco_build/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/vgc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/vgc_shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/vgc_capture.sdc"]
-
-# a metal-only change of the release 2.1 layout, whose ports, pins and
-# outline are release 1.1's: every cell and fill cell of the base stays as
-# it is, and only wires and vias change
-[frozen]
-start = "$flow_build/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-
-# capture mode times every port against the tester clock, with the scan
-# ports' budgets of shift mode
-[[timing.port]]
-name = ["*"]
-modes = ["capture"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-# the kit's models merge a write into the old word by OR, and the 128x64 has none
-[[macro]]
-name = "fakeram7_2048x39"
-model = ["tb/models/fakeram7_2048x39.v"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["tb/models/fakeram7_128x64.v"]
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["core_rst_n", "axil_rst_n"]
-modes = ["func"]
-stages = 2
-reason = "each reset is asserted and released through a two-stage synchronizer of its own clock"
-
-# the tester drives both resets as timed inputs of the tester clock in capture mode
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "axil_rst_n"]
-modes = ["capture"]
-reason = "scan_mode takes each reset port past its synchronizer to the domain's two reset registers, and the tester changes it only with the other inputs, one tester period ahead of the capture edge, so the path is timed as a synchronous input of the tester clock and not resynchronized"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
-reason = "every access is a 32-bit word, so the byte offset within it is never read"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the chains are stitched by location after the first global placement"
-
-[power]
-workload = "test=workload"
-
-# the edit as predicted from its file before the layout is touched: no cell
-# added, removed, resized or moved, and the 45 nets whose pins it changes,
-# with a quarter more for nets that the router moves aside
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 56
