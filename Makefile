@@ -279,7 +279,7 @@ endif
 endif
 ECO_SOURCE = $(ECO_BUILD)/source
 ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
-eco_copied = design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v model/*.sv))
+eco_copied = design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v cells/*.v model/*.sv))
 
 .PHONY: eco-source
 eco-source: $(ECO_SOURCE)/design.json

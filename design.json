@@ -14,6 +14,7 @@
     "rtl/vgc_ingress.sv",
     "rtl/vgc_lane.sv",
     "rtl/vgc_loader.sv",
+    "rtl/vgc_memory_clock_gate.sv",
     "rtl/vgc_pyramid.sv",
     "rtl/vgc_recombine.sv",
     "rtl/vgc_regfile.sv",
@@ -56,6 +57,7 @@
     "top": "vgc_tb",
     "files": [
       "tb/models/ICGx1_ASAP7_75t_L.v",
+      "cells/ICGx5_ASAP7_75t_L.v",
       "tb/models/fakeram7_2048x39.v",
       "tb/models/fakeram_256x128.v",
       "tb/models/fakeram7_128x64.v",

@@ -2,6 +2,7 @@ module vgc_sram_2048x39
   import vgc_pkg::*;
 (
   input  logic clk,
+  input  logic scan_en,
   input  logic en,
   input  logic we,
   input  logic [STORE_ADDR_BITS-1:0] addr,
@@ -11,13 +12,22 @@ module vgc_sram_2048x39
 
   logic [WORD_BITS-1:0] macro_rdata;
   logic read_pending;
+  logic macro_clk;
+
+  // clocked only on a cycle that reads or writes it
+  vgc_memory_clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(en),
+    .test_enable(scan_en),
+    .gated_clk(macro_clk)
+  );
 
   fakeram7_2048x39 u_macro (
     .rd_out(macro_rdata),
     .addr_in(addr),
     .we_in(we),
     .wd_in(wdata),
-    .clk(clk),
+    .clk(macro_clk),
     .ce_in(en)
   );
 

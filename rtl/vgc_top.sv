@@ -452,6 +452,7 @@ module vgc_top
 
   vgc_sram_128x64 u_column_memory (
     .clk(core_clk),
+    .scan_en(scan_en),
     .en(column_en),
     .we(column_we),
     .addr(column_addr),
@@ -480,6 +481,7 @@ module vgc_top
 
   vgc_sram_128x64 u_row_memory (
     .clk(core_clk),
+    .scan_en(scan_en),
     .en(row_en),
     .we(row_we),
     .addr(row_addr),
@@ -498,6 +500,7 @@ module vgc_top
 
     vgc_sram_256x128 u_kernel_memory (
       .clk(core_clk),
+      .scan_en(scan_en),
       .en(kernel_en),
       .we(kernel_we),
       .addr(kernel_addr),
@@ -532,6 +535,7 @@ module vgc_top
 
   vgc_sram_2048x39 u_level0_memory (
     .clk(core_clk),
+    .scan_en(scan_en),
     .en(level0_en),
     .we(level0_we),
     .addr(level0_addr),
@@ -560,6 +564,7 @@ module vgc_top
 
   vgc_sram_2048x39 u_pyramid_memory (
     .clk(core_clk),
+    .scan_en(scan_en),
     .en(pyramid_en),
     .we(pyramid_we),
     .addr(pyramid_addr),
@@ -593,6 +598,7 @@ module vgc_top
 
   vgc_sram_2048x39 u_map_memory (
     .clk(core_clk),
+    .scan_en(scan_en),
     .en(map_en),
     .we(map_we),
     .addr(map_addr),

@@ -41,7 +41,7 @@ reset_x_build = $(CHECKS_BUILD)/reset_x
 check-reset-x:
 ifeq ($(RESET_X_NETLIST),)
 	$(run_check) reset_x $(reset_x_build)/rtl.log 600 \
-	  $(check_simulator) --top reset_x_tb $(CHECK_RTL) tb/models/ICGx1_ASAP7_75t_L.v $(memory_models) scripts/reset_x_tb.sv
+	  $(check_simulator) --top reset_x_tb $(CHECK_RTL) tb/models/ICGx1_ASAP7_75t_L.v cells/ICGx5_ASAP7_75t_L.v $(memory_models) scripts/reset_x_tb.sv
 else
 	mkdir -p $(reset_x_build)
 	$(call cell_shells,$(RESET_X_NETLIST),$(reset_x_build))
