@@ -15,7 +15,7 @@ space := $(subst ,, )
 comma := ,
 
 # cell models for the literal check, which reads them without judging them
-equivalence_models = $(wildcard tb/models/*.v)
+equivalence_models = $(wildcard tb/models/*.v cells/*.v)
 
 # The job runs with golden_x: free, so the netlist must agree with the RTL
 # whatever an x of the reference holds. A reference whose findings leave a
