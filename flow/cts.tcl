@@ -17,100 +17,195 @@ estimate_parasitics -placement
 
 set block [ord::get_db_block]
 
-# memory clock pins off the tree; the builder would give them a tree of their
-# own, clocked well before the registers that feed them
-set memories {}
+# memory clock gates off the tree, so that the builder gives them no branch
+# of their own; each is put back on the register tree below. The gates and
+# the spare flops may not be touched, so that mark is lifted around each edit.
+set memory_gates [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend memories $inst
-    [$inst findITerm clk] disconnect
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    error "the clock pin of [$inst getName] is not driven by a clock gate"
+  }
+  dict set memory_gates $inst $gate
+  $gate setDoNotTouch 0
+  [$gate findITerm CLK] disconnect
+  $gate setDoNotTouch 1
 }
 
 # tree of LVT buffers
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 40
+# the builder stops on a flop that may not be touched, so the spare flops are
+# freed for it alone and kept again right after
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_c*_flop* [$inst getName]]} {
+    lappend spare_flops $inst
+  }
+}
+foreach inst $spare_flops {
+  $inst setDoNotTouch 0
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -apply_ndr root_only
-
-# spare flops are kept from every later repair once the tree has its sinks;
-# the tree builder itself stops on a flop that may not be touched
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match spare_c* [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
 }
 
-# leaf buffers of a tree: the buffers that drive register clock pins
-proc leaf_buffers {root} {
-  set leaves {}
+# port budgets follow the tree, so the constraints are read again, with
+# the clocks propagated
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# buffers of the ungated tree of a clock
+proc tree_buffers {root} {
+  set buffers {}
   set pending [list $root]
   while {$pending ne {}} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
+    set pending [lassign $pending net]
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] || ![$iterm isInputSignal]} {
-        continue
-      }
       set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} {
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
         continue
       }
-      set output [[$inst findITerm Y] getNet]
-      set drives_flops 0
-      foreach load [$output getITerms] {
-        if {[string match SDF* [[[$load getInst] getMaster] getName]]} {
-          set drives_flops 1
-          break
-        }
-      }
-      if {$drives_flops} {
-        lappend leaves $inst
-      } else {
-        lappend pending $output
-      }
+      lappend buffers $inst
+      lappend pending [[$inst findITerm Y] getNet]
     }
   }
-  return $leaves
+  return $buffers
 }
 
-# memory clock pins back on the register tree: each gets a buffer of its own
-# beside its pin, fed from the net that feeds the nearest leaf buffer, so the
-# memory is clocked with the registers around it
-set memory_clock_buffer BUFx12f_ASAP7_75t_L
-set leaves [leaf_buffers [[$block findBTerm core_clk] getNet]]
-set memory_report [open $reports/cts_memory_clocks.txt w]
-foreach inst $memories {
-  set pin [$inst findITerm clk]
-  lassign [$pin getAvgXY] found x y
-  set nearest ""
-  set nearest_distance 1e18
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $nearest_distance} {
-      set nearest $leaf
-      set nearest_distance $distance
+proc pin_arrival {inst pin} {
+  return [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
+}
+
+# clock pins of the registers that drive a memory's inputs or capture its
+# outputs
+proc memory_registers {memory} {
+  set cell [get_cells [$memory getName]]
+  set inputs {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin name] ne "clk"} {
+      lappend inputs $pin
     }
   }
-  set name [$inst getName]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_buffer] ${name}_clock_buffer]
-  set memory_net [odb::dbNet_create $block ${name}_clock]
-  $memory_net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [$buffer findITerm Y] connect $memory_net
-  $pin connect $memory_net
-  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-  $buffer setPlacementStatus PLACED
-  puts $memory_report [format "%-45s fed beside %s, %.1f um away" $name [$nearest getName] [expr {$nearest_distance / 1000.0}]]
+  set clock_pins {}
+  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[get_property $pin is_register_clock]} {
+      lappend clock_pins $pin
+    }
+  }
+  foreach pin [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only -flat] {
+    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
+      if {[get_property $clock_pin is_register_clock]} {
+        lappend clock_pins $clock_pin
+      }
+    }
+  }
+  return $clock_pins
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc distance_um {inst_a inst_b} {
+  lassign [$inst_a getLocation] xa ya
+  lassign [$inst_b getLocation] xb yb
+  return [expr {(abs($xa - $xb) + abs($ya - $yb)) / 1000.0}]
+}
+
+proc feed_gate {gate buffer} {
+  $gate setDoNotTouch 0
+  set pin [$gate findITerm CLK]
+  if {[$pin getNet] ne "NULL"} {
+    $pin disconnect
+  }
+  $pin connect [[$buffer findITerm A] getNet]
+  $gate setDoNotTouch 1
+}
+
+# memory clock gates back on the register tree. The macro pin should arrive
+# with the registers that talk to the memory, so the gate's clock pin must
+# arrive earlier by the gate's own delay: each gate is first fed beside the
+# nearest tree buffer to measure that delay at the slow corner, then fed at
+# the input net of the tree buffer within reach whose arrival plus the
+# gate's delay comes nearest the registers' mean, a far buffer costing a
+# little for its wire. A second round corrects for the wire to the gate.
+set memory_feed_reach 60.0
+set memory_feed_cost_per_um 0.3
+set buffers [tree_buffers [[$block findBTerm core_clk] getNet]]
+dict for {memory gate} $memory_gates {
+  set nearest ""
+  foreach buffer $buffers {
+    if {$nearest eq "" || [distance_um $buffer $gate] < [distance_um $nearest $gate]} {
+      set nearest $buffer
+    }
+  }
+  feed_gate $gate $nearest
+  dict set feeds $memory $nearest
+  dict set registers $memory [memory_registers $memory]
+}
+estimate_parasitics -placement
+
+foreach round {1 2} {
+  dict for {memory gate} $memory_gates {
+    set fed [dict get $feeds $memory]
+    set gate_delay [expr {[pin_arrival $memory clk] - [pin_arrival $gate CLK]}]
+    set wire_delay [expr {[pin_arrival $gate CLK] - [pin_arrival $fed A]}]
+    set target [mean_arrival [dict get $registers $memory]]
+    set best ""
+    set best_cost 1e18
+    foreach buffer $buffers {
+      set distance [distance_um $buffer $gate]
+      if {$distance > $memory_feed_reach} {
+        continue
+      }
+      set error [expr {abs([pin_arrival $buffer A] + $wire_delay + $gate_delay - $target)}]
+      set cost [expr {$error + $memory_feed_cost_per_um * $distance}]
+      if {$cost < $best_cost} {
+        set best $buffer
+        set best_cost $cost
+      }
+    }
+    if {$best ne "" && $best ne $fed} {
+      feed_gate $gate $best
+      dict set feeds $memory $best
+    }
+  }
+  estimate_parasitics -placement
+}
+
+set memory_report [open $reports/cts_memory_clocks.txt w]
+puts $memory_report "memory clock pins against the registers that talk to each memory, slow corner, ps"
+puts $memory_report [format "%-40s %-28s %6s %6s %8s %8s %8s %8s %6s" memory "fed beside" um gate registers "reg min" "reg max" memory skew]
+dict for {memory gate} $memory_gates {
+  set fed [dict get $feeds $memory]
+  set pins [dict get $registers $memory]
+  set arrivals [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+  set target [mean_arrival $pins]
+  set arrival [pin_arrival $memory clk]
+  puts $memory_report [format "%-40s %-28s %6.1f %6.1f %8.1f %8.1f %8.1f %8.1f %+6.1f" \
+    [string map {\\ ""} [$memory getName]] [$fed getName] [distance_um $fed $gate] \
+    [expr {$arrival - [pin_arrival $gate CLK]}] $target [lindex $arrivals 0] [lindex $arrivals end] \
+    $arrival [expr {$arrival - $target}]]
 }
 close $memory_report
-global_connect
-detailed_placement
 
-# port budgets follow the tree, so the constraints are read again
-set ::clock_tree_built 1
+# port budgets again, with the gates' loads on the tree
 read_constraints
 estimate_parasitics -placement
 

@@ -207,6 +207,105 @@ foreach keepout $keepouts {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# memory clock gates: each memory's clock pin is driven by a gate of its own,
+# which stands on the free sites nearest that pin, outside the keep-outs, and
+# is fixed and kept from repair, so its output wire stays a few um long
+proc fixed_spans {} {
+  set spans [dict create]
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst isFixed]} {
+      set box [$inst getBBox]
+      dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  return $spans
+}
+
+proc nearest_free_site {x y width} {
+  set spans [fixed_spans]
+  set best {}
+  set best_distance 1e18
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    set step [[$row getSite] getWidth]
+    set row_y [$box yMin]
+    set distance_y [expr {abs(($row_y + [$box yMax]) / 2 - $y)}]
+    if {$distance_y >= $best_distance} {
+      continue
+    }
+    set first [expr {max(0, ($x - $width / 2 - [$box xMin]) / $step)}]
+    set last [expr {([$box xMax] - [$box xMin] - $width) / $step}]
+    if {$last < 0} {
+      continue
+    }
+    set first [expr {min($first, $last)}]
+    # walk out from the site nearest the pin, both ways
+    for {set offset 0} {$offset <= $last} {incr offset} {
+      set found 0
+      foreach index [list [expr {$first - $offset}] [expr {$first + $offset}]] {
+        if {$index < 0 || $index > $last} {
+          continue
+        }
+        set left [expr {[$box xMin] + $index * $step}]
+        set right [expr {$left + $width}]
+        set free 1
+        if {[dict exists $spans $row_y]} {
+          foreach span [dict get $spans $row_y] {
+            if {$left < [lindex $span 1] && $right > [lindex $span 0]} {
+              set free 0
+              break
+            }
+          }
+        }
+        if {!$free} {
+          continue
+        }
+        set distance [expr {abs($left + $width / 2 - $x) + $distance_y}]
+        if {$distance < $best_distance} {
+          set best [list $left $row_y [$row getOrient]]
+          set best_distance $distance
+        }
+        set found 1
+      }
+      if {$found} {
+        break
+      }
+    }
+  }
+  return [list $best $best_distance]
+}
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  set gate ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]] || [llength [$net getITerms]] != 2} {
+    error "the clock pin of [$inst getName] is not driven by a clock gate of its own"
+  }
+  lassign [$pin getAvgXY] found pin_x pin_y
+  lassign [nearest_free_site $pin_x $pin_y [[$gate getMaster] getWidth]] site distance
+  if {$site eq {}} {
+    error "no free site for the clock gate of [$inst getName]"
+  }
+  lassign $site gate_x gate_y orientation
+  $gate setOrient $orientation
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus FIRM
+  $gate setDoNotTouch 1
+  $net setSigType CLOCK
+  $net setDoNotTouch 1
+  puts $report [format "memory clock gate       %s %s at %.1f %.1f, %.1f um from the clock pin" \
+    [string map {\\ ""} [$gate getName]] [[$gate getMaster] getName] [um $gate_x] [um $gate_y] [um $distance]]
+}
+
 # power grid: rails on M1 and M2, straps on M5 and M6 that cross the memories and
 # meet their M4 pins, and an M8 and M9 mesh whose M9 straps are the supply pins;
 # M6 and M8 both run east to west, so M7 straps under the M9 ones join them

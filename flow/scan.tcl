@@ -159,6 +159,11 @@ foreach chain [lsort -command {apply {{a b} {expr {[x_of [lindex $a 0]] - [x_of 
 }
 close $report
 
+# the spare flops, now stitched, are kept from every repair like the other
+# spares
+foreach inst $spare_cells_placed {
+  $inst setDoNotTouch 1
+}
 
 write_db $build/scan.odb
 write_def $build/scan.def
