@@ -43,3 +43,25 @@ test-report-regfile:
 	  --reject "FAIL regfile_SS: no instance of .* has a name beginning with 'u_estimator.u_regfiles.'")
 	$(call regfile_run,FF,$(REGFILE_DEF),$(regfile_build)/missing.spef,$(REGFILE_PREFIX),$(regfile_build)/case_spef.log,\
 	  --reject 'FAIL regfile_FF: no file .*/missing.spef')
+
+.PHONY: report-memory-clocks
+
+# memory clock gates, one corner a session: the enable's slack, hold into each
+# memory, and the arrival and slew at each memory clock pin against the
+# registers that talk to the memory; on a placed database with estimated
+# wires, or on a routed one with its extraction
+MEMORY_CLOCK_DB ?= build/vgc/cts.odb
+MEMORY_CLOCK_PARASITICS ?= placement
+MEMORY_CLOCK_REPORTS ?= $(dir $(MEMORY_CLOCK_DB))reports
+MEMORY_CLOCK_CORNERS = slow typical fast
+
+report-memory-clocks:
+	@mkdir -p $(MEMORY_CLOCK_REPORTS)
+	@for corner in $(MEMORY_CLOCK_CORNERS); do \
+	  report=$(MEMORY_CLOCK_REPORTS)/memory_clocks_$$corner.txt; \
+	  env MEMORY_CLOCK_DB=$(MEMORY_CLOCK_DB) MEMORY_CLOCK_PARASITICS=$(MEMORY_CLOCK_PARASITICS) \
+	    MEMORY_CLOCK_CORNER=$$corner MEMORY_CLOCK_REPORT=$$report SDC_FILE=$(REGFILE_SDC) \
+	    $(report_router) flow/memory_clocks.tcl > $$report.log 2>&1 \
+	    || { tail -20 $$report.log; echo "memory clock report failed at the $$corner corner"; exit 1; }; \
+	  cat $$report; \
+	done
