@@ -140,13 +140,15 @@ proc feed_gate {gate buffer} {
 
 # memory clock gates back on the register tree. The macro pin should arrive
 # with the registers that talk to the memory, so the gate's clock pin must
-# arrive earlier by the gate's own delay: each gate is first fed beside the
-# nearest tree buffer to measure that delay at the slow corner, then fed at
-# the input net of the tree buffer within reach whose arrival plus the
-# gate's delay comes nearest the registers' mean, a far buffer costing a
-# little for its wire. A second round corrects for the wire to the gate.
+# arrive earlier by the gate's own delay. Each gate is first fed beside the
+# nearest tree buffer, which gives that delay at the slow corner. The tree
+# buffers within reach are then ranked by how near their input's arrival
+# plus the gate's delay comes to the registers' mean, and the best three are
+# tried in turn on the estimated wires; the gate keeps the feed whose memory
+# pin lands nearest the mean, a far feed costing a little for its wire.
 set memory_feed_reach 60.0
-set memory_feed_cost_per_um 0.3
+set memory_feed_cost_per_um 0.1
+set memory_feed_tries 3
 set buffers [tree_buffers [[$block findBTerm core_clk] getNet]]
 dict for {memory gate} $memory_gates {
   set nearest ""
@@ -161,31 +163,37 @@ dict for {memory gate} $memory_gates {
 }
 estimate_parasitics -placement
 
-foreach round {1 2} {
-  dict for {memory gate} $memory_gates {
-    set fed [dict get $feeds $memory]
-    set gate_delay [expr {[pin_arrival $memory clk] - [pin_arrival $gate CLK]}]
-    set wire_delay [expr {[pin_arrival $gate CLK] - [pin_arrival $fed A]}]
-    set target [mean_arrival [dict get $registers $memory]]
-    set best ""
-    set best_cost 1e18
-    foreach buffer $buffers {
-      set distance [distance_um $buffer $gate]
-      if {$distance > $memory_feed_reach} {
-        continue
-      }
-      set error [expr {abs([pin_arrival $buffer A] + $wire_delay + $gate_delay - $target)}]
-      set cost [expr {$error + $memory_feed_cost_per_um * $distance}]
-      if {$cost < $best_cost} {
-        set best $buffer
-        set best_cost $cost
-      }
-    }
-    if {$best ne "" && $best ne $fed} {
-      feed_gate $gate $best
-      dict set feeds $memory $best
+proc feed_cost {memory gate buffer} {
+  set skew [expr {[pin_arrival $memory clk] - [mean_arrival [dict get $::registers $memory]]}]
+  return [expr {abs($skew) + $::memory_feed_cost_per_um * [distance_um $buffer $gate]}]
+}
+
+dict for {memory gate} $memory_gates {
+  set fed [dict get $feeds $memory]
+  set gate_delay [expr {[pin_arrival $memory clk] - [pin_arrival $gate CLK]}]
+  set target [mean_arrival [dict get $registers $memory]]
+  set ranked {}
+  foreach buffer $buffers {
+    set distance [distance_um $buffer $gate]
+    if {$distance <= $memory_feed_reach && $buffer ne $fed} {
+      set error [expr {abs([pin_arrival $buffer A] + $gate_delay - $target)}]
+      lappend ranked [list [expr {$error + $memory_feed_cost_per_um * $distance}] $buffer]
     }
   }
+  set best $fed
+  set best_cost [feed_cost $memory $gate $fed]
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$memory_feed_tries - 1}]] {
+    set buffer [lindex $entry 1]
+    feed_gate $gate $buffer
+    estimate_parasitics -placement
+    set cost [feed_cost $memory $gate $buffer]
+    if {$cost < $best_cost} {
+      set best $buffer
+      set best_cost $cost
+    }
+  }
+  feed_gate $gate $best
+  dict set feeds $memory $best
   estimate_parasitics -placement
 }
 
