@@ -48,9 +48,13 @@ global_connect
 puts "scan flops: $swapped"
 
 read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $repair_dont_use_cells
 
-# first placement, for the chains' order
-global_placement -skip_io -density 0.6
+# first placement, for the chains' order and the spare cells' sites; it is
+# made like the placement that the layout keeps, so that the units stand
+# about where they will end
+global_placement -timing_driven -density $place_density
 
 # spare cells go in where the first placement shows the units, and their
 # flops join the chains below

@@ -164,11 +164,14 @@ set spare_channel_pitch 24.0
 set spare_min_cells 8
 set spare_clock_reach 8.0
 set spare_regfile_pattern u_estimator.u_regfile.g_entry*
+set spare_read_pattern u_estimator.u_sequencer.read_entry*
+set spare_operand_pattern u_estimator.u_regfile.operand*
+set spare_lane_pattern u_estimator.g_lane*
 
 # units where late changes land, the clock of their spare flops, and where
 # their extra clusters stand around each one's registers (um)
 set spare_focus {
-  axil axil_clk {u_axil.*}
+  axil axil_clk {u_axil.config_*}
   control core_clk {u_control.*}
   map_write core_clk {u_estimator.u_recombine.map_we* u_estimator.u_recombine.map_en* u_estimator.u_recombine.blend_state*}
 }

@@ -40,22 +40,37 @@ proc centre_of {points} {
   return [list [expr {round($sum_x / [llength $points])}] [expr {round($sum_y / [llength $points])}]]
 }
 
-# the register file's region: its entries' spread, without the farthest tenth
-set entry_x {}
-set entry_y {}
-foreach point [register_points $spare_regfile_pattern] {
-  lappend entry_x [lindex $point 0]
-  lappend entry_y [lindex $point 1]
+# spread of a group of registers, without the farthest twentieth on each side
+proc register_spread {pattern} {
+  set xs {}
+  set ys {}
+  foreach point [register_points $pattern] {
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
+  }
+  if {$xs eq {}} {
+    error "no register matches $pattern for the spare cells' keep-out"
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set low [expr {[llength $xs] / 20}]
+  set high [expr {[llength $xs] - 1 - $low}]
+  return [list [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]]
 }
-if {[llength $entry_x] < 100} {
+
+# the register file's read region: its entries and the sequencer's read
+# addresses, and the operand registers up to the lanes' west edge. The read
+# decode and the operand wires cross it, so no cluster stands there.
+if {[llength [register_points $spare_regfile_pattern]] < 100} {
   error "the register file's entries ($spare_regfile_pattern) were not found"
 }
-set entry_x [lsort -integer $entry_x]
-set entry_y [lsort -integer $entry_y]
-set low [expr {[llength $entry_x] / 20}]
-set high [expr {[llength $entry_x] - 1 - $low}]
-set regfile_box [list [lindex $entry_x $low] [lindex $entry_y $low] \
-  [expr {[lindex $entry_x $high] + [spare_dbu 2.0]}] [expr {[lindex $entry_y $high] + [spare_dbu 2.0]}]]
+lassign [register_spread $spare_regfile_pattern] left bottom right top
+lassign [register_spread $spare_read_pattern] read_left read_bottom read_right read_top
+lassign [register_spread $spare_operand_pattern] operand_left operand_bottom operand_right operand_top
+lassign [register_spread $spare_lane_pattern] lane_left
+set regfile_box [list [expr {min($left, $read_left)}] [expr {min($bottom, $read_bottom)}] \
+  [expr {max($right, $read_right, min($operand_right, $lane_left)) + [spare_dbu 2.0]}] \
+  [expr {max($top, $read_top, $operand_top) + [spare_dbu 2.0]}]]
 
 proc in_regfile {x y} {
   lassign $::regfile_box left bottom right top
@@ -188,12 +203,23 @@ foreach {focus clock pattern} $spare_focus {
   }
 }
 
+# a site must leave a whole cluster's row width in its row
+set cluster_width 0
+set widest 0
+foreach {kind master_name count} $spare_kinds {
+  set width [[$db findMaster $master_name] getWidth]
+  incr cluster_width [expr {$count * ($width + $site_step)}]
+  set widest [expr {max($widest, $width)}]
+}
+set cluster_row_width [expr {$cluster_width / $spare_cluster_rows + $widest}]
+
 set candidates {}
 for {set y [expr {[$core_box yMin] + $step / 2}]} {$y < [$core_box yMax] - $edge} {incr y $step} {
   for {set x [expr {[$core_box xMin] + $edge}]} {$x < [$core_box xMax] - $edge} {incr x $step} {
     set snapped [expr {$core_bottom_dbu + (($y - $core_bottom_dbu) / $row_step) * $row_step}]
     set piece [row_piece $x $snapped]
-    if {$piece ne {} && [lindex $piece 1] - [lindex $piece 0] >= $narrow && ![in_regfile $x $y]} {
+    if {$piece ne {} && [lindex $piece 1] - [lindex $piece 0] >= $narrow && [lindex $piece 1] - $x >= $cluster_row_width
+        && ![in_regfile $x $y]} {
       lappend candidates [list $x $y]
     }
   }
@@ -385,6 +411,6 @@ foreach site $sites {
 }
 global_connect
 puts $report "clusters $cluster, spare cells $cell_count"
-puts $report [format "register file region %.1f %.1f %.1f %.1f" {*}[lmap value $regfile_box {spare_um $value}]]
+puts $report [format "register file read region %.1f %.1f %.1f %.1f" {*}[lmap value $regfile_box {spare_um $value}]]
 close $report
 puts "spare cells: $cell_count in $cluster clusters"
