@@ -365,35 +365,73 @@ $(ECO_BUILD)/reports/eco_paths_before.txt: $(ECO_EDIT) $(BUILD)/final.odb flow/e
 	  ECO_START_SPEF=$(BUILD)/final.spef ECO_EDIT=$(ECO_EDIT) $(router_run) flow/eco_paths.tcl)
 $(ECO_BUILD)/reports/eco_paths_before.txt: LOGS = $(ECO_BUILD)/logs
 
-# the stage stops on an edit that names a spare missing from the base, or
-# one that is taken: the edit made a second time on its own result
-.PHONY: test-eco-metal
-test-eco-metal: $(ECO_BUILD)/final.odb
-	@mkdir -p $(ECO_BUILD)/cases
-	@sed '0,/^cell spare_c[0-9]*_/s//cell spare_c99_/' $(ECO_EDIT) > $(ECO_BUILD)/cases/missing.txt
-	@for entry in missing:$(BUILD)/final.odb:$(ECO_BUILD)/cases/missing.txt:missing taken:$(ECO_BUILD)/final.odb:$(ECO_EDIT):taken; do \
-	  set -- $$(echo $$entry | tr : ' '); case=$$1; start=$$2; edit=$$3; fault=$$4; \
-	  if env BUILD_DIR=$(ECO_BUILD)/cases/$$case ECO_START_DB=$$start ECO_EDIT=$$edit ECO_PREFIX=eco_$(ECO) \
-	      $(router_run) flow/metal_eco.tcl > $(ECO_BUILD)/cases/$$case.log 2>&1; then \
-	    echo "$$case: the edit was made"; exit 1; \
-	  fi; \
-	  grep -q "is $$fault" $(ECO_BUILD)/cases/$$case.log || { echo "$$case: no '$$fault' in $(ECO_BUILD)/cases/$$case.log"; exit 1; }; \
-	  echo "$$case: stopped, $$(grep -o "spare [^ ]* is $$fault[^\"]*" $(ECO_BUILD)/cases/$$case.log | head -1)"; \
-	done
+# the stage's refusals on a routed base, the build's own or another's folder
+# (ECO_TEST_BASE), from the test edits of tests/cases/, which name spares,
+# their clusters' tie nets and a register by its RTL name only
+ECO_TEST_BASE ?= $(BUILD)
+ECO_CASES ?= $(BUILD)/eco_cases
+ECO_VALID_EDIT ?= tests/cases/eco_valid.txt
+ECO_MISSING_EDIT ?= tests/cases/eco_missing_spare.txt
+ECO_TAKEN_DB ?= $(ECO_CASES)/valid/final.odb
 
-# the mask list fails where a base layer differs: one active shape added to
-# a copy of the base
-.PHONY: test-mask-diff
-test-mask-diff: $(BUILD)/final.gds scripts/mask_diff.py
-	@mkdir -p $(ECO_BUILD)/cases
-	python3 -c 'import klayout.db as db, sys; layout = db.Layout(); layout.read(sys.argv[1]); \
-	  layout.top_cell().shapes(layout.layer(11, 0)).insert(db.Box(100000, 100000, 100270, 100540)); layout.write(sys.argv[2])' \
-	  $(BUILD)/final.gds $(ECO_BUILD)/cases/base_active.gds
-	@if python3 scripts/mask_diff.py $(BUILD)/final.gds $(ECO_BUILD)/cases/base_active.gds \
-	    --report $(ECO_BUILD)/cases/base_active.txt > $(ECO_BUILD)/cases/base_active.log 2>&1; then \
-	  echo "a changed base layer passed"; exit 1; \
+.PHONY: test-eco-missing test-eco-taken test-mask-diff test-eco-stages
+
+metal_eco_case = env BUILD_DIR=$(ECO_CASES)/$(1) ECO_START_DB=$(2) ECO_EDIT=$(3) ECO_PREFIX=eco_test \
+  $(router_run) flow/metal_eco.tcl > $(ECO_CASES)/$(1).log 2>&1
+
+define stage_refuses
+if $(call metal_eco_case,$(1),$(2),$(3)); then \
+  echo "$(1): the edit of $(3) was made on $(2): $$(grep -m1 -o 'metal-only edit: .*' $(ECO_CASES)/$(1).log)"; exit 1; \
+fi; \
+grep -q "^Error: .* is $(4)" $(ECO_CASES)/$(1).log \
+  || { echo "$(1): the stage failed, but not on a $(4) spare; end of $(ECO_CASES)/$(1).log:"; tail -n 5 $(ECO_CASES)/$(1).log; exit 1; }; \
+echo "$(1): stopped, $$(grep -m1 "^Error: .* is $(4)" $(ECO_CASES)/$(1).log)"
+endef
+
+# an edit that names a spare the base lacks
+test-eco-missing: $(ECO_TEST_BASE)/final.odb $(ECO_MISSING_EDIT) flow/metal_eco.tcl
+	@rm -rf $(ECO_CASES)/missing
+	@mkdir -p $(ECO_CASES)
+	@$(call stage_refuses,missing,$(ECO_TEST_BASE)/final.odb,$(ECO_MISSING_EDIT),missing)
+
+# a valid edit made on the base, then again on its own result, where its
+# spares are taken
+test-eco-taken: $(ECO_TEST_BASE)/final.odb $(ECO_VALID_EDIT) flow/metal_eco.tcl
+	@rm -rf $(ECO_CASES)/valid $(ECO_CASES)/taken
+	@mkdir -p $(ECO_CASES)
+	@$(call metal_eco_case,valid,$(ECO_TEST_BASE)/final.odb,$(ECO_VALID_EDIT)) \
+	  || { echo "valid: the edit of $(ECO_VALID_EDIT) failed; end of $(ECO_CASES)/valid.log:"; tail -n 5 $(ECO_CASES)/valid.log; exit 1; }
+	@echo "valid: made on $(ECO_TEST_BASE)/final.odb, $$(grep -m1 -o 'metal-only edit: .*' $(ECO_CASES)/valid.log)"
+	@$(call stage_refuses,taken,$(ECO_TAKEN_DB),$(ECO_VALID_EDIT),taken)
+
+# the mask list fails where a base layer differs: one shape added on
+# MASK_TEST_LAYER (active) to a copy of the base
+MASK_TEST_LAYER ?= 11/0
+
+test-mask-diff: $(ECO_TEST_BASE)/final.gds scripts/mask_diff.py
+	@mkdir -p $(ECO_CASES)
+	@python3 -c 'import klayout.db as db, sys; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  layer = layout.layer(int(sys.argv[3]), int(sys.argv[4])); \
+	  layout.top_cell().shapes(layer).insert(db.Box(100000, 100000, 100270, 100540)); layout.write(sys.argv[2])' \
+	  $(ECO_TEST_BASE)/final.gds $(ECO_CASES)/base_changed.gds $(subst /, ,$(MASK_TEST_LAYER))
+	@if python3 scripts/mask_diff.py $(ECO_TEST_BASE)/final.gds $(ECO_CASES)/base_changed.gds --threads $(THREADS) \
+	    --report $(ECO_CASES)/base_changed.txt > $(ECO_CASES)/base_changed.log 2>&1; then \
+	  echo "changed base layer: passed, the list shows"; sed 1d $(ECO_CASES)/base_changed.txt; exit 1; \
 	fi
-	@grep -q "base layers differ: 11/0" $(ECO_BUILD)/cases/base_active.log && echo "changed base layer: rejected, 11/0 differs"
+	@grep -qx "base layers differ: $(MASK_TEST_LAYER)" $(ECO_CASES)/base_changed.log \
+	  || { echo "changed base layer: the list failed, but not on $(MASK_TEST_LAYER) alone; end of $(ECO_CASES)/base_changed.log:"; \
+	    tail -n 5 $(ECO_CASES)/base_changed.log; exit 1; }
+	@echo "changed base layer: rejected, $$(tail -n 1 $(ECO_CASES)/base_changed.log)"
+
+# the three, every one run; the target fails if any of them fails
+eco_stage_tests = test-eco-missing test-eco-taken test-mask-diff
+
+test-eco-stages:
+	@failed=""; \
+	for test in $(eco_stage_tests); do \
+	  $(MAKE) --no-print-directory -f Makefile $$test || failed="$$failed $$test"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ECO stage tests failed:$$failed"; exit 1; fi
 
 # the edited netlist proved equal to the patched RTL, each spare flop named
 # as the register it carries
