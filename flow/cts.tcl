@@ -145,7 +145,8 @@ proc feed_gate {gate buffer} {
 # buffers within reach are then ranked by how near their input's arrival
 # plus the gate's delay comes to the registers' mean, and the best three are
 # tried in turn on the estimated wires; the gate keeps the feed whose memory
-# pin lands nearest the mean, a far feed costing a little for its wire.
+# pin lands nearest the mean, a far feed costing a little for its wire. A
+# second round ranks again from the gate's delay at the best feed so far.
 set memory_feed_reach 60.0
 set memory_feed_cost_per_um 0.1
 set memory_feed_tries 3
@@ -169,32 +170,37 @@ proc feed_cost {memory gate buffer} {
 }
 
 dict for {memory gate} $memory_gates {
-  set fed [dict get $feeds $memory]
-  set gate_delay [expr {[pin_arrival $memory clk] - [pin_arrival $gate CLK]}]
-  set target [mean_arrival [dict get $registers $memory]]
-  set ranked {}
-  foreach buffer $buffers {
-    set distance [distance_um $buffer $gate]
-    if {$distance <= $memory_feed_reach && $buffer ne $fed} {
-      set error [expr {abs([pin_arrival $buffer A] + $gate_delay - $target)}]
-      lappend ranked [list [expr {$error + $memory_feed_cost_per_um * $distance}] $buffer]
+  set best [dict get $feeds $memory]
+  set best_cost [feed_cost $memory $gate $best]
+  set tried [list $best]
+  foreach round {1 2} {
+    set gate_delay [expr {[pin_arrival $memory clk] - [pin_arrival $gate CLK]}]
+    set target [mean_arrival [dict get $registers $memory]]
+    set ranked {}
+    foreach buffer $buffers {
+      set distance [distance_um $buffer $gate]
+      if {$distance <= $memory_feed_reach && $buffer ni $tried} {
+        set error [expr {abs([pin_arrival $buffer A] + $gate_delay - $target)}]
+        lappend ranked [list [expr {$error + $memory_feed_cost_per_um * $distance}] $buffer]
+      }
     }
-  }
-  set best $fed
-  set best_cost [feed_cost $memory $gate $fed]
-  foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$memory_feed_tries - 1}]] {
-    set buffer [lindex $entry 1]
-    feed_gate $gate $buffer
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$memory_feed_tries - 1}]] {
+      set buffer [lindex $entry 1]
+      lappend tried $buffer
+      feed_gate $gate $buffer
+      estimate_parasitics -placement
+      set cost [feed_cost $memory $gate $buffer]
+      puts [format "memory clock feed of %s beside %s: cost %.1f ps, best so far %.1f ps" \
+        [$memory getName] [$buffer getName] $cost $best_cost]
+      if {$cost < $best_cost} {
+        set best $buffer
+        set best_cost $cost
+      }
+    }
+    feed_gate $gate $best
     estimate_parasitics -placement
-    set cost [feed_cost $memory $gate $buffer]
-    if {$cost < $best_cost} {
-      set best $buffer
-      set best_cost $cost
-    }
   }
-  feed_gate $gate $best
   dict set feeds $memory $best
-  estimate_parasitics -placement
 }
 
 set memory_report [open $reports/cts_memory_clocks.txt w]
