@@ -180,6 +180,7 @@ signoff: $(BUILD)/final.gds $(GRADE_DESIGN)
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff $(SIGNOFF_FLAGS) || failed="$$failed 1100"; \
 	signoff run signoff/$(DESIGN)_1200.toml --out $(BUILD)/signoff_1200 $(SIGNOFF_FLAGS) || failed="$$failed 1200"; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
+	$(MAKE) test-eco-stages || failed="$$failed eco-stages"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 
 # the project's own checks and reports on a final layout, the release's or
