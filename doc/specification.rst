@@ -346,6 +346,42 @@ its response is dropped. Because a response cannot be returned across a
 reset, ``axil_rst_n`` must be asserted only with no transaction
 outstanding, or together with the reset of the interconnect port.
 
+Memory clocking
+---------------
+
+Each of the nine memories is clocked from ``core_clk`` through a clock gate
+of its own, from release 3.0 on. The gate's enable is the memory's access
+enable, the signal that drives the memory's chip enable in the same cycle,
+and its test enable is ``scan_en``, as for the block's other clock gates.
+The edges that reach a memory are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Edges that reach a memory
+   * - functional (``scan_en`` and ``scan_mode`` low)
+     - the ``core_clk`` edges at which the memory samples a read or a
+       write, and no other
+   * - shift (``scan_en`` and ``scan_mode`` high)
+     - every edge of the tester clock, as before release 3.0
+   * - capture (``scan_en`` low, ``scan_mode`` high)
+     - the edges of the tester clock at which the access enable, computed
+       from the scan state, is high
+
+A memory's read data output changes only at an edge that reaches the
+memory. After an edge that reads, it holds the word read, and after any
+other edge that reaches the memory it is undefined. While the memory's
+clock is stopped, the output holds what the last edge that reached the
+memory left. The memory wrapper takes the output only at the edge after a
+read, so it never takes a value that a stopped clock holds, and a read
+returns its word on the same cycle as before release 3.0. The memories
+stay powered at all times and keep their contents whether their clocks run
+or not.
+
+The gating changes no function, register or cycle at the ports. The
+revision and the ID therefore stay at 3 (``0x56474303``).
+
 Speed grades
 ------------
 
@@ -354,11 +390,12 @@ serves a sensor rate of 2.2 Gpix/s and the 1.2 GHz grade one of 2.4 Gpix/s,
 both at two pixels a clock. The grades have the same function, register map,
 ID, ports, outline, pin positions and pixel latency, so integration changes
 only the clock. The layout is built for 1.2 GHz and signed off at both
-grades, and release 2.0 is that layout. Releases 2.1 and 2.2 are built and
-judged in the same way (see `Releases 2.1 and 2.2`_). The RTL is the
-same at both grades.
-The testbench and the reference model of revision 2 are locked, and no
-change made for timing may change them.
+grades, and release 2.0 is that layout. Releases 2.1, 2.2 and 3.0 are
+built and judged in the same way (see `Releases 2.1 and 2.2`_ and
+`Release 3.0`_). The RTL is the same at both grades. The testbench and the
+reference model of revision 3 are locked from release 3.0 on, as those of
+revision 2 were before, and no change made for timing or power may change
+them.
 
 The targets that differ between the grades are these, at the slow corner:
 
@@ -384,6 +421,9 @@ The targets that differ between the grades are these, at the slow corner:
    * - sensor rate at two pixels a clock
      - 2.2 Gpix/s
      - 2.4 Gpix/s
+   * - power at the ``workload`` run, typical corner, from release 3.0
+     - at most 53.0 mW
+     - at most 55.0 mW
 
 The other targets are the same at both grades:
 
@@ -597,32 +637,33 @@ keep the ports, outline, pin shapes, pin positions, pin order and pixel
 latency of release 2.0. Each has one layout, built with the 1.2 GHz
 constraints and judged at both grades.
 
-The mainline RTL, testbench and model stay at revision 2. Revision 3 is the
-patches ``eco/hold/rtl.patch`` and ``eco/hold/bench.patch``, which ``make
-eco-source ECO=hold`` applies to a copy in ``build/vgc-hold/source``. In the
-RTL, the register bank holds HOLD beside ENABLE and BYPASS on ``axil_clk``,
-and CTRL reads HOLD in bit 2. The control unit loads the copy of HOLD
-whenever it takes the shadow configuration. The copy has an enable of its
-own on the ungated core clock, instead of standing behind the clock gate of
-the shadow configuration, so that a spare flop can carry it. At the end of
-the work MAP_VALID is set and the map's grid recorded only while the copy is
-clear, and the recombination's map write enable stays low while the copy
-is set.
+In release 2.2 the RTL, testbench and model of the mainline stayed at
+revision 2. Revision 3 was the patches ``eco/hold/rtl.patch`` and
+``eco/hold/bench.patch``, which ``make eco-source ECO=hold`` applied to a
+copy in ``build/vgc-hold/source``. From release 3.0 on the mainline carries
+them (see `Release 3.0`_). In the RTL, the register bank holds HOLD beside
+ENABLE and BYPASS on ``axil_clk``, and CTRL reads HOLD in bit 2. The control
+unit loads the copy of HOLD whenever it takes the shadow configuration. The
+copy has an enable of its own on the ungated core clock, instead of standing
+behind the clock gate of the shadow configuration, so that a spare flop can
+carry it. At the end of the work MAP_VALID is set and the map's grid
+recorded only while the copy is clear, and the recombination's map write
+enable stays low while the copy is set.
 
 Metal-only ECO
 ~~~~~~~~~~~~~~
 
 The edit is written at gate level from the RTL difference, in
-``eco/hold/edit.txt``. It reuses the nets that the base already has: the
-CTRL write data, strobe and select, the AXI4-Lite reset, the read data
-multiplexer of bits 0 and 2 (HOLD in CTRL, and the revision in ID), the
-enable of the shadow configuration's clock gate, the end of the fill and the
-next map write enable. A resynthesized cone is not mapped onto spare cells,
-because the cone of the correction bypass took 60 cells, many of them wide
-gates, which would take 120 to 180 two-input spares. The patched copy is
-still synthesized as the release was, as the reference against which the
-equivalence checker proves the edited netlist, with each used spare flop
-named as the register that it carries.
+``eco/hold/edit.txt`` of the release 2.2 commit. It reuses the nets that the
+base already has: the CTRL write data, strobe and select, the AXI4-Lite
+reset, the read data multiplexer of bits 0 and 2 (HOLD in CTRL, and the
+revision in ID), the enable of the shadow configuration's clock gate, the
+end of the fill and the next map write enable. A resynthesized cone is not
+mapped onto spare cells, because the cone of the correction bypass took 60
+cells, many of them wide gates, which would take 120 to 180 two-input
+spares. The patched copy is still synthesized as the release was, as the
+reference against which the equivalence checker proves the edited netlist,
+with each used spare flop named as the register that it carries.
 
 Each new register takes a spare flop of its own clock: HOLD takes
 ``spare_c01_flop_2`` on ``axil_clk``, and its copy ``spare_c43_flop_1`` on
@@ -663,10 +704,11 @@ router moves aside.
      - 0 of each
 
 The ECO's sign-off configurations, ``signoff/vgc_hold.toml`` (1.1 GHz) and
-``signoff/vgc_hold_1200.toml`` (1.2 GHz), have the limits of the base at
-their grade. They name the patched copy's design description at that grade,
-time the modes func, shift and capture, and freeze the ports, pins, pin
-order, outline and base layers against the final layout of release 2.1.
+``signoff/vgc_hold_1200.toml`` (1.2 GHz) of the release 2.2 commit, have the
+limits of the base at their grade. They name the patched copy's design
+description at that grade, time the modes func, shift and capture, and
+freeze the ports, pins, pin order, outline and base layers against the final
+layout of release 2.1.
 
 The stage made the edit as predicted: 45 nets were routed anew, and no cell
 was added, removed, resized or moved. In the router's timing at 0.833 ns,
@@ -676,3 +718,22 @@ hold at the data input of the copy of HOLD, so no hold repair was needed.
 The masks that differ from release 2.1 are those of M2 to M7 and V1 to V6
 (see :doc:`integration`, Metal-only ECO). The whole sign-off runs of both
 configurations are given in the run record of the map hold ECO.
+
+Release 3.0
+-----------
+
+Release 3.0 is a new release of the base layers. Its RTL is revision 3, in
+the mainline, and the mainline testbench and model are the locked ones of
+revision 3. It adds the memory clock gates (see `Memory clocking`_) and a
+new layout with spare cells (see :doc:`floorplan`), built with the 1.2 GHz
+constraints and judged at both grades. It keeps the ports, outline, pin
+shapes, pin positions, pin order, register map, ID and pixel latency of
+release 2.2.
+
+Release 2.2 is rebuilt from its own commit, ea05d0d, as release 1.1 is from
+its own. The patches of revision 3, its gate-level edit and the ECO's
+sign-off configurations have left the mainline, so ``make signoff`` builds
+one layout and judges it at both grades. The metal-only ECO stage stays in
+the flow for the next late change, and its refusal tests now run from test
+edits in ``tests/cases/`` (see :doc:`verification`, Metal-only ECO stage).
+The functional ECO stage stays as well.
