@@ -46,6 +46,9 @@ Units
      - reset synchronizer wrapper
    * - ``vgc_clock_gate``
      - clock gate wrapper (the kit's integrated clock gate, LVT)
+   * - ``vgc_memory_clock_gate``
+     - memory clock gate wrapper (the kit's integrated clock gate of drive
+       5, LVT)
    * - ``vgc_sram_2048x39``, ``vgc_sram_256x128``, ``vgc_sram_128x64``
      - memory wrappers
 
@@ -57,12 +60,34 @@ active-high input (``rst``). Only the ready outputs and the synchronizer
 stages differ: the ready registers are cleared by ``ready_rst``, which
 ``vgc_reset_sync`` raises one edge before ``rst``.
 
-Every memory wrapper has the ports ``clk``, ``en``, ``we``, ``addr``,
-``wdata`` and ``rdata``. A read whose ``en`` (high, with ``we`` low) is driven
-from a register loaded at edge ``n`` returns its word on ``rdata`` after
-edge ``n + 2``. The macro samples the request at edge ``n + 1``, and the
-wrapper registers the macro's output at ``n + 2``. ``rdata`` holds until the next read.
-A write replaces the whole word.
+Every memory wrapper has the ports ``clk``, ``scan_en``, ``en``, ``we``,
+``addr``, ``wdata`` and ``rdata``. A read whose ``en`` (high, with ``we``
+low) is driven from a register loaded at edge ``n`` returns its word on
+``rdata`` after edge ``n + 2``. The macro samples the request at edge
+``n + 1``, and the wrapper registers the macro's output at ``n + 2``.
+``rdata`` holds until the next read. A write replaces the whole word.
+
+Memory clock gates
+------------------
+
+From release 3.0 on, each memory wrapper clocks its macro through a
+``vgc_memory_clock_gate`` of its own. The gate's enable is ``en``, which
+drives the macro's chip enable in the same cycle, and its test enable is
+``scan_en``, as for the ``vgc_clock_gate`` instances. The macro therefore
+sees an edge only when ``en`` was high in the cycle before it, which is an
+edge at which it samples a read or a write, and it sees every edge while
+``scan_en`` is high. The wrapper's read-pending flag, which is high in the
+cycle after a read, and its read-data register stay on the ungated ``clk``,
+so ``rdata`` is loaded at edge ``n + 2`` as before. The macro's output is
+used only at that edge, and what it holds while its clock is stopped is
+never used (:doc:`specification`, Memory clocking).
+
+The memory gates use the kit's clock gate of drive 5 (``ICGx5``), and
+``vgc_clock_gate`` keeps the single-drive cell. A macro clock pin is 25 fF
+in the memories' Liberty, and the single-drive cell would give it an edge
+slower than the 227 ps up to which that Liberty characterizes it. The
+testbench and the equivalence job take a model of the drive-5 cell from
+``cells/``, since the cell models of ``tb/models/`` are locked.
 
 Memory ownership
 ----------------
