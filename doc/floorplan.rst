@@ -16,7 +16,10 @@ placement density of 0.6 and the clock tree plan are those of release 1.1.
 Nothing was moved, because the first layout at 0.833 ns met timing with
 them. What changed is the way the pins are placed, as given in `Pins`_.
 Release 2.1 adds spare cells to the same floorplan, as given in
-`Spare cells`_, and changes nothing else.
+`Spare cells`_, and changes nothing else. Release 3.0 adds a clock gate
+beside each memory's clock pin and feeds the memories' clocks through
+these gates, as given in `Memory clock gates`_, and changes where the spare
+cells stand and how they are kept.
 
 Macros
 ------
@@ -304,9 +307,10 @@ edge. Each tree runs a trunk south on M7 and branches east and west on M6,
 which cross the strips, so both sides of every strip are reached without a
 detour around its ends. The farthest registers lie about 300 um of wire from
 the root (133.5 um across and 166.9 um down). The memories' clock pins hang
-on the register tree, so each memory is clocked with the registers that feed
-it and read it. Flops, clock gates and clock buffers are LVT, and at most
-35% of all cells are SLVT.
+on the register tree, through a clock gate of their own from release 3.0 on,
+so each memory is clocked with the registers that feed it and read it.
+Flops, clock gates and clock buffers are LVT, and at most 35% of all cells
+are SLVT.
 
 Both trees are planned at about 280 ps of insertion delay at the slow
 corner (estimate). That leaves 70 ps under the limit of 350 ps, which holds
@@ -337,6 +341,73 @@ the ``core_clk`` tree. Paths between the domains share no part of the two
 trees, and any difference between their arrivals comes off those paths'
 budget. The registers at the ports are kept near the mean arrival of their
 clock, and the clock pins' slew is held within 60 ps at the typical corner.
+
+Memory clock gates
+------------------
+
+From release 3.0 on, each memory's clock pin is driven by a clock gate of
+its own, a drive-5 cell (see :doc:`microarchitecture`, Memory clock
+gates). The floorplan fixes each gate on the free sites nearest its
+memory's clock pin, outside the keep-outs, and keeps the gate and its output
+net from every repair, so the wire to the pin stays a few micrometres long.
+The floorplan stops where a memory's clock pin is not driven by a gate of
+its own.
+
+The memory pin must arrive with the registers that drive the memory's
+inputs or capture its outputs, as it did when it hung on the tree itself,
+so the gate's clock pin must arrive earlier than those registers by the
+gate's own delay. The clock tree stage takes the gates off the tree while
+the tree builder runs, so that the builder gives them no branch of their
+own, and then feeds each gate from a buffer of the register tree. A gate is
+first fed from the nearest buffer. The buffers within 60 um are then ranked
+by how near their arrival plus the gate's delay comes to the mean arrival
+of the memory's registers, and the best three are tried in turn on the
+estimated wires. The gate keeps the feed whose memory pin lands nearest that
+mean, each um from the gate counting as 0.1 ps. A second round ranks the
+buffers again from the gate's delay at the best feed so far, because the
+nearest buffer can drive the gate with a slow edge that overstates that
+delay. The stage writes each memory's feed, gate delay and skew against its
+registers at the slow corner to its report ``cts_memory_clocks.txt``.
+
+Since the gate's clock pin arrives earlier by the gate's delay, the gate's
+enable is timed against the period less that delay. Where an enable path
+falls short, its enable is to be computed a cycle earlier and registered,
+without changing the cycle of any access. ``make -f scripts/reports.mk
+report-memory-clocks`` reports the enable slack, the hold into the memories
+and the memory pins' arrival and slew at the slow, typical and fast
+corners, on a placed or routed database.
+
+The memory clock trial, in the run record of the power recovery, placed and
+clocked the block with the gates at 0.833 ns and read that report ahead of
+the base layout. It ran the flow of commit 331c939, before the second round
+of ranking, and its figures are estimates, because the wires were not routed
+and the memories have typical-corner views only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Memory clock trial
+   * - gate from the memory's clock pin
+     - 2.5 to 3.4 um at the kernel memories, the column accumulators and
+       the row cache, about 10.9 um at the three strips, whose pin-side
+       keep-out is 10 um wide
+   * - gate delay, SS
+     - 52.1 to 67.4 ps
+   * - enable setup slack, SS
+     - +141.8 ps (glare map, from ``u_control.phase[1]``) to +391.3 ps
+   * - memory pin against the mean of its registers, SS and FF
+     - -7.3 to +14.5 ps and -6.2 to +3.1 ps
+   * - worst hold into a memory, FF
+     - +12.4 ps
+   * - latest memory pin, SS, TT and FF
+     - 254.3, 186.2 and 148.7 ps
+   * - largest memory pin slew, SS and TT
+     - 61.8 and 44.0 ps
+
+Every enable met its setup at SS, so no enable is computed a cycle earlier.
+The memory pins' slew stays well inside the memories' characterization of
+227 ps, and at TT within the 60 ps held at clock pins (see `Clocks`_).
 
 Timing budgets
 --------------
@@ -513,19 +584,30 @@ which a netlist reader refused.
 
 The clusters are placed after the first global placement, which orders the
 scan chains and shows where each unit lies, and are fixed before the
-placement that the layout keeps. Each cluster stands in three rows, its
-cells left to right with one site between them. The units where late
-changes most often land get clusters of their own first, 9 um west, 9 um
-east and 9 um north of the centre of their registers: three for the
-AXI4-Lite slave (``u_axil``), three for the control unit (``u_control``) and
-one for the recombination's map write control (``map_we``, ``map_en`` and
-``blend_state``), whose other two sites fell in the register file's region.
+placement that the layout keeps. From release 3.0 on, the first placement is
+timing-driven and places the cells against the pins, like the placement that
+the layout keeps, so that the units stand about where they end. Each cluster
+stands in three rows, its cells left to right with one site between them.
+The units where late changes most often land get clusters of their own
+first, 9 um west, 9 um east and 9 um north of the centre of their registers:
+three for the AXI4-Lite slave, three for the control unit (``u_control``)
+and one for the recombination's map write control (``map_we``, ``map_en``
+and ``blend_state``), whose other two sites fell in the register file's
+region.
+
+From release 3.0 on, the clusters of the AXI4-Lite slave stand around its
+configuration registers (``u_axil.config_*``), where a change of CTRL lands,
+instead of around the whole slave (``u_axil``). In the first placement of
+commit c031924, which made this change, this put the slave's six
+``axil_clk`` spare flops 7.0 to 12.5 um from the centre of those registers.
+
 The other 54 full clusters are chosen one at a time. Each stands at the
 point of a 3 um grid that reaches the most logic area within 9 um that no
 earlier cluster reaches, counted in 3 um bins that hold a cell. It keeps at
 least 7 um from the other clusters and 5 um from the core edges, and never
-stands in a row narrower than 20 um or in the register file's region. The
-rows already leave out the macro halos and the 10 um pin-side channels.
+stands in a row narrower than 20 um or in the register file's region. From
+release 3.0 on, a site must also leave a whole cluster's width in its row.
+The rows already leave out the macro halos and the 10 um pin-side channels.
 
 The clusters are chosen by the area that they reach, not by the cells.
 Chosen by cells, they crowded the densest logic of the estimator band, and
@@ -534,10 +616,16 @@ with setup at -283.8 ps. Chosen by area, setup after global routing was
 -0.3 ps in the first such layout and -42.5 ps in the release layout, which
 routed to +29.6 ps. The run record of the spare cells gives the layouts.
 
-The register file's region is the spread of its entries in the first
-placement without the outer twentieth on each side, 125.8 to 173.2 um by
-102.4 to 153.5 um. It is kept free of spares, because the file and its
-bypass are the block's main congestion risk.
+In release 2.1 the register file's region is the spread of its entries in
+the first placement without the outer twentieth on each side, 125.8 to 173.2
+um by 102.4 to 153.5 um. It is kept free of spares, because the file and its
+bypass are the block's main congestion risk. In release 2.1 the clusters
+beside that region lengthened the operand wires, and the file's read setup
+slack at SS with the 1.2 GHz constraints fell from +122.4 ps (release 2.0)
+to +79.0 ps (see the run record of the spare cells). From release 3.0 on,
+the keep-out therefore takes in the file's read region, with the sequencer's
+read addresses, where the read decode runs, and the operand registers up to
+the lanes, whose wires cross to them.
 
 Between the kernel memories only the middle channel has rows, and at
 17.6 um they are too narrow for a full cluster. Four small clusters of
@@ -584,9 +672,11 @@ gate is on the tie-low net too, so an unused gate never switches, and its
 output is left open.
 
 The spare gates, the tie cells and the tie nets are marked as not to be
-touched from the start. The spare flops are marked once the clock trees are
-built, since the tree builder stops on a flop that may not be touched. No
-repair, buffer removal, resizing, threshold swap or fill then removes,
+touched from the start. In release 2.1 the spare flops were marked once the
+clock trees were built, since the tree builder stops on a flop that may not
+be touched. From release 3.0 on, they are marked in the scan stage, once
+they are stitched, and the mark is lifted only while the tree builder runs.
+No repair, buffer removal, resizing, threshold swap or fill then removes,
 resizes or moves a spare.
 
 The sign-off of the 1.2 GHz grade gave SIGNOFF PASS on both layouts, with
