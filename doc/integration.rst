@@ -21,6 +21,11 @@ cells to the layout. Release 2.2 is revision 3, which adds the map hold
 (CTRL.HOLD), made on the spare cells of release 2.1 in the metal and via
 masks alone. Its base layers are those of release 2.1.
 
+Release 3.0 replaces release 2.2 in the same way, at both grades. It has the
+function, registers and ID of release 2.2 (revision 3) in new base layers,
+in which each memory is clocked only at the edges that access it (see
+`Power`_), and new spare cells.
+
 Clocks
 ------
 
@@ -36,7 +41,8 @@ Clocks
      - 1.1 GHz (0.909 ns)
      - 1.2 GHz (0.833 ns)
      - tester clock, 200 MHz
-     - pixel path, estimator, every memory
+     - pixel path, estimator, every memory (through a clock gate of its
+       own from release 3.0 on)
    * - ``axil_clk``
      - 550 MHz (1.818 ns)
      - 600 MHz (1.666 ns)
@@ -54,10 +60,11 @@ no asynchronous clock.
 The plan put both trees inside the block at about 280 ps of insertion delay
 at the slow corner, within the limit of 350 ps at every corner. The mean and
 latest clock arrivals of the layout at SS, TT and FF are given in the
-insertion report handed over with the views (see `Hand-off views`_). The
-stream neighbours are expected to be built to the same latency, because the
-port budgets count from the mean clock arrival at the registers on both
-sides.
+insertion report handed over with the views (see `Hand-off views`_), for the
+registers and the memories' clock pins apart. From release 3.0 on, the
+memories' clock pins are reached through their clock gates. The stream
+neighbours are expected to be built to the same latency, because the port
+budgets count from the mean clock arrival at the registers on both sides.
 
 Resets
 ------
@@ -221,30 +228,33 @@ are ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en`` and ``scan_mode``.
      - 1
      - both ports carry the 200 MHz tester clock
 
-``scan_en`` opens every clock gate through its test enable, and ``scan_mode``
-bypasses the reset synchronizers. Capture cycles lower ``scan_en`` while
-``scan_mode`` stays high, so every functional path, the clock gates' enables
-and the reset bypass run on the tester clock. All three modes are signed off
-for setup and hold at the slow and fast corners. In functional use both
-controls are tied low.
+``scan_en`` opens every clock gate through its test enable, the memories'
+gates included, so every memory is clocked on every shift cycle, and
+``scan_mode`` bypasses the reset synchronizers. Capture cycles lower
+``scan_en`` while ``scan_mode`` stays high, so every functional path, the
+clock gates' enables and the reset bypass run on the tester clock. All three
+modes are signed off for setup and hold at the slow and fast corners. In
+functional use both controls are tied low.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from the final routed databases, one
+``make views`` builds every view from the final routed database, one
 corner a session, so that each corner's timing model holds that corner's
-delays alone. The views of release 2.1 are written to ``build/vgc/views/``
-and those of release 2.2, the metal-only ECO's layout, to
-``build/vgc-hold/views/``. Each set serves both grades, except for the
-functional constraints, of which each grade has its own. Both layouts have
-the ports, pins and outline of release 1.1, so the chip's floorplan and
-wiring stay as they are. The registers of release 2.1 are those of
-revision 2, with BYPASS in bit 1 of CTRL and ID reading ``0x56474302``.
-Those of release 2.2 are revision 3, which adds HOLD in bit 2 of CTRL and
-reads ``0x56474303`` in ID (see :doc:`interface`). Release 2.2 changes no
-port, pin, clock tree or chain order of release 2.1, since its two new
-registers are spare flops that were on their clock trees and chains
-already.
+delays alone. The views of release 3.0 are written to
+``build/vgc/views/``. Those of releases 2.1 and 2.2 are built by ``make
+views`` from the release 2.2 commit, which writes the release 2.1 layout's
+views to ``build/vgc/views/`` and those of release 2.2, the metal-only
+ECO's layout, to ``build/vgc-hold/views/``. Each set serves both grades,
+except for the functional constraints, of which each grade has its own.
+Every layout has the ports, pins and outline of release 1.1, so the chip's
+floorplan and wiring stay as they are. The registers of release 2.1 are
+those of revision 2, with BYPASS in bit 1 of CTRL and ID reading
+``0x56474302``. Those of releases 2.2 and 3.0 are revision 3, which adds
+HOLD in bit 2 of CTRL and reads ``0x56474303`` in ID (see
+:doc:`interface`). Release 2.2 changes no port, pin, clock tree or chain
+order of release 2.1, since its two new registers are spare flops that
+were on their clock trees and chains already.
 
 .. list-table::
    :header-rows: 1
@@ -365,6 +375,26 @@ so every timing figure through a memory is an estimate.
 Power
 -----
 
+The block has one supply, ``VDD`` with ``VSS``, and no power domains. It has
+no power switch, isolation cell or retention cell, and every cell and
+memory stays powered while the supply is on, so the memories keep their
+contents at all times. The chip's power intent therefore places the whole
+block in one domain on the chip's supply, and the block asks for no change
+of supply in any mode.
+
+Clocks are stopped only by clock gates inside the block. From release 3.0
+on, each of the nine memories is clocked through a gate of its own, which
+passes only the ``core_clk`` edges at which the memory samples a read or a
+write (see :doc:`specification`, Memory clocking). A memory whose clock is
+stopped keeps its contents and needs no wake-up, so every access takes the
+same cycles as before. In shift mode ``scan_en`` opens every gate, so every
+memory is clocked on every shift cycle, as before release 3.0. In capture
+mode a memory is clocked only in a cycle whose scan state gives its access
+enable.
+
+Releases 2.0 to 2.2
+~~~~~~~~~~~~~~~~~~~
+
 The whole sign-off run of release 2.0 gives the power of each grade at the
 activity of the ``workload`` run. The figures are estimates, because the
 memories have typical-corner views only and are taken at their stated
@@ -391,15 +421,15 @@ the map hold ECO.
 Spare cells
 -----------
 
-From release 2.1 on, the layout holds 1,366 spare cells in 65 clusters, so
-that a change of function can be made later in the metal and via masks
-alone (see :doc:`floorplan`, Spare cells). They are ordinary cells of the
-netlist, named ``spare_c`` followed by the cluster, kind and number. Every
-input of a spare gate is tied low in its cluster, and its output is left
-open. The 122 spare flops are clocked by ``axil_clk`` or ``core_clk``
-through the clock trees and stand on the scan chains like every other
-flop. Chip-level checks that report unloaded outputs or tied inputs find
-them there.
+From release 2.1 on, the layout holds spare cells, 1,366 in 65 clusters in
+release 2.1, so that a change of function can be made later in the metal and
+via masks alone (see :doc:`floorplan`, Spare cells). They are ordinary cells
+of the netlist, named ``spare_c`` followed by the cluster, kind and number.
+Every input of a spare gate is tied low in its cluster, and its output is
+left open. The spare flops (122 in release 2.1) are clocked by ``axil_clk``
+or ``core_clk`` through the clock trees and stand on the scan chains like
+every other flop. Chip-level checks that report unloaded outputs or tied
+inputs find them there.
 
 ``spare_cells.txt`` lists each spare cell with its master, place, cluster,
 clock and use (free or used), and the count of each kind. It gives the
@@ -502,12 +532,24 @@ register of the patched RTL that it carries.
    * - ``make eco-equivalence ECO=NAME``
      - the edited netlist proved equal to the patched RTL, each used spare
        flop named as the register that it carries
-   * - ``make test-eco-metal ECO=NAME``
-     - the stage run on an edit that names a missing spare, and again on
-       its own result, where every spare is taken, both of which must stop
-   * - ``make test-mask-diff ECO=NAME``
+   * - ``make test-eco-missing``
+     - the stage run on the test edit ``tests/cases/eco_missing_spare.txt``,
+       which names a spare that no base has, where it must stop on that
+       spare as missing
+   * - ``make test-eco-taken``
+     - the test edit ``tests/cases/eco_valid.txt`` made on the base, and
+       again on its own result, where it must stop on a spare as taken
+   * - ``make test-mask-diff``
      - the mask list run on a copy of the base with one shape added on
-       Active (11/0), which it must reject
+       Active (11/0), which it must reject on that layer alone
+   * - ``make test-eco-stages``
+     - the three tests above, every one run, failing if any fails
+
+The tests run on the routed base of the build, or on that of another build
+folder named by ``ECO_TEST_BASE``. Their edits name only spares of the
+first cluster, that cluster's tie nets and a register by its RTL name, so
+they need no change in ``eco/`` (see :doc:`verification`, Metal-only ECO
+stage).
 
 The mask list (``masks.txt``) compares the base GDS and the ECO's GDS layer
 by layer, by an XOR of their shapes, and fails where a base layer differs.
@@ -526,13 +568,16 @@ For release 2.2 it lists 12 of the 43 layers compared, all metal and via:
 Every other layer, M1 included, is that of release 2.1, so release 2.2 is
 made from the base masks of release 2.1 and twelve new masks.
 
-Revision 3 is judged at both grades on the ECO's layout by
+In release 2.2, revision 3 is judged at both grades on the ECO's layout by
 ``signoff/vgc_hold.toml`` (1.1 GHz) and ``signoff/vgc_hold_1200.toml``
 (1.2 GHz), which keep the ports, pins, pin order, outline and base layers of
-release 2.1 (see :doc:`specification`, Metal-only ECO). ``make signoff``
-builds both layouts and judges each at both grades, proves the ECO's
-equivalence and runs the project's own checks on both. The results are
-given in the run record of the map hold ECO.
+release 2.1 (see :doc:`specification`, Metal-only ECO). These configurations
+stand in the release 2.2 commit, from which ``make signoff`` builds both
+layouts, judges each at both grades, proves the ECO's equivalence and runs
+the project's own checks on both. The results are given in the run record
+of the map hold ECO. From release 3.0 on, ``make signoff`` builds one layout
+and judges it at both grades, and a later metal-only ECO gets sign-off
+configurations of its own in the same way.
 
 What the block expects
 ----------------------
@@ -553,5 +598,5 @@ What the block expects
   start-of-frame beat, and keeps it set until the next start-of-frame beat
   wherever it may re-run the held frame's work by START (see
   :doc:`specification`, Map hold).
-- A supply grid that meets the M9 pins, and scan controls tied low outside
-  test.
+- A supply grid that meets the M9 pins, one always-on power domain for the
+  whole block, and scan controls tied low outside test.
