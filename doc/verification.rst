@@ -76,6 +76,8 @@ Testbench
      - the model's hand-worked checks
    * - ``tb/models/``
      - memory and clock gate models
+   * - ``cells/ICGx5_ASAP7_75t_L.v``
+     - model of the memories' clock gate cell, outside the locked ``tb/``
 
 ``core_clk`` takes its period from ``+period_ns`` (0.909 ns by default, and
 the period of the design description in every run of the make targets), and
@@ -463,13 +465,14 @@ cycle after ENABLE (the ``windows`` sweep).
 Speed grades
 ------------
 
-The testbench and the model of revision 2 are locked, and they run
-unchanged at both speed grades. The twelve runs of ``design.json`` are made
-at 0.909 ns, and the same twelve at 0.833 ns (``+period_ns=0.833``) from
-the design description of the 1.2 GHz grade, which ``make grade-design``
-generates from ``design.json`` with only the clock periods changed. No bench
-file was added for the 1.2 GHz grade, since the RTL did not change. The
-equivalence proof and the scan checks are unchanged.
+The testbench and the model are locked, those of revision 2 up to release
+2.2 and those of revision 3 from release 3.0 on, and they run unchanged at
+both speed grades. The twelve runs of ``design.json`` are made at 0.909 ns,
+and the same twelve at 0.833 ns (``+period_ns=0.833``) from the design
+description of the 1.2 GHz grade, which ``make grade-design`` generates from
+``design.json`` with only the clock periods changed. No bench file was added
+for the 1.2 GHz grade, since the RTL did not change. The equivalence proof
+and the scan checks are unchanged.
 
 The whole sign-off run of release 2.0 gives these figures:
 
@@ -489,9 +492,11 @@ Map hold control (revision 3)
 Revision 3 adds HOLD as bit 2 of CTRL and gives ID ``0x56474303``. A work
 whose copy of HOLD is set runs the estimate as before but leaves the glare
 map, MAP_VALID and the map's grid as they were, so the next frame is
-corrected with the held map if it was valid. The testbench and model of
-revision 3 are a patch of the locked revision 2 files in ``eco/hold/``,
-beside the RTL patch, and ``make eco-source ECO=hold`` applies both to a copy.
+corrected with the held map if it was valid. In release 2.2 the testbench
+and model of revision 3 were a patch of the locked revision 2 files in
+``eco/hold/``, beside the RTL patch, and ``make eco-source ECO=hold``
+applied both to a copy. From release 3.0 on they are the locked testbench
+and model in ``tb/`` and ``model/`` (see `Revision 3 in the mainline`_).
 The twelve runs of ``design.json`` stay as they are, and the new cases are
 part of six of them.
 
@@ -631,7 +636,7 @@ takes is not swept. The ``workload``, ``backpressure``, ``frame_cut``,
 meet neither back-pressure nor random traffic, and every held frame is
 256 x 128 (a 2 x 1 grid).
 
-The runs of the patched copy give these results:
+The runs of the patched copy of release 2.2 give these results:
 
 .. list-table::
    :header-rows: 1
@@ -655,6 +660,69 @@ The runs of the patched copy give these results:
 
 No place was found where the revision 3 RTL departs from the function given
 above. Coverage and mutants were not run at 0.833 ns.
+
+Revision 3 in the mainline
+--------------------------
+
+From release 3.0 on, ``rtl/`` carries revision 3, and ``tb/`` and ``model/``
+equal the locked testbench and model of revision 3, so the mainline bench is
+the locked bench and no patch is applied to a copy. At commit f156afd, which
+made this change, the lock, design and bench checks of both grades passed,
+with an estimate of 126,070 cycles, a latency of 7 cycles, no stall cycles
+and a close of 3,374 cycles.
+
+Memory clock gates
+------------------
+
+The memory clock gates (:doc:`specification`, Memory clocking) add no bench
+file and no case. They are covered by the locked bench's twelve runs,
+because the wrapper's read path is unchanged. The read-pending flag and the
+read-data register stay on the ungated clock and take the memory's output at
+the edge after a read, as before, so every read returns its word in the same
+cycle. The bench's memory models make a memory's output unknown after a
+clocked edge that does not read. With the gates that is only an edge that
+writes, and the wrapper never takes the output after one. The bench, the
+four-state reset check and the equivalence job read the model of the gate
+cell from ``cells/``. At commit d68c5ad, which added the gates, the lock,
+design and bench checks of both grades passed with the figures above
+unchanged, and coverage passed at 1.1 GHz.
+
+Metal-only ECO stage
+--------------------
+
+The metal-only ECO stage keeps its refusal tests for the next late change
+(:doc:`integration`, Metal-only ECO). From release 3.0 on they take their
+edits from ``tests/cases/`` instead of a change in ``eco/``, and run on the
+routed base of the build or on that of the build folder named by
+``ECO_TEST_BASE``. The edits name only spares of the first cluster, the
+cluster's tie nets and a register by its RTL name, and the missing case one
+spare of a cluster 0. ``eco_missing_spare.txt`` names ``spare_c00_nand2_1``
+beside a spare of the first cluster, and no base has it, since clusters are
+numbered from 1. ``eco_valid.txt`` joins the inverted output of the ENABLE
+register (``u_axil.config_enable``) to ``spare_c01_inv_1``, and that
+inverter's output and the cluster's tie-high net to ``spare_c01_nand2_1``.
+``make test-eco-stages`` runs the three tests and fails if any of them
+fails.
+
+On the release 2.1 base, at commit 1160b94, the tests gave these results,
+and each test failed when the fault of its case was left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Case
+     - Result
+   * - ``make test-eco-missing``
+     - ``eco_missing_spare.txt`` on the base
+     - the stage stops on ``spare_c00_nand2_1`` as missing
+   * - ``make test-eco-taken``
+     - ``eco_valid.txt`` on the base, then on its own result
+     - the edit is made with 2 spares and 4 nets routed, and stops as taken
+       when made again
+   * - ``make test-mask-diff``
+     - one shape added on Active (11/0) to a copy of the base GDS
+     - the mask list fails on 11/0
 
 Figures
 -------
@@ -721,8 +789,9 @@ Not covered
 -----------
 
 - The shift mode, apart from the test-mode reset above. ``scan_en`` stays
-  low in every run. The scan chains are checked by the project's scan
-  check.
+  low in every run, so the test enable of the clock gates, the memories'
+  gates included, is not simulated. The scan chains are checked by the
+  project's scan check.
 - Requests that meet, other than the pairs of Requests that meet: the
   sweeps use one access kind per pair and register, and the reset runs cut
   window writes that write a word's own value, so that either outcome
