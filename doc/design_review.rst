@@ -10,8 +10,13 @@ serious fault breaks the function, a transfer, the latency bound or the
 layout, and a minor one gives a small error or a wrong figure.
 Runs of the testbench are named by their test argument. Four rows of the
 first table, from Locked testbench at 1.2 GHz on, come from the review of
-the plan of the 1.2 GHz grade, and the last five from the review of the plan
-of the spare cells and the map hold ECO (releases 2.1 and 2.2).
+the plan of the 1.2 GHz grade, the five after them from the review of the
+plan of the spare cells and the map hold ECO (releases 2.1 and 2.2), and
+the last two from the review of the power recovery plan (release 3.0).
+That review also worked the memory clock gating through a read before idle
+cycles, back-to-back reads, a write and then a read of one address, a
+window's read-merge-write, the first access after reset and scan shift,
+and found it correct in each cycle.
 
 .. list-table::
    :header-rows: 1
@@ -324,6 +329,46 @@ of the spare cells and the map hold ECO (releases 2.1 and 2.2).
        farthest 32.6 um away (see :doc:`floorplan`, Spare cells).
      - the spare-cell report's distance from every logic cell to its
        nearest cluster, on the release 2.1 layout
+   * - Memory clock gate drive
+     - The plan clocked each memory through ``vgc_clock_gate``, whose
+       single-drive cell takes about 149 ps at SS to drive a memory clock
+       pin with its wire, with an output slew of about 300 ps, beyond the
+       memories' clock characterization of 227 ps (the review's estimates).
+       Left as a leaf, the memory pin would arrive at about 406 ps at SS,
+       over the limit of 350 ps, and hold on the kernel write data would
+       fall to about -80 ps. Balanced through the gate, every enable path
+       would lose about 150 ps, which leaves the level-0 port's select below
+       zero. The plan's timing also mixed the two schemes.
+     - serious
+     - The memory gates use the kit's drive-5 cell
+       (``vgc_memory_clock_gate``), fixed beside each memory's clock pin. A
+       single scheme is used, in which each memory pin is balanced through
+       its gate with the registers that talk to the memory, and the enable
+       is timed against the period less the gate's delay, or computed a
+       cycle earlier and registered where it falls short. Enable slack,
+       memory pin arrival, hold into the memories at FF and memory pin slew
+       were read on a placed and clock-tree trial at 0.833 ns before the
+       base layout (see :doc:`floorplan`, Memory clock gates).
+     - the memory clock trial's figures in the run record of the power
+       recovery, the project's insertion-delay check with the memory clock
+       pins at every corner, and SIGNOFF PASS of both grades on the release
+       3.0 layout
+   * - Front-end gate outside active lines
+     - After a block row's last line and after the frame's last beat, the
+       front end reads the column accumulators, divides and writes the
+       level-0 store, for 3,374 cycles after an 8K frame. A gate that
+       stopped the front end's clock outside active lines would freeze its
+       memory port, so the close would never end, the estimate would never
+       start and the means of the inner block rows would never be written.
+     - minor
+     - A unit's gate is enabled from its own activity (a frame active, a
+       close running, its memory port busy, its divider busy), never from
+       line or frame timing. No coarse logic gate is made without such an
+       enable and an RTL assertion, run in the bench, that no register
+       behind it would change while it is closed.
+     - each coarse gate's assertion in every bench run, and the locked
+       bench's close and estimate figures unchanged. No coarse logic gate
+       is in the RTL so far, so no such assertion runs yet.
 
 Review of the signed-off block
 ------------------------------
