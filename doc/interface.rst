@@ -275,8 +275,8 @@ reset clears the copies. Revision 1 (release 1.0) has no BYPASS, so bit 1 of
 CTRL reads as zero there and ignores writes. Revision 2 (release 1.1, and
 releases 2.0 and 2.1 at both speed grades) differs from it only in BYPASS
 and the ID value. Revision 2 has no HOLD, so bit 2 of CTRL reads as zero
-there and ignores writes. Revision 3 (release 2.2) differs from revision 2
-only in HOLD and the ID value.
+there and ignores writes. Revision 3 (releases 2.2 and 3.0) differs from
+revision 2 only in HOLD and the ID value.
 
 A STATUS write clears OVERRUN or CUT where it carries a 1 in bit 8 or 9
 with ``wstrb[1]`` set, and does nothing else. The start command does not
