@@ -575,9 +575,9 @@ release 2.1 (see :doc:`specification`, Metal-only ECO). These configurations
 stand in the release 2.2 commit, from which ``make signoff`` builds both
 layouts, judges each at both grades, proves the ECO's equivalence and runs
 the project's own checks on both. The results are given in the run record
-of the map hold ECO. From release 3.0 on, ``make signoff`` builds one layout
-and judges it at both grades, and a later metal-only ECO gets sign-off
-configurations of its own in the same way.
+of the map hold ECO. From release 3.0 on, ``make signoff`` builds one layout,
+judges it at both grades and runs the stage's tests on it, and a later
+metal-only ECO gets sign-off configurations of its own in the same way.
 
 What the block expects
 ----------------------

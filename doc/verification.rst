@@ -702,7 +702,8 @@ numbered from 1. ``eco_valid.txt`` joins the inverted output of the ENABLE
 register (``u_axil.config_enable``) to ``spare_c01_inv_1``, and that
 inverter's output and the cluster's tie-high net to ``spare_c01_nand2_1``.
 ``make test-eco-stages`` runs the three tests and fails if any of them
-fails.
+fails, and ``make signoff`` runs it on the base that it has just built,
+after the project's own checks.
 
 On the release 2.1 base, at commit 1160b94, the tests gave these results,
 and each test failed when the fault of its case was left out:
