@@ -105,6 +105,29 @@ proc by_y {a b} {
   return [expr {[y_of $a] - [y_of $b]}]
 }
 
+# a chain never ends on a synchronizer's first stage, and neither begins nor
+# ends on a spare flop: repair may not touch a spare's pins, so a scan port
+# on one would get no buffer. The nearest other flop is moved to the end.
+proc chain_ends {chain} {
+  set last [expr {[llength $chain] - 1}]
+  while {[string match spare_c* [[lindex $chain end] getName]]
+         || [string match $::synchronizer_first_stages [[lindex $chain end] getName]]} {
+    set index [incr last -1]
+    set flop [lindex $chain $index]
+    if {![string match spare_c* [$flop getName]] && ![string match $::synchronizer_first_stages [$flop getName]]} {
+      set chain [concat [lreplace $chain $index $index] [list $flop]]
+    }
+  }
+  set first 0
+  while {[string match spare_c* [[lindex $chain 0] getName]]} {
+    set flop [lindex $chain [incr first]]
+    if {![string match spare_c* [$flop getName]]} {
+      set chain [concat [list $flop] [lreplace $chain $first $first]]
+    }
+  }
+  return $chain
+}
+
 # each clock's flops are cut into slices west to east, one a chain; a chain
 # climbs the west half of its slice and comes down the east half
 set chains {}
@@ -117,11 +140,7 @@ dict for {clock flops} $flops_of_clock {
     set half [expr {[llength $slice] / 2}]
     set chain [concat [lsort -command by_y [lrange $slice 0 [expr {$half - 1}]]] \
                       [lsort -decreasing -command by_y [lrange $slice $half end]]]
-    # never end on a synchronizer's first stage
-    while {[string match $synchronizer_first_stages [[lindex $chain end] getName]]} {
-      set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
-    }
-    lappend chains $chain
+    lappend chains [chain_ends $chain]
   }
 }
 

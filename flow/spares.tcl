@@ -58,9 +58,10 @@ proc register_spread {pattern} {
   return [list [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]]
 }
 
-# the register file's read region: its entries and the sequencer's read
-# addresses, and the operand registers up to the lanes' west edge. The read
-# decode and the operand wires cross it, so no cluster stands there.
+# the register file's read region: its entries with the sequencer's read
+# addresses, where the read decode runs, and the corridor from there to the
+# lanes at the height of the operand registers, which the operand wires
+# cross; no cluster stands in either
 if {[llength [register_points $spare_regfile_pattern]] < 100} {
   error "the register file's entries ($spare_regfile_pattern) were not found"
 }
@@ -68,13 +69,20 @@ lassign [register_spread $spare_regfile_pattern] left bottom right top
 lassign [register_spread $spare_read_pattern] read_left read_bottom read_right read_top
 lassign [register_spread $spare_operand_pattern] operand_left operand_bottom operand_right operand_top
 lassign [register_spread $spare_lane_pattern] lane_left
-set regfile_box [list [expr {min($left, $read_left)}] [expr {min($bottom, $read_bottom)}] \
-  [expr {max($right, $read_right, min($operand_right, $lane_left)) + [spare_dbu 2.0]}] \
-  [expr {max($top, $read_top, $operand_top) + [spare_dbu 2.0]}]]
+set margin [spare_dbu 2.0]
+set file_right [expr {max($right, $read_right) + $margin}]
+set regfile_boxes [list \
+  [list [expr {min($left, $read_left)}] [expr {min($bottom, $read_bottom)}] $file_right [expr {max($top, $read_top) + $margin}]] \
+  [list $file_right [expr {$operand_bottom - $margin}] [expr {max($file_right, $lane_left)}] [expr {$operand_top + $margin}]]]
 
 proc in_regfile {x y} {
-  lassign $::regfile_box left bottom right top
-  return [expr {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top}]
+  foreach box $::regfile_boxes {
+    lassign $box left bottom right top
+    if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # rows by height, with the fixed cells (taps) that already stand in them
@@ -411,6 +419,8 @@ foreach site $sites {
 }
 global_connect
 puts $report "clusters $cluster, spare cells $cell_count"
-puts $report [format "register file read region %.1f %.1f %.1f %.1f" {*}[lmap value $regfile_box {spare_um $value}]]
+foreach box $regfile_boxes {
+  puts $report [format "register file read region %.1f %.1f %.1f %.1f" {*}[lmap value $box {spare_um $value}]]
+}
 close $report
 puts "spare cells: $cell_count in $cluster clusters"
