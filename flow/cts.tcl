@@ -255,7 +255,7 @@ estimate_parasitics -placement
 tee -file $reports/cts_before_repair.txt {report_worst_slack -max -digits 1}
 tee -append -file $reports/cts_before_repair.txt {report_worst_slack -min -digits 1}
 repair_design_with_scan_tree
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

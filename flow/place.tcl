@@ -18,7 +18,7 @@ detailed_placement
 
 # setup at the slow corner
 estimate_parasitics -placement
-repair_timing -setup
+repair_setup 0
 detailed_placement
 check_placement
 

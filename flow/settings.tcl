@@ -197,6 +197,23 @@ foreach vt $vts {
 set setup_margin 10
 set hold_margin 10
 
+# setup repair on placed wires, with the register file's reads held to
+# 100 ps more than the rest. Their slack is a deliverable, and the read
+# decode and the wires from the file across the strips to the operand
+# registers by the lanes were left at +79 to +103 ps by repair to the common
+# margin. Repair on routed wires keeps the common margin: with the margin
+# there too, one run's repair added 216 gcell edges over the routing reserve
+# where the operand wires cross the strips. The pins' uncertainty is the
+# constraints' 27 ps and that 100 ps, for the repair alone.
+set regfile_operand_clock_pins u_estimator.u_regfile.operand*/CLK
+set regfile_read_uncertainty 127
+proc repair_setup {margin} {
+  set pins [get_pins $::regfile_operand_clock_pins]
+  set_clock_uncertainty -setup $::regfile_read_uncertainty $pins
+  repair_timing -setup -setup_margin $margin
+  unset_clock_uncertainty -setup $pins
+}
+
 # the test modes beside the functional one, each at both corners, as sign-off
 # times them; the functional mode keeps the scenes slow and fast, and its
 # constraints must be read after set_mode func
