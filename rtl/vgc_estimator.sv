@@ -261,11 +261,19 @@ module vgc_estimator
     .coefficient(coefficient)
   );
 
+  // the lanes' pipelines run while the work runs and through a reset or an
+  // abort. The work ends long after its last tap, so nothing is in flight
+  // when busy falls; the lanes' assertions check it
+  logic lane_active;
+
+  assign lane_active = busy | clear;
+
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     vgc_lane u_lane (
       .clk(clk),
       .rst(clear),
       .scan_en(scan_en),
+      .active(lane_active),
       .tap_valid(read_valid),
       .tap_row(tap_row),
       .tap_first(tap_first),

@@ -11,6 +11,9 @@ module vgc_lane
   input  logic rst,
   input  logic scan_en,
 
+  // high while the work runs, and through a reset
+  input  logic active,
+
   // tap control, in the cycle of the register-file read
   input  logic tap_valid,
   input  logic tap_row,
@@ -36,11 +39,19 @@ module vgc_lane
   logic [2:0][VALUE_BITS+MIDDLE_BITS-1:0] middle_product;
   logic [2:0][VALUE_BITS+HIGH_BITS-1:0] high_product;
   logic [2:0][PRODUCT_BITS-1:0] product;
+  logic pipeline_clk;
+
+  // the multiplier pipeline is clocked only while the work runs; outside it
+  // its inputs hold, so every register already holds its next value
+  vgc_clock_gate u_pipeline_gate (
+    .clk(clk),
+    .enable(active),
+    .test_enable(scan_en),
+    .gated_clk(pipeline_clk)
+  );
 
   // control alongside the data
-  // the first-tap flag is kept once for each channel, since it selects all
-  // 32 accumulator bits
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (rst) begin
       operand_valid <= 1'b0;
       partial_valid <= 1'b0;
@@ -52,13 +63,44 @@ module vgc_lane
     end
   end
 
+  // taken only with valid data, since the sequencer's tap flags move while
+  // the work is idle. The first-tap flag is kept once for each channel,
+  // since it selects all 32 accumulator bits
+  always_ff @(posedge pipeline_clk) begin
+    if (tap_valid) begin
+      operand_row <= tap_row;
+      operand_first <= tap_first;
+    end
+    if (operand_valid) begin
+      partial_row <= operand_row;
+      partial_first <= operand_first;
+    end
+    if (partial_valid) begin
+      product_row <= partial_row;
+      product_first <= {3{partial_first}};
+    end
+  end
+
+  // the gate's assertions hold from the first reset on. A random start
+  // state can leave the pipeline anywhere before it; the flag starts low by
+  // its initial value, and only the assertions read it
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    operand_row <= tap_row;
-    operand_first <= tap_first;
-    partial_row <= operand_row;
-    partial_first <= operand_first;
-    product_row <= partial_row;
-    product_first <= {3{partial_first}};
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !active) begin
+      assert (operand_valid === tap_valid);
+      assert (partial_valid === operand_valid);
+      assert (product_valid === partial_valid);
+      assert (!tap_valid || (operand_row === tap_row && operand_first === tap_first));
+      assert (!operand_valid || (partial_row === operand_row && partial_first === operand_first));
+      assert (!partial_valid || (product_row === partial_row && product_first === {3{partial_first}}));
+    end
   end
 
   // multipliers in two stages: partial products of three slices of the
@@ -70,13 +112,25 @@ module vgc_lane
     assign value = operand[c*VALUE_BITS +: VALUE_BITS];
     assign weight = coefficient[c*COEF_BITS +: COEF_BITS];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pipeline_clk) begin
       low_product[c] <= value * weight[LOW_BITS-1:0];
       middle_product[c] <= value * weight[LOW_BITS+MIDDLE_BITS-1:LOW_BITS];
       high_product[c] <= value * weight[COEF_BITS-1:LOW_BITS+MIDDLE_BITS];
       product[c] <= PRODUCT_BITS'(low_product[c])
                   + (PRODUCT_BITS'(middle_product[c]) << LOW_BITS)
                   + (PRODUCT_BITS'(high_product[c]) << (LOW_BITS + MIDDLE_BITS));
+    end
+
+    // nothing behind the pipeline gate may change while it is closed
+    always_ff @(posedge clk) begin
+      if (reset_seen && !active) begin
+        assert (low_product[c] === value * weight[LOW_BITS-1:0]);
+        assert (middle_product[c] === value * weight[LOW_BITS+MIDDLE_BITS-1:LOW_BITS]);
+        assert (high_product[c] === value * weight[COEF_BITS-1:LOW_BITS+MIDDLE_BITS]);
+        assert (product[c] === PRODUCT_BITS'(low_product[c])
+                             + (PRODUCT_BITS'(middle_product[c]) << LOW_BITS)
+                             + (PRODUCT_BITS'(high_product[c]) << (LOW_BITS + MIDDLE_BITS)));
+      end
     end
   end
 

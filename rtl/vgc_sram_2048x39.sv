@@ -13,6 +13,7 @@ module vgc_sram_2048x39
   logic [WORD_BITS-1:0] macro_rdata;
   logic read_pending;
   logic macro_clk;
+  logic read_clk;
 
   // clocked only on a cycle that reads or writes it
   vgc_memory_clock_gate u_clock_gate (
@@ -35,10 +36,16 @@ module vgc_sram_2048x39
     read_pending <= en & ~we;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      rdata <= macro_rdata;
-    end
+  // read data taken on the cycle after a read alone
+  vgc_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_pending),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata <= macro_rdata;
   end
 
 endmodule
