@@ -22,6 +22,7 @@ export SYNTH_THREADS := $(THREADS)
 
 include tools/tools.mk
 -include tools/simulation.mk
+include scripts/power.mk
 
 .PHONY: all synth floorplan scan global_place place ci-place check test-check picture \
         cts route eco final signoff own-checks views layout-image clean FORCE
