@@ -365,10 +365,13 @@ and found it correct in each cycle.
        close running, its memory port busy, its divider busy), never from
        line or frame timing. No coarse logic gate is made without such an
        enable and an RTL assertion, run in the bench, that no register
-       behind it would change while it is closed.
-     - each coarse gate's assertion in every bench run, and the locked
-       bench's close and estimate figures unchanged. No coarse logic gate
-       is in the RTL so far, so no such assertion runs yet.
+       behind it would change while it is closed. The only coarse gates are
+       the lanes' pipeline gates, open while the estimate runs or a reset or
+       abort clears the lanes. No front-end gate was made.
+     - the lanes' gate assertions in every bench run, which failed in
+       ``test=reset_core`` and ``test=reset_both`` with a gate enabled
+       without the reset, and the locked bench's close (3,374 cycles) and
+       estimate (126,070 cycles) figures unchanged at commit 189bc75
 
 Review of the signed-off block
 ------------------------------

@@ -77,8 +77,8 @@ drives the macro's chip enable in the same cycle, and its test enable is
 sees an edge only when ``en`` was high in the cycle before it, which is an
 edge at which it samples a read or a write, and it sees every edge while
 ``scan_en`` is high. The wrapper's read-pending flag, which is high in the
-cycle after a read, and its read-data register stay on the ungated ``clk``,
-so ``rdata`` is loaded at edge ``n + 2`` as before. The macro's output is
+cycle after a read, stays on the ungated ``clk``, and ``rdata`` is loaded at
+edge ``n + 2`` as before (see `Logic clock gates`_). The macro's output is
 used only at that edge, and what it holds while its clock is stopped is
 never used (:doc:`specification`, Memory clocking).
 
@@ -88,6 +88,47 @@ in the memories' Liberty, and the single-drive cell would give it an edge
 slower than the 227 ps up to which that Liberty characterizes it. The
 testbench and the equivalence job take a model of the drive-5 cell from
 ``cells/``, since the cell models of ``tb/models/`` are locked.
+
+Logic clock gates
+-----------------
+
+The logic gates are ``vgc_clock_gate`` instances (``ICGx1``) with
+``scan_en`` as their test enable (:doc:`specification`, Logic clock gating).
+
+Each memory wrapper clocks its read-data register through its own gate,
+``u_read_gate``, enabled by the read-pending flag. The register is clocked
+only at the edge after a read and loads the macro's output there. It used to
+be clocked at every edge with the read-pending flag as its load enable, so
+``rdata`` holds the same value in every cycle as before.
+
+Each lane clocks its multiplier pipeline through ``u_pipeline_gate``. Behind
+it stand the three valid flags, the row and first-tap flags of the three
+stages, and the partial products and the product of each channel. The
+estimator drives the gate's enable (``active``) with ``busy | clear``, where
+``clear`` is the estimator's reset, raised by a core reset or by ``abort``.
+The gate stays open through a reset, so the valid flags are cleared even
+when a reset stops the work with taps in the pipeline. The work ends long
+after its last tap, so no tap is in flight when ``busy`` falls. While the
+gate is closed no tap is valid, and every register behind it already holds
+the value that it would load.
+
+Each stage's row and first-tap flags load only when the data that they
+follow is valid (``tap_valid``, ``operand_valid`` and ``partial_valid`` for
+the three stages), because the sequencer's tap flags change while the work
+is idle. They used to load at every edge. Only cycles with a valid tap
+read them, and there they hold the same values as before. The accumulators
+keep their gates on the ungated ``clk``, enabled by ``product_valid`` and
+the product's row.
+
+Immediate assertions in ``vgc_lane``, on the ungated ``clk``, check the
+gate. At every edge at which ``active`` is low, each register behind the
+gate must equal the value that it would load, so that no register would
+change while the gate is closed. The row and first-tap flags are compared
+only in cycles in which they load. The assertions judge only edges after
+one at which the lane's reset was seen high, as in the register file, since
+a random start can leave the pipeline in any state before it. The flag that
+records that edge starts low by its initial value, and only the assertions
+read it.
 
 Memory ownership
 ----------------

@@ -382,6 +382,57 @@ or not.
 The gating changes no function, register or cycle at the ports. The
 revision and the ID therefore stay at 3 (``0x56474303``).
 
+Logic clock gating
+------------------
+
+From release 3.0 on, two groups of logic registers are also clocked through
+clock gates. These are the groups for which the power split of the release
+2.1 layout showed about 1 mW or more at stake. Each gate is enabled from its
+own unit's activity, never from line or frame timing, and its test enable is
+``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Clocked
+     - Predicted saving at 1.1 GHz
+     - Predicted saving at 1.2 GHz
+   * - each memory wrapper's read-data register
+     - at the edge after a read, and at no other edge
+     - 1.02 mW
+     - 1.11 mW
+   * - each lane's multiplier pipeline (valid flags, row and first-tap
+       flags, partial products and product)
+     - while the estimate runs, and while a core reset or an abort clears
+       the lanes
+     - 1.40 mW
+     - 1.53 mW
+
+The predictions come from the power split in the run record of the power
+recovery. The lanes' figure is the power of their ungated register clock
+pins and leaf clock buffers, times the 79.1% of the ``workload`` run's
+cycles in which the estimate is idle. The savings have not been measured yet.
+
+Before release 3.0 the read-data register was clocked at every edge and
+loaded only at the edge after a read. It is now clocked at that edge alone,
+so its contents are the same in every cycle.
+
+While a lane's gate is closed, every register behind it already holds the
+value that it would load. The lane's row and first-tap flags are now loaded
+only with a valid tap, since the sequencer changes them while the estimate
+is idle. They are read only with a valid tap, and there they hold the same
+values as before. The accumulators keep their own gates. The gating
+therefore changes no function, no register value that is used and no cycle.
+
+No other logic is gated. Each other unit of the estimate had less than about
+1 mW at stake (at 1.2 GHz, the sequencer 0.84 mW, the recombination
+0.66 mW, the register file 0.40 mW and the pyramid 0.34 mW). The pixel path,
+at most 2.68 mW in all, must stay clocked through the gaps between frames
+and through the close of each block row. Logic leakage is 0.10 mW in all, of
+which a change of threshold voltage could recover at most 0.05 mW, so no
+threshold voltage was changed.
+
 Speed grades
 ------------
 
@@ -724,11 +775,11 @@ Release 3.0
 
 Release 3.0 is a new release of the base layers. Its RTL is revision 3, in
 the mainline, and the mainline testbench and model are the locked ones of
-revision 3. It adds the memory clock gates (see `Memory clocking`_) and a
-new layout with spare cells (see :doc:`floorplan`), built with the 1.2 GHz
-constraints and judged at both grades. It keeps the ports, outline, pin
-shapes, pin positions, pin order, register map, ID and pixel latency of
-release 2.2.
+revision 3. It adds the memory clock gates (see `Memory clocking`_), the
+logic clock gates (see `Logic clock gating`_) and a new layout with spare
+cells (see :doc:`floorplan`), built with the 1.2 GHz constraints and judged
+at both grades. It keeps the ports, outline, pin shapes, pin positions, pin
+order, register map, ID and pixel latency of release 2.2.
 
 Release 2.2 is rebuilt from its own commit, ea05d0d, as release 1.1 is from
 its own. The patches of revision 3, its gate-level edit and the ECO's

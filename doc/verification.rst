@@ -676,8 +676,8 @@ Memory clock gates
 
 The memory clock gates (:doc:`specification`, Memory clocking) add no bench
 file and no case. They are covered by the locked bench's twelve runs,
-because the wrapper's read path is unchanged. The read-pending flag and the
-read-data register stay on the ungated clock and take the memory's output at
+because the wrapper's read path is unchanged. The read-pending flag stays on
+the ungated clock, and the read-data register takes the memory's output at
 the edge after a read, as before, so every read returns its word in the same
 cycle. The bench's memory models make a memory's output unknown after a
 clocked edge that does not read. With the gates that is only an edge that
@@ -686,6 +686,53 @@ four-state reset check and the equivalence job read the model of the gate
 cell from ``cells/``. At commit d68c5ad, which added the gates, the lock,
 design and bench checks of both grades passed with the figures above
 unchanged, and coverage passed at 1.1 GHz.
+
+Logic clock gates
+-----------------
+
+The logic clock gates (:doc:`specification`, Logic clock gating) add no
+bench file and no case. The read gate of each memory wrapper is enabled by
+the register's own load condition, so ``rdata`` holds the same value in
+every cycle, and the locked bench's twelve runs cover it as they cover the
+memory gates.
+
+The lanes' pipeline gates are checked by the immediate assertions in
+``vgc_lane`` (:doc:`microarchitecture`, Logic clock gates). They are part of
+the RTL, so they are judged in every run of the bench, at every core edge
+with the gate closed from the lane's first reset on, and a failed assertion
+fails the run. They were seen to fail on two earlier versions of the
+lane's gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Runs in which the assertions failed
+   * - the row and first-tap flags loaded at every edge, as before the gate
+     - ``edges``, ``windows``, ``blend`` and ``random``
+   * - the gate enabled by ``busy`` alone, without the reset
+     - ``reset_core`` and ``reset_both``, the runs that reset the core
+       during a work
+
+In the first case the sequencer changes the tap flags while the work is
+idle, so the flags behind the closed gate no longer equal their next value.
+In the second, a core reset stops the work with taps in the pipeline, and
+the gate closes with ``busy`` before the reset has cleared the valid flags.
+
+At commit 189bc75, which added the gates, the lock, design and bench checks
+of both grades passed with the figures unchanged: an estimate of 126,070
+cycles, a latency of 7 cycles, no stall cycles and a close of 3,374 cycles.
+At 1.1 GHz, coverage reached 99.8% of lines and 99.7% of branches, and the
+mutants check caught 27 of 30 mutants drawn over all modules and 19 of 20
+in control logic. The mutants check reads the RTL without its assertions,
+so the lanes' assertions catch no mutant there. The survivors are open
+items, and nothing was changed to remove them:
+
+- ``vgc_lane`` of lane 0, ``operand_valid`` loaded with ``read_valid`` stuck
+  at 1 (``vgc_lane.sv`` line 55), new with the gates and not analysed,
+- ``vgc_rowcache``, ``row_weight[6]`` stuck at 1,
+- ``vgc_sram_2048x39`` of the pyramid store, ``read_pending`` stuck at 1,
+- ``vgc_rowcache``, the refill condition (control logic).
 
 Metal-only ECO stage
 --------------------
