@@ -142,12 +142,13 @@ proc feed_gate {gate buffer} {
 # with the registers that talk to the memory, so the gate's clock pin must
 # arrive earlier by the gate's own delay. Each gate is first fed beside the
 # nearest tree buffer, which gives that delay at the slow corner. The tree
-# buffers within reach are then ranked by how near their input's arrival
-# plus the gate's delay comes to the registers' mean, and the best three are
-# tried in turn on the estimated wires; the gate keeps the feed whose memory
-# pin lands nearest the mean, a far feed costing a little for its wire. A
-# second round ranks again from the gate's delay at the best feed so far.
-set memory_feed_reach 60.0
+# buffers within reach are then ranked by how near their input's arrival,
+# plus the gate's delay and the wire to the gate, comes to the registers'
+# mean, and the best three are tried in turn on the estimated wires; the gate
+# keeps the feed whose memory pin lands nearest the mean, a far feed costing
+# a little for its wire. A second round ranks again from the delays at the
+# best feed so far.
+set memory_feed_reach 80.0
 set memory_feed_cost_per_um 0.1
 set memory_feed_tries 3
 set buffers [tree_buffers [[$block findBTerm core_clk] getNet]]
@@ -175,12 +176,13 @@ dict for {memory gate} $memory_gates {
   set tried [list $best]
   foreach round {1 2} {
     set gate_delay [expr {[pin_arrival $memory clk] - [pin_arrival $gate CLK]}]
+    set wire_delay [expr {[pin_arrival $gate CLK] - [pin_arrival $best A]}]
     set target [mean_arrival [dict get $registers $memory]]
     set ranked {}
     foreach buffer $buffers {
       set distance [distance_um $buffer $gate]
       if {$distance <= $memory_feed_reach && $buffer ni $tried} {
-        set error [expr {abs([pin_arrival $buffer A] + $gate_delay - $target)}]
+        set error [expr {abs([pin_arrival $buffer A] + $wire_delay + $gate_delay - $target)}]
         lappend ranked [list [expr {$error + $memory_feed_cost_per_um * $distance}] $buffer]
       }
     }

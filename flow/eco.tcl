@@ -25,7 +25,7 @@ set eco_hold_margin 5
 global_route -start_incremental
 repair_design_with_scan_tree
 repair_timing -hold -hold_margin $eco_hold_margin
-repair_timing -setup -setup_margin 0
+repair_setup 0
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -top_routing_layer M7 -verbose 1

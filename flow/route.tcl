@@ -23,7 +23,7 @@ report_stage_timing $reports/route_global.txt
 # repair on the global routes, which are updated where cells changed
 global_route -start_incremental
 repair_design_with_scan_tree
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -197,14 +197,12 @@ foreach vt $vts {
 set setup_margin 10
 set hold_margin 10
 
-# setup repair on placed wires, with the register file's reads held to
-# 100 ps more than the rest. Their slack is a deliverable, and the read
-# decode and the wires from the file across the strips to the operand
-# registers by the lanes were left at +79 to +103 ps by repair to the common
-# margin. Repair on routed wires keeps the common margin: with the margin
-# there too, one run's repair added 216 gcell edges over the routing reserve
-# where the operand wires cross the strips. The pins' uncertainty is the
-# constraints' 27 ps and that 100 ps, for the repair alone.
+# setup repair, with the register file's reads held to 100 ps more than the
+# rest. Their slack is a deliverable, and the read decode and the wires from
+# the file across the strips to the operand registers by the lanes were left
+# at +79 to +103 ps by repair to the common margin. Held on placed wires
+# alone, the routed crossings lost up to 57 ps again. The pins' uncertainty
+# is the constraints' 27 ps and that 100 ps, for the repair alone.
 set regfile_operand_clock_pins u_estimator.u_regfile.operand*/CLK
 set regfile_read_uncertainty 127
 proc repair_setup {margin} {
