@@ -147,7 +147,8 @@ proc feed_gate {gate buffer} {
 # mean, and the best three are tried in turn on the estimated wires; the gate
 # keeps the feed whose memory pin lands nearest the mean, a far feed costing
 # a little for its wire. A second round ranks again from the delays at the
-# best feed so far.
+# best feed so far. A feed loads the tree under the other gates too, so
+# every gate is chosen again in a second pass.
 set memory_feed_reach 80.0
 set memory_feed_cost_per_um 0.1
 set memory_feed_tries 3
@@ -170,39 +171,41 @@ proc feed_cost {memory gate buffer} {
   return [expr {abs($skew) + $::memory_feed_cost_per_um * [distance_um $buffer $gate]}]
 }
 
-dict for {memory gate} $memory_gates {
-  set best [dict get $feeds $memory]
-  set best_cost [feed_cost $memory $gate $best]
-  set tried [list $best]
-  foreach round {1 2} {
-    set gate_delay [expr {[pin_arrival $memory clk] - [pin_arrival $gate CLK]}]
-    set wire_delay [expr {[pin_arrival $gate CLK] - [pin_arrival $best A]}]
-    set target [mean_arrival [dict get $registers $memory]]
-    set ranked {}
-    foreach buffer $buffers {
-      set distance [distance_um $buffer $gate]
-      if {$distance <= $memory_feed_reach && $buffer ni $tried} {
-        set error [expr {abs([pin_arrival $buffer A] + $wire_delay + $gate_delay - $target)}]
-        lappend ranked [list [expr {$error + $memory_feed_cost_per_um * $distance}] $buffer]
+foreach pass {1 2} {
+  dict for {memory gate} $memory_gates {
+    set best [dict get $feeds $memory]
+    set best_cost [feed_cost $memory $gate $best]
+    set tried [list $best]
+    foreach round {1 2} {
+      set gate_delay [expr {[pin_arrival $memory clk] - [pin_arrival $gate CLK]}]
+      set wire_delay [expr {[pin_arrival $gate CLK] - [pin_arrival $best A]}]
+      set target [mean_arrival [dict get $registers $memory]]
+      set ranked {}
+      foreach buffer $buffers {
+        set distance [distance_um $buffer $gate]
+        if {$distance <= $memory_feed_reach && $buffer ni $tried} {
+          set error [expr {abs([pin_arrival $buffer A] + $wire_delay + $gate_delay - $target)}]
+          lappend ranked [list [expr {$error + $memory_feed_cost_per_um * $distance}] $buffer]
+        }
       }
-    }
-    foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$memory_feed_tries - 1}]] {
-      set buffer [lindex $entry 1]
-      lappend tried $buffer
-      feed_gate $gate $buffer
+      foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$memory_feed_tries - 1}]] {
+        set buffer [lindex $entry 1]
+        lappend tried $buffer
+        feed_gate $gate $buffer
+        estimate_parasitics -placement
+        set cost [feed_cost $memory $gate $buffer]
+        puts [format "memory clock feed of %s beside %s: cost %.1f ps, best so far %.1f ps" \
+          [$memory getName] [$buffer getName] $cost $best_cost]
+        if {$cost < $best_cost} {
+          set best $buffer
+          set best_cost $cost
+        }
+      }
+      feed_gate $gate $best
       estimate_parasitics -placement
-      set cost [feed_cost $memory $gate $buffer]
-      puts [format "memory clock feed of %s beside %s: cost %.1f ps, best so far %.1f ps" \
-        [$memory getName] [$buffer getName] $cost $best_cost]
-      if {$cost < $best_cost} {
-        set best $buffer
-        set best_cost $cost
-      }
     }
-    feed_gate $gate $best
-    estimate_parasitics -placement
+    dict set feeds $memory $best
   }
-  dict set feeds $memory $best
 }
 
 set memory_report [open $reports/cts_memory_clocks.txt w]

@@ -166,7 +166,6 @@ set spare_clock_reach 8.0
 set spare_regfile_pattern u_estimator.u_regfile.g_entry*
 set spare_read_pattern u_estimator.u_sequencer.read_entry*
 set spare_operand_pattern u_estimator.u_regfile.operand*
-set spare_lane_pattern u_estimator.g_lane*
 
 # units where late changes land, the clock of their spare flops, and where
 # their extra clusters stand around each one's registers (um)

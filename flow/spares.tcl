@@ -40,8 +40,9 @@ proc centre_of {points} {
   return [list [expr {round($sum_x / [llength $points])}] [expr {round($sum_y / [llength $points])}]]
 }
 
-# spread of a group of registers, without the farthest twentieth on each side
-proc register_spread {pattern} {
+# spread of a group of registers, without the farthest part on each side, a
+# twentieth unless told
+proc register_spread {pattern {share 20}} {
   set xs {}
   set ys {}
   foreach point [register_points $pattern] {
@@ -53,14 +54,14 @@ proc register_spread {pattern} {
   }
   set xs [lsort -integer $xs]
   set ys [lsort -integer $ys]
-  set low [expr {[llength $xs] / 20}]
+  set low [expr {[llength $xs] / $share}]
   set high [expr {[llength $xs] - 1 - $low}]
   return [list [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]]
 }
 
 # the register file's read region: its entries with the sequencer's read
 # addresses, where the read decode runs, and the corridor from there to the
-# lanes at the height of the operand registers, which the operand wires
+# operand registers by the lanes, at their height, which the operand wires
 # cross; no cluster stands in either
 if {[llength [register_points $spare_regfile_pattern]] < 100} {
   error "the register file's entries ($spare_regfile_pattern) were not found"
@@ -68,12 +69,11 @@ if {[llength [register_points $spare_regfile_pattern]] < 100} {
 lassign [register_spread $spare_regfile_pattern] left bottom right top
 lassign [register_spread $spare_read_pattern] read_left read_bottom read_right read_top
 lassign [register_spread $spare_operand_pattern] operand_left operand_bottom operand_right operand_top
-lassign [register_spread $spare_lane_pattern] lane_left
 set margin [spare_dbu 2.0]
 set file_right [expr {max($right, $read_right) + $margin}]
 set regfile_boxes [list \
   [list [expr {min($left, $read_left)}] [expr {min($bottom, $read_bottom)}] $file_right [expr {max($top, $read_top) + $margin}]] \
-  [list $file_right [expr {$operand_bottom - $margin}] [expr {max($file_right, $lane_left)}] [expr {$operand_top + $margin}]]]
+  [list $file_right [expr {$operand_bottom - $margin}] [expr {max($file_right, $operand_right)}] [expr {$operand_top + $margin}]]]
 
 proc in_regfile {x y} {
   foreach box $::regfile_boxes {
