@@ -40,9 +40,8 @@ proc centre_of {points} {
   return [list [expr {round($sum_x / [llength $points])}] [expr {round($sum_y / [llength $points])}]]
 }
 
-# spread of a group of registers, without the farthest part on each side, a
-# twentieth unless told
-proc register_spread {pattern {share 20}} {
+# spread of a group of registers, without the farthest twentieth on each side
+proc register_spread {pattern} {
   set xs {}
   set ys {}
   foreach point [register_points $pattern] {
@@ -54,7 +53,7 @@ proc register_spread {pattern {share 20}} {
   }
   set xs [lsort -integer $xs]
   set ys [lsort -integer $ys]
-  set low [expr {[llength $xs] / $share}]
+  set low [expr {[llength $xs] / 20}]
   set high [expr {[llength $xs] - 1 - $low}]
   return [list [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]]
 }
