@@ -227,14 +227,14 @@ layout-views: $(VIEWS)/vgc.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/vgc_$(c
 # free spares within 25 um of the logic that late changes reach
 SPARE_EDIT ?=
 spare_near = \
-  'CTRL logic of the AXI4-Lite slave=u_axil.config_enable*,u_axil.config_bypass*,u_axil.s_axil_rdata[0]*,u_axil.s_axil_rdata[2]*,u_axil.w_data[2]*,u_axil.w_strb[0]*' \
-  'shadow copy of the control unit=u_control.u_shadow_gate*,u_control.map_valid*,u_control.map_grid*' \
-  'map write enable=u_estimator.u_recombine.map_we*'
+  --near 'CTRL logic of the AXI4-Lite slave=u_axil.config_enable*,u_axil.config_bypass*,u_axil.config_hold*,u_axil.s_axil_rdata[0]*,u_axil.s_axil_rdata[2]*,u_axil.w_data[2]*,u_axil.w_strb[0]*' \
+  --near 'shadow copy of the control unit=u_control.u_shadow_gate*,u_control.map_valid*,u_control.map_hold*,u_control.map_grid*' \
+  --near 'map write enable=u_estimator.u_recombine.map_we*'
 
 $(VIEWS)/spare_cells.txt: $(VIEWS_BUILD)/final.gds scripts/spare_cells.py $(SPARE_EDIT)
 	@mkdir -p $(@D)
 	python3 scripts/spare_cells.py --def $(VIEWS_BUILD)/final.def --netlist $(VIEWS_BUILD)/final.v --report $@ \
-	  $(addprefix --near ,$(spare_near)) $(if $(SPARE_EDIT),--edit $(SPARE_EDIT))
+	  $(spare_near) $(if $(SPARE_EDIT),--edit $(SPARE_EDIT))
 
 # reports handed over with the views: the register file's area and its read
 # and bypass slack at SS and FF, and the insertion delay of each clock at
