@@ -380,34 +380,48 @@ corners, on a placed or routed database.
 The memory clock trial, in the run record of the power recovery, placed and
 clocked the block with the gates at 0.833 ns and read that report ahead of
 the base layout. It ran the flow of commit 331c939, before the second round
-of ranking, and its figures are estimates, because the wires were not routed
-and the memories have typical-corner views only:
+of ranking, on estimated wires. The release 3.0 base layout (flow of commit
+aa8a67b, RTL of commit 189bc75) was read with the same report after routing,
+with its extraction. Both are estimates, because the memories have
+typical-corner views only:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Memory clock trial
+     - Release 3.0 base layout, routed
    * - gate from the memory's clock pin
      - 2.5 to 3.4 um at the kernel memories, the column accumulators and
        the row cache, about 10.9 um at the three strips, whose pin-side
        keep-out is 10 um wide
+     - the same
    * - gate delay, SS
      - 52.1 to 67.4 ps
+     - 57.3 to 60.6 ps
    * - enable setup slack, SS
      - +141.8 ps (glare map, from ``u_control.phase[1]``) to +391.3 ps
+     - +174.6 ps (column accumulators, from ``u_window.select[0]``) to
+       +382.4 ps
    * - memory pin against the mean of its registers, SS and FF
      - -7.3 to +14.5 ps and -6.2 to +3.1 ps
+     - -16.7 to +17.5 ps and -14.5 to +4.8 ps
    * - worst hold into a memory, FF
      - +12.4 ps
+     - +15.7 ps
    * - latest memory pin, SS, TT and FF
      - 254.3, 186.2 and 148.7 ps
-   * - largest memory pin slew, SS and TT
-     - 61.8 and 44.0 ps
+     - 263.6, 190.9 and 149.8 ps
+   * - largest memory pin slew, SS, TT and FF
+     - 61.8, 44.0 and 35.0 ps
+     - 57.6, 39.7 and 30.4 ps
 
-Every enable met its setup at SS, so no enable is computed a cycle earlier.
-The memory pins' slew stays well inside the memories' characterization of
-227 ps, and at TT within the 60 ps held at clock pins (see `Clocks`_).
+Every enable met its setup at SS in both, so no enable is computed a cycle
+earlier. The memory pins' slew stays well inside the memories'
+characterization of 227 ps, and at TT within the 60 ps held at clock pins
+(see `Clocks`_). The routed memory pins stand further from their registers
+than release 2.1's buffered pins (-5.2 to +13.3 ps at SS), and the latest
+memory pin stays 86 ps inside the 350 ps limit at SS.
 
 Timing budgets
 --------------
@@ -499,8 +513,8 @@ Spare cells
 From release 2.1 on, the base layers carry spare cells, so that a later
 change of function can be made in the metal and via masks alone. The flow
 places 1,366 of them in 65 clusters, 61 full and 4 small, which is 2.30% of
-the 59,409 placed cells without taps and fill. Every spare is an LVT cell
-(``_ASAP7_75t_L``).
+the 59,409 placed cells without taps and fill in release 2.1 and 2.26% of the
+60,334 in release 3.0. Every spare is an LVT cell (``_ASAP7_75t_L``).
 
 .. list-table::
    :header-rows: 1
@@ -600,6 +614,10 @@ configuration registers (``u_axil.config_*``), where a change of CTRL lands,
 instead of around the whole slave (``u_axil``). In the first placement of
 commit c031924, which made this change, this put the slave's six
 ``axil_clk`` spare flops 7.0 to 12.5 um from the centre of those registers.
+In the final placement of release 3.0 they stand 1.5 to 9.4 um from the
+nearest configuration register and 6.0 to 13.0 um from the centre of those
+registers. In release 2.1 the nearest stood 27.9 um from the ENABLE and
+BYPASS registers of CTRL.
 
 The other 54 full clusters are chosen one at a time. Each stands at the
 point of a 3 um grid that reaches the most logic area within 9 um that no
@@ -625,7 +643,12 @@ slack at SS with the 1.2 GHz constraints fell from +122.4 ps (release 2.0)
 to +79.0 ps (see the run record of the spare cells). From release 3.0 on,
 the keep-out therefore takes in the file's read region, with the sequencer's
 read addresses, where the read decode runs, and the operand registers up to
-the lanes, whose wires cross to them.
+the lanes, whose wires cross to them. In the release 3.0 layout the file's
+read setup slack at SS is +119.5 ps and its bypass setup slack +161.6 ps.
+The layouts made for release 3.0 showed that the loss lay in the read decode
+and the wire across the strips rather than in the clusters, so every setup
+repair now also holds the operand registers to 100 ps more than the rest
+(see the run record of the power recovery).
 
 Between the kernel memories only the middle channel has rows, and at
 17.6 um they are too narrow for a full cluster. Four small clusters of
@@ -641,23 +664,32 @@ nearest cluster:
 
    * - Figure
      - Release 2.1
+     - Release 3.0
    * - logic cells
      - 58,043
+     - 58,968
    * - median distance
      - 7.0 um
+     - 6.9 um
    * - 90th percentile
      - 15.2 um
+     - 15.4 um
    * - 99th percentile
      - 25.9 um
+     - 28.0 um
    * - largest distance
      - 32.6 um
+     - 46.0 um
    * - cells within 25 um
      - 98.53%
+     - 97.59%
 
 The cells beyond 25 um stand in the north-east corner of the east band, where
 cells of lane 2's accumulator lie near (273, 167) um at up to 31.5 um, and
 at the south-west corner, where one input buffer lies at (9.1, 1.1) um,
-32.6 um from the nearest cluster.
+32.6 um from the nearest cluster. In release 3.0 the farthest are hold and
+rebuffer cells that repair placed at the west edge, about 19 to 36 um from
+it and 47 to 61 um from the south edge, up to 46.0 um from a cluster.
 
 The spare flops are clocked from the net of the clock port before the trees
 are built, ``axil_clk`` in the three clusters of the AXI4-Lite slave
@@ -667,9 +699,9 @@ unclocked register with unconstrained endpoints, which the placement check
 and the sign-off's constrained check fail. Each spare flop has its data input
 on its cluster's tie-low net and its scan enable on ``scan_en``, and it is
 stitched into the chains of its clock by location like every other flop.
-The chains of release 2.1 hold 435 to 755 flops. Every input of a spare
-gate is on the tie-low net too, so an unused gate never switches, and its
-output is left open.
+The chains hold 435 to 755 flops in release 2.1 and 436 to 756 in release
+3.0. Every input of a spare gate is on the tie-low net too, so an unused gate
+never switches, and its output is left open.
 
 The spare gates, the tie cells and the tie nets are marked as not to be
 touched from the start. In release 2.1 the spare flops were marked once the
@@ -677,7 +709,11 @@ clock trees were built, since the tree builder stops on a flop that may not
 be touched. From release 3.0 on, they are marked in the scan stage, once
 they are stitched, and the mark is lifted only while the tree builder runs.
 No repair, buffer removal, resizing, threshold swap or fill then removes,
-resizes or moves a spare.
+resizes or moves a spare, and all 1,366 spares of release 3.0 reach the
+final layout unmoved and unchanged. No scan chain begins or ends on a spare
+flop, because repair may not buffer its pins. In a layout made for release
+3.0 a chain ended on one, which left ``scan_out[13]`` with no buffer, and the
+sign-off's port buffer check failed at 1.1 GHz.
 
 The sign-off of the 1.2 GHz grade gave SIGNOFF PASS on both layouts, with
 these figures:
