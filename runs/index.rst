@@ -262,12 +262,32 @@ commit that took their result.
      - the base's cells, 17 spares used
      - 6d96951
      - :doc:`eco-hold`
+   * - memory clock trial, an ICGx5 at each memory
+     - clock trees, repaired
+     - +29.1
+     - 0
+     - +9.6
+     -
+     -
+     -
+     - 331c939
+     - :doc:`power`
+   * - release 3.0 base layout, memory and logic clock gates, spare cells
+     - GDS
+     - +28.4
+     - 0
+     - +3.7 (routed), +10.1 (final)
+     - 0 (308 at placement)
+     - 0
+     - 25,842 with the memories, 55% utilisation
+     - aa8a67b
+     - :doc:`power`
 
 The project's own checks on the signed-off layout are in
 :doc:`own-checks`, those of release 1.0 in :doc:`release`, and those of both
 layouts of release 1.1 in :doc:`eco-bypass`, those of release 2.0 in
-:doc:`speed-1200`, and those of releases 2.1 and 2.2 in :doc:`spare-cells`
-and :doc:`eco-hold`.
+:doc:`speed-1200`, those of releases 2.1 and 2.2 in :doc:`spare-cells`
+and :doc:`eco-hold`, and those of release 3.0 in :doc:`power`.
 
 .. toctree::
    :hidden:
@@ -286,3 +306,4 @@ and :doc:`eco-hold`.
    speed-1200
    spare-cells
    eco-hold
+   power

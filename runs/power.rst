@@ -1,0 +1,816 @@
+Power recovery
+==============
+
+Release 2.1 drew 80.3 mW at 1.2 GHz and 76.6 mW at 1.1 GHz at the
+``workload`` run, against the goals of release 3.0 of at most 55.0 and
+53.0 mW (see the specification, Speed grades). Release 3.0 clocks each of the
+nine memories through a gate of its own (specification, Memory clocking),
+clocks the wrappers' read-data registers and the lanes' multiplier pipelines
+through logic clock gates (specification, Logic clock gating), and is a new
+base layout with spare cells. Before any change was made, the power of
+release 2.1 was split by kind and by unit at both grades and the accesses of
+each memory were counted, so that each change had its saving predicted
+before its run. Every power figure rests on the memories' typical-only views
+and stated powers and is an estimate.
+
+Method
+------
+
+Sign-off writes the internal, switching and leakage power of each instance
+to its power folder, and adds the stated memory powers (5 mW per 2048x39,
+4 mW per 256x128 and 2 mW per 128x64, 35.0 mW for the nine) as a constant.
+``make -f scripts/power.mk power-split POWER_RUN=FOLDER`` splits one such
+run in the router, loaded as sign-off's power step loads its own: the same
+Liberty, parasitics, port loads and activity, and the DEF that sign-off
+wrote from the layout. The session gives every instance sign-off's power
+again, within 0.0002 mW in all.
+
+Sign-off's table does not separate a register's or a memory's clock pin
+from its other pins, so the split takes their internal power again with
+every other pin of the registers and memories held still, which leaves that
+of the clock pins alone. Cells with a clock at an output are the clock tree,
+and its ICG cells are the clock gates. Units are named by the hierarchy
+prefix of the instance. Cells that synthesis flattened to the top and repair
+buffers are shared out among the units that they feed. The clock-tree
+buffers form a unit of their own.
+
+The split fails when an input is missing, a line of the instance table cannot
+be read or an instance is missing from it, or the parts miss sign-off's total
+by more than 0.005 mW. ``make -f scripts/power.mk test-power-split`` runs it
+on an instance table cut to 300,000 lines, on a run folder without
+sign-off's clock report, and with the 2048x39 stated at 6.0 mW. Each was
+refused on the release 2.1 run at 1.1 GHz:
+
+.. code-block:: text
+
+   FAIL power_split: .../cases/truncated/power/instances.tsv has no line for FILLER_497_2835 (299999 lines)
+   FAIL power_split: no file .../cases/no_clocks/power/clocks.log
+   FAIL power_split: the parts sum to 79.611 mW, and sign-off gives 76.611 mW
+
+Release 2.1 is split from its whole sign-off runs, made from a clean checkout
+of commit ea05d0d (SIGNOFF PASS at both grades).
+
+Split by kind
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind (mW)
+     - 1.1 GHz, release 2.1
+     - 1.2 GHz, release 2.1
+   * - Memory clock pins
+     - 26.634
+     - 29.064
+   * - Memories, other pins
+     - 0.019
+     - 0.021
+   * - Memories, stated power (constant)
+     - 35.000
+     - 35.000
+   * - Clock-tree buffers
+     - 4.470
+     - 4.878
+   * - Clock gates
+     - 0.045
+     - 0.049
+   * - Register clock pins
+     - 8.060
+     - 8.795
+   * - Registers, other pins
+     - 0.430
+     - 0.470
+   * - Combinational cells
+     - 0.693
+     - 0.757
+   * - Leakage
+     - 1.260
+     - 1.260
+   * - All
+     - 76.611
+     - 80.292
+
+Each memory's clock pin draws 1.345 pJ on each rising and each falling edge,
+the same for all three macros in the kit's Liberty, which was 2.959 mW a
+memory at 1.1 GHz and 3.229 mW at 1.2 GHz while every memory was clocked on
+every cycle. The logic of release 2.1 (every cell but the memories) drew
+13.80 and 15.05 mW, 91% of it in its clocking: register clock pins, clock
+tree and clock gates. Of the register clock pins' 8.06 mW at 1.1 GHz,
+7.69 mW was in registers whose clock passed no gate. The logic's leakage is
+0.10 mW, half of it in SLVT cells, so no threshold voltage was worth
+changing.
+
+Split by unit
+-------------
+
+Units that draw at least 0.3 mW at either grade in either release are listed,
+and the rest are summed. The memories' row holds the macros with their stated
+power, their gates and their wrappers' registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (mW)
+     - 1.1 GHz, release 2.1
+     - 1.2 GHz, release 2.1
+   * - ``u_ingress``
+     - 0.430
+     - 0.469
+   * - ``u_front``
+     - 0.931
+     - 1.016
+   * - ``u_estimator.g_lane[0..3]``
+     - 1.554
+     - 1.693
+   * - ``u_estimator.u_regfile``
+     - 0.430
+     - 0.468
+   * - ``u_estimator.u_sequencer``
+     - 0.775
+     - 0.846
+   * - ``u_estimator.u_recombine``
+     - 0.562
+     - 0.613
+   * - ``u_estimator.u_pyramid``
+     - 0.285
+     - 0.311
+   * - ``u_correct``
+     - 0.895
+     - 0.977
+   * - ``u_rowcache``
+     - 0.667
+     - 0.728
+   * - ``u_egress``
+     - 0.442
+     - 0.481
+   * - ``u_axil``
+     - 0.316
+     - 0.345
+   * - ``u_window``
+     - 0.352
+     - 0.384
+   * - memories (nine macros, gates and wrappers' registers)
+     - 63.904
+     - 66.434
+   * - clock tree
+     - 4.474
+     - 4.882
+   * - other units (coefficient buffer, loader, the estimator's own registers,
+       control, reset synchronizers, spare cells)
+     - 0.592
+     - 0.646
+   * - All
+     - 76.609
+     - 80.293
+
+Memory accesses in the workload run
+-----------------------------------
+
+``make -f scripts/power.mk power-counts`` runs the bench's ``workload`` test
+with a counting module (``scripts/access_count.sv``) bound beside the locked
+bench into each SRAM wrapper, the estimator and the top. It counts the
+cycles in which each wrapper's ``en`` is high, and of them those that read,
+the cycles in which the estimator is busy and those in which a beat enters.
+The run was made at commit 83e7b8a and passed (estimate 126,070 cycles,
+latency 7, stalls 0) in 623,821 cycles. The counts are the same at 0.833 ns
+and on the revision 2 RTL of commit ea05d0d, since neither the map hold nor
+the gates move an access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Macro
+     - Accesses
+     - Share of cycles
+     - Reads
+     - Writes
+   * - ``u_column_memory`` (column accumulators)
+     - 128x64
+     - 12,304
+     - 1.97%
+     - 6,160
+     - 6,144
+   * - ``u_row_memory`` (row cache)
+     - 128x64
+     - 3,480
+     - 0.56%
+     - 3,336
+     - 144
+   * - ``u_level0_memory`` (level-0 store)
+     - 2048x39
+     - 58,344
+     - 9.35%
+     - 54,240
+     - 4,104
+   * - ``u_pyramid_memory`` (pyramid store)
+     - 2048x39
+     - 21,844
+     - 3.50%
+     - 20,450
+     - 1,394
+   * - ``u_map_memory`` (glare map)
+     - 2048x39
+     - 6,336
+     - 1.02%
+     - 4,272
+     - 2,064
+   * - ``g_kernel[0].u_kernel_memory`` (kernels, level 0)
+     - 256x128
+     - 17,243
+     - 2.76%
+     - 16,383
+     - 860
+   * - ``g_kernel[1].u_kernel_memory`` (kernels, level 1)
+     - 256x128
+     - 7,095
+     - 1.14%
+     - 6,235
+     - 860
+   * - ``g_kernel[2].u_kernel_memory`` (kernels, level 2)
+     - 256x128
+     - 4,042
+     - 0.65%
+     - 3,182
+     - 860
+   * - ``g_kernel[3].u_kernel_memory`` (kernels, level 3)
+     - 256x128
+     - 2,924
+     - 0.47%
+     - 2,064
+     - 860
+   * - All nine
+     -
+     - 133,612
+     - 2.38%
+     - 116,322
+     - 17,290
+
+The last row's share is of the nine memories' cycles together. The
+estimator is busy for 130,465 cycles (20.9%), and 196,608 beats enter
+(31.5% of the cycles).
+
+Predictions
+-----------
+
+Given the counts (``POWER_COUNTS``), the split writes these predictions at
+the run's own clock and activity. A memory clocked only on the cycles that
+access it keeps its clock pin's power in its share of accessed cycles and
+saves the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Gated, 1.1 GHz
+     - Saving, 1.1 GHz
+     - Gated, 1.2 GHz
+     - Saving, 1.2 GHz
+   * - ``u_column_memory``
+     - 0.058
+     - 2.901
+     - 0.064
+     - 3.166
+   * - ``u_row_memory``
+     - 0.017
+     - 2.943
+     - 0.018
+     - 3.211
+   * - ``u_level0_memory``
+     - 0.277
+     - 2.683
+     - 0.302
+     - 2.927
+   * - ``u_pyramid_memory``
+     - 0.104
+     - 2.856
+     - 0.113
+     - 3.116
+   * - ``u_map_memory``
+     - 0.030
+     - 2.929
+     - 0.033
+     - 3.196
+   * - ``g_kernel[0].u_kernel_memory``
+     - 0.082
+     - 2.877
+     - 0.089
+     - 3.140
+   * - ``g_kernel[1].u_kernel_memory``
+     - 0.034
+     - 2.926
+     - 0.037
+     - 3.193
+   * - ``g_kernel[2].u_kernel_memory``
+     - 0.019
+     - 2.940
+     - 0.021
+     - 3.208
+   * - ``g_kernel[3].u_kernel_memory``
+     - 0.014
+     - 2.945
+     - 0.015
+     - 3.214
+   * - All nine
+     - 0.634
+     - 26.000
+     - 0.692
+     - 28.372
+
+The nine ICGx5 gates were expected to cost about 0.005 mW, and the net from
+each gate to its pin, which switches on access cycles alone, to save about
+0.1 mW more. Release 2.1 with the memory gates alone was therefore predicted
+at 50.5 mW at 1.1 GHz and 51.8 mW at 1.2 GHz.
+
+A unit gated while it is idle saves its ungated registers' clock pins and
+the leaf buffers that drive them in its idle share of the cycles: 79.1% for
+the estimator's units, which are idle while the estimator is not busy, and
+68.5% for the pixel path's, while no beat enters. The pixel path's figures
+are a ceiling, since its gates must stay open through the gaps of a frame
+and the close of each block row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Saving, 1.1 GHz
+     - Saving, 1.2 GHz
+   * - ``u_estimator.g_lane[0..3]``
+     - 1.404
+     - 1.532
+   * - ``u_estimator.u_regfile``
+     - 0.364
+     - 0.397
+   * - ``u_estimator.u_sequencer``
+     - 0.770
+     - 0.840
+   * - ``u_estimator.u_recombine``
+     - 0.602
+     - 0.657
+   * - ``u_estimator.u_pyramid``
+     - 0.313
+     - 0.342
+   * - ``u_estimator.u_coefbuf``
+     - 0.242
+     - 0.264
+   * - ``u_estimator.u_loader``
+     - 0.125
+     - 0.136
+   * - ``u_ingress``
+     - 0.324
+     - 0.354
+   * - ``u_front``
+     - 0.766
+     - 0.836
+   * - ``u_correct``
+     - 0.699
+     - 0.763
+   * - ``u_rowcache``
+     - 0.632
+     - 0.690
+   * - ``u_egress``
+     - 0.031
+     - 0.034
+
+The read-data register of each memory wrapper was clocked on every cycle and
+loaded only on the cycle after a read. Clocked only on that cycle, the nine
+would save 1.020 mW at 1.1 GHz and 1.113 mW at 1.2 GHz, from 0.05 to 0.19 mW
+a wrapper (the kernel memories' 128-bit registers the most).
+
+Only the lanes (1.40 and 1.53 mW) and the read-data registers (1.02 and
+1.11 mW) had about 1 mW or more at stake, and these two were gated
+(specification, Logic clock gating). Every other unit had less than 1 mW at
+stake, and the pixel path must stay clocked through the gaps of a frame.
+
+Memory clock trial
+------------------
+
+Before the base layout was built, the block was placed and clocked with the
+nine memory gates at 0.833 ns, the 1.2 GHz constraints that the base layout
+is built with. The trial ran in ``build/trial`` from commit 331c939 (RTL of
+commit d68c5ad, memory gates without the logic gates) through synthesis,
+floorplan, scan, placement and the clock tree stage with its repair. Its
+figures come from ``make -f scripts/reports.mk report-memory-clocks
+MEMORY_CLOCK_DB=build/trial/cts.odb``, one session a corner, on wires
+estimated from the placement. They are estimates, since nothing was routed
+and the memories have typical views only.
+
+The floorplan fixes each gate on the free sites nearest its memory's clock
+pin, 2.5 to 3.4 um away at the kernel memories, the column accumulators and
+the row cache, and about 10.9 um away at the three strips, whose pin-side
+keep-out is 10 um wide. The clock tree stage feeds each gate from the tree
+buffer that brings its memory pin nearest the mean arrival of the memory's
+registers, so the gate's clock pin arrives earlier than those registers by
+the gate's delay, 52.1 to 67.4 ps at SS, and the enable is timed against the
+period less that delay.
+
+Skew is the memory pin's arrival less the mean arrival of the registers that
+drive its inputs or capture its outputs. Hold is the worst of the memory's
+address, write enable, write data and chip enable inputs. Times are in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Enable setup, SS
+     - Hold into the memory, FF
+     - Skew, SS
+     - Skew, FF
+     - Insertion, SS
+     - Slew, SS
+   * - ``u_column_memory``
+     - +174.7
+     - +18.1
+     - +0.7
+     - +1.8
+     - 238.4
+     - 52.7
+   * - ``u_level0_memory``
+     - +288.3
+     - +18.2
+     - -4.5
+     - -6.2
+     - 230.6
+     - 60.9
+   * - ``u_pyramid_memory``
+     - +348.8
+     - +23.1
+     - -3.9
+     - -2.5
+     - 232.4
+     - 60.0
+   * - ``u_map_memory``
+     - +141.8
+     - +15.2
+     - -7.3
+     - -4.1
+     - 227.2
+     - 61.8
+   * - ``u_row_memory``
+     - +163.1
+     - +18.0
+     - +1.6
+     - -3.2
+     - 237.8
+     - 52.7
+   * - ``g_kernel[0].u_kernel_memory``
+     - +297.3
+     - +16.1
+     - +11.3
+     - -0.5
+     - 249.9
+     - 53.8
+   * - ``g_kernel[1].u_kernel_memory``
+     - +391.3
+     - +16.9
+     - +0.3
+     - -1.4
+     - 240.5
+     - 52.9
+   * - ``g_kernel[2].u_kernel_memory``
+     - +376.2
+     - +12.4
+     - +1.1
+     - -0.4
+     - 241.0
+     - 52.9
+   * - ``g_kernel[3].u_kernel_memory``
+     - +357.9
+     - +19.5
+     - +14.5
+     - +3.1
+     - 254.3
+     - 53.0
+
+Every enable met its setup at SS. The thinnest was the glare map's,
++141.8 ps from ``u_control.phase[1]``, so no enable had to be computed a
+cycle earlier. The memory pins arrived within -7.3 to +14.5 ps of their
+registers at SS, about as the buffered memory pins of the release 2.1 tree
+did. Their slew was at most 61.8 ps at SS and 44.0 ps at TT, far inside the
+memories' characterization of 227 ps. Release 2.1 was read from the clock
+tree database of the release 2.2 build with the same report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - Release 2.1, BUFx12f at each memory pin
+     - Trial, ICGx5 at each memory pin
+   * - memory pin against its registers, SS
+     - -5.2 to +13.3
+     - -7.3 to +14.5
+   * - memory pin against its registers, FF
+     - -0.9 to +6.2
+     - -6.2 to +3.1
+   * - worst hold into a memory, FF
+     - +12.4
+     - +12.4
+   * - latest memory pin, SS, TT and FF
+     - 248.3, 180.6, 145.7
+     - 254.3, 186.2, 148.7
+   * - largest memory pin slew, SS, TT and FF
+     - 40.0, 33.7, 30.6
+     - 61.8, 44.0, 35.0
+   * - worst enable setup, SS
+     - no gate
+     - +141.8
+
+After the tree's repair the whole design read +29.1 ps of setup and +9.6 ps
+of hold in the router's timing (``cts_timing.txt``).
+
+Base layout
+-----------
+
+The base layout was built in ``build/vgc`` by ``make final`` from the flow
+of commit aa8a67b on the RTL of commit 189bc75 (revision 3 with the memory
+and logic gates), in about 4 minutes. Its final DEF equals, byte for byte, the
+one built in ``build/base`` from the same commit. The reports below are the
+flow's, in the router's timing at 0.833 ns, worst over the modes at the slow
+and fast corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Gcell edges over the routing reserve
+   * - placement, with its trial global route
+     - +19.9
+     -
+     - 308, all with free tracks (release 2.1: 9)
+   * - global route, before repair
+     - -61.7 (TNS -1,085.7)
+     - -5.6
+     - 120, all with free tracks (release 2.1: 21)
+   * - global route, after repair
+     - +26.5
+     - +10.0
+     - 312, all with free tracks (release 2.1: 16)
+   * - detailed route, extracted
+     - +28.3
+     - +3.7
+     - 0 routing violations
+   * - final, after the ECO stage's repair on extracted wires
+     - +28.4
+     - +10.1
+     - 0 routing violations
+
+The overflow over the reserve is higher than in release 2.1 because more
+wires cross the strips: 1,132 nets cross strips B and C against about 860
+before, since 38% of the lanes' registers now land west of the strips with
+the lanes' gates. Every such edge still has free tracks,
+and the detailed route left no violation.
+
+Layouts before this one decided the register file's keep-out and its read
+margin. All are in ``build/runs-kept``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - RTL
+     - Edges over the reserve at placement
+     - Setup, final (ps)
+     - Register file read setup, SS (ps)
+     - Outcome
+   * - keep-out box from the file up to the lanes
+     - memory gates only
+     - 19
+     - +25.3
+     - +102.8
+     - 93.5% of logic cells within 25 um of a cluster, and ``scan_out[13]``
+       on a spare flop (see below). The keep-out was cut to a corridor and
+       chain ends kept off spares (commit b24deff).
+   * - keep-out of the entries, read addresses and a corridor to the lanes
+     - memory gates only
+     - 8
+     - +34.6
+     - +90.9
+     - 98.0% within 25 um. The read margin was added (commit 28ab4a6).
+   * - the same with 100 ps of read margin in the placed-wire setup repair,
+       two layouts
+     - memory gates only
+     - 14 and 12
+     - +28.8 and +38.5
+     - +124.6 and +130.0
+     - Commit 28ab4a6. The second was measured for power (see
+       `Sign-off`_).
+   * - the same flow with the logic gates
+     - commit 189bc75
+     - 118
+     - +30.6
+     - +94.9
+     - The routed strip crossings lost up to 57 ps. The margin was held in
+       every repair (commit 1b6c383).
+   * - read margin in every repair
+     - commit 189bc75
+     - 118
+     - +27.7
+     - +147.7
+     - The corridor lay empty inside the file, and the glare map's pin
+       drifted to +38.4 ps. The corridor was redrawn and the feeds chosen
+       again (commit d5a1048).
+   * - base layout
+     - commit 189bc75
+     - 308
+     - +28.4
+     - +119.5
+     - Kept.
+
+The read setup of release 2.1 (+79.0 ps) and of the first layouts (+90.9 to
++102.8 ps) was lost in the read decode and the wire across the strips, not
+to the clusters beside the file. Every setup repair now holds the operand
+registers to 100 ps more than the rest, through a pin uncertainty set for the
+repair alone, which neither the constraints nor sign-off see. Clusters are
+also kept off the file's read region and a corridor from the file to the
+operand registers. The routed read setup at SS is +119.5 ps and the bypass
+setup +161.6 ps, and read hold at FF +55.3 ps (``make -f scripts/reports.mk
+report-regfile``):
+
+.. code-block:: text
+
+   read    setup    119.5       156  u_estimator.u_sequencer.read_entry[12]$_DFF_P_/QN -> u_estimator.u_regfile.operand[95]$_DFF_P_/D
+   bypass  setup    161.6       156  u_estimator.u_recombine.coarse_tag_entry[14]$_DFF_P_/QN -> u_estimator.u_regfile.operand[93]$_DFF_P_/D
+   read    hold      55.3       156  u_estimator.u_regfile.g_entry[36].value[19]$_DFF_P_/QN -> u_estimator.u_regfile.operand[58]$_DFF_P_/D   (FF)
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+The memory gates stand 2.5 to 3.4 um from the clock pins of the kernel
+memories, the column accumulators and the row cache, and about 10.9 um from
+those of the three strips. ``make -f scripts/reports.mk report-memory-clocks``
+on the final layout, with its extraction, gives these figures (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Enable setup, SS
+     - Hold into the memory, FF
+     - Skew, SS
+     - Skew, FF
+     - Insertion, SS
+     - Slew, SS
+   * - ``u_column_memory``
+     - +174.6
+     - +19.3
+     - +6.1
+     - +1.0
+     - 250.2
+     - 53.6
+   * - ``u_level0_memory``
+     - +243.1
+     - +23.1
+     - +2.7
+     - +3.1
+     - 241.8
+     - 56.9
+   * - ``u_pyramid_memory``
+     - +382.4
+     - +29.3
+     - -16.7
+     - -14.5
+     - 229.2
+     - 56.9
+   * - ``u_map_memory``
+     - +184.7
+     - +23.9
+     - -7.0
+     - -4.0
+     - 236.9
+     - 57.6
+   * - ``u_row_memory``
+     - +186.5
+     - +19.7
+     - +2.3
+     - +3.2
+     - 246.4
+     - 53.5
+   * - ``g_kernel[0].u_kernel_memory``
+     - +363.1
+     - +18.1
+     - +8.4
+     - +0.4
+     - 252.5
+     - 54.0
+   * - ``g_kernel[1].u_kernel_memory``
+     - +361.9
+     - +18.1
+     - +6.4
+     - -2.5
+     - 251.2
+     - 53.7
+   * - ``g_kernel[2].u_kernel_memory``
+     - +356.0
+     - +15.7
+     - +11.7
+     - +2.0
+     - 254.6
+     - 53.9
+   * - ``g_kernel[3].u_kernel_memory``
+     - +363.2
+     - +16.9
+     - +17.5
+     - +4.8
+     - 263.6
+     - 53.9
+
+The worst enable is the column accumulators', +174.6 ps at SS from
+``u_window.select[0]``. The gate delay is 57.3 to 60.6 ps at SS. The memory
+pins land -16.7 to +17.5 ps from their registers at SS, wider than release
+2.1's -5.2 to +13.3 ps, and hold into the memories keeps at least +15.7 ps
+at FF. The largest memory pin slew is 57.6, 39.7 and 30.4 ps at SS, TT and
+FF, and the latest memory pin arrives at 263.6, 190.9 and 149.8 ps.
+
+Spare cells
+~~~~~~~~~~~
+
+.. code-block:: text
+
+   1366 spare cells in 65 clusters, 2.26% of 60334 placed cells, taps and fill aside
+   distance from each of 58968 logic cells to its nearest cluster
+      50th percentile    6.9 um (hold22762)
+      90th percentile   15.4 um (_069643_)
+      99th percentile   28.0 um (_071798_)
+     100th percentile   46.0 um (rebuffer15592)
+     97.59% within 25 um
+
+Release 2.1 had 98.53% within 25 um, the farthest at 32.6 um. The farthest
+cells now are hold and rebuffer cells at the west edge, about 19 to 36 um
+east and 47 to 61 um north, which repair put there after the clusters were
+placed. The six ``axil_clk`` spare flops stand 1.5 to 9.4 um from the nearest
+configuration register of the AXI4-Lite slave and 6.0 to 13.0 um from the
+centre of those registers. In release 2.1 the nearest stood 27.9 um from the
+ENABLE and BYPASS registers of CTRL. The spare flops are marked as not to be
+touched from the scan stage on and freed only while the tree builder runs,
+and all 1,366 spares reach the final layout unmoved and unchanged.
+
+No scan chain begins or ends on a spare flop. In the first layout above a
+chain ended on one, whose pins repair may not touch, and left
+``scan_out[13]`` without a buffer. Sign-off's electrical group failed there
+at 1.1 GHz:
+
+.. code-block:: text
+
+   FAIL  electrical   18 of 19 items passed, 325 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[13]
+
+Own checks
+~~~~~~~~~~
+
+``make own-checks`` passed on the base layout:
+
+.. code-block:: text
+
+   PASS slvt_share: 7.03 % of 60334 cells are SLVT, limit 35 %
+   PASS scan_chains: 16 chains traced through 11762 scan flops
+   PASS scan_shift: 16 chains of 11762 flops, flush and 1512 pseudo-random bits a chain arrive intact after each chain's length
+   PASS reset_x: every control output known for 400 cycles after release      (RTL)
+   PASS reset_x: every control output known for 400 cycles after release      (final netlist)
+   PASS insertion_SS: every clock arrival at most 350 ps, the latest 270.5 ps
+   PASS insertion_FF: every clock arrival at most 350 ps, the latest 165.0 ps
+   PASS insertion_TT: every clock arrival at most 350 ps, the latest 203.2 ps
+   floorplan check: 13 of 13 items hold, 0 open, 0 failed
+   PASS regfile_SS: 2076 named cells, 753.86 um2, worst read and bypass slack 115.8 ps
+   PASS regfile_FF: 2076 named cells, 753.86 um2, worst read and bypass slack 55.3 ps
+
+The insertion check takes the nine memory clock pins with the registers. Its
+latest sink is a register at every corner, and the memory pins' latest is
+263.6, 190.9 and 149.8 ps. ``make test-eco-stages`` ran the metal-only ECO
+stage's refusal tests on this base:
+
+.. code-block:: text
+
+   missing: stopped, Error: metal_eco.tcl, 130 tests/cases/eco_missing_spare.txt:3: spare spare_c00_nand2_1 is missing from the base layout
+   valid: made on build/vgc/final.odb, metal-only edit: 2 spare cells, 1 new nets, 4 nets to route
+   taken: stopped, Error: metal_eco.tcl, 130 tests/cases/eco_valid.txt:3: spare spare_c01_inv_1 is taken: its pin A is on _011463_
+   changed base layer: rejected, base layers differ: 11/0
+
+Sign-off
+--------
+
+A power-only sign-off run at 1.2 GHz on the third layout of the table above
+(commit 28ab4a6, memory gates without the logic gates) measured the memory
+gates alone, against 51.8 mW predicted:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 959 s
+   figures: power_mw=51.879
+
+Its goals group ended in an error, since a run of one group measures none
+of the bench's or the layout's figures that the goals also read.
+
+On the base layout, runs of the timing groups (``--only
+slack,electrical,clocks``) passed at both grades before the whole runs:
+
+.. code-block:: text
+
+   figures: period_ns=0.833 setup_slack_ns=0.035581 hold_slack_ns=0.010061
+   SIGNOFF PARTIAL vgc_1200 (not signed off): 3 passed; not run: ...
+   figures: period_ns=0.909 setup_slack_ns=0.11158 hold_slack_ns=0.010061
+   SIGNOFF PARTIAL vgc (not signed off): 3 passed; not run: ...
+
+Setup is +35.6 ps at 1.2 GHz and +111.6 ps at 1.1 GHz (release 2.1: +36.0
+and +112.0 ps), and hold +10.1 ps at FF at both grades.
