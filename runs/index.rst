@@ -282,6 +282,26 @@ commit that took their result.
      - 25,842 with the memories, 55% utilisation
      - aa8a67b
      - :doc:`power`
+   * - release 3.0, whole sign-off at 1.2 GHz (48.9 mW)
+     - signed off at 1.2 GHz
+     - +35.6
+     - 0
+     - +10.1
+     -
+     - 0
+     - 9,196 without taps and fill, 55.0% utilisation
+     - aa8a67b
+     - :doc:`power`
+   * - release 3.0, whole sign-off at 1.1 GHz (47.8 mW)
+     - signed off at 1.1 GHz
+     - +111.6
+     - 0
+     - +10.1
+     -
+     - 0
+     - 9,196 without taps and fill, 55.0% utilisation
+     - aa8a67b
+     - :doc:`power`
 
 The project's own checks on the signed-off layout are in
 :doc:`own-checks`, those of release 1.0 in :doc:`release`, and those of both

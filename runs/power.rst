@@ -48,7 +48,15 @@ refused on the release 2.1 run at 1.1 GHz:
    FAIL power_split: the parts sum to 79.611 mW, and sign-off gives 76.611 mW
 
 Release 2.1 is split from its whole sign-off runs, made from a clean checkout
-of commit ea05d0d (SIGNOFF PASS at both grades).
+of commit ea05d0d (SIGNOFF PASS at both grades). Release 3.0 is split from
+the whole runs of its base layout (see `Sign-off`_), with ``POWER_RUN``
+``build/vgc/signoff_1200`` and ``build/vgc/signoff``. Each split gave
+sign-off's total again:
+
+.. code-block:: text
+
+   PASS power_split: vgc_1200 48.887 mW in parts against sign-off's 48.887 mW (build/power/split_r30_1200.txt)
+   PASS power_split: vgc 47.831 mW in parts against sign-off's 47.831 mW (build/power/split_r30_1100.txt)
 
 Split by kind
 -------------
@@ -58,47 +66,78 @@ Split by kind
 
    * - Kind (mW)
      - 1.1 GHz, release 2.1
+     - 1.1 GHz, release 3.0
      - 1.2 GHz, release 2.1
+     - 1.2 GHz, release 3.0
    * - Memory clock pins
      - 26.634
+     - 0.634
      - 29.064
+     - 0.692
    * - Memories, other pins
      - 0.019
+     - 0.009
      - 0.021
+     - 0.010
    * - Memories, stated power (constant)
+     - 35.000
+     - 35.000
      - 35.000
      - 35.000
    * - Clock-tree buffers
      - 4.470
+     - 3.643
      - 4.878
+     - 3.975
    * - Clock gates
      - 0.045
+     - 0.062
      - 0.049
+     - 0.068
    * - Register clock pins
      - 8.060
+     - 6.068
      - 8.795
+     - 6.621
    * - Registers, other pins
      - 0.430
+     - 0.422
      - 0.470
+     - 0.461
    * - Combinational cells
      - 0.693
+     - 0.732
      - 0.757
+     - 0.798
    * - Leakage
      - 1.260
+     - 1.262
      - 1.260
+     - 1.262
    * - All
      - 76.611
+     - 47.831
      - 80.292
+     - 48.887
 
 Each memory's clock pin draws 1.345 pJ on each rising and each falling edge,
 the same for all three macros in the kit's Liberty, which was 2.959 mW a
 memory at 1.1 GHz and 3.229 mW at 1.2 GHz while every memory was clocked on
-every cycle. The logic of release 2.1 (every cell but the memories) drew
+every cycle. The logic of release 2.1 (every cell but the macros) drew
 13.80 and 15.05 mW, 91% of it in its clocking: register clock pins, clock
 tree and clock gates. Of the register clock pins' 8.06 mW at 1.1 GHz,
 7.69 mW was in registers whose clock passed no gate. The logic's leakage is
 0.10 mW, half of it in SLVT cells, so no threshold voltage was worth
 changing.
+
+In release 3.0 a memory's clock pin draws power only in the cycles that
+access it, 0.634 and 0.692 mW for the nine. The register clock pins fell by
+1.99 and 2.17 mW with the lanes' and the read-data registers' gates, and the
+clock-tree buffers by 0.83 and 0.90 mW, since the memory pins' own BUFx12f
+buffers of release 2.1, clocked on every cycle, gave way to the gates, and the
+lanes' subtrees now stop behind their gates. The 22 new gates (nine memory,
+nine read-data and four lane gates) add 0.02 mW. The logic (every cell but
+the macros) now draws 11.03 and 12.03 mW.
 
 Split by unit
 -------------
@@ -112,56 +151,96 @@ power, their gates and their wrappers' registers.
 
    * - Unit (mW)
      - 1.1 GHz, release 2.1
+     - 1.1 GHz, release 3.0
      - 1.2 GHz, release 2.1
+     - 1.2 GHz, release 3.0
    * - ``u_ingress``
      - 0.430
+     - 0.433
      - 0.469
+     - 0.472
    * - ``u_front``
      - 0.931
+     - 0.928
      - 1.016
+     - 1.012
    * - ``u_estimator.g_lane[0..3]``
      - 1.554
+     - 0.534
      - 1.693
+     - 0.581
    * - ``u_estimator.u_regfile``
      - 0.430
+     - 0.457
      - 0.468
+     - 0.496
    * - ``u_estimator.u_sequencer``
      - 0.775
+     - 0.791
      - 0.846
+     - 0.862
    * - ``u_estimator.u_recombine``
      - 0.562
+     - 0.564
      - 0.613
+     - 0.615
    * - ``u_estimator.u_pyramid``
      - 0.285
+     - 0.292
      - 0.311
+     - 0.318
    * - ``u_correct``
      - 0.895
+     - 0.890
      - 0.977
+     - 0.970
    * - ``u_rowcache``
      - 0.667
+     - 0.669
      - 0.728
+     - 0.730
    * - ``u_egress``
      - 0.442
+     - 0.483
      - 0.481
+     - 0.527
    * - ``u_axil``
      - 0.316
+     - 0.317
+     - 0.345
      - 0.345
    * - ``u_window``
      - 0.352
+     - 0.355
      - 0.384
+     - 0.387
    * - memories (nine macros, gates and wrappers' registers)
      - 63.904
+     - 36.880
      - 66.434
+     - 36.945
    * - clock tree
      - 4.474
+     - 3.646
      - 4.882
+     - 3.979
    * - other units (coefficient buffer, loader, the estimator's own registers,
        control, reset synchronizers, spare cells)
      - 0.592
+     - 0.593
+     - 0.646
      - 0.646
    * - All
      - 76.609
+     - 47.832
      - 80.293
+     - 48.885
+
+The lanes fell from 1.55 to 0.53 mW at 1.1 GHz and from 1.69 to 0.58 mW at
+1.2 GHz, the memories from 63.90 to 36.88 mW and from 66.43 to 36.95 mW, and
+the clock tree from 4.47 to 3.65 mW and from 4.88 to 3.98 mW. Every other
+unit moved by less than 0.05 mW, the egress unit the most (+0.05 mW), with
+the new layout's tree and repair.
 
 Memory accesses in the workload run
 -----------------------------------
@@ -814,3 +893,269 @@ slack,electrical,clocks``) passed at both grades before the whole runs:
 
 Setup is +35.6 ps at 1.2 GHz and +111.6 ps at 1.1 GHz (release 2.1: +36.0
 and +112.0 ps), and hold +10.1 ps at FF at both grades.
+
+The whole runs then ran one at a time on the base layout, with ``--record``
+(``runs/signoff.csv``): ``signoff run signoff/vgc_1200.toml --record --out
+build/vgc/signoff_1200`` in about 42 minutes and ``signoff run
+signoff/vgc.toml --record --out build/vgc/signoff`` in about 44. Both passed:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 42 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 53 s
+   PASS  design       14 of 14 items passed, 93 s
+   PASS  coverage     3 of 3 items passed, 97 s
+   PASS  bench        16 of 16 items passed, 104 s
+   PASS  placement    4 of 4 items passed, 173 s
+   PASS  equiv        6 of 6 items passed, 186 s
+   PASS  frozen       4 of 4 items passed, 193 s
+   PASS  grid         7 of 7 items passed, 276 s
+   PASS  crossings    6 of 6 items passed, 317 s
+   PASS  lvs          7 of 7 items passed, 379 s
+   PASS  electrical   19 of 19 items passed, 401 s
+   PASS  parasitics   3 of 3 items passed, 406 s
+   PASS  corners      14 of 14 items passed, 410 s
+   PASS  slack        54 of 54 items passed, 411 s
+   PASS  rtl          7 of 7 items passed, 494 s
+   PASS  constrained  26 of 26 items passed, 857 s
+   PASS  exceptions   3 of 3 items passed, 858 s
+   PASS  clocks       24 of 24 items passed, 858 s
+   PASS  sdc          33 of 33 items passed, 858 s
+   PASS  power        4 of 4 items passed, 1308 s
+   PASS  routing      6 of 6 items passed, 1414 s
+   PASS  ir           2 of 2 items passed, 1656 s
+   PASS  macros       15 of 15 items passed, 1656 s
+   PASS  drc          3 of 3 items passed, 1751 s
+   PASS  mutants      2 of 2 items passed, 2038 s
+   PASS  gatesim      24 of 24 items passed, 2490 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS vgc_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The run at 1.1 GHz passed the same checks with the same counts of items:
+
+.. code-block:: text
+
+   SIGNOFF PASS vgc: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Their figures and the power goals:
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=9195.6 wire_length_um=6.2534e+05 power_mw=48.887 period_ns=0.833 setup_slack_ns=0.035581 hold_slack_ns=0.010061 ...
+   power_mw pass 48.887 (at most 55)
+   figures: ... cell_area_um2=9195.6 wire_length_um=6.2534e+05 power_mw=47.831 period_ns=0.909 setup_slack_ns=0.11158 hold_slack_ns=0.010061 ...
+   power_mw pass 47.831 (at most 53)
+
+The bench's figures are unchanged (estimate 126,070 cycles, latency 7,
+stalls 0, close 3,374), since no gate moves a cycle. The mutants check caught
+27 of 30 mutants over all modules and 19 of 20 in control logic at both
+grades, one more than release 2.1's 26 of 30. Static IR drop is 0.74% at
+1.2 GHz and 0.69% at 1.1 GHz, against 1.60% and 1.52% in release 2.1.
+
+Predicted and measured
+----------------------
+
+Each change is measured as the parts of the split that it acts on, release
+3.0 against release 2.1, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Parts measured
+     - Predicted, 1.1 GHz
+     - Measured, 1.1 GHz
+     - Predicted, 1.2 GHz
+     - Measured, 1.2 GHz
+   * - memory gates
+     - memory clock pins
+     - 26.00
+     - 26.00
+     - 28.37
+     - 28.37
+   * - memory gates
+     - the memories' share of the clock tree
+     - about 0.1
+     - 0.67
+     - about 0.1
+     - 0.73
+   * - read-data gates
+     - read-data register clock pins
+     - 1.02
+     - 1.02
+     - 1.11
+     - 1.11
+   * - lane gates
+     - the lanes' register clock pins and share of the clock tree, less
+       their gates
+     - 1.40
+     - 1.47
+     - 1.53
+     - 1.61
+   * - the rest of the block
+     - every other part
+     - 0
+     - -0.38
+     - 0
+     - -0.41
+   * - block
+     - sign-off's power
+     - 48.1
+     - 47.83
+     - 49.2
+     - 48.89
+
+The clock pins of the memories and of the read-data registers are measured
+as predicted, to the digit, because sign-off's activity comes from the same
+``workload`` run as the counts, and a gated clock pin switches in exactly
+the cycles that the counts found. The power-only run of the memory gates
+alone (51.879 mW at 1.2 GHz against 51.8 mW) agreed as well.
+
+Three parts differ. The memories' share of the clock tree fell by 0.67 and
+0.73 mW, not about 0.1 mW: the prediction counted only the switching of the
+net from each gate to its memory, while the gates also replaced the nine
+BUFx12f buffers of release 2.1 that drove the memory pins on every cycle
+(0.20 mW at 1.2 GHz) and took the read-data registers' leaf buffers behind
+their gates. The lanes saved 1.47 and 1.61 mW against 1.40 and 1.53 mW: their
+clock pins saved 0.99 and 1.08 mW, as predicted, and their share of the
+clock tree 0.49 and 0.53 mW against the 0.41 and 0.45 mW predicted for the
+leaf buffers alone, since the whole subtree behind each lane's gate now
+stops with it. The rest of the block rose by 0.38 and 0.41 mW, most of it
+the other units' share of the new layout's clock tree (+0.36 mW at 1.2 GHz)
+and the egress unit and register file (+0.05 and +0.03 mW). The block as a
+whole came 0.3 mW under the prediction at both grades, 5.2 and 6.1 mW under
+the goals of 53.0 and 55.0 mW.
+
+Before and after
+----------------
+
+Release 2.1's figures are from its whole runs from a clean checkout of
+commit ea05d0d, its own checks and its run record (spare cells). Powers are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1
+     - Release 3.0
+   * - power at 1.2 GHz, goal 55.0 mW
+     - 80.29 mW
+     - 48.89 mW
+   * - power at 1.1 GHz, goal 53.0 mW
+     - 76.61 mW
+     - 47.83 mW
+   * - of it the memories' stated power, both grades
+     - 35.00 mW
+     - 35.00 mW
+   * - of it the memory clock pins, 1.2 and 1.1 GHz
+     - 29.06 and 26.63 mW
+     - 0.69 and 0.63 mW
+   * - of it the logic (every cell but the macros), 1.2 and 1.1 GHz
+     - 15.05 and 13.80 mW
+     - 12.03 and 11.03 mW
+   * - of it the clock tree, gates and register clock pins, 1.2 and 1.1 GHz
+     - 13.72 and 12.58 mW
+     - 10.66 and 9.77 mW
+   * - setup at 1.2 GHz (SS, func)
+     - +36.0 ps
+     - +35.6 ps
+   * - setup at 1.1 GHz (SS, func)
+     - +112.0 ps
+     - +111.6 ps
+   * - hold at FF, both grades
+     - +7.6 ps
+     - +10.1 ps
+   * - insertion delay, latest sink at SS, TT and FF (own check)
+     - 251.0, 188.5 and 153.7 ps
+     - 270.5, 203.2 and 165.0 ps
+   * - insertion delay, latest memory pin at SS, TT and FF
+     - 243.5, 177.6 and 141.1 ps
+     - 263.6, 190.9 and 149.8 ps
+   * - memory pins against their registers at SS
+     - -5.2 to +13.3 ps
+     - -16.7 to +17.5 ps
+   * - SLVT share (own check)
+     - 7.24%
+     - 7.03%
+   * - placed cells
+     - 59,409, of which 1,366 spares
+     - 60,334, of which 1,366 spares
+   * - cell area
+     - 9,136.7 um2
+     - 9,195.6 um2
+   * - utilization
+     - 54.91%
+     - 55.03%
+   * - register file cell area
+     - 753.30 um2
+     - 753.86 um2
+   * - register file at SS: read and bypass setup
+     - +79.0 and +86.5 ps
+     - +119.5 and +161.6 ps
+   * - register file at SS: read and bypass hold
+     - +135.3 and +89.2 ps
+     - +122.7 and +115.8 ps
+   * - register file at FF: read and bypass hold
+     - +64.0 and +45.9 ps
+     - +55.3 and +60.3 ps
+   * - wire length
+     - 601,651 um
+     - 625,341 um
+   * - static IR drop at 1.2 GHz
+     - 1.60% (11.2 mV)
+     - 0.74% (5.2 mV)
+   * - logic cells within 25 um of a spare cluster, and the farthest
+     - 98.53%, 32.6 um
+     - 97.59%, 46.0 um
+   * - median distance to a spare cluster
+     - 7.0 um
+     - 6.9 um
+   * - ``axil_clk`` spare flops from the configuration registers
+     - 27.9 um from ENABLE and BYPASS at the nearest
+     - 1.5 to 9.4 um from the nearest register
+   * - scan chains
+     - 16, 435 to 755 flops
+     - 16, 436 to 756 flops
+   * - mutants caught, all and control logic
+     - 26 of 30 and 19 of 20
+     - 27 of 30 and 19 of 20
+
+The gates took 31.4 mW at 1.2 GHz and 28.8 mW at 1.1 GHz off the block. The
+new layout costs 59 um2 of cells and 4% more wire, with more nets across the
+strips, and keeps the setup slack of release 2.1 within 0.4 ps. The
+insertion delay rose by about 20 ps at SS and stays 80 ps inside the
+specification's limit of 350 ps.
+
+What failed or went unchecked
+-----------------------------
+
+- Sign-off's clock slew check reads the register clock pins (11,762 of the
+  tree's 11,771), not the nine memory clock pins. Their slew (at most 57.6,
+  39.7 and 30.4 ps at SS, TT and FF) comes from the flow's memory clock
+  report alone, which no check holds to a limit.
+- The mutants check has a new survivor in lane 0, ``operand_valid`` loaded
+  with ``read_valid`` stuck at 1 (``vgc_lane.sv`` line 55), new with the
+  lanes' gates and not analysed. It stays open with the other three
+  survivors (see Verification, Logic clock gates).
+- The RTL check's equivalence is not a full proof at one compare point, which
+  rests on 20,000 random cycles
+  (``u_estimator.u_sequencer.u_zone.partial[50]``).
+- Every power figure, the IR drop and every timing figure through a memory
+  rest on the memories' typical-only views and stated powers, and are
+  estimates.
+- 2.41% of the logic cells lie beyond 25 um of a spare cluster, the farthest
+  46.0 um, against 1.47% and 32.6 um in release 2.1. They are hold and
+  rebuffer cells at the west edge that repair placed after the clusters.
+- The register file's read margin is a pin uncertainty set in the setup
+  repair alone, so neither the constraints nor sign-off hold the file to it.
+  Sign-off judges the file's paths against the ordinary margins.
+- The global route of the base layout left 312 gcell edges over the routing
+  reserve after repair, against 16 in release 2.1. All have free tracks, and
+  the detailed route left no violation.
