@@ -715,8 +715,8 @@ flop, because repair may not buffer its pins. In a layout made for release
 3.0 a chain ended on one, which left ``scan_out[13]`` with no buffer, and the
 sign-off's port buffer check failed at 1.1 GHz.
 
-The sign-off of the 1.2 GHz grade gave SIGNOFF PASS on both layouts, with
-these figures:
+The sign-off of the 1.2 GHz grade gave SIGNOFF PASS on the three layouts,
+with these figures:
 
 .. list-table::
    :header-rows: 1
@@ -724,19 +724,25 @@ these figures:
    * - Figure at 1.2 GHz
      - Release 2.0
      - Release 2.1
+     - Release 3.0
    * - setup at SS, func
      - +35.4 ps
      - +36.0 ps
+     - +35.6 ps
    * - worst hold
      - +7.3 ps
      - +7.6 ps
+     - +10.1 ps
    * - wire length
      - 578,507 um
      - 601,651 um
+     - 625,341 um
    * - cell area
      - 9,101.7 um\ :sup:`2`
      - 9,136.7 um\ :sup:`2`
+     - 9,195.6 um\ :sup:`2`
 
 In the router's timing at 0.833 ns the release 2.1 layout has +29.6 ps of
-setup and +10.0 ps of hold slack. The figures of the 1.1 GHz grade on the
-release 2.1 layout are given in the run record of the spare cells.
+setup and +10.0 ps of hold slack, and the release 3.0 layout +28.4 ps
+and +10.1 ps. The figures of the 1.1 GHz grade are given in the run records
+of the spare cells (release 2.1) and of the power recovery (release 3.0).

@@ -418,6 +418,58 @@ power of the 1.1 GHz grade on that layout, and of both grades on the
 release 2.2 layout, is given in the run records of the spare cells and of
 the map hold ECO.
 
+Release 3.0
+~~~~~~~~~~~
+
+The whole sign-off runs of the release 3.0 layout give the power of each
+grade at the activity of the ``workload`` run. The figures are estimates,
+for the same reasons as above. The memories' clock pins now draw power only
+in the cycles that access them, the wrappers' read-data registers are clocked
+only after a read, and the lanes' multiplier pipelines only while the
+estimate runs (see :doc:`specification`, Logic clock gating).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power (mW)
+     - 1.1 GHz
+     - 1.2 GHz
+   * - block
+     - 47.8
+     - 48.9
+   * - goal of the grade
+     - at most 53.0
+     - at most 55.0
+   * - memories, stated power
+     - 35.0
+     - 35.0
+   * - memory clock pins
+     - 0.6
+     - 0.7
+   * - memories' other pins and leakage
+     - 1.2
+     - 1.2
+   * - clock tree and clock gates
+     - 3.7
+     - 4.0
+   * - register clock pins
+     - 6.1
+     - 6.6
+   * - registers' other pins and combinational cells
+     - 1.2
+     - 1.3
+   * - logic leakage
+     - 0.1
+     - 0.1
+
+Release 2.1 drew 76.6 mW at 1.1 GHz and 80.3 mW at 1.2 GHz on the same
+run, of which 26.6 and 29.1 mW was in the memory clock pins. The split by
+unit and the saving of each gate against its prediction are given in the run
+record of the power recovery. A chip-level power estimate that uses other
+activity should take the memories' clock pins at their access rate, with
+1.345 pJ on each rising and each falling edge of an accessed cycle, not at
+the clock rate.
+
 Spare cells
 -----------
 
