@@ -412,7 +412,10 @@ own unit's activity, never from line or frame timing, and its test enable is
 The predictions come from the power split in the run record of the power
 recovery. The lanes' figure is the power of their ungated register clock
 pins and leaf clock buffers, times the 79.1% of the ``workload`` run's
-cycles in which the estimate is idle. The savings have not been measured yet.
+cycles in which the estimate is idle. The whole sign-off runs of the
+release 3.0 layout measured 1.02 and 1.11 mW for the read-data registers
+and 1.47 and 1.61 mW for the lanes, whose whole clock subtree behind each
+gate stops.
 
 Before release 3.0 the read-data register was clocked at every edge and
 loaded only at the edge after a read. It is now clocked at that edge alone,
