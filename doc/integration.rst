@@ -248,7 +248,9 @@ views to ``build/vgc/views/`` and those of release 2.2, the metal-only
 ECO's layout, to ``build/vgc-hold/views/``. Each set serves both grades,
 except for the functional constraints, of which each grade has its own.
 Every layout has the ports, pins and outline of release 1.1, so the chip's
-floorplan and wiring stay as they are. The registers of release 2.1 are
+floorplan and wiring stay as they are. On the release 3.0 layout, ``make
+compare-pins`` found the hand-off LEF's size (276.912 x 173.07 um) and all
+356 pins equal to those of release 1.1's hand-off LEF. The registers of release 2.1 are
 those of revision 2, with BYPASS in bit 1 of CTRL and ID reading
 ``0x56474302``. Those of releases 2.2 and 3.0 are revision 3, which adds
 HOLD in bit 2 of CTRL and reads ``0x56474303`` in ID (see
