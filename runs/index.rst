@@ -302,6 +302,16 @@ commit that took their result.
      - 9,196 without taps and fill, 55.0% utilisation
      - aa8a67b
      - :doc:`power`
+   * - release 3.0, release run of both grades from a clean checkout
+     - signed off at both grades, release bars
+     - +111.6 and +35.6
+     - 0
+     - +10.1
+     -
+     - 0
+     - 9,196 without taps and fill, 55.0% utilisation
+     - 3b8d0ec
+     - :doc:`power`
 
 The project's own checks on the signed-off layout are in
 :doc:`own-checks`, those of release 1.0 in :doc:`release`, and those of both

@@ -958,6 +958,23 @@ stalls 0, close 3,374), since no gate moves a cycle. The mutants check caught
 grades, one more than release 2.1's 26 of 30. Static IR drop is 0.74% at
 1.2 GHz and 0.69% at 1.1 GHz, against 1.60% and 1.52% in release 2.1.
 
+From a clean checkout of commit 3b8d0ec, which records these figures, with
+an empty build folder, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt the
+layout in about five minutes. Its final DEF equals, byte for byte, the one
+judged above. It then ran both configurations one at a time with the release
+bars, each comparing its figures with the recorded ones, and the own checks
+and the ECO stage's refusal tests on the same layout:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vgc: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vgc_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+A first start of that run was stopped, because the clean checkout's copy of
+the locked files beside it was an older one and the lock check failed. The
+copy was replaced, and the run started again from an empty build folder.
+
 Predicted and measured
 ----------------------
 
