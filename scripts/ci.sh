@@ -34,6 +34,12 @@ step grade-design make grade-design BUILD="$FLOW_BUILD"
 step signoff-bench-1200 signoff run signoff/vgc_1200.toml -D flow_build="$FLOW_BUILD" --only lock,design,bench \
   --out "$CI_BUILD/signoff-bench-1200"
 
+# the compact derivative's configurations hold the same locked files
+step grade-design-compact make grade-design BUILD=build/vgc_compact
+step signoff-lock-compact signoff run signoff/vgc_compact.toml --only lock --out "$CI_BUILD/signoff-lock-compact"
+step signoff-lock-compact-1200 signoff run signoff/vgc_compact_1200.toml --only lock \
+  --out "$CI_BUILD/signoff-lock-compact-1200"
+
 # the flow through global placement, and what is checked on its result
 step flow make ci-place BUILD="$FLOW_BUILD"
 step equivalence make -f tools/equivalence.mk equivalence EQUIVALENCE_BUILD="$CI_BUILD/equivalence" \
