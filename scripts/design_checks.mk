@@ -6,10 +6,10 @@ CHECKS_BUILD ?= build/checks
 CHECK_RTL ?= rtl/vgc_pkg.sv $(filter-out rtl/vgc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 run_check = scripts/run_check.sh
 
-.PHONY: check-vt check-reset-x check-scan check-insertion test-check-vt test-check-reset-x test-check-scan \
-        test-check-insertion test-design-checks
+.PHONY: check-vt check-reset-x check-scan check-insertion check-memory-clock-slew test-check-vt test-check-reset-x \
+        test-check-scan test-check-insertion test-check-memory-clock-slew test-design-checks
 
-test-design-checks: test-check-vt test-check-reset-x test-check-scan test-check-insertion
+test-design-checks: test-check-vt test-check-reset-x test-check-scan test-check-insertion test-check-memory-clock-slew
 
 # netlist models: the kit's RVT cells, shells that give their LVT and SLVT
 # names the same function, and the project's memory models
@@ -130,3 +130,50 @@ test-check-insertion:
 	$(call insertion_run,SS,tests/cases/insertion_slow_tree.def,,tests/cases/insertion_slow_tree.sdc,$(insertion_build)/case_SS.log,\
 	  --reject '$(insertion_case_fault)')
 	$(call insertion_run,FF,tests/cases/insertion_slow_tree.def,,tests/cases/insertion_slow_tree.sdc,$(insertion_build)/case_FF.log)
+
+# slew at the nine memory clock pins in every mode, one corner a session.
+# Sign-off's clock slew check reads register clock pins only. Each memory is
+# held to the largest input transition of its Liberty's tables, and at TT
+# also to the 60 ps held at register clock pins.
+MEMORY_SLEW_DEF ?= build/vgc/final.def
+MEMORY_SLEW_SPEF ?= $(basename $(MEMORY_SLEW_DEF)).spef
+MEMORY_SLEW_MODES ?= func constraints/vgc_func.sdc shift constraints/vgc_shift.sdc capture constraints/vgc_capture.sdc
+MEMORY_SLEW_CORNERS = SS TT FF
+MEMORY_SLEW_TYPICAL_LIMIT_PS = 60
+memory_slew_build = $(CHECKS_BUILD)/memory_slew
+
+# memory_slew_run(corner, def, spef, modes, log, reject)
+memory_slew_run = $(run_check) $(6) memory_slew_$(1) $(5) 900 \
+  env MEMORY_SLEW_DEF=$(2) MEMORY_SLEW_SPEF=$(3) MEMORY_SLEW_MODES='$(4)' MEMORY_SLEW_CORNER=$(1) \
+  MEMORY_SLEW_TYPICAL_LIMIT_PS=$(MEMORY_SLEW_TYPICAL_LIMIT_PS) $(check_router) scripts/check_memory_clock_slew.tcl
+
+check-memory-clock-slew:
+	@mkdir -p $(memory_slew_build)
+	@status=0; \
+	for corner in $(MEMORY_SLEW_CORNERS); do \
+	  $(call memory_slew_run,$$corner,$(MEMORY_SLEW_DEF),$(MEMORY_SLEW_SPEF),$(MEMORY_SLEW_MODES),$(memory_slew_build)/$$corner.log) \
+	    || status=1; \
+	  sed -n '/^corner /,/^\(PASS\|FAIL\) /p' $(memory_slew_build)/$$corner.log > $(memory_slew_build)/$$corner.txt; \
+	  grep -q "^PASS memory_slew_$$corner:" $(memory_slew_build)/$$corner.txt || status=1; \
+	  cat $(memory_slew_build)/$$corner.txt; \
+	done; \
+	exit $$status
+
+# the case's row cache is clocked from a buffer 150 um away and the other
+# eight memories from buffers beside their pins, so the row cache alone must
+# fail, in each of the three modes, over 227 ps at SS and over 60 ps at TT; a
+# named extraction that is missing must fail too
+memory_slew_case = tests/cases/memory_slew_far_driver
+memory_slew_case_modes = func $(memory_slew_case).sdc shift $(memory_slew_case).sdc capture $(memory_slew_case).sdc
+memory_slew_case_slow = fault: row_memory/clk in the capture mode: [0-9.]+ ps, over 227.0 ps
+memory_slew_case_typical = fault: row_memory/clk in the func mode: [0-9.]+ ps, over 60.0 ps
+
+test-check-memory-clock-slew:
+	$(call memory_slew_run,SS,$(memory_slew_case).def,,$(memory_slew_case_modes),$(memory_slew_build)/case_SS.log,\
+	  --reject '$(memory_slew_case_slow)')
+	@grep -q '^FAIL memory_slew_SS: 3 fault(s)$$' $(memory_slew_build)/case_SS.log \
+	  || { echo "FAIL memory_slew_SS: the case's faults were not the row cache's three"; exit 1; }
+	$(call memory_slew_run,TT,$(memory_slew_case).def,,$(memory_slew_case_modes),$(memory_slew_build)/case_TT.log,\
+	  --reject '$(memory_slew_case_typical)')
+	$(call memory_slew_run,SS,$(memory_slew_case).def,$(memory_slew_build)/missing.spef,$(memory_slew_case_modes),\
+	  $(memory_slew_build)/case_spef.log,--reject 'FAIL memory_slew_SS: no file .*/missing.spef')
