@@ -2,12 +2,7 @@ namespace eval flow {
   source flow/settings.tcl
 }
 
-# targets
-set target_aspect 1.6
-set frozen_die {276.912 173.070}
-set frozen_core {274.752 170.910}
-set frozen_rows 633
-set utilization_band {0.50 0.58}
+# targets; the outline, rows and utilization band are the floorplan's own
 set strip_master fakeram7_2048x39
 set strip_orientations {R0 MY}
 set least_halo 2.0
@@ -76,18 +71,43 @@ proc top_level {range} {
 
 # the flow's settings
 set settings_problems {}
-foreach name {core_rows core_sites core_margin macro_halo pin_side_halo signal_layers clock_layers scan_chains} {
+foreach name {floorplan floorplan_name core_rows core_sites core_margin site_width row_height macro_halo pin_side_halo signal_layers clock_layers scan_chains} {
   if {![info exists flow::$name]} {
     puts "FAIL settings: the flow's settings have no $name"
     exit 1
   }
 }
-if {$flow::core_rows != $frozen_rows} {
-  lappend settings_problems "core_rows is $flow::core_rows"
+set floorplan_name $flow::floorplan_name
+if {![dict exists $flow::floorplan utilization]} {
+  puts "FAIL settings: floorplan $floorplan_name has no utilization band"
+  exit 1
 }
-set frozen_width [expr {$flow::core_sites * $flow::site_width}]
-if {abs($frozen_width - [lindex $frozen_core 0]) > 0.0005} {
-  lappend settings_problems "core_sites gives [format %.3f $frozen_width] um"
+if {[dict exists $flow::floorplan aspect] == [dict exists $flow::floorplan slot]} {
+  puts "FAIL settings: floorplan $floorplan_name needs either an aspect or a slot"
+  exit 1
+}
+set utilization_band [dict get $flow::floorplan utilization]
+set expected_core [list [expr {$flow::core_sites * $flow::site_width}] [expr {$flow::core_rows * $flow::row_height}]]
+set expected_die [lmap size $expected_core { expr {$size + 2 * $flow::core_margin} }]
+
+# the mainline's die keeps its aspect, the derivative's fits its slot
+proc outline_holds {width height} {
+  if {[dict exists $flow::floorplan aspect]} {
+    return [expr {abs($width / $height / [dict get $flow::floorplan aspect] - 1) <= 0.001}]
+  }
+  lassign [dict get $flow::floorplan slot] slot_width slot_height
+  return [expr {$width <= $slot_width + 0.0005 && $height <= $slot_height + 0.0005}]
+}
+
+proc outline_goal {} {
+  if {[dict exists $flow::floorplan aspect]} {
+    return "at [dict get $flow::floorplan aspect] to 1"
+  }
+  return [format "within the slot of %.3f x %.3f um" {*}[dict get $flow::floorplan slot]]
+}
+
+if {![outline_holds {*}$expected_die]} {
+  lappend settings_problems [format "core_sites and core_rows give a die of %.3f x %.3f um, not %s" {*}$expected_die [outline_goal]]
 }
 if {$flow::macro_halo < $least_halo} {
   lappend settings_problems "macro_halo is $flow::macro_halo um"
@@ -104,7 +124,7 @@ foreach name {signal_layers clock_layers} {
   }
 }
 verdict settings [expr {$settings_problems eq {}}] \
-  [expr {$settings_problems eq {} ? "frozen core of $frozen_rows rows by $flow::core_sites sites, halos 2 and 10 um, 16 scan chains, signals $flow::signal_layers, clocks $flow::clock_layers" : [join $settings_problems {; }]}]
+  [expr {$settings_problems eq {} ? "floorplan $floorplan_name, core of $flow::core_rows rows by $flow::core_sites sites, die [format {%.3f x %.3f} {*}$expected_die] um [outline_goal], halos 2 and 10 um, 16 scan chains, signals $flow::signal_layers, clocks $flow::clock_layers" : "floorplan $floorplan_name: [join $settings_problems {; }]"}]
 
 # the layout
 if {![info exists ::env(FLOORPLAN_DEF)] || ![file exists $::env(FLOORPLAN_DEF)]} {
@@ -134,13 +154,12 @@ set core_top [um [$core yMax]]
 set core_width [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]
 
-# outline, frozen with the RTL
-set aspect [expr {$die_width / $die_height}]
-verdict outline [expr {abs($aspect / $target_aspect - 1) <= 0.001 && abs($die_width - [lindex $frozen_die 0]) < 0.0005 && abs($die_height - [lindex $frozen_die 1]) < 0.0005}] \
-  [format "die %.3f x %.3f um (frozen %.3f x %.3f), %.4f to 1" $die_width $die_height {*}$frozen_die $aspect]
+# outline
+verdict outline [expr {[outline_holds $die_width $die_height] && abs($die_width - [lindex $expected_die 0]) < 0.0005 && abs($die_height - [lindex $expected_die 1]) < 0.0005}] \
+  [format "die %.3f x %.3f um at %.4f to 1, %s wants %.3f x %.3f um %s" $die_width $die_height [expr {$die_width / $die_height}] $floorplan_name {*}$expected_die [outline_goal]]
 
 set rows [expr {round($core_height / $flow::row_height)}]
-verdict core_rows [expr {$rows == $frozen_rows && abs($core_width - [lindex $frozen_core 0]) < 0.0005 && abs($core_height - [lindex $frozen_core 1]) < 0.0005}] \
+verdict core_rows [expr {$rows == $flow::core_rows && abs($core_width - [lindex $expected_core 0]) < 0.0005 && abs($core_height - [lindex $expected_core 1]) < 0.0005}] \
   [format "core %.3f x %.3f um, %d rows of %.3f um" $core_width $core_height $rows $flow::row_height]
 
 # utilization of cells and memories, taps and fill left out
@@ -160,8 +179,9 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-verdict utilization [expr {$utilization >= [lindex $utilization_band 0] && $utilization <= [lindex $utilization_band 1]}] \
-  [format "%.2f %% (cells %.1f um2, memories %.1f um2)" [expr {100 * $utilization}] $cell_area $macro_area]
+lassign $utilization_band least most
+verdict utilization [expr {$utilization >= $least && $utilization <= $most}] \
+  [format "%.2f %% (cells %.1f um2, memories %.1f um2), %s's band %.0f to %.0f %%" [expr {100 * $utilization}] $cell_area $macro_area $floorplan_name [expr {100 * $least}] [expr {100 * $most}]]
 
 # memories; a strip stands on the south or north core edge, and the core may be
 # taller than the strip where the cells need it
@@ -206,7 +226,7 @@ verdict strip_span [expr {$strips == 3 && $short_strips eq {}}] \
 set legal 1
 foreach cell $cells {
   set box [$cell getBBox]
-  if {([$box xMin] - [$core xMin]) % round($flow::site_width * $dbu) != 0 || ([$box yMin] - [$core yMin]) % round($flow::row_height * $dbu) != 0} {
+  if {![$cell isPlaced] || ([$box xMin] - [$core xMin]) % round($flow::site_width * $dbu) != 0 || ([$box yMin] - [$core yMin]) % round($flow::row_height * $dbu) != 0} {
     set legal 0
     break
   }
@@ -540,5 +560,5 @@ if {$scan_flops eq {}} {
     [expr {$problems eq {} ? "[llength $lengths] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, [llength $plain_flops] flops off the chains" : [join $problems {; }]}]
 }
 
-puts "floorplan check: $passed of [expr {$passed + $failed + $open}] items hold, $open open, $failed failed"
+puts "floorplan check of $floorplan_name: $passed of [expr {$passed + $failed + $open}] items hold, $open open, $failed failed"
 exit [expr {$failed > 0}]
