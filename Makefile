@@ -1,5 +1,11 @@
 DESIGN = vgc
-BUILD ?= build/$(DESIGN)
+
+# the layout: vgc, the mainline in release 1.1's outline, or vgc_compact, the
+# compact derivative; each has its floorplan, build folder and sign-off
+# configurations of the same name
+LAYOUT ?= vgc
+BUILD ?= build/$(LAYOUT)
+export FLOORPLAN := $(LAYOUT)
 STAMPS = $(BUILD)/stamps
 LOGS = $(BUILD)/logs
 THREADS ?= 8
@@ -176,13 +182,26 @@ $(GRADE_DESIGN): design.json scripts/grade_design.py FORCE
 	@python3 scripts/grade_design.py design.json 0.833 $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-signoff: $(BUILD)/final.gds $(GRADE_DESIGN)
+# both layouts, one after the other, each built and signed off at both grades
+# with its own checks and the ECO stage's tests; every part runs, and the
+# target fails if any part fails
+LAYOUTS = vgc vgc_compact
+
+.PHONY: signoff-layout
+signoff:
 	@failed=""; \
-	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff $(SIGNOFF_FLAGS) || failed="$$failed 1100"; \
-	signoff run signoff/$(DESIGN)_1200.toml --out $(BUILD)/signoff_1200 $(SIGNOFF_FLAGS) || failed="$$failed 1200"; \
+	for layout in $(LAYOUTS); do \
+	  $(MAKE) --no-print-directory -f Makefile signoff-layout LAYOUT=$$layout || failed="$$failed $$layout"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
+
+signoff-layout: $(BUILD)/final.gds $(GRADE_DESIGN)
+	@failed=""; \
+	signoff run signoff/$(LAYOUT).toml --out $(BUILD)/signoff $(SIGNOFF_FLAGS) || failed="$$failed 1100"; \
+	signoff run signoff/$(LAYOUT)_1200.toml --out $(BUILD)/signoff_1200 $(SIGNOFF_FLAGS) || failed="$$failed 1200"; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	$(MAKE) test-eco-stages || failed="$$failed eco-stages"; \
-	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "sign-off of $(LAYOUT) failed:$$failed"; exit 1; fi
 
 # the project's own checks and reports on a final layout, the release's or
 # the ECO's; every one runs, and the target fails if any of them fails
@@ -195,7 +214,8 @@ own_checks = \
   "-f scripts/design_checks.mk check-reset-x" \
   "-f scripts/design_checks.mk check-reset-x RESET_X_NETLIST=$(LAYOUT_BUILD)/final.v" \
   "-f scripts/design_checks.mk check-insertion INSERTION_DEF=$(LAYOUT_BUILD)/final.def" \
-  "-f scripts/checks.mk check-floorplan FLOORPLAN_DEF=$(LAYOUT_BUILD)/final.def" \
+  "-f scripts/design_checks.mk check-memory-clock-slew MEMORY_SLEW_DEF=$(LAYOUT_BUILD)/final.def" \
+  "-f scripts/checks.mk check-floorplan FLOORPLAN_DEF=$(LAYOUT_BUILD)/final.def FLOORPLAN=$(LAYOUT)" \
   "-f scripts/reports.mk report-regfile REGFILE_DEF=$(LAYOUT_BUILD)/final.def REPORTS_BUILD=$(LAYOUT_BUILD)/reports"
 
 own-checks: $(LAYOUT_BUILD)/final.gds
@@ -268,6 +288,41 @@ $(VIEWS)/vgc_%.lib: $(VIEWS_BUILD)/final.gds $(VIEWS)/vgc_views.sdc $(SHIFT_SDC_
 compare-pins: $(VIEWS)/vgc_slow.lib
 	@test -n "$(REFERENCE_LEF)" || { echo "name the earlier release's LEF: REFERENCE_LEF=..."; exit 1; }
 	python3 scripts/compare_lef_pins.py $(REFERENCE_LEF) $(VIEWS)/vgc.lef
+
+# pin names, direction and use, and each signal pin's edge and place in the
+# order along it, against REFERENCE_LEF; size and pin positions may differ
+.PHONY: compare-pin-order test-compare-pin-order
+compare-pin-order: $(VIEWS)/vgc_slow.lib
+	@test -n "$(REFERENCE_LEF)" || { echo "name the earlier release's LEF: REFERENCE_LEF=..."; exit 1; }
+	python3 scripts/compare_lef_pins.py --order $(REFERENCE_LEF) $(VIEWS)/vgc.lef
+
+# copies of REFERENCE_LEF with two west pins swapped in place and an east pin
+# put on the south edge, which the order check must fail on; the reference
+# against itself must pass
+PIN_ORDER_CASES ?= $(BUILD)/pin_order_cases
+
+test-compare-pin-order: scripts/compare_lef_pins.py
+	@test -n "$(REFERENCE_LEF)" || { echo "name the earlier release's LEF: REFERENCE_LEF=..."; exit 1; }
+	@mkdir -p $(PIN_ORDER_CASES)
+	@python3 -c 'import re, sys; names = {sys.argv[3]: sys.argv[4], sys.argv[4]: sys.argv[3]}; text = open(sys.argv[1]).read(); \
+	  open(sys.argv[2], "w").write(re.sub(r"^(  (?:PIN|END) )(\S+)$$", lambda match: match.group(1) + names.get(match.group(2), match.group(2)), text, flags=re.M))' \
+	  $(REFERENCE_LEF) $(PIN_ORDER_CASES)/swapped.lef 's_axis_tdata[0]' 's_axis_tdata[1]'
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  pin = re.search(r"^  PIN %s$$.*?^  END %s$$" % (re.escape(sys.argv[3]), re.escape(sys.argv[3])), text, re.S | re.M); \
+	  open(sys.argv[2], "w").write(text[:pin.start()] + re.sub(r"RECT [^;]*;", "RECT " + sys.argv[4] + " ;", pin.group(0)) + text[pin.end():])' \
+	  $(REFERENCE_LEF) $(PIN_ORDER_CASES)/moved.lef 'm_axis_tdata[0]' '60.0 0 60.024 0.084'
+	@python3 scripts/compare_lef_pins.py --order $(REFERENCE_LEF) $(REFERENCE_LEF) > $(PIN_ORDER_CASES)/same.log \
+	  || { echo "same: the reference failed against itself"; cat $(PIN_ORDER_CASES)/same.log; exit 1; }
+	@echo "same: $$(tail -n 1 $(PIN_ORDER_CASES)/same.log)"
+	@for entry in 'swapped:west edge place .* holds s_axis_tdata\[0\], was s_axis_tdata\[1\]' \
+	    'moved:m_axis_tdata\[0\] is on the south edge, was on the east'; do \
+	  case=$${entry%%:*}; fault=$${entry#*:}; log=$(PIN_ORDER_CASES)/$$case.log; \
+	  if python3 scripts/compare_lef_pins.py --order $(REFERENCE_LEF) $(PIN_ORDER_CASES)/$$case.lef > $$log 2>&1; then \
+	    echo "$$case: the check passed a broken LEF"; exit 1; \
+	  fi; \
+	  grep -q "^$$fault$$" $$log && grep -q "^FAIL " $$log || { echo "$$case: no FAIL on '$$fault'"; cat $$log; exit 1; }; \
+	  echo "$$case: $$(grep -m1 "^$$fault$$" $$log), $$(tail -n 1 $$log)"; \
+	done
 
 # functional ECO on the routed database: the patches of eco/NAME/ applied to
 # a copy of the RTL, the testbench and the model
