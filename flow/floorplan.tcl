@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
-# frozen outline
+# outline of the floorplan chosen
 set core_height [expr {$core_rows * $row_height}]
 set core_width [expr {$core_sites * $site_width}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -152,12 +152,17 @@ set core_top [expr {$core_margin + $core_height}]
 # bands west to east: west, strip A, estimator, strips B and C, east
 lassign [master_size fakeram7_2048x39] strip_width strip_height
 set logic_width [expr {$core_width - 3 * $strip_width}]
-set share_total 0
-foreach {band share} $band_shares {
-  set share_total [expr {$share_total + $share}]
-}
-foreach {band share} $band_shares {
-  set band_width($band) [expr {$logic_width * $share / $share_total}]
+if {[dict exists $floorplan band_shares]} {
+  set share_total 0
+  foreach {band share} [dict get $floorplan band_shares] {
+    set share_total [expr {$share_total + $share}]
+  }
+  foreach {band share} [dict get $floorplan band_shares] {
+    set band_width($band) [expr {$logic_width * $share / $share_total}]
+  }
+} else {
+  array set band_width [dict get $floorplan band_widths]
+  set band_width(east) [expr {$logic_width - $band_width(west) - $band_width(estimator)}]
 }
 set strip_a_x [snap [expr {$core_left + $band_width(west)}] $site_width]
 set estimator_left [expr {$strip_a_x + $strip_width}]
@@ -175,6 +180,9 @@ place_memory [one_memory glare_map] $strip_c_x $core_bottom MY
 # kernel memories along the south edge of the estimator band, two back-to-back pairs
 # with pins outward; the outer pins share the strips' pin channels, and the middle
 # channel is wide enough for logic between the two pin sides
+if {[dict get $floorplan kernels] ne "south_pairs"} {
+  error "no kernel arrangement [dict get $floorplan kernels]"
+}
 set kernels [memory kernels]
 if {[llength $kernels] != 4} {
   error "expected four kernel memories, found [llength $kernels]"
@@ -198,6 +206,37 @@ place_memory [one_memory row_cache] [snap [expr {$east_left + ($core_right - $ea
 puts $report [format "bands                   west %.1f, strip A at %.1f, estimator %.1f to %.1f, strips B and C at %.1f, east from %.1f um" \
   [expr {$strip_a_x - $core_left}] $strip_a_x $estimator_left $estimator_right $strip_b_x $east_left]
 puts $report [format "kernel middle channel   %.1f um" $channel]
+
+# the mainline's memories must stand where release 1.1 placed them, since its
+# outline and pins are frozen
+proc footprint_lines {pattern} {
+  set handle [open $::pin_footprint]
+  set lines [regexp -all -inline -line $pattern [read $handle]]
+  close $handle
+  return $lines
+}
+
+if {[dict get $floorplan memories] eq "footprint"} {
+  set differences {}
+  set compared 0
+  foreach {line name x y orientation} [footprint_lines {^\s+-\s(\S+)\sfakeram\S*\s\+\sFIXED\s\(\s(-?\d+)\s(-?\d+)\s\)\s(\S+)\s;$}] {
+    set inst [$block findInst [string map {\\ ""} $name]]
+    incr compared
+    if {$inst eq "NULL"} {
+      lappend differences "$name is missing"
+      continue
+    }
+    lassign [$inst getLocation] placed_x placed_y
+    set placed_orientation [string map {R0 N MY FN MX FS R180 S} [$inst getOrient]]
+    if {$placed_x != $x || $placed_y != $y || $placed_orientation ne $orientation} {
+      lappend differences "$name at $placed_x $placed_y $placed_orientation, footprint $x $y $orientation"
+    }
+  }
+  if {$compared != 9 || $differences ne {}} {
+    error "memories differ from $pin_footprint ($compared compared): [join $differences {; }]"
+  }
+  puts $report "memories                9 at the origins of $pin_footprint"
+}
 
 # rows cut by the keep-outs, which also bar global placement, and taps
 foreach keepout $keepouts {
@@ -336,18 +375,57 @@ pdngen
 
 # pins as release 1.1 placed them: stream in west, stream out east, AXI4-Lite,
 # clocks and resets north over the estimator band, scan south beside the
-# strips. Each grade is a drop-in replacement, so every signal pin takes its
+# strips. The mainline is a drop-in replacement, so every signal pin takes its
 # layer, shape and place from the footprint of the release 1.1 layout.
 set footprint [open $pin_footprint]
 set pin_text [read $footprint]
 close $footprint
-set pins_placed 0
-foreach {entry name layer x1 y1 x2 y2 x y} [regexp -all -inline -line -expanded {
+set footprint_pins [regexp -all -inline -line -expanded {
   ^\s+-\s(\S+)\s\+\sNET\s\S+\s\+\sDIRECTION\s(?:INPUT|OUTPUT)\s\+\sUSE\s(?:SIGNAL|CLOCK)\n
   \s+\+\sPORT\n
   \s+\+\sLAYER\s(\S+)\s\(\s(-?\d+)\s(-?\d+)\s\)\s\(\s(-?\d+)\s(-?\d+)\s\)\n
   \s+\+\s(?:FIXED|PLACED)\s\(\s(-?\d+)\s(-?\d+)\s\)\sN\s;
-} $pin_text] {
+} $pin_text]
+
+# the derivative keeps the pins' layers, shapes, edges and order. West pins
+# stay, east pins keep their distance from the east edge, the north pins
+# move with the estimator band, and the south pins of each band are spread
+# anew over its rows clear of the pin channels, on the M5 tracks.
+if {[dict get $floorplan pins] eq "moved"} {
+  regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $pin_text -> footprint_width footprint_height
+  lassign [lindex [footprint_lines {^\s+-\s\S*level0\S*\sfakeram\S*\s\+\sFIXED\s\(\s(-?\d+)\s}] 1] footprint_strip_a_x
+  set track_pitch 48
+  set track_offset 12
+  set north_shift [expr {round(([dbu $strip_a_x] - $footprint_strip_a_x) / double($track_pitch)) * $track_pitch}]
+  set east_shift [expr {[dbu $die_width] - $footprint_width}]
+
+  set south_east {}
+  foreach {entry name layer x1 y1 x2 y2 x y} $footprint_pins {
+    if {$y < 1000 && $x > $footprint_width / 2} {
+      lappend south_east [list $x $name]
+    }
+  }
+  set south_east [lmap pin [lsort -integer -index 0 $south_east] { lindex $pin 1 }]
+  set span_left [dbu [expr {$east_left + $pin_side_halo}]]
+  set span_right [dbu [expr {$core_right - $macro_halo}]]
+  set south_pitch [expr {($span_right - $span_left) / ([llength $south_east] - 1) / $track_pitch * $track_pitch}]
+
+  set moved {}
+  foreach {entry name layer x1 y1 x2 y2 x y} $footprint_pins {
+    if {$x > $footprint_width - 1000} {
+      set x [expr {$x + $east_shift}]
+    } elseif {$y > $footprint_height - 1000} {
+      set x [expr {$x + $north_shift}]
+    } elseif {[lsearch -exact $south_east $name] >= 0} {
+      set x [expr {($span_left + [lsearch -exact $south_east $name] * $south_pitch) / $track_pitch * $track_pitch + $track_offset}]
+    }
+    lappend moved $entry $name $layer $x1 $y1 $x2 $y2 $x $y
+  }
+  set footprint_pins $moved
+}
+
+set pins_placed 0
+foreach {entry name layer x1 y1 x2 y2 x y} $footprint_pins {
   set term [$block findBTerm $name]
   if {$term eq "NULL"} {
     error "footprint pin $name is not a port of [$block getName]"
@@ -362,7 +440,7 @@ foreach term [$block getBTerms] {
     error "port [$term getName] has [llength [$term getBPins]] pins after the footprint is read"
   }
 }
-puts $report [format "pins                    %d from %s" $pins_placed $pin_footprint]
+puts $report [format "pins                    %d from %s, %s" $pins_placed $pin_footprint [dict get $floorplan pins]]
 
 close $report
 

@@ -86,16 +86,45 @@ set dont_use_cells {*DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*_ASAP7_75t
 # repairs may size the scan flops, in LVT only
 set repair_dont_use_cells {*DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* ICG* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL}
 
-# floorplan; the outline was frozen with the RTL at 52% starting utilization
-# and 1.6 : 1, and stays whatever the synthesized area
-set core_rows 633
-set core_sites 5088
+# floorplans, chosen by FLOORPLAN: the mainline's outline, frozen with the
+# RTL at 52% starting utilization and 1.6 : 1 whatever the synthesized area,
+# and the compact derivative's slot of at most 248.0 x 173.070 um. Band
+# widths are shares of the core width beside the strips, or um from the west
+# (the east band takes the rest). The mainline's memories and pins stand
+# where release 1.1 placed them; the derivative's pins keep release 1.1's
+# edges and order.
+set floorplans {
+  vgc {
+    core_sites 5088
+    core_rows 633
+    aspect 1.6
+    utilization {0.50 0.58}
+    band_shares {west 36 estimator 120 east 50}
+    kernels south_pairs
+    memories footprint
+    pins footprint
+  }
+  vgc_compact {
+    core_sites 4552
+    core_rows 633
+    slot {248.0 173.070}
+    utilization {0.56 0.64}
+    band_widths {west 30.0 estimator 116.8}
+    kernels south_pairs
+    memories placed
+    pins moved
+  }
+}
+set floorplan_name [expr {[info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "vgc"}]
+if {![dict exists $floorplans $floorplan_name]} {
+  error "no floorplan $floorplan_name; the floorplans are [dict keys $floorplans]"
+}
+set floorplan [dict get $floorplans $floorplan_name]
+set core_rows [dict get $floorplan core_rows]
+set core_sites [dict get $floorplan core_sites]
 set core_margin 1.08
 set macro_halo 2.0
 set pin_side_halo 10.0
-
-# logic bands west to east, as shares of the core width beside the strips
-set band_shares {west 36 estimator 120 east 50}
 
 # memories by role: master and instance name pattern
 set memory_roles {
