@@ -109,9 +109,12 @@ inputs, about five for each input (estimate). The halo is left out where a
 long memory meets the north or south edge of the core.
 
 The core is divided into five bands. The three logic bands share the width
-left beside the strips in the ratio 36 : 120 : 50, an estimate of their
-units' needs. A pin-side channel
-is taken from the band that it faces.
+left beside the strips (213.762 um) in the ratio 36 : 120 : 50, an estimate
+of their units' needs, and each strip's west edge is snapped to the site
+grid. A pin-side channel is taken from the band that it faces. The table
+gives the bands as built, in die coordinates. The floorplan stage compares
+the nine memory origins with those of the release 1.1 footprint and stops on
+any difference.
 
 .. list-table::
    :header-rows: 1
@@ -121,32 +124,32 @@ is taken from the band that it faces.
      - Width (um)
      - Contents
    * - West
-     - 0
-     - 36.0 (estimate)
+     - 1.080
+     - 37.368
      - stream-in pins and registers, ``vgc_ingress``, ``vgc_front``, column
        accumulators
    * - Strip A
-     - 36.0
-     - 20.33
+     - 38.448
+     - 20.330
      - level-0 store, MY, pins east
    * - Estimator
-     - 56.33
-     - 120.0 (estimate)
+     - 58.778
+     - 124.498
      - AXI4-Lite slave under the north pins, register file with the lanes
        around it, coefficient buffer, kernel memories along the south edge,
        the transport registers of the pixel path
    * - Strips B and C
-     - 176.33
-     - 40.66
+     - 183.276
+     - 40.660
      - pyramid store, R0, pins west, abutting the glare map, MY, pins east
    * - East
-     - 216.99
-     - 50.0 (estimate)
+     - 223.936
+     - 51.896
      - row cache, ``vgc_rowcache``, ``vgc_correct``, ``vgc_egress``,
        stream-out pins
    * - Core
-     -
-     - 266.976
+     - 1.080
+     - 274.752
      -
 
 The level-0 store faces the estimator, which reads it. The front end writes it
