@@ -109,10 +109,11 @@ set floorplans {
     core_rows 633
     slot {248.0 173.070}
     utilization {0.56 0.64}
-    band_widths {west 30.0 estimator 116.8}
+    band_widths {west 29.5 estimator 109.4}
     kernels south_pairs
     memories placed
     pins moved
+    place_density 0.70
   }
 }
 set floorplan_name [expr {[info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "vgc"}]
@@ -205,8 +206,13 @@ set spare_focus {
 }
 set spare_focus_offsets {-9 0 9 0 0 9}
 
-# placement
+# placement; a floorplan whose densest band is fuller than the mainline's
+# sets its own target density, so that the band keeps its cells rather than
+# spreading them across the strips
 set place_density 0.6
+if {[dict exists $floorplan place_density]} {
+  set place_density [dict get $floorplan place_density]
+}
 
 # routing; from the clock tree on, the nets of the trunk, which reach no
 # register or memory, keep to M6 and M7 over the strips
