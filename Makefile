@@ -157,7 +157,7 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl flow/settings.tcl
 	$(call run_stage,picture,$(call draw_picture,$<,$@,$(PICTURE_RESOLUTION)))
 
 # the documents' picture of the final layout, coarse enough to stay small
-LAYOUT_IMAGE = doc/images/vgc_layout.png
+LAYOUT_IMAGE = doc/images/$(LAYOUT)_layout.png
 LAYOUT_IMAGE_RESOLUTION ?= 0.4
 
 layout-image: $(LAYOUT_IMAGE)
