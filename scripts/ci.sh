@@ -35,7 +35,7 @@ step signoff-bench-1200 signoff run signoff/vgc_1200.toml -D flow_build="$FLOW_B
   --out "$CI_BUILD/signoff-bench-1200"
 
 # the compact derivative's configurations hold the same locked files
-step grade-design-compact make grade-design BUILD=build/vgc_compact
+step grade-design-compact make grade-design LAYOUT=vgc_compact BUILD="${COMPACT_BUILD:-build/vgc_compact}"
 step signoff-lock-compact signoff run signoff/vgc_compact.toml --only lock --out "$CI_BUILD/signoff-lock-compact"
 step signoff-lock-compact-1200 signoff run signoff/vgc_compact_1200.toml --only lock \
   --out "$CI_BUILD/signoff-lock-compact-1200"
@@ -48,6 +48,15 @@ step signoff-early signoff run signoff/vgc_1200.toml -D flow_build="$FLOW_BUILD"
   --out "$CI_BUILD/signoff-early-1200"
 step signoff-early-1100 signoff run signoff/vgc.toml --early "$FLOW_BUILD/global_place.def" --out "$CI_BUILD/signoff-early-1100"
 step floorplan make -f scripts/checks.mk check-floorplan FLOORPLAN_DEF="$FLOW_BUILD/global_place.def"
+
+# the compact derivative through global placement, its early sign-off at
+# 1.2 GHz and its floorplan check
+COMPACT_BUILD=${COMPACT_BUILD:-build/vgc_compact}
+step flow-compact make ci-place LAYOUT=vgc_compact BUILD="$COMPACT_BUILD"
+step signoff-early-compact signoff run signoff/vgc_compact_1200.toml -D flow_build="$COMPACT_BUILD" \
+  --early "$COMPACT_BUILD/global_place.def" --out "$CI_BUILD/signoff-early-compact-1200"
+step floorplan-compact make -f scripts/checks.mk check-floorplan FLOORPLAN=vgc_compact \
+  FLOORPLAN_DEF="$COMPACT_BUILD/global_place.def"
 
 # the floorplan check rejects broken floorplans
 step floorplan-cases make -f scripts/checks.mk test-check-floorplan CHECKS_LOGS="$CI_BUILD/floorplan-cases"
