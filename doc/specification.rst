@@ -791,3 +791,46 @@ one layout and judges it at both grades. The metal-only ECO stage stays in
 the flow for the next late change, and its refusal tests now run from test
 edits in ``tests/cases/`` (see :doc:`verification`, Metal-only ECO stage).
 The functional ECO stage stays as well.
+
+Compact derivative (release 3.1)
+--------------------------------
+
+Release 3.1 adds a second layout of the same design, ``vgc_compact``, for an
+SoC floorplan whose slot for the engine is narrower. Its RTL, testbench,
+model, constraints, ports, pin edges and pin order are those of release 3.0,
+and it is built with the 1.2 GHz constraints and judged at both grades. Only
+the floorplan and what follows from it differ. The mainline layout of
+release 3.0 stays as it is, in its own build folder.
+
+The derivative's outline is its own specification item, beside the
+mainline's 1.6 : 1 outline at 52% starting utilization, which stays frozen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Mainline (``vgc``)
+     - Compact derivative (``vgc_compact``)
+   * - Slot
+     - 1.6 : 1, frozen at RTL freeze
+     - at most 248.0 um wide and 173.070 um high (42,922 um2)
+   * - Core
+     - 5,088 sites by 633 rows, 274.752 x 170.910 um
+     - 4,552 sites by 633 rows, 245.808 x 170.910 um
+   * - Die
+     - 276.912 x 173.070 um, 47,925 um2
+     - 247.968 x 173.070 um, 42,916 um2
+   * - Starting utilization (scan netlist and memories)
+     - 52%
+     - 58%
+   * - Utilization band of the floorplan check
+     - 50 to 58%
+     - 56 to 64%
+   * - Pins
+     - release 1.1's shapes and places
+     - release 1.1's edges and order, placed anew
+
+The height cannot shrink, since the three 2048x39 memories are 166.6 um
+long and must stand north to south, so all of the saving comes from the
+width. The floorplan check reads each layout's outline, rows and band from
+the same floorplan data as the floorplan stage.
