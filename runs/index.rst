@@ -312,12 +312,66 @@ commit that took their result.
      - 9,196 without taps and fill, 55.0% utilisation
      - 3b8d0ec
      - :doc:`power`
+   * - compact derivative, trial 1, bands of 30.0, 116.8 and 38.0 um,
+       place density 0.6
+     - global route, stopped in repair
+     - -231.6
+     - -12,158.9
+     -
+     - 0 (2,166)
+     -
+     -
+     - d1e628b
+     - :doc:`compact`
+   * - compact derivative, trial 2, trial 1's bands at place density 0.70
+     - detailed route, stopped
+     - -175.0 (global route), -154.3 (after repair)
+     - -5,803
+     -
+     - (2,865)
+     -
+     -
+     - before d0b294b
+     - :doc:`compact`
+   * - compact derivative, trial 4a, bands of 29.5, 109.4 and 45.9 um,
+       place density 0.70, seven threads
+     - global route
+     - -55.2
+     - -837.8
+     - -8.4
+     - 0 (136)
+     -
+     -
+     - before d0b294b
+     - :doc:`compact`
+   * - compact derivative, trial 4b, bands of 29.5, 113.4 and 41.9 um,
+       place density 0.70, seven threads
+     - global route
+     - -291.9
+     -
+     -
+     - (4,017)
+     -
+     -
+     - before d0b294b
+     - :doc:`compact`
+   * - release 3.1, compact derivative layout, trial 4a's floorplan
+     - GDS
+     - +47.7
+     - 0
+     - +10.5
+     - 0 (425 at placement, 136 at global route)
+     - 0
+     - 9,210 without taps and fill, 61.2% utilisation
+     - d0b294b
+     - :doc:`compact`
 
 The project's own checks on the signed-off layout are in
 :doc:`own-checks`, those of release 1.0 in :doc:`release`, and those of both
 layouts of release 1.1 in :doc:`eco-bypass`, those of release 2.0 in
 :doc:`speed-1200`, those of releases 2.1 and 2.2 in :doc:`spare-cells`
-and :doc:`eco-hold`, and those of release 3.0 in :doc:`power`.
+and :doc:`eco-hold`, those of release 3.0 in :doc:`power`, and those of
+the compact derivative of release 3.1 in :doc:`compact`.
 
 .. toctree::
    :hidden:
@@ -337,3 +391,4 @@ and :doc:`eco-hold`, and those of release 3.0 in :doc:`power`.
    spare-cells
    eco-hold
    power
+   compact
