@@ -19,7 +19,9 @@ Release 2.1 adds spare cells to the same floorplan, as given in
 `Spare cells`_, and changes nothing else. Release 3.0 adds a clock gate
 beside each memory's clock pin and feeds the memories' clocks through
 these gates, as given in `Memory clock gates`_, and changes where the spare
-cells stand and how they are kept.
+cells stand and how they are kept. Release 3.1 adds a second layout of
+the same design in a narrower outline, as given in `Compact derivative
+(release 3.1)`_, and leaves the mainline's floorplan as it is.
 
 Macros
 ------
@@ -749,3 +751,237 @@ In the router's timing at 0.833 ns the release 2.1 layout has +29.6 ps of
 setup and +10.0 ps of hold slack, and the release 3.0 layout +28.4 ps
 and +10.1 ps. The figures of the 1.1 GHz grade are given in the run records
 of the spare cells (release 2.1) and of the power recovery (release 3.0).
+
+Compact derivative (release 3.1)
+--------------------------------
+
+Release 3.1 adds a second layout of the same design, ``vgc_compact``, for a
+narrower slot of at most 248.0 um by 173.070 um (see :doc:`specification`,
+Compact derivative). The three long memories fix the height, so the
+derivative keeps release 1.1's 633 rows and gives up 28.944 um of width, all
+of it from the three logic bands. The order of the data flow, the macros,
+their orientations and halos, and the pin edges are those of the mainline.
+The derivative is built with the 1.2 GHz constraints and judged at both
+grades.
+
+One floorplan script, ``flow/floorplan.tcl``, builds both layouts. It finds
+every object by query and takes the outline, the band widths, the kernel
+arrangement and the source of the memory and pin places from a floorplan of
+the flow's settings (``flow/settings.tcl``), chosen by ``FLOORPLAN``, which
+the Makefile sets from ``LAYOUT``. The mainline's data are the floorplan as
+built, with the shares of 36 : 120 : 50 snapped as before and the memories
+and pins of the release 1.1 footprint. Rebuilt with this script from commit
+d1e628b, the mainline gave a final DEF, netlist, SPEF and GDS byte for byte
+equal to those of release 3.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Compact derivative
+   * - Core
+     - 245.808 x 170.910 um (4,552 sites by 633 rows), 42,011 um\ :sup:`2`
+   * - Die
+     - 247.968 x 173.070 um, 42,916 um\ :sup:`2`, 1.4328 : 1
+   * - Margin from die to core
+     - 1.08 um on every side, as in the mainline
+   * - Starting utilization
+     - 57.73% (7,750.6 um\ :sup:`2` of scan netlist cells and
+       16,501.2 um\ :sup:`2` of memories)
+
+The floorplan check reads the outline, rows and utilization band of each
+layout from the same floorplan data. It holds the derivative's die within
+its slot and fails when cells and memories fill less than 56% or more than
+64% of its core.
+
+Bands
+~~~~~
+
+In the release 3.0 layout the timing-driven placer puts the four lanes
+mostly in the east band, beside the glare map (1,096 of their 1,676
+registers), and the register file in the north-east of the estimator band
+(1,827 of its 2,028 registers). The lanes' operand wires and their traffic
+with the estimator cross strips B and C on M6, the only horizontal signal
+layer over the strips. The derivative's bands keep these units where the
+placer puts them. That sets the width of the east band, and the estimator
+band gives up the rest.
+
+The floorplan data give the west band 29.5 um and the estimator band
+109.4 um, and the east band takes the rest. Each strip's west edge is
+snapped to the site grid, so the bands as built are these, in die
+coordinates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band, west to east
+     - Starts at (um)
+     - Width (um)
+     - Contents
+   * - West
+     - 1.080
+     - 29.484
+     - as in the mainline
+   * - Strip A
+     - 30.564
+     - 20.330
+     - level-0 store, MY, pins east
+   * - Estimator
+     - 50.894
+     - 109.378
+     - as in the mainline, the register file in the north-east
+   * - Strips B and C
+     - 160.272
+     - 40.660
+     - pyramid store, R0, pins west, abutting the glare map, MY, pins east
+   * - East
+     - 200.932
+     - 45.956
+     - as in the mainline, with the four lanes beside the glare map
+   * - Core
+     - 1.080
+     - 245.808
+     -
+
+These widths were set by placement and global route, as the run record of
+the compact derivative gives. A first floorplan took most of the width from
+the west and east bands, whose rows release 3.0 fills to 28.8% and 30.8%,
+and left the east band 38.0 um. The lanes no longer fitted there, spread to
+both sides of strips B and C, and split the register file with them, so far
+more nets crossed the strips on M6. Its first global route had 2,166 gcell
+edges over the routing reserve, against 120 in release 3.0. An east band of
+41.9 um did no better. At 45.9 um the placer keeps every lane register in
+the east band and all but 105 of the file's registers in the estimator
+band, and the first global route has 136 edges over the reserve. The
+estimator band gives up the width instead and is the fullest band, with its
+rows 69.1% full in the final layout.
+
+The derivative places at a target density of 0.70 instead of the mainline's
+0.6, above the estimator band's row fill, so that the band keeps its cells
+rather than spreading them across the strips. At the same bands, 0.70 kept
+5,729 um\ :sup:`2` of cells in the estimator band at placement against
+5,003 um\ :sup:`2` at 0.6. The density is part of the derivative's floorplan
+data, and the mainline keeps 0.6.
+
+Kernel memories and channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kernel memories stand as two back-to-back pairs along the estimator
+band's south edge, as in the mainline, at x = 60.912 (R0), 77.632 (MY),
+116.856 (R0) and 133.576 um (MY). The narrower band leaves a middle channel
+of 22.5 um between the pairs (37.6 um in the mainline), which is 2.5 um of
+rows between the two 10 um pin halos.
+
+Stacked pairs would free the band's south for logic but were not used. The
+clock gates of the pair whose pins face strip A's channel would stand about
+40 um from their clock pins, and a row of gates between the stacked pairs
+needs 639 rows, more than the 633 that the slot's height allows.
+
+Every pin-side channel keeps 10 um. These channels have no rows, so the
+hold buffers on the memory inputs stand outside them at any width, and
+their width governs only how the pins' wires escape. A channel would be
+narrowed only where a global route of the narrower channel showed no
+overflow there. The tightest spots of every floorplan tried lie over the
+strips or at the strips' pin channels, so no narrower channel was tried.
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has the 356 pins of release 1.1, with their layers and
+shapes, on the same edges and in the same order along each edge. Only their
+positions change:
+
+- The west pins keep their positions.
+- The east pins keep their distance from the east edge, so they move
+  28.944 um west with it.
+- The north pins (AXI4-Lite, clocks and resets) move with strip A, by its
+  shift rounded to the M5 track pitch of 0.048 um, so they keep their place
+  over the estimator band. They span 61.5 to 114.6 um of a band from 50.9 to
+  160.3 um.
+- The 20 south pins below the west band keep their positions. The 14 below
+  the east band are spread evenly in release 1.1's order, on M5 tracks, from
+  10 um east of the east band's edge, past the glare map's pin channel, to
+  2 um short of the core's east edge.
+
+Both derivative configurations freeze the ports and the pin order against
+release 1.1's footprint, and the pin positions are free.
+
+Grid, taps, clock gates and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power grid, the tap cells, the memory clock gates beside each clock pin
+and the spare clusters follow the rules of release 3.0, applied to the new
+outline. The memory clock gates stand 2.5 to 10.9 um from their pins, as in
+release 3.0. The flow places 1,278 spare cells in 61 clusters, of the same
+kinds as in release 3.0, which is 2.14% of the 59,592 placed cells without
+taps and fill.
+
+The figures below are those of the derivative's layout, built from commit
+d0b294b, and of the release 3.0 layout. The memory clock figures come from
+the memory clock report of the routed layouts with their extraction, and
+are estimates, because the memories have typical-corner views only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0
+     - Compact derivative
+   * - die
+     - 276.912 x 173.070 um, 47,925 um\ :sup:`2`
+     - 247.968 x 173.070 um, 42,916 um\ :sup:`2`
+   * - core
+     - 274.752 x 170.910 um
+     - 245.808 x 170.910 um
+   * - west, estimator and east band
+     - 37.368, 124.498 and 51.896 um
+     - 29.484, 109.378 and 45.956 um
+   * - final cells in the west, estimator and east band
+     - 1,540, 5,660 and 1,996 um\ :sup:`2`
+     - 1,414, 5,376 and 2,419 um\ :sup:`2`
+   * - rows of the west, estimator and east band
+     - 5,343, 10,366 and 6,471 um\ :sup:`2`
+     - 3,996, 7,782 and 5,533 um\ :sup:`2`
+   * - row fill, west, estimator and east band
+     - 28.8%, 54.6% and 30.8%, 41.5% in all
+     - 35.4%, 69.1% and 43.7%, 53.2% in all
+   * - starting utilization
+     - 51.65%
+     - 57.73%
+   * - utilization of the final layout
+     - 55.0% (sign-off)
+     - 61.18% (floorplan check)
+   * - memory pin against the mean of its registers, SS
+     - -16.7 to +17.5 ps
+     - -6.5 to +17.0 ps
+   * - latest memory pin, SS
+     - 263.6 ps
+     - 265.3 ps
+   * - largest memory pin slew, SS, TT and FF
+     - 57.6, 39.7 and 30.4 ps
+     - 57.8, 39.9 and 30.7 ps
+   * - worst enable setup slack, SS
+     - +174.6 ps
+     - +119.4 ps (glare map)
+   * - worst hold into a memory, FF
+     - +15.7 ps
+     - +12.7 ps (kernel memory 3)
+   * - spare cells
+     - 1,366 in 65 clusters, 2.26%
+     - 1,278 in 61 clusters, 2.14%
+   * - median and largest distance to a cluster
+     - 6.9 and 46.0 um
+     - 6.7 and 33.5 um
+   * - logic cells within 25 um of a cluster
+     - 97.59%
+     - 98.03%
+   * - tightest spot of the first global route
+     - 105% at (166.4, 150.5) um, 120 edges over the reserve
+     - 106% at (143.6, 141.4) um, 136 edges over the reserve
+
+Both tightest spots lie in the estimator band just west of the pyramid
+store's pin channel. The derivative's farthest logic cells from a cluster
+stand at x 147.5 to 149.8 um and y 128 to 129 um, in the register file's
+read region, which is kept free of spare cells. The sign-off figures of the
+derivative at both grades are given in the run record of the compact
+derivative.

@@ -26,6 +26,13 @@ function, registers and ID of release 2.2 (revision 3) in new base layers,
 in which each memory is clocked only at the edges that access it (see
 `Power`_), and new spare cells.
 
+Release 3.1 adds a compact derivative of release 3.0 for an SoC floorplan
+whose slot for the block is narrower. It has the function, registers, ID,
+ports, pin edges, pin order and grades of release 3.0 in a smaller outline
+with its pins placed anew, so it replaces release 3.0 only where the chip's
+floorplan takes its outline and pins (see `Compact derivative (release
+3.1)`_). The release 3.0 layout stays as it is.
+
 Clocks
 ------
 
@@ -632,6 +639,113 @@ the project's own checks on both. The results are given in the run record
 of the map hold ECO. From release 3.0 on, ``make signoff`` builds one layout,
 judges it at both grades and runs the stage's tests on it, and a later
 metal-only ECO gets sign-off configurations of its own in the same way.
+
+Compact derivative (release 3.1)
+--------------------------------
+
+The compact derivative, ``vgc_compact``, is a second layout of the release
+3.0 design, built by the same flow scripts as the mainline from floorplan
+data of its own, each layout in its own build folder. The make targets take the layout by ``LAYOUT``, which
+defaults to the mainline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Build folder
+     - Built by
+     - Views
+   * - mainline, release 3.0
+     - ``build/vgc``
+     - ``make final``
+     - ``make views``, in ``build/vgc/views/``
+   * - compact derivative, release 3.1
+     - ``build/vgc_compact``
+     - ``make final LAYOUT=vgc_compact``
+     - ``make views LAYOUT=vgc_compact``, in ``build/vgc_compact/views/``
+
+``make signoff`` builds both layouts and signs each off at both grades with
+its own configurations, ``signoff/vgc_compact.toml`` and
+``signoff/vgc_compact_1200.toml`` for the derivative.
+
+The derivative's die is 247.968 x 173.070 um (42,916 um\ :sup:`2`), within a
+slot of at most 248.0 x 173.070 um. It is 28.944 um narrower than release
+3.0 and as high. Its views are the files of the mainline's views under the
+same names, and its ``vgc.lef`` gives that size.
+
+The derivative has the 356 pins of release 1.1, the 354 signal pins and the
+two M9 supply pins, with the same layers and shapes, on the same edges and
+in the same order along each edge. Only the positions of some pins differ
+from release 3.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Position against release 3.0
+   * - west
+     - 100, stream in
+     - unchanged
+   * - east
+     - 100, stream out
+     - the same distance from the east edge, 28.944 um further west
+   * - north
+     - 120, AXI4-Lite, clocks and resets
+     - moved west with strip A and the estimator band, over which they stand
+       (61.5 to 114.6 um from the west edge)
+   * - south
+     - 34, scan
+     - the 20 below the west band unchanged, the 14 below the east band
+       spread anew in the same order
+
+``make compare-pin-order LAYOUT=vgc_compact REFERENCE_LEF=...`` holds the
+hand-off LEF's pin names, directions and uses, each signal pin's edge and its
+place in the order along that edge against an earlier release's LEF, with
+sizes and positions free. Against release 1.1's hand-off LEF it passed on the
+derivative's LEF with 356 pins, the signal pins on the same edges in the same
+order (west 100, east 100, north 120, south 34), and the 2 supply pins.
+Release 3.0's LEF passes the same check. Both derivative configurations
+freeze the ports and the pin order against release 1.1.
+
+The derivative is built with the 1.2 GHz constraints and is handed over
+with the same constraint files as the mainline for both grades, and with
+timing models, parasitics and reports of its own. Its insertion report takes the memories' clock pins with the
+registers. The reports of the derivative's layout give these figures, with
+the register-file slacks from the 1.2 GHz constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Latest clock arrival, registers and memory pins
+     - 270.9 ps
+     - 199.2 ps
+     - 159.6 ps
+   * - Latest memory clock pin
+     - 265.3 ps
+     -
+     -
+   * - Register file, cells named for it
+     - 754.00 um\ :sup:`2`
+     -
+     - 754.00 um\ :sup:`2`
+   * - Register file, worst read setup and hold slack
+     - +179.4 and +122.8 ps
+     -
+     - hold +59.2 ps
+   * - Register file, worst bypass setup and hold slack
+     - +201.4 and +107.6 ps
+     -
+     - hold +57.1 ps
+
+Every arrival stays within the specification's limit of 350 ps. The spare
+cells are listed in ``spare_cells.txt`` as in the mainline, 1,278 in 61
+clusters. The power of the derivative at each grade is given in the README
+and in the run record of the compact derivative.
 
 What the block expects
 ----------------------

@@ -772,6 +772,137 @@ and each test failed when the fault of its case was left out:
      - one shape added on Active (11/0) to a copy of the base GDS
      - the mask list fails on 11/0
 
+Compact derivative (release 3.1)
+--------------------------------
+
+The compact derivative (:doc:`specification`, Compact derivative) has the
+RTL, testbench and model of release 3.0, so it adds no bench file or case,
+and the locked bench runs unchanged. What is new is checked on the layouts.
+The floorplan check reads each layout's own data, three new checks cover
+the memory clock pins, the hand-off LEF's pin order and the mainline's
+memory places, and the mainline's rebuilt layout is compared byte for byte
+with release 3.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Check
+     - Target
+     - Rule
+   * - floorplan check
+     - ``make -f scripts/checks.mk check-floorplan FLOORPLAN=...``
+     - The outline, rows and utilization band come from the floorplan that
+       ``FLOORPLAN`` names in the flow's settings, the mainline's by its
+       1.6 : 1 aspect and frozen outline and the derivative's by its slot.
+       The other items are those of the mainline.
+   * - memory clock slew
+     - ``make -f scripts/design_checks.mk check-memory-clock-slew``
+     - ``scripts/check_memory_clock_slew.tcl`` reads the slew at the nine
+       memory clock pins of a routed layout with its extraction, at SS, TT
+       and FF, one corner a session, in the func, shift and capture modes.
+       It fails where a pin's slew exceeds the largest input transition of
+       its memory's Liberty (227 ps), or at TT the 60 ps held at the
+       register clock pins. It also fails on a missing file, a count of
+       memories other than nine, a mode whose constraints do not read, a
+       memory clock net without extraction and a pin with no clock or slew.
+   * - pin order of the hand-off LEF
+     - ``make compare-pin-order REFERENCE_LEF=...``
+     - ``scripts/compare_lef_pins.py --order`` holds every pin's name,
+       direction and use, each signal pin's edge (from its rectangle against
+       the LEF's size) and its place in the order along that edge (west and
+       east by y, north and south by x) to an earlier release's LEF. The
+       supply pins must be present by use and size, and positions are free.
+       It fails on a LEF that does not read or has no pins.
+   * - mainline memories against the footprint
+     - the floorplan stage of the mainline
+     - The stage compares the origin and orientation of each of the nine
+       memories with the release 1.1 footprint, and stops when one differs
+       or fewer than nine are compared.
+
+Sign-off's clock slew check reads the register clock pins only, which is
+why the memory clock pins have a check of their own. ``make own-checks``
+runs the floorplan check with ``FLOORPLAN`` set to the layout and the memory
+clock slew check on the final layout's DEF and extraction. ``make signoff``
+builds both layouts and, for each, runs both of its sign-off configurations,
+its own checks and the ECO stage's refusal tests. Every part runs, and the
+target fails if any part fails. CI runs the derivative through global
+placement, with its early sign-off at 1.2 GHz and its floorplan check on the
+placed DEF, and runs the floorplan cases.
+
+Each new check was seen to fail on a case:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Test
+     - Case
+     - Result
+   * - ``make -f scripts/checks.mk test-check-floorplan``
+     - ``tests/cases/floorplan_compact_memories.def``, the derivative's
+       outline, rows and memories, to which the make file adds 20,000
+       ``CKINVDCx20`` inverters in the logs folder, checked as
+       ``vgc_compact``. The run also checks the two cases of the mainline,
+       a mirrored strip and a pin on the wrong side.
+     - fails on utilization, 65.65% against the band of 56 to 64%, while
+       the outline holds
+   * - ``make -f scripts/design_checks.mk test-check-memory-clock-slew``,
+       part of ``test-design-checks``
+     - ``tests/cases/memory_slew_far_driver.def``, whose row cache is
+       clocked from a buffer 150 um away and the other eight memories from
+       buffers beside their pins, at SS and TT, and the same case with a
+       named extraction that is missing
+     - the row cache rejected in each of the three modes, at 367.4 ps at SS
+       and 344.9 ps at TT, with the other eight pins passing, and the
+       missing extraction rejected
+   * - ``make test-compare-pin-order REFERENCE_LEF=...``
+     - two copies of the reference LEF, one with ``s_axis_tdata[0]`` and
+       ``s_axis_tdata[1]`` swapped and one with ``m_axis_tdata[0]`` moved to
+       the south edge, and the reference against itself
+     - both copies fail, on 2 and 1 differences, and the reference passes
+       with its 356 pins
+
+The cases' reports give these lines:
+
+.. code-block:: text
+
+   PASS outline: die 247.968 x 173.070 um at 1.4328 to 1, vgc_compact wants 247.968 x 173.070 um within the slot of 248.000 x 173.070 um
+   FAIL utilization: 65.65 % (cells 11080.8 um2, memories 16501.2 um2), vgc_compact's band 56 to 64 %
+   fault: row_memory/clk in the func mode: 367.4 ps, over 227.0 ps
+   FAIL memory_slew_SS: 3 fault(s)
+   fault: row_memory/clk in the func mode: 344.9 ps, over 60.0 ps
+   FAIL memory_slew_TT: 3 fault(s)
+   west edge place 32 holds s_axis_tdata[1], was s_axis_tdata[0]
+   west edge place 36 holds s_axis_tdata[0], was s_axis_tdata[1]
+   m_axis_tdata[0] is on the south edge, was on the east
+
+On the layouts the checks gave these results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 3.0 layout
+     - Compact derivative
+   * - floorplan check
+     - 13 of 13 items hold
+     - 13 of 13 items hold, utilization 61.18%
+   * - largest memory clock pin slew, SS, TT and FF, in every mode
+     - 57.6, 39.7 and 30.4 ps, at the glare map's pin
+     - 57.8, 39.9 and 30.7 ps
+   * - pin order against release 1.1's hand-off LEF
+     - pass, 356 pins
+     - pass, 356 pins (west 100, east 100, north 120, south 34, 2 supply)
+
+The mainline was rebuilt in a build folder of its own with the flow of
+commit d1e628b, which holds both floorplans as data in the flow's settings.
+Its final DEF, netlist, SPEF and GDS were compared byte for byte with those
+of release 3.0 and are equal (the final DEF's SHA-256 begins ``43d24d08``
+and ends ``e959``). The floorplan stage's comparison of the memories passed
+in that build. No run moved a mainline memory, so that comparison has not
+been seen to stop.
+
 Figures
 -------
 
