@@ -11,12 +11,19 @@ layout, and a minor one gives a small error or a wrong figure.
 Runs of the testbench are named by their test argument. Four rows of the
 first table, from Locked testbench at 1.2 GHz on, come from the review of
 the plan of the 1.2 GHz grade, the five after them from the review of the
-plan of the spare cells and the map hold ECO (releases 2.1 and 2.2), and
-the last two from the review of the power recovery plan (release 3.0).
-That review also worked the memory clock gating through a read before idle
-cycles, back-to-back reads, a write and then a read of one address, a
-window's read-merge-write, the first access after reset and scan shift,
-and found it correct in each cycle.
+plan of the spare cells and the map hold ECO (releases 2.1 and 2.2), the
+two after them from the review of the power recovery plan (release 3.0),
+and the last four from the review of the compact derivative plan (release
+3.1). The review of the power recovery plan also worked the memory clock
+gating through a read before idle cycles, back-to-back reads, a write and
+then a read of one address, a window's read-merge-write, the first access
+after reset and scan shift, and found it correct in each cycle. The review
+of the compact derivative plan found these sound: the north edge's 120 pins
+(about 11.5 um at a pitch of 0.096 um), the frozen pin order with new
+positions, the clock tree's reach (about 293 um of wire to the farthest
+register, against about 300 um in release 3.0), the static drop (about
+0.83% against 3%) and a stack of two kernel memories (2.88 um to spare in
+the core's height).
 
 .. list-table::
    :header-rows: 1
@@ -372,6 +379,69 @@ and found it correct in each cycle.
        ``test=reset_core`` and ``test=reset_both`` with a gate enabled
        without the reset, and the locked bench's close (3,374 cycles) and
        estimate (126,070 cycles) figures unchanged at commit 189bc75
+   * - Derivative against the outline and the floorplan check
+     - On the derivative's core of 245.808 x 170.910 um, release 3.0's final
+       cells and memories fill 61.2%, and the die is 1.433 : 1. The
+       floorplan check, which ``make signoff`` runs on the final DEF, would
+       fail its utilization band (50 to 58%), its frozen outline and its
+       core rows, while the plan claimed every other target of release 3.0.
+     - serious
+     - The derivative's slot and starting utilization are its own
+       specification item, beside the 1.6 : 1 outline and 52% that the
+       mainline keeps (see :doc:`specification`, Compact derivative). The
+       floorplan check takes each layout's outline, rows and utilization
+       band from the floorplan script's data, and a derivative floorplan
+       that is too full is seen to fail.
+     - the floorplan check on both final layouts (13 of 13 items each, the
+       derivative at 61.18%), its case
+       ``tests/cases/floorplan_compact_memories.def`` with 20,000 inverters
+       (failing at 65.65%), and the whole sign-off runs of both derivative
+       configurations
+   * - Slot held by its area alone
+     - With the kernel memories stacked and their clock gates in a row
+       between them, the core needs 639 rows and the die is 174.69 um high.
+       At 245.7 um wide it has 42,921 um\ :sup:`2`, under the goal on die
+       area, yet it is 1.62 um taller than the slot, and the derivative
+       freezes neither its outline nor its pin positions.
+     - serious
+     - Goals on ``die_width_um`` (at most 248.0) and ``die_height_um`` (at
+       most 173.07) in both derivative limits files.
+     - the goals group of both derivative sign-off runs, with the die's
+       width and height
+   * - Mainline rebuilt from rounded band widths
+     - The bands of the floorplan document added to 266.99 um of a
+       274.752 um core. The layout's strip A stands at x = 38.448 um from
+       the shares of 36 : 120 : 50 of 213.762 um. Band widths typed in from
+       the document would move it 1.368 um west, with every row cut, tap and
+       keep-out after it, so the final DEF could not be byte for byte that
+       of release 3.0.
+     - minor
+     - The mainline's floorplan data are the floorplan as built, with the
+       shares snapped as before and the memories and pins of the release
+       1.1 footprint. The floorplan stage compares the nine memory origins
+       with the footprint and stops on a difference, and the floorplan
+       document gives the bands as built (see :doc:`floorplan`, Macro
+       placement).
+     - that comparison in the floorplan stage, and the byte comparison of
+       the mainline rebuilt with the flow of commit d1e628b, whose final
+       DEF, netlist, SPEF and GDS equal those of release 3.0
+   * - Channel widths and hold buffers
+     - The floorplan script's keep-outs leave about 8,200 um\ :sup:`2`
+       without rows, so the rows are about 41% full in release 3.0 and would
+       be about 53% in the derivative, not 44% and 58%. The 10 um pin-side
+       channels have no rows, so hold buffers stand outside them at any
+       width, while the channels carry the pins' wires. The first route's
+       tightest spot (101%) is where the estimator's wires enter the
+       pyramid store's pin channel.
+     - minor
+     - Each channel keeps 10 um until a global route of a narrower one
+       shows no overflow there, and is then sized from its pin count and
+       that overflow. Every channel of the derivative keeps 10 um (see
+       :doc:`floorplan`, Compact derivative).
+     - the first global route of each trial floorplan against release 3.0's
+       tightest spot (105%, 120 edges over the reserve), the chosen one at
+       106% and 136 edges, and hold at FF into every memory from the memory
+       clock report (at least +12.7 ps, against +15.7 ps in release 3.0)
 
 Review of the signed-off block
 ------------------------------
