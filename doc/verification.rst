@@ -900,8 +900,13 @@ commit d1e628b, which holds both floorplans as data in the flow's settings.
 Its final DEF, netlist, SPEF and GDS were compared byte for byte with those
 of release 3.0 and are equal (the final DEF's SHA-256 begins ``43d24d08``
 and ends ``e959``). The floorplan stage's comparison of the memories passed
-in that build. No run moved a mainline memory, so that comparison has not
-been seen to stop.
+in that build. It was seen to stop once, in a run of the floorplan stage of
+commit d0b294b outside the build, on a copy of the footprint in which the
+level-0 store stood one site east:
+
+.. code-block:: text
+
+   Error: floorplan.tcl, 239 memories differ from flow/footprint_release_1_1.def (9 compared): u_level0_memory.u_macro at 38448 1104 FN, footprint 38502 1104 FN
 
 Figures
 -------

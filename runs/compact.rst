@@ -409,7 +409,9 @@ What failed or went unchecked
 - The middle channel between the kernel pairs keeps only 2.5 um of rows
   between its pin halos. Which logic and spare cells stand there was not
   examined.
-- No run here moved a mainline memory to see the floorplan stage's
-  comparison with release 1.1's footprint stop.
+- The floorplan stage's comparison with release 1.1's footprint was seen to
+  stop once, on a copy of the footprint with the level-0 store moved one
+  site east, in a run outside the build. No test in the make file repeats
+  it.
 - Every timing figure through a memory rests on the memories'
   typical-only views and is an estimate.
