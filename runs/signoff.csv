@@ -33,3 +33,37 @@ vgc_1200,setup_slack_ns,0.035581
 vgc_1200,synth_cells,44164
 vgc_1200,timed_endpoints,73135
 vgc_1200,wire_length_um,625341
+vgc_compact,bench_close_cycles,3374
+vgc_compact,bench_estimate_cycles,126070
+vgc_compact,bench_latency_cycles,7
+vgc_compact,bench_stall_cycles,0
+vgc_compact,cell_area_um2,9209.57
+vgc_compact,core_area_um2,42011
+vgc_compact,die_area_um2,42915.8
+vgc_compact,excepted_endpoints,405
+vgc_compact,exceptions,15
+vgc_compact,hold_slack_ns,0.010019
+vgc_compact,max_delays_ns,1.742
+vgc_compact,period_ns,0.909
+vgc_compact,power_mw,47.6113
+vgc_compact,setup_slack_ns,0.123801
+vgc_compact,synth_cells,44164
+vgc_compact,timed_endpoints,73111
+vgc_compact,wire_length_um,616947
+vgc_compact_1200,bench_close_cycles,3374
+vgc_compact_1200,bench_estimate_cycles,126070
+vgc_compact_1200,bench_latency_cycles,7
+vgc_compact_1200,bench_stall_cycles,0
+vgc_compact_1200,cell_area_um2,9209.57
+vgc_compact_1200,core_area_um2,42011
+vgc_compact_1200,die_area_um2,42915.8
+vgc_compact_1200,excepted_endpoints,405
+vgc_compact_1200,exceptions,15
+vgc_compact_1200,hold_slack_ns,0.010019
+vgc_compact_1200,max_delays_ns,0.833
+vgc_compact_1200,period_ns,0.833
+vgc_compact_1200,power_mw,48.643
+vgc_compact_1200,setup_slack_ns,0.047801
+vgc_compact_1200,synth_cells,44164
+vgc_compact_1200,timed_endpoints,73111
+vgc_compact_1200,wire_length_um,616947
