@@ -391,8 +391,53 @@ worst memory enable lost 55.2 ps of its margin.
 Sign-off
 --------
 
-The verdict lines of the whole sign-off runs of both derivative
-configurations follow.
+The derivative's layout of commit d0b294b was judged by whole sign-off
+runs with ``--record``, one at a time, the 1.2 GHz grade first. Commit
+db80f03 records their figures. Both passed, the goals on the slot and on
+power included:
+
+.. code-block:: text
+
+   PASS  goals        8 of 8 items passed, 0 s
+   figures: ... die_area_um2=42916 core_area_um2=42011 cell_area_um2=9209.6 wire_length_um=6.1695e+05 power_mw=48.643 period_ns=0.833 setup_slack_ns=0.047801 hold_slack_ns=0.010019 ...
+   SIGNOFF PASS vgc_compact_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   figures: ... power_mw=47.611 period_ns=0.909 setup_slack_ns=0.1238 hold_slack_ns=0.010019 ...
+   SIGNOFF PASS vgc_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Release 3.0, 1.1 and 1.2 GHz
+     - Compact derivative, 1.1 and 1.2 GHz
+   * - power at the workload (estimate)
+     - 47.8 and 48.9 mW
+     - 47.6 and 48.6 mW, of which 36.8 and 36.9 mW in the memories
+   * - setup at SS, func
+     - +111.6 and +35.6 ps
+     - +123.8 and +47.8 ps
+   * - hold, every mode, at SS, TT and FF
+     - +27.9, +16.8 and +10.1 ps
+     - +20.0, +16.3 and +10.0 ps
+   * - scan shift and capture setup at SS
+     - +619.4 and +2,641.9 ps
+     - +644.6 and +2,581.2 ps
+   * - static IR drop (estimate)
+     - 0.69% and 0.74%
+     - 1.03% (7.2 mV) and 1.12% (7.8 mV)
+   * - clock skew, port skew, register clock pin slew
+     - 43.6, 20.7 and 33.0 ps
+     - 39.9, 12.7 and 33.1 ps
+   * - routed wire
+     - 625,341 um
+     - 616,947 um
+   * - mutants killed, all and in control logic
+     - 90% and 95%
+     - 90% and 95%, the same four survivors
+
+The static drop rose by half on the 10.4% smaller die, since the same
+current now crosses a denser grid region around the estimator, and stays
+well within the 3% limit.
 
 What failed or went unchecked
 -----------------------------

@@ -365,6 +365,26 @@ commit that took their result.
      - 9,210 without taps and fill, 61.2% utilisation
      - d0b294b
      - :doc:`compact`
+   * - release 3.1, compact derivative, whole sign-off at 1.2 GHz (48.6 mW)
+     - signed off at 1.2 GHz
+     - +47.8
+     - 0
+     - +10.0
+     -
+     - 0
+     - 9,210 without taps and fill, 61.2% utilisation
+     - d0b294b
+     - :doc:`compact`
+   * - release 3.1, compact derivative, whole sign-off at 1.1 GHz (47.6 mW)
+     - signed off at 1.1 GHz
+     - +123.8
+     - 0
+     - +10.0
+     -
+     - 0
+     - 9,210 without taps and fill, 61.2% utilisation
+     - d0b294b
+     - :doc:`compact`
 
 The project's own checks on the signed-off layout are in
 :doc:`own-checks`, those of release 1.0 in :doc:`release`, and those of both
