@@ -435,9 +435,9 @@ power included:
      - 90% and 95%
      - 90% and 95%, the same four survivors
 
-The static drop rose by half on the 10.4% smaller die, since the same
-current now crosses a denser grid region around the estimator, and stays
-well within the 3% limit.
+The static drop rose from 0.74% to 1.12% at 1.2 GHz on the 10.4% smaller
+die and stays within the 3% limit. Where on the grid the worst drop lies
+was not examined.
 
 What failed or went unchecked
 -----------------------------
