@@ -725,10 +725,10 @@ the register-file slacks from the 1.2 GHz constraints:
      - 270.9 ps
      - 199.2 ps
      - 159.6 ps
-   * - Latest memory clock pin
+   * - Latest memory clock pin (memory clock report)
      - 265.3 ps
-     -
-     -
+     - 195.4 ps
+     - 156.9 ps
    * - Register file, cells named for it
      - 754.00 um\ :sup:`2`
      -
