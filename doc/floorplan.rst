@@ -764,6 +764,10 @@ their orientations and halos, and the pin edges are those of the mainline.
 The derivative is built with the 1.2 GHz constraints and judged at both
 grades.
 
+.. image:: images/vgc_compact_layout.png
+   :width: 480
+   :alt: routed layout of vgc_compact
+
 One floorplan script, ``flow/floorplan.tcl``, builds both layouts. It finds
 every object by query and takes the outline, the band widths, the kernel
 arrangement and the source of the memory and pin places from a floorplan of
