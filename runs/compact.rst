@@ -435,6 +435,24 @@ power included:
      - 90% and 95%
      - 90% and 95%, the same four survivors
 
+From a clean checkout of commit fc59ccb with an empty build folder, both
+layouts were rebuilt, each final DEF byte for byte equal to the one judged
+above (the mainline's to release 3.0's). The checkout then took commit
+f6ea61c, which changes only the README and the recorded figures, and
+``make signoff SIGNOFF_FLAGS=--release`` ran the four configurations one at
+a time with the release bars, each layout's own checks and the ECO stage's
+refusal tests, and ended with status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS vgc: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vgc_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vgc_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vgc_compact_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Each run's record check passed 19 of 19 items against the recorded
+figures.
+
 The static drop rose from 0.74% to 1.12% at 1.2 GHz on the 10.4% smaller
 die and stays within the 3% limit. Where on the grid the worst drop lies
 was not examined.

@@ -385,6 +385,17 @@ commit that took their result.
      - 9,210 without taps and fill, 61.2% utilisation
      - d0b294b
      - :doc:`compact`
+   * - release 3.1, release run of both layouts at both grades from a clean
+       checkout
+     - signed off, release bars, four configurations
+     - +111.6 and +35.6 (mainline), +123.8 and +47.8 (derivative)
+     - 0
+     - +10.1 and +10.0
+     -
+     - 0
+     - 9,196 and 9,210 without taps and fill
+     - f6ea61c
+     - :doc:`compact`
 
 The project's own checks on the signed-off layout are in
 :doc:`own-checks`, those of release 1.0 in :doc:`release`, and those of both
