@@ -193,9 +193,21 @@ module vgc_axil
         memory_hit = address[13:10] == '0;
       end
       3'd3: memory_target = target_t'(TARGET_KERNEL0 + 4'(address[13:12]));
-      3'd4: memory_target = TARGET_LEVEL0;
-      3'd5: memory_target = TARGET_PYRAMID;
-      3'd6: memory_target = TARGET_MAP;
+      // words beyond the store respond with DECERR. The index is shifted
+      // rather than compared, so that a store filling its window decodes to
+      // a constant and adds no logic.
+      3'd4: begin
+        memory_target = TARGET_LEVEL0;
+        memory_hit = (address[13:3] >> STORE_ADDR_BITS) == '0;
+      end
+      3'd5: begin
+        memory_target = TARGET_PYRAMID;
+        memory_hit = (address[13:3] >> STORE_ADDR_BITS) == '0;
+      end
+      3'd6: begin
+        memory_target = TARGET_MAP;
+        memory_hit = (address[13:3] >> STORE_ADDR_BITS) == '0;
+      end
       default: memory_hit = 1'b0;
     endcase
   end
@@ -231,18 +243,18 @@ module vgc_axil
 
   assign written_width = {written[12:1], 1'b0};
   assign written_height = written[28:16];
-  assign size_valid = written_width >= 13'd256 && written_width <= 13'd7680
-                   && written_height >= 13'd128 && written_height <= 13'd4320;
+  assign size_valid = written_width >= 13'd256 && written_width <= MAX_FRAME_WIDTH
+                   && written_height >= 13'd128 && written_height <= MAX_FRAME_HEIGHT;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       config_enable <= 1'b0;
       config_bypass <= 1'b0;
       config_hold <= 1'b0;
-      config_width <= 13'd7680;
-      config_height <= 13'd4320;
-      config_grid_width <= 6'd60;
-      config_grid_height <= 6'd34;
+      config_width <= MAX_FRAME_WIDTH;
+      config_height <= MAX_FRAME_HEIGHT;
+      config_grid_width <= MAX_GRID_WIDTH;
+      config_grid_height <= MAX_GRID_HEIGHT;
       config_alpha <= 8'd16;
       config_threshold <= '1;
     end else if (write_start && register_hit) begin
@@ -278,7 +290,7 @@ module vgc_axil
       serving_write <= write_start;
       request_write <= write_start;
       request_target <= memory_hit ? memory_target : register_word == 12'd3 ? TARGET_START : TARGET_STATUS;
-      request_index <= region == 3'd3 ? {3'd0, address[11:4]} : address[13:3];
+      request_index <= region == 3'd3 ? STORE_ADDR_BITS'(address[11:4]) : STORE_ADDR_BITS'(address[13:3]);
       request_part <= region == 3'd3 ? address[3:2] : {1'b0, address[2]};
       request_wdata <= w_data;
       request_wstrb <= w_strb;

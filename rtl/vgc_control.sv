@@ -87,12 +87,12 @@ module vgc_control
 
   always_ff @(posedge shadow_clk) begin
     if (rst) begin
-      frame_width <= 13'd7680;
-      frame_height <= 13'd4320;
-      last_beat <= 12'd3839;
-      last_line <= 13'd4319;
-      grid_width <= 6'd60;
-      grid_height <= 6'd34;
+      frame_width <= MAX_FRAME_WIDTH;
+      frame_height <= MAX_FRAME_HEIGHT;
+      last_beat <= MAX_FRAME_WIDTH[WIDTH_BITS-1:1] - 1'b1;
+      last_line <= MAX_FRAME_HEIGHT - 1'b1;
+      grid_width <= MAX_GRID_WIDTH;
+      grid_height <= MAX_GRID_HEIGHT;
       alpha <= 8'd16;
       zone_threshold <= '1;
     end else begin

@@ -21,10 +21,17 @@ package vgc_pkg;
 
   // memory sizes
   localparam int STORE_ADDR_BITS = 11;
+  localparam int STORE_WORDS = 2048;
   localparam int KERNEL_ADDR_BITS = 8;
   localparam int KERNEL_WORD_BITS = 128;
   localparam int SMALL_ADDR_BITS = 7;
   localparam int SMALL_WORD_BITS = 64;
+
+  // largest frame and its grid
+  localparam logic [12:0] MAX_FRAME_WIDTH = 13'd7680;
+  localparam logic [12:0] MAX_FRAME_HEIGHT = 13'd4320;
+  localparam logic [5:0] MAX_GRID_WIDTH = 6'd60;
+  localparam logic [5:0] MAX_GRID_HEIGHT = 6'd34;
 
   // pyramid store layout
   localparam logic [10:0] LEVEL1_BASE = 11'd0;

@@ -1,0 +1,83 @@
+module vgc_4k_top
+  import vgc_pkg::*;
+(
+  input  logic core_clk,
+  input  logic axil_clk,
+  input  logic core_rst_n,
+  input  logic axil_rst_n,
+
+  input  logic [STREAM_BITS-1:0] s_axis_tdata,
+  input  logic s_axis_tvalid,
+  input  logic s_axis_tlast,
+  input  logic s_axis_tuser,
+  output logic s_axis_tready,
+
+  output logic [STREAM_BITS-1:0] m_axis_tdata,
+  output logic m_axis_tvalid,
+  output logic m_axis_tlast,
+  output logic m_axis_tuser,
+  input  logic m_axis_tready,
+
+  input  logic [AXIL_ADDR_BITS-1:0] s_axil_awaddr,
+  input  logic s_axil_awvalid,
+  output logic s_axil_awready,
+  input  logic [31:0] s_axil_wdata,
+  input  logic [3:0] s_axil_wstrb,
+  input  logic s_axil_wvalid,
+  output logic s_axil_wready,
+  output logic [1:0] s_axil_bresp,
+  output logic s_axil_bvalid,
+  input  logic s_axil_bready,
+  input  logic [AXIL_ADDR_BITS-1:0] s_axil_araddr,
+  input  logic s_axil_arvalid,
+  output logic s_axil_arready,
+  output logic [31:0] s_axil_rdata,
+  output logic [1:0] s_axil_rresp,
+  output logic s_axil_rvalid,
+  input  logic s_axil_rready,
+
+  input  logic scan_en,
+  input  logic scan_mode,
+  input  logic [15:0] scan_in,
+  output logic [15:0] scan_out
+);
+
+  vgc_top u_core (
+    .core_clk(core_clk),
+    .axil_clk(axil_clk),
+    .core_rst_n(core_rst_n),
+    .axil_rst_n(axil_rst_n),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tuser(s_axis_tuser),
+    .s_axis_tready(s_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tuser(m_axis_tuser),
+    .m_axis_tready(m_axis_tready),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+endmodule
