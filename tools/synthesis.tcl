@@ -23,7 +23,7 @@ read_lef $cell_lefs
 read_lef $macro_lefs
 flow_source $platform_dir/setRC.tcl
 
-read_rtl -top vgc_top {*}$::env(RTL_FILES)
+read_rtl -top $top_module {*}$::env(RTL_FILES)
 
 set_design_rules -same_polarity
 set_register_policy keep
