@@ -1,8 +1,8 @@
 DESIGN = vgc
 
-# the layout: vgc, the mainline in release 1.1's outline, or vgc_compact, the
-# compact derivative; each has its floorplan, build folder and sign-off
-# configurations of the same name
+# the layout: vgc, the mainline in release 1.1's outline, vgc_compact, the
+# compact derivative, or vgc_4k, the 4K derivative; each has its floorplan,
+# build folder and sign-off configurations of the same name
 LAYOUT ?= vgc
 BUILD ?= build/$(LAYOUT)
 export FLOORPLAN := $(LAYOUT)
@@ -15,7 +15,14 @@ THREADS ?= 8
 ECO ?=
 ECO_BUILD ?= $(BUILD)-$(ECO)
 
+# the design description of the layout; the 4K derivative's chooses its own
+# package and store wrapper beside the shared sources
+DESIGN_FILE = $(if $(filter vgc_4k,$(LAYOUT)),design_4k.json,design.json)
+ifeq ($(LAYOUT),vgc_4k)
+RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_FILE))
+else
 RTL_FILES ?= rtl/vgc_pkg.sv $(filter-out rtl/vgc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
 SDC_FILE ?= constraints/vgc_func.sdc
 SHIFT_SDC_FILE ?= constraints/vgc_shift.sdc
 CAPTURE_SDC_FILE ?= constraints/vgc_capture.sdc
@@ -171,21 +178,21 @@ $(LAYOUT_IMAGE): $(BUILD)/final.def flow/picture.tcl flow/settings.tcl
 SIGNOFF_FLAGS ?=
 
 # one layout, judged at both speed grades; the 1.2 GHz grade reads a design
-# description that differs from design.json only in its clock periods
+# description that differs from the layout's only in its clock periods
 GRADE_DESIGN = $(BUILD)/design_1200.json
 
 .PHONY: grade-design
 grade-design: $(GRADE_DESIGN)
 
-$(GRADE_DESIGN): design.json scripts/grade_design.py FORCE
+$(GRADE_DESIGN): $(DESIGN_FILE) scripts/grade_design.py FORCE
 	@mkdir -p $(@D)
-	@python3 scripts/grade_design.py design.json 0.833 $@.new
+	@python3 scripts/grade_design.py $(DESIGN_FILE) 0.833 $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-# both layouts, one after the other, each built and signed off at both grades
-# with its own checks and the ECO stage's tests; every part runs, and the
-# target fails if any part fails
-LAYOUTS = vgc vgc_compact
+# the three layouts, one after the other, each built and signed off at both
+# grades with its own checks and the ECO stage's tests; every part runs, and
+# the target fails if any part fails
+LAYOUTS = vgc vgc_compact vgc_4k
 
 .PHONY: signoff-layout
 signoff:
@@ -195,7 +202,17 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 
-signoff-layout: $(BUILD)/final.gds $(GRADE_DESIGN)
+# release 1.1's footprint without its 2048x39 stores and under the 4K
+# derivative's cell name, the start of its [frozen] ports and pin order,
+# since its views hold other stores and its top has another name
+FROZEN_START = $(if $(filter vgc_4k,$(LAYOUT)),$(BUILD)/footprint_ports.def)
+
+$(BUILD)/footprint_ports.def: flow/footprint_release_1_1.def
+	@mkdir -p $(@D)
+	awk '/^DESIGN / { print "DESIGN vgc_4k_top ;"; next } /^COMPONENTS/ { print "COMPONENTS", $$2 - 3, ";"; next } \
+	  !/ fakeram7_2048x39 /' $< > $@
+
+signoff-layout: $(BUILD)/final.gds $(GRADE_DESIGN) $(FROZEN_START)
 	@failed=""; \
 	signoff run signoff/$(LAYOUT).toml --out $(BUILD)/signoff $(SIGNOFF_FLAGS) || failed="$$failed 1100"; \
 	signoff run signoff/$(LAYOUT)_1200.toml --out $(BUILD)/signoff_1200 $(SIGNOFF_FLAGS) || failed="$$failed 1200"; \
@@ -233,13 +250,14 @@ own-checks: $(LAYOUT_BUILD)/final.gds
 # carry no arc to scan_out, whose paths those constraints declare false
 VIEWS_BUILD ?= $(BUILD)
 VIEWS = $(VIEWS_BUILD)/views
+VIEW_NAME = $(if $(filter vgc_4k,$(LAYOUT)),vgc_4k,vgc)
 VIEW_CORNERS = slow typical fast
 
 # the layout's views with its spare-cell report
 views: layout-views
 
 .PHONY: layout-views
-layout-views: $(VIEWS)/vgc.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/vgc_$(corner).lib) \
+layout-views: $(VIEWS)/$(VIEW_NAME).gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_NAME)_$(corner).lib) \
   $(VIEWS)/regfile.txt $(VIEWS)/insertion.txt $(VIEWS)/spare_cells.txt
 
 # each spare cell with its master, place, cluster, clock and use, the count
@@ -268,33 +286,33 @@ $(VIEWS)/insertion.txt: $(VIEWS_BUILD)/final.gds
 	$(MAKE) -f scripts/design_checks.mk check-insertion INSERTION_DEF=$(VIEWS_BUILD)/final.def CHECKS_BUILD=$(VIEWS)/checks
 	cp $(VIEWS)/checks/insertion/report.txt $@
 
-$(VIEWS)/vgc.gds: $(VIEWS_BUILD)/final.gds
+$(VIEWS)/$(VIEW_NAME).gds: $(VIEWS_BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/vgc_views.sdc: $(SDC_FILE)
+$(VIEWS)/$(VIEW_NAME)_views.sdc: $(SDC_FILE)
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(VIEWS)/vgc_%.lib: LOGS = $(VIEWS_BUILD)/logs
-$(VIEWS)/vgc_%.lib: $(VIEWS_BUILD)/final.gds $(VIEWS)/vgc_views.sdc $(SHIFT_SDC_FILE) $(CAPTURE_SDC_FILE) flow/views.tcl
-	$(call run_stage,views_$*,env BUILD_DIR=$(VIEWS_BUILD) VIEW_CORNER=$* VIEW_SDC_FILE=$(VIEWS)/vgc_views.sdc \
+$(VIEWS)/$(VIEW_NAME)_%.lib: LOGS = $(VIEWS_BUILD)/logs
+$(VIEWS)/$(VIEW_NAME)_%.lib: $(VIEWS_BUILD)/final.gds $(VIEWS)/$(VIEW_NAME)_views.sdc $(SHIFT_SDC_FILE) $(CAPTURE_SDC_FILE) flow/views.tcl
+	$(call run_stage,views_$*,env BUILD_DIR=$(VIEWS_BUILD) VIEW_CORNER=$* VIEW_SDC_FILE=$(VIEWS)/$(VIEW_NAME)_views.sdc \
 	  $(router_run) flow/views.tcl)
 	python3 scripts/check_untimed_ports.py $@ 'scan_out*'
 
 # size and pins of the hand-off LEF against those of an earlier release's
 # hand-off LEF (REFERENCE_LEF), which the grades must keep
 .PHONY: compare-pins
-compare-pins: $(VIEWS)/vgc_slow.lib
+compare-pins: $(VIEWS)/$(VIEW_NAME)_slow.lib
 	@test -n "$(REFERENCE_LEF)" || { echo "name the earlier release's LEF: REFERENCE_LEF=..."; exit 1; }
-	python3 scripts/compare_lef_pins.py $(REFERENCE_LEF) $(VIEWS)/vgc.lef
+	python3 scripts/compare_lef_pins.py $(REFERENCE_LEF) $(VIEWS)/$(VIEW_NAME).lef
 
 # pin names, direction and use, and each signal pin's edge and place in the
 # order along it, against REFERENCE_LEF; size and pin positions may differ
 .PHONY: compare-pin-order test-compare-pin-order
-compare-pin-order: $(VIEWS)/vgc_slow.lib
+compare-pin-order: $(VIEWS)/$(VIEW_NAME)_slow.lib
 	@test -n "$(REFERENCE_LEF)" || { echo "name the earlier release's LEF: REFERENCE_LEF=..."; exit 1; }
-	python3 scripts/compare_lef_pins.py --order $(REFERENCE_LEF) $(VIEWS)/vgc.lef
+	python3 scripts/compare_lef_pins.py --order $(REFERENCE_LEF) $(VIEWS)/$(VIEW_NAME).lef
 
 # copies of REFERENCE_LEF with two west pins swapped in place and an east pin
 # put on the south edge, which the order check must fail on; the reference
@@ -427,8 +445,9 @@ $(ECO_BUILD)/reports/eco_paths_before.txt: LOGS = $(ECO_BUILD)/logs
 # their clusters' tie nets and a register by its RTL name only
 ECO_TEST_BASE ?= $(BUILD)
 ECO_CASES ?= $(BUILD)/eco_cases
-ECO_VALID_EDIT ?= tests/cases/eco_valid.txt
-ECO_MISSING_EDIT ?= tests/cases/eco_missing_spare.txt
+ECO_CASE_SUFFIX = $(if $(filter vgc_4k,$(LAYOUT)),_4k)
+ECO_VALID_EDIT ?= tests/cases/eco_valid$(ECO_CASE_SUFFIX).txt
+ECO_MISSING_EDIT ?= tests/cases/eco_missing_spare$(ECO_CASE_SUFFIX).txt
 ECO_TAKEN_DB ?= $(ECO_CASES)/valid/final.odb
 
 .PHONY: test-eco-missing test-eco-taken test-mask-diff test-eco-stages

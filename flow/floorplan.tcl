@@ -4,7 +4,7 @@ file mkdir $build/reports
 
 read_views
 read_verilog $build/synth.v
-link_design vgc_top
+link_design $top_module
 read_constraints
 set_wire_values
 
@@ -149,63 +149,126 @@ set core_bottom $core_margin
 set core_right [expr {$core_margin + $core_width}]
 set core_top [expr {$core_margin + $core_height}]
 
-# bands west to east: west, strip A, estimator, strips B and C, east
-lassign [master_size fakeram7_2048x39] strip_width strip_height
-set logic_width [expr {$core_width - 3 * $strip_width}]
-if {[dict exists $floorplan band_shares]} {
-  set share_total 0
-  foreach {band share} [dict get $floorplan band_shares] {
-    set share_total [expr {$share_total + $share}]
+if {[dict get $floorplan memories] eq "south_band"} {
+  # seven columns of 84 um along the south edge under their units, west to
+  # east: the level-0 banks inboard with their pins west toward the front end,
+  # two kernel pairs back to back with their pins outward, and the pyramid and
+  # map banks back to back, pyramid pins west toward the estimator and map pins
+  # east toward the row cache. Each pin side keeps a channel of its own, and
+  # rows stand between the channels that face each other, since the lower
+  # banks' pins and clock gates lie 43 um below the band's top.
+  lassign [master_size $store_master] bank_width bank_height
+  lassign [master_size fakeram_256x128] kernel_width kernel_height
+  lassign [master_size fakeram7_128x64] small_width small_height
+  set west_end [dict get $floorplan west_end]
+  set channel_rows [dict get $floorplan channel_rows]
+
+  set level0_x [snap [expr {$core_left + $west_end + $pin_side_halo}] $site_width]
+  set kernel_x [snap [expr {$level0_x + $bank_width + $macro_halo + $channel_rows + $pin_side_halo}] $site_width]
+  set second_kernel_x [snap [expr {$kernel_x + 2 * $kernel_width + 2 * $pin_side_halo + $channel_rows}] $site_width]
+  set pyramid_x [snap [expr {$second_kernel_x + 2 * $kernel_width + 2 * $pin_side_halo + $channel_rows}] $site_width]
+  set map_x [expr {$pyramid_x + $bank_width}]
+  set east_left [expr {$map_x + $bank_width + $pin_side_halo}]
+  if {$east_left >= $core_right} {
+    error "the memory band needs [expr {$east_left - $core_left}] um of the core's $core_width um"
   }
-  foreach {band share} [dict get $floorplan band_shares] {
-    set band_width($band) [expr {$logic_width * $share / $share_total}]
+
+  # two rows between stacked banks: abutted, the upper bank's lowest pin lies
+  # within M4 spacing of the lower bank's obstruction
+  set bank_gap [expr {2 * $row_height}]
+  foreach {role x orientation} [list level0_store $level0_x R0 pyramid_store $pyramid_x R0 glare_map $map_x MY] {
+    set banks [memory $role]
+    if {[llength $banks] != 2} {
+      error "memory role $role matches [llength $banks] instances, not two banks: $banks"
+    }
+    set y $core_bottom
+    foreach bank $banks {
+      place_memory $bank $x $y $orientation
+      set y [expr {$y + $bank_height + $bank_gap}]
+    }
   }
+
+  set kernels [memory kernels]
+  if {[llength $kernels] != 4} {
+    error "expected four kernel memories, found [llength $kernels]"
+  }
+  place_memory [lindex $kernels 0] $kernel_x $core_bottom R0
+  place_memory [lindex $kernels 1] [expr {$kernel_x + $kernel_width}] $core_bottom MY
+  place_memory [lindex $kernels 2] $second_kernel_x $core_bottom R0
+  place_memory [lindex $kernels 3] [expr {$second_kernel_x + $kernel_width}] $core_bottom MY
+
+  # the column accumulators and row cache above the band, against the west
+  # and east core edges with their pins inward; at mid-height they would
+  # stand in the band
+  set band_top [expr {$core_bottom + max($bank_height * 2 + $bank_gap, $kernel_height)}]
+  set small_y [snap [expr {$band_top + 2 * $macro_halo}] $row_height]
+  place_memory [one_memory column_accumulators] $core_left $small_y MY
+  place_memory [one_memory row_cache] [snap [expr {$core_right - $small_width}] $site_width] $small_y R0
+
+  puts $report [format "memory band             level-0 at %.1f, kernels at %.1f and %.1f, pyramid and map at %.1f, 0 to %.1f um" \
+    $level0_x $kernel_x $second_kernel_x $pyramid_x [expr {$band_top - $core_bottom}]]
+  puts $report [format "logic ends of the band  west %.1f um, east %.1f um" [expr {$level0_x - $pin_side_halo - $core_left}] \
+    [expr {$core_right - $east_left}]]
+  puts $report [format "small memories          %.1f to %.1f um, column accumulators west, row cache east" $small_y [expr {$small_y + $small_height}]]
 } else {
-  array set band_width [dict get $floorplan band_widths]
-  set band_width(east) [expr {$logic_width - $band_width(west) - $band_width(estimator)}]
+  # bands west to east: west, strip A, estimator, strips B and C, east
+  lassign [master_size fakeram7_2048x39] strip_width strip_height
+  set logic_width [expr {$core_width - 3 * $strip_width}]
+  if {[dict exists $floorplan band_shares]} {
+    set share_total 0
+    foreach {band share} [dict get $floorplan band_shares] {
+      set share_total [expr {$share_total + $share}]
+    }
+    foreach {band share} [dict get $floorplan band_shares] {
+      set band_width($band) [expr {$logic_width * $share / $share_total}]
+    }
+  } else {
+    array set band_width [dict get $floorplan band_widths]
+    set band_width(east) [expr {$logic_width - $band_width(west) - $band_width(estimator)}]
+  }
+  set strip_a_x [snap [expr {$core_left + $band_width(west)}] $site_width]
+  set estimator_left [expr {$strip_a_x + $strip_width}]
+  set strip_b_x [snap [expr {$estimator_left + $band_width(estimator)}] $site_width]
+  set strip_c_x [expr {$strip_b_x + $strip_width}]
+  set estimator_right $strip_b_x
+  set east_left [expr {$strip_c_x + $strip_width}]
+
+  # strips over the full core height: level-0 store with pins east toward the estimator,
+  # pyramid store with pins west, glare map with pins east
+  place_memory [one_memory level0_store] $strip_a_x $core_bottom MY
+  place_memory [one_memory pyramid_store] $strip_b_x $core_bottom R0
+  place_memory [one_memory glare_map] $strip_c_x $core_bottom MY
+
+  # kernel memories along the south edge of the estimator band, two back-to-back pairs
+  # with pins outward; the outer pins share the strips' pin channels, and the middle
+  # channel is wide enough for logic between the two pin sides
+  if {[dict get $floorplan kernels] ne "south_pairs"} {
+    error "no kernel arrangement [dict get $floorplan kernels]"
+  }
+  set kernels [memory kernels]
+  if {[llength $kernels] != 4} {
+    error "expected four kernel memories, found [llength $kernels]"
+  }
+  lassign [master_size fakeram_256x128] kernel_width kernel_height
+  set x [snap [expr {$estimator_left + $pin_side_halo}] $site_width]
+  place_memory [lindex $kernels 0] $x $core_bottom R0
+  place_memory [lindex $kernels 1] [expr {$x + $kernel_width}] $core_bottom MY
+  set x [snap [expr {$estimator_right - $pin_side_halo - 2 * $kernel_width}] $site_width]
+  set channel [expr {$x - $estimator_left - $pin_side_halo - 2 * $kernel_width}]
+  place_memory [lindex $kernels 2] $x $core_bottom R0
+  place_memory [lindex $kernels 3] [expr {$x + $kernel_width}] $core_bottom MY
+
+  # column accumulators against strip A, pins west toward the front end;
+  # row cache in the middle of the east band, pins west toward the glare map
+  lassign [master_size fakeram7_128x64] small_width small_height
+  set middle [snap [expr {$core_bottom + ($core_height - $small_height) / 2}] $row_height]
+  place_memory [one_memory column_accumulators] [snap [expr {$strip_a_x - $macro_halo - $small_width}] $site_width] $middle R0
+  place_memory [one_memory row_cache] [snap [expr {$east_left + ($core_right - $east_left - $small_width) / 2}] $site_width] $middle R0
+
+  puts $report [format "bands                   west %.1f, strip A at %.1f, estimator %.1f to %.1f, strips B and C at %.1f, east from %.1f um" \
+    [expr {$strip_a_x - $core_left}] $strip_a_x $estimator_left $estimator_right $strip_b_x $east_left]
+  puts $report [format "kernel middle channel   %.1f um" $channel]
 }
-set strip_a_x [snap [expr {$core_left + $band_width(west)}] $site_width]
-set estimator_left [expr {$strip_a_x + $strip_width}]
-set strip_b_x [snap [expr {$estimator_left + $band_width(estimator)}] $site_width]
-set strip_c_x [expr {$strip_b_x + $strip_width}]
-set estimator_right $strip_b_x
-set east_left [expr {$strip_c_x + $strip_width}]
-
-# strips over the full core height: level-0 store with pins east toward the estimator,
-# pyramid store with pins west, glare map with pins east
-place_memory [one_memory level0_store] $strip_a_x $core_bottom MY
-place_memory [one_memory pyramid_store] $strip_b_x $core_bottom R0
-place_memory [one_memory glare_map] $strip_c_x $core_bottom MY
-
-# kernel memories along the south edge of the estimator band, two back-to-back pairs
-# with pins outward; the outer pins share the strips' pin channels, and the middle
-# channel is wide enough for logic between the two pin sides
-if {[dict get $floorplan kernels] ne "south_pairs"} {
-  error "no kernel arrangement [dict get $floorplan kernels]"
-}
-set kernels [memory kernels]
-if {[llength $kernels] != 4} {
-  error "expected four kernel memories, found [llength $kernels]"
-}
-lassign [master_size fakeram_256x128] kernel_width kernel_height
-set x [snap [expr {$estimator_left + $pin_side_halo}] $site_width]
-place_memory [lindex $kernels 0] $x $core_bottom R0
-place_memory [lindex $kernels 1] [expr {$x + $kernel_width}] $core_bottom MY
-set x [snap [expr {$estimator_right - $pin_side_halo - 2 * $kernel_width}] $site_width]
-set channel [expr {$x - $estimator_left - $pin_side_halo - 2 * $kernel_width}]
-place_memory [lindex $kernels 2] $x $core_bottom R0
-place_memory [lindex $kernels 3] [expr {$x + $kernel_width}] $core_bottom MY
-
-# column accumulators against strip A, pins west toward the front end;
-# row cache in the middle of the east band, pins west toward the glare map
-lassign [master_size fakeram7_128x64] small_width small_height
-set middle [snap [expr {$core_bottom + ($core_height - $small_height) / 2}] $row_height]
-place_memory [one_memory column_accumulators] [snap [expr {$strip_a_x - $macro_halo - $small_width}] $site_width] $middle R0
-place_memory [one_memory row_cache] [snap [expr {$east_left + ($core_right - $east_left - $small_width) / 2}] $site_width] $middle R0
-
-puts $report [format "bands                   west %.1f, strip A at %.1f, estimator %.1f to %.1f, strips B and C at %.1f, east from %.1f um" \
-  [expr {$strip_a_x - $core_left}] $strip_a_x $estimator_left $estimator_right $strip_b_x $east_left]
-puts $report [format "kernel middle channel   %.1f um" $channel]
 
 # the mainline's memories must stand where release 1.1 placed them, since its
 # outline and pins are frozen
@@ -418,6 +481,85 @@ if {[dict get $floorplan pins] eq "moved"} {
       set x [expr {$x + $north_shift}]
     } elseif {[lsearch -exact $south_east $name] >= 0} {
       set x [expr {($span_left + [lsearch -exact $south_east $name] * $south_pitch) / $track_pitch * $track_pitch + $track_offset}]
+    }
+    lappend moved $entry $name $layer $x1 $y1 $x2 $y2 $x $y
+  }
+  set footprint_pins $moved
+}
+
+# the 4K derivative keeps the pins' layers, shapes, edges and order on its
+# own outline. The stream pins keep release 1.1's spacing, moved as a group
+# to the stretch of their edge above the small memory there, and the north
+# pins are centred on the die. The south pins stand at the two logic ends of
+# the memory band, release 1.1's west half at the west end and its east half
+# at the east end, spread evenly on the M5 tracks. No pin stands in front of
+# a memory.
+if {[dict get $floorplan pins] eq "edges"} {
+  regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $pin_text -> footprint_width footprint_height
+  set track_pitch 48
+  set track_offset 12
+  set die_top [dbu $die_height]
+  set die_right [dbu $die_width]
+  set stream_bottom [dbu [expr {$small_y + $small_height + $macro_halo}]]
+  set stream_top [dbu [expr {$core_top - $macro_halo}]]
+
+  # extent of each edge's pins in the footprint
+  foreach edge {west east north} {
+    set low($edge) 1e12
+    set high($edge) -1e12
+  }
+  set south_west {}
+  set south_east {}
+  foreach {entry name layer x1 y1 x2 y2 x y} $footprint_pins {
+    if {$x < 1000} {
+      set edge west
+      set along $y
+    } elseif {$x > $footprint_width - 1000} {
+      set edge east
+      set along $y
+    } elseif {$y > $footprint_height - 1000} {
+      set edge north
+      set along $x
+    } else {
+      lappend [expr {$x < $footprint_width / 2 ? "south_west" : "south_east"}] [list $x $name]
+      continue
+    }
+    set low($edge) [expr {min($low($edge), $along)}]
+    set high($edge) [expr {max($high($edge), $along)}]
+  }
+  foreach edge {west east} {
+    set shift($edge) [expr {round((($stream_bottom + $stream_top) / 2.0 - ($low($edge) + $high($edge)) / 2.0) / $track_pitch) * $track_pitch}]
+    if {$low($edge) + $shift($edge) < $stream_bottom || $high($edge) + $shift($edge) > $stream_top} {
+      error "the $edge pins span [um [expr {$high($edge) - $low($edge)}]] um, more than the stretch above the small memory"
+    }
+  }
+  set shift(north) [expr {round(($die_right / 2.0 - ($low(north) + $high(north)) / 2.0) / $track_pitch) * $track_pitch}]
+
+  proc spread {names left right} {
+    set pitch [expr {($right - $left) / max(1, [llength $names] - 1) / $::track_pitch * $::track_pitch}]
+    set places {}
+    foreach name $names {
+      dict set places $name [expr {$left / $::track_pitch * $::track_pitch + $::track_offset}]
+      set left [expr {$left + $pitch}]
+    }
+    return $places
+  }
+  set south [dict merge \
+    [spread [lmap pin [lsort -integer -index 0 $south_west] { lindex $pin 1 }] [dbu [expr {$core_left + $macro_halo}]] [dbu [expr {$level0_x - $pin_side_halo - $macro_halo}]]] \
+    [spread [lmap pin [lsort -integer -index 0 $south_east] { lindex $pin 1 }] [dbu [expr {$east_left + $macro_halo}]] [dbu [expr {$core_right - $macro_halo}]]]]
+
+  set moved {}
+  foreach {entry name layer x1 y1 x2 y2 x y} $footprint_pins {
+    if {$x < 1000} {
+      set y [expr {$y + $shift(west)}]
+    } elseif {$x > $footprint_width - 1000} {
+      set x [expr {$die_right - ($footprint_width - $x)}]
+      set y [expr {$y + $shift(east)}]
+    } elseif {$y > $footprint_height - 1000} {
+      set x [expr {$x + $shift(north)}]
+      set y [expr {$die_top - ($footprint_height - $y)}]
+    } else {
+      set x [dict get $south $name]
     }
     lappend moved $entry $name $layer $x1 $y1 $x2 $y2 $x $y
   }

@@ -34,8 +34,8 @@ foreach inst [$block getInsts] {
     lappend memories [get_cells [$inst getName]]
   }
 }
-if {[llength $memories] != 9} {
-  error "expected nine memories, found [llength $memories]"
+if {[llength $memories] != $memory_count} {
+  error "expected $memory_count memories, found [llength $memories]"
 }
 
 proc memory_pins {memory direction} {
@@ -101,7 +101,7 @@ foreach memory $memories {
   dict set rows $memory [list [get_full_name $gate] $setup $enable_hold $hold $hold_pin]
 }
 if {[info exists enables]} {
-  tee -file $file.paths [list report_checks -to $enables -path_delay max -group_path_count 9 \
+  tee -file $file.paths [list report_checks -to $enables -path_delay max -group_path_count $memory_count \
     -endpoint_path_count 1 -fields {slew capacitance fanout}]
 }
 

@@ -16,8 +16,66 @@ foreach vt $vts {
   lappend cell_layouts $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
 }
 
+# floorplans, chosen by FLOORPLAN: the mainline's outline, frozen with the
+# RTL at 52% starting utilization and 1.6 : 1 whatever the synthesized area,
+# the compact derivative's slot of at most 248.0 x 173.070 um, and the 4K
+# derivative's own outline at 52% and 1.6 : 1. Band widths are shares of the
+# core width beside the strips, or um from the west (the east band takes the
+# rest). The mainline's memories and pins stand where release 1.1 placed
+# them; the derivatives' pins keep release 1.1's edges and order. The 4K
+# derivative is a wrapper around the mainline's top, so its instance names
+# carry a prefix.
+set floorplans {
+  vgc {
+    core_sites 5088
+    core_rows 633
+    aspect 1.6
+    utilization {0.50 0.58}
+    band_shares {west 36 estimator 120 east 50}
+    kernels south_pairs
+    memories footprint
+    pins footprint
+  }
+  vgc_compact {
+    core_sites 4552
+    core_rows 633
+    slot {248.0 173.070}
+    utilization {0.56 0.64}
+    band_widths {west 29.5 estimator 109.4}
+    kernels south_pairs
+    memories placed
+    pins moved
+    place_density 0.70
+  }
+  vgc_4k {
+    top vgc_4k_top
+    views vgc_4k
+    memory_count 12
+    prefix u_core.
+    stores fakeram_256x64
+    core_sites 4400
+    core_rows 547
+    aspect 1.6
+    utilization {0.50 0.54}
+    memories south_band
+    west_end 16.5
+    channel_rows 5.4
+    pins edges
+  }
+}
+set floorplan_name [expr {[info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "vgc"}]
+if {![dict exists $floorplans $floorplan_name]} {
+  error "no floorplan $floorplan_name; the floorplans are [dict keys $floorplans]"
+}
+set floorplan [dict get $floorplans $floorplan_name]
+set top_module [expr {[dict exists $floorplan top] ? [dict get $floorplan top] : "vgc_top"}]
+set design_prefix [expr {[dict exists $floorplan prefix] ? [dict get $floorplan prefix] : ""}]
+set store_master [expr {[dict exists $floorplan stores] ? [dict get $floorplan stores] : "fakeram7_2048x39"}]
+set view_name [expr {[dict exists $floorplan views] ? [dict get $floorplan views] : "vgc"}]
+set memory_count [expr {[dict exists $floorplan memory_count] ? [dict get $floorplan memory_count] : 9}]
+
 # memories
-set macro_masters {fakeram7_2048x39 fakeram_256x128 fakeram7_128x64}
+set macro_masters [list $store_master fakeram_256x128 fakeram7_128x64]
 set macro_lefs {}
 set macro_libs {}
 foreach master $macro_masters {
@@ -86,41 +144,6 @@ set dont_use_cells {*DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*_ASAP7_75t
 # repairs may size the scan flops, in LVT only
 set repair_dont_use_cells {*DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* ICG* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL}
 
-# floorplans, chosen by FLOORPLAN: the mainline's outline, frozen with the
-# RTL at 52% starting utilization and 1.6 : 1 whatever the synthesized area,
-# and the compact derivative's slot of at most 248.0 x 173.070 um. Band
-# widths are shares of the core width beside the strips, or um from the west
-# (the east band takes the rest). The mainline's memories and pins stand
-# where release 1.1 placed them; the derivative's pins keep release 1.1's
-# edges and order.
-set floorplans {
-  vgc {
-    core_sites 5088
-    core_rows 633
-    aspect 1.6
-    utilization {0.50 0.58}
-    band_shares {west 36 estimator 120 east 50}
-    kernels south_pairs
-    memories footprint
-    pins footprint
-  }
-  vgc_compact {
-    core_sites 4552
-    core_rows 633
-    slot {248.0 173.070}
-    utilization {0.56 0.64}
-    band_widths {west 29.5 estimator 109.4}
-    kernels south_pairs
-    memories placed
-    pins moved
-    place_density 0.70
-  }
-}
-set floorplan_name [expr {[info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "vgc"}]
-if {![dict exists $floorplans $floorplan_name]} {
-  error "no floorplan $floorplan_name; the floorplans are [dict keys $floorplans]"
-}
-set floorplan [dict get $floorplans $floorplan_name]
 set core_rows [dict get $floorplan core_rows]
 set core_sites [dict get $floorplan core_sites]
 set core_margin 1.08
@@ -128,14 +151,14 @@ set macro_halo 2.0
 set pin_side_halo 10.0
 
 # memories by role: master and instance name pattern
-set memory_roles {
+set memory_roles [subst {
   column_accumulators fakeram7_128x64 *column_memory*
   row_cache fakeram7_128x64 *row_memory*
-  level0_store fakeram7_2048x39 *level0_memory*
-  pyramid_store fakeram7_2048x39 *pyramid_memory*
-  glare_map fakeram7_2048x39 *map_memory*
+  level0_store $store_master *level0_memory*
+  pyramid_store $store_master *pyramid_memory*
+  glare_map $store_master *map_memory*
   kernels fakeram_256x128 *kernel_memory*
-}
+}]
 
 # pins; the footprint holds the die, rows, memories and pins of release 1.1
 set pin_footprint flow/footprint_release_1_1.def
@@ -193,17 +216,17 @@ set spare_channel_width 20.0
 set spare_channel_pitch 24.0
 set spare_min_cells 8
 set spare_clock_reach 8.0
-set spare_regfile_pattern u_estimator.u_regfile.g_entry*
-set spare_read_pattern u_estimator.u_sequencer.read_entry*
-set spare_operand_pattern u_estimator.u_regfile.operand*
+set spare_regfile_pattern ${design_prefix}u_estimator.u_regfile.g_entry*
+set spare_read_pattern ${design_prefix}u_estimator.u_sequencer.read_entry*
+set spare_operand_pattern ${design_prefix}u_estimator.u_regfile.operand*
 
 # units where late changes land, the clock of their spare flops, and where
 # their extra clusters stand around each one's registers (um)
-set spare_focus {
-  axil axil_clk {u_axil.config_*}
-  control core_clk {u_control.*}
-  map_write core_clk {u_estimator.u_recombine.map_we* u_estimator.u_recombine.map_en* u_estimator.u_recombine.blend_state*}
-}
+set spare_focus [subst {
+  axil axil_clk {${design_prefix}u_axil.config_*}
+  control core_clk {${design_prefix}u_control.*}
+  map_write core_clk {${design_prefix}u_estimator.u_recombine.map_we* ${design_prefix}u_estimator.u_recombine.map_en* ${design_prefix}u_estimator.u_recombine.blend_state*}
+}]
 set spare_focus_offsets {-9 0 9 0 0 9}
 
 # placement; a floorplan whose densest band is fuller than the mainline's
@@ -237,7 +260,7 @@ set hold_margin 10
 # at +79 to +103 ps by repair to the common margin. Held on placed wires
 # alone, the routed crossings lost up to 57 ps again. The pins' uncertainty
 # is the constraints' 27 ps and that 100 ps, for the repair alone.
-set regfile_operand_clock_pins u_estimator.u_regfile.operand*/CLK
+set regfile_operand_clock_pins ${design_prefix}u_estimator.u_regfile.operand*/CLK
 set regfile_read_uncertainty 127
 proc repair_setup {margin} {
   set pins [get_pins $::regfile_operand_clock_pins]

@@ -31,30 +31,30 @@ foreach cell $chain_end_buffers {
 }
 
 extract_parasitics
-write_spef $views/vgc_$corner.spef
-read_spef $views/vgc_$corner.spef
+write_spef $views/${view_name}_$corner.spef
+read_spef $views/${view_name}_$corner.spef
 
 # the model writer drops exceptions with -to, so it would give scan_out the
 # arcs that the functional constraints declare false. The port buffers are
 # cut for the model alone, and a buffer with any other load would have taken
 # functional arcs with it.
 set_disable_timing $chain_end_buffers
-write_timing_model -corner $corner -library_name vgc_$corner -cell_name vgc_top $views/vgc_$corner.lib
+write_timing_model -corner $corner -library_name ${view_name}_$corner -cell_name $top_module $views/${view_name}_$corner.lib
 unset_disable_timing $chain_end_buffers
 
 # views that do not depend on the corner, with the slow one
 if {$corner eq "slow"} {
-  write_abstract_lef $views/vgc.lef
-  write_verilog -remove_cells $fill_cells $views/vgc.v
-  write_sdc -mode func $views/vgc_func_1200.sdc
+  write_abstract_lef $views/$view_name.lef
+  write_verilog -remove_cells $fill_cells $views/$view_name.v
+  write_sdc -mode func $views/${view_name}_func_1200.sdc
   add_test_modes [list $corner]
-  write_sdc -mode shift $views/vgc_shift.sdc
-  write_sdc -mode capture $views/vgc_capture.sdc
+  write_sdc -mode shift $views/${view_name}_shift.sdc
+  write_sdc -mode capture $views/${view_name}_capture.sdc
 
   # the 1.1 GHz grade's functional constraints, read in a mode of their own
   set ::core_period 909
   set_mode func_1100
   define_scene ${corner}_func_1100 -mode func_1100 -liberty [concat [cell_libraries $corner_libraries($corner)] $macro_libs]
   read_constraints $::env(VIEW_SDC_FILE)
-  write_sdc -mode func_1100 $views/vgc_func_1100.sdc
+  write_sdc -mode func_1100 $views/${view_name}_func_1100.sdc
 }
