@@ -13,8 +13,9 @@ first table, from Locked testbench at 1.2 GHz on, come from the review of
 the plan of the 1.2 GHz grade, the five after them from the review of the
 plan of the spare cells and the map hold ECO (releases 2.1 and 2.2), the
 two after them from the review of the power recovery plan (release 3.0),
-and the last four from the review of the compact derivative plan (release
-3.1). The review of the power recovery plan also worked the memory clock
+the four after them from the review of the compact derivative plan (release
+3.1), and the last three from the review of the 4K derivative plan (release
+3.2). The review of the power recovery plan also worked the memory clock
 gating through a read before idle cycles, back-to-back reads, a write and
 then a read of one address, a window's read-merge-write, the first access
 after reset and scan shift, and found it correct in each cycle. The review
@@ -23,7 +24,18 @@ of the compact derivative plan found these sound: the north edge's 120 pins
 positions, the clock tree's reach (about 293 um of wire to the farthest
 register, against about 300 um in release 3.0), the static drop (about
 0.83% against 3%) and a stack of two kernel memories (2.88 um to spare in
-the core's height).
+the core's height). The review of the 4K derivative plan found the grid and
+store arithmetic sound (levels of 30 x 17, 15 x 9, 8 x 5 and 4 x 3 with 697
+values, the bases 135 and 175, the sums 187 above and the last word 373,
+and 17 block rows for 2160 lines). It also found these sound: the bank
+boundary (level-0 and map row 8 at columns 15 and 16, the level-1 sums at
+words 255 and 256) with one access a cycle, back-to-back reads of two banks
+under their own clock gates, the window bounds, the memory area
+(10,553.7 um\ :sup:`2`), the outline arithmetic (a core of 238.5 x
+148.2 um at 51.8% and a die of about 36,200 um\ :sup:`2` at 1.600 : 1), the
+assumed 3.0 mW for each 256x64 (6 mW a store, against 5 mW for a 2048x39),
+the 34 scan pins within the south edge's free length, and the estimate of
+about 35,000 to 39,000 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -442,6 +454,54 @@ the core's height).
        tightest spot (105%, 120 edges over the reserve), the chosen one at
        106% and 136 edges, and hold at FF into every memory from the memory
        clock report (at least +12.7 ps, against +15.7 ps in release 3.0)
+   * - 4K floorplan at mid-height
+     - On the derivative's core, 148.2 um high, a 128x64 at mid-height spans
+       about 63 to 85 um from the south edge, where the seven memory columns
+       of 84 um also stand. The nine memories in that band (150.5 um) and
+       their channels (92 um with release 3.0's halos) would need about
+       242 um of the core's 238.5 um width, and leave no row at that height
+       for the ingress, the front end or the egress.
+     - serious
+     - The column accumulators and the row cache stand above the memory
+       band, about 88 to 110 um from the south edge, against the west and
+       east core edges, with no stream pin in front of them. The level-0
+       column stands inboard with a channel on each side. The band along
+       the south edge then needs about 189 um and leaves about 49 um at its
+       ends for logic.
+     - the derivative's floorplan report, its first placement and global
+       route in the run record of the 4K derivative, and the floorplan
+       check (no pin in front of a memory) on its final layout
+   * - Store wrapper chosen by a constant
+     - A generate block that picks the 2048x39 or the banked wrapper by a
+       constant adds a scope to each store's instance names in a module
+       that the mainline and compact layouts also elaborate
+       (``u_level0_store.u_macro`` becomes
+       ``u_level0_store.gen_single.u_macro``). Both final DEFs then differ
+       from release 3.1's, and all four of their configurations need new
+       sign-off runs.
+     - serious
+     - The modules that the released layouts elaborate stay as they are.
+       Each layout's source list chooses the package and the store wrapper,
+       and the banked wrapper is a file of its own with the module name and
+       ports of the 2048x39 wrapper and its address width from the
+       derivative's package. The RTL has no ``ifdef`` and no generate block
+       on the variant (see :doc:`microarchitecture`, 4K derivative).
+     - the byte comparison of the final DEFs of both released layouts,
+       rebuilt, with those of release 3.1
+   * - Die goal below the 52% rule
+     - A goal of 37,500 um\ :sup:`2` admits a 1.6 : 1 die of 244.95 x
+       153.09 um, whose core of 36,644 um\ :sup:`2` starts at 49.9% with the
+       estimated cells and memories.
+     - minor
+     - The goal is 36,400 um\ :sup:`2`, which a 52% outline meets with up to
+       about 7,900 um\ :sup:`2` of scan netlist cells (the mainline has
+       7,750.6 um\ :sup:`2`). The floorplan check holds the 52% from the
+       derivative's own floorplan data. Where the first synthesis gives a
+       52% outline above the goal, the outline follows the rule and the
+       goal is listed as not met, with both figures (see
+       :doc:`specification`, 4K derivative).
+     - the goals group of both derivative sign-off runs, and the floorplan
+       check on the derivative's final layout
 
 Review of the signed-off block
 ------------------------------

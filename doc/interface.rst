@@ -371,3 +371,126 @@ Where requests meet
    * - An AXI4-Lite reset and a transaction in flight
      - Not allowed: assert ``axil_rst_n`` only with no transaction
        outstanding, or together with the interconnect port's reset.
+
+4K derivative (release 3.2)
+---------------------------
+
+The 4K derivative's top, ``vgc_4k_top``, has the ports of ``vgc_top`` given
+above, with the same widths, clocks and timing. Its address map, registers
+and memory windows, and the outcomes where requests meet, are those of the
+mainline, except for the ID value, the FRAME_SIZE range and reset value and
+the size of the three store windows, which are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - ``0x000``
+     - ID
+     - RO
+     - ``0x56474B03``
+     - [31:8] block identifier ``0x56474B``, [7:0] revision 3
+   * - ``0x014``
+     - FRAME_SIZE
+     - RW
+     - 3840, 2160 (``0x08700F00``)
+     - [12:0] width, bit 0 reads as zero; [28:16] height
+
+Bits 15:8 of the ID are ``0x43`` (``C``) in the mainline and the compact
+derivative and ``0x4B`` (``K``) in the 4K derivative, so software can tell
+the blocks apart by them. CAPS, CTRL, START, STATUS, ALPHA and the zone
+thresholds are those of the mainline. FRAME_SIZE has the mainline's fields
+and read-only bits. A FRAME_SIZE write whose resulting width (bit 0 taken
+as zero) is outside 256 to 3840, or whose resulting height is outside 128
+to 2160, completes with SLVERR and leaves the register unchanged.
+
+Store windows
+~~~~~~~~~~~~~
+
+Each store's window holds 512 words of 39 bits at the mainline's base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Words
+     - DECERR
+   * - level-0 store
+     - ``0x10000`` to ``0x10FFF``
+     - ``0x11000`` to ``0x13FFF``
+   * - pyramid store
+     - ``0x14000`` to ``0x14FFF``
+     - ``0x15000`` to ``0x17FFF``
+   * - glare map
+     - ``0x18000`` to ``0x18FFF``
+     - ``0x19000`` to ``0x1BFFF``
+
+Word 511 of a store (byte offsets ``0xFF8`` and ``0xFFC`` of its window)
+answers as any other word of the memory. Word 512 and every word above it
+respond with DECERR, as the parts of the column accumulator and row cache
+windows above their 128 words do. Reads return zero there, and writes
+change nothing. The memory windows' rules of access, the parts of a word and
+``wstrb`` are those of the mainline.
+
+The value ``(x, y)`` of each level stands in these words, which hold R in
+bits 12:0, G in bits 25:13 and B in bits 38:26 as in the mainline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Contents
+     - Store word
+     - Byte address
+   * - level 0
+     - ``30 y + x``
+     - ``0x10000 + 8 (30 y + x)``
+   * - level 1
+     - ``15 y + x``
+     - ``0x14000 + 8 (15 y + x)``
+   * - level 2
+     - ``135 + 8 y + x``
+     - ``0x14000 + 8 (135 + 8 y + x)``
+   * - level 3
+     - ``175 + 4 y + x``
+     - ``0x14000 + 8 (175 + 4 y + x)``
+   * - recombination sum of levels 1 to 3
+     - 187 above the level's own word
+     - ``0x14000 + 8 (187 + i)``, for the level's word ``i``
+   * - glare map
+     - ``30 y + x``
+     - ``0x18000 + 8 (30 y + x)``
+
+The level-0 store and the glare map use words 0 to 509, and the pyramid
+store words 0 to 373 (the sum of value (3, 2) of level 3). The words up to
+511 that no value uses can be read and written through the window as any
+other word. The column accumulators and the row cache keep the mainline's
+layout, with block columns 0 to 29.
+
+Bank boundary
+~~~~~~~~~~~~~
+
+Each store is made of two banks, words 0 to 255 and words 256 to 511. The
+boundary cannot be seen at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A window access or a unit's access to word 255 or 256 of a store,
+       in one cycle or in consecutive cycles
+     - The store makes one access a cycle, as the single-port store of the
+       mainline, and the units issue their accesses in the same cycles and
+       order. No request waits for the other bank, and no order changes.
+   * - Sequential reads across the boundary (words 254, 255, 256 and 257 in
+       consecutive cycles)
+     - Each read returns its own word, with the latency of any other read.
+   * - A write to one bank and a read of the other in the next cycle
+     - The read returns the word as it stands, and the write leaves every
+       word of the other bank unchanged.
+   * - A window read-modify-write of word 255 or 256
+     - Reads and writes that word alone, as in the mainline.

@@ -212,3 +212,97 @@ setup slack, in the lanes' accumulation. No pipeline stage was added and no
 cycle timing changed. The estimate keeps its 126,070 cycles, and the
 register-file read and its write-to-read bypass stay single-cycle. The run
 record of the 1.2 GHz grade lists the measured endpoints.
+
+4K derivative
+-------------
+
+The 4K derivative (:doc:`specification`, 4K derivative) has the units,
+conventions, clock gates and memory ownership given above. Only its
+package, its store wrappers and its top differ.
+
+Sources
+~~~~~~~
+
+The derivative is built from the same RTL as the mainline. Each layout's
+design description names its source files, and that list alone chooses the
+variant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Mainline and compact derivative (``design.json``)
+     - 4K derivative (``design_4k.json``)
+   * - package ``vgc_pkg``
+     - ``rtl/vgc_pkg.sv``
+     - ``rtl/vgc_4k/vgc_pkg.sv``
+   * - store wrapper ``vgc_sram_2048x39``
+     - ``rtl/vgc_sram_2048x39.sv``, one 2048x39
+     - ``rtl/vgc_4k/vgc_sram_2048x39.sv``, two 256x64 banks
+   * - top
+     - ``vgc_top``
+     - ``vgc_4k_top`` in ``rtl/vgc_4k/vgc_4k_top.sv``
+   * - every other module
+     - ``rtl/``
+     - ``rtl/``, the same files
+
+The derivative's package holds the mainline's names with the derivative's
+values: the largest frame and grid, the strides, the pyramid store's bases,
+the store address width and window size, and the ID. The RTL has no
+``ifdef`` and no generate block on the variant. A generate block that chose
+the store wrapper by a constant would add a scope to each store's instance
+names in ``vgc_top`` (``u_level0_store.u_macro`` would become
+``u_level0_store.gen_single.u_macro``), so the final DEFs of the released
+layouts would change. With the choice in the source lists, the modules that
+the mainline and compact layouts elaborate stay as they are.
+
+``vgc_4k_top`` has the ports of ``vgc_top`` and instantiates it as
+``u_core``, with nothing else. The derivative's GDS and LEF therefore have a
+cell name of their own, and ``vgc_top`` keeps its name in the released
+layouts. Every instance path of the derivative begins with ``u_core``.
+
+Banked store wrapper
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative's store wrapper keeps the module name
+``vgc_sram_2048x39``, so that ``vgc_top`` instantiates it unchanged,
+although it holds 512 words. It has the ports of the 2048x39 wrapper, with
+``addr`` 9 bits wide (``STORE_ADDR_BITS`` of the derivative's package), and
+the timing of `Conventions`_. It holds two ``fakeram_256x64`` banks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Bank 0
+     - Bank 1
+   * - words
+     - 0 to 255
+     - 256 to 511
+   * - chip enable
+     - ``en`` with ``addr[8]`` low
+     - ``en`` with ``addr[8]`` high
+   * - address
+     - ``addr[7:0]``
+     - ``addr[7:0]``
+   * - write data
+     - ``wdata`` in bits 38:0, zero in bits 63:39
+     - ``wdata`` in bits 38:0, zero in bits 63:39
+
+At most one bank is enabled in a cycle, so the store makes one access a
+cycle as the 2048x39 does. Each bank has a ``vgc_memory_clock_gate`` of its
+own beside its clock pin, enabled by that bank's chip enable, with
+``scan_en`` as its test enable. In functional operation a bank therefore
+sees an edge only when it samples its own read or write, and it sees every
+edge while ``scan_en`` is high. The derivative has twelve memory clock
+gates.
+
+The read-pending flag and the bank bit (``addr[8]``) are registered on the
+ungated ``clk`` at the edge that samples a read. At the next edge the
+read-data register, clocked through ``u_read_gate`` as in the mainline,
+loads bits 38:0 of the bank that the registered bank bit names. It loads
+only after a read, so it never takes the output of a bank whose clock was
+stopped or of the bank that was not read, and ``rdata`` holds until the
+next read. Reads of words 255 and 256 in consecutive cycles are therefore
+served by different banks, and each returns its own word with the timing of
+any other read.

@@ -16,6 +16,11 @@ runs on ASAP7 in two speed grades of one layout, with the core clock at
 reference model and the testbench can be written from it, and derives the
 main sizes.
 
+Release 3.2 adds a second design built from the same sources, the 4K
+derivative ``vgc_4k``, for frames up to 3840 x 2160. Where this document
+gives a figure of the 8K grid, the derivative's own figure is given in
+`4K derivative (release 3.2)`_.
+
 Frame geometry
 --------------
 
@@ -834,3 +839,284 @@ The height cannot shrink, since the three 2048x39 memories are 166.6 um
 long and must stand north to south, so all of the saving comes from the
 width. The floorplan check reads each layout's outline, rows and band from
 the same floorplan data as the floorplan stage.
+
+4K derivative (release 3.2)
+---------------------------
+
+Release 3.2 adds the 4K derivative, ``vgc_4k``, for an SoC whose sensors
+give frames up to 3840 x 2160 and which needs the engine at the same clock
+with less memory. It is a second design built from the same sources: the
+RTL of revision 3, with the mainline's units, four lanes, constraints and
+ports, built for the smaller frame. Each of the three 2048x39 stores, which
+a 4K frame leaves three quarters empty, is replaced by two smaller
+memories. The top module is ``vgc_4k_top``, which is also the cell name of
+its GDS and LEF. The derivative is built with the 1.2 GHz constraints and
+judged at both grades. The mainline and compact layouts of release 3.1
+stay as they are.
+
+Function
+~~~~~~~~
+
+Everything in this specification holds for the derivative at frames up to
+3840 x 2160: the 128 x 128 blocks, the four levels, the five zones and the
+13 x 13 kernels, the four lanes and the register file, recombination, blend,
+row cache and correction, the registers and resets, BYPASS and HOLD. Only
+the items below differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Mainline
+     - 4K derivative
+   * - frame width ``W``
+     - 256 to 7680
+     - 256 to 3840
+   * - frame height ``H``
+     - 128 to 4320
+     - 128 to 2160
+   * - FRAME_SIZE after reset
+     - 7680 x 4320
+     - 3840 x 2160
+   * - largest grids of levels 0 to 3
+     - 60 x 34, 30 x 17, 15 x 9 and 8 x 5
+     - 30 x 17, 15 x 9, 8 x 5 and 4 x 3
+   * - values of the four levels on the largest grid
+     - 2,725
+     - 697
+   * - words in each store's window
+     - 2,048
+     - 512, with DECERR above
+   * - ID
+     - ``0x56474303``
+     - ``0x56474B03``
+
+A FRAME_SIZE write outside the derivative's range completes with SLVERR and
+leaves the register unchanged, as in the mainline. The ID holds the block
+identifier with the code ``K`` in place of ``C``, and revision 3, so that
+software can tell the derivative from the mainline and the compact
+derivative. CAPS is unchanged. The registers and windows of the derivative
+are given in :doc:`interface`, 4K derivative.
+
+The stores are laid out at the strides of the derivative's largest grids,
+whatever the frame size:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Contents
+     - Memory
+     - Word of value ``(x, y)``
+   * - level 0
+     - level-0 store
+     - ``30 y + x``
+   * - level 1
+     - pyramid store
+     - ``15 y + x``
+   * - level 2
+     - pyramid store
+     - ``135 + 8 y + x``
+   * - level 3
+     - pyramid store
+     - ``175 + 4 y + x``
+   * - recombination sums of levels 1 to 3
+     - pyramid store
+     - 187 above the level's own word
+   * - glare map
+     - glare map
+     - ``30 y + x``
+
+The level-0 store and the glare map use words 0 to 509, and the pyramid
+store words 0 to 373. The column accumulators and the row cache keep the
+mainline's layout, of which the derivative uses words 0 to 59 and words 0
+to 29 of each slot.
+
+The pixel path and its latency are the mainline's, and the path never
+stalls on its own account (see `Pixel path timing`_). At 3840 x 2160 the
+last block row is an edge row of 112 lines and 30 columns, so the close
+takes 14 + 56 x 30 = 1,694 cycles. At four lanes the tiles of the 30 x 17
+grid take these cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Tiles
+     - Cycles
+   * - 0
+     - 30 x 17
+     - 72
+     - 24,912
+   * - 1
+     - 15 x 9
+     - 20
+     - 6,920
+   * - 2
+     - 8 x 5
+     - 6
+     - 2,076
+   * - 3
+     - 4 x 3
+     - 2
+     - 676
+
+With the pyramid, tile changes and drains, the estimate takes about a
+quarter of the mainline's 126,070 cycles plus its fixed steps, about 35,000
+to 39,000 cycles. This is an estimate until the derivative's workload run
+measures it. With the close, the work after a 4K frame takes about 37,000 to
+41,000 cycles, about a tenth of the same bound of 400,000 cycles.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Mainline
+     - 4K derivative
+   * - column accumulators
+     - 128x64
+     - the same 128x64, 60 of its 128 words used
+   * - level-0 store
+     - 2048x39
+     - two ``fakeram_256x64`` banks, 512 words of 39 bits
+   * - pyramid store
+     - 2048x39
+     - two ``fakeram_256x64`` banks, 512 words of 39 bits
+   * - glare map
+     - 2048x39
+     - two ``fakeram_256x64`` banks, 512 words of 39 bits
+   * - kernel memories
+     - four 256x128
+     - the same four 256x128
+   * - row cache
+     - 128x64
+     - the same 128x64, 30 of the 64 words of each slot used
+   * - memories and their area
+     - 9, 16,501.2 um\ :sup:`2`
+     - 12, 10,553.7 um\ :sup:`2` (36% less)
+
+Each store is one memory of 512 words of 39 bits, made of two banks of 256
+words. Address bit 8 selects the bank. The store makes at most one access
+a cycle, as the single-port 2048x39 does, so no unit's schedule, order or
+latency changes. Bits 38:0 of a bank word hold the store word, and bits
+63:39 are written as zero. Each bank is clocked through a memory clock gate
+of its own, enabled by the bank's chip enable, so the derivative has twelve
+memory clock gates and `Memory clocking`_ holds for each bank. The wrapper
+is given in :doc:`microarchitecture`, 4K derivative.
+
+The kit has no memory of 512 words and 39 bits or more. One 256x128 holding
+two values a word would take the same area as two 256x64, but the kit's
+memories have no write mask, so every write of a single value would need a
+read of its word first. That read-modify-write would change the schedules
+of the front end, the pyramid and the blend. A 2048x39 would stay three
+quarters empty and keep the 166.6 um long memories. Two banks of a store
+stacked are 84 um high, as high as a kernel memory.
+
+For the static drop the specification gives each 2048x39 5 mW, each
+256x128 4 mW and each 128x64 2 mW, and no figure for a 256x64. The kit's
+views give no power either, so the derivative assumes 3.0 mW for each
+256x64, between the 2 mW of the 128x64 (8 Kbit) and the 4 mW of the
+256x128 (32 Kbit). A store then takes 6 mW, against 5 mW for a 2048x39.
+
+Outline
+~~~~~~~
+
+The specification's rule applies to the derivative: a rectangle of 1.6 : 1,
+sized so that the cells of the scan netlist and the memories fill 52% of
+the core. The outline is sized by this rule from the derivative's own first
+synthesis, which sets its final figures. Until then the figures below are
+estimates from the mainline's 7,750.6 um\ :sup:`2` of scan netlist cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Mainline (``vgc``)
+     - 4K derivative (``vgc_4k``)
+   * - Outline
+     - 1.6 : 1, frozen at RTL freeze
+     - 1.6 : 1, sized from its own first synthesis
+   * - Starting utilization (scan netlist and memories)
+     - 52%
+     - 52%
+   * - Core
+     - 274.752 x 170.910 um (633 rows)
+     - about 238.5 x 148.2 um (549 rows), estimate
+   * - Die
+     - 276.912 x 173.070 um, 47,925 um\ :sup:`2`
+     - about 240.6 x 150.4 um, about 36,200 um\ :sup:`2` (24% less),
+       estimate
+   * - Die area goal
+     - at most 47,926 um\ :sup:`2`
+     - at most 36,400 um\ :sup:`2`
+   * - Die width to height
+     - 1.6 : 1
+     - 1.59 to 1.61
+
+A 52% outline meets the goal on die area with up to about 7,900 um\ :sup:`2`
+of scan netlist cells. The floorplan check holds the derivative's starting
+utilization to the 52% rule from the derivative's own floorplan data. The
+tallest memories are 84 um high, so no memory splits the core.
+
+Targets
+~~~~~~~
+
+The derivative's targets are those of release 3.0 at each grade, given in
+`Speed grades`_, with its own outline and memories:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - 1.1 GHz grade
+     - 1.2 GHz grade
+   * - ``core_clk`` and ``axil_clk`` periods, functional mode, and reset
+       ports to their synchronizers
+     - 0.909 ns, 1.818 ns and 0.909 ns
+     - 0.833 ns, 1.666 ns and 0.833 ns
+   * - pixel latency without back-pressure
+     - at most 8 cycles
+     - at most 7 cycles
+   * - power at the ``workload`` run, typical corner
+     - at most 53.0 mW
+     - at most 55.0 mW
+   * - clock uncertainty, on-chip variation, stream and AXI4-Lite external
+       delays, scan shift and capture
+     - as the mainline
+     - as the mainline
+   * - insertion delay, both clocks, every corner
+     - at most 350 ps, the twelve memory clock pins included
+     - at most 350 ps, the twelve memory clock pins included
+   * - hold
+     - met at SS and FF in every mode
+     - met at SS and FF in every mode
+   * - SLVT cells
+     - at most 35% of cells
+     - at most 35% of cells
+   * - static IR drop
+     - at most 3% per rail, with 3.0 mW for each 256x64
+     - at most 3% per rail, with 3.0 mW for each 256x64
+   * - signal layers
+     - M1 to M7
+     - M1 to M7
+   * - outline
+     - die at most 36,400 um\ :sup:`2`, 1.59 to 1.61 : 1
+     - die at most 36,400 um\ :sup:`2`, 1.59 to 1.61 : 1
+   * - memories
+     - twelve, 10,553.7 um\ :sup:`2`
+     - twelve, 10,553.7 um\ :sup:`2`
+   * - stall cycles with ``m_axis_tready`` high
+     - 0
+     - 0
+   * - blanking work after a 4K frame
+     - at most 400,000 cycles
+     - at most 400,000 cycles
+
+The memory clock pin slew, the register-file report, coverage and mutants
+and the project's own checks apply to the derivative's layout as to the
+mainline's, with the floorplan check reading the derivative's own
+floorplan data. The derivative keeps release 1.1's ports, on the same edges
+and in the same order along each edge, and its pin positions are its own.
