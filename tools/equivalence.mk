@@ -2,14 +2,19 @@
 EQUIVALENCE_NETLIST ?= build/vgc/global_place.v
 EQUIVALENCE_STAGES ?= build/vgc/synth_stages
 
+# the layout's design description gives the top, its sources and its memories
+EQUIVALENCE_DESIGN ?= design.json
+equivalence_field = $(shell python3 -c 'import json; d = json.load(open("$(EQUIVALENCE_DESIGN)")); print(" ".join($(1)))')
+EQUIVALENCE_TOP := $(call equivalence_field,[d["top"]])
+
 # eqcheck refuses a path through a symbolic link, and build may be one
 EQUIVALENCE_BUILD ?= build/equivalence
 EQUIVALENCE_DIR = $(shell mkdir -p $(EQUIVALENCE_BUILD) && cd $(EQUIVALENCE_BUILD) && pwd -P)
 
 equivalence_libraries = $(foreach vt,L R SL,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*))) \
-  $(foreach master,fakeram7_2048x39 fakeram_256x128 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(master).lib)
-EQUIVALENCE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+  $(foreach master,$(call equivalence_field,d["macros"]),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(master).lib)
+EQUIVALENCE_RTL ?= $(call equivalence_field,d["files"])
 equivalence_quoted = $(subst $(space),$(comma) ,$(foreach library,$(equivalence_libraries),'$(library)'))
 space := $(subst ,, )
 comma := ,
@@ -42,20 +47,20 @@ equivalence_findings = \
 
 .PHONY: equivalence test-equivalence-findings
 equivalence:
-	test -s $(EQUIVALENCE_NETLIST) && test -d $(EQUIVALENCE_STAGES) && test -n "$(EQUIVALENCE_RTL)"
+	test -s $(EQUIVALENCE_NETLIST) && test -d $(EQUIVALENCE_STAGES) && test -n "$(EQUIVALENCE_RTL)" && test -n "$(EQUIVALENCE_TOP)"
 	test -d "$(EQUIVALENCE_DIR)" && rm -rf "$(EQUIVALENCE_DIR)/in" && mkdir "$(EQUIVALENCE_DIR)/in"
 	cp -r $(EQUIVALENCE_STAGES) $(EQUIVALENCE_DIR)/in/stages
-	python3 scripts/without_ports.py $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/in/net.v vgc_top scan_out
-	gatesyn ref --top vgc_top $(addprefix --lib ,$(equivalence_libraries)) --remove-port scan_out \
+	python3 scripts/without_ports.py $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/in/net.v $(EQUIVALENCE_TOP) scan_out
+	gatesyn ref --top $(EQUIVALENCE_TOP) $(addprefix --lib ,$(equivalence_libraries)) --remove-port scan_out \
 	  --findings $(EQUIVALENCE_DIR)/findings.txt -o $(EQUIVALENCE_DIR)/in/ref.v $(EQUIVALENCE_RTL) \
 	  > $(EQUIVALENCE_DIR)/ref.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/ref.log; exit 1; }
-	@( $(call equivalence_findings,$(EQUIVALENCE_DIR)/findings.txt,vgc_top,$(EQUIVALENCE_RTL),$(EQUIVALENCE_DIR)/literals.log) )
+	@( $(call equivalence_findings,$(EQUIVALENCE_DIR)/findings.txt,$(EQUIVALENCE_TOP),$(EQUIVALENCE_RTL),$(EQUIVALENCE_DIR)/literals.log) )
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
 	  "  - ['in/net.v', 'in/ref.v.boxes']" \
-	  "verilog_design1_top: 'vgc_top'" \
-	  "verilog_design2_top: 'vgc_top'" \
+	  "verilog_design1_top: '$(EQUIVALENCE_TOP)'" \
+	  "verilog_design2_top: '$(EQUIVALENCE_TOP)'" \
 	  "liberty_files: [$(equivalence_quoted)]" \
 	  "mode: replace" \
 	  "golden_x: free" \

@@ -5,12 +5,12 @@ SIMULATOR = poppy
 VERILATOR = verilator
 SIM_BUILD ?= build/tb
 SIM_THREADS ?= 4
-BENCH_TOP = vgc_tb
 
 # DESIGN_JSON may name the 1.2 GHz grade's description (build/vgc/design_1200.json)
 # or an ECO's patched copy (build/vgc-NAME/source/design.json)
 DESIGN_JSON ?= design.json
 design_field = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join($(1)))')
+BENCH_TOP := $(call design_field,[d["bench"]["top"]])
 BENCH_PERIOD = +period_ns=$(call design_field,[str(d["clocks"][0]["period_ns"])])
 BENCH_FILES = $(call design_field,d["files"] + d["bench"]["files"])
 BENCH_RUNS = $(call design_field,[p.split()[0][len("+test="):] for p in d["bench"]["plusargs"]])
