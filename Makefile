@@ -233,7 +233,7 @@ own_checks = \
   "-f scripts/design_checks.mk check-insertion INSERTION_DEF=$(LAYOUT_BUILD)/final.def" \
   "-f scripts/design_checks.mk check-memory-clock-slew MEMORY_SLEW_DEF=$(LAYOUT_BUILD)/final.def" \
   "-f scripts/checks.mk check-floorplan FLOORPLAN_DEF=$(LAYOUT_BUILD)/final.def FLOORPLAN=$(LAYOUT)" \
-  "-f scripts/reports.mk report-regfile REGFILE_DEF=$(LAYOUT_BUILD)/final.def REPORTS_BUILD=$(LAYOUT_BUILD)/reports"
+  "-f scripts/reports.mk report-regfile REGFILE_DEF=$(LAYOUT_BUILD)/final.def REPORTS_BUILD=$(LAYOUT_BUILD)/reports REGFILE_BUILD=$(LAYOUT_BUILD)/checks/regfile"
 
 own-checks: $(LAYOUT_BUILD)/final.gds
 	@failed=""; \
@@ -268,11 +268,12 @@ spare_near = \
   --near 'CTRL logic of the AXI4-Lite slave=u_axil.config_enable*,u_axil.config_bypass*,u_axil.config_hold*,u_axil.s_axil_rdata[0]*,u_axil.s_axil_rdata[2]*,u_axil.w_data[2]*,u_axil.w_strb[0]*' \
   --near 'shadow copy of the control unit=u_control.u_shadow_gate*,u_control.map_valid*,u_control.map_hold*,u_control.map_grid*' \
   --near 'map write enable=u_estimator.u_recombine.map_we*'
+DESIGN_PREFIX = $(if $(filter vgc_4k,$(LAYOUT)),u_core.)
 
 $(VIEWS)/spare_cells.txt: $(VIEWS_BUILD)/final.gds scripts/spare_cells.py $(SPARE_EDIT)
 	@mkdir -p $(@D)
 	python3 scripts/spare_cells.py --def $(VIEWS_BUILD)/final.def --netlist $(VIEWS_BUILD)/final.v --report $@ \
-	  $(spare_near) $(if $(SPARE_EDIT),--edit $(SPARE_EDIT))
+	  $(if $(DESIGN_PREFIX),--prefix $(DESIGN_PREFIX)) $(spare_near) $(if $(SPARE_EDIT),--edit $(SPARE_EDIT))
 
 # reports handed over with the views: the register file's area and its read
 # and bypass slack at SS and FF, and the insertion delay of each clock at

@@ -56,7 +56,7 @@ set floorplans {
     core_sites 4400
     core_rows 547
     aspect 1.6
-    utilization {0.50 0.54}
+    utilization {0.50 0.58}
     memories south_band
     west_end 16.5
     channel_rows 5.4

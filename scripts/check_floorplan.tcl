@@ -5,6 +5,8 @@ namespace eval flow {
 # targets; the outline, rows and utilization band are the floorplan's own
 set strip_master fakeram7_2048x39
 set strip_orientations {R0 MY}
+set band_orientations {R0 MY}
+set edge_memories {column_accumulators west row_cache east}
 set least_halo 2.0
 set least_pin_side_halo 10.0
 set top_signal_level 7
@@ -71,7 +73,7 @@ proc top_level {range} {
 
 # the flow's settings
 set settings_problems {}
-foreach name {floorplan floorplan_name core_rows core_sites core_margin site_width row_height macro_halo pin_side_halo signal_layers clock_layers scan_chains} {
+foreach name {floorplan floorplan_name core_rows core_sites core_margin site_width row_height macro_halo pin_side_halo signal_layers clock_layers scan_chains memory_count memory_roles} {
   if {![info exists flow::$name]} {
     puts "FAIL settings: the flow's settings have no $name"
     exit 1
@@ -183,43 +185,161 @@ lassign $utilization_band least most
 verdict utilization [expr {$utilization >= $least && $utilization <= $most}] \
   [format "%.2f %% (cells %.1f um2, memories %.1f um2), %s's band %.0f to %.0f %%" [expr {100 * $utilization}] $cell_area $macro_area $floorplan_name [expr {100 * $least}] [expr {100 * $most}]]
 
-# memories; a strip stands on the south or north core edge, and the core may be
-# taller than the strip where the cells need it
+# memories
 set unplaced {}
-set badly_turned {}
-set short_strips {}
-set strip_gaps {}
-set strips 0
+set placed {}
 foreach inst $macros {
-  set name [$inst getName]
-  if {![$inst isPlaced]} {
-    lappend unplaced $name
-    continue
-  }
-  if {[[$inst getMaster] getName] ne $strip_master} {
-    continue
-  }
-  incr strips
-  set orientation [$inst getOrient]
-  if {$orientation ni $strip_orientations} {
-    lappend badly_turned "$name $orientation"
-  }
-  set box [$inst getBBox]
-  set gap_below [expr {[um [$box yMin]] - $core_bottom}]
-  set gap_above [expr {$core_top - [um [$box yMax]]}]
-  set inside [expr {[um [$box xMin]] >= $core_left && [um [$box xMax]] <= $core_right && $gap_below >= 0 && $gap_above >= 0}]
-  if {!$inside || min($gap_below, $gap_above) >= $flow::row_height} {
-    lappend short_strips [format "%s spans %.3f to %.3f um" $name [um [$box yMin]] [um [$box yMax]]]
+  if {[$inst isPlaced]} {
+    lappend placed $inst
   } else {
-    lappend strip_gaps [format %.2f [expr {max($gap_below, $gap_above)}]]
+    lappend unplaced [$inst getName]
   }
 }
-verdict macros_placed [expr {$unplaced eq {} && [llength $macros] == 9}] \
+verdict macros_placed [expr {$unplaced eq {} && [llength $macros] == $flow::memory_count}] \
   "[llength $macros] memories, [llength $unplaced] unplaced[expr {$unplaced eq {} ? {} : ": [listed $unplaced]"}]"
-verdict strip_orientation [expr {$strips == 3 && $badly_turned eq {}}] \
-  "$strips strips of $strip_master, [expr {$badly_turned eq {} ? {all R0 or MY} : [listed $badly_turned]}]"
-verdict strip_span [expr {$strips == 3 && $short_strips eq {}}] \
-  [expr {$short_strips eq {} ? "every strip stands inside the core on its south or north edge, with [join [lsort -unique $strip_gaps] { and }] um to the other" : [listed $short_strips]}]
+
+proc box_um {inst} {
+  set box [$inst getBBox]
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# fakeram pins lie on the west edge of the master, so R0 and MX face west
+proc pin_side {orientation} {
+  return [expr {$orientation in {R0 MX} ? "west" : "east"}]
+}
+
+if {[dict get $flow::floorplan memories] ne "south_band"} {
+  # a strip stands on the south or north core edge, and the core may be
+  # taller than the strip where the cells need it
+  set badly_turned {}
+  set short_strips {}
+  set strip_gaps {}
+  set strips 0
+  foreach inst $placed {
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] ne $strip_master} {
+      continue
+    }
+    incr strips
+    set orientation [$inst getOrient]
+    if {$orientation ni $strip_orientations} {
+      lappend badly_turned "$name $orientation"
+    }
+    set box [$inst getBBox]
+    set gap_below [expr {[um [$box yMin]] - $core_bottom}]
+    set gap_above [expr {$core_top - [um [$box yMax]]}]
+    set inside [expr {[um [$box xMin]] >= $core_left && [um [$box xMax]] <= $core_right && $gap_below >= 0 && $gap_above >= 0}]
+    if {!$inside || min($gap_below, $gap_above) >= $flow::row_height} {
+      lappend short_strips [format "%s spans %.3f to %.3f um" $name [um [$box yMin]] [um [$box yMax]]]
+    } else {
+      lappend strip_gaps [format %.2f [expr {max($gap_below, $gap_above)}]]
+    }
+  }
+  verdict strip_orientation [expr {$strips == 3 && $badly_turned eq {}}] \
+    "$strips strips of $strip_master, [expr {$badly_turned eq {} ? {all R0 or MY} : [listed $badly_turned]}]"
+  verdict strip_span [expr {$strips == 3 && $short_strips eq {}}] \
+    [expr {$short_strips eq {} ? "every strip stands inside the core on its south or north edge, with [join [lsort -unique $strip_gaps] { and }] um to the other" : [listed $short_strips]}]
+} else {
+  # memories by the flow's roles: the column accumulators and row cache stand
+  # against the side edges, every other memory in the band
+  proc memory_role {inst} {
+    foreach {role master pattern} $flow::memory_roles {
+      if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+        return $role
+      }
+    }
+    return ""
+  }
+
+  set badly_turned {}
+  set band {}
+  set side_memories [dict create]
+  set roleless {}
+  foreach inst $placed {
+    set orientation [$inst getOrient]
+    if {$orientation ni $band_orientations} {
+      lappend badly_turned "[$inst getName] $orientation"
+    }
+    set role [memory_role $inst]
+    if {$role eq ""} {
+      lappend roleless [$inst getName]
+    } elseif {[dict exists $edge_memories $role]} {
+      dict lappend side_memories $role $inst
+    } else {
+      lappend band $inst
+    }
+  }
+  verdict band_orientation [expr {$placed ne {} && $badly_turned eq {}}] \
+    "[llength $placed] memories, [expr {$badly_turned eq {} ? {all R0 or MY} : [listed $badly_turned]}]"
+
+  # the band stands in columns: the lowest memory of each on the south core
+  # edge with no row below it, and each other closer than a halo to the one
+  # below, so that no cell stands between them
+  set columns [dict create]
+  set band_top $core_bottom
+  foreach inst $band {
+    lassign [box_um $inst] x0 y0 x1 y1
+    dict lappend columns [format "%.3f %.3f" $x0 $x1] $inst
+    set band_top [expr {max($band_top, $y1)}]
+  }
+  set floating [lmap name $roleless { string cat "$name has no memory role" }]
+  set stacked 0
+  set stack_gap 0.0
+  foreach inst $band {
+    lassign [box_um $inst] x0 y0 x1 y1
+    set below [expr {$y0 - $core_bottom}]
+    if {$x0 >= $core_left && $x1 <= $core_right && $below >= 0 && $below < $flow::row_height} {
+      continue
+    }
+    set resting ""
+    foreach other [dict get $columns [format "%.3f %.3f" $x0 $x1]] {
+      set gap [expr {$y0 - [lindex [box_um $other] 3]}]
+      if {$other ne $inst && $gap >= 0 && $gap < $least_halo} {
+        set resting $gap
+      }
+    }
+    if {$resting ne ""} {
+      incr stacked
+      set stack_gap [expr {max($stack_gap, $resting)}]
+    } else {
+      lappend floating [format "%s spans %.3f to %.3f um, on neither the core edge nor a memory" [$inst getName] $y0 $y1]
+    }
+  }
+  verdict band_span [expr {$band ne {} && $floating eq {}}] \
+    [expr {$floating eq {} ? "[llength $band] memories in [dict size $columns] columns on the south core edge, [format "%d of them within %.2f um of the one below, up to %.3f um" $stacked $stack_gap $band_top]" : [listed $floating]}]
+
+  # the small memories against their side edges above the band, pins inward
+  set astray {}
+  foreach {role edge} $edge_memories {
+    set label [string map {_ " "} $role]
+    set found [expr {[dict exists $side_memories $role] ? [dict get $side_memories $role] : {}}]
+    if {[llength $found] != 1} {
+      lappend astray "[llength $found] $label"
+      continue
+    }
+    set inst [lindex $found 0]
+    lassign [box_um $inst] x0 y0 x1 y1
+    set gap [expr {$edge eq "west" ? $x0 - $core_left : $core_right - $x1}]
+    set reasons {}
+    if {$gap < 0 || $gap >= $flow::site_width} {
+      lappend reasons [format "%.3f um from the %s core edge" $gap $edge]
+    }
+    if {[pin_side [$inst getOrient]] eq $edge} {
+      lappend reasons "pins toward the $edge edge"
+    }
+    if {$y0 < $band_top} {
+      lappend reasons [format "from %.3f um, below the band's top at %.3f um" $y0 $band_top]
+    }
+    if {$y1 > $core_top} {
+      lappend reasons [format "up to %.3f um, above the core" $y1]
+    }
+    if {$reasons ne {}} {
+      lappend astray "$label [join $reasons { and }]"
+    }
+  }
+  verdict edge_memories [expr {$astray eq {}}] \
+    [expr {$astray eq {} ? "[join [lmap {role edge} $edge_memories { string cat [string map {_ " "} $role] " against the $edge core edge" }] {, }], pins toward the core, above the band" : [listed $astray]}]
+}
 
 # keep-outs: the halo around each memory and the wider channel on its pin
 # side, clipped to the core
@@ -230,11 +350,6 @@ foreach cell $cells {
     set legal 0
     break
   }
-}
-
-# fakeram pins lie on the west edge of the master, so R0 and MX face west
-proc pin_side {orientation} {
-  return [expr {$orientation in {R0 MX} ? "west" : "east"}]
 }
 
 proc clipped {left bottom right top} {
@@ -342,6 +457,7 @@ set wrong_side {}
 set unplaced_pins {}
 set high_pins {}
 set unmatched {}
+set pin_places {}
 set pin_count 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -380,6 +496,11 @@ foreach bterm [$block getBTerms] {
     }
   }
   foreach box $boxes {
+    set edge [edge_of $box]
+    set along [expr {$edge in {west east} ? [$box yMin] + [$box yMax] : [$box xMin] + [$box xMax]}]
+    lappend pin_places $name $edge [expr {[um $along] / 2}]
+  }
+  foreach box $boxes {
     set layer [$box getTechLayer]
     if {[$layer getRoutingLevel] > $top_signal_level} {
       lappend high_pins "$name [$layer getName]"
@@ -391,6 +512,31 @@ verdict pins_placed [expr {$unplaced_pins eq {} && $unmatched eq {}}] \
   "$pin_count signal pins, [llength $unplaced_pins] unplaced, [llength $unmatched] with no side in the plan[expr {$unplaced_pins eq {} && $unmatched eq {} ? {} : ": [listed [concat $unplaced_pins $unmatched]]"}]"
 verdict pin_sides [expr {$wrong_side eq {}}] \
   [expr {$wrong_side eq {} ? "stream in west, stream out east, AXI4-Lite, clocks and resets north, scan south" : [listed $wrong_side]}]
+
+# no pin in front of a memory: along an edge, within the span and halo of a
+# memory that stands within a pin-side channel's width of that edge
+set spans {}
+foreach inst $placed {
+  lassign [box_um $inst] x0 y0 x1 y1
+  foreach {edge gap low high} [list west [expr {$x0 - $core_left}] $y0 $y1 east [expr {$core_right - $x1}] $y0 $y1 \
+      south [expr {$y0 - $core_bottom}] $x0 $x1 north [expr {$core_top - $y1}] $x0 $x1] {
+    if {$gap < $least_pin_side_halo} {
+      lappend spans $edge [expr {$low - $least_halo}] [expr {$high + $least_halo}] [$inst getName]
+    }
+  }
+}
+set in_front {}
+foreach {name edge along} $pin_places {
+  foreach {memory_edge low high memory} $spans {
+    if {$edge eq $memory_edge && $along > $low && $along < $high} {
+      lappend in_front [format "%s at %.3f um before %s" $name $along $memory]
+      break
+    }
+  }
+}
+set edge_memory_count [llength [lsort -unique [lmap {edge low high memory} $spans { set memory }]]]
+verdict pins_clear [expr {$in_front eq {}}] \
+  [expr {$in_front eq {} ? "no signal pin before the span and $least_halo um halo of the $edge_memory_count memories within $least_pin_side_halo um of a core edge" : "[llength $in_front] of $pin_count signal pins in front of a memory: [listed $in_front]"}]
 
 # signal layers: pins, and any routed wire of a signal net
 set high_wires {}

@@ -127,6 +127,24 @@ foreach pin [all_registers -clock_pins] {
   dict lappend arrivals "[lindex $clocks 0] $kind" [list $arrival $name]
 }
 
+# every memory of the layout among the sinks
+set expected_memories [expr {[info exists ::env(INSERTION_MEMORY_COUNT)] ? $::env(INSERTION_MEMORY_COUNT) : $memory_count}]
+set memory_insts 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr memory_insts
+  }
+}
+set memory_sinks 0
+dict for {key entries} $arrivals {
+  if {[lindex $key 1] eq "memories"} {
+    incr memory_sinks [llength $entries]
+  }
+}
+if {$memory_insts != $expected_memories || $memory_sinks != $expected_memories} {
+  lappend faults "$memory_sinks memory clock pins reached, $memory_insts memories in the layout, not $expected_memories"
+}
+
 proc statistics {entries} {
   set values [lsort -real -index 0 $entries]
   set sum 0.0

@@ -101,8 +101,10 @@ foreach inst [$block getInsts] {
     lappend memories $inst
   }
 }
-if {[llength $memories] != 9} {
-  puts "FAIL $check: [llength $memories] memories in $def_file, not nine"
+set count_words {9 nine 12 twelve}
+set memory_words [expr {[dict exists $count_words $memory_count] ? [dict get $count_words $memory_count] : $memory_count}]
+if {[llength $memories] != $memory_count} {
+  puts "FAIL $check: [llength $memories] memories in $def_file, not $memory_words"
   exit 1
 }
 
@@ -201,4 +203,4 @@ if {$faults ne {}} {
   exit 1
 }
 set largest [tcl::mathfunc::max {*}[lmap entry [dict values $worst] {lindex $entry 0}]]
-puts [format "PASS %s: nine memory clock pins in %d modes, the largest slew %.1f ps" $check [dict size $mode_scenes] $largest]
+puts [format "PASS %s: %s memory clock pins in %d modes, the largest slew %.1f ps" $check $memory_words [dict size $mode_scenes] $largest]

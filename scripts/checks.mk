@@ -13,7 +13,11 @@ check-floorplan:
 floorplan_cases = \
   floorplan_mirrored_strip:strip_orientation:pin_sides:vgc \
   floorplan_pin_side:pin_sides:strip_orientation:vgc \
-  floorplan_compact_full:utilization:outline:vgc_compact
+  floorplan_compact_full:utilization:outline:vgc_compact \
+  floorplan_4k_pin_front:pins_clear:pin_sides:vgc_4k \
+  floorplan_4k_floating_bank:band_span:band_orientation:vgc_4k \
+  floorplan_4k_row_cache_inboard:edge_memories:band_span:vgc_4k \
+  floorplan_4k_turned_bank:band_orientation:band_span:vgc_4k
 
 # the derivative's core of 245.808 x 170.910 um holds 42,011 um2, and its
 # memories take 16,501.2 um2, so the top of its band (64%) leaves 10,386 um2

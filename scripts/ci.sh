@@ -40,6 +40,13 @@ step signoff-lock-compact signoff run signoff/vgc_compact.toml --only lock --out
 step signoff-lock-compact-1200 signoff run signoff/vgc_compact_1200.toml --only lock \
   --out "$CI_BUILD/signoff-lock-compact-1200"
 
+# the 4K derivative's sources at 1.1 GHz, and the lock check of its 1.2 GHz
+# configuration
+step signoff-bench-4k signoff run signoff/vgc_4k.toml --only lock,design,bench,coverage,mutants \
+  --out "$CI_BUILD/signoff-bench-4k"
+step grade-design-4k make grade-design LAYOUT=vgc_4k BUILD="${K4_BUILD:-build/vgc_4k}"
+step signoff-lock-4k-1200 signoff run signoff/vgc_4k_1200.toml --only lock --out "$CI_BUILD/signoff-lock-4k-1200"
+
 # the flow through global placement, and what is checked on its result
 step flow make ci-place BUILD="$FLOW_BUILD"
 step equivalence make -f tools/equivalence.mk equivalence EQUIVALENCE_BUILD="$CI_BUILD/equivalence" \
@@ -57,6 +64,18 @@ step signoff-early-compact signoff run signoff/vgc_compact_1200.toml -D flow_bui
   --early "$COMPACT_BUILD/global_place.def" --out "$CI_BUILD/signoff-early-compact-1200"
 step floorplan-compact make -f scripts/checks.mk check-floorplan FLOORPLAN=vgc_compact \
   FLOORPLAN_DEF="$COMPACT_BUILD/global_place.def"
+
+# the 4K derivative through global placement, its early sign-off at 1.2 GHz
+# and its floorplan check
+K4_BUILD=${K4_BUILD:-build/vgc_4k}
+step flow-4k make ci-place LAYOUT=vgc_4k BUILD="$K4_BUILD"
+step equivalence-4k make -f tools/equivalence.mk equivalence EQUIVALENCE_DESIGN=design_4k.json \
+  EQUIVALENCE_BUILD="$CI_BUILD/equivalence-4k" EQUIVALENCE_NETLIST="$K4_BUILD/global_place.v" \
+  EQUIVALENCE_STAGES="$K4_BUILD/synth_stages"
+step signoff-early-4k signoff run signoff/vgc_4k_1200.toml -D flow_build="$K4_BUILD" \
+  --early "$K4_BUILD/global_place.def" --out "$CI_BUILD/signoff-early-4k-1200"
+step floorplan-4k make -f scripts/checks.mk check-floorplan FLOORPLAN=vgc_4k \
+  FLOORPLAN_DEF="$K4_BUILD/global_place.def"
 
 # the floorplan check rejects broken floorplans
 step floorplan-cases make -f scripts/checks.mk test-check-floorplan CHECKS_LOGS="$CI_BUILD/floorplan-cases"

@@ -3,7 +3,7 @@ source flow/settings.tcl
 set def_file $::env(REGFILE_DEF)
 set spef_file $::env(REGFILE_SPEF)
 set corner $::env(REGFILE_CORNER)
-set prefix $::env(REGFILE_PREFIX)
+set prefix $design_prefix$::env(REGFILE_PREFIX)
 set check regfile_$corner
 foreach file [list $def_file $spef_file $::env(SDC_FILE)] {
   if {![file readable $file]} {
@@ -198,9 +198,9 @@ puts [format "  %-12s %6d %10.2f" "with named" [expr {$named_count + $read_count
 # read and bypass paths into the operand registers
 # the paths end at the data pins: the scan inputs carry only the chain, which
 # shifts with scan_en high and is no read
-set read_starts [concat [get_cells -quiet u_estimator.u_sequencer.read_entry*] $entry_cells]
-set bypass_starts [concat [get_cells -quiet u_estimator.u_recombine.coarse_tag_valid*] \
-  [get_cells -quiet u_estimator.u_recombine.coarse_tag_entry*] [get_cells -quiet u_pyramid_memory.rdata*]]
+set read_starts [concat [get_cells -quiet ${design_prefix}u_estimator.u_sequencer.read_entry*] $entry_cells]
+set bypass_starts [concat [get_cells -quiet ${design_prefix}u_estimator.u_recombine.coarse_tag_valid*] \
+  [get_cells -quiet ${design_prefix}u_estimator.u_recombine.coarse_tag_entry*] [get_cells -quiet ${design_prefix}u_pyramid_memory.rdata*]]
 set groups [list read $read_starts bypass $bypass_starts]
 
 puts "worst slack in ps at the operand registers ([llength $operand_pins] data pins)"

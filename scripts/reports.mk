@@ -13,10 +13,11 @@ REGFILE_DEF ?= build/vgc/final.def
 REGFILE_SPEF_SS ?= $(basename $(REGFILE_DEF)).spef
 REGFILE_SPEF_FF ?= $(basename $(REGFILE_DEF)).spef
 REGFILE_SDC ?= constraints/vgc_func.sdc
+# the register file within the design; the layout's own prefix goes before it
 REGFILE_PREFIX ?= u_estimator.u_regfile
 REGFILE_CORNERS = SS FF
 REGFILE_REPORT ?= $(REPORTS_BUILD)/regfile.txt
-regfile_build = build/regfile
+REGFILE_BUILD ?= build/regfile
 
 # regfile_run(corner, def, spef, prefix, log, reject)
 regfile_run = $(run_check) $(6) regfile_$(1) $(5) 900 \
@@ -24,13 +25,13 @@ regfile_run = $(run_check) $(6) regfile_$(1) $(5) 900 \
   $(report_router) scripts/report_regfile.tcl
 
 report-regfile:
-	@mkdir -p $(regfile_build) $(dir $(REGFILE_REPORT))
+	@mkdir -p $(REGFILE_BUILD) $(dir $(REGFILE_REPORT))
 	@rm -f $(REGFILE_REPORT)
 	@status=0; \
 	for corner in $(REGFILE_CORNERS); do \
 	  case $$corner in SS) spef=$(REGFILE_SPEF_SS) ;; FF) spef=$(REGFILE_SPEF_FF) ;; esac; \
-	  $(call regfile_run,$$corner,$(REGFILE_DEF),$$spef,$(REGFILE_PREFIX),$(regfile_build)/$$corner.log) || status=1; \
-	  sed -n '/^corner /,/^\(PASS\|FAIL\) /p' $(regfile_build)/$$corner.log >> $(REGFILE_REPORT); \
+	  $(call regfile_run,$$corner,$(REGFILE_DEF),$$spef,$(REGFILE_PREFIX),$(REGFILE_BUILD)/$$corner.log) || status=1; \
+	  sed -n '/^corner /,/^\(PASS\|FAIL\) /p' $(REGFILE_BUILD)/$$corner.log >> $(REGFILE_REPORT); \
 	  grep -q "^PASS regfile_$$corner:" $(REGFILE_REPORT) || status=1; \
 	done; \
 	cat $(REGFILE_REPORT); \
@@ -39,9 +40,9 @@ report-regfile:
 # a prefix that names no instance, and a corner whose extraction is missing,
 # must each fail
 test-report-regfile:
-	$(call regfile_run,SS,$(REGFILE_DEF),$(REGFILE_SPEF_SS),u_estimator.u_regfiles,$(regfile_build)/case_prefix.log,\
-	  --reject "FAIL regfile_SS: no instance of .* has a name beginning with 'u_estimator.u_regfiles.'")
-	$(call regfile_run,FF,$(REGFILE_DEF),$(regfile_build)/missing.spef,$(REGFILE_PREFIX),$(regfile_build)/case_spef.log,\
+	$(call regfile_run,SS,$(REGFILE_DEF),$(REGFILE_SPEF_SS),u_estimator.u_regfiles,$(REGFILE_BUILD)/case_prefix.log,\
+	  --reject "FAIL regfile_SS: no instance of .* has a name beginning with '[a-z_.]*u_estimator.u_regfiles.'")
+	$(call regfile_run,FF,$(REGFILE_DEF),$(REGFILE_BUILD)/missing.spef,$(REGFILE_PREFIX),$(REGFILE_BUILD)/case_spef.log,\
 	  --reject 'FAIL regfile_FF: no file .*/missing.spef')
 
 .PHONY: report-memory-clocks

@@ -44,7 +44,8 @@ module reset_x_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
-  vgc_top dut (.*);
+  // the check binds the layout's top into this module as dut, so that the
+  // bench serves every layout
 
   // core_clk 909 ps, axil_clk divided by two with rising edges aligned; both
   // are driven here rather than one from the other, so their edges fall in

@@ -14,7 +14,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
 read_verilog $netlist
-link_design vgc_top
+link_design [expr {[info exists ::env(SCAN_TOP)] ? $::env(SCAN_TOP) : $top_module}]
 set block [ord::get_db_block]
 
 set faults {}

@@ -47,7 +47,8 @@ module scan_shift_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
-  vgc_top dut (.*);
+  // the check binds the layout's top into this module as dut, so that the
+  // bench serves every layout
 
   initial begin
     shift_clk = 1'b0;

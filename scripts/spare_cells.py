@@ -16,6 +16,8 @@ parser.add_argument("--report", required=True)
 parser.add_argument("--reach", type=float, default=25.0)
 parser.add_argument("--near", action="append", default=[],
                     help="NAME=PATTERN,...: the free spares of each kind within reach of these cells")
+parser.add_argument("--prefix", default="",
+                    help="the design's instance prefix in the layout, put before every --near pattern")
 parser.add_argument("--edit", help="a metal-only edit whose spares are measured")
 parser.add_argument("--choose", help="writes the edit again here, each spare the nearest free one")
 arguments = parser.parse_args()
@@ -150,6 +152,7 @@ for value, name in far[-10:]:
 # free spares within reach of named logic
 for entry in arguments.near:
     label, patterns = entry.split("=", 1)
+    patterns = ",".join(arguments.prefix + pattern for pattern in patterns.split(","))
     regexes = [re.compile("^" + re.escape(pattern).replace("\\*", ".*") + "$") for pattern in patterns.split(",")]
     cells = [name for name in place if name not in spares and any(regex.match(name) for regex in regexes)]
     if not cells:
