@@ -65,6 +65,7 @@
       "tb/vgc_tb_pkg.sv",
       "tb/vgc_tb_if.sv",
       "tb/vgc_env_pkg.sv",
+      "tb/vgc_unused_taps_pkg.sv",
       "tb/vgc_tests_pkg.sv",
       "tb/vgc_tb.sv"
     ],

@@ -1,15 +1,51 @@
 package vgc_model_pkg;
 
+  // the model's arrays hold the largest grid and store of every layout
   localparam int GRID_COLUMNS = 60;
   localparam int GRID_ROWS = 34;
+  localparam int STORE_CAPACITY = 2048;
   localparam int LEVELS = 4;
   localparam int ZONES = 5;
   localparam int TAPS = 13;
   localparam int KERNEL_WORDS = 43;
-  localparam int MAX_WIDTH = 7680;
-  localparam int MAX_HEIGHT = 4320;
   localparam int MIN_WIDTH = 256;
   localparam int MIN_HEIGHT = 128;
+
+  // sizes that differ between the mainline and a derivative
+  typedef struct packed {
+    int grid_columns;
+    int grid_rows;
+    int max_width;
+    int max_height;
+    int store_words;
+    int level0_stride;
+    int level1_stride;
+    int level2_stride;
+    int level3_stride;
+    int level2_base;
+    int level3_base;
+    int sum_base;
+    logic [31:0] id_value;
+  } layout_t;
+
+  localparam layout_t LAYOUT_8K = '{
+    grid_columns: 60,
+    grid_rows: 34,
+    max_width: 7680,
+    max_height: 4320,
+    store_words: 2048,
+    level0_stride: 60,
+    level1_stride: 30,
+    level2_stride: 15,
+    level3_stride: 8,
+    level2_base: 510,
+    level3_base: 645,
+    sum_base: 685,
+    id_value: 32'h5647_4303
+  };
+
+  // the layout under test, which a derivative's bench sets before it starts
+  layout_t layout = LAYOUT_8K;
 
   localparam logic [1:0] RESP_OKAY = 2'd0;
   localparam logic [1:0] RESP_SLVERR = 2'd2;
@@ -24,8 +60,6 @@ package vgc_model_pkg;
   localparam logic [16:0] REG_FRAME_SIZE = 17'h00014;
   localparam logic [16:0] REG_ALPHA = 17'h00018;
   localparam logic [16:0] REG_ZONE_THRESHOLD0 = 17'h00020;
-
-  localparam logic [31:0] ID_VALUE = 32'h5647_4303;
 
   // window bases
   localparam logic [16:0] WINDOW_COLUMN = 17'h04000;
@@ -68,48 +102,46 @@ package vgc_model_pkg;
     c.enable = 1'b0;
     c.bypass = 1'b0;
     c.hold = 1'b0;
-    c.width = 13'd7680;
-    c.height = 13'd4320;
+    c.width = 13'(layout.max_width);
+    c.height = 13'(layout.max_height);
     c.alpha = 8'd16;
     for (int i = 0; i < 4; i++)
       c.threshold[i] = 25'h1FF_FFFF;
     return c;
   endfunction
 
-  // store layouts
-  function automatic int level_columns_8k(int level);
+  // store layouts, at the strides of the layout's largest grid
+  function automatic int level_stride(int level);
     case (level)
-      0: return 60;
-      1: return 30;
-      2: return 15;
-      default: return 8;
+      0: return layout.level0_stride;
+      1: return layout.level1_stride;
+      2: return layout.level2_stride;
+      default: return layout.level3_stride;
     endcase
   endfunction
 
   function automatic int pyramid_level_base(int level);
     case (level)
       1: return 0;
-      2: return 510;
-      default: return 645;
+      2: return layout.level2_base;
+      default: return layout.level3_base;
     endcase
   endfunction
 
-  localparam int PYRAMID_SUM_BASE = 685;
-
   function automatic int level0_address(int x, int y);
-    return GRID_COLUMNS * y + x;
+    return level_stride(0) * y + x;
   endfunction
 
   function automatic int pyramid_address(int level, int x, int y);
-    return pyramid_level_base(level) + level_columns_8k(level) * y + x;
+    return pyramid_level_base(level) + level_stride(level) * y + x;
   endfunction
 
   function automatic int sum_address(int level, int x, int y);
-    return PYRAMID_SUM_BASE + pyramid_address(level, x, y);
+    return layout.sum_base + pyramid_address(level, x, y);
   endfunction
 
   function automatic int map_address(int x, int y);
-    return GRID_COLUMNS * y + x;
+    return level_stride(0) * y + x;
   endfunction
 
   function automatic int rowcache_address(int slot, int x);
@@ -147,12 +179,12 @@ package vgc_model_pkg;
     int map_rows;
 
     // memories with a mask of the bits the model knows
-    logic [38:0] level0 [2048];
-    logic [38:0] level0_known [2048];
-    logic [38:0] pyramid [2048];
-    logic [38:0] pyramid_known [2048];
-    logic [38:0] glare_map [2048];
-    logic [38:0] glare_map_known [2048];
+    logic [38:0] level0 [STORE_CAPACITY];
+    logic [38:0] level0_known [STORE_CAPACITY];
+    logic [38:0] pyramid [STORE_CAPACITY];
+    logic [38:0] pyramid_known [STORE_CAPACITY];
+    logic [38:0] glare_map [STORE_CAPACITY];
+    logic [38:0] glare_map_known [STORE_CAPACITY];
     logic [63:0] rowcache [128];
     logic [63:0] rowcache_known [128];
     logic [63:0] column [128];
@@ -213,7 +245,7 @@ package vgc_model_pkg;
       works_started = 0;
       works_completed = 0;
       works_aborted = 0;
-      for (int i = 0; i < 2048; i++) begin
+      for (int i = 0; i < STORE_CAPACITY; i++) begin
         level0[i] = '0;
         level0_known[i] = '0;
         pyramid[i] = '0;
@@ -455,7 +487,7 @@ package vgc_model_pkg;
 
     // a held work never writes the map, so the map stays known
     function void forget_work_results();
-      for (int i = 0; i < 2048; i++) begin
+      for (int i = 0; i < STORE_CAPACITY; i++) begin
         pyramid_known[i] = '0;
         if (!work_config.hold)
           glare_map_known[i] = '0;
@@ -463,7 +495,7 @@ package vgc_model_pkg;
       for (int i = 0; i < 128; i++)
         rowcache_known[i] = '0;
       if (work_closes_row)
-        for (int x = 0; x < GRID_COLUMNS; x++)
+        for (int x = 0; x < layout.grid_columns; x++)
           level0_known[level0_address(x, grid_rows[0] - 1)] = '0;
     endfunction
 
@@ -483,7 +515,7 @@ package vgc_model_pkg;
       frame_active = 0;
       // the division of the last closed row may still be running
       if (frame_rows_closed > 0)
-        for (int x = 0; x < GRID_COLUMNS; x++)
+        for (int x = 0; x < layout.grid_columns; x++)
           level0_known[level0_address(x, frame_rows_closed - 1)] = '0;
       for (int i = 0; i < 128; i++) begin
         column_known[i] = '0;
@@ -495,8 +527,8 @@ package vgc_model_pkg;
     function void core_reset_begin();
       if (frame_active) begin
         // the row that was closing may be written or not
-        for (int y = 0; y < GRID_ROWS; y++)
-          for (int x = 0; x < GRID_COLUMNS; x++)
+        for (int y = 0; y < layout.grid_rows; y++)
+          for (int x = 0; x < layout.grid_columns; x++)
             level0_known[level0_address(x, y)] = '0;
       end
       drop_frame();
@@ -672,17 +704,18 @@ package vgc_model_pkg;
       part = int'(address[2]);
       if (address >= WINDOW_END || address < WINDOW_COLUMN)
         return MEMORY_NONE;
+      // a store window answers for the store's words only
       if (address >= WINDOW_MAP) begin
         word = int'((address - WINDOW_MAP) >> 3);
-        return MEMORY_MAP;
+        return (word < layout.store_words) ? MEMORY_MAP : MEMORY_NONE;
       end
       if (address >= WINDOW_PYRAMID) begin
         word = int'((address - WINDOW_PYRAMID) >> 3);
-        return MEMORY_PYRAMID;
+        return (word < layout.store_words) ? MEMORY_PYRAMID : MEMORY_NONE;
       end
       if (address >= WINDOW_LEVEL0) begin
         word = int'((address - WINDOW_LEVEL0) >> 3);
-        return MEMORY_LEVEL0;
+        return (word < layout.store_words) ? MEMORY_LEVEL0 : MEMORY_NONE;
       end
       if (address >= WINDOW_KERNEL) begin
         level = int'((address - WINDOW_KERNEL) >> 12);
@@ -833,7 +866,7 @@ package vgc_model_pkg;
           merged = merge(register_value(REG_FRAME_SIZE), data, strobe);
           width = int'({merged[12:1], 1'b0});
           height = int'(merged[28:16]);
-          if (width < MIN_WIDTH || width > MAX_WIDTH || height < MIN_HEIGHT || height > MAX_HEIGHT)
+          if (width < MIN_WIDTH || width > layout.max_width || height < MIN_HEIGHT || height > layout.max_height)
             return RESP_SLVERR;
           return RESP_OKAY;
         end
@@ -903,7 +936,7 @@ package vgc_model_pkg;
       logic [31:0] value;
       value = '0;
       case (address)
-        REG_ID: value = ID_VALUE;
+        REG_ID: value = layout.id_value;
         REG_CTRL: value[2:0] = {bank.hold, bank.bypass, bank.enable};
         REG_STATUS: begin
           value[STATUS_FRAME] = frame_active;

@@ -752,6 +752,11 @@ package vgc_env_pkg;
         end
     endtask
 
+    // the first byte of a store's last word
+    function automatic logic [16:0] last_store_word(logic [16:0] window);
+      return window + 17'(8 * (layout.store_words - 1));
+    endfunction
+
     // both parts of one 39-bit word; the model must know it
     task automatic check_word39(logic [16:0] base, int word, string what);
       logic [31:0] data;

@@ -100,7 +100,7 @@ package vgc_tb_pkg;
           value = (level[channel] >> 3) + 12 * slope_x[channel] * bx + 12 * slope_y[channel] * by;
           value += int'(mix(mix(seed, bx), by * 3 + channel) & 32'hFF);
           for (int i = 0; i < spots; i++)
-            if (bx == spot_x[i] % 60 && by == spot_y[i] % 34)
+            if (bx == spot_x[i] % layout.grid_columns && by == spot_y[i] % layout.grid_rows)
               value = 8191;
         end
       endcase

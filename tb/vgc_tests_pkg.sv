@@ -3,6 +3,7 @@ package vgc_tests_pkg;
   import vgc_model_pkg::*;
   import vgc_tb_pkg::*;
   import vgc_env_pkg::*;
+  import vgc_unused_taps_pkg::*;
 
   localparam int ACCESS_KINDS = 8;
 
@@ -122,13 +123,13 @@ package vgc_tests_pkg;
       watchdog_cycles = 2_000_000;
       initialize();
 
-      // estimate on a preloaded 8K grid
-      radial_thresholds(7680, 4320, thresholds);
-      configure(7680, 4320, 40, thresholds);
+      // estimate on a preloaded grid of the largest frame
+      radial_thresholds(layout.max_width, layout.max_height, thresholds);
+      configure(layout.max_width, layout.max_height, 40, thresholds);
       program_kernels(KERNEL_GLARE, seed);
       grid = new(SCENE_NATURAL, seed + 11);
-      preload_level0(grid, GRID_COLUMNS, GRID_ROWS);
-      check_level0(GRID_COLUMNS, 1);
+      preload_level0(grid, layout.grid_columns, layout.grid_rows);
+      check_level0(layout.grid_columns, 1);
       write_register(REG_START, 32'd1);
       start_cycle = last_write_accept_cycle;
       wait_work(end_cycle);
@@ -173,11 +174,11 @@ package vgc_tests_pkg;
           3: read_check(WINDOW_KERNEL + 17'(4096 * level + 16 * word + 4 * ($urandom % 4)), data);
           4: write_check(WINDOW_KERNEL + 17'(4096 * level + 16 * word + 4 * ($urandom % 4)),
                          {2'b0, kernel_tap(KERNEL_GLARE, $urandom, level, 0, 6, 6)}, 4'($urandom));
-          5: read_check(WINDOW_LEVEL0 + 17'(8 * ($urandom % 2048)), data);
-          6: write_check(WINDOW_MAP + 17'(8 * ($urandom % 2048)), $urandom);
+          5: read_check(WINDOW_LEVEL0 + 17'(8 * ($urandom % layout.store_words)), data);
+          6: write_check(WINDOW_MAP + 17'(8 * ($urandom % layout.store_words)), $urandom);
           7: read_check(17'h1C000 + 17'(4 * ($urandom % 4096)), data);
           8: read_check(REG_ZONE_THRESHOLD0 + 17'(4 * ($urandom % 4)), data);
-          default: read_check(WINDOW_PYRAMID + 17'(8 * ($urandom % 2048)), data);
+          default: read_check(WINDOW_PYRAMID + 17'(8 * ($urandom % layout.store_words)), data);
         endcase
       end
     endtask
@@ -965,6 +966,7 @@ package vgc_tests_pkg;
       finish_work();
 
       hold_commands(picture, grid);
+      unused_taps(this);
     endtask
 
     // the start command copies HOLD at the command, so a START that re-runs
@@ -1177,12 +1179,12 @@ package vgc_tests_pkg;
 
       // the close of the last block row: full rows, an edge column, an edge
       // row of 96 lines as at 8K, one of a single line ending in a one-beat
-      // segment, and 60 columns of edge blocks
+      // segment, and a full row of edge blocks at the largest width
       close_case(picture, uniform, 384, 128, measured);
       close_case(picture, uniform, 300, 128, measured);
       close_case(picture, uniform, 384, 224, measured);
       close_case(picture, uniform, 258, 129, measured);
-      close_case(picture, uniform, 7680, 130, measured);
+      close_case(picture, uniform, layout.max_width, 130, measured);
       if (measured >= 0)
         $display("FIGURE close_cycles %0d", measured);
       configure_zone0(256, 128, 96);
@@ -1207,7 +1209,7 @@ package vgc_tests_pkg;
 
     // a map word that no grid uses
     task automatic invalidate_map();
-      write_check(WINDOW_MAP + 17'(8 * 2047), 32'h0);
+      write_check(WINDOW_MAP + 17'(8 * (layout.store_words - 1)), 32'h0);
     endtask
 
     // a start-of-frame beat at the given edge while ENABLE is clear: it starts
@@ -1810,11 +1812,11 @@ package vgc_tests_pkg;
       meet_window_frame(picture, "row cache write against a start of frame", 1'b1, WINDOW_ROWCACHE + 17'h208, 1'b1);
       meet_window_frame(picture, "row cache read against a start of frame", 1'b0, WINDOW_ROWCACHE + 17'h8, 1'b1);
       meet_window_frame(picture, "column write against a start of frame", 1'b1, WINDOW_COLUMN + 17'h4, 1'b1);
-      meet_window_frame(picture, "level-0 write against a start of frame", 1'b1, WINDOW_LEVEL0 + 17'h3FF8, 1'b1);
+      meet_window_frame(picture, "level-0 write against a start of frame", 1'b1, last_store_word(WINDOW_LEVEL0), 1'b1);
       meet_window_frame(picture, "kernel write against a start of frame", 1'b1, WINDOW_KERNEL + 17'hFF0, 1'b0);
 
       meet_window_work(picture, "kernel write against the start of the work", WINDOW_KERNEL + 17'(16 * 21), 1'b1);
-      meet_window_work(picture, "level-0 write against the start of the work", WINDOW_LEVEL0 + 17'h3FF8, 1'b0);
+      meet_window_work(picture, "level-0 write against the start of the work", last_store_word(WINDOW_LEVEL0), 1'b0);
 
       meet_start_frame(picture);
 
@@ -1895,14 +1897,14 @@ package vgc_tests_pkg;
       // FRAME_SIZE range
       write_check(REG_FRAME_SIZE, {16'd128, 16'd254});
       write_check(REG_FRAME_SIZE, {16'd128, 16'd255});
-      write_check(REG_FRAME_SIZE, {16'd128, 16'd7682});
+      write_check(REG_FRAME_SIZE, {16'd128, 16'(layout.max_width + 2)});
       write_check(REG_FRAME_SIZE, {16'd127, 16'd256});
-      write_check(REG_FRAME_SIZE, {16'd4321, 16'd7680});
-      write_check(REG_FRAME_SIZE, {16'd4320, 16'd7681});
+      write_check(REG_FRAME_SIZE, {16'(layout.max_height + 1), 16'(layout.max_width)});
+      write_check(REG_FRAME_SIZE, {16'(layout.max_height), 16'(layout.max_width + 1)});
       read_check(REG_FRAME_SIZE, data);
       write_check(REG_FRAME_SIZE, {16'd128, 16'd257});
       read_check(REG_FRAME_SIZE, data);
-      write_check(REG_FRAME_SIZE, {16'd4320, 16'hFFFF}, 4'hC);
+      write_check(REG_FRAME_SIZE, {16'(layout.max_height), 16'hFFFF}, 4'hC);
       write_check(REG_FRAME_SIZE, {16'h0001, 16'h0000}, 4'h4);
       write_check(REG_FRAME_SIZE, {16'h0000, 16'h0100}, 4'h2);
       read_check(REG_FRAME_SIZE, data);
@@ -1919,10 +1921,10 @@ package vgc_tests_pkg;
       read_check(WINDOW_LEVEL0 + 17'h18, data);
       write_check(WINDOW_LEVEL0 + 17'h1C, 32'h0000_0011, 4'h2);
       read_check(WINDOW_LEVEL0 + 17'h1C, data);
-      write_check(WINDOW_PYRAMID + 17'h3FF8, 32'hCAFE_F00D);
-      write_check(WINDOW_PYRAMID + 17'h3FFC, 32'h0000_0055);
-      read_check(WINDOW_PYRAMID + 17'h3FF8, data);
-      read_check(WINDOW_PYRAMID + 17'h3FFC, data);
+      write_check(last_store_word(WINDOW_PYRAMID), 32'hCAFE_F00D);
+      write_check(last_store_word(WINDOW_PYRAMID) + 17'h4, 32'h0000_0055);
+      read_check(last_store_word(WINDOW_PYRAMID), data);
+      read_check(last_store_word(WINDOW_PYRAMID) + 17'h4, data);
       write_check(WINDOW_COLUMN + 17'h3F8, 32'h8765_4321);
       write_check(WINDOW_COLUMN + 17'h3FC, 32'hFEDC_BA98);
       write_check(WINDOW_COLUMN + 17'h3FC, 32'h0000_0000, 4'h8);
@@ -1988,7 +1990,7 @@ package vgc_tests_pkg;
       read_check(WINDOW_KERNEL + 17'h1000, data);
       write_check(WINDOW_KERNEL + 17'h3FF4, 32'h0);
       read_check(WINDOW_MAP, data);
-      write_check(WINDOW_LEVEL0 + 17'h3FF8, 32'h0);
+      write_check(last_store_word(WINDOW_LEVEL0), 32'h0);
       read_check(WINDOW_ROWCACHE + 17'h8, data);
       finish_work();
       check_work_results();
