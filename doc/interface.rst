@@ -433,7 +433,10 @@ Word 511 of a store (byte offsets ``0xFF8`` and ``0xFFC`` of its window)
 answers as any other word of the memory. Word 512 and every word above it
 respond with DECERR, as the parts of the column accumulator and row cache
 windows above their 128 words do. Reads return zero there, and writes
-change nothing. The memory windows' rules of access, the parts of a word and
+change nothing. The AXI4-Lite slave answers these addresses itself, so they
+give DECERR also while the work runs, during a frame and while the core is
+in reset, where a word of the store would give SLVERR. The memory windows'
+rules of access, the parts of a word and
 ``wstrb`` are those of the mainline.
 
 The value ``(x, y)`` of each level stands in these words, which hold R in

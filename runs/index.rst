@@ -396,13 +396,55 @@ commit that took their result.
      - 9,196 and 9,210 without taps and fill
      - f6ea61c
      - :doc:`compact`
+   * - 4K derivative, trial 1: no rows between facing pin channels
+     - floorplan
+     -
+     -
+     -
+     -
+     -
+     - lower-bank clock gates 10.8 and 44.4 um from their pins
+     - before baba2f0
+     - :doc:`derivative_4k`
+   * - 4K derivative, trial 2: 5.4 um of rows between facing channels,
+       stacked banks abutted
+     - routed, ECO stage
+     - +17.5 at global route, +26.6 routed
+     - 0
+     - +9.8
+     - 0 (3 over the reserve)
+     - 3 (M4 spacing at the bank seams)
+     - 19,600 with memories, 56% utilisation
+     - before baba2f0
+     - :doc:`derivative_4k`
+   * - 4K derivative, trial 3: two rows between stacked banks
+     - routed, ECO stage, fill, GDS
+     - +6.8 at global route, +35.6 routed
+     - 0
+     - +7.7
+     - 0 (0 over the reserve)
+     - 0
+     - 19,611 with memories, 56% utilisation
+     - baba2f0
+     - :doc:`derivative_4k`
+   * - 4K derivative, sign-off's timing and layout groups at 1.2 GHz
+     - signed off in part (no bench yet)
+     - +39.2
+     - 0
+     - +9.5
+     -
+     - 0
+     - 8,923 without taps and fill
+     - baba2f0
+     - :doc:`derivative_4k`
 
 The project's own checks on the signed-off layout are in
 :doc:`own-checks`, those of release 1.0 in :doc:`release`, and those of both
 layouts of release 1.1 in :doc:`eco-bypass`, those of release 2.0 in
 :doc:`speed-1200`, those of releases 2.1 and 2.2 in :doc:`spare-cells`
-and :doc:`eco-hold`, those of release 3.0 in :doc:`power`, and those of
-the compact derivative of release 3.1 in :doc:`compact`.
+and :doc:`eco-hold`, those of release 3.0 in :doc:`power`, those of the
+compact derivative of release 3.1 in :doc:`compact`, and those of the 4K
+derivative of release 3.2 in :doc:`derivative_4k`.
 
 .. toctree::
    :hidden:
@@ -423,3 +465,4 @@ the compact derivative of release 3.1 in :doc:`compact`.
    eco-hold
    power
    compact
+   derivative_4k
