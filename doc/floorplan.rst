@@ -21,7 +21,10 @@ beside each memory's clock pin and feeds the memories' clocks through
 these gates, as given in `Memory clock gates`_, and changes where the spare
 cells stand and how they are kept. Release 3.1 adds a second layout of
 the same design in a narrower outline, as given in `Compact derivative
-(release 3.1)`_, and leaves the mainline's floorplan as it is.
+(release 3.1)`_, and leaves the mainline's floorplan as it is. Release 3.2
+adds the 4K derivative, a second design with twelve smaller memories in an
+outline of its own, as given in `4K derivative (release 3.2)`_, and leaves
+both layouts of release 3.1 as they are.
 
 Macros
 ------
@@ -989,3 +992,430 @@ stand at x 147.5 to 149.8 um and y 128 to 129 um, in the register file's
 read region, which is kept free of spare cells. The sign-off figures of the
 derivative at both grades are given in the run record of the compact
 derivative.
+
+4K derivative (release 3.2)
+---------------------------
+
+Release 3.2 adds ``vgc_4k``, the design for frames up to 3840 x 2160 in
+which each 2048x39 store is made of two ``fakeram_256x64`` banks (see
+:doc:`specification`, 4K derivative). Its tallest memories are 84 um high,
+so no memory spans its core, and its floorplan was drawn anew from the order
+of the data flow rather than scaled from the mainline's. The layout is built
+with the 1.2 GHz constraints and judged at both grades. The picture shows
+the routed layout, drawn by ``make layout-image LAYOUT=vgc_4k``.
+
+.. image:: images/vgc_4k_layout.png
+   :width: 480
+   :alt: routed layout of vgc_4k
+
+The floorplan is a third entry in the flow's settings, chosen by
+``LAYOUT=vgc_4k``, and ``flow/floorplan.tcl`` builds it with the same
+queries as the other two. The design stands in ``vgc_4k_top`` as the
+instance ``u_core``, so every instance name inside it begins with
+``u_core.``. The entry names the top and that prefix, the store master, the
+count of twelve memories, the core, the utilization band, the width of the
+band's west end, the rows between facing pin channels and the way the pins
+are placed. The floorplan check reads the same entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Use
+     - Size (um)
+     - Count
+     - Area (um\ :sup:`2`)
+   * - ``fakeram_256x64``
+     - level-0 store, pyramid store and glare map, two banks each
+     - 16.72 x 42.00
+     - 6
+     - 4,213.4
+   * - ``fakeram_256x128``
+     - kernel memories
+     - 16.72 x 84.00
+     - 4
+     - 5,617.9
+   * - ``fakeram7_128x64``
+     - column accumulators, row cache
+     - 16.72 x 21.60
+     - 2
+     - 722.3
+   * - Total
+     -
+     -
+     - 12
+     - 10,553.7
+
+The areas are those of the LEF abstracts. The memories' Liberty views give
+10,319.6 um\ :sup:`2` in all. A bank has its signal pins on M4 along its
+west edge like every other memory, with its clock pin 0.3 um below its
+north end.
+
+Outline of the 4K derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the specification's rule, sized from the derivative's
+own first synthesis. That synthesis gave 43,764 cells with the twelve
+memories, and the floorplan stage counts 7,715.5 um\ :sup:`2` of scan
+netlist cells (each flop as its scan twin) and 10,553.7 um\ :sup:`2` of
+memories. At 52% these ask for a core of 35,133 um\ :sup:`2`. On the site
+and row grid, the core nearest to that area whose die is 1.6 : 1 has 4,400
+sites and 547 rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 4K derivative
+   * - Core
+     - 237.600 x 147.690 um (4,400 sites by 547 rows), 35,091 um\ :sup:`2`
+   * - Die
+     - 239.760 x 149.850 um, 35,928 um\ :sup:`2`, 1.6000 : 1
+   * - Margin from die to core
+     - 1.08 um on every side, as in the mainline
+   * - Starting utilization
+     - 52.06%
+
+The die is 25% smaller than the mainline's and within the specification's
+goal of 36,400 um\ :sup:`2`. The floorplan check holds the derivative to the
+mainline's utilization band of 50 to 58%, because repair grows its cells
+as it grows the mainline's. The final layout fills 55.46% of the core, with
+8,909.3 um\ :sup:`2` of cells.
+
+Memory band
+~~~~~~~~~~~
+
+Ten of the twelve memories stand in seven columns of 84 um along the south
+edge of the core, each store as two banks stacked, under the units that use
+them. Their order is that of the data flow, west to east. The band is
+84.5 um high, and above it the logic has the full width of the core beside
+the two small memories. Every
+memory keeps release 3.0's halos, 10 um on its pin side and 2 um elsewhere,
+with none at the core edge or between the backs of a pair. The table gives
+the band as built, in die coordinates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part, west to east
+     - Starts at (um)
+     - Width (um)
+     - Contents
+   * - West end
+     - 1.080
+     - 16.514
+     - rows, with the 20 west scan pins below them
+   * - Level-0 column
+     - 17.594
+     - 28.720
+     - pin channel, level-0 banks at 27.594 (R0, pins west), back halo
+   * - Rows
+     - 46.314
+     - 5.408
+     - rows
+   * - First kernel pair
+     - 51.722
+     - 53.440
+     - pin channel, kernel memories 0 at 61.722 (R0) and 1 at 78.442 (MY)
+       back to back, pin channel
+   * - Rows
+     - 105.162
+     - 5.420
+     - rows
+   * - Second kernel pair
+     - 110.582
+     - 53.440
+     - pin channel, kernel memories 2 at 120.582 (R0) and 3 at 137.302
+       (MY) back to back, pin channel
+   * - Rows
+     - 164.022
+     - 5.420
+     - rows
+   * - Pyramid and map
+     - 169.442
+     - 53.440
+     - pin channel, pyramid banks at 179.442 (R0, pins west) and glare map
+       banks at 196.162 (MY, pins east) back to back, pin channel
+   * - East end
+     - 222.882
+     - 15.798
+     - rows, with the 14 east scan pins below them
+   * - Core
+     - 1.080
+     - 237.600
+     -
+
+Every memory has its pins on its west edge, so each stands with that edge
+towards the logic that uses it. The level-0 banks face west towards the
+front end, which writes them. They stand inboard, with the band's west end
+beside their pin channel for the front end's logic at their pins, the
+lower bank's clock gate and the hold buffers on their inputs. The kernel
+memories stand in two back-to-back pairs under the estimator, with their
+pins outward, as in the mainline. The pyramid banks face west towards the
+estimator and the glare map's banks east towards the row cache, back to
+back.
+
+The lower bank of each store has its pins and its clock pin about 43 um
+below the top of the band. With the pin channels of neighbouring columns
+meeting, as in the first floorplan tried, the lower banks' clock gates
+stood 10.8 um (level-0 store and glare map) and 44.4 um (pyramid store)
+from their clock pins, and the hold buffers of those pins had no rows
+nearer than the top of the band or its ends. The band therefore keeps
+5.4 um of rows (100 sites) between each pair of facing pin channels and
+between the level-0 banks' back and the first kernel's channel. They hold
+the pyramid's lower clock gate and the hold buffers at the kernel and
+pyramid pins, and every lower bank's gate stands 10.8 um from its clock
+pin, across its channel.
+
+Two rows (0.54 um) separate the stacked banks of each store. Abutted, the
+upper bank's lowest pin, ``rd_out[0]``, lies 0.048 um above the seam and
+within M4 spacing of the lower bank's obstruction, and the route of the
+floorplan with abutted banks left one M4 spacing violation at each of the
+three seams. With the two rows the router left none.
+
+The column accumulators and the row cache stand above the band against the
+west and east core edges, from 89.6 to 111.2 um in die coordinates, with
+their pins inward, the column accumulators in MY and the row cache in R0.
+At mid-height of the core, about 63 to 85 um from its south edge, they
+would stand in the band, whose columns and channels would then need more
+than the core's width (about 242 um by the design review's estimate) and
+leave no row at that height for the ingress, the front end or the
+egress.
+
+The band's logic ends are 16.5 um wide in the west and 15.8 um in the
+east. The run record of the 4K derivative gives the three floorplans
+tried, the cells in each part of the band at placement and the congestion
+of each.
+
+Pins of the 4K derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has the 356 pins of release 1.1, the 354 signal pins and the
+two supply pins, with their layers and shapes, on the same edges and in the
+same order along each edge. The floorplan takes them from release 1.1's
+footprint and moves them onto the new outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Placement
+     - Place on the final layout (um)
+   * - West
+     - 100, stream in
+     - release 1.1's spacing, moved as a group to the stretch of the edge
+       above the column accumulators
+     - 113.5 to 146.5 from the south edge
+   * - East
+     - 100, stream out
+     - release 1.1's spacing, moved as a group to the stretch of the edge
+       above the row cache
+     - 120.4 to 139.5 from the south edge
+   * - North
+     - 120, AXI4-Lite, clocks and resets
+     - release 1.1's spacing, centred on the die
+     - 93.3 to 146.5 from the west edge
+   * - South
+     - 34, scan
+     - release 1.1's 20 pins of the west half spread evenly over the band's
+       west end and its 14 pins of the east half over the east end, on the
+       M5 tracks
+     - 3.1 to 14.9 and 224.9 to 236.1 from the west edge
+
+No signal pin stands in front of a memory. The floorplan check's item
+``pins_clear`` holds this on every layout (see :doc:`verification`, 4K
+derivative). Both derivative configurations freeze the ports and the pin
+order against release 1.1, and the pin positions are free.
+
+Grid, taps and clock gates of the 4K derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power grid, the tap cells, the memory clock gates and the clock tree
+follow the rules of release 3.0 on the new outline. The grid has the layers,
+widths and pitches of `Power grid`_, with straps on M5 and M6 every 5.4 um
+across the memories' M4 supply pins and an M8 and M9 mesh at 21.6 um, whose
+M9 straps over the full height are the block's ``VDD`` and ``VSS`` pins.
+Tap cells stand every 25 um in the rows left by the keep-outs.
+
+The specification takes 3.0 mW for each ``fakeram_256x64`` in the static
+drop. The twelve memories then draw 38 mW, against the mainline's 35 mW, on
+a die 25% smaller (estimate, from the specification's powers). The static
+drop of each grade comes from the derivative's whole sign-off runs and is
+given with them in the run record of the 4K derivative.
+
+Each of the twelve memory clock pins is driven by a drive-5 clock gate of
+its own, placed by the floorplan on the free sites nearest the pin and
+fixed. The floorplan report gives these distances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memories
+     - Gate from the clock pin
+   * - kernel memories
+     - 2.7 um
+   * - column accumulators and row cache
+     - 2.5 um
+   * - upper banks
+     - 2.6 to 4.3 um
+   * - lower banks
+     - 10.8 um, across the pin channel, in the band's west end (level-0
+       store), the rows west of the pyramid's channel (pyramid store) and
+       the band's east end (glare map)
+
+The clock tree stage feeds each gate from a buffer of the register tree as
+in release 3.0. Its memory clock report at the slow corner, on the
+estimated wires of that stage, gives gate delays of 55.5 to 69.8 ps and the
+memory pins -10.5 to +11.8 ps from the mean arrival of their registers. On
+the routed layout with its extraction, the insertion check finds the
+latest memory pin at 234.7 ps at SS, 175.5 ps at TT and 142.9 ps at FF,
+and the memory clock slew check the largest slew at 56.6, 38.9 and 29.7 ps,
+at the lower bank of the glare map. These are estimates, because the
+memories have typical-corner views only. The memory clock report of the
+routed layout with its extraction (``make -f scripts/reports.mk
+report-memory-clocks``) gives the gates' enable setup slack at +128.9 ps at
+worst (the lower pyramid bank, SS), the hold into the memories at +13.3 ps
+at worst (a kernel memory's ``wd_in[79]``, FF), and the memory pins 10.4 ps
+before to 9.2 ps after the mean arrival of their registers at SS.
+
+Spare cells of the 4K derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare cells have release 3.0's kinds, names, tie-off, keeping and
+report, and their clusters are placed by release 3.0's rules. The spare
+cell report of the final layout (``build/vgc_4k/views/spare_cells.txt``)
+counts 1,282 spare cells in 67 clusters, 2.24% of the 57,230 placed cells
+without taps and fill, with 110 spare flops (6 on ``axil_clk`` and 104 on
+``core_clk``). The scan stage's cluster report
+(``build/vgc_4k/reports/spare_clusters.txt``) gives their places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clusters
+     - Count
+     - Where
+   * - beside the units where late changes land
+     - 7 full
+     - three around the AXI4-Lite slave's configuration registers, three
+       around the control unit and one at the map write control
+   * - chosen by the logic area that they reach
+     - 48 full
+     - above the band
+   * - in channels too narrow for a full cluster
+     - 12 small
+     - four in each of the three 5.4 um strips of rows between the
+       columns, at heights of 11.8, 33.3, 54.7 and 76.2 um
+
+The settings allow 61 full clusters, and the choice by area stops at 55,
+where no site left reaches enough logic that no cluster reaches. A full
+cluster needs a row of at least 20 um, and a small one stands only in a
+channel between memories, so by these rules no cluster stands in the
+band's two logic ends, which are narrower than 20 um and meet the core
+edge. The report measures the distance from each logic cell to the centre
+of its nearest cluster:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0
+     - 4K derivative
+   * - logic cells
+     - 58,968
+     - 55,948
+   * - median distance
+     - 6.9 um
+     - 6.8 um
+   * - 90th percentile
+     - 15.4 um
+     - 25.8 um
+   * - 99th percentile
+     - 28.0 um
+     - 51.5 um
+   * - largest distance
+     - 46.0 um
+     - 70.9 um
+   * - cells within 25 um
+     - 97.59%
+     - 89.46%
+
+Of the 5,899 logic cells beyond 25 um, 2,571 stand in the band's west end
+and 2,745 in its east end, as counted from the final DEF with the report's
+measure. Most of the other 583 stand in the register file's read region,
+which is kept free of spare cells, and the rest just above the band's
+ends. The farthest are
+the input and output buffers of the east scan pins, 64 to 71 um from a
+cluster. A late change in the band's ends would therefore take spares from
+above the band or from the channels.
+
+The 4K derivative beside release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's layout was built from the flow of commit b7a1883 and the
+RTL of commit 889f529 in ``build/vgc_4k``, at eight threads. Release 3.0's
+figures are those of its layout rebuilt with this repository's flow, which
+is byte for byte release 3.1's mainline. The stage figures are the router's
+at the slow corner with the 1.2 GHz constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0
+     - 4K derivative
+   * - die
+     - 276.912 x 173.070 um, 47,925 um\ :sup:`2`
+     - 239.760 x 149.850 um, 35,928 um\ :sup:`2`
+   * - memories
+     - 9, 16,501.2 um\ :sup:`2`
+     - 12, 10,553.7 um\ :sup:`2`
+   * - starting utilization
+     - 51.65%
+     - 52.06%
+   * - utilization of the final layout
+     - 55.0% (sign-off)
+     - 55.46% (floorplan check)
+   * - setup after placement
+     - +19.9 ps
+     - +15.8 ps
+   * - first global route, edges over the reserve
+     - 120
+     - 0
+   * - tightest spot of the first global route
+     - 105%
+     - 101%, in the rows between the kernel pairs
+   * - wire at the first global route
+     - 745,600 um
+     - 588,961 um
+   * - setup at the first global route
+     - -61.7 ps
+     - +6.8 ps
+   * - router violations
+     - 0
+     - 0
+   * - routed setup and hold, router's timing at 0.833 ns
+     - +28.4 and +10.1 ps
+     - +35.6 and +7.7 ps
+   * - latest clock arrival with the memory pins, SS, TT and FF
+     - 270.5, 203.2 and 165.0 ps
+     - 246.7, 186.5 and 153.6 ps
+   * - largest memory pin slew, SS, TT and FF (estimate)
+     - 57.6, 39.7 and 30.4 ps
+     - 56.6, 38.9 and 29.7 ps
+   * - SLVT share
+     - 7.03% of 60,334 cells
+     - 7.40% of 57,230 cells
+   * - spare cells
+     - 1,366 in 65 clusters, 2.26%
+     - 1,282 in 67 clusters, 2.24%
+
+A run of ``signoff/vgc_4k_1200.toml`` with its timing and layout groups
+alone passed on this layout, with setup at +39.2 ps and hold at +9.5 ps at
+1.2 GHz. Its frozen check found no change of ports or pin order against
+release 1.1, and its DRC check sampled 72 of 360 windows, whose 38,151
+markers all lie in the 14 rules that the kit's stock blocks break. The
+mainline and compact layouts, rebuilt with this release's RTL and flow,
+have final DEFs, netlists, SPEF and GDS byte for byte equal to those of
+release 3.1, built from commit a567f69 in a checkout of their own.

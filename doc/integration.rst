@@ -33,6 +33,13 @@ with its pins placed anew, so it replaces release 3.0 only where the chip's
 floorplan takes its outline and pins (see `Compact derivative (release
 3.1)`_). The release 3.0 layout stays as it is.
 
+Release 3.2 adds the 4K derivative for a second SoC, whose sensors give
+frames up to 3840 x 2160. It is a second design built from the same sources,
+with the ports, clocks, grades, pin edges and pin order of release 3.0,
+twelve smaller memories, and an outline, pin positions, cell name and ID of
+its own (see `4K derivative (release 3.2)`_). It replaces neither layout of
+release 3.1, which stay as they are.
+
 Clocks
 ------
 
@@ -747,6 +754,281 @@ cells are listed in ``spare_cells.txt`` as in the mainline, 1,278 in 61
 clusters. The power of the derivative at each grade is given in the README
 and in the run record of the compact derivative.
 
+4K derivative (release 3.2)
+---------------------------
+
+The 4K derivative, ``vgc_4k``, is the block for an SoC whose frames are at
+most 3840 x 2160. Its top is ``vgc_4k_top``, which holds the design as
+``u_core`` and is the cell name of its GDS, LEF, netlist and timing models.
+Its ports, clocks, port budgets, resets, scan modes, pixel latency of 7
+cycles and register map are those given above, at both grades. It differs
+in the FRAME_SIZE range and reset value (3840 x 2160), in store windows of
+512 words with DECERR above them, in its ID, and in its twelve memories,
+outline and pin positions (see :doc:`specification`, 4K derivative, and
+:doc:`interface`, 4K derivative).
+
+Software tells the blocks apart by ID. The mainline and the compact
+derivative read ``0x56474303`` and the 4K derivative ``0x56474B03``, so bits
+15:8 read ``0x43`` (``C``) or ``0x4B`` (``K``), and bits 7:0 give revision 3
+in all three. CAPS is the same in all three. A driver that serves both
+blocks takes the FRAME_SIZE range and the size of the store windows from
+the ID.
+
+Layouts and their targets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each layout is built by the same flow scripts in its own build folder, and
+the make targets take the layout by ``LAYOUT``, which defaults to the
+mainline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Cell name
+     - Build folder
+     - Built by
+     - Signed off by
+     - Views
+   * - mainline, release 3.0
+     - ``vgc_top``
+     - ``build/vgc``
+     - ``make final``
+     - ``make signoff-layout``
+     - ``make views``, in ``build/vgc/views/``
+   * - compact derivative, release 3.1
+     - ``vgc_top``
+     - ``build/vgc_compact``
+     - ``make final LAYOUT=vgc_compact``
+     - ``make signoff-layout LAYOUT=vgc_compact``
+     - ``make views LAYOUT=vgc_compact``, in ``build/vgc_compact/views/``
+   * - 4K derivative, release 3.2
+     - ``vgc_4k_top``
+     - ``build/vgc_4k``
+     - ``make final LAYOUT=vgc_4k``
+     - ``make signoff-layout LAYOUT=vgc_4k``
+     - ``make views LAYOUT=vgc_4k``, in ``build/vgc_4k/views/``
+
+``make signoff-layout`` builds the layout if it is not built, judges it
+with its two sign-off configurations, ``signoff/LAYOUT.toml`` at 1.1 GHz
+and ``signoff/LAYOUT_1200.toml`` at 1.2 GHz, and runs the project's own
+checks and the ECO stage's refusal tests on it. Every part runs, and the
+target fails if any part fails. For the 4K derivative it first writes
+``build/vgc_4k/footprint_ports.def``, release 1.1's footprint without its
+2048x39 memories and under the derivative's cell name, from which both
+configurations freeze the ports and the pin order. Its refusal tests take
+the test edits ``tests/cases/eco_missing_spare_4k.txt`` and
+``tests/cases/eco_valid_4k.txt``, which name the register by its path
+under ``u_core.``.
+``make signoff`` builds and signs off the three layouts in this way, one
+after the other, and fails if any of them fails.
+
+Outline and pins of the 4K derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's die is 239.760 x 149.850 um (35,928 um\ :sup:`2`), 1.6 : 1,
+and its ``vgc_4k.lef`` gives that size. It has the 356 pins of release 1.1,
+the 354 signal pins and the two M9 supply pins, with their layers and
+shapes, on the same edges and in the same order along each edge. Their
+positions are new. In the final layout they stand here:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Position on the derivative (um)
+     - Position on release 1.1 (um)
+   * - west
+     - 100, stream in
+     - 113.5 to 146.5 from the south edge
+     - 119.5 to 152.5 from the south edge
+   * - east
+     - 100, stream out
+     - 120.4 to 139.5 from the south edge
+     - 144.8 to 163.9 from the south edge
+   * - north
+     - 120, AXI4-Lite, clocks and resets
+     - 93.3 to 146.5 from the west edge, centred on the die
+     - 68.8 to 122.0 from the west edge
+   * - south
+     - 34, scan
+     - 20 at 3.1 to 14.9 and 14 at 224.9 to 236.1 from the west edge
+     - 9.2 to 264.6 from the west edge
+
+The west, east and north pins keep release 1.1's spacing and move as a
+group on their edge. The supply pins ``VDD`` and ``VSS`` are the M9 straps
+of the power mesh over the full height of the block, as in the mainline.
+No signal pin stands in front of a memory (see :doc:`floorplan`, 4K
+derivative). The sign-off's frozen check, in a run of
+``signoff/vgc_4k_1200.toml`` with its timing and layout groups, found no
+change of ports or pin order against release 1.1. ``make compare-pin-order
+LAYOUT=vgc_4k`` passed the derivative's hand-off LEF against release 3.1's
+mainline LEF, whose pins are release 1.1's: 356 pins, the signal pins on
+the same edges in the same order (west 100, east 100, north 120, south 34)
+and 2 supply pins, in a size of 239.76 x 149.85 um. That reference LEF was
+built from release 3.1's commit with ``make views`` and is not in the
+repository, and ``make test-compare-pin-order`` failed its copies with two
+west pins swapped and an east pin moved south, as for the compact
+derivative.
+
+Insertion delay and register file of the 4K derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is built with the 1.2 GHz constraints and handed over with
+the same constraint files as the mainline for both grades. Each of its
+twelve memories is clocked through a clock gate of its own, one for each
+bank of a store, and its insertion report takes the twelve memory clock
+pins beside the registers. The reports of its views give these figures,
+with the register-file slacks from the 1.2 GHz constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``core_clk`` arrival at registers, mean and latest
+     - 222.2 and 246.7 ps
+     - 163.7 and 186.5 ps
+     - 131.4 and 153.6 ps
+   * - ``core_clk`` arrival at the twelve memory clock pins, mean and
+       latest (estimate)
+     - 221.3 and 234.7 ps
+     - 164.0 and 175.5 ps
+     - 132.0 and 142.9 ps
+   * - ``axil_clk`` arrival at registers, mean and latest
+     - 215.2 and 216.4 ps
+     - 154.8 and 156.2 ps
+     - 120.6 and 122.1 ps
+   * - Register file, cells named for it
+     - 2,076 cells, 752.91 um\ :sup:`2`
+     -
+     - 2,076 cells, 752.91 um\ :sup:`2`
+   * - Register file, worst read setup and hold slack
+     - +178.9 and +115.4 ps
+     -
+     - +473.6 and +51.5 ps
+   * - Register file, worst bypass setup and hold slack
+     - +221.7 and +118.3 ps
+     -
+     - +502.8 and +57.9 ps
+
+Every arrival stays within the specification's limit of 350 ps, the latest
+at 246.7 ps at SS, as the project's insertion check on the final layout
+also found. The memory clock pins' figures are estimates, because the
+memories have typical-corner views only.
+
+Views of the 4K derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views LAYOUT=vgc_4k`` builds the derivative's views from its final
+routed database in the same way as the mainline's, one corner a session,
+and writes them to ``build/vgc_4k/views/`` under the derivative's name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+   * - ``vgc_4k.gds``
+     - GDS, with the cell ``vgc_4k_top``
+   * - ``vgc_4k.lef``
+     - LEF abstract of ``vgc_4k_top``
+   * - ``vgc_4k.v``
+     - final netlist
+   * - ``vgc_4k_slow.lib``, ``vgc_4k_typical.lib``, ``vgc_4k_fast.lib``
+     - Liberty timing models at SS, TT and FF
+   * - ``vgc_4k_slow.spef``, ``vgc_4k_typical.spef``, ``vgc_4k_fast.spef``
+     - parasitics of each corner
+   * - ``vgc_4k_func_1100.sdc``, ``vgc_4k_func_1200.sdc``
+     - functional constraints of the 1.1 GHz and the 1.2 GHz grade
+   * - ``vgc_4k_shift.sdc``, ``vgc_4k_capture.sdc``
+     - constraints of the shift and capture modes, shared by both grades
+   * - ``regfile.txt``, ``insertion.txt``, ``spare_cells.txt``
+     - the register-file, insertion and spare-cell reports
+
+Each file holds what the mainline's file of the same kind holds (see
+`Hand-off views`_). The memories are the kit's abstract models, so the GDS
+holds the twelve of them as empty cells.
+
+Power of the 4K derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has the mainline's single supply, with no power domain,
+switch, isolation or retention, and the memories keep their contents at all
+times. Its specification takes 3.0 mW for each ``fakeram_256x64``. The
+power of each grade at the ``workload`` run and the static drop come from
+the derivative's whole sign-off runs, whose figures are given with them in
+the run record of the 4K derivative. The goals are at most 53.0 mW at
+1.1 GHz and 55.0 mW at 1.2 GHz, and a static drop of at most 3% of the
+supply on each rail.
+
+Spare cells of the 4K derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``spare_cells.txt`` lists 1,282 spare cells in 67 clusters, of the same
+kinds and names as in the mainline, with 110 spare flops, 6 on
+``axil_clk`` and 104 on ``core_clk``. The free spares within 25 um of the
+logic that late changes reach are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - CTRL logic
+     - Shadow configuration and map registers
+     - Map write enable
+   * - ``inv``
+     - 48
+     - 29
+     - 14
+   * - ``buf``
+     - 48
+     - 28
+     - 15
+   * - ``nand2``
+     - 47
+     - 26
+     - 14
+   * - ``nor2``
+     - 48
+     - 26
+     - 15
+   * - ``and2``
+     - 47
+     - 26
+     - 16
+   * - ``or2``
+     - 46
+     - 27
+     - 15
+   * - ``ao22``
+     - 46
+     - 27
+     - 13
+   * - ``oa22``
+     - 46
+     - 26
+     - 13
+   * - ``xor2``
+     - 48
+     - 26
+     - 14
+   * - ``flop`` on ``axil_clk``
+     - 6
+     - 6
+     - 2
+   * - ``flop`` on ``core_clk``
+     - 41
+     - 20
+     - 12
+
+The logic in the memory band's two ends is farther from a cluster than
+elsewhere, up to about 71 um (see :doc:`floorplan`, Spare cells of the 4K
+derivative).
+
 What the block expects
 ----------------------
 
@@ -768,3 +1050,6 @@ What the block expects
   :doc:`specification`, Map hold).
 - A supply grid that meets the M9 pins, one always-on power domain for the
   whole block, and scan controls tied low outside test.
+- For the 4K derivative, frames of at most 3840 x 2160, and software that
+  reads ID before it relies on the FRAME_SIZE range or the size of a store
+  window.

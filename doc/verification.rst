@@ -9,7 +9,9 @@ beat, every AXI4-Lite write that completed with OKAY, the end of the
 blanking work as STATUS shows it, and, where two requests meet, the order
 in which the block took them as the ports show it. It never reads anything
 back from the block. Every beat that leaves and every AXI4-Lite response is compared with
-it.
+it. The 4K derivative is verified by the same testbench and model with its
+own sizes, under a top of its own, as given in `4K derivative (release
+3.2)`_.
 
 Reference model
 ---------------
@@ -398,6 +400,12 @@ test-regfile-assertion`` passes only when the case runs to its end and the
 simulator reports the write-port assertion failing at the collision after
 the reset, and at no other place.
 
+From a random start in the simulator, the assertions of the lanes' pipeline
+gate (``vgc_lane.sv`` lines 127 to 130) report failures in the mainline's
+runs and in the 4K derivative's, with the sources of release 3.1 as well,
+and the runs still end with BENCH PASS. This is an open item. Why the
+assertions fire there, and why the runs pass, has not been investigated.
+
 Equivalence
 -----------
 
@@ -729,10 +737,32 @@ so the lanes' assertions catch no mutant there. The survivors are open
 items, and nothing was changed to remove them:
 
 - ``vgc_lane`` of lane 0, ``operand_valid`` loaded with ``read_valid`` stuck
-  at 1 (``vgc_lane.sv`` line 55), new with the gates and not analysed,
+  at 1 (``vgc_lane.sv`` line 55), now caught by the ``start_command`` run,
 - ``vgc_rowcache``, ``row_weight[6]`` stuck at 1,
 - ``vgc_sram_2048x39`` of the pyramid store, ``read_pending`` stuck at 1,
 - ``vgc_rowcache``, the refill condition (control logic).
+
+After the kernel taps of a tile of levels 1 and 2, the sequencer issues no
+tap for eight cycles before the upsample taps, and after those of a tile of
+level 3 for six cycles before the next tile. In these cycles the lanes'
+operand registers still load register-file entries, and their coefficient
+registers hold tap 169 of the zone's last kernel word, which lies outside
+the 13 x 13 kernel (:doc:`specification`, Convolution and recombination).
+A lane whose valid flag is held high adds these products to the
+accumulators of the tile's lower row, and the recombination takes them at
+the next tile's capture. The bench's kernels had taps 169 to 171 at zero,
+so the products added nothing and the mutant survived. The task
+``unused_taps`` (``tb/vgc_unused_taps_pkg.sv``) now ends the
+``start_command`` run. It sets every bit of taps 169 to 171 at each level
+and zone, runs a start command on a preloaded 16 x 4 grid at 2048 x 512,
+and compares the recombination sums, the map and the row cache with the
+model. With the mutant the run fails on the sums of level 1, the first at
+word 715. With the task in place, the mutants check catches 28 of 30
+mutants over all modules and 19 of 20 in control logic (see `Coverage and
+mutants in release 3.2`_). Level 0 has no cycle without a tap inside its
+tiles, and the first extra product after its last tile reaches the
+accumulator at the edge at which the recombination takes it, so the mutant
+shows only through the unused taps.
 
 Metal-only ECO stage
 --------------------
@@ -895,6 +925,10 @@ On the layouts the checks gave these results:
      - pass, 356 pins
      - pass, 356 pins (west 100, east 100, north 120, south 34, 2 supply)
 
+Release 3.2 adds the item ``pins_clear`` to the floorplan check (see `Own
+checks on the 4K derivative`_). On the final layouts of release 3.1 the
+check now holds 14 of 14 items on each, with every earlier line unchanged.
+
 The mainline was rebuilt in a build folder of its own with the flow of
 commit d1e628b, which holds both floorplans as data in the flow's settings.
 Its final DEF, netlist, SPEF and GDS were compared byte for byte with those
@@ -967,7 +1001,11 @@ RUN is the value of ``+test``. The runs and their plusargs are those of
 ``design.json``, and logs go to ``build/tb``. With
 ``DESIGN_JSON=build/vgc/design_1200.json`` (after ``make grade-design``)
 and a ``SIM_BUILD`` of its own, the same targets run at the period of the
-1.2 GHz grade.
+1.2 GHz grade. With ``DESIGN_JSON=design_4k.json`` and a ``SIM_BUILD`` of
+its own, such as ``make sim DESIGN_JSON=design_4k.json
+SIM_BUILD=build/tb_4k``, they run the 4K derivative's bench, and with
+``DESIGN_JSON=build/vgc_4k/design_1200.json`` (after ``make grade-design
+LAYOUT=vgc_4k``) at the period of its 1.2 GHz grade.
 
 Not covered
 -----------
@@ -1027,8 +1065,401 @@ place, so a run names only some of them.
      - ``busy`` only guards the estimator's copy of the configuration at
        ``start``, and the control starts the estimator only while it is
        idle, since a start of frame stops the work before its frame can end.
-   * - ``vgc_lane``, operand valid held high outside reset
-     - The lanes apply the taps of a tile one a cycle (specification,
-       Estimate), and every result is taken before the next tile's first
-       tap clears the accumulator, so the extra products are never summed
-       into a result.
+
+4K derivative (release 3.2)
+---------------------------
+
+The 4K derivative (:doc:`specification`, 4K derivative) is the RTL of
+revision 3 with its own package, store wrapper and top, ``vgc_4k_top``. It is
+verified at the ports of that top by the mainline's testbench and model,
+which take the sizes that differ from a layout record, and by twelve runs
+that follow the mainline's. The mainline's bench keeps every check that it
+made, and its runs print the same figures as before.
+
+Sizes of the layouts
+~~~~~~~~~~~~~~~~~~~~
+
+The model holds the sizes that differ between the designs in a record of
+type ``layout_t`` in ``model/vgc_model_pkg.sv``. The record gives the
+largest grid and frame, the words of each store, the strides of the four
+levels, the bases of levels 2 and 3 and of the recombination sums, and the
+ID. The package
+variable ``layout`` holds the record under test and starts as
+``LAYOUT_8K``, the mainline's, so the mainline's bench is unchanged by it.
+The model's arrays keep the 8K store's 2,048 words, and every address,
+range and bound is computed from ``layout``. A bench of the sign-off may
+not override parameters, so the derivative's bench has a top of its own,
+``vgc_4k_tb``, which sets ``layout`` to ``LAYOUT_4K`` before it builds the
+bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``model/vgc_4k/vgc_model_4k_pkg.sv``
+     - ``LAYOUT_4K``: 3840 x 2160, the 30 x 17 grid, 512 store words,
+       strides of 30, 15, 8 and 4, bases 135, 175 and 187, ID
+       ``0x56474B03``
+   * - ``tb/vgc_4k_tb.sv``
+     - top ``vgc_4k_tb``: both clocks, ``vgc_4k_top`` as ``dut``, the
+       layout set before the run chosen by ``+test`` starts
+   * - ``tb/vgc_4k_tests_pkg.sv``
+     - the class ``vgc_4k_tests``, which extends the mainline's runs with
+       the window bounds and the bank boundary
+   * - ``tb/models/fakeram_256x64.v``
+     - model of the banks' memory
+   * - ``design_4k.json``
+     - the derivative's sources, the bench's files and its twelve runs
+
+The kit's model of the ``fakeram_256x64`` merges a write into the old word
+by OR. The bench's model writes the word, and its read data is unknown
+after a clocked edge that does not read, as in the other memory models of
+``tb/models/``. The derivative's sign-off configurations read the same
+model. With the kit's model the ``banks`` and ``windows`` runs fail, each
+stopped at 20 errors.
+
+Runs of the 4K derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off accepts at most twelve runs, so ``banks`` takes the place of
+``blend`` and begins with the blend test. The other runs are the
+mainline's, with every size taken from the layout record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it does and checks
+   * - ``+test=workload``
+     - The mainline's run at 3840 x 2160: the full 30 x 17 level-0 store
+       preloaded, START, every level, sum, map and row cache word checked,
+       then three 512 x 256 frames. ``FIGURE estimate_cycles 35830``,
+       latency 7 cycles, no stall cycles.
+   * - ``+test=backpressure +seed=1``
+     - The mainline's run, with its random window accesses drawn from the
+       512 words of each store.
+   * - ``+test=reset_core +seed=2``, ``+test=reset_axil +seed=3``,
+       ``+test=reset_both +seed=4``
+     - The mainline's runs.
+   * - ``+test=size_change``
+     - The mainline's run.
+   * - ``+test=start_command``
+     - The mainline's run, ending with the unused taps on a 16 x 4 grid at
+       2048 x 512 (see `Logic clock gates`_).
+   * - ``+test=frame_cut``
+     - The mainline's run.
+   * - ``+test=edges``
+     - The mainline's run, with the close of the last block row timed on a
+       3840 x 130 frame of 30 edge blocks in place of 7680 x 130
+       (``FIGURE close_cycles 1694``).
+   * - ``+test=windows``
+     - The mainline's run, with the FRAME_SIZE range at 3840 and 2160 and
+       the store's last word at 511 in the requests that meet, then the
+       window and register bounds below.
+   * - ``+test=banks``
+     - The mainline's ``blend`` run, then the bank boundary below.
+   * - ``+test=random +seed=5``
+     - The mainline's run.
+
+Every run's identity read compares ID with ``0x56474B03``. All twelve
+runs pass in Verilator at 0.909 ns and at 0.833 ns, and in the simulator in
+four states. In Verilator on a loaded machine the twelve take 45 to 50 s
+together, and the mainline's twelve 54 to 65 s. Both are over the 40 s that
+the sign-off asks of a bench, since its gate-level runs and its mutants
+check repeat the runs many times.
+
+Bank boundary
+~~~~~~~~~~~~~
+
+Words 255 and 256 of each store lie in different banks. On the full 30 x 17
+grid, level 0 and the glare map hold row 8, columns 15 and 16, in these
+words, and the pyramid store holds there the recombination sums of level 1
+at row 4, columns 8 and 9. The ``banks`` run checks that the grid meets the
+boundary there before it starts, and then crosses it in these accesses:
+
+- After an AXI4-Lite reset, whose register values give the full 3840 x 2160
+  grid, the level-0 store is preloaded by window writes in word order and
+  read back in the same order. Reads then alternate between words 255 and
+  256, in both halves of the word, with a write to each bank between them,
+  and the store's first and last words are read.
+- A START on an invalid map runs the estimate on the full grid, which reads
+  level 0 and writes the pyramid store and the map across the boundary.
+  While it runs, window reads and writes of words 255 and 256 of each store
+  are refused with SLVERR, and words past the store answer DECERR. The
+  pyramid store, the map and the row cache are checked after it.
+- A second START, on another scene, blends into the valid map, so that each
+  map word, words 255 and 256 included, is read before it is written. The
+  run requires words 255 and 256 of the map and of the pyramid store to
+  change, checks every result, and reads across the boundary of the pyramid
+  store and the map as for level 0.
+- A 256 x 1160 frame (a 2 x 10 grid) on a map of its grid writes level-0
+  rows 0 to 8 into bank 0 and row 9 into bank 1, and its correction fills
+  the row cache from map rows in both banks.
+
+Window and register bounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the mainline's ``windows`` run, the derivative's run reads ID and
+checks these bounds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Subject
+     - Checks
+   * - FRAME_SIZE
+     - 3840 x 2160 is taken and read back. Widths of 3842 and heights of
+       2161, alone and together, in whole and part-word writes, complete
+       with SLVERR and leave the register unchanged. A width of 3841 is
+       taken as 3840, and 3838 x 2159 is taken. The mainline's 7680 x 4320,
+       and each of its two sizes with the derivative's other, are refused.
+   * - reset value
+     - After an AXI4-Lite reset the register bank reads its reset values,
+       FRAME_SIZE 3840 x 2160 among them.
+   * - store words
+     - In each store, words 0, 1, 255, 256 and 511 are written and answer
+       as memory.
+   * - words past the store
+     - In each store, words 512, 513, 767, 768, 1023, 1024 and 2047 are
+       written with all ones in both halves and read. They answer DECERR,
+       read zero and change none of the words that they would alias in a
+       decode of fewer address bits, which are read back afterwards. The
+       last byte of the mainline's window (``0x3FFC``) answers DECERR.
+   * - during a core reset
+     - Words past each store answer DECERR, and word 256 SLVERR, as any
+       access that needs the core.
+   * - during a frame
+     - In each store, words 255 and 256 are refused with SLVERR and words
+       past the store answer DECERR, and the frame's work is checked.
+
+Faults seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+The derivative's bench was seen to fail on four bad inputs, each in a
+scratch copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - the kit's model of the ``fakeram_256x64``, which merges a write by OR
+     - ``banks`` and ``windows`` fail, each with 20 errors
+   * - a 4K layout record with 2,048 store words
+     - ``windows`` fails where the block answers DECERR above word 511
+   * - the mainline's ID in the 4K layout record
+     - the bench fails
+   * - an RTL copy whose derivative package allows a grid of 18 rows
+       (``MAX_GRID_HEIGHT`` 18)
+     - ``banks`` fails on the pyramid store's words
+
+Coverage and mutants in release 3.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Runs of the design, bench, coverage and mutants groups of the 1.1 GHz
+configurations (``signoff run ... --only``) give these figures. Coverage
+and mutants were not run at 0.833 ns for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Mainline (``signoff/vgc.toml``)
+     - 4K derivative (``signoff/vgc_4k.toml``)
+   * - line coverage
+     - 99.8% (1,701 of 1,705)
+     - 99.8% (1,702 of 1,706)
+   * - branch coverage
+     - 99.7% (698 of 700)
+     - 99.7% (700 of 702)
+   * - mutants over all modules
+     - 28 of 30
+     - 30 of 30
+   * - mutants in control logic
+     - 19 of 20
+     - 18 of 20
+
+Both pass the sign-off's bars of 26 of 30 and 14 of 20. The mainline's
+survivors are ``row_weight`` in ``vgc_rowcache``
+(``vgc_rowcache.sv`` line 92), ``read_pending`` in the pyramid store's
+``vgc_sram_2048x39`` (``vgc_sram_2048x39.sv`` line 35) and the row cache's
+refill condition (``vgc_rowcache.sv`` line 271, control logic). They are
+open items, as in release 3.0. The derivative's two survivors change no
+outcome that the specification gives, and nothing was changed to remove
+them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no specified outcome changes
+   * - ``vgc_control``, ``correct_frame`` stuck at 1 in ``rowcache_run``
+       (``vgc_control.sv`` line 75)
+     - The row cache also refills during a frame that is not corrected.
+       This shows only in the row cache's contents after such a frame is
+       cut, which the specification leaves open (slots refilled during a
+       frame) and the model marks unknown.
+   * - ``vgc_axil``, ``s_axil_wready`` stuck at 0 in ``~s_axil_wready``
+       (``vgc_axil.sv`` line 106)
+     - ``s_axil_wready`` stays high while the slave can take data, instead
+       of falling in every other cycle. AXI4-Lite allows ready at any edge,
+       and no outcome that the specification gives changes.
+
+Both lie in modules that the mainline shares.
+
+Not covered in the 4K derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The front end writing level-0 words 255 and 256 one after the other, and
+  the row cache filling from map row 8 at columns 15 and 16. Both need a
+  frame of at least 2050 x 1025, about a million beats and 8 s of
+  simulation, on runs that already take 45 to 50 s. The level-0 boundary is
+  crossed by the window and the estimate, and the map's by the window, the
+  estimate and the blend, in the ``banks`` run.
+- Streaming at 4K. No frame of 2160 lines is streamed. The full grid's
+  estimate and blend run from a preloaded level-0 store, and the close of a
+  30-column edge row is timed on a 3840 x 130 frame.
+- The items of `Not covered`_ for the mainline hold for the derivative as
+  well.
+- The assertion reports from a random start (see `Random start`_).
+
+Own checks on the 4K derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's own checks take the layout's top, instance prefix and memory
+count from the flow's settings of the floorplan that ``FLOORPLAN`` names,
+so each runs on the derivative as it runs on the mainline. The benches of
+the reset-X and scan shift checks hold no instance of the block. The make
+file binds the top under check into them as ``dut`` by a one-line file that
+it writes in the build folder.
+
+The floorplan check judges the derivative's memory band with three items
+in place of the mainline's two on the strips, and gains one item on every
+layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Rule
+   * - ``band_orientation``
+     - Every memory stands in R0 or MY.
+   * - ``band_span``
+     - Each memory of the band stands on the south core edge, less than a
+       row above it, or on a memory of its own column, less than a halo
+       (2 um) above it.
+   * - ``edge_memories``
+     - The column accumulators stand within a site of the west core edge
+       and the row cache within a site of the east, each with its pins
+       toward the core, above the top of the band and inside the core.
+   * - ``pins_clear``, on every layout
+     - No signal pin stands along an edge within the span and 2 um halo of
+       a memory that stands within 10 um of that edge.
+
+Its other items are those of the mainline, with the outline, rows, memory
+count and utilization band of the derivative's floorplan data. Each new
+item was seen to fail on a case, and ``make -f scripts/checks.mk
+test-check-floorplan`` passes only when each case fails on its own item and
+passes the item named beside it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 40 24
+
+   * - Case
+     - Fault
+     - Result
+   * - ``tests/cases/floorplan_4k_pin_front.def``
+     - ``s_axis_tvalid`` on the west edge in front of the column
+       accumulators
+     - fails on ``pins_clear``, ``pin_sides`` holds
+   * - ``tests/cases/floorplan_4k_floating_bank.def``
+     - the upper level-0 bank 2.7 um above the lower one
+     - fails on ``band_span``, ``band_orientation`` holds
+   * - ``tests/cases/floorplan_4k_row_cache_inboard.def``
+     - the row cache 7 um west of the east core edge
+     - fails on ``edge_memories``, ``band_span`` holds
+   * - ``tests/cases/floorplan_4k_turned_bank.def``
+     - the upper bank of the glare map in R180
+     - fails on ``band_orientation``, ``band_span`` holds
+
+The insertion check also fails where a memory of the layout is not
+reached. Its case is the slow-tree case of the mainline with one memory
+asked for. The cases' reports give these lines:
+
+.. code-block:: text
+
+   FAIL pins_clear: 1 of 5 signal pins in front of a memory: s_axis_tvalid at 99.996 um before u_core.u_column_memory.u_macro
+   FAIL band_span: u_core.u_level0_memory.u_bank1 spans 45.804 to 87.804 um, on neither the core edge nor a memory
+   FAIL edge_memories: row cache 7.040 um from the east core edge
+   FAIL band_orientation: 12 memories, u_core.u_map_memory.u_bank1 R180
+   fault: 0 memory clock pins reached, 0 memories in the layout, not 1
+
+``make own-checks LAYOUT=vgc_4k`` passed on the final layout in
+``build/vgc_4k``:
+
+.. code-block:: text
+
+   PASS slvt_share: 7.40 % of 57230 cells are SLVT, limit 35 %
+   PASS scan_chains: 16 chains traced through 11727 scan flops
+   PASS scan_shift: 16 chains of 11727 flops, flush and 1506 pseudo-random bits a chain arrive intact after each chain's length
+   PASS reset_x: every control output known for 400 cycles after release
+   PASS insertion_SS: every clock arrival at most 350 ps, the latest 246.7 ps
+   PASS insertion_FF: every clock arrival at most 350 ps, the latest 153.6 ps
+   PASS insertion_TT: every clock arrival at most 350 ps, the latest 186.5 ps
+   PASS memory_slew_SS: twelve memory clock pins in 3 modes, the largest slew 56.6 ps
+   PASS memory_slew_TT: twelve memory clock pins in 3 modes, the largest slew 38.9 ps
+   PASS memory_slew_FF: twelve memory clock pins in 3 modes, the largest slew 29.7 ps
+   PASS utilization: 55.46 % (cells 8909.3 um2, memories 10553.7 um2), vgc_4k's band 50 to 58 %
+   PASS band_orientation: 12 memories, all R0 or MY
+   PASS band_span: 10 memories in 7 columns on the south core edge, 3 of them within 0.53 um of the one below, up to 85.632 um
+   PASS edge_memories: column accumulators against the west core edge, row cache against the east core edge, pins toward the core, above the band
+   PASS pins_clear: no signal pin before the span and 2.0 um halo of the 9 memories within 10.0 um of a core edge
+   floorplan check of vgc_4k: 15 of 15 items hold, 0 open, 0 failed
+   PASS regfile_SS: 2076 named cells, 752.91 um2, worst read and bypass slack 115.4 ps
+   PASS regfile_FF: 2076 named cells, 752.91 um2, worst read and bypass slack 51.5 ps
+
+The reset-X check passed on the RTL and on the final netlist, and the
+scan chains hold 434 to 753 flops each. The memory clock slew figures are
+estimates, because the memories have typical-corner views only. On the
+final layouts of release 3.1 the floorplan check holds 14 of 14 items, the
+13 of release 3.1 with their lines unchanged and ``pins_clear``.
+
+The mainline and compact layouts, rebuilt with this release's RTL and flow,
+have final DEFs, netlists, SPEF and GDS byte for byte equal to those of
+release 3.1, built from commit a567f69 in a checkout of its own.
+
+Continuous integration of the 4K derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+CI adds these steps for the derivative, beside the mainline's and the
+compact derivative's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What it runs
+   * - ``signoff-bench-4k``
+     - ``signoff/vgc_4k.toml`` with its lock, design, bench, coverage and
+       mutants groups, at 1.1 GHz
+   * - ``grade-design-4k``, ``signoff-lock-4k-1200``
+     - the 1.2 GHz design description, and the lock check of
+       ``signoff/vgc_4k_1200.toml``
+   * - ``flow-4k``
+     - the flow of ``LAYOUT=vgc_4k`` through global placement
+   * - ``equivalence-4k``
+     - the equivalence of the placed netlist with the derivative's RTL,
+       with ``design_4k.json``. In this release's run it was proved
+       EQUIVALENT, with the twelve memories compared at their pins.
+   * - ``signoff-early-4k``
+     - the early sign-off of the placed layout at 1.2 GHz
+   * - ``floorplan-4k``
+     - the floorplan check on the placed DEF
+
+The step ``floorplan-cases`` runs the four cases above with those of the
+mainline and the compact derivative.
