@@ -103,3 +103,102 @@ At placement 40,283 of the 49,312 placed cells stand above the memory band,
 2,368 in the band's west end, 2,840 in its east end and 3,821 in the rows
 between the columns, where release 3.0 has 7,697, 30,994 and 12,952 in its
 west, estimator and east bands. Counted from trial 3's placed DEF.
+
+Routed layout
+-------------
+
+Trial 3 was built by the flow of commit baba2f0 from the RTL of commit
+889f529. Its memory clock report on the routed layout with its extraction
+gives the gates' enable setup slack at +128.9 ps at worst (the lower
+pyramid bank, SS) and the hold into the memories at +13.3 ps at worst (a
+kernel memory's ``wd_in[79]``, FF). The memory pins arrive 10.4 ps before
+to 9.2 ps after the mean of their registers at SS, the latest at 234.7 ps.
+
+.. code-block:: text
+
+   PASS insertion_SS: every clock arrival at most 350 ps, the latest 246.7 ps
+   PASS memory_slew_SS: twelve memory clock pins in 3 modes, the largest slew 56.6 ps
+   PASS utilization: 55.46 % (cells 8909.3 um2, memories 10553.7 um2), vgc_4k's band 50 to 58 %
+   PASS band_span: 10 memories in 7 columns on the south core edge, 3 of them within 0.53 um of the one below, up to 85.632 um
+   PASS pins_clear: no signal pin before the span and 2.0 um halo of the 9 memories within 10.0 um of a core edge
+   PASS regfile_SS: 2076 named cells, 752.91 um2, worst read and bypass slack 115.4 ps
+   PASS regfile_FF: 2076 named cells, 752.91 um2, worst read and bypass slack 51.5 ps
+
+Every own check passed on it (``make own-checks LAYOUT=vgc_4k``): SLVT
+7.40% of 57,230 cells, 16 scan chains through 11,727 scan flops traced and
+shifted, reset values known on the RTL and the netlist, insertion 246.7,
+186.5 and 153.6 ps at SS, TT and FF with all twelve memory clock pins, and
+15 of 15 floorplan items.
+
+The spare-cell rules of release 3.0 placed 1,282 spare cells (2.24% of the
+placed cells) in 67 clusters. They reach 89.46% of the 55,948 logic cells
+within 25 um, the farthest 70.9 um, against 97.59% and 46.0 um in release
+3.0. Of the 5,899 cells beyond 25 um of a cluster's centre, 2,577 stand in
+the band's west end and 2,754 in its east end, which are 16.5 and 15.8 um
+wide, and the rules place no whole cluster in rows under 20 um wide.
+Counted from the final DEF. Other rules were not tried, since the layout
+had been signed off by then.
+
+Sign-off
+--------
+
+``make signoff-layout LAYOUT=vgc_4k SIGNOFF_FLAGS=--record`` ran both
+configurations one at a time on trial 3, then the own checks and the ECO
+stage's refusal tests, from 14:41 to 15:56 on the work tree of commit
+ace0cbe, whose layout inputs are those of baba2f0. Commit 5e68b7f holds the
+recorded figures.
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 1152 s
+   PASS  ir           2 of 2 items passed, 1347 s
+   PASS  mutants      2 of 2 items passed, 1913 s
+   PASS  gatesim      24 of 24 items passed, 2153 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS vgc_4k: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS vgc_4k_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0, 1.1 and 1.2 GHz
+     - 4K derivative, 1.1 and 1.2 GHz
+   * - setup at SS, func
+     - +111.6 and +35.6 ps
+     - +115.2 and +39.2 ps
+   * - hold at SS, TT and FF
+     - +27.9, +16.8 and +10.1 ps
+     - +30.5, +16.5 and +9.5 ps
+   * - power at the workload
+     - 47.8 and 48.9 mW
+     - 50.6 and 51.6 mW (goals 53.0 and 55.0)
+   * - static drop, VSS
+     - 0.69% and 0.74%
+     - 1.11% and 1.12% (7.8 mV)
+   * - wire
+     - 625,341 um
+     - 475,296 um
+   * - cell area
+     - 9,195.6 um\ :sup:`2`
+     - 8,923.3 um\ :sup:`2`
+   * - die
+     - 47,925.2 um\ :sup:`2`
+     - 35,928.0 um\ :sup:`2` (-25%)
+   * - blanking work
+     - 126,070 cycles
+     - 35,830 cycles
+
+Power and drop rest on the memories' typical-only views and the stated
+memory powers, so they are estimates. The macros account for 40.0 mW of
+the 50.6 mW at 1.1 GHz. Why that is more than the mainline's was not
+examined.
+
+Released layouts
+----------------
+
+From a clean checkout of commit 61d5868 with an empty build folder, the
+three layouts were built with ``make final``. The mainline's and the compact
+derivative's final DEF, netlist, SPEF and GDS were compared byte for byte
+with those of release 3.1, built from its commit a567f69 in a checkout of
+its own, and are equal. The 4K derivative's equal those of trial 3.
