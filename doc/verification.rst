@@ -385,9 +385,11 @@ outputs to another kernel.
 Random start
 ------------
 
-Every run of ``design.json`` passes from a random start (``make
-sim-random-start``), with the register and memory contents of ``vgc_top``
-drawn from the run's seed. The register file's ordering assertions
+``make sim-random-start`` runs every run of ``design.json`` from a random
+start, with the register and memory contents of ``vgc_top`` drawn from the
+run's seed. Since release 3.0 eleven of the twelve runs fail there on the
+lanes' gate assertions, as described below; the other checks of every run
+pass. The register file's ordering assertions
 (:doc:`microarchitecture`, Estimator) judge only the edges after the
 estimator's reset has been seen, since the states drawn before it need not
 be reachable.
@@ -401,10 +403,24 @@ simulator reports the write-port assertion failing at the collision after
 the reset, and at no other place.
 
 From a random start in the simulator, the assertions of the lanes' pipeline
-gate (``vgc_lane.sv`` lines 127 to 130) report failures in the mainline's
-runs and in the 4K derivative's, with the sources of release 3.1 as well,
-and the runs still end with BENCH PASS. This is an open item. Why the
-assertions fire there, and why the runs pass, has not been investigated.
+gate (``vgc_lane.sv`` lines 127 to 130) fail at the second to fourth core
+clock edge of eleven of the mainline's twelve runs (all but ``random``),
+with the sources of release 3.1 as well, and the simulator's verdict of
+those runs is a failure although they print BENCH PASS. The drawn state of
+the core reset synchronizer and of the control's abort flag gives the lanes
+a clear pulse of one to three edges before the bench's reset reaches them.
+That pulse sets the flag that arms the assertions, while the sequencer's
+read entry and the coefficient buffer's selects, which have no reset, still
+move the lanes' operand and coefficient inputs behind the closed gate. The
+real reset follows at the fourth or fifth edge, the pipeline refills, and
+no assertion fails afterwards, also after the mid-run resets. The
+accumulators take products only with the reset valid flags, so no output
+sees the stale stages. The fault lies in the assertions, which should be
+armed only by a reset long enough to refill the pipeline (eight edges, the
+specification's shortest reset being 16). That change was tried in a copy
+of the sources, where all twelve runs then pass from a random start and in
+Verilator. It was not made in the repository, since ``vgc_lane.sv`` is a
+source of the signed-off layouts, and stays an open item.
 
 Equivalence
 -----------
