@@ -47,6 +47,11 @@ records.
        ``vgc_compact``
      - 1.1 and 1.2 GHz
      - f6ea61c
+   * - 3.2
+     - the layouts of release 3.1 unchanged and the 4K derivative,
+       ``vgc_4k``, with twelve memories
+     - 1.1 and 1.2 GHz
+     - 5e68b7f
 
 Release 1.0
 -----------
@@ -253,3 +258,34 @@ tests. It passed, with the record check at 19 of 19 items in each:
 
 Release 3.1 was thereby signed off: the mainline layout of release 3.0,
 unchanged, and the compact derivative, each at both grades.
+
+Release 3.2
+-----------
+
+Release 3.2 adds the 4K derivative, ``vgc_4k``, for frames up to 3840 x
+2160, in which each 2048x39 store is made of two 256x64 banks, in its own
+outline of 239.760 x 149.850 um. Its layout, built by the flow of commit
+baba2f0 from the RTL of commit 889f529, was judged by whole sign-off runs
+with ``--record``, one at a time, whose figures commit 5e68b7f records:
+
+.. code-block:: text
+
+   SIGNOFF PASS vgc_4k: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS vgc_4k_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its goals passed at both grades: die 35,928 um\ :sup:`2` at 1.60 : 1,
+twelve memories of 10,553.7 um\ :sup:`2`, 50.6 mW at 1.1 GHz (goal 53.0) and
+51.6 mW at 1.2 GHz (goal 55.0). From a clean checkout of commit 61d5868 with
+an empty build folder, the three layouts were built, the mainline's and the
+compact derivative's byte for byte equal to release 3.1's. The checkout then
+took commit 5e68b7f, and ``make signoff-layout LAYOUT=vgc_4k
+SIGNOFF_FLAGS=--release`` passed, with the own checks and the ECO stage's
+refusal tests:
+
+.. code-block:: text
+
+   SIGNOFF PASS vgc_4k: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vgc_4k_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 3.2 was thereby signed off: the layouts of release 3.1, unchanged,
+and the 4K derivative, each at both grades.

@@ -202,3 +202,24 @@ three layouts were built with ``make final``. The mainline's and the compact
 derivative's final DEF, netlist, SPEF and GDS were compared byte for byte
 with those of release 3.1, built from its commit a567f69 in a checkout of
 its own, and are equal. The 4K derivative's equal those of trial 3.
+
+The checkout then took commit 5e68b7f, which changes only documents and the
+recorded figures, and ``make signoff-layout LAYOUT=vgc_4k
+SIGNOFF_FLAGS=--release`` ran from 15:57 to 17:11: both configurations one
+at a time with the release bars, then the own checks and the ECO stage's
+refusal tests, all passing (exit status 0).
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS vgc_4k: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS vgc_4k_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   floorplan check of vgc_4k: 15 of 15 items hold, 0 open, 0 failed
+   missing: stopped, Error: metal_eco.tcl, 130 tests/cases/eco_missing_spare_4k.txt:3: spare spare_c00_nand2_1 is missing from the base layout
+   taken: stopped, Error: metal_eco.tcl, 130 tests/cases/eco_valid_4k.txt:4: spare spare_c01_inv_1 is taken: its pin A is on _011437_
+   changed base layer: rejected, base layers differ: 11/0
+
+Not run: the whole sign-off of the mainline and the compact derivative with
+this release's bench, whose layouts are unchanged (see the README's open
+items).

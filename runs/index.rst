@@ -437,6 +437,37 @@ commit that took their result.
      - 8,923 without taps and fill
      - baba2f0
      - :doc:`derivative_4k`
+   * - release 3.2, 4K derivative, whole sign-off at 1.1 GHz (50.6 mW)
+     - signed off at 1.1 GHz
+     - +115.2
+     - 0
+     - +9.5
+     -
+     - 0
+     - 8,923 without taps and fill, 55.9% utilisation
+     - baba2f0
+     - :doc:`derivative_4k`
+   * - release 3.2, 4K derivative, whole sign-off at 1.2 GHz (51.6 mW)
+     - signed off at 1.2 GHz
+     - +39.2
+     - 0
+     - +9.5
+     -
+     - 0
+     - 8,923 without taps and fill, 55.9% utilisation
+     - baba2f0
+     - :doc:`derivative_4k`
+   * - release 3.2, release run of the 4K derivative at both grades from a
+       clean checkout, the released layouts rebuilt byte for byte
+     - signed off, release bars, two configurations
+     - +115.2 and +39.2
+     - 0
+     - +9.5
+     -
+     - 0
+     - 8,923 without taps and fill
+     - 5e68b7f
+     - :doc:`derivative_4k`
 
 The project's own checks on the signed-off layout are in
 :doc:`own-checks`, those of release 1.0 in :doc:`release`, and those of both
