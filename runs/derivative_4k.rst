@@ -221,5 +221,7 @@ refusal tests, all passing (exit status 0).
    changed base layer: rejected, base layers differ: 11/0
 
 Not run: the whole sign-off of the mainline and the compact derivative with
-this release's bench, whose layouts are unchanged (see the README's open
-items).
+this release's bench, whose layouts are unchanged. With that bench, ``signoff
+run signoff/vgc.toml --only gatesim`` passed on the mainline's synthesized
+and final netlists at 1.1 GHz (24 of 24 items in 1,823 s), and its source
+checks passed (see the test plan).
