@@ -339,8 +339,28 @@ module vgc_estimator
     end
   end
 
+  // the assertions hold once a reset of the specified 16 cycles has been
+  // seen, since a random start state can hold any request before it. The
+  // count and flag start low by their initial values, and only the
+  // assertions read them
+  localparam int RESET_CYCLES = 16;
+
+  logic [4:0] reset_count = '0;
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!clear) begin
+    if (!rst) begin
+      reset_count <= '0;
+    end else if (reset_count != 5'(RESET_CYCLES)) begin
+      reset_count <= reset_count + 5'd1;
+    end
+    if (rst && reset_count == 5'(RESET_CYCLES - 1)) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !clear) begin
       assert (!(loader_pyramid_en && recombine_pyramid_en));
       assert (!(build_pyramid_en && (loader_pyramid_en || recombine_pyramid_en)));
       assert (!(build_level0_en && loader_level0_en));

@@ -81,13 +81,23 @@ module vgc_lane
     end
   end
 
-  // the gate's assertions hold from the first reset on. A random start
-  // state can leave the pipeline anywhere before it; the flag starts low by
-  // its initial value, and only the assertions read it
+  // the gate's assertions hold once a reset of the specified 16 cycles has
+  // been seen. A random start state can give the synchronizer's output a
+  // pulse of a few cycles before the first reset, which leaves the pipeline
+  // half cleared. The count and flag start low by their initial values, and
+  // only the assertions read them
+  localparam int RESET_CYCLES = 16;
+
+  logic [4:0] reset_count = '0;
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (!rst) begin
+      reset_count <= '0;
+    end else if (reset_count != 5'(RESET_CYCLES)) begin
+      reset_count <= reset_count + 5'd1;
+    end
+    if (rst && reset_count == 5'(RESET_CYCLES - 1)) begin
       reset_seen <= 1'b1;
     end
   end

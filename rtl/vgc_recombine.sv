@@ -432,9 +432,29 @@ module vgc_recombine
 
   assign busy = pending | coarse_active | pyramid_en | map_en;
 
-  // coarse reads never meet a loader read
+  // the assertions hold once a reset of the specified 16 cycles has been
+  // seen, since a random start state can hold any request before it. The
+  // count and flag start low by their initial values, and only the
+  // assertions read them
+  localparam int RESET_CYCLES = 16;
+
+  logic [4:0] reset_count = '0;
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
     if (!rst) begin
+      reset_count <= '0;
+    end else if (reset_count != 5'(RESET_CYCLES)) begin
+      reset_count <= reset_count + 5'd1;
+    end
+    if (rst && reset_count == 5'(RESET_CYCLES - 1)) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // coarse reads never meet a loader read
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       assert (!(coarse_next && loader_pyramid_next));
     end
   end

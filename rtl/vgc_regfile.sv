@@ -80,15 +80,24 @@ module vgc_regfile
     end
   end
 
-  // write ordering guaranteed by the sequencer, judged only after the
-  // estimator's reset has been seen at an edge. A random start state can hold
-  // any request before that, and the reset register itself can start low.
-  // The flag starts low by its initial value, which a random start leaves
-  // alone, and nothing but the assertions reads it, so synthesis drops it.
+  // write ordering guaranteed by the sequencer, judged only after a reset of
+  // the specified 16 cycles has been seen. A random start state can hold any
+  // request before that, and the reset register itself can start with a
+  // short pulse. The count and flag start low by their initial values, which
+  // a random start leaves alone, and nothing but the assertions reads them,
+  // so synthesis drops them.
+  localparam int RESET_CYCLES = 16;
+
+  logic [4:0] reset_count = '0;
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (!rst) begin
+      reset_count <= '0;
+    end else if (reset_count != 5'(RESET_CYCLES)) begin
+      reset_count <= reset_count + 5'd1;
+    end
+    if (rst && reset_count == 5'(RESET_CYCLES - 1)) begin
       reset_seen <= 1'b1;
     end
   end

@@ -46,14 +46,23 @@ module regfile_write_collision_tb;
     coarse_en = 1'b0;
   endtask
 
-  // the same collision before any reset and after one
+  // the same collision before any reset, after a reset one cycle short of
+  // the specified 16, and after a full one
   initial begin
     $display("CASE collision before reset");
     collide();
     repeat (2) @(negedge clk);
+    $display("CASE short reset");
+    rst = 1'b1;
+    repeat (15) @(negedge clk);
+    rst = 1'b0;
+    repeat (2) @(negedge clk);
+    $display("CASE collision after the short reset");
+    collide();
+    repeat (2) @(negedge clk);
     $display("CASE reset");
     rst = 1'b1;
-    repeat (4) @(negedge clk);
+    repeat (16) @(negedge clk);
     rst = 1'b0;
     repeat (2) @(negedge clk);
     $display("CASE collision after reset");
