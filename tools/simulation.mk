@@ -70,22 +70,68 @@ model-check:
 	  || { cat $(SIM_BUILD)/model_check.log; exit 1; }
 
 # the register file's write-port assertion on a case that collides both write
-# ports on one entry, once before any reset and once after one: passes only
-# when the case runs to its end and the assertion fails after the reset alone
+# ports on one entry, before any reset, after a reset one cycle short of the
+# specified 16 and after a full one: passes only when the case runs to its
+# end and the assertion fails after the full reset alone
 REGFILE_CASE = tests/cases/regfile_write_collision_tb.sv
-regfile_case_files = rtl/vgc_pkg.sv rtl/vgc_clock_gate.sv rtl/vgc_regfile.sv tb/models/ICGx1_ASAP7_75t_L.v $(REGFILE_CASE)
+REGFILE_RTL ?= rtl/vgc_regfile.sv
+regfile_case_files = rtl/vgc_pkg.sv rtl/vgc_clock_gate.sv $(REGFILE_RTL) tb/models/ICGx1_ASAP7_75t_L.v $(REGFILE_CASE)
 
 .PHONY: test-regfile-assertion
 test-regfile-assertion:
 	@mkdir -p $(SIM_BUILD)/cases
 	@log=$(SIM_BUILD)/cases/regfile_write_collision.log; \
-	line=$$(grep -n 'assert (load_entry != coarse_entry)' rtl/vgc_regfile.sv | cut -d: -f1); \
-	test -n "$$line" || { echo "rtl/vgc_regfile.sv: no write-port assertion"; exit 1; }; \
+	line=$$(grep -n 'assert (load_entry != coarse_entry)' $(REGFILE_RTL) | cut -d: -f1); \
+	test -n "$$line" || { echo "$(REGFILE_RTL): no write-port assertion"; exit 1; }; \
 	$(SIMULATOR) sim $(regfile_case_files) --top regfile_write_collision_tb --threads $(SIM_THREADS) \
 	  --timescale 1ns/1ps > $$log 2>&1; status=$$?; \
 	grep -qx 'CASE DONE' $$log || { tail -20 $$log; echo "$$log: the case did not run to its end"; exit 1; }; \
-	awk -v place="rtl/vgc_regfile.sv:$$line: [ProcAssertFail]" \
+	awk -v place="$(REGFILE_RTL):$$line: [ProcAssertFail]" \
 	  '/^CASE collision after reset$$/ { after = 1 } /ProcAssertFail/ { if (index($$0, place) && after) hits++; else others++ } \
 	   END { exit !(hits > 0 && others == 0) }' $$log && [ $$status -ne 0 ] \
-	  && echo "regfile assertion: fires on the collision after the reset, at rtl/vgc_regfile.sv:$$line" \
-	  || { cat $$log; echo "$$log: the write-port assertion did not fire after the reset alone"; exit 1; }
+	  && echo "regfile assertion: fires on the collision after the full reset alone, at $(REGFILE_RTL):$$line" \
+	  || { cat $$log; echo "$$log: the write-port assertion did not fire after the full reset alone"; exit 1; }
+
+# assertions armed by a reset of the specified length, each on a case that
+# gives it a bad input after a reset one cycle short of that length and after
+# a full one; a case passes when it runs to its end and the named assertions
+# fail after the full reset alone
+LANE_RTL ?= rtl/vgc_lane.sv
+LOADER_RTL ?= rtl/vgc_loader.sv
+EGRESS_RTL ?= rtl/vgc_egress.sv
+ESTIMATOR_RTL ?= rtl/vgc_estimator.sv
+RECOMBINE_RTL ?= rtl/vgc_recombine.sv
+estimator_case_files = $(foreach file,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),\
+  $(if $(filter rtl/vgc_estimator.sv,$(file)),$(ESTIMATOR_RTL),$(if $(filter rtl/vgc_recombine.sv,$(file)),$(RECOMBINE_RTL),$(file))))
+assertion_case = SIM_THREADS=$(SIM_THREADS) tools/assertion_case.sh $(SIM_BUILD)/cases/$(1).log
+
+.PHONY: test-assertion-cases test-lane-assertions test-loader-assertion test-egress-assertion test-estimator-assertions
+test-assertion-cases: test-lane-assertions test-loader-assertion test-egress-assertion test-estimator-assertions \
+  test-regfile-assertion
+
+# the tap flag and operand change behind the closed pipeline gate
+test-lane-assertions:
+	@$(call assertion_case,lane_gate_change) lane_gate_change_tb 'CASE change after the full reset' \
+	  '$(LANE_RTL):assert (operand_valid === tap_valid)' '$(LANE_RTL):assert (low_product[c] ===' \
+	  -- rtl/vgc_pkg.sv rtl/vgc_clock_gate.sv $(LANE_RTL) tb/models/ICGx1_ASAP7_75t_L.v tests/cases/lane_gate_change_tb.sv
+
+# a second row request before the first has ended
+test-loader-assertion:
+	@$(call assertion_case,loader_row_overlap) loader_row_overlap_tb 'CASE overlap after the full reset' \
+	  '$(LOADER_RTL):assert (!active || count ==' \
+	  -- rtl/vgc_pkg.sv $(LOADER_RTL) tests/cases/loader_row_overlap_tb.sv
+
+# beats pushed into the full output buffer
+test-egress-assertion:
+	@$(call assertion_case,egress_full_push) egress_full_push_tb 'CASE overfill after the full reset' \
+	  '$(EGRESS_RTL):assert (load || !in_valid' \
+	  -- rtl/vgc_pkg.sv rtl/vgc_clock_gate.sv tb/models/ICGx1_ASAP7_75t_L.v $(EGRESS_RTL) tests/cases/egress_full_push_tb.sv
+
+# store requests of two units forced together
+test-estimator-assertions:
+	@$(call assertion_case,estimator_store_collision) estimator_store_collision_tb 'CASE collisions after the full reset' \
+	  '$(ESTIMATOR_RTL):assert (!(loader_pyramid_en && recombine_pyramid_en))' \
+	  '$(ESTIMATOR_RTL):assert (!(build_pyramid_en && (loader_pyramid_en' \
+	  '$(ESTIMATOR_RTL):assert (!(build_level0_en && loader_level0_en))' \
+	  '$(RECOMBINE_RTL):assert (!(coarse_next && loader_pyramid_next))' \
+	  -- $(estimator_case_files) tb/models/ICGx1_ASAP7_75t_L.v tests/cases/estimator_store_collision_tb.sv
