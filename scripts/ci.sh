@@ -81,9 +81,14 @@ step floorplan-4k make -f scripts/checks.mk check-floorplan FLOORPLAN=vgc_4k \
 step floorplan-cases make -f scripts/checks.mk test-check-floorplan CHECKS_LOGS="$CI_BUILD/floorplan-cases"
 
 # the equivalence job refuses a reference with unknown values, and the
-# register file's write assertion fires on a collision after reset
+# assertions armed by a full reset fire on a bad input after one alone
 step equivalence-cases make -f tools/equivalence.mk test-equivalence-findings EQUIVALENCE_BUILD="$CI_BUILD/equivalence-cases"
-step regfile-assertion make test-regfile-assertion SIM_BUILD="$CI_BUILD/tb"
+step assertion-cases make test-assertion-cases SIM_BUILD="$CI_BUILD/tb"
+
+# every run of both benches in the simulator from a random start state
+step random-start make -j 3 sim-random-start SIM_BUILD="$CI_BUILD/random-start" SIM_THREADS=4
+step random-start-4k make -j 3 sim-random-start DESIGN_JSON=design_4k.json SIM_BUILD="$CI_BUILD/random-start-4k" \
+  SIM_THREADS=4
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
