@@ -301,18 +301,25 @@ $(VIEWS)/$(VIEW_NAME)_%.lib: $(VIEWS_BUILD)/final.gds $(VIEWS)/$(VIEW_NAME)_view
 	  $(router_run) flow/views.tcl)
 	python3 scripts/check_untimed_ports.py $@ 'scan_out*'
 
-# size and pins of the hand-off LEF against those of an earlier release's
-# hand-off LEF (REFERENCE_LEF), which the grades must keep
+# the pin checks' reference, release 1.1's pins as a LEF written from its
+# footprint; REFERENCE_LEF may name an earlier release's hand-off LEF instead
+FOOTPRINT_LEF = $(VIEWS_BUILD)/pin_reference/vgc_release_1_1.lef
+REFERENCE_LEF ?= $(FOOTPRINT_LEF)
+
+$(FOOTPRINT_LEF): flow/footprint_release_1_1.def scripts/footprint_lef.py
+	@mkdir -p $(@D)
+	python3 scripts/footprint_lef.py $< $@
+
+# size and pins of the hand-off LEF against REFERENCE_LEF, which the grades
+# must keep; of the three layouts only the mainline has release 1.1's outline
 .PHONY: compare-pins
-compare-pins: $(VIEWS)/$(VIEW_NAME)_slow.lib
-	@test -n "$(REFERENCE_LEF)" || { echo "name the earlier release's LEF: REFERENCE_LEF=..."; exit 1; }
+compare-pins: $(VIEWS)/$(VIEW_NAME)_slow.lib $(REFERENCE_LEF)
 	python3 scripts/compare_lef_pins.py $(REFERENCE_LEF) $(VIEWS)/$(VIEW_NAME).lef
 
 # pin names, direction and use, and each signal pin's edge and place in the
 # order along it, against REFERENCE_LEF; size and pin positions may differ
 .PHONY: compare-pin-order test-compare-pin-order
-compare-pin-order: $(VIEWS)/$(VIEW_NAME)_slow.lib
-	@test -n "$(REFERENCE_LEF)" || { echo "name the earlier release's LEF: REFERENCE_LEF=..."; exit 1; }
+compare-pin-order: $(VIEWS)/$(VIEW_NAME)_slow.lib $(REFERENCE_LEF)
 	python3 scripts/compare_lef_pins.py --order $(REFERENCE_LEF) $(VIEWS)/$(VIEW_NAME).lef
 
 # copies of REFERENCE_LEF with two west pins swapped in place and an east pin
@@ -320,8 +327,7 @@ compare-pin-order: $(VIEWS)/$(VIEW_NAME)_slow.lib
 # against itself must pass
 PIN_ORDER_CASES ?= $(BUILD)/pin_order_cases
 
-test-compare-pin-order: scripts/compare_lef_pins.py
-	@test -n "$(REFERENCE_LEF)" || { echo "name the earlier release's LEF: REFERENCE_LEF=..."; exit 1; }
+test-compare-pin-order: scripts/compare_lef_pins.py $(REFERENCE_LEF)
 	@mkdir -p $(PIN_ORDER_CASES)
 	@python3 -c 'import re, sys; names = {sys.argv[3]: sys.argv[4], sys.argv[4]: sys.argv[3]}; text = open(sys.argv[1]).read(); \
 	  open(sys.argv[2], "w").write(re.sub(r"^(  (?:PIN|END) )(\S+)$$", lambda match: match.group(1) + names.get(match.group(2), match.group(2)), text, flags=re.M))' \

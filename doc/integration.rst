@@ -706,14 +706,19 @@ from release 3.0:
      - the 20 below the west band unchanged, the 14 below the east band
        spread anew in the same order
 
-``make compare-pin-order LAYOUT=vgc_compact REFERENCE_LEF=...`` holds the
-hand-off LEF's pin names, directions and uses, each signal pin's edge and its
-place in the order along that edge against an earlier release's LEF, with
-sizes and positions free. Against release 1.1's hand-off LEF it passed on the
-derivative's LEF with 356 pins, the signal pins on the same edges in the same
-order (west 100, east 100, north 120, south 34), and the 2 supply pins.
-Release 3.0's LEF passes the same check. Both derivative configurations
-freeze the ports and the pin order against release 1.1.
+``make compare-pin-order LAYOUT=vgc_compact`` holds the hand-off LEF's pin
+names, directions and uses, each signal pin's edge and its place in the order
+along that edge against a reference LEF, with sizes and positions free. The
+reference holds release 1.1's pins and is written into the build folder from
+release 1.1's footprint in the repository, unless ``REFERENCE_LEF`` names an
+earlier release's hand-off LEF. Against release 1.1's hand-off LEF it passed
+on the derivative's LEF with 356 pins, the signal pins on the same edges in
+the same order (west 100, east 100, north 120, south 34), and the 2 supply
+pins. Release 3.0's LEF passes the same check. The release 3.2 LEF of the
+derivative passes against the footprint with the same counts, in a size of
+247.968 x 173.07 um against the footprint's 276.912 x 173.07 um. Both
+derivative configurations freeze the ports and the pin order against release
+1.1.
 
 The derivative is built with the 1.2 GHz constraints and is handed over
 with the same constraint files as the mainline for both grades, and with
@@ -867,10 +872,13 @@ LAYOUT=vgc_4k`` passed the derivative's hand-off LEF against release 3.1's
 mainline LEF, whose pins are release 1.1's: 356 pins, the signal pins on
 the same edges in the same order (west 100, east 100, north 120, south 34)
 and 2 supply pins, in a size of 239.76 x 149.85 um. That reference LEF was
-built from release 3.1's commit with ``make views`` and is not in the
-repository, and ``make test-compare-pin-order`` failed its copies with two
-west pins swapped and an east pin moved south, as for the compact
-derivative.
+built from release 3.1's commit with ``make views``. The check now takes
+release 1.1's pins from the footprint in the repository, the same for the
+three layouts, and the derivative's LEF passes against it with the same
+counts. The footprint holds release 1.1's three 2048x39 memories, which the
+reference leaves out, since it carries the die and the pins alone. ``make
+test-compare-pin-order`` fails its copies of that reference with two west
+pins swapped and an east pin moved south, as for the compact derivative.
 
 Insertion delay and register file of the 4K derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -853,13 +853,20 @@ with release 3.0's.
        memories other than nine, a mode whose constraints do not read, a
        memory clock net without extraction and a pin with no clock or slew.
    * - pin order of the hand-off LEF
-     - ``make compare-pin-order REFERENCE_LEF=...``
+     - ``make compare-pin-order``
      - ``scripts/compare_lef_pins.py --order`` holds every pin's name,
        direction and use, each signal pin's edge (from its rectangle against
        the LEF's size) and its place in the order along that edge (west and
-       east by y, north and south by x) to an earlier release's LEF. The
+       east by y, north and south by x) to a reference LEF. The
        supply pins must be present by use and size, and positions are free.
-       It fails on a LEF that does not read or has no pins.
+       It fails on a LEF that does not read or has no pins. The reference
+       holds release 1.1's pins. ``scripts/footprint_lef.py`` writes it
+       into the build folder from release 1.1's footprint in the flow
+       (``flow/footprint_release_1_1.def``), with the footprint's die as its
+       size and every pin with its shapes, and stops on a footprint whose
+       pin count is not the one it declares, a turned pin or a pin outside
+       the die. ``REFERENCE_LEF`` names an earlier release's hand-off LEF
+       instead.
    * - mainline memories against the footprint
      - the floorplan stage of the mainline
      - The stage compares the origin and orientation of each of the nine
@@ -902,8 +909,9 @@ Each new check was seen to fail on a case:
      - the row cache rejected in each of the three modes, at 367.4 ps at SS
        and 344.9 ps at TT, with the other eight pins passing, and the
        missing extraction rejected
-   * - ``make test-compare-pin-order REFERENCE_LEF=...``
-     - two copies of the reference LEF, one with ``s_axis_tdata[0]`` and
+   * - ``make test-compare-pin-order``
+     - two copies of the reference LEF written from release 1.1's
+       footprint, one with ``s_axis_tdata[0]`` and
        ``s_axis_tdata[1]`` swapped and one with ``m_axis_tdata[0]`` moved to
        the south edge, and the reference against itself
      - both copies fail, on 2 and 1 differences, and the reference passes
@@ -940,6 +948,14 @@ On the layouts the checks gave these results:
    * - pin order against release 1.1's hand-off LEF
      - pass, 356 pins
      - pass, 356 pins (west 100, east 100, north 120, south 34, 2 supply)
+
+The pin order check now takes release 1.1's pins from its footprint. On the
+final layouts of release 3.2 it passed the hand-off LEF of each of the three
+layouts with 356 pins, the signal pins on the same edges in the same order
+(west 100, east 100, north 120, south 34) and 2 supply pins, in sizes of
+276.912 x 173.07, 247.968 x 173.07 and 239.76 x 149.85 um. ``make
+compare-pins`` found the mainline's size and all 356 pins equal to the
+footprint's.
 
 Release 3.2 adds the item ``pins_clear`` to the floorplan check (see `Own
 checks on the 4K derivative`_). On the final layouts of release 3.1 the

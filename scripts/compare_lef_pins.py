@@ -37,7 +37,7 @@ def compare_pins(reference_path, path):
     reference_size, reference = read_lef(reference_path)
     size, pins = read_lef(path)
     faults = []
-    if reference_size != size:
+    if [round(float(value), 4) for value in reference_size] != [round(float(value), 4) for value in size]:
         faults.append(f"size {' x '.join(reference_size)} is {' x '.join(size)}")
     for name in sorted(set(reference) | set(pins)):
         if name not in pins:
