@@ -541,8 +541,10 @@ finding and what closed it.
      - From a random start state the assertions fired before the reset
        reached the estimator.
      - minor
-     - They judge only cycles after the estimator's reset has been seen.
-     - every random-start run, register-file collision case
+     - They judge only cycles after a reset of the specified 16 cycles has
+       been seen, as the lanes', estimator's, loader's, recombination
+       unit's and output buffer's assertions do since release 3.3.
+     - every random-start run of both designs, assertion cases
    * - Requests that meet
      - The response to a write to a read-only register was not given, and no
        run made two requests meet in one cycle. Made to meet, a START

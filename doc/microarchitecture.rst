@@ -125,10 +125,11 @@ gate. At every edge at which ``active`` is low, each register behind the
 gate must equal the value that it would load, so that no register would
 change while the gate is closed. The row and first-tap flags are compared
 only in cycles in which they load. The assertions judge only edges after
-one at which the lane's reset was seen high, as in the register file, since
-a random start can leave the pipeline in any state before it. The flag that
-records that edge starts low by its initial value, and only the assertions
-read it.
+the lane's reset has been seen high at 16 edges in a row, the shortest
+reset that the specification allows, as in the register file, since a
+random start can leave the pipeline in any state before it and give a
+shorter pulse of the reset. The count and the flag that record it start low
+by their initial values, and only the assertions read them.
 
 Memory ownership
 ----------------
@@ -192,10 +193,10 @@ Two immediate assertions in ``vgc_regfile`` check the orderings that the
 sequencer guarantees: the loader and the recombination port never write one
 entry in the same cycle, and the loader never writes an entry that a lane
 reads in that cycle. They judge only edges at which the estimator's reset is
-low and after an edge at which it was seen high. A flag records that edge.
-It starts low by its initial value, and nothing but the assertions reads it,
-so synthesis removes it and the netlist is the same as without the
-assertions.
+low and after the reset has been seen high at 16 edges in a row. A count
+and a flag record it. They start low by their initial values, and nothing
+but the assertions reads them, so synthesis removes them and the netlist is
+the same as without the assertions.
 
 Timing at 1.2 GHz
 -----------------

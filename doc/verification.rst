@@ -387,40 +387,57 @@ Random start
 
 ``make sim-random-start`` runs every run of ``design.json`` from a random
 start, with the register and memory contents of ``vgc_top`` drawn from the
-run's seed. Since release 3.0 eleven of the twelve runs fail there on the
-lanes' gate assertions, as described below; the other checks of every run
-pass. The register file's ordering assertions
-(:doc:`microarchitecture`, Estimator) judge only the edges after the
-estimator's reset has been seen, since the states drawn before it need not
-be reachable.
+run's seed. With ``DESIGN_JSON=design_4k.json`` it runs the 4K derivative's
+runs the same way. All twelve runs of each design pass there, and CI runs
+both designs whole (about 12 s each at three runs at a time).
 
-The case ``tests/cases/regfile_write_collision_tb.sv`` shows that the
-assertions still fire. A testbench around ``vgc_regfile`` writes entry 17
-from the loader port and the recombination port in one cycle, once before
-any reset and once after a reset of four cycles. ``make
-test-regfile-assertion`` passes only when the case runs to its end and the
-simulator reports the write-port assertion failing at the collision after
-the reset, and at no other place.
+Assertions that judge the design's own ordering hold only once a reset of
+the specified length has been seen. Each such unit counts the edges at
+which its reset is high, and arms its assertions at the 16th in a row, the
+shortest reset that the specification allows. The drawn state of the core
+reset synchronizer and of the control's abort flag can give the units a
+clear pulse of one to four edges before the bench's reset arrives, and a
+pulse that short leaves pipelines and requests half cleared. Until release
+3.2 the lanes' gate assertions were armed by any reset edge, and eleven of
+the mainline's twelve runs failed on them from a random start. The 4K
+derivative's runs then failed on the estimator's and the loader's
+assertions, which were armed by the reset being low, so these, the
+recombination unit's, the output buffer's and the register file's
+assertions now follow the same rule. The count and the flag start low by
+their initial values, which a random start leaves alone, and nothing but
+the assertions reads them, so the synthesized netlists are unchanged.
 
-From a random start in the simulator, the assertions of the lanes' pipeline
-gate (``vgc_lane.sv`` lines 127 to 130) fail at the second to fourth core
-clock edge of eleven of the mainline's twelve runs (all but ``random``),
-with the sources of release 3.1 as well, and the simulator's verdict of
-those runs is a failure although they print BENCH PASS. The drawn state of
-the core reset synchronizer and of the control's abort flag gives the lanes
-a clear pulse of one to three edges before the bench's reset reaches them.
-That pulse sets the flag that arms the assertions, while the sequencer's
-read entry and the coefficient buffer's selects, which have no reset, still
-move the lanes' operand and coefficient inputs behind the closed gate. The
-real reset follows at the fourth or fifth edge, the pipeline refills, and
-no assertion fails afterwards, also after the mid-run resets. The
-accumulators take products only with the reset valid flags, so no output
-sees the stale stages. The fault lies in the assertions, which should be
-armed only by a reset long enough to refill the pipeline (eight edges, the
-specification's shortest reset being 16). That change was tried in a copy
-of the sources, where all twelve runs then pass from a random start and in
-Verilator. It was not made in the repository, since ``vgc_lane.sv`` is a
-source of the signed-off layouts, and stays an open item.
+``make test-assertion-cases`` shows that every changed assertion still
+fires. Each case is a small testbench in ``tests/cases`` that gives its
+unit a bad input after a reset of 15 cycles and again after one of 16, and
+passes only when the case runs to its end and the named assertions fail
+after the full reset and at no earlier edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Bad input
+     - Assertions that must fail
+   * - ``lane_gate_change_tb``
+     - the tap flag and operand change while the pipeline gate is closed
+     - the flag and the multiplier stages of ``vgc_lane``
+   * - ``loader_row_overlap_tb``
+     - a second row request three cycles into the first
+     - the row overlap of ``vgc_loader``
+   * - ``egress_full_push_tb``
+     - twelve beats with ``m_axis_tready`` low
+     - the full push of ``vgc_egress``
+   * - ``estimator_store_collision_tb``
+     - two units' store requests forced together
+     - the three store assertions of ``vgc_estimator`` and the coarse read
+       assertion of ``vgc_recombine``
+   * - ``regfile_write_collision_tb``
+     - both write ports on entry 17 in one cycle, also before any reset
+     - the write ordering of ``vgc_regfile``
+
+Each case failed on the sources of release 3.2, where the assertions fire
+after the short reset already.
 
 Equivalence
 -----------
@@ -1026,8 +1043,8 @@ Running
      - every run, or one, in Verilator as the sign-off builds the bench
    * - ``make model-check``
      - the model's hand-worked checks
-   * - ``make test-regfile-assertion``
-     - the register-file collision case (Random start)
+   * - ``make test-assertion-cases``
+     - the cases of the assertions armed by a full reset (Random start)
 
 RUN is the value of ``+test``. The runs and their plusargs are those of
 ``design.json``, and logs go to ``build/tb``. With
