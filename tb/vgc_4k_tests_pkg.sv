@@ -217,6 +217,7 @@ package vgc_4k_tests_pkg;
       logic [38:0] later [4];
       longint start_cycle;
       longint end_cycle;
+      watchdog_cycles = 2_000_000;
       grid = new(SCENE_NATURAL, seed + 120);
       other = new(SCENE_NOISE, seed + 121);
       picture = new(SCENE_NATURAL, seed + 122);
@@ -277,7 +278,36 @@ package vgc_4k_tests_pkg;
       finish_work();
       check_level0(2, 10);
       check_work_results();
+      boundary_frame(picture);
       configure_zone0(256, 128, 64);
+    endtask
+
+    // the smallest frame whose grid reaches row 8, column 16, with a last
+    // block column of two pixels and a last block row of one line
+    localparam int BOUNDARY_WIDTH = 2050;
+    localparam int BOUNDARY_HEIGHT = 1025;
+
+    // a frame of the 17 x 9 grid on a map of its grid, whose correction fills
+    // the row cache with map row 8 across the boundary and whose close writes
+    // level-0 row 8 across it, one block column after another
+    task automatic boundary_frame(scene picture);
+      int columns;
+      int rows;
+      columns = (BOUNDARY_WIDTH + 127) / 128;
+      rows = (BOUNDARY_HEIGHT + 127) / 128;
+      if (columns != 17 || rows != 9 || level0_address(columns - 1, rows - 1) != BANK_WORDS ||
+          map_address(columns - 2, rows - 1) != BANK_WORDS - 1)
+        fail("bench: the boundary frame's last row does not cross the bank boundary");
+
+      // the map of the grid from the level-0 store as it stands
+      configure_zone0(BOUNDARY_WIDTH, BOUNDARY_HEIGHT, 112);
+      write_register(REG_START, 32'd1);
+      finish_work();
+
+      frame_expect(picture, BOUNDARY_WIDTH, BOUNDARY_HEIGHT, 1);
+      finish_work();
+      check_level0(columns, rows);
+      check_work_results();
     endtask
 
   endclass
