@@ -1246,6 +1246,14 @@ boundary there before it starts, and then crosses it in these accesses:
 - A 256 x 1160 frame (a 2 x 10 grid) on a map of its grid writes level-0
   rows 0 to 8 into bank 0 and row 9 into bank 1, and its correction fills
   the row cache from map rows in both banks.
+- A 2050 x 1025 frame, the smallest with a 17 x 9 grid, is corrected with a
+  map of its grid built from the level-0 store as it stands. Its correction
+  fills the row cache from map row 8 across the boundary, reading words 255
+  and 256 in consecutive cycles, and its close writes level-0 words 255 and
+  256 one after the other. Every beat is compared with the model, and the
+  grid's level-0 words, the pyramid store, the map and the row cache are
+  checked after the frame's work. The run checks first that the frame's
+  last row meets the boundary.
 
 Window and register bounds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1287,7 +1295,7 @@ checks these bounds:
 Faults seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
-The derivative's bench was seen to fail on four bad inputs, each in a
+The derivative's bench was seen to fail on six bad inputs, each in a
 scratch copy:
 
 .. list-table::
@@ -1304,6 +1312,15 @@ scratch copy:
    * - an RTL copy whose derivative package allows a grid of 18 rows
        (``MAX_GRID_HEIGHT`` 18)
      - ``banks`` fails on the pyramid store's words
+   * - an RTL copy whose row cache takes the map's bank from the row's base
+       address and not from the word read
+     - ``banks`` fails on a corrected beat of line 961 of the 2050 x 1025
+       frame, the first line that weights map row 8; release 3.2's run
+       passes it
+   * - an RTL copy whose front end takes the level-0 bank from the row's
+       base address
+     - ``banks`` fails on the read of level-0 word 0, which holds word
+       256's mean; release 3.2's run passes it
 
 Coverage and mutants in release 3.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1362,12 +1379,10 @@ Both lie in modules that the mainline shares.
 Not covered in the 4K derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The front end writing level-0 words 255 and 256 one after the other, and
-  the row cache filling from map row 8 at columns 15 and 16. Both need a
-  frame of at least 2050 x 1025, about a million beats and 8 s of
-  simulation, on runs that already take 45 to 50 s. The level-0 boundary is
-  crossed by the window and the estimate, and the map's by the window, the
-  estimate and the blend, in the ``banks`` run.
+- Level-0 words 255 and 256 written by a full block row in mid-frame. The
+  2050 x 1025 frame writes them at the close of its last block row, one
+  line high, and a mid-frame write needs at least 1153 lines, about 130,000
+  more beats.
 - Streaming at 4K. No frame of 2160 lines is streamed. The full grid's
   estimate and blend run from a preloaded level-0 store, and the close of a
   30-column edge row is timed on a 3840 x 130 frame.
