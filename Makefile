@@ -202,15 +202,19 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 
-# release 1.1's footprint without its 2048x39 stores and under the 4K
-# derivative's cell name, the start of its [frozen] ports and pin order,
-# since its views hold other stores and its top has another name
-FROZEN_START = $(if $(filter vgc_4k,$(LAYOUT)),$(BUILD)/footprint_ports.def)
+# the start of the 4K derivative's [frozen] ports, pins, pin order and
+# outline, the committed footprint of its release 3.2 layout, whose ports and
+# pin order are release 1.1's; make footprint-4k RELEASE_DEF=... writes it
+# again from that layout's final DEF
+FROZEN_START = $(if $(filter vgc_4k,$(LAYOUT)),flow/footprint_4k_release_3_2.def)
 
-$(BUILD)/footprint_ports.def: flow/footprint_release_1_1.def
-	@mkdir -p $(@D)
-	awk '/^DESIGN / { print "DESIGN vgc_4k_top ;"; next } /^COMPONENTS/ { print "COMPONENTS", $$2 - 3, ";"; next } \
-	  !/ fakeram7_2048x39 /' $< > $@
+RELEASE_DEF ?=
+
+.PHONY: footprint-4k
+footprint-4k: scripts/footprint.py
+	@test -n "$(RELEASE_DEF)" || { echo "name the final DEF of the 4K derivative's release 3.2 layout: RELEASE_DEF=..."; exit 1; }
+	python3 scripts/footprint.py $(RELEASE_DEF) flow/footprint_4k_release_3_2.def \
+	  "the final DEF of release 3.2's 4K derivative, $(RELEASE_DEF)"
 
 signoff-layout: $(BUILD)/final.gds $(GRADE_DESIGN) $(FROZEN_START)
 	@failed=""; \

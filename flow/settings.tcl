@@ -61,6 +61,7 @@ set floorplans {
     west_end 16.5
     channel_rows 5.4
     pins edges
+    spare_end_pitch 44.0
   }
 }
 set floorplan_name [expr {[info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "vgc"}]
@@ -216,6 +217,16 @@ set spare_channel_width 20.0
 set spare_channel_pitch 24.0
 set spare_min_cells 8
 set spare_clock_reach 8.0
+
+# whole clusters in a memory band's logic ends, which are narrower than a
+# cover site's row and meet the core edge, one for each pitch of an end's
+# height; only a floorplan that names the pitch places them. The 4K
+# derivative's ends are 16.5 and 15.8 um wide and 86 um high, and two
+# clusters 44 um apart keep every cell of an end within about 23 um of one.
+set spare_end_pitch 0
+if {[dict exists $floorplan spare_end_pitch]} {
+  set spare_end_pitch [dict get $floorplan spare_end_pitch]
+}
 set spare_regfile_pattern ${design_prefix}u_estimator.u_regfile.g_entry*
 set spare_read_pattern ${design_prefix}u_estimator.u_sequencer.read_entry*
 set spare_operand_pattern ${design_prefix}u_estimator.u_regfile.operand*

@@ -313,6 +313,35 @@ dict for {span heights} $channels {
     lappend sites [list channel [expr {($left + $right) / 2 - [spare_dbu 2.0]}] $y small]
   }
 }
+
+# whole clusters in the logic ends of a memory band, the rows narrower than
+# a cover site's that meet a core edge, which no cover site reaches; they
+# stand on the middle of each end, one for each pitch of its height, and
+# come last, so that the other clusters keep their places and names
+if {$spare_end_pitch > 0} {
+  set ends [dict create]
+  dict for {y pieces} $rows_at {
+    foreach piece $pieces {
+      lassign $piece left right
+      if {$right - $left < $narrow && $right - $left >= $cluster_row_width
+          && ($left <= [$core_box xMin] + $edge || $right >= [$core_box xMax] - $edge)} {
+        dict lappend ends "$left $right" $y
+      }
+    }
+  }
+  dict for {span heights} $ends {
+    lassign $span left right
+    set heights [lsort -integer $heights]
+    set bottom [lindex $heights 0]
+    set top [lindex $heights end]
+    set count [expr {max(1, int(ceil(double($top - $bottom) / [spare_dbu $spare_end_pitch])))}]
+    for {set i 0} {$i < $count} {incr i} {
+      set y [expr {$bottom + round(($i + 0.5) * ($top - $bottom) / $count)}]
+      lappend sites [list end [expr {($left + $right - $cluster_row_width) / 2}] $y full]
+    }
+  }
+}
+
 # cells of a cluster, kind by kind: name, master and count
 proc cluster_kinds {size} {
   if {$size eq "small"} {

@@ -27,13 +27,13 @@ sdc = ["constraints/vgc_shift.sdc"]
 name = "capture"
 sdc = ["constraints/vgc_capture.sdc"]
 
-# the 4K derivative keeps release 1.1's ports, and its pins on the same edges
-# in the same order along each edge; its outline and pin places are new. The
-# start is release 1.1's footprint without its memories, which the
-# derivative's views do not hold (make signoff-layout LAYOUT=vgc_4k)
+# the 4K derivative keeps the ports, pin shapes and places, pin order and
+# outline of its release 3.2 layout, whose ports and pin order are release
+# 1.1's. The start is the committed footprint of that layout, written from
+# its final DEF (make footprint-4k)
 [frozen]
-start = "$flow_build/footprint_ports.def"
-keep = ["ports", "pin_order"]
+start = "flow/footprint_4k_release_3_2.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 # capture mode times every port against the tester clock, with the scan
 # ports' budgets of shift mode
