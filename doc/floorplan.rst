@@ -1283,12 +1283,13 @@ Spare cells of the 4K derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The spare cells have release 3.0's kinds, names, tie-off, keeping and
-report, and their clusters are placed by release 3.0's rules. The spare
-cell report of the final layout (``build/vgc_4k/views/spare_cells.txt``)
-counts 1,282 spare cells in 67 clusters, 2.24% of the 57,230 placed cells
-without taps and fill, with 110 spare flops (6 on ``axil_clk`` and 104 on
-``core_clk``). The scan stage's cluster report
-(``build/vgc_4k/reports/spare_clusters.txt``) gives their places:
+report, and their clusters are placed by release 3.0's rules and one rule of
+the derivative's own for the band's logic ends. The spare cell report of the
+final layout (``build/vgc_4k/views/spare_cells.txt``) counts 1,370 spare
+cells in 71 clusters, 2.38% of the 57,672 placed cells without taps and
+fill, with 118 spare flops (6 on ``axil_clk`` and 112 on ``core_clk``). The
+scan stage's cluster report (``build/vgc_4k/reports/spare_clusters.txt``)
+gives their places:
 
 .. list-table::
    :header-rows: 1
@@ -1307,48 +1308,67 @@ without taps and fill, with 110 spare flops (6 on ``axil_clk`` and 104 on
      - 12 small
      - four in each of the three 5.4 um strips of rows between the
        columns, at heights of 11.8, 33.3, 54.7 and 76.2 um
+   * - in the band's logic ends
+     - 4 full
+     - two on the middle of each end (x 6.8 and 228.3 um), at heights of
+       22.6 and 65.7 um
 
-The settings allow 61 full clusters, and the choice by area stops at 55,
-where no site left reaches enough logic that no cluster reaches. A full
-cluster needs a row of at least 20 um, and a small one stands only in a
-channel between memories, so by these rules no cluster stands in the
-band's two logic ends, which are narrower than 20 um and meet the core
-edge. The report measures the distance from each logic cell to the centre
-of its nearest cluster:
+Release 3.0's rules place a full cluster only in a row of at least 20 um,
+and a small one only in a channel between memories, so by them no cluster
+stands in the band's two logic ends, which are 16.5 and 15.8 um wide, 86 um
+high, and meet the core edge. Release 3.2 had no cluster there, and 5,316
+of its logic cells beyond 25 um of a cluster stood in the two ends. The
+derivative's floorplan therefore sets ``spare_end_pitch`` to 44 um. The
+scan stage then places, in each row span narrower than 20 um that meets a
+core edge and holds a cluster's row, one full cluster on the middle of the
+span for each 44 um of its height. These clusters are numbered after the
+others, so that the clusters of release 3.2 keep their places and names,
+and the test edits of the ECO stage still name the same cells. No other
+layout sets the pitch, and the mainline and the compact derivative rebuilt
+with the rule are byte for byte those of release 3.2.
+
+The report measures the distance from each logic cell to the centre of its
+nearest cluster:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 3.0
+     - 4K derivative, release 3.2
      - 4K derivative
    * - logic cells
      - 58,968
      - 55,948
+     - 56,302
    * - median distance
      - 6.9 um
      - 6.8 um
+     - 6.6 um
    * - 90th percentile
      - 15.4 um
      - 25.8 um
+     - 15.9 um
    * - 99th percentile
      - 28.0 um
      - 51.5 um
+     - 24.8 um
    * - largest distance
      - 46.0 um
      - 70.9 um
+     - 28.0 um
    * - cells within 25 um
      - 97.59%
      - 89.46%
+     - 99.12%
 
-Of the 5,899 logic cells beyond 25 um, 2,571 stand in the band's west end
-and 2,745 in its east end, as counted from the final DEF with the report's
-measure. Most of the other 583 stand in the register file's read region,
-which is kept free of spare cells, and the rest just above the band's
-ends. The farthest are
-the input and output buffers of the east scan pins, 64 to 71 um from a
-cluster. A late change in the band's ends would therefore take spares from
-above the band or from the channels.
+No logic cell of the band's ends is now beyond 25 um of a cluster, the
+farthest there being 23.2 um in the west end and 22.5 um in the east end.
+The cells beyond 25 um stand in the register file's read region, which is
+kept free of spare cells, the farthest 28.0 um from a cluster. The lower
+cluster of each end stands in rows that are mostly empty, since the end's
+logic gathers in its upper half, and serves mainly the scan pins' buffers
+and the area of the lower banks' clock gates.
 
 The 4K derivative beside release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -818,10 +818,12 @@ mainline:
 with its two sign-off configurations, ``signoff/LAYOUT.toml`` at 1.1 GHz
 and ``signoff/LAYOUT_1200.toml`` at 1.2 GHz, and runs the project's own
 checks and the ECO stage's refusal tests on it. Every part runs, and the
-target fails if any part fails. For the 4K derivative it first writes
-``build/vgc_4k/footprint_ports.def``, release 1.1's footprint without its
-2048x39 memories and under the derivative's cell name, from which both
-configurations freeze the ports and the pin order. Its refusal tests take
+target fails if any part fails. Both configurations of the 4K derivative
+freeze its ports, pin shapes and places, pin order and outline against
+``flow/footprint_4k_release_3_2.def``, the footprint of its release 3.2
+layout, whose ports and pin order are release 1.1's. ``make footprint-4k
+RELEASE_DEF=...`` writes that file again from release 3.2's final DEF with
+``scripts/footprint.py``. Its refusal tests take
 the test edits ``tests/cases/eco_missing_spare_4k.txt`` and
 ``tests/cases/eco_valid_4k.txt``, which name the register by its path
 under ``u_core.``.
@@ -867,7 +869,10 @@ of the power mesh over the full height of the block, as in the mainline.
 No signal pin stands in front of a memory (see :doc:`floorplan`, 4K
 derivative). The sign-off's frozen check, in a run of
 ``signoff/vgc_4k_1200.toml`` with its timing and layout groups, found no
-change of ports or pin order against release 1.1. ``make compare-pin-order
+change of ports or pin order against release 1.1. Since release 3.3 the
+configurations freeze the ports, pin shapes and places, pin order and
+outline against the footprint of release 3.2's layout, and the layout with
+the band-end spare clusters passes that check at both grades. ``make compare-pin-order
 LAYOUT=vgc_4k`` passed the derivative's hand-off LEF against release 3.1's
 mainline LEF, whose pins are release 1.1's: 356 pins, the signal pins on
 the same edges in the same order (west 100, east 100, north 120, south 34)
