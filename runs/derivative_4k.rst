@@ -225,3 +225,160 @@ this release's bench, whose layouts are unchanged. With that bench, ``signoff
 run signoff/vgc.toml --only gatesim`` passed on the mainline's synthesized
 and final netlists at 1.1 GHz (24 of 24 items in 1,823 s), and its source
 checks passed (see the test plan).
+
+Spare cells in the band's ends (release 3.3)
+--------------------------------------------
+
+Release 3.2's spare report reached 89.46% of the derivative's logic cells
+within 25 um of a cluster, the farthest 70.9 um, against release 3.0's
+97.59% and 46.0 um. Counted from the final DEF with the report's measure,
+2,571 of the 5,899 cells beyond 25 um stood in the memory band's west end
+and 2,745 in its east end. The scan stage's rules explain it. A cover site
+needs a row of at least 20 um, and the channel rule takes only rows between
+two memories, so neither reaches a row that meets the core edge and is
+narrower than 20 um. The band's ends are 16.5 and 15.8 um wide and 86 um
+high, and no cluster stood in either.
+
+The fix is a rule of the derivative's own data. Its floorplan sets
+``spare_end_pitch`` to 44 um, and the scan stage places, in each row span
+narrower than 20 um that meets a core edge and holds a cluster's row, one
+full cluster of release 3.0's kinds on the middle of the span for each
+44 um of its height. Two clusters stand in each end, at heights of 22.6 and
+65.7 um, so that every cell of an end is within about 23 um of one. The new
+clusters are numbered after release 3.2's 67, which keep their places and
+names. The first attempt met both figures, so no other was made, and no
+memory moved.
+
+The mainline and the compact derivative were rebuilt with the rule from
+the RTL of release 3.2 and later from this release's. Their synthesized
+netlist, scan, placement and routed DEFs, and final DEF, netlist, SPEF and
+GDS are byte for byte those of release 3.2's clean-checkout build. The 4K
+layout built in the working tree at eight threads equals the one built in
+the trial folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, router at SS with the 1.2 GHz constraints
+     - Release 3.2
+     - Band-end clusters
+   * - setup after placement
+     - +15.8 ps
+     - +20.0 ps
+   * - first global route, edges over the reserve
+     - 0
+     - 0
+   * - tightest spot of the first global route
+     - 101%
+     - 100%, at (106.0, 41.0) um
+   * - wire at the first global route
+     - 588,961 um
+     - 595,410 um
+   * - setup at the first global route
+     - +6.8 ps
+     - +18.0 ps
+   * - routed setup and hold
+     - +35.6 and +7.7 ps
+     - +23.2 and +9.5 ps
+   * - router violations
+     - 0
+     - 0
+
+The own checks passed on the new layout (``make own-checks
+LAYOUT=vgc_4k``), with every check on the twelve memory clock pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.2
+     - Band-end clusters
+   * - spare cells
+     - 1,282 in 67 clusters, 2.24%
+     - 1,370 in 71 clusters, 2.38% of 57,672 cells
+   * - logic cells within 25 um of a cluster
+     - 89.46%
+     - 99.12%
+   * - farthest logic cell
+     - 70.9 um
+     - 28.0 um, in the register file's read region
+   * - latest clock arrival, SS, TT and FF
+     - 246.7, 186.5 and 153.6 ps
+     - 252.4, 185.4 and 149.5 ps
+   * - largest memory clock pin slew at SS
+     - 56.6 ps
+     - 57.8 ps
+   * - SLVT share
+     - 7.40%
+     - 7.16%
+   * - register file area
+     - 752.9 um\ :sup:`2`
+     - 752.65 um\ :sup:`2`
+   * - register file read and bypass setup at SS
+     - +178.9 and +221.7 ps
+     - +171.8 and +210.7 ps
+   * - register file read and bypass hold at FF
+     - +51.5 and +57.9 ps
+     - +60.2 and +73.2 ps
+
+The ECO stage's refusal tests still stop on ``spare_c00_nand2_1`` and
+``spare_c01_inv_1``, and reject the changed base layer. The frozen check
+against release 3.2's footprint passes on release 3.2's layout and on the
+new one, and failed on a copy of the footprint with ``s_axis_tdata[5]``
+moved by 48 nm.
+
+The routed setup fell by 9.5 ps at both grades and the worst hold by
+1.6 ps. The four clusters are fixed cells in the ends, so placement moved
+around them, but the paths that lost the margin were not examined.
+
+Whole sign-off runs with ``--record`` judged the new layout, one at a time
+through ``make signoff-layout LAYOUT=vgc_4k SIGNOFF_FLAGS=--record`` in a
+checkout of commit dcdf505 with the layout copied from the working tree.
+Both passed, and the own checks and the ECO stage's refusal tests passed in
+the same call. The machine was shared with other runs, so each took about
+an hour instead of 36 minutes.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2799 s
+   PASS  gatesim      24 of 24 items passed, 3778 s
+   SIGNOFF PASS vgc_4k: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS vgc_4k_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   floorplan check of vgc_4k: 15 of 15 items hold, 0 open, 0 failed
+   PASS regfile_SS: 2076 named cells, 752.65 um2, worst read and bypass slack 123.5 ps
+   PASS regfile_FF: 2076 named cells, 752.65 um2, worst read and bypass slack 60.2 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, 1.1 and 1.2 GHz
+     - Release 3.2
+     - Band-end clusters
+   * - setup at SS, func
+     - +115.2 and +39.2 ps
+     - +105.7 and +29.7 ps
+   * - hold, worst over corners and modes
+     - +9.5 ps
+     - +7.9 ps (shift and capture at FF; func at FF +9.5 ps)
+   * - power at the workload (estimate)
+     - 50.6 and 51.6 mW
+     - 50.7 and 51.7 mW (goals 53.0 and 55.0)
+   * - static drop (estimate)
+     - 1.11% and 1.12%
+     - 1.12% and 1.12%
+   * - wire
+     - 475,296 um
+     - 482,146 um
+   * - cell area
+     - 8,923.3 um\ :sup:`2`
+     - 8,982.4 um\ :sup:`2`
+   * - coverage of lines and branches
+     - 99.8% and 99.7%
+     - 99.8% and 99.7%
+   * - mutants caught, all and control logic
+     - 30 of 30 and 18 of 20
+     - 30 of 30 and 18 of 20
+
+The bench check noted that the twelve runs took 69 s together on the
+loaded machine, against the 40 s that it asks, and the gate-level runs of
+``banks`` with its 2050 x 1025 frame were the last to end.

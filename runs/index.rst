@@ -468,6 +468,28 @@ commit that took their result.
      - 8,923 without taps and fill
      - 5e68b7f
      - :doc:`derivative_4k`
+   * - release 3.3, 4K derivative with band-end spare clusters, whole
+       sign-off at 1.1 GHz (50.7 mW)
+     - whole sign-off passed at 1.1 GHz
+     - +105.7
+     - 0
+     - +7.9
+     - 0 (first global route)
+     - 0
+     - 8,982 without taps and fill, 56.1% utilisation
+     - dcdf505
+     - :doc:`derivative_4k`
+   * - release 3.3, 4K derivative with band-end spare clusters, whole
+       sign-off at 1.2 GHz (51.7 mW)
+     - whole sign-off passed at 1.2 GHz
+     - +29.7
+     - 0
+     - +7.9
+     - 0 (first global route)
+     - 0
+     - 8,982 without taps and fill, 56.1% utilisation
+     - dcdf505
+     - :doc:`derivative_4k`
 
 The project's own checks on the signed-off layout are in
 :doc:`own-checks`, those of release 1.0 in :doc:`release`, and those of both

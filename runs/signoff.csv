@@ -37,38 +37,38 @@ vgc_4k,bench_close_cycles,1694
 vgc_4k,bench_estimate_cycles,35830
 vgc_4k,bench_latency_cycles,7
 vgc_4k,bench_stall_cycles,0
-vgc_4k,cell_area_um2,8923.25
+vgc_4k,cell_area_um2,8982.4
 vgc_4k,core_area_um2,35091.1
 vgc_4k,die_area_um2,35928
 vgc_4k,die_aspect,1.6
 vgc_4k,excepted_endpoints,405
 vgc_4k,exceptions,15
-vgc_4k,hold_slack_ns,0.009508
+vgc_4k,hold_slack_ns,0.007871
 vgc_4k,max_delays_ns,1.742
 vgc_4k,period_ns,0.909
-vgc_4k,power_mw,50.5549
-vgc_4k,setup_slack_ns,0.115199
+vgc_4k,power_mw,50.6601
+vgc_4k,setup_slack_ns,0.10566
 vgc_4k,synth_cells,43752
-vgc_4k,timed_endpoints,73384
-vgc_4k,wire_length_um,475296
+vgc_4k,timed_endpoints,73408
+vgc_4k,wire_length_um,482146
 vgc_4k_1200,bench_close_cycles,1694
 vgc_4k_1200,bench_estimate_cycles,35830
 vgc_4k_1200,bench_latency_cycles,7
 vgc_4k_1200,bench_stall_cycles,0
-vgc_4k_1200,cell_area_um2,8923.25
+vgc_4k_1200,cell_area_um2,8982.4
 vgc_4k_1200,core_area_um2,35091.1
 vgc_4k_1200,die_area_um2,35928
 vgc_4k_1200,die_aspect,1.6
 vgc_4k_1200,excepted_endpoints,405
 vgc_4k_1200,exceptions,15
-vgc_4k_1200,hold_slack_ns,0.009508
+vgc_4k_1200,hold_slack_ns,0.007871
 vgc_4k_1200,max_delays_ns,0.833
 vgc_4k_1200,period_ns,0.833
-vgc_4k_1200,power_mw,51.5503
-vgc_4k_1200,setup_slack_ns,0.039199
+vgc_4k_1200,power_mw,51.6652
+vgc_4k_1200,setup_slack_ns,0.02966
 vgc_4k_1200,synth_cells,43752
-vgc_4k_1200,timed_endpoints,73384
-vgc_4k_1200,wire_length_um,475296
+vgc_4k_1200,timed_endpoints,73408
+vgc_4k_1200,wire_length_um,482146
 vgc_compact,bench_close_cycles,3374
 vgc_compact,bench_estimate_cycles,126070
 vgc_compact,bench_latency_cycles,7
