@@ -89,24 +89,21 @@ package vgc_env_pkg;
       $display("[core %0d] %s", vif.core_cycle, message);
     endfunction
 
-    task automatic watchdog();
-      forever begin
-        @(posedge vif.core_clk);
-        if (vif.core_cycle > watchdog_cycles) begin
-          $display("BENCH FAIL %s: watchdog after %0d core cycles", test_name, vif.core_cycle);
-          $error("watchdog");
-          $finish;
-        end
+    function automatic void watchdog_edge();
+      if (vif.core_cycle > watchdog_cycles) begin
+        $display("BENCH FAIL %s: watchdog after %0d core cycles", test_name, vif.core_cycle);
+        $error("watchdog");
+        $finish;
       end
-    endtask
+    endfunction
 
+    // one process for each clock, which also drives the readies and the
+    // watchdog. Verilator wakes every class process that waits on an interface
+    // signal at each evaluation, so every further process slows each cycle
     task automatic start();
       fork
         core_monitor();
         axil_monitor();
-        stream_readies();
-        response_readies();
-        watchdog();
       join_none
     endtask
 
@@ -192,6 +189,8 @@ package vgc_env_pkg;
         core_edge();
         core_edge_cycle = vif.core_cycle;
         ->core_edge_done;
+        stream_ready_edge();
+        watchdog_edge();
       end
     endtask
 
@@ -336,6 +335,7 @@ package vgc_env_pkg;
       forever begin
         @(posedge vif.axil_clk);
         axil_edge();
+        response_ready_edge();
       end
     endtask
 
@@ -465,16 +465,9 @@ package vgc_env_pkg;
     longint write_accepts;
     longint read_accepts;
 
-    task automatic response_readies();
-      forever begin
-        @(posedge vif.axil_clk);
-        response_ready_edge();
-      end
-    endtask
-
     function automatic void response_ready_edge();
-      vif.s_axil_bready_next <= ($urandom % 100) < axil_ready_percent;
-      vif.s_axil_rready_next <= ($urandom % 100) < axil_ready_percent;
+      vif.s_axil_bready_next = ($urandom % 100) < axil_ready_percent;
+      vif.s_axil_rready_next = ($urandom % 100) < axil_ready_percent;
     endfunction
 
     function automatic int axil_delay();
@@ -482,9 +475,9 @@ package vgc_env_pkg;
     endfunction
 
     function automatic void axil_abort();
-      vif.s_axil_awvalid_next <= 1'b0;
-      vif.s_axil_wvalid_next <= 1'b0;
-      vif.s_axil_arvalid_next <= 1'b0;
+      vif.s_axil_awvalid_next = 1'b0;
+      vif.s_axil_wvalid_next = 1'b0;
+      vif.s_axil_arvalid_next = 1'b0;
     endfunction
 
     // one user of each channel at a time
@@ -524,12 +517,12 @@ package vgc_env_pkg;
       waited = 0;
       done = 0;
       response = 2'bxx;
-      vif.s_axil_awaddr_next <= address;
-      vif.s_axil_wdata_next <= data;
-      vif.s_axil_wstrb_next <= strobe;
+      vif.s_axil_awaddr_next = address;
+      vif.s_axil_wdata_next = data;
+      vif.s_axil_wstrb_next = strobe;
       while (!(address_taken && data_taken)) begin
-        vif.s_axil_awvalid_next <= !address_taken && address_delay == 0;
-        vif.s_axil_wvalid_next <= !data_taken && data_delay == 0;
+        vif.s_axil_awvalid_next = !address_taken && address_delay == 0;
+        vif.s_axil_wvalid_next = !data_taken && data_delay == 0;
         @(posedge vif.axil_clk);
         if (axil_reset_active) begin
           axil_abort();
@@ -549,8 +542,8 @@ package vgc_env_pkg;
           return;
         end
       end
-      vif.s_axil_awvalid_next <= 1'b0;
-      vif.s_axil_wvalid_next <= 1'b0;
+      vif.s_axil_awvalid_next = 1'b0;
+      vif.s_axil_wvalid_next = 1'b0;
       last_write_accept_cycle = vif.core_cycle;
       write_accepts++;
       waited = 0;
@@ -579,9 +572,9 @@ package vgc_env_pkg;
       done = 0;
       data = 'x;
       response = 2'bxx;
-      vif.s_axil_araddr_next <= address;
+      vif.s_axil_araddr_next = address;
       forever begin
-        vif.s_axil_arvalid_next <= address_delay == 0;
+        vif.s_axil_arvalid_next = address_delay == 0;
         @(posedge vif.axil_clk);
         if (axil_reset_active) begin
           axil_abort();
@@ -597,7 +590,7 @@ package vgc_env_pkg;
           return;
         end
       end
-      vif.s_axil_arvalid_next <= 1'b0;
+      vif.s_axil_arvalid_next = 1'b0;
       last_read_accept_cycle = vif.core_cycle;
       read_accepts++;
       waited = 0;
@@ -867,20 +860,13 @@ package vgc_env_pkg;
     bit tlast_random;
 
     // m_axis_tready stays high or low for runs of cycles
-    task automatic stream_readies();
-      forever begin
-        @(posedge vif.core_clk);
-        stream_ready_edge();
-      end
-    endtask
-
     function automatic void stream_ready_edge();
       if (mready_fall_percent == 0)
-        vif.m_axis_tready_next <= 1'b1;
+        vif.m_axis_tready_next = 1'b1;
       else if (vif.m_axis_tready_next === 1'b1)
-        vif.m_axis_tready_next <= ($urandom % 100) >= mready_fall_percent;
+        vif.m_axis_tready_next = ($urandom % 100) >= mready_fall_percent;
       else
-        vif.m_axis_tready_next <= ($urandom % 100) < mready_rise_percent;
+        vif.m_axis_tready_next = ($urandom % 100) < mready_rise_percent;
     endfunction
 
     task automatic set_backpressure(bit on);
@@ -945,13 +931,13 @@ package vgc_env_pkg;
 
     task automatic send_beat(logic [95:0] data, logic last, logic user);
       while (stream_gap_percent > 0 && ($urandom % 100) < stream_gap_percent) begin
-        vif.s_axis_tvalid_next <= 1'b0;
+        vif.s_axis_tvalid_next = 1'b0;
         @(posedge vif.core_clk);
       end
-      vif.s_axis_tdata_next <= data;
-      vif.s_axis_tlast_next <= last;
-      vif.s_axis_tuser_next <= user;
-      vif.s_axis_tvalid_next <= 1'b1;
+      vif.s_axis_tdata_next = data;
+      vif.s_axis_tlast_next = last;
+      vif.s_axis_tuser_next = user;
+      vif.s_axis_tvalid_next = 1'b1;
       do
         @(posedge vif.core_clk);
       while (vif.s_axis_tready !== 1'b1);
@@ -960,8 +946,8 @@ package vgc_env_pkg;
     endtask
 
     function automatic void stream_stop();
-      vif.s_axis_tvalid_next <= 1'b0;
-      vif.s_axis_tuser_next <= 1'b0;
+      vif.s_axis_tvalid_next = 1'b0;
+      vif.s_axis_tuser_next = 1'b0;
     endfunction
 
     // returns at the core edge before the given one, so that a value driven
@@ -1004,14 +990,14 @@ package vgc_env_pkg;
       read_channel_busy = 1;
       status = 'x;
       wait_before_edge(target, "a STATUS read");
-      vif.s_axil_araddr_next <= REG_STATUS;
-      vif.s_axil_arvalid_next <= 1'b1;
+      vif.s_axil_araddr_next = REG_STATUS;
+      vif.s_axil_arvalid_next = 1'b1;
       @(posedge vif.axil_clk);
       if (vif.core_cycle != target || vif.s_axil_arready !== 1'b1)
         fail($sformatf("bench: a STATUS read planned for edge %0d was not taken there", target));
       while (vif.s_axil_arready !== 1'b1)
         @(posedge vif.axil_clk);
-      vif.s_axil_arvalid_next <= 1'b0;
+      vif.s_axil_arvalid_next = 1'b0;
       last_read_accept_cycle = vif.core_cycle;
       waited = 0;
       do begin

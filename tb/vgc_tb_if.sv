@@ -48,7 +48,9 @@ interface vgc_tb_if;
   logic [15:0] scan_out;
 
   // the bench's inputs change just after a falling core_clk edge, away from
-  // every rising edge, so that no register on a derived clock sees them early
+  // every rising edge, so that no register on a derived clock sees them early.
+  // The classes write these next values with blocking assignments, since for
+  // each nonblocking write from a class Verilator starts a process of its own
   logic [95:0] s_axis_tdata_next;
   logic s_axis_tvalid_next;
   logic s_axis_tlast_next;
@@ -67,8 +69,11 @@ interface vgc_tb_if;
   logic scan_mode_next;
   logic [15:0] scan_in_next;
 
+  // a zero delay copies them after every write made at the falling edge
+  // itself, such as an access in the first cycle after a reset. A delay of
+  // its own would add a third evaluation of the block to every cycle
   always @(negedge core_clk) begin
-    #10ps;
+    #0;
     s_axis_tdata = s_axis_tdata_next;
     s_axis_tvalid = s_axis_tvalid_next;
     s_axis_tlast = s_axis_tlast_next;
