@@ -48,10 +48,12 @@ $(addprefix sim-random-start-,$(BENCH_RUNS)): sim-random-start-%: $(SIM_BUILD)/f
 	@$(call sim_command,$*,--two-state=random:$(call bench_seed,$*) --two-state-module vgc_top) \
 	  > $(SIM_BUILD)/random-start/$*.log 2>&1; $(call bench_verdict,$(SIM_BUILD)/random-start/$*.log)
 
-# Verilator, as the sign-off builds and runs the bench
+# Verilator, as the sign-off builds and runs the bench: its optimization
+# level and its handling of unknowns, so that run times and results match
 $(SIM_BUILD)/verilator/$(BENCH_TOP): $(SIM_BUILD)/files.f $(BENCH_FILES)
 	@mkdir -p $(@D)
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(SIM_THREADS) --Mdir $(@D) \
+	  --x-assign unique --x-initial unique -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1 \
 	  --top-module $(BENCH_TOP) -f $(SIM_BUILD)/files.f -o $(BENCH_TOP) > $(@D)/build.log 2>&1 \
 	  || { grep %Error $(@D)/build.log; exit 1; }
 
