@@ -84,11 +84,13 @@ Testbench
 ``core_clk`` takes its period from ``+period_ns`` (0.909 ns by default, and
 the period of the design description in every run of the make targets), and
 ``axil_clk`` toggles at every rising edge of ``core_clk``, so its rising
-edges are aligned with every second core edge. Inputs are driven just after
-an edge and outputs sampled at the edge. Resets are asserted and released
-half a period after a core edge. A run ends with BENCH PASS, or with BENCH
-FAIL after its first 20 errors or when a watchdog of 1 to 2 million core
-cycles expires.
+edges are aligned with every second core edge. Inputs are copied to the
+ports at each falling core edge after a zero delay, so that a value written
+at that edge, such as an access in the first cycle after a reset, reaches
+the ports in the same cycle. Outputs are sampled at the rising edge.
+Resets are asserted and released half a period after a core edge. A run
+ends with BENCH PASS, or with BENCH FAIL after its first 20 errors or when a
+watchdog of 1 to 3 million core cycles expires.
 
 These checks apply in every run.
 
@@ -1056,6 +1058,109 @@ SIM_BUILD=build/tb_4k``, they run the 4K derivative's bench, and with
 ``DESIGN_JSON=build/vgc_4k/design_1200.json`` (after ``make grade-design
 LAYOUT=vgc_4k``) at the period of its 1.2 GHz grade.
 
+Run time
+--------
+
+The sign-off asks that the twelve runs take under 40 s together, since its
+gate-level runs and its mutants check repeat them many times. Most of the
+time is the block's own evaluation. Each cycle takes about 13 passes over
+the simulator's trigger list, in which the hundred or so gated clocks of the
+block are checked for an edge, and most cycles are frames streamed at one
+beat a cycle. The reference model takes about 1% of the time.
+
+The bench has one process for each clock, which runs the monitors, drives
+the readies and keeps the watchdog, since Verilator wakes every class
+process that waits on a port at each of those passes. For the same reason
+the classes write the ports' next values with blocking assignments, as a
+nonblocking write from a class starts a process of its own.
+
+The times below are those of the sign-off's build of each bench, each run
+alone on one core of a machine loaded with other work, the shortest of
+three. On the same machine the sign-off's bench check, which runs four at a
+time, gave 34 s for the mainline and 42 s for the 4K derivative. The 4K
+derivative's ``banks`` run spends 1.10 million of its 1.63 million core
+cycles on the 2050 x 1025 frame of `Bank boundary`_, which takes its twelve
+runs past the 40 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core cycles, ``vgc``
+     - Seconds, ``vgc``
+     - Core cycles, ``vgc_4k``
+     - Seconds, ``vgc_4k``
+   * - ``workload``
+     - 623,821
+     - 4.6
+     - 367,741
+     - 2.5
+   * - ``backpressure``
+     - 243,761
+     - 1.7
+     - 243,761
+     - 1.7
+   * - ``reset_core``
+     - 196,911
+     - 1.4
+     - 196,911
+     - 1.4
+   * - ``reset_axil``
+     - 194,315
+     - 1.4
+     - 194,315
+     - 1.3
+   * - ``reset_both``
+     - 133,125
+     - 1.0
+     - 133,125
+     - 0.9
+   * - ``size_change``
+     - 427,713
+     - 3.1
+     - 427,713
+     - 2.9
+   * - ``start_command``
+     - 189,305
+     - 1.4
+     - 189,305
+     - 1.3
+   * - ``frame_cut``
+     - 372,051
+     - 2.9
+     - 372,051
+     - 2.7
+   * - ``edges``
+     - 1,056,319
+     - 7.6
+     - 768,043
+     - 5.5
+   * - ``windows``
+     - 835,535
+     - 5.8
+     - 874,479
+     - 6.1
+   * - ``blend``
+     - 159,925
+     - 1.1
+     -
+     -
+   * - ``banks``
+     -
+     -
+     - 1,630,157
+     - 12.2
+   * - ``random``
+     - 412,485
+     - 2.7
+     - 412,485
+     - 3.1
+   * - all twelve
+     - 4,845,266
+     - 34.7
+     - 5,810,086
+     - 41.5
+
 Not covered
 -----------
 
@@ -1214,10 +1319,7 @@ mainline's, with every size taken from the layout record.
 
 Every run's identity read compares ID with ``0x56474B03``. All twelve
 runs pass in Verilator at 0.909 ns and at 0.833 ns, and in the simulator in
-four states. In Verilator on a loaded machine the twelve take 45 to 50 s
-together, and the mainline's twelve 54 to 65 s. Both are over the 40 s that
-the sign-off asks of a bench, since its gate-level runs and its mutants
-check repeat the runs many times.
+four states. Their run times are given in `Run time`_.
 
 Bank boundary
 ~~~~~~~~~~~~~
