@@ -289,3 +289,30 @@ refusal tests:
 
 Release 3.2 was thereby signed off: the layouts of release 3.1, unchanged,
 and the 4K derivative, each at both grades.
+
+Release 3.3
+-----------
+
+Release 3.3 closes release 3.2's listed misses at their causes and is not
+yet signed off. It changes no architecture, limit or port, and the three
+synthesized netlists are byte for byte release 3.2's. The assertions that
+judge the design's own ordering are armed by a reset of the specified 16
+cycles, so that every run of both benches passes from a random start. The
+4K derivative places four spare clusters in its memory band's logic ends,
+which raises its spare reach from 89.5% to 99.1% of its logic cells within
+25 um, and its outline and pins are frozen against release 3.2's layout.
+Its bench crosses the level-0 and map bank boundaries in one frame, the
+benches run about 30% faster, and the pin order check takes release 1.1's
+pins from the footprint in the repository.
+
+The 4K derivative's new layout, built by the flow of commit dcdf505, passed
+whole sign-off runs with ``--record`` at both grades, whose figures commit
+b094880 records. From a clean checkout with an empty build folder the three
+layouts were rebuilt, the mainline's and the compact derivative's byte for
+byte equal to release 3.2's and the 4K derivative's to the recorded layout,
+and ``make signoff-layout LAYOUT=vgc_4k SIGNOFF_FLAGS=--release`` ran on
+the checkout:
+
+.. code-block:: text
+
+   SIGNOFF PASS vgc_4k: 30 passed; not applicable: antenna, rebuilt, levels, faults
