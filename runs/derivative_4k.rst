@@ -382,3 +382,24 @@ an hour instead of 36 minutes.
 The bench check noted that the twelve runs took 69 s together on the
 loaded machine, against the 40 s that it asks, and the gate-level runs of
 ``banks`` with its 2050 x 1025 frame were the last to end.
+
+Release run of release 3.3's layouts
+------------------------------------
+
+A clean checkout of commit b094880 with an empty build folder built the
+three layouts with ``make final``. The mainline's and the compact
+derivative's synthesized netlist and final DEF, netlist, SPEF and GDS are
+byte for byte those of release 3.2's clean-checkout build, and the 4K
+derivative's equal the layout of the record runs. The checkout then took
+commit 4b89543, which changes the bench's processes, the make file's bench
+build options and documents, none of them an input of the layout, and
+``make signoff-layout LAYOUT=vgc_4k SIGNOFF_FLAGS=--release`` ran from 22:17.
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS vgc_4k: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+A release run of ``signoff/vgc.toml`` on the same checkout, started beside
+it with six cores, was stopped unfinished after 25 checks had passed, so
+that the 4K derivative's run could end in the session's time.

@@ -490,6 +490,17 @@ commit that took their result.
      - 8,982 without taps and fill, 56.1% utilisation
      - dcdf505
      - :doc:`derivative_4k`
+   * - release 3.3, release run of the 4K derivative from a clean
+       checkout, the mainline and compact layouts rebuilt byte for byte
+     - release bars, two configurations
+     - +105.7 and +29.7
+     - 0
+     - +7.9
+     -
+     - 0
+     - 8,982 without taps and fill
+     - 4b89543
+     - :doc:`derivative_4k`
 
 The project's own checks on the signed-off layout are in
 :doc:`own-checks`, those of release 1.0 in :doc:`release`, and those of both
