@@ -316,3 +316,9 @@ the checkout:
 .. code-block:: text
 
    SIGNOFF PASS vgc_4k: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vgc_4k_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both configurations passed with the record check at 20 of 20 items, and the
+own checks and the ECO stage's refusal tests passed in the same call. The
+release runs of the mainline and of the compact derivative were not made,
+so release 3.2 stays the signed-off release.

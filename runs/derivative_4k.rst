@@ -399,7 +399,14 @@ build options and documents, none of them an input of the layout, and
 
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS vgc_4k: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  gatesim      24 of 24 items passed, 4168 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS vgc_4k_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   floorplan check of vgc_4k: 15 of 15 items hold, 0 open, 0 failed
+   missing: stopped, Error: metal_eco.tcl, 130 tests/cases/eco_missing_spare_4k.txt:3: spare spare_c00_nand2_1 is missing from the base layout
+   taken: stopped, Error: metal_eco.tcl, 130 tests/cases/eco_valid_4k.txt:4: spare spare_c01_inv_1 is taken: its pin A is on _011437_
+   changed base layer: rejected, base layers differ: 11/0
 
-A release run of ``signoff/vgc.toml`` on the same checkout, started beside
+The call ended with exit status 0 at 00:26. A release run of ``signoff/vgc.toml`` on the same checkout, started beside
 it with six cores, was stopped unfinished after 25 checks had passed, so
 that the 4K derivative's run could end in the session's time.
