@@ -385,8 +385,9 @@ about 35,000 to 39,000 cycles.
        line or frame timing. No coarse logic gate is made without such an
        enable and an RTL assertion, run in the bench, that no register
        behind it would change while it is closed. The only coarse gates are
-       the lanes' pipeline gates, open while the estimate runs or a reset or
-       abort clears the lanes. No front-end gate was made.
+       the lanes' pipeline gates, open while the estimate runs, while a
+       reset or abort clears the lanes and for four cycles after it. No
+       front-end gate was made.
      - the lanes' gate assertions in every bench run, which failed in
        ``test=reset_core`` and ``test=reset_both`` with a gate enabled
        without the reset, and the locked bench's close (3,374 cycles) and

@@ -409,8 +409,8 @@ own unit's activity, never from line or frame timing, and its test enable is
      - 1.11 mW
    * - each lane's multiplier pipeline (valid flags, row and first-tap
        flags, partial products and product)
-     - while the estimate runs, and while a core reset or an abort clears
-       the lanes
+     - while the estimate runs, while a core reset or an abort clears the
+       lanes, and for four cycles after it
      - 1.40 mW
      - 1.53 mW
 
@@ -430,7 +430,11 @@ While a lane's gate is closed, every register behind it already holds the
 value that it would load. The lane's row and first-tap flags are now loaded
 only with a valid tap, since the sequencer changes them while the estimate
 is idle. They are read only with a valid tap, and there they hold the same
-values as before. The accumulators keep their own gates. The gating
+values as before. After an abort or a core reset the sequencer's address
+and select registers settle at the next edge, the register file's operand
+registers and the coefficient registers one edge later and the two
+pipeline stages two edges after that, so the gate stays open for four
+cycles after the clear. The accumulators keep their own gates. The gating
 therefore changes no function, no register value that is used and no cycle.
 
 No other logic is gated. Each other unit of the estimate had less than about

@@ -66,7 +66,8 @@ module vgc_control
   logic take_shadow;
 
   assign same_grid = config_grid_width == map_grid_width && config_grid_height == map_grid_height;
-  assign frame_keeps_map = map_valid & ~invalidate_map & ~busy & ~frame_active & config_enable & same_grid;
+  // a start command meeting the beat is a work that the beat stops
+  assign frame_keeps_map = map_valid & ~invalidate_map & ~start_command & ~busy & ~frame_active & config_enable & same_grid;
   assign take_shadow = sof_now | start_command;
 
   assign busy = phase != IDLE;

@@ -261,12 +261,20 @@ module vgc_estimator
     .coefficient(coefficient)
   );
 
-  // the lanes' pipelines run while the work runs and through a reset or an
-  // abort. The work ends long after its last tap, so nothing is in flight
-  // when busy falls; the lanes' assertions check it
+  // the lanes' pipelines run while the work runs, through a reset or an
+  // abort, and for four cycles after it. The sequencer's address and select
+  // registers settle one edge after the clear, the operand and coefficient
+  // registers one edge later and the two pipeline stages two more. The work
+  // ends long after its last tap, so nothing is in flight when busy falls;
+  // the lanes' assertions check it
+  logic [3:0] clear_tail;
   logic lane_active;
 
-  assign lane_active = busy | clear;
+  always_ff @(posedge clk) begin
+    clear_tail <= {clear_tail[2:0], clear};
+  end
+
+  assign lane_active = busy | clear | (|clear_tail);
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     vgc_lane u_lane (

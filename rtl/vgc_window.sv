@@ -48,6 +48,7 @@ module vgc_window
 
   state_t state;
   logic orphan;
+  logic stale;
   logic write;
   target_t target;
   logic [STORE_ADDR_BITS-1:0] index;
@@ -136,11 +137,14 @@ module vgc_window
   end
 
   // four-phase handshake; a request withdrawn by an AXI4-Lite reset is
-  // finished in the core but never acknowledged
+  // finished in the core but never acknowledged. A request already raised
+  // when the core reset ends is left until it falls, since the slave has
+  // answered it with SLVERR from its copy of the reset
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
       orphan <= 1'b0;
+      stale <= 1'b1;
       acknowledge <= 1'b0;
       response <= RESP_OKAY;
       select <= '0;
@@ -160,12 +164,15 @@ module vgc_window
       if (state != IDLE && !request) begin
         orphan <= 1'b1;
       end
+      if (!request) begin
+        stale <= 1'b0;
+      end
       case (state)
         IDLE: begin
           orphan <= 1'b0;
           if (acknowledge) begin
             acknowledge <= request;
-          end else if (request) begin
+          end else if (request && !stale) begin
             state <= DECIDE;
           end
         end
