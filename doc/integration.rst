@@ -124,7 +124,7 @@ until it leaves. The ISP's sideband metadata, which runs at a fixed delay
 beside the pixels, relies on this latency. The block never stalls the stream
 on its own account, so ``s_axis_tready`` is low only in reset and after
 back-pressure. After a cycle with ``m_axis_tvalid`` high and
-``m_axis_tready`` low, ``s_axis_tready`` can stay low until the beats held
+``m_axis_tready`` low, ``s_axis_tready`` stays low until the beats held
 up have drained. With ``m_axis_tready`` held high, ``s_axis_tready`` never
 falls outside reset.
 

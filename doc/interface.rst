@@ -285,7 +285,10 @@ depend on ENABLE.
 FRAME is high while a frame is in progress, and BUSY while the blanking
 work runs. OVERRUN is set by a start-of-frame beat during the work, and CUT
 by one during a frame. Both are cleared by a core reset, and not by an
-AXI4-Lite reset.
+AXI4-Lite reset. Every STATUS bit is read as BUSY is (:doc:`specification`,
+Close of the last block row). A start-of-frame beat or a frame's last beat
+accepted at edge ``k`` changes the bits that it affects at edge ``k + 1``,
+and the end of a work changes BUSY and MAP_VALID at one edge.
 
 A FRAME_SIZE write whose resulting width (bit 0 taken as zero) is outside
 256 to 7680, or whose resulting height is outside 128 to 4320, completes
@@ -316,6 +319,14 @@ the glare map or the row cache marks the map invalid.
 Where requests meet
 -------------------
 
+The outcomes below are given by the cycle in which each request reaches the
+core. An AXI4-Lite access that needs the core, and that the slave serves at
+once, with its address (and data) handshake at ``core_clk`` edge ``h``, is
+decided in the cycle after edge ``h + 5``. In that cycle a start-of-frame
+beat accepted at edge ``h + 5`` already counts, and a frame's last beat
+accepted there has not yet started the work. A register write is copied by
+a start-of-frame beat accepted from edge ``h + 4`` on.
+
 .. list-table::
    :header-rows: 1
 
@@ -339,13 +350,15 @@ Where requests meet
      - Served one at a time, a waiting write before a waiting read.
    * - A STATUS write clearing a bit, and the event that sets it, in one
        cycle
-     - The bit is set.
+     - The bit is set. A STATUS write is carried out in the cycle after the
+       core decides it, so one whose handshake is at edge ``h`` meets a
+       start-of-frame beat accepted at edge ``h + 6``.
    * - The start command and a start-of-frame beat
      - Whichever the core sees first wins. A start command decided in the
        cycle in which the beat reaches the core, or later, gets SLVERR. One
-       decided before completes with OKAY, and the beat then stops its work
-       and sets OVERRUN, also where the beat arrives before the work has
-       begun.
+       decided before completes with OKAY, and the beat then stops its work,
+       sets OVERRUN and marks the map invalid, also where the beat arrives
+       before the work has begun.
    * - Register writes and the shadow copy at a start of frame
      - Each register is copied whole, with its old or its new value, so the
        width and height of a frame always come from one FRAME_SIZE write,
@@ -370,7 +383,10 @@ Where requests meet
        contents through a reset.
    * - An AXI4-Lite reset and a transaction in flight
      - Not allowed: assert ``axil_rst_n`` only with no transaction
-       outstanding, or together with the interconnect port's reset.
+       outstanding, or together with the interconnect port's reset. A
+       write whose address and data have both been accepted may or may not
+       be carried out (a window word old or new, a START run or not, a
+       STATUS bit cleared or not).
 
 4K derivative (release 3.2)
 ---------------------------

@@ -108,7 +108,12 @@ largest grid, whatever the frame size:
 The row cache has two slots of 64 words. When the work ends, slot 0
 (words 0 to 63) holds map row 0 and slot 1 (words 64 to 127) holds map row
 ``min(1, GH - 1)``, word ``x`` of a slot holding column ``x`` in bits 38:0.
-During a frame the slots are refilled with later rows.
+During a frame the slots are refilled with later rows. A row cache fill
+writes bits 63:39 as zero.
+
+Words outside the grid of the frame or command keep their contents. These
+are the store words outside it, the row cache words from ``GW`` on in each
+slot and the column accumulator words from ``2 GW`` on.
 
 Map validity
 ------------
@@ -125,8 +130,9 @@ The map is invalid after a core reset. These events also mark it invalid:
 - a start command whose grid differs from the map's, as above,
 - a write through the window to the glare map or to the row cache.
 
-A frame that starts while the map is invalid passes unchanged. A frame that
-starts while the map is valid is corrected, unless it copied BYPASS set.
+A frame that starts while the map is invalid passes unchanged. A
+start-of-frame beat that marks the map invalid starts a frame that passes
+unchanged. A frame that starts while the map is valid is corrected, unless it copied BYPASS set.
 Such a frame also passes unchanged at the normal latency, but it is
 accumulated and its blanking work builds, blends and fills the map as for
 any frame. BYPASS never changes map validity, and with ENABLE clear it has
@@ -178,7 +184,9 @@ shifted right by three bits:
 This is a 13-bit value. For a full block, ``n = 16384`` and the value is
 ``sum_c >> 17``. Edge blocks use a shared sequential divider. The means of
 block row ``by`` are written when its last line has been accepted. Those of
-the last block row are written by step 1 of the work.
+the last block row are written by step 1 of the work. A start-of-frame beat
+stops the writing of a row's means, so a frame cut while they are written
+leaves the words not yet written as they were.
 
 The column accumulators hold 30-bit sums, two words per block column.
 Word ``2 bx`` holds the R sum in bits 29:0 and the G sum in bits 59:30, and
@@ -291,9 +299,10 @@ corrected and ``tlast`` and ``tuser`` unchanged.
 - Beats of the first rule all take the same number of cycles, because the
   ISP's sideband metadata runs at a fixed delay beside the pixels.
 - ``s_axis_tready`` is low only in reset and after back-pressure. After an
-  edge with ``m_axis_tvalid`` high and ``m_axis_tready`` low, it stays low
-  until the beats held up have drained, so that later beats return to the
-  fixed latency. With ``m_axis_tready`` high at every edge,
+  edge with ``m_axis_tvalid`` high and ``m_axis_tready`` low, it is low
+  from the second edge after it (one more beat can be accepted) until the
+  beats held in the skid buffer have left, so that later beats return to
+  the fixed latency. With ``m_axis_tready`` high at every edge,
   ``s_axis_tready`` never falls outside reset.
 
 The bound of the first rule is that of the 1.1 GHz grade. The 1.2 GHz grade
@@ -346,8 +355,9 @@ An AXI4-Lite reset alone returns the register bank to its reset values
 keeps running on its shadow copies, so a frame or work that copied HOLD set
 stays held, and the new values take effect at the next start of frame or
 start command.
-A memory access that the core has already taken completes in the core, and
-its response is dropped. Because a response cannot be returned across a
+A write whose address and data have both been accepted may or may not be
+carried out (a window word old or new, a START run or not, a STATUS bit
+cleared or not), and its response is dropped. Because a response cannot be returned across a
 reset, ``axil_rst_n`` must be asserted only with no transaction
 outstanding, or together with the reset of the interconnect port.
 
@@ -621,11 +631,13 @@ single-line row).
 At 7680 x 4320 the last block row is an edge row of 96 lines and 60
 columns, so the close takes 14 + 56 x 60 = 3,374 cycles. The testbench
 measures the close at the ports (:doc:`verification`, Runs) with these
-timings: the estimate of a start command starts 7 core cycles after the
-edge at which the START write's address and data have both been accepted,
-a STATUS read whose address is accepted at edge ``h`` returns BUSY as it
-stands after edge ``h + 3``, and a start-of-frame beat accepted at edge
-``k`` stops a work that still runs after edge ``k``.
+timings. The estimate of a start command starts 7 core cycles after the
+edge at which the START write's address and data have both been accepted.
+A STATUS read that the slave serves at once, with its address accepted at
+edge ``h``, returns BUSY as it stands after edge ``h + 3``, and one that
+waits behind another transaction returns STATUS as it stands when it is
+served. A start-of-frame beat accepted at edge ``k`` stops a work that
+still runs after edge ``k``.
 
 Blanking budget
 ~~~~~~~~~~~~~~~
@@ -637,7 +649,7 @@ grade. The estimate figure counts from the START write to the STATUS read
 that first shows BUSY low, so it includes the 7 cycles to the start of the
 estimate and up to one read of polling. It is taken with the map invalid.
 With a valid map, the blend reads each map word before it writes it, which
-adds about 6 cycles for each output of the last tile, 48 at four lanes.
+adds at most 48 cycles at four lanes.
 
 Lane count
 ~~~~~~~~~~

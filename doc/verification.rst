@@ -287,13 +287,8 @@ Requests that meet
 ------------------
 
 Each pair of requests that the interface lets meet is made to reach the
-core in the same cycle. The cycle is found from the RTL's pipelines: an
-AXI4-Lite access whose address (and data) handshake is at edge ``h`` is
-decided in the cycle after edge ``h + 5``, in which a start-of-frame beat
-accepted at edge ``h + 5`` already counts and a frame's last beat accepted
-there has not yet started the work, and a register write is copied by a
-start-of-frame beat accepted from edge ``h + 4`` on. The testbench waits for
-the handshake and places the beat at ``h + 5 + o`` (``h + 4 + o`` for
+core in the same cycle, the cycle that the interface gives (Where requests
+meet). The testbench waits for the handshake and places the beat at ``h + 5 + o`` (``h + 4 + o`` for
 register writes), for offsets ``o`` from -3 to 3. It prints the outcome at
 each offset, requires every outcome to be one that the interface allows,
 requires the outcome to change at most once along the offsets, and, where
