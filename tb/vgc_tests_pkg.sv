@@ -1831,6 +1831,90 @@ package vgc_tests_pkg;
       configure_zone0(256, 128, 64);
     endtask
 
+    // the master keeps several writes outstanding, each channel moving to its
+    // next beat at the edge after its handshake. The first beats go out
+    // start_edges edges after an edge with awready high, so that a run can
+    // start them in either phase of the readies. With hold set, the first
+    // response is held with bready low and the other writes' data are offered
+    // ahead of their addresses, until all are taken or eight edges have passed
+    task automatic outstanding_writes(string name, logic [16:0] addresses [$], logic [31:0] values [$],
+                                      int start_edges, bit hold);
+      logic [1:0] responses [$];
+      logic [1:0] expected;
+      logic [31:0] data;
+      int writes;
+      int ready_percent;
+      int address_count;
+      int data_count;
+      int held_edges;
+      int waited;
+      bit released;
+      writes = addresses.size();
+      while (write_channel_busy || read_channel_busy)
+        @(posedge vif.axil_clk);
+      write_channel_busy = 1;
+      read_channel_busy = 1;
+      ready_percent = axil_ready_percent;
+      axil_ready_percent = hold ? 0 : 100;
+      repeat (2) @(posedge vif.axil_clk);
+      waited = 0;
+      while (vif.s_axil_awready !== 1'b1 && waited < AXIL_TIMEOUT) begin
+        @(posedge vif.axil_clk);
+        waited++;
+      end
+      if (vif.s_axil_awready !== 1'b1)
+        fail($sformatf("%s: awready low for %0d edges before the writes", name, AXIL_TIMEOUT));
+      repeat (start_edges) @(posedge vif.axil_clk);
+
+      address_count = 0;
+      data_count = 0;
+      held_edges = 0;
+      waited = 0;
+      released = !hold;
+      vif.s_axil_wstrb_next = 4'hF;
+      while (responses.size() < writes) begin
+        vif.s_axil_awaddr_next = addresses[(address_count < writes) ? address_count : writes - 1];
+        vif.s_axil_awvalid_next = address_count < (released ? writes : 1);
+        vif.s_axil_wdata_next = values[(data_count < writes) ? data_count : writes - 1];
+        vif.s_axil_wvalid_next = data_count < ((released || held_edges > 0) ? writes : 1);
+        @(posedge vif.axil_clk);
+        if (vif.s_axil_awvalid === 1'b1 && vif.s_axil_awready === 1'b1)
+          address_count++;
+        if (vif.s_axil_wvalid === 1'b1 && vif.s_axil_wready === 1'b1)
+          data_count++;
+        if (vif.s_axil_bvalid === 1'b1 && vif.s_axil_bready === 1'b1)
+          responses.push_back(vif.s_axil_bresp);
+        if (!released && vif.s_axil_bvalid === 1'b1 && vif.s_axil_bready !== 1'b1)
+          held_edges++;
+        if (!released && (data_count == writes || held_edges > 8)) begin
+          note($sformatf("%s: %0d of %0d data taken while the first response was held", name, data_count, writes));
+          axil_ready_percent = 100;
+          released = 1;
+        end
+        if (++waited > AXIL_TIMEOUT) begin
+          fail($sformatf("%s: %0d addresses, %0d data and %0d responses of %0d writes after %0d edges: the slave hangs",
+                         name, address_count, data_count, responses.size(), writes, waited));
+          break;
+        end
+      end
+      axil_abort();
+      axil_ready_percent = ready_percent;
+      write_channel_busy = 0;
+      read_channel_busy = 0;
+
+      // in order, one at a time, each with its own data
+      foreach (responses[i]) begin
+        expected = model.write_response(addresses[i], values[i], 4'hF);
+        if (responses[i] !== expected)
+          fail($sformatf("%s: write %0d of %h to %h: %s, expected %s", name, i, values[i], addresses[i],
+                         response_name(responses[i]), response_name(expected)));
+        if (responses[i] === RESP_OKAY)
+          model.write_commit(addresses[i], values[i], 4'hF);
+      end
+      foreach (addresses[i])
+        read_check(addresses[i], data);
+    endtask
+
     task automatic test_windows();
       scene picture;
       logic [31:0] data;
@@ -1958,6 +2042,12 @@ package vgc_tests_pkg;
             fail($sformatf("a kernel read waiting with a write returned %h %s", data, response_name(read_response)));
         end
       join
+
+      // writes kept outstanding
+      outstanding_writes("back-to-back writes", '{REG_ALPHA, REG_ZONE_THRESHOLD0}, '{32'h11, 32'h22}, 0, 1'b0);
+      outstanding_writes("back-to-back writes, one edge later", '{REG_ALPHA, REG_ZONE_THRESHOLD0}, '{32'h33, 32'h44}, 1, 1'b0);
+      outstanding_writes("data ahead of addresses", '{REG_ALPHA, WINDOW_KERNEL + 17'h1010, REG_ZONE_THRESHOLD0 + 17'h4},
+                         '{32'h55, 32'h0246_8ACE, 32'h0135_7799}, 0, 1'b1);
 
       // a valid map, then accesses refused during frames and during the work
       configure_zone0(256, 128, 64);
