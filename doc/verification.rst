@@ -244,8 +244,9 @@ The design review cases are named by their subject in :doc:`design_review`.
        and row cache windows, ignored low address bits, register fields and
        strobes, FRAME_SIZE range and merged strobes, memory strobes and bits
        above each width, a write and a read waiting together (on ALPHA and
-       on a kernel word), windows refused during a frame and during the
-       work, and a map and a row cache write that make the map invalid.
+       on a kernel word), writes kept outstanding (see Outstanding writes),
+       windows refused during a frame and during the work, and a map and a
+       row cache write that make the map invalid.
        Then the requests that meet, swept over seven offsets each (see
        Requests that meet).
      - interface (Address map, Registers, Memory windows, Where requests
@@ -282,6 +283,23 @@ read before and after and must be unchanged. This is done after reset,
 with MAP_VALID, OVERRUN and CUT set, during a frame and during a work. In
 a core reset, writes to ID and CAPS must complete with OKAY and STATUS
 writes with SLVERR.
+
+Outstanding writes
+------------------
+
+The ``windows`` run keeps several writes outstanding, each channel moving
+to its next beat at the edge after its handshake. ALPHA (0x11) and
+ZONE_THRESHOLD0 (0x22) are written with both addresses back to back on AW
+and both data back to back on W. Since the slave's readies are high at
+most every second edge, the case is repeated one edge later (0x33 and
+0x44), so that the first beats meet the readies low once and high once.
+Then ALPHA, a kernel word and ZONE_THRESHOLD1 are written with the first
+response held by ``s_axil_bready`` low while the data of the other two are
+offered ahead of their addresses. The addresses follow back to back once
+the slave has taken both data or kept one waiting for eight edges. Each
+write must get one response within 2,000 ``axil_clk`` cycles, the one that
+the interface gives for the writes served one at a time in order, and
+every register and word written is read back.
 
 Requests that meet
 ------------------
@@ -794,10 +812,10 @@ and compares the recombination sums, the map and the row cache with the
 model. With the mutant the run fails on the sums of level 1, the first at
 word 715. With the task in place, the mutants check catches 28 of 30
 mutants over all modules and 19 of 20 in control logic (see `Coverage and
-mutants in release 3.2`_). Level 0 has no cycle without a tap inside its
-tiles, and the first extra product after its last tile reaches the
-accumulator at the edge at which the recombination takes it, so the mutant
-shows only through the unused taps.
+mutants`_). Level 0 has no cycle without a tap inside its tiles, and the
+first extra product after its last tile reaches the accumulator at the
+edge at which the recombination takes it, so the mutant shows only through
+the unused taps.
 
 Metal-only ECO stage
 --------------------
@@ -1136,9 +1154,9 @@ runs past the 40 s.
      - 768,043
      - 5.5
    * - ``windows``
-     - 835,535
+     - 835,715
      - 5.8
-     - 874,479
+     - 874,659
      - 6.1
    * - ``blend``
      - 159,925
@@ -1156,9 +1174,9 @@ runs past the 40 s.
      - 412,485
      - 3.1
    * - all twelve
-     - 4,845,266
+     - 4,845,446
      - 34.7
-     - 5,810,086
+     - 5,810,266
      - 41.5
 
 Not covered
@@ -1424,8 +1442,8 @@ scratch copy:
      - ``banks`` fails on the read of level-0 word 0, which holds word
        256's mean; release 3.2's run passes it
 
-Coverage and mutants in release 3.2
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
 
 Runs of the design, bench, coverage and mutants groups of the 1.1 GHz
 configurations (``signoff run ... --only``) give these figures. Coverage
@@ -1438,26 +1456,26 @@ and mutants were not run at 0.833 ns for them.
      - Mainline (``signoff/vgc.toml``)
      - 4K derivative (``signoff/vgc_4k.toml``)
    * - line coverage
-     - 99.8% (1,701 of 1,705)
-     - 99.8% (1,702 of 1,706)
+     - 99.8% (1,747 of 1,751)
+     - 99.8% (1,748 of 1,752)
    * - branch coverage
-     - 99.7% (698 of 700)
-     - 99.7% (700 of 702)
+     - 99.7% (724 of 726)
+     - 99.7% (726 of 728)
    * - mutants over all modules
      - 28 of 30
      - 30 of 30
    * - mutants in control logic
      - 19 of 20
-     - 18 of 20
+     - 19 of 20
 
 Both pass the sign-off's bars of 26 of 30 and 14 of 20. The mainline's
 survivors are ``row_weight`` in ``vgc_rowcache``
 (``vgc_rowcache.sv`` line 92), ``read_pending`` in the pyramid store's
 ``vgc_sram_2048x39`` (``vgc_sram_2048x39.sv`` line 35) and the row cache's
 refill condition (``vgc_rowcache.sv`` line 271, control logic). They are
-open items, as in release 3.0. The derivative's two survivors change no
+open items, as in release 3.0. The derivative's survivor changes no
 outcome that the specification gives, and nothing was changed to remove
-them:
+it:
 
 .. list-table::
    :header-rows: 1
@@ -1470,13 +1488,8 @@ them:
        This shows only in the row cache's contents after such a frame is
        cut, which the specification leaves open (slots refilled during a
        frame) and the model marks unknown.
-   * - ``vgc_axil``, ``s_axil_wready`` stuck at 0 in ``~s_axil_wready``
-       (``vgc_axil.sv`` line 106)
-     - ``s_axil_wready`` stays high while the slave can take data, instead
-       of falling in every other cycle. AXI4-Lite allows ready at any edge,
-       and no outcome that the specification gives changes.
 
-Both lie in modules that the mainline shares.
+It lies in a module that the mainline shares.
 
 Not covered in the 4K derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
