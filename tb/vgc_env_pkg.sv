@@ -72,12 +72,18 @@ package vgc_env_pkg;
       last_response_cycle = 0;
       stream_line = 0;
       model_held = 0;
+      scope = "";
     endfunction
 
-    // reporting
+    // reporting; a sweep names its case in every error
+    string scope;
+
     function automatic void fail(string message);
       errors++;
-      $display("[core %0d] ERROR %s: %s", vif.core_cycle, test_name, message);
+      if (scope != "")
+        $display("[core %0d] ERROR %s: %s: %s", vif.core_cycle, test_name, scope, message);
+      else
+        $display("[core %0d] ERROR %s: %s", vif.core_cycle, test_name, message);
       if (errors >= ERROR_LIMIT) begin
         $display("BENCH FAIL %s: %0d errors", test_name, errors);
         $error("error limit reached");

@@ -1582,14 +1582,25 @@ package vgc_tests_pkg;
       sweep_report(pair, changes);
     endtask
 
-    // the start command against a start-of-frame beat
+    // the start command against a start-of-frame beat, each frame on a valid
+    // map and run whole with its work. Where the command wins, the beat stops
+    // its work, so the map is invalid from the beat on, the frame passes
+    // unchanged and its work writes the map from its own result. Where the
+    // beat wins, the frame is corrected and its work blends
     task automatic meet_start_frame(scene picture);
       string pair;
       pair = "START against a start of frame";
+      if (!model.map_valid) begin
+        write_register(REG_START, 32'd1);
+        finish_work();
+      end
       for (int offset = -MEET_SPREAD; offset <= MEET_SPREAD; offset++) begin
         logic [1:0] response;
         logic [31:0] read_data;
         logic [31:0] status;
+        scope = $sformatf("%s, beat %0d edges after the START handshake", pair, DECISION_EDGE + offset);
+        if (!model.map_valid)
+          fail("bench: the frame would start on an invalid map");
         hold_model();
         access_against_beat(1'b1, REG_START, 32'd1, DECISION_EDGE + offset, picture.beat(0, 0), 1'b0, 1'b1,
                             response, read_data);
@@ -1604,16 +1615,19 @@ package vgc_tests_pkg;
           sweep_record(offset, 2, "OKAY, work stopped with OVERRUN");
         else if (response === RESP_OKAY) begin
           sweep_record(offset, 1, "OKAY, no work and no OVERRUN");
-          fail($sformatf("%s, offset %0d: START completed with OKAY, and neither ran its work nor set OVERRUN",
-                         pair, offset));
+          fail("START completed with OKAY, and neither ran its work nor set OVERRUN");
         end
         else begin
           sweep_record(offset, 3, response_name(response));
-          fail($sformatf("%s, offset %0d: %s", pair, offset, response_name(response)));
+          fail($sformatf("START completed with %s", response_name(response)));
         end
         check_status();
-        stream_beats(picture, 256, 1, 127, 1'b0);
-        cut_frame(picture);
+        stream_beats(picture, 256, 1, 128 * 128 - 1, 1'b0);
+        finish_work();
+        check_work_results();
+        if (model.status_overrun)
+          write_register(REG_STATUS, 32'h100);
+        scope = "";
       end
       sweep_report(pair, 1'b1);
     endtask
