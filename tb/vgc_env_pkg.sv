@@ -974,18 +974,23 @@ package vgc_env_pkg;
         fail($sformatf("bench: %s planned for edge %0d was accepted at %0d", what, target, vif.core_cycle));
     endtask
 
-    // the first edge from the given one at which the idle read channel will
-    // take an address; its ready is high at every second AXI4-Lite edge
-    task automatic next_read_edge(longint earliest, output longint target);
+    // the first edge from the given one at which the idle read channel, or
+    // the idle write channel, will take an access; its readies are high at
+    // every second AXI4-Lite edge
+    task automatic next_accept_edge(bit write, longint earliest, output longint target);
       bit ready_before;
       @(posedge vif.axil_clk);
-      ready_before = vif.s_axil_arready === 1'b1;
+      ready_before = (write ? vif.s_axil_awready & vif.s_axil_wready : vif.s_axil_arready) === 1'b1;
       @(posedge vif.axil_clk);
-      if ((vif.s_axil_arready === 1'b1) == ready_before)
-        fail("bench: arready does not alternate while the read channel is idle");
-      target = (vif.s_axil_arready === 1'b1) ? vif.core_cycle : vif.core_cycle + 2;
+      if (((write ? vif.s_axil_awready & vif.s_axil_wready : vif.s_axil_arready) === 1'b1) == ready_before)
+        fail($sformatf("bench: the %s channel's ready does not alternate while it is idle", write ? "write" : "read"));
+      target = (ready_before == 1'b0) ? vif.core_cycle : vif.core_cycle + 2;
       while (target < earliest)
         target += 4;
+    endtask
+
+    task automatic next_read_edge(longint earliest, output longint target);
+      next_accept_edge(1'b0, earliest, target);
     endtask
 
     // a STATUS read whose address is taken at the given AXI4-Lite edge

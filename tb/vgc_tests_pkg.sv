@@ -21,8 +21,9 @@ package vgc_tests_pkg;
   localparam int DECISION_EDGE = 5;
   localparam int REGISTER_EDGE = 4;
 
-  // offsets swept either side
+  // offsets swept either side, of a meeting edge and of a core reset's release
   localparam int MEET_SPREAD = 3;
+  localparam int RELEASE_SPREAD = 6;
 
   // registers read back whole
   localparam int REGISTERS = 11;
@@ -369,6 +370,101 @@ package vgc_tests_pkg;
       join
     endtask
 
+    // accesses that need the core
+    function automatic string release_kind(int kind);
+      case (kind)
+        0: return "START";
+        1: return "level-0 write";
+        2: return "STATUS write";
+        default: return "level-0 read";
+      endcase
+    endfunction
+
+    // an access whose address and data (or read address) are taken offset
+    // edges after the edge after which a core reset of 16 cycles is
+    // released; the response and the effect must come from one decision
+    task automatic release_case(int kind, int offset);
+      logic [16:0] address;
+      logic [31:0] data;
+      logic [31:0] read_data;
+      logic [31:0] expected;
+      logic [31:0] known;
+      logic [1:0] response;
+      longint accept;
+      longint release_edge;
+      bit write;
+      address = last_store_word(WINDOW_LEVEL0);
+      write = kind != 3;
+      case (kind)
+        0: begin
+          address = REG_START;
+          data = 32'd1;
+        end
+        1: begin
+          model.read(address, response, expected, known);
+          data = mix(seed, 600 + offset);
+          if (data == expected)
+            data = ~data;
+        end
+        2: begin
+          address = REG_STATUS;
+          data = 32'h300;
+        end
+        default: data = '0;
+      endcase
+      next_accept_edge(write, vif.core_cycle + RESET_CYCLES + RELEASE_SPREAD + 8, accept);
+      release_edge = accept - offset;
+      if (offset % 2 == 0)
+        scope = $sformatf("%s taken %0d edges after a core reset's release at an AXI4-Lite edge", release_kind(kind), offset);
+      else
+        scope = $sformatf("%s taken %0d edges after a core reset's release between AXI4-Lite edges", release_kind(kind), offset);
+      fork
+        begin
+          wait_before_edge(release_edge - RESET_CYCLES + 1, "a core reset");
+          assert_resets(1'b1, 1'b0);
+          repeat (RESET_CYCLES) @(posedge vif.core_clk);
+          if (vif.core_cycle != release_edge)
+            fail($sformatf("bench: the core reset ends after edge %0d, not %0d", vif.core_cycle, release_edge));
+          @(negedge vif.core_clk);
+          release_resets(1'b1, 1'b0);
+        end
+        begin
+          wait_before_edge(accept, "an access around a core reset's release");
+          if (write)
+            write_raw(address, data, 4'hF, response);
+          else
+            read_raw(address, read_data, response);
+          if ((write ? last_write_accept_cycle : last_read_accept_cycle) != accept)
+            fail($sformatf("bench: the access planned for edge %0d was taken at %0d", accept,
+                           write ? last_write_accept_cycle : last_read_accept_cycle));
+        end
+      join
+      repeat (32) @(posedge vif.core_clk);
+      access_outcome($sformatf("%s around a core reset's release", release_kind(kind)), offset, write, address, data,
+                     response, read_data);
+      case (kind)
+        1: read_check(address, read_data);
+        3: ;
+        default: check_status();
+      endcase
+      scope = "";
+    endtask
+
+    // each kind of access at each edge from 6 before to 6 after a core
+    // reset's release; an odd offset puts the release between two
+    // AXI4-Lite edges
+    task automatic release_sweep(scene grid);
+      preload_level0(grid, 2, 1);
+      write_check(last_store_word(WINDOW_LEVEL0), mix(seed, 599));
+      for (int kind = 0; kind < 4; kind++) begin
+        for (int offset = -RELEASE_SPREAD; offset <= RELEASE_SPREAD; offset++)
+          release_case(kind, offset);
+        sweep_report($sformatf("%s around a core reset's release", release_kind(kind)), 1'b1, RELEASE_SPREAD);
+      end
+      write_register(REG_START, 32'd1);
+      finish_work();
+    endtask
+
     // a core reset while the work runs; a held work leaves the map's words
     task automatic reset_during_work(bit core, bit axil, int delay, bit hold = 0);
       scene grid;
@@ -448,12 +544,14 @@ package vgc_tests_pkg;
 
     task automatic test_reset(bit core, bit axil);
       scene picture;
+      scene grid;
       watchdog_cycles = 1_500_000;
       accesses_inside_reset = 0;
       initialize();
       configure_zone0(256, 128, 64);
       program_kernels(KERNEL_GLARE, seed, 4'hF, 5'h01);
       picture = new(SCENE_NATURAL, seed + 5);
+      grid = new(SCENE_NATURAL, seed + 45);
       frame_expect(picture, 256, 128, 0);
       finish_work();
       frame_expect(picture, 256, 128, 1);
@@ -462,6 +560,8 @@ package vgc_tests_pkg;
       if (core) begin
         for (int iteration = 0; iteration < 3 * 24; iteration++)
           reset_iteration(picture, core, axil, iteration % 24, (iteration * 5 + iteration / 24) % ACCESS_KINDS);
+        if (!axil)
+          release_sweep(grid);
         reset_during_work(core, axil, HELD_STOP, 1'b1);
         for (int delay = 1; delay < 3000; delay += 733)
           reset_during_work(core, axil, delay);
@@ -1477,27 +1577,31 @@ package vgc_tests_pkg;
 
     // the outcome at each offset of a sweep; outcomes may change only once,
     // in order, and a sweep across a decision must show both sides
-    int sweep_outcome [2 * MEET_SPREAD + 1];
-    string sweep_label [2 * MEET_SPREAD + 1];
+    int sweep_outcome [2 * RELEASE_SPREAD + 1];
+    string sweep_label [2 * RELEASE_SPREAD + 1];
 
     function automatic void sweep_record(int offset, int outcome, string label);
-      sweep_outcome[offset + MEET_SPREAD] = outcome;
-      sweep_label[offset + MEET_SPREAD] = label;
+      sweep_outcome[offset + RELEASE_SPREAD] = outcome;
+      sweep_label[offset + RELEASE_SPREAD] = label;
     endfunction
 
-    function automatic void sweep_report(string pair, bit changes);
+    function automatic void sweep_report(string pair, bit changes, int spread = MEET_SPREAD);
       string line;
+      int first;
+      int last;
       line = "";
-      for (int i = 0; i <= 2 * MEET_SPREAD; i++) begin
-        line = {line, $sformatf("%s%0d %s", (i == 0) ? "" : ", ", i - MEET_SPREAD, sweep_label[i])};
-        if (i > 0 && sweep_outcome[i] < sweep_outcome[i - 1])
-          fail($sformatf("%s: the outcome at offset %0d comes before that at %0d", pair, i - MEET_SPREAD,
-                         i - 1 - MEET_SPREAD));
+      first = RELEASE_SPREAD - spread;
+      last = RELEASE_SPREAD + spread;
+      for (int i = first; i <= last; i++) begin
+        line = {line, $sformatf("%s%0d %s", (i == first) ? "" : ", ", i - RELEASE_SPREAD, sweep_label[i])};
+        if (i > first && sweep_outcome[i] < sweep_outcome[i - 1])
+          fail($sformatf("%s: the outcome at offset %0d comes before that at %0d", pair, i - RELEASE_SPREAD,
+                         i - 1 - RELEASE_SPREAD));
       end
       note($sformatf("%s, by offset: %s", pair, line));
-      if (changes && sweep_outcome[0] == sweep_outcome[2 * MEET_SPREAD])
+      if (changes && sweep_outcome[first] == sweep_outcome[last])
         fail($sformatf("bench: %s: the sweep shows one outcome only, so it missed the meeting edge", pair));
-      if (!changes && sweep_outcome[0] != sweep_outcome[2 * MEET_SPREAD])
+      if (!changes && sweep_outcome[first] != sweep_outcome[last])
         fail($sformatf("%s: the outcome depends on the offset", pair));
     endfunction
 
