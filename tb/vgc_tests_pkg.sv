@@ -33,6 +33,10 @@ package vgc_tests_pkg;
   // would have written the map, and before the fill ends
   localparam int HELD_STOP = 1530;
 
+  // the first edge after a START handshake at which a start-of-frame beat
+  // comes after the command's decision, and so stops the command's work
+  localparam int ABORT_FIRST = DECISION_EDGE + 1;
+
   class vgc_tests extends vgc_env;
 
     function new(virtual vgc_tb_if vif, string test_name, int unsigned seed);
@@ -53,6 +57,7 @@ package vgc_tests_pkg;
         "windows": test_windows();
         "blend": test_blend();
         "random": test_random();
+        "abort_sweep": test_abort_sweep();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_bench();
@@ -1066,7 +1071,41 @@ package vgc_tests_pkg;
       finish_work();
 
       hold_commands(picture, grid);
+      abort_sample(picture, grid);
       unused_taps(this);
+    endtask
+
+    // a sample of the run abort_sweep: three stretches of edges at which a
+    // stop can change the lanes' inputs behind their closed gate, one edge
+    // of each other such stretch and every 128th edge of the work, then a
+    // frame's work stopped in one such stretch, each followed by a whole work
+    task automatic abort_sample(scene picture, scene grid);
+      int delays [$];
+      int others [9];
+      bit stopped;
+      others = '{232, 601, 786, 930, 955, 1140, 1285, 1310, 1486};
+      for (int delay = 55; delay <= 58; delay++)
+        delays.push_back(delay);
+      for (int delay = 256; delay <= 260; delay++)
+        delays.push_back(delay);
+      for (int delay = 573; delay <= 581; delay++)
+        delays.push_back(delay);
+      foreach (others[i])
+        delays.push_back(others[i]);
+      for (int delay = ABORT_FIRST; delay < 1500; delay += 128)
+        delays.push_back(delay);
+      write_register(REG_CTRL, 32'd0);
+      preload_level0(grid, 2, 1);
+      foreach (delays[i]) begin
+        abort_start(delays[i], stopped);
+        if (!stopped)
+          fail($sformatf("a beat %0d edges after START found its work ended", delays[i]));
+      end
+      abort_follow();
+      abort_frame(picture, 281);
+      preload_level0(grid, 2, 1);
+      abort_follow();
+      write_register(REG_CTRL, 32'd1);
     endtask
 
     // the start command copies HOLD at the command, so a START that re-runs
@@ -2130,6 +2169,117 @@ package vgc_tests_pkg;
 
       // requests that meet, at offsets around the edge at which they meet
       test_meeting_requests();
+    endtask
+
+    // a START whose work a start-of-frame beat stops, the beat accepted delay
+    // edges after the command's handshake. ENABLE is clear, so the beat
+    // starts no frame and the block takes the next command at once
+    task automatic abort_start(int delay, output bit stopped);
+      logic [1:0] response;
+      logic [31:0] read_data;
+      scope = $sformatf("START work stopped %0d edges after the command", delay);
+      note(scope);
+      hold_model();
+      access_against_beat(1'b1, REG_START, 32'd1, delay, '0, 1'b0, 1'b1, response, read_data);
+      if (response === RESP_OKAY)
+        model.write_commit(REG_START, 32'd1, 4'hF);
+      else
+        fail($sformatf("START completed with %s", response_name(response)));
+      probe_outcome(stopped);
+      scope = "";
+    endtask
+
+    // the work of a 256 x 128 frame, stopped delay edges after its last beat
+    // by a start-of-frame beat that copies ENABLE clear
+    task automatic abort_frame(scene picture, int delay);
+      bit stopped;
+      write_register(REG_CTRL, 32'd1);
+      stream_beats(picture, 256, 0, 128);
+      write_register(REG_CTRL, 32'd0);
+      stream_beats(picture, 256, 128, 128 * 127, 1'b0);
+      scope = $sformatf("frame work stopped %0d edges after the last beat", delay);
+      note(scope);
+      stop_probe(vif.core_cycle + delay, stopped);
+      if (!stopped)
+        fail("the beat found the work ended");
+      scope = "";
+    endtask
+
+    // a whole START work after stopped ones, and its stores
+    task automatic abort_follow();
+      write_register(REG_START, 32'd1);
+      finish_work();
+      check_work_results();
+    endtask
+
+    // stops at each edge from first on, each after a whole work, until four
+    // beats in a row find the work ended; returns the last edge that stopped
+    // it. With invalid set, each stopped work starts on an invalid map
+    task automatic abort_stretch(int first, bit invalid, output int last_stopped);
+      int misses;
+      last_stopped = -1;
+      misses = 0;
+      for (int delay = first; misses < 4; delay++) begin
+        bit stopped;
+        abort_follow();
+        if (invalid)
+          invalidate_map();
+        abort_start(delay, stopped);
+        if (stopped && misses > 0)
+          fail($sformatf("a beat %0d edges after START stopped its work, which had ended before %0d",
+                         delay, last_stopped + 1));
+        if (stopped)
+          last_stopped = delay;
+        else
+          misses++;
+      end
+      if (last_stopped < first)
+        fail($sformatf("no beat from %0d edges after START on stopped its work", first));
+    endtask
+
+    // every edge of a START work on a 2 x 1 grid, stopped by a start-of-frame
+    // beat after a whole work that leaves the map valid, so that each
+    // stopped work blends and runs its longest. The last edges again on an
+    // invalid map, where the work ends earlier. Then the work after a
+    // frame's last beat, stopped in the close of the last block row and at
+    // two stretches of the estimate, and a corrected frame
+    task automatic test_abort_sweep();
+      scene grid;
+      scene picture;
+      int last_valid;
+      int last_invalid;
+      int close;
+      int frame_delays [$];
+      watchdog_cycles = 8_000_000;
+      initialize();
+      configure_zone0(256, 128, 64, 0);
+      program_kernels(KERNEL_GLARE, seed, 4'hF, 5'h01);
+      grid = new(SCENE_NATURAL, seed + 100);
+      picture = new(SCENE_NATURAL, seed + 101);
+      preload_level0(grid, 2, 1);
+
+      abort_stretch(ABORT_FIRST, 1'b0, last_valid);
+      abort_stretch(last_valid - 64, 1'b1, last_invalid);
+      note($sformatf("START works stopped by beats %0d to %0d edges after the command on a valid map, and to %0d on an invalid one",
+                     ABORT_FIRST, last_valid, last_invalid));
+
+      // the estimate after a frame runs as after START, later by the close
+      // less the command's START_TO_ESTIMATE
+      close = close_cycles(256, 128);
+      for (int delay = 1; delay <= close + 2; delay++)
+        frame_delays.push_back(delay);
+      for (int delay = 55; delay <= 58; delay++)
+        frame_delays.push_back(delay + close - START_TO_ESTIMATE);
+      for (int delay = 256; delay <= 260; delay++)
+        frame_delays.push_back(delay + close - START_TO_ESTIMATE);
+      foreach (frame_delays[i])
+        abort_frame(picture, frame_delays[i]);
+      preload_level0(grid, 2, 1);
+      abort_follow();
+      write_register(REG_CTRL, 32'd1);
+      frame_expect(picture, 256, 128, 1);
+      finish_work();
+      check_work_results();
     endtask
 
     task automatic test_blend();
