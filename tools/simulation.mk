@@ -14,7 +14,11 @@ BENCH_TOP := $(call design_field,[d["bench"]["top"]])
 BENCH_PERIOD = +period_ns=$(call design_field,[str(d["clocks"][0]["period_ns"])])
 BENCH_FILES = $(call design_field,d["files"] + d["bench"]["files"])
 BENCH_RUNS = $(call design_field,[p.split()[0][len("+test="):] for p in d["bench"]["plusargs"]])
-bench_plusargs = $(call design_field,[p for p in d["bench"]["plusargs"] if p.split()[0] == "+test=$(1)"])
+
+# runs outside the design's twelve, too long for the sign-off's budget; make
+# sim and make bench leave them out
+EXTRA_RUNS = abort_sweep
+bench_plusargs = $(if $(filter $(1),$(EXTRA_RUNS)),+test=$(1),$(call design_field,[p for p in d["bench"]["plusargs"] if p.split()[0] == "+test=$(1)"]))
 bench_seed = $(or $(patsubst +seed=%,%,$(filter +seed=%,$(call bench_plusargs,$(1)))),1)
 
 # a run passes when its log holds BENCH PASS and no error
@@ -22,7 +26,8 @@ bench_verdict = grep -qx 'BENCH PASS' $(1) && ! grep -q 'BENCH FAIL\|%Error\|^ER
   || { tail -30 $(1); echo "$(1): failed"; exit 1; }
 
 .PHONY: sim sim-random-start bench model-check FORCE
-.PHONY: $(addprefix sim-,$(BENCH_RUNS)) $(addprefix sim-random-start-,$(BENCH_RUNS)) $(addprefix bench-,$(BENCH_RUNS))
+.PHONY: $(addprefix sim-,$(BENCH_RUNS) $(EXTRA_RUNS)) $(addprefix sim-random-start-,$(BENCH_RUNS) $(EXTRA_RUNS))
+.PHONY: $(addprefix bench-,$(BENCH_RUNS) $(EXTRA_RUNS))
 
 $(SIM_BUILD)/files.f: $(DESIGN_JSON) FORCE
 	@mkdir -p $(@D)
@@ -34,7 +39,7 @@ sim_command = $(SIMULATOR) sim -f $(SIM_BUILD)/files.f --top $(BENCH_TOP) --thre
 
 sim: $(addprefix sim-,$(BENCH_RUNS))
 
-$(addprefix sim-,$(BENCH_RUNS)): sim-%: $(SIM_BUILD)/files.f
+$(addprefix sim-,$(BENCH_RUNS) $(EXTRA_RUNS)): sim-%: $(SIM_BUILD)/files.f
 	@mkdir -p $(SIM_BUILD)/sim
 	@echo "sim $*"
 	@$(call sim_command,$*,) > $(SIM_BUILD)/sim/$*.log 2>&1; $(call bench_verdict,$(SIM_BUILD)/sim/$*.log)
@@ -42,7 +47,7 @@ $(addprefix sim-,$(BENCH_RUNS)): sim-%: $(SIM_BUILD)/files.f
 # simulator, the block's registers and memories drawn at random before the first reset
 sim-random-start: $(addprefix sim-random-start-,$(BENCH_RUNS))
 
-$(addprefix sim-random-start-,$(BENCH_RUNS)): sim-random-start-%: $(SIM_BUILD)/files.f
+$(addprefix sim-random-start-,$(BENCH_RUNS) $(EXTRA_RUNS)): sim-random-start-%: $(SIM_BUILD)/files.f
 	@mkdir -p $(SIM_BUILD)/random-start
 	@echo "sim from a random start $*"
 	@$(call sim_command,$*,--two-state=random:$(call bench_seed,$*) --two-state-module vgc_top) \
@@ -59,7 +64,7 @@ $(SIM_BUILD)/verilator/$(BENCH_TOP): $(SIM_BUILD)/files.f $(BENCH_FILES)
 
 bench: $(addprefix bench-,$(BENCH_RUNS))
 
-$(addprefix bench-,$(BENCH_RUNS)): bench-%: $(SIM_BUILD)/verilator/$(BENCH_TOP)
+$(addprefix bench-,$(BENCH_RUNS) $(EXTRA_RUNS)): bench-%: $(SIM_BUILD)/verilator/$(BENCH_TOP)
 	@echo "bench $*"
 	@$< $(call bench_plusargs,$*) $(BENCH_PERIOD) > $(SIM_BUILD)/verilator/$*.log 2>&1; \
 	  $(call bench_verdict,$(SIM_BUILD)/verilator/$*.log)
