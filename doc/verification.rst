@@ -181,9 +181,11 @@ The design review cases are named by their subject in :doc:`design_review`.
        third of them with back-pressure. A memory access issued inside the
        reset must get SLVERR if it completes there. A stream beat and an
        AXI4-Lite access wait in the first cycle after release. Then four
-       resets during a work from START, a reset in test mode, and two
-       frames: the first passes unchanged, the second is corrected. STATUS
-       is checked after every reset.
+       kinds of access that need the core, each taken at every edge from 6
+       before to 6 after a core reset's release (see Accesses around a core
+       reset's release), four resets during a work from START, a reset in
+       test mode, and two frames: the first passes unchanged, the second is
+       corrected. STATUS is checked after every reset.
      - Resets, Map validity
      - reset asserted during a handshake, reset assertion between edges,
        beats outside a frame
@@ -197,7 +199,8 @@ The design review cases are named by their subject in :doc:`design_review`.
      - Resets
      - reset asserted during a handshake, reset assertion between edges
    * - ``+test=reset_both +seed=4``
-     - As ``reset_core`` with both resets asserted and released together.
+     - As ``reset_core`` with both resets asserted and released together,
+       without the accesses around the release.
      - Resets
      - reset asserted during a handshake
    * - ``+test=size_change``
@@ -212,7 +215,9 @@ The design review cases are named by their subject in :doc:`design_review`.
        and a level-0 read refused), again on a valid map (blend), in
        mid-frame and just after the last beat (SLVERR), with data 0 or
        without strobe 0 (no work), followed by a start of frame (OVERRUN),
-       and with ENABLE clear.
+       and with ENABLE clear. Then works stopped by a start of frame at 39
+       edges and a frame's work stopped in its estimate (see Stopped works),
+       and the unused taps (see Logic clock gates).
      - Frames and the blanking work, interface (Registers)
      - start command on stale configuration
    * - ``+test=frame_cut``
@@ -319,8 +324,13 @@ is known to cross the meeting cycle.
      - kernel write SLVERR up to -1, OKAY from 0; level-0 write SLVERR at
        every offset
    * - START and start-of-frame beat
-     - START against a start of frame, the frame then cut after one line
-     - SLVERR up to 0, OKAY with the work stopped and OVERRUN set from 1
+     - START against a start of frame on a valid map, the frame then
+       streamed whole with its work; STATUS 16 cycles after the beat, every
+       beat, and the pyramid, the map and the row cache after the work
+     - SLVERR up to 0, with the frame corrected and the map blended; from 1
+       OKAY, with the work stopped, OVERRUN set, MAP_VALID clear from the
+       beat on, the frame unchanged and the map written from the frame's
+       own result
    * - register write and shadow copy
      - FRAME_SIZE from 256 x 128 to 258 x 130, told apart by FRAME after
        the beats of the old size, with the work, the level-0 store and the
@@ -328,11 +338,46 @@ is known to cross the meeting cycle.
      - old value up to -1, new value from 0
 
 At offset 1 of the START sweep the command completes with OKAY and the beat
-reaches the core in the next cycle, together with the command. The block
-first let the beat win there without setting OVERRUN, so the command was
-lost, and the run failed at that offset. The control unit now sets OVERRUN
-when a start-of-frame beat meets the start command, as it does for a beat
-during the work.
+reaches the core in the next cycle, together with the command. The beat
+then stops the command's work as it stops a running one: OVERRUN is set,
+the map is invalid from the beat on, and the frame passes unchanged. Every
+error in the START sweep names the edge of its beat.
+
+Accesses around a core reset's release
+--------------------------------------
+
+The ``reset_core`` run takes four kinds of access that need the core at
+each edge from 6 before to 6 after the edge after which a core reset of 16
+cycles is released: START, a level-0 write of a new value to an unused
+word, a STATUS write of ``0x300`` and a level-0 read. The testbench finds
+the next edge at which the idle channel takes an access, releases the
+reset after the edge at the chosen offset before it, and offers the access
+so that it is taken there. An even offset puts the release at an
+AXI4-Lite edge and an odd one between two, so both phases of ``axil_clk``
+against the release are covered.
+
+The response and the effect must come from one decision. With OKAY the
+model takes the access, and with SLVERR it does not. 32 cycles later
+STATUS (BUSY after START) or the word written is compared with the model,
+and a read's data must be the word's with OKAY and zero with SLVERR. As in
+`Requests that meet`_, each kind's outcome may change only once along the
+offsets and must show both responses. A STATUS write is judged by its
+response alone, since the reset has cleared OVERRUN and CUT and nothing
+sets them before the write is decided. The 52 accesses take about 6,000
+core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Outcome seen by offset
+   * - START, level-0 write, STATUS write, level-0 read
+     - SLVERR up to 0, with no work and the word unchanged; OKAY from 1,
+       with the work started and the word written
+
+The ``reset_both`` run takes no access around the release. With both
+resets released together, the AXI4-Lite readies open six AXI4-Lite edges
+after the release, when the core has already left its reset.
 
 Close of the last block row
 ---------------------------
@@ -799,6 +844,72 @@ tiles, and the first extra product after its last tile reaches the
 accumulator at the edge at which the recombination takes it, so the mutant
 shows only through the unused taps.
 
+Stopped works
+-------------
+
+A start-of-frame beat during the work stops it at once (:doc:`specification`,
+Map validity), and the lanes' pipeline gates stay open while the abort
+clears them (:doc:`specification`, Logic clock gating). The run
+``abort_sweep`` stops a work at every edge at which a beat can stop it,
+with the design's assertions armed by the bench's first reset. No
+assertion may fail, and the work after each stop must store the model's
+results. The run is not one of the twelve of ``design.json``, since it
+takes far longer than the sign-off's budget. ``make bench-abort_sweep``,
+``make sim-abort_sweep`` and ``make sim-random-start-abort_sweep`` run it,
+with ``DESIGN_JSON=design_4k.json`` for the 4K derivative.
+
+The run programs 256 x 128 with ENABLE clear and preloads a 2 x 1 level-0
+grid. It writes START and places a start-of-frame beat ``d`` edges after
+the command's handshake, for every ``d`` from 6, the first edge after the
+command's decision, until four beats in a row find the work ended. The
+beat copies the clear ENABLE, so it starts no frame, and the block takes
+the next START at once. STATUS read 8 cycles after the beat must show
+BUSY low, and OVERRUN set where the work still ran. Each stop follows a
+whole START work whose pyramid, map and row cache are compared with the
+model, so every stopped work starts on a valid map and blends, which is
+the longest form of the work. The edges from 64 before the last one that
+stopped a work are then swept again on an invalid map, where the work ends
+earlier. Frames of 256 x 128 with ENABLE set follow, each run whole, with
+their work stopped at each of the first 32 edges after the last beat, which
+cover the close of the last block row (30 cycles), and at 78 to 81 and 279
+to 283, the estimate's edges 55 to 58 and 256 to 260 of a START work. A
+whole START work and a corrected frame end the run.
+
+A beat that copies a clear ENABLE is the cheapest way to end each stopped
+work and get back to a startable block. A START taken one edge after the
+beat completes with OKAY and starts its work. A core reset of 16 cycles
+keeps the kernels and CTRL, but the first START after it to complete with
+OKAY is taken 19 edges after the beat. The seconds below are those of
+single runs on a loaded machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Works stopped by beats at
+     - Core cycles
+     - Seconds, Verilator
+     - Seconds, simulator
+   * - ``vgc``
+     - 6 to 1,589 edges after START on a valid map, to 1,577 on an
+       invalid one
+     - 5,535,321
+     - 60
+     - 20
+   * - ``vgc_4k``
+     - as ``vgc``
+     - 5,535,321
+     - 60
+     - 20
+
+The ``start_command`` run keeps a sample of the sweep. It stops START works
+at 55 to 58, 256 to 260 and 573 to 581 edges, at one edge of each of nine
+further stretches of the sweep (232, 601, 786, 930, 955, 1140, 1285, 1310
+and 1486) and at every 128th edge from 6, on an invalid map, and a frame's
+work 281 edges after its last beat. A whole START work with its results
+checked follows the START stops and the frame. The sample adds 46,640 core
+cycles to the run.
+
 Metal-only ECO stage
 --------------------
 
@@ -1047,9 +1158,14 @@ Running
      - the model's hand-worked checks
    * - ``make test-assertion-cases``
      - the cases of the assertions armed by a full reset (Random start)
+   * - ``make bench-abort_sweep``, ``make sim-abort_sweep``,
+       ``make sim-random-start-abort_sweep``
+     - the sweep of stopped works (Stopped works), which ``make bench``,
+       ``make sim`` and ``make sim-random-start`` leave out
 
 RUN is the value of ``+test``. The runs and their plusargs are those of
-``design.json``, and logs go to ``build/tb``. With
+``design.json``, with ``abort_sweep`` beside them, and logs go to
+``build/tb``. With
 ``DESIGN_JSON=build/vgc/design_1200.json`` (after ``make grade-design``)
 and a ``SIM_BUILD`` of its own, the same targets run at the period of the
 1.2 GHz grade. With ``DESIGN_JSON=design_4k.json`` and a ``SIM_BUILD`` of
@@ -1082,6 +1198,14 @@ derivative's ``banks`` run spends 1.10 million of its 1.63 million core
 cycles on the 2050 x 1025 frame of `Bank boundary`_, which takes its twelve
 runs past the 40 s.
 
+The rows of ``reset_core``, ``start_command`` and ``windows`` give the core
+cycles of the accesses around a core reset's release, the stopped works and
+the whole frames of the START sweep. Their seconds are estimated from the
+earlier figures of those runs in proportion to the core cycles, because
+later measurements on a more heavily loaded machine varied by up to a fifth
+between repeats of one run. The sweep of stopped works, ``abort_sweep``,
+is not among the twelve (see `Stopped works`_).
+
 .. list-table::
    :header-rows: 1
 
@@ -1101,9 +1225,9 @@ runs past the 40 s.
      - 243,761
      - 1.7
    * - ``reset_core``
-     - 196,911
+     - 202,903
      - 1.4
-     - 196,911
+     - 202,903
      - 1.4
    * - ``reset_axil``
      - 194,315
@@ -1121,10 +1245,10 @@ runs past the 40 s.
      - 427,713
      - 2.9
    * - ``start_command``
-     - 189,305
-     - 1.4
-     - 189,305
-     - 1.3
+     - 235,945
+     - 1.7
+     - 235,945
+     - 1.6
    * - ``frame_cut``
      - 372,051
      - 2.9
@@ -1136,10 +1260,10 @@ runs past the 40 s.
      - 768,043
      - 5.5
    * - ``windows``
-     - 835,535
-     - 5.8
-     - 874,479
-     - 6.1
+     - 963,619
+     - 6.7
+     - 1,002,563
+     - 7.0
    * - ``blend``
      - 159,925
      - 1.1
@@ -1156,10 +1280,10 @@ runs past the 40 s.
      - 412,485
      - 3.1
    * - all twelve
-     - 4,845,266
-     - 34.7
-     - 5,810,086
-     - 41.5
+     - 5,025,982
+     - 36.0
+     - 5,990,802
+     - 42.8
 
 Not covered
 -----------
@@ -1179,8 +1303,14 @@ Not covered
   preloaded level-0 store, and the close of a 60-column edge row is
   timed on a 7680 x 130 frame, but no frame of 4320 lines is streamed, so
   block rows 1 to 33 are never closed by a frame.
-- The length of the work with a valid map. The estimate and the close are
-  timed with the map invalid.
+- The length of the work with a valid map, except on the 2 x 1 grid of
+  `Stopped works`_. The estimate and the close are timed with the map
+  invalid.
+- Stops on a larger grid. The stopped works run on the 2 x 1 grid of a
+  256 x 128 frame, where most taps read zero from outside the grid. A
+  change of a lane's inputs behind its closed gate shows in the lane's
+  assertions only where it changes a product, so only at the edges at which
+  an operand holds a value of the grid.
 - In Verilator every register starts at zero, since the sign-off builds the
   bench without a random start. The random start runs in the simulator only.
 
@@ -1300,8 +1430,9 @@ mainline's, with every size taken from the layout record.
    * - ``+test=size_change``
      - The mainline's run.
    * - ``+test=start_command``
-     - The mainline's run, ending with the unused taps on a 16 x 4 grid at
-       2048 x 512 (see `Logic clock gates`_).
+     - The mainline's run, with the stopped works (see `Stopped works`_),
+       ending with the unused taps on a 16 x 4 grid at 2048 x 512 (see
+       `Logic clock gates`_).
    * - ``+test=frame_cut``
      - The mainline's run.
    * - ``+test=edges``
