@@ -21,8 +21,9 @@ package vgc_tests_pkg;
   localparam int DECISION_EDGE = 5;
   localparam int REGISTER_EDGE = 4;
 
-  // offsets swept either side
+  // offsets swept either side, of a meeting edge and of a core reset's release
   localparam int MEET_SPREAD = 3;
+  localparam int RELEASE_SPREAD = 6;
 
   // registers read back whole
   localparam int REGISTERS = 11;
@@ -31,6 +32,10 @@ package vgc_tests_pkg;
   // that stops a held work on a 2 x 1 grid after the edge at which a blend
   // would have written the map, and before the fill ends
   localparam int HELD_STOP = 1530;
+
+  // the first edge after a START handshake at which a start-of-frame beat
+  // comes after the command's decision, and so stops the command's work
+  localparam int ABORT_FIRST = DECISION_EDGE + 1;
 
   class vgc_tests extends vgc_env;
 
@@ -52,6 +57,7 @@ package vgc_tests_pkg;
         "windows": test_windows();
         "blend": test_blend();
         "random": test_random();
+        "abort_sweep": test_abort_sweep();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_bench();
@@ -369,6 +375,101 @@ package vgc_tests_pkg;
       join
     endtask
 
+    // accesses that need the core
+    function automatic string release_kind(int kind);
+      case (kind)
+        0: return "START";
+        1: return "level-0 write";
+        2: return "STATUS write";
+        default: return "level-0 read";
+      endcase
+    endfunction
+
+    // an access whose address and data (or read address) are taken offset
+    // edges after the edge after which a core reset of 16 cycles is
+    // released; the response and the effect must come from one decision
+    task automatic release_case(int kind, int offset);
+      logic [16:0] address;
+      logic [31:0] data;
+      logic [31:0] read_data;
+      logic [31:0] expected;
+      logic [31:0] known;
+      logic [1:0] response;
+      longint accept;
+      longint release_edge;
+      bit write;
+      address = last_store_word(WINDOW_LEVEL0);
+      write = kind != 3;
+      case (kind)
+        0: begin
+          address = REG_START;
+          data = 32'd1;
+        end
+        1: begin
+          model.read(address, response, expected, known);
+          data = mix(seed, 600 + offset);
+          if (data == expected)
+            data = ~data;
+        end
+        2: begin
+          address = REG_STATUS;
+          data = 32'h300;
+        end
+        default: data = '0;
+      endcase
+      next_accept_edge(write, vif.core_cycle + RESET_CYCLES + RELEASE_SPREAD + 8, accept);
+      release_edge = accept - offset;
+      if (offset % 2 == 0)
+        scope = $sformatf("%s taken %0d edges after a core reset's release at an AXI4-Lite edge", release_kind(kind), offset);
+      else
+        scope = $sformatf("%s taken %0d edges after a core reset's release between AXI4-Lite edges", release_kind(kind), offset);
+      fork
+        begin
+          wait_before_edge(release_edge - RESET_CYCLES + 1, "a core reset");
+          assert_resets(1'b1, 1'b0);
+          repeat (RESET_CYCLES) @(posedge vif.core_clk);
+          if (vif.core_cycle != release_edge)
+            fail($sformatf("bench: the core reset ends after edge %0d, not %0d", vif.core_cycle, release_edge));
+          @(negedge vif.core_clk);
+          release_resets(1'b1, 1'b0);
+        end
+        begin
+          wait_before_edge(accept, "an access around a core reset's release");
+          if (write)
+            write_raw(address, data, 4'hF, response);
+          else
+            read_raw(address, read_data, response);
+          if ((write ? last_write_accept_cycle : last_read_accept_cycle) != accept)
+            fail($sformatf("bench: the access planned for edge %0d was taken at %0d", accept,
+                           write ? last_write_accept_cycle : last_read_accept_cycle));
+        end
+      join
+      repeat (32) @(posedge vif.core_clk);
+      access_outcome($sformatf("%s around a core reset's release", release_kind(kind)), offset, write, address, data,
+                     response, read_data);
+      case (kind)
+        1: read_check(address, read_data);
+        3: ;
+        default: check_status();
+      endcase
+      scope = "";
+    endtask
+
+    // each kind of access at each edge from 6 before to 6 after a core
+    // reset's release; an odd offset puts the release between two
+    // AXI4-Lite edges
+    task automatic release_sweep(scene grid);
+      preload_level0(grid, 2, 1);
+      write_check(last_store_word(WINDOW_LEVEL0), mix(seed, 599));
+      for (int kind = 0; kind < 4; kind++) begin
+        for (int offset = -RELEASE_SPREAD; offset <= RELEASE_SPREAD; offset++)
+          release_case(kind, offset);
+        sweep_report($sformatf("%s around a core reset's release", release_kind(kind)), 1'b1, RELEASE_SPREAD);
+      end
+      write_register(REG_START, 32'd1);
+      finish_work();
+    endtask
+
     // a core reset while the work runs; a held work leaves the map's words
     task automatic reset_during_work(bit core, bit axil, int delay, bit hold = 0);
       scene grid;
@@ -448,12 +549,14 @@ package vgc_tests_pkg;
 
     task automatic test_reset(bit core, bit axil);
       scene picture;
+      scene grid;
       watchdog_cycles = 1_500_000;
       accesses_inside_reset = 0;
       initialize();
       configure_zone0(256, 128, 64);
       program_kernels(KERNEL_GLARE, seed, 4'hF, 5'h01);
       picture = new(SCENE_NATURAL, seed + 5);
+      grid = new(SCENE_NATURAL, seed + 45);
       frame_expect(picture, 256, 128, 0);
       finish_work();
       frame_expect(picture, 256, 128, 1);
@@ -462,6 +565,8 @@ package vgc_tests_pkg;
       if (core) begin
         for (int iteration = 0; iteration < 3 * 24; iteration++)
           reset_iteration(picture, core, axil, iteration % 24, (iteration * 5 + iteration / 24) % ACCESS_KINDS);
+        if (!axil)
+          release_sweep(grid);
         reset_during_work(core, axil, HELD_STOP, 1'b1);
         for (int delay = 1; delay < 3000; delay += 733)
           reset_during_work(core, axil, delay);
@@ -966,7 +1071,41 @@ package vgc_tests_pkg;
       finish_work();
 
       hold_commands(picture, grid);
+      abort_sample(picture, grid);
       unused_taps(this);
+    endtask
+
+    // a sample of the run abort_sweep: three stretches of edges at which a
+    // stop can change the lanes' inputs behind their closed gate, one edge
+    // of each other such stretch and every 128th edge of the work, then a
+    // frame's work stopped in one such stretch, each followed by a whole work
+    task automatic abort_sample(scene picture, scene grid);
+      int delays [$];
+      int others [9];
+      bit stopped;
+      others = '{232, 601, 786, 930, 955, 1140, 1285, 1310, 1486};
+      for (int delay = 55; delay <= 58; delay++)
+        delays.push_back(delay);
+      for (int delay = 256; delay <= 260; delay++)
+        delays.push_back(delay);
+      for (int delay = 573; delay <= 581; delay++)
+        delays.push_back(delay);
+      foreach (others[i])
+        delays.push_back(others[i]);
+      for (int delay = ABORT_FIRST; delay < 1500; delay += 128)
+        delays.push_back(delay);
+      write_register(REG_CTRL, 32'd0);
+      preload_level0(grid, 2, 1);
+      foreach (delays[i]) begin
+        abort_start(delays[i], stopped);
+        if (!stopped)
+          fail($sformatf("a beat %0d edges after START found its work ended", delays[i]));
+      end
+      abort_follow();
+      abort_frame(picture, 281);
+      preload_level0(grid, 2, 1);
+      abort_follow();
+      write_register(REG_CTRL, 32'd1);
     endtask
 
     // the start command copies HOLD at the command, so a START that re-runs
@@ -1477,27 +1616,31 @@ package vgc_tests_pkg;
 
     // the outcome at each offset of a sweep; outcomes may change only once,
     // in order, and a sweep across a decision must show both sides
-    int sweep_outcome [2 * MEET_SPREAD + 1];
-    string sweep_label [2 * MEET_SPREAD + 1];
+    int sweep_outcome [2 * RELEASE_SPREAD + 1];
+    string sweep_label [2 * RELEASE_SPREAD + 1];
 
     function automatic void sweep_record(int offset, int outcome, string label);
-      sweep_outcome[offset + MEET_SPREAD] = outcome;
-      sweep_label[offset + MEET_SPREAD] = label;
+      sweep_outcome[offset + RELEASE_SPREAD] = outcome;
+      sweep_label[offset + RELEASE_SPREAD] = label;
     endfunction
 
-    function automatic void sweep_report(string pair, bit changes);
+    function automatic void sweep_report(string pair, bit changes, int spread = MEET_SPREAD);
       string line;
+      int first;
+      int last;
       line = "";
-      for (int i = 0; i <= 2 * MEET_SPREAD; i++) begin
-        line = {line, $sformatf("%s%0d %s", (i == 0) ? "" : ", ", i - MEET_SPREAD, sweep_label[i])};
-        if (i > 0 && sweep_outcome[i] < sweep_outcome[i - 1])
-          fail($sformatf("%s: the outcome at offset %0d comes before that at %0d", pair, i - MEET_SPREAD,
-                         i - 1 - MEET_SPREAD));
+      first = RELEASE_SPREAD - spread;
+      last = RELEASE_SPREAD + spread;
+      for (int i = first; i <= last; i++) begin
+        line = {line, $sformatf("%s%0d %s", (i == first) ? "" : ", ", i - RELEASE_SPREAD, sweep_label[i])};
+        if (i > first && sweep_outcome[i] < sweep_outcome[i - 1])
+          fail($sformatf("%s: the outcome at offset %0d comes before that at %0d", pair, i - RELEASE_SPREAD,
+                         i - 1 - RELEASE_SPREAD));
       end
       note($sformatf("%s, by offset: %s", pair, line));
-      if (changes && sweep_outcome[0] == sweep_outcome[2 * MEET_SPREAD])
+      if (changes && sweep_outcome[first] == sweep_outcome[last])
         fail($sformatf("bench: %s: the sweep shows one outcome only, so it missed the meeting edge", pair));
-      if (!changes && sweep_outcome[0] != sweep_outcome[2 * MEET_SPREAD])
+      if (!changes && sweep_outcome[first] != sweep_outcome[last])
         fail($sformatf("%s: the outcome depends on the offset", pair));
     endfunction
 
@@ -1582,14 +1725,25 @@ package vgc_tests_pkg;
       sweep_report(pair, changes);
     endtask
 
-    // the start command against a start-of-frame beat
+    // the start command against a start-of-frame beat, each frame on a valid
+    // map and run whole with its work. Where the command wins, the beat stops
+    // its work, so the map is invalid from the beat on, the frame passes
+    // unchanged and its work writes the map from its own result. Where the
+    // beat wins, the frame is corrected and its work blends
     task automatic meet_start_frame(scene picture);
       string pair;
       pair = "START against a start of frame";
+      if (!model.map_valid) begin
+        write_register(REG_START, 32'd1);
+        finish_work();
+      end
       for (int offset = -MEET_SPREAD; offset <= MEET_SPREAD; offset++) begin
         logic [1:0] response;
         logic [31:0] read_data;
         logic [31:0] status;
+        scope = $sformatf("%s, beat %0d edges after the START handshake", pair, DECISION_EDGE + offset);
+        if (!model.map_valid)
+          fail("bench: the frame would start on an invalid map");
         hold_model();
         access_against_beat(1'b1, REG_START, 32'd1, DECISION_EDGE + offset, picture.beat(0, 0), 1'b0, 1'b1,
                             response, read_data);
@@ -1604,16 +1758,19 @@ package vgc_tests_pkg;
           sweep_record(offset, 2, "OKAY, work stopped with OVERRUN");
         else if (response === RESP_OKAY) begin
           sweep_record(offset, 1, "OKAY, no work and no OVERRUN");
-          fail($sformatf("%s, offset %0d: START completed with OKAY, and neither ran its work nor set OVERRUN",
-                         pair, offset));
+          fail("START completed with OKAY, and neither ran its work nor set OVERRUN");
         end
         else begin
           sweep_record(offset, 3, response_name(response));
-          fail($sformatf("%s, offset %0d: %s", pair, offset, response_name(response)));
+          fail($sformatf("START completed with %s", response_name(response)));
         end
         check_status();
-        stream_beats(picture, 256, 1, 127, 1'b0);
-        cut_frame(picture);
+        stream_beats(picture, 256, 1, 128 * 128 - 1, 1'b0);
+        finish_work();
+        check_work_results();
+        if (model.status_overrun)
+          write_register(REG_STATUS, 32'h100);
+        scope = "";
       end
       sweep_report(pair, 1'b1);
     endtask
@@ -2102,6 +2259,117 @@ package vgc_tests_pkg;
 
       // requests that meet, at offsets around the edge at which they meet
       test_meeting_requests();
+    endtask
+
+    // a START whose work a start-of-frame beat stops, the beat accepted delay
+    // edges after the command's handshake. ENABLE is clear, so the beat
+    // starts no frame and the block takes the next command at once
+    task automatic abort_start(int delay, output bit stopped);
+      logic [1:0] response;
+      logic [31:0] read_data;
+      scope = $sformatf("START work stopped %0d edges after the command", delay);
+      note(scope);
+      hold_model();
+      access_against_beat(1'b1, REG_START, 32'd1, delay, '0, 1'b0, 1'b1, response, read_data);
+      if (response === RESP_OKAY)
+        model.write_commit(REG_START, 32'd1, 4'hF);
+      else
+        fail($sformatf("START completed with %s", response_name(response)));
+      probe_outcome(stopped);
+      scope = "";
+    endtask
+
+    // the work of a 256 x 128 frame, stopped delay edges after its last beat
+    // by a start-of-frame beat that copies ENABLE clear
+    task automatic abort_frame(scene picture, int delay);
+      bit stopped;
+      write_register(REG_CTRL, 32'd1);
+      stream_beats(picture, 256, 0, 128);
+      write_register(REG_CTRL, 32'd0);
+      stream_beats(picture, 256, 128, 128 * 127, 1'b0);
+      scope = $sformatf("frame work stopped %0d edges after the last beat", delay);
+      note(scope);
+      stop_probe(vif.core_cycle + delay, stopped);
+      if (!stopped)
+        fail("the beat found the work ended");
+      scope = "";
+    endtask
+
+    // a whole START work after stopped ones, and its stores
+    task automatic abort_follow();
+      write_register(REG_START, 32'd1);
+      finish_work();
+      check_work_results();
+    endtask
+
+    // stops at each edge from first on, each after a whole work, until four
+    // beats in a row find the work ended; returns the last edge that stopped
+    // it. With invalid set, each stopped work starts on an invalid map
+    task automatic abort_stretch(int first, bit invalid, output int last_stopped);
+      int misses;
+      last_stopped = -1;
+      misses = 0;
+      for (int delay = first; misses < 4; delay++) begin
+        bit stopped;
+        abort_follow();
+        if (invalid)
+          invalidate_map();
+        abort_start(delay, stopped);
+        if (stopped && misses > 0)
+          fail($sformatf("a beat %0d edges after START stopped its work, which had ended before %0d",
+                         delay, last_stopped + 1));
+        if (stopped)
+          last_stopped = delay;
+        else
+          misses++;
+      end
+      if (last_stopped < first)
+        fail($sformatf("no beat from %0d edges after START on stopped its work", first));
+    endtask
+
+    // every edge of a START work on a 2 x 1 grid, stopped by a start-of-frame
+    // beat after a whole work that leaves the map valid, so that each
+    // stopped work blends and runs its longest. The last edges again on an
+    // invalid map, where the work ends earlier. Then the work after a
+    // frame's last beat, stopped in the close of the last block row and at
+    // two stretches of the estimate, and a corrected frame
+    task automatic test_abort_sweep();
+      scene grid;
+      scene picture;
+      int last_valid;
+      int last_invalid;
+      int close;
+      int frame_delays [$];
+      watchdog_cycles = 8_000_000;
+      initialize();
+      configure_zone0(256, 128, 64, 0);
+      program_kernels(KERNEL_GLARE, seed, 4'hF, 5'h01);
+      grid = new(SCENE_NATURAL, seed + 100);
+      picture = new(SCENE_NATURAL, seed + 101);
+      preload_level0(grid, 2, 1);
+
+      abort_stretch(ABORT_FIRST, 1'b0, last_valid);
+      abort_stretch(last_valid - 64, 1'b1, last_invalid);
+      note($sformatf("START works stopped by beats %0d to %0d edges after the command on a valid map, and to %0d on an invalid one",
+                     ABORT_FIRST, last_valid, last_invalid));
+
+      // the estimate after a frame runs as after START, later by the close
+      // less the command's START_TO_ESTIMATE
+      close = close_cycles(256, 128);
+      for (int delay = 1; delay <= close + 2; delay++)
+        frame_delays.push_back(delay);
+      for (int delay = 55; delay <= 58; delay++)
+        frame_delays.push_back(delay + close - START_TO_ESTIMATE);
+      for (int delay = 256; delay <= 260; delay++)
+        frame_delays.push_back(delay + close - START_TO_ESTIMATE);
+      foreach (frame_delays[i])
+        abort_frame(picture, frame_delays[i]);
+      preload_level0(grid, 2, 1);
+      abort_follow();
+      write_register(REG_CTRL, 32'd1);
+      frame_expect(picture, 256, 128, 1);
+      finish_work();
+      check_work_results();
     endtask
 
     task automatic test_blend();
