@@ -20,12 +20,14 @@ file delete $reports/eco_before.txt
 report_stage_timing $reports/eco_before.txt
 
 # slew and load, then hold and setup, on the extracted wires; the router's
-# extraction came within a few ps of sign-off's, so a small hold margin serves
+# extraction came within a few ps of sign-off's, so a small hold margin
+# serves. Setup keeps the stages' margin, since repair to zero left a
+# layout's lanes at +0.9 ps
 set eco_hold_margin 5
 global_route -start_incremental
 repair_design_with_scan_tree
 repair_timing -hold -hold_margin $eco_hold_margin
-repair_setup 0
+repair_setup $setup_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -top_routing_layer M7 -verbose 1

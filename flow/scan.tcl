@@ -56,6 +56,69 @@ set_dont_use $repair_dont_use_cells
 # about where they will end
 global_placement -timing_driven -density $place_density
 
+proc x_of {inst} {
+  return [lindex [$inst getLocation] 0]
+}
+
+proc y_of {inst} {
+  return [lindex [$inst getLocation] 1]
+}
+
+proc by_x {a b} {
+  return [expr {[x_of $a] - [x_of $b]}]
+}
+
+proc by_y {a b} {
+  return [expr {[y_of $a] - [y_of $b]}]
+}
+
+# register file entries that the first placement left outside the estimator
+# band, between the level-0 and the pyramid store strips, are moved to the
+# middle of the file before the chains are stitched. Chained to the east
+# band's flops, they pulled a fifth of the file east of the strips in the
+# placement that the layout keeps, and the read wires that crossed back over
+# the strips missed setup and slew after routing
+if {[dict exists $floorplan regfile_band] && [dict get $floorplan regfile_band]} {
+  set band {}
+  foreach pattern {*level0_memory* *pyramid_memory*} {
+    set edges {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+        lappend edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+      }
+    }
+    if {$edges eq ""} {
+      error "no memory matches $pattern"
+    }
+    lappend band [tcl::mathfunc::min {*}$edges] [tcl::mathfunc::max {*}$edges]
+  }
+  set band_left [lindex $band 1]
+  set band_right [lindex $band 2]
+  set inside {}
+  set outside {}
+  foreach inst [$block getInsts] {
+    if {![string match $spare_regfile_pattern [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set x [x_of $inst]
+    if {$x > $band_left && $x < $band_right} {
+      lappend inside $inst
+    } else {
+      lappend outside $inst
+    }
+  }
+  if {[llength $inside] < 100} {
+    error "the register file's entries ($spare_regfile_pattern) were not found in the estimator band"
+  }
+  set middle [expr {[llength $inside] / 2}]
+  set middle_x [x_of [lindex [lsort -command by_x $inside] $middle]]
+  set middle_y [y_of [lindex [lsort -command by_y $inside] $middle]]
+  foreach inst $outside {
+    $inst setLocation $middle_x $middle_y
+  }
+  puts "register file entries moved into the estimator band: [llength $outside] of [expr {[llength $inside] + [llength $outside]}]"
+}
+
 # spare cells go in where the first placement shows the units, and their
 # flops join the chains below
 source flow/spares.tcl
@@ -88,22 +151,6 @@ dict for {clock flops} $flops_of_clock {
   }
 }
 dict incr chains_of_clock $largest [expr {$scan_chains - $given}]
-
-proc x_of {inst} {
-  return [lindex [$inst getLocation] 0]
-}
-
-proc y_of {inst} {
-  return [lindex [$inst getLocation] 1]
-}
-
-proc by_x {a b} {
-  return [expr {[x_of $a] - [x_of $b]}]
-}
-
-proc by_y {a b} {
-  return [expr {[y_of $a] - [y_of $b]}]
-}
 
 # a chain never ends on a synchronizer's first stage, and neither begins nor
 # ends on a spare flop: repair may not touch a spare's pins, so a scan port

@@ -35,6 +35,7 @@ set floorplans {
     kernels south_pairs
     memories footprint
     pins footprint
+    regfile_band 1
   }
   vgc_compact {
     core_sites 4552

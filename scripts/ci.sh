@@ -90,6 +90,11 @@ step random-start make -j 3 sim-random-start SIM_BUILD="$CI_BUILD/random-start" 
 step random-start-4k make -j 3 sim-random-start DESIGN_JSON=design_4k.json SIM_BUILD="$CI_BUILD/random-start-4k" \
   SIM_THREADS=4
 
+# the works stopped at every edge, beside the twelve runs
+step abort-sweep make sim-random-start-abort_sweep SIM_BUILD="$CI_BUILD/random-start" SIM_THREADS=4
+step abort-sweep-4k make sim-random-start-abort_sweep DESIGN_JSON=design_4k.json \
+  SIM_BUILD="$CI_BUILD/random-start-4k" SIM_THREADS=4
+
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
 fi
