@@ -24,7 +24,9 @@ the same design in a narrower outline, as given in `Compact derivative
 (release 3.1)`_, and leaves the mainline's floorplan as it is. Release 3.2
 adds the 4K derivative, a second design with twelve smaller memories in an
 outline of its own, as given in `4K derivative (release 3.2)`_, and leaves
-both layouts of release 3.1 as they are.
+both layouts of release 3.1 as they are. Release 3.3 keeps the mainline's
+register file in the estimator band, as given in `Register file
+placement`_.
 
 Macros
 ------
@@ -514,6 +516,23 @@ at the slow and the fast corner.
 Placed timing at the slow corner, with scan flops, clock gates, variation and
 uncertainty, must come within 5% of the period (45 ps) before the first
 netlist is accepted.
+
+Register file placement
+-----------------------
+
+In the mainline, the register file's entry flops that the first global
+placement leaves outside the estimator band, between the level-0 store and
+the pyramid store, are moved to the middle of the file before the scan
+chains are stitched. Stitched where they stood, they joined chains of the
+east band, and those chains pulled 381 of the 1,872 entry flops east of both
+stores in the placement that the layout keeps. The reads from there to the
+read decode crossed the two strips, one of them by a detour to the middle
+of the die, and missed setup and slew after routing. With the move, 85
+flops are moved and 138 end east of the stores, against 118 in release
+3.2's layout. The rule is the mainline floorplan's (``regfile_band`` in the
+flow's settings). The compact derivative's layout kept more setup slack
+without it (+8.2 ps against +1.7 ps after the ECO stage, 1.2 GHz
+constraints), and the 4K derivative's stores stand in the south half only.
 
 Spare cells
 -----------
