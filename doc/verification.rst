@@ -311,8 +311,9 @@ Requests that meet
 
 Each pair of requests that the interface lets meet is made to reach the
 core in the same cycle, the cycle that the interface gives (Where requests
-meet). The testbench waits for the handshake and places the beat at ``h + 5 + o`` (``h + 4 + o`` for
-register writes), for offsets ``o`` from -3 to 3. It prints the outcome at
+meet). The testbench waits for the handshake and places the beat at
+``h + 5 + o`` (``h + 4 + o`` for register writes), for offsets ``o`` from
+-3 to 3. It prints the outcome at
 each offset, requires every outcome to be one that the interface allows,
 requires the outcome to change at most once along the offsets, and, where
 the outcome can change, requires both outcomes to appear, so that the sweep
@@ -1571,9 +1572,9 @@ scratch copy:
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-Runs of the design, bench, coverage and mutants groups of the 1.1 GHz
-configurations (``signoff run ... --only``) give these figures. Coverage
-and mutants were not run at 0.833 ns for them.
+The whole sign-off runs of ``signoff/vgc.toml``, ``signoff/vgc_4k.toml``
+and ``signoff/vgc_4k_1200.toml`` on this release's RTL and bench give these
+figures, the 4K derivative's the same at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -1582,11 +1583,11 @@ and mutants were not run at 0.833 ns for them.
      - Mainline (``signoff/vgc.toml``)
      - 4K derivative (``signoff/vgc_4k.toml``)
    * - line coverage
-     - 99.8% (1,747 of 1,751)
-     - 99.8% (1,748 of 1,752)
+     - 99.8% (1,752 of 1,756)
+     - 99.8% (1,753 of 1,757)
    * - branch coverage
+     - 99.7% (722 of 724)
      - 99.7% (724 of 726)
-     - 99.7% (726 of 728)
    * - mutants over all modules
      - 28 of 30
      - 30 of 30
@@ -1609,7 +1610,7 @@ it:
    * - Mutant
      - Why no specified outcome changes
    * - ``vgc_control``, ``correct_frame`` stuck at 1 in ``rowcache_run``
-       (``vgc_control.sv`` line 75)
+       (``vgc_control.sv`` line 76)
      - The row cache also refills during a frame that is not corrected.
        This shows only in the row cache's contents after such a frame is
        cut, which the specification leaves open (slots refilled during a
