@@ -293,32 +293,45 @@ and the 4K derivative, each at both grades.
 Release 3.3
 -----------
 
-Release 3.3 closes release 3.2's listed misses at their causes and is not
-yet signed off. It changes no architecture, limit or port, and the three
-synthesized netlists are byte for byte release 3.2's. The assertions that
-judge the design's own ordering are armed by a reset of the specified 16
-cycles, so that every run of both benches passes from a random start. The
-4K derivative places four spare clusters in its memory band's logic ends,
-which raises its spare reach from 89.5% to 99.1% of its logic cells within
-25 um, and its outline and pins are frozen against release 3.2's layout.
-Its bench crosses the level-0 and map bank boundaries in one frame, the
-benches run about 30% faster, and the pin order check takes release 1.1's
-pins from the footprint in the repository.
+Release 3.3 mends three defects of the RTL that the three designs share and
+builds a new layout of each design from the mended RTL. A START decided one
+cycle before a start-of-frame beat now leaves the map invalid and the frame
+unchanged, as a stopped work does. The lanes' pipeline gate stays open four
+cycles after a reset or an abort, since the operand and coefficient
+registers still change for two edges after the sequencer is cleared. An
+access offered as a core reset ends is answered and carried out from one
+decision, since the window leaves a request raised during its reset until
+it falls. The reset synchronizers keep the port's scan bypass term on a net
+of its own, because a mux mapped with its consensus term had left the port
+a structural path past the first stage. The bench shows each defect at the
+ports, and the ``windows`` run keeps several AXI4-Lite writes outstanding,
+which catches the 4K derivative's ``s_axil_wready`` mutant.
 
-The 4K derivative's new layout, built by the flow of commit dcdf505, passed
-whole sign-off runs with ``--record`` at both grades, whose figures commit
-b094880 records. From a clean checkout with an empty build folder the three
-layouts were rebuilt, the mainline's and the compact derivative's byte for
-byte equal to release 3.2's and the 4K derivative's to the recorded layout,
-and ``make signoff-layout LAYOUT=vgc_4k SIGNOFF_FLAGS=--release`` ran on
-the checkout:
+The release also closes release 3.2's listed misses at their causes. The
+assertions that judge the design's own ordering are armed by a reset of the
+specified 16 cycles, so every run of both benches passes from a random
+start. The 4K derivative places spare clusters in its memory band's logic
+ends, its outline and pins frozen against release 3.2's layout. Its bench
+crosses the level-0 and map bank boundaries in one frame, the benches run
+about 30% faster, and the pin order check takes release 1.1's pins from the
+footprint in the repository.
+
+The mainline's scan stage moves the register file entries that the first
+placement leaves outside the estimator band to the middle of the file
+before the chains are stitched, and the ECO stage repairs setup to the
+stages' 10 ps margin. The run record of the RTL mends and new layouts of
+release 3.3 gives the layouts.
+
+The whole sign-off runs with ``--record`` passed for the mainline at
+1.1 GHz and for the 4K derivative at both grades, with the layouts' own
+checks and the ECO stage's refusal tests:
 
 .. code-block:: text
 
-   SIGNOFF PASS vgc_4k: 30 passed; not applicable: antenna, rebuilt, levels, faults
-   SIGNOFF PASS vgc_4k_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vgc: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS vgc_4k: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS vgc_4k_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Both configurations passed with the record check at 20 of 20 items, and the
-own checks and the ECO stage's refusal tests passed in the same call. The
-release runs of the mainline and of the compact derivative were not made,
-so release 3.2 stays the signed-off release.
+The mainline's whole run at 1.2 GHz was stopped after 25 checks had passed. The compact derivative's whole runs were stopped unfinished.
+No release run was made, so release 3.2 remains the last release that
+passed the release bars.

@@ -501,6 +501,127 @@ commit that took their result.
      - 8,982 without taps and fill
      - 4b89543
      - :doc:`derivative_4k`
+   * - release 3.3, mainline from the mended RTL, first run
+     - ECO stage
+     - -95.9
+     - -287.6
+     - +10.0
+     -
+     - 0
+     -
+     - before 0bcbe70
+     - :doc:`mends`
+   * - release 3.3, mainline with the register file entries moved into the
+       estimator band before stitching
+     - ECO stage
+     - +27.9
+     - 0
+     - +7.4
+     -
+     - 0
+     -
+     - 0bcbe70
+     - :doc:`mends`
+   * - release 3.3, compact derivative, ECO stage repairing setup to zero
+     - ECO stage
+     - +0.9
+     - 0
+     - +10.0
+     -
+     - 0
+     -
+     - before 0bcbe70
+     - :doc:`mends`
+   * - release 3.3, compact derivative, ECO stage repairing to 10 ps
+     - ECO stage
+     - +8.2
+     - 0
+     - +10.0
+     -
+     - 0
+     -
+     - 0bcbe70
+     - :doc:`mends`
+   * - release 3.3, mainline with the kept reset bypass net
+     - ECO stage
+     - +26.7
+     - 0
+     - +10.1
+     -
+     - 0
+     - 9,218.7 without taps and fill
+     - b7b4a6c
+     - :doc:`mends`
+   * - release 3.3, compact derivative with the kept reset bypass net
+     - ECO stage
+     - +9.8
+     - 0
+     - +10.1
+     -
+     - 0
+     - 9,264.9 without taps and fill
+     - b7b4a6c
+     - :doc:`mends`
+   * - release 3.3, 4K derivative with the kept reset bypass net
+     - ECO stage
+     - +26.1
+     - 0
+     - +10.0
+     -
+     - 0
+     - 8,887.6 without taps and fill
+     - b7b4a6c
+     - :doc:`mends`
+   * - release 3.3, mainline, whole sign-off at 1.1 GHz (47.7 mW)
+     - whole sign-off passed at 1.1 GHz
+     - +106.7
+     - 0
+     - +9.5
+     -
+     - 0
+     - 9,225.9, sign-off's cell area
+     - 685f17f
+     - :doc:`mends`
+   * - release 3.3, mainline, whole sign-off at 1.2 GHz
+     - stopped unfinished (25 checks passed); figures from the figure checks
+     - +30.7
+     - 0
+     - +9.5
+     -
+     - 0
+     -
+     - 685f17f
+     - :doc:`mends`
+   * - release 3.3, 4K derivative, whole sign-off at 1.1 GHz (50.8 mW)
+     - whole sign-off passed at 1.1 GHz
+     - +108.7
+     - 0
+     - +9.7
+     -
+     - 0
+     - 8,902.2, sign-off's cell area
+     - 685f17f
+     - :doc:`mends`
+   * - release 3.3, 4K derivative, whole sign-off at 1.2 GHz (51.8 mW)
+     - whole sign-off passed at 1.2 GHz
+     - +32.7
+     - 0
+     - +9.7
+     -
+     - 0
+     - 8,902.2, sign-off's cell area
+     - 685f17f
+     - :doc:`mends`
+   * - release 3.3, compact derivative, whole sign-off at both grades
+     - stopped unfinished (20 and 11 checks passed)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 685f17f
+     - :doc:`mends`
 
 The project's own checks on the signed-off layout are in
 :doc:`own-checks`, those of release 1.0 in :doc:`release`, and those of both
@@ -530,3 +651,4 @@ derivative of release 3.2 in :doc:`derivative_4k`.
    power
    compact
    derivative_4k
+   mends
