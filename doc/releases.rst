@@ -322,16 +322,21 @@ before the chains are stitched, and the ECO stage repairs setup to the
 stages' 10 ps margin. The run record of the RTL mends and new layouts of
 release 3.3 gives the layouts.
 
-The whole sign-off runs with ``--record`` passed for the mainline at
-1.1 GHz and for the 4K derivative at both grades, with the layouts' own
-checks and the ECO stage's refusal tests:
+Whole sign-off runs with ``--record`` wrote the release's figures. From a
+clean checkout of commit df60278 with an empty build folder, the three
+layouts then rebuilt byte for byte those of the record runs, and
+``signoff run`` with ``--release`` judged each of the six configurations
+with the release bars, its figures against the record. Every run passed,
+and so did each layout's own checks and the ECO stage's refusal tests:
 
 .. code-block:: text
 
-   SIGNOFF PASS vgc: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-   SIGNOFF PASS vgc_4k: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-   SIGNOFF PASS vgc_4k_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS vgc: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vgc_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vgc_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vgc_compact_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vgc_4k: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vgc_4k_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The mainline's whole run at 1.2 GHz was stopped after 25 checks had passed. The compact derivative's whole runs were stopped unfinished.
-No release run was made, so release 3.2 remains the last release that
-passed the release bars.
+Release 3.3 was thereby signed off, in place of release 3.2: the three
+designs, each with a new layout and each at both grades.

@@ -1572,9 +1572,9 @@ scratch copy:
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-The whole sign-off runs of ``signoff/vgc.toml``, ``signoff/vgc_4k.toml``
-and ``signoff/vgc_4k_1200.toml`` on this release's RTL and bench give these
-figures, the 4K derivative's the same at both grades.
+The release runs of all six sign-off configurations on this release's RTL
+and bench give these figures, each design's the same at both grades, and
+the compact derivative's those of the mainline.
 
 .. list-table::
    :header-rows: 1

@@ -622,6 +622,17 @@ commit that took their result.
      -
      - 685f17f
      - :doc:`mends`
+   * - release 3.3, release runs of the six configurations from a clean
+       checkout, the three layouts rebuilt byte for byte
+     - signed off, release bars, six configurations
+     - +106.7 and +30.7; +92.9 and +16.9; +108.7 and +32.7
+     - 0
+     - +9.5; +8.6; +9.7
+     -
+     - 0
+     - 9,225.9; 9,272.2; 8,902.2, sign-off's cell area
+     - df60278
+     - :doc:`mends`
 
 The project's own checks on the signed-off layout are in
 :doc:`own-checks`, those of release 1.0 in :doc:`release`, and those of both

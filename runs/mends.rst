@@ -293,8 +293,8 @@ so no release run was made.
      - +28.2, +16.5, +9.7 ps
      - the same
    * - scan shift and capture at SS
-     - +623.7 and +2,583.8 ps
-     - +601.7 and +2,597.6 ps
+     - +623.7 and +2,593.5 ps
+     - +601.7 and +2,655.2 ps
      - the same
    * - power at the workload
      - 47.7 mW
@@ -334,9 +334,105 @@ most of each run, the 4K derivative's runs about three hours on
 the loaded machine. The compact derivative's runs were stopped at 14:12 to
 leave the machine to the other runs, the 1.1 GHz run after
 20 checks had passed (slack, power, ir, frozen and lvs among them) and the
-1.2 GHz run after 11. The compact derivative of release 3.3 is therefore
-not signed off. Its figures, and the mainline's at 1.2 GHz, were recorded
+1.2 GHz run after 11, which left the compact derivative without a
+finished whole run until the release runs below. Its figures, and the mainline's at 1.2 GHz, were recorded
 by runs of the figure checks (``--only bench,size,placement,routing,power,
 timing --record``): setup +92.9 and +16.9 ps, hold +8.6 ps and 47.6 and
 48.7 mW for the compact derivative, and setup +30.7 ps, hold +9.5 ps and
 48.7 mW for the mainline at 1.2 GHz.
+
+Release runs
+------------
+
+A clean checkout of commit df60278 with an empty build folder built the
+three layouts with ``make final``, the three side by side with five
+threads each. Each final DEF, netlist, SPEF and GDS equals byte for byte
+the layout of the runs above. ``signoff run signoff/NAME.toml --release``
+then judged each configuration on that checkout, up to five at a time with
+two to eight cores each, each against its figures in ``runs/signoff.csv``.
+The first starts of ``vgc_1200`` and ``vgc_compact_1200`` failed every
+check at once, because the 1.2 GHz design description
+(``build/LAYOUT/design_1200.json``, which ``make signoff-layout`` builds
+first) had not been built; they were started again once ``make
+grade-design`` had built it. The kernel ended the first run of ``vgc_4k``
+for memory about eight minutes in, with four runs and the own checks on the
+machine, and it was started again. The 4K derivative's run at
+1.2 GHz, started with two cores, was joined at 19:59 by a second run of
+the same configuration with eight cores in an output folder of its own;
+that run passed at 21:00, and the first, then still in its final netlist's
+gate-level runs, was stopped.
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vgc: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vgc_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vgc_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vgc_compact_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS vgc_4k: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS vgc_4k_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``vgc_1200``
+     - ``vgc_compact``
+     - ``vgc_compact_1200``
+   * - setup at SS, func
+     - +30.7 ps
+     - +92.9 ps
+     - +16.9 ps
+   * - hold at SS, TT and FF
+     - +28.8, +16.3, +9.5 ps
+     - +28.0, +17.1, +8.6 ps
+     - the same
+   * - scan shift and capture at SS
+     - +623.7 and +2,593.5 ps
+     - +670.8 and +2,605.5 ps
+     - the same
+   * - power at the workload
+     - 48.7 mW
+     - 47.6 mW
+     - 48.7 mW
+   * - static IR drop, VDD and VSS
+     - 0.81% and 0.89%
+     - 1.15% and 0.62%
+     - 1.25% and 0.63%
+   * - lines and branches covered
+     - 99.8% and 99.7%
+     - the same
+     - the same
+   * - mutants caught, all and control
+     - 28 of 30, 19 of 20
+     - the same
+     - the same
+   * - twelve bench runs in the bench check
+     - 36.8 s
+     - 36.6 s
+     - 35.0 s
+
+The mainline's release run at 1.1 GHz and the 4K derivative's at both
+grades gave the figures of their record runs (setup +106.7, +108.7 and
++32.7 ps, hold +9.5 and +9.7 ps, 47.7, 50.8 and 51.8 mW). Their twelve
+bench runs took 34.1 s in the mainline and 41.8 and 41.9 s in the 4K
+derivative, where the bench check notes that over 40 s slows the
+gate-level runs and the mutants. The compact derivative's cell area in sign-off is 9,272.2 um\
+:sup:`2`, and its own utilization check reads 9,264.9 um\ :sup:`2` of
+cells without the fill. The survivors are those of the record runs. On the
+same checkout, ``make own-checks`` and ``make test-eco-stages`` passed on
+each layout:
+
+.. code-block:: text
+
+   floorplan check of vgc: 14 of 14 items hold, 0 open, 0 failed
+   floorplan check of vgc_compact: 14 of 14 items hold, 0 open, 0 failed
+   floorplan check of vgc_4k: 15 of 15 items hold, 0 open, 0 failed
+   missing: stopped, Error: metal_eco.tcl, 130 tests/cases/eco_missing_spare.txt:3: spare spare_c00_nand2_1 is missing from the base layout
+   taken: stopped, Error: metal_eco.tcl, 130 tests/cases/eco_valid.txt:3: spare spare_c01_inv_1 is taken: its pin A is on _011467_
+   changed base layer: rejected, base layers differ: 11/0
