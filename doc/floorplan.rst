@@ -524,15 +524,17 @@ In the mainline, the register file's entry flops that the first global
 placement leaves outside the estimator band, between the level-0 store and
 the pyramid store, are moved to the middle of the file before the scan
 chains are stitched. Stitched where they stood, they joined chains of the
-east band, and those chains pulled 381 of the 1,872 entry flops east of both
-stores in the placement that the layout keeps. The reads from there to the
+east band, and in a layout built without the move those chains pulled 381
+of the 1,872 entry flops east of both stores. The reads from there to the
 read decode crossed the two strips, one of them by a detour to the middle
-of the die, and missed setup and slew after routing. With the move, 85
-flops are moved and 138 end east of the stores, against 118 in release
-3.2's layout. The rule is the mainline floorplan's (``regfile_band`` in the
-flow's settings). The compact derivative's layout kept more setup slack
-without it (+8.2 ps against +1.7 ps after the ECO stage, 1.2 GHz
-constraints), and the 4K derivative's stores stand in the south half only.
+of the die, and missed setup and slew after routing. The entry flops that
+still stand east of the stores in the release layout are listed in the
+README (Open items), and the run record "RTL mends and new layouts of
+release 3.3" (Final layouts) gives how many were moved. The rule is
+the mainline floorplan's (``regfile_band`` in the flow's settings). The
+compact derivative's layout kept more setup slack without it (+8.2 ps
+against +1.7 ps after the ECO stage, 1.2 GHz constraints), and the 4K
+derivative's stores stand in the south half only.
 
 Spare cells
 -----------
