@@ -16,12 +16,14 @@ ECO ?=
 ECO_BUILD ?= $(BUILD)-$(ECO)
 
 # the design description of the layout; the 4K derivative's chooses its own
-# package and store wrapper beside the shared sources
+# package and store wrapper beside the shared sources. The source list is
+# the layout's own even where the make of another layout, which exports its
+# list, starts this one (make signoff); only the command line overrides it
 DESIGN_FILE = $(if $(filter vgc_4k,$(LAYOUT)),design_4k.json,design.json)
 ifeq ($(LAYOUT),vgc_4k)
-RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_FILE))
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_FILE))
 else
-RTL_FILES ?= rtl/vgc_pkg.sv $(filter-out rtl/vgc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES := rtl/vgc_pkg.sv $(filter-out rtl/vgc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 SDC_FILE ?= constraints/vgc_func.sdc
 SHIFT_SDC_FILE ?= constraints/vgc_shift.sdc
@@ -200,7 +202,38 @@ signoff:
 	for layout in $(LAYOUTS); do \
 	  $(MAKE) --no-print-directory -f Makefile signoff-layout LAYOUT=$$layout || failed="$$failed $$layout"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
+	echo "sign-off passed: $(LAYOUTS)"
+
+# each layout's make takes its own sources when the make of another layout
+# starts it, as make signoff does: for each layout as the starting one, every
+# layout's list equals the list that it takes when started alone, and holds
+# the module that its design description names as the top
+.PHONY: rtl-files test-layout-sources layout-sources-from
+rtl-files:
+	@echo $(RTL_FILES)
+
+test-layout-sources:
+	@for start in $(LAYOUTS); do \
+	  $(MAKE) --no-print-directory -f Makefile layout-sources-from LAYOUT=$$start || exit 1; \
+	done
+
+layout-sources-from:
+	@for layout in $(LAYOUTS); do \
+	  taken=$$($(MAKE) --no-print-directory -f Makefile rtl-files LAYOUT=$$layout) || exit 1; \
+	  own=$$(env -u RTL_FILES $(MAKE) --no-print-directory -f Makefile rtl-files LAYOUT=$$layout) || exit 1; \
+	  design=$$(env -u RTL_FILES $(MAKE) --no-print-directory -f Makefile design-file LAYOUT=$$layout) || exit 1; \
+	  top=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $$design) || exit 1; \
+	  if [ "$$taken" != "$$own" ]; then \
+	    echo "from $(LAYOUT): $$layout takes the sources '$$taken', not its own '$$own'"; exit 1; \
+	  fi; \
+	  grep -qw "^module $$top" $$taken || { echo "from $(LAYOUT): no module $$top in the sources of $$layout"; exit 1; }; \
+	  echo "from $(LAYOUT): $$layout takes its own $$(echo $$taken | wc -w) sources, with its top $$top"; \
+	done
+
+.PHONY: design-file
+design-file:
+	@echo $(DESIGN_FILE)
 
 # the start of the 4K derivative's [frozen] ports, pins, pin order and
 # outline, the committed footprint of its release 3.2 layout, whose ports and
@@ -222,7 +255,8 @@ signoff-layout: $(BUILD)/final.gds $(GRADE_DESIGN) $(FROZEN_START)
 	signoff run signoff/$(LAYOUT)_1200.toml --out $(BUILD)/signoff_1200 $(SIGNOFF_FLAGS) || failed="$$failed 1200"; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	$(MAKE) test-eco-stages || failed="$$failed eco-stages"; \
-	if [ -n "$$failed" ]; then echo "sign-off of $(LAYOUT) failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "sign-off of $(LAYOUT) failed:$$failed"; exit 1; fi; \
+	echo "sign-off of $(LAYOUT) passed: both grades, own checks and ECO stage tests"
 
 # the project's own checks and reports on a final layout, the release's or
 # the ECO's; every one runs, and the target fails if any of them fails
@@ -472,7 +506,7 @@ if $(call metal_eco_case,$(1),$(2),$(3)); then \
 fi; \
 grep -q "^Error: .* is $(4)" $(ECO_CASES)/$(1).log \
   || { echo "$(1): the stage failed, but not on a $(4) spare; end of $(ECO_CASES)/$(1).log:"; tail -n 5 $(ECO_CASES)/$(1).log; exit 1; }; \
-echo "$(1): stopped, $$(grep -m1 "^Error: .* is $(4)" $(ECO_CASES)/$(1).log)"
+echo "$(1): passed, the stage refused the edit with $$(grep -m1 "^Error: .* is $(4)" $(ECO_CASES)/$(1).log)"
 endef
 
 # an edit that names a spare the base lacks
@@ -503,12 +537,12 @@ test-mask-diff: $(ECO_TEST_BASE)/final.gds scripts/mask_diff.py
 	  $(ECO_TEST_BASE)/final.gds $(ECO_CASES)/base_changed.gds $(subst /, ,$(MASK_TEST_LAYER))
 	@if python3 scripts/mask_diff.py $(ECO_TEST_BASE)/final.gds $(ECO_CASES)/base_changed.gds --threads $(THREADS) \
 	    --report $(ECO_CASES)/base_changed.txt > $(ECO_CASES)/base_changed.log 2>&1; then \
-	  echo "changed base layer: passed, the list shows"; sed 1d $(ECO_CASES)/base_changed.txt; exit 1; \
+	  echo "changed base layer: the list passed a changed base, and shows"; sed 1d $(ECO_CASES)/base_changed.txt; exit 1; \
 	fi
 	@grep -qx "base layers differ: $(MASK_TEST_LAYER)" $(ECO_CASES)/base_changed.log \
 	  || { echo "changed base layer: the list failed, but not on $(MASK_TEST_LAYER) alone; end of $(ECO_CASES)/base_changed.log:"; \
 	    tail -n 5 $(ECO_CASES)/base_changed.log; exit 1; }
-	@echo "changed base layer: rejected, $$(tail -n 1 $(ECO_CASES)/base_changed.log)"
+	@echo "changed base layer: passed, the list rejected the base with $$(tail -n 1 $(ECO_CASES)/base_changed.log)"
 
 # the three, every one run; the target fails if any of them fails
 eco_stage_tests = test-eco-missing test-eco-taken test-mask-diff
@@ -518,7 +552,8 @@ test-eco-stages:
 	for test in $(eco_stage_tests); do \
 	  $(MAKE) --no-print-directory -f Makefile $$test || failed="$$failed $$test"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "ECO stage tests failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "ECO stage tests failed:$$failed"; exit 1; fi; \
+	echo "ECO stage tests passed: $(eco_stage_tests)"
 
 # the edited netlist proved equal to the patched RTL, each spare flop named
 # as the register it carries

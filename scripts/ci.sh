@@ -27,6 +27,10 @@ step() {
   fi
 }
 
+# each layout's make takes its own sources when another layout's make starts
+# it, as make signoff does
+step layout-sources make test-layout-sources
+
 # sign-off's checks of the sources at both speed grades; the 1.2 GHz grade
 # runs the same bench at its own clock periods
 step signoff-bench signoff run signoff/vgc.toml --only lock,design,bench,coverage,mutants --out "$CI_BUILD/signoff-bench"
