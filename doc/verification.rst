@@ -1021,9 +1021,18 @@ Sign-off's clock slew check reads the register clock pins only, which is
 why the memory clock pins have a check of their own. ``make own-checks``
 runs the floorplan check with ``FLOORPLAN`` set to the layout and the memory
 clock slew check on the final layout's DEF and extraction. ``make signoff``
-builds both layouts and, for each, runs both of its sign-off configurations,
-its own checks and the ECO stage's refusal tests. Every part runs, and the
-target fails if any part fails. CI runs the derivative through global
+builds the three layouts and, for each, runs both of its sign-off
+configurations, its own checks and the ECO stage's refusal tests. Every part
+runs, and the target fails if any part fails. It starts one make for each
+layout, and each of these takes its own layout's source list, not the list
+that the starting make exports. ``make test-layout-sources``, the CI step
+``layout-sources``, starts each layout's make from a make of every layout,
+compares the list that it takes with the one that it takes when started
+alone, and looks for the top module of the layout's design description in
+it. It failed on the Makefile of release 3.3, where the 4K derivative's make
+started from the mainline's took the mainline's 26 sources, not its own 27,
+and on ``RTL_FILES=rtl/vgc_pkg.sv`` given on the command line, which holds
+no ``vgc_top``. CI runs the derivative through global
 placement, with its early sign-off at 1.2 GHz and its floorplan check on the
 placed DEF, and runs the floorplan cases.
 
