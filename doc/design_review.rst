@@ -598,8 +598,8 @@ covers it.
        bypass patches to the copy again and fail.
      - serious
      - The bypass patches and the ECO's sign-off configuration leave the
-       build. ``make signoff`` builds one layout and judges it at both
-       grades, and release 1.1 is rebuilt from its own commit.
+       build. In release 2.0, ``make signoff`` built one layout and judged
+       it at both grades, and release 1.1 is rebuilt from its own commit.
      - ``make signoff`` from a clean checkout
    * - Shared test constraints
      - The shift and capture constraints, which both grades share, must

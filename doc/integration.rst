@@ -643,9 +643,8 @@ release 2.1 (see :doc:`specification`, Metal-only ECO). These configurations
 stand in the release 2.2 commit, from which ``make signoff`` builds both
 layouts, judges each at both grades, proves the ECO's equivalence and runs
 the project's own checks on both. The results are given in the run record
-of the map hold ECO. From release 3.0 on, ``make signoff`` builds one layout,
-judges it at both grades and runs the stage's tests on it, and a later
-metal-only ECO gets sign-off configurations of its own in the same way.
+of the map hold ECO. A later metal-only ECO gets sign-off configurations of
+its own in the same way.
 
 Compact derivative (release 3.1)
 --------------------------------
@@ -671,9 +670,9 @@ defaults to the mainline:
      - ``make final LAYOUT=vgc_compact``
      - ``make views LAYOUT=vgc_compact``, in ``build/vgc_compact/views/``
 
-``make signoff`` builds both layouts and signs each off at both grades with
-its own configurations, ``signoff/vgc_compact.toml`` and
-``signoff/vgc_compact_1200.toml`` for the derivative.
+Each layout is signed off at both grades with its own configurations,
+``signoff/vgc_compact.toml`` and ``signoff/vgc_compact_1200.toml`` for the
+derivative (see `Layouts and their targets`_).
 
 The derivative's die is 247.968 x 173.070 um (42,916 um\ :sup:`2`), within a
 slot of at most 248.0 x 173.070 um. It is 28.944 um narrower than release
@@ -828,7 +827,8 @@ the test edits ``tests/cases/eco_missing_spare_4k.txt`` and
 ``tests/cases/eco_valid_4k.txt``, which name the register by its path
 under ``u_core.``.
 ``make signoff`` builds and signs off the three layouts in this way, one
-after the other, and fails if any of them fails.
+after the other, each from the sources of its own design description, and
+fails if any of them fails.
 
 Outline and pins of the 4K derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

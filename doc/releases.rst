@@ -3,10 +3,13 @@ Releases
 
 The releases below were signed off with the ``signoff`` command. Each
 stays buildable from the commit in the table: from a clean checkout of that
-commit with an empty build folder, ``make signoff`` rebuilds the release's
-layouts and runs their sign-off. The design changes of each release are
-given in :doc:`specification`, and the runs that decided them in the run
-records.
+commit with an empty build folder, the command that the table names
+rebuilds the release's layouts and runs their sign-off. At commits 5e68b7f
+and df60278, ``make signoff`` stops at the 4K derivative's synthesis, which
+takes the mainline's sources there; ``make signoff-layout LAYOUT=NAME``,
+started once for each layout, rebuilds and signs off each of them. The
+design changes of each release are given in :doc:`specification`, and the
+runs that decided them in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -14,7 +17,7 @@ records.
    * - Release
      - Contents
      - Grades
-     - Rebuilt from
+     - Rebuilt from, with ``make signoff`` unless named
    * - 1.0
      - revision 1, the first layout (RTL of commit 43b116a)
      - 1.1 GHz
@@ -51,7 +54,14 @@ records.
      - the layouts of release 3.1 unchanged and the 4K derivative,
        ``vgc_4k``, with twelve memories
      - 1.1 and 1.2 GHz
-     - 5e68b7f
+     - 5e68b7f, with ``make signoff-layout LAYOUT=NAME`` for each of its
+       three layouts
+   * - 3.3
+     - revision 3 with the mends of three RTL defects, and new layouts of
+       the mainline and both derivatives
+     - 1.1 and 1.2 GHz
+     - df60278, with ``make signoff-layout LAYOUT=NAME`` for each of its
+       three layouts; ffd48fa
 
 Release 1.0
 -----------
@@ -340,3 +350,25 @@ and so did each layout's own checks and the ECO stage's refusal tests:
 
 Release 3.3 was thereby signed off, in place of release 3.2: the three
 designs, each with a new layout and each at both grades.
+
+Commit ffd48fa gives each layout's make its own source list, so ``make
+signoff`` builds the 4K derivative from its own sources. From three clean
+checkouts of that commit side by side, each with an empty build folder,
+``make signoff LAYOUTS=NAME THREADS=5 SIGNOFF_FLAGS="--release -j 5"`` ran
+for each layout, which starts the layout's make from the make of the
+default layout as ``make signoff`` does. Each built its layout, passed both
+grades with the record check against the release's figures, and passed its
+own checks and the ECO stage's refusal tests (run record of the RTL mends
+and new layouts of release 3.3):
+
+.. code-block:: text
+
+   SIGNOFF PASS vgc: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vgc_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vgc_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vgc_compact_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vgc_4k: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vgc_4k_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+A single ``make signoff`` of the three layouts, one after the other, was not
+run at that commit; it starts the same three makes in turn.

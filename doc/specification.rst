@@ -807,8 +807,8 @@ order, register map, ID and pixel latency of release 2.2.
 
 Release 2.2 is rebuilt from its own commit, ea05d0d, as release 1.1 is from
 its own. The patches of revision 3, its gate-level edit and the ECO's
-sign-off configurations have left the mainline, so ``make signoff`` builds
-one layout and judges it at both grades. The metal-only ECO stage stays in
+sign-off configurations have left the mainline, so in release 3.0 ``make
+signoff`` built one layout and judged it at both grades. The metal-only ECO stage stays in
 the flow for the next late change, and its refusal tests now run from test
 edits in ``tests/cases/`` (see :doc:`verification`, Metal-only ECO stage).
 The functional ECO stage stays as well.

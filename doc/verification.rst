@@ -1029,10 +1029,8 @@ that the starting make exports. ``make test-layout-sources``, the CI step
 ``layout-sources``, starts each layout's make from a make of every layout,
 compares the list that it takes with the one that it takes when started
 alone, and looks for the top module of the layout's design description in
-it. It failed on the Makefile of release 3.3, where the 4K derivative's make
-started from the mainline's took the mainline's 26 sources, not its own 27,
-and on ``RTL_FILES=rtl/vgc_pkg.sv`` given on the command line, which holds
-no ``vgc_top``. CI runs the derivative through global
+it. It catches a layout's make that takes another layout's list, and a list
+that lacks the layout's top module. CI runs the derivative through global
 placement, with its early sign-off at 1.2 GHz and its floorplan check on the
 placed DEF, and runs the floorplan cases.
 
@@ -1045,6 +1043,13 @@ Each new check was seen to fail on a case:
    * - Test
      - Case
      - Result
+   * - ``make test-layout-sources``
+     - the Makefile with the source list assigned by ``?=``, which the
+       starting make's exported list overrides; and
+       ``RTL_FILES=rtl/vgc_pkg.sv`` given on the command line
+     - fails on the first, where the 4K derivative's make started from the
+       mainline's takes the mainline's 26 sources, not its own 27; fails on
+       the second, whose list holds no ``vgc_top``
    * - ``make -f scripts/checks.mk test-check-floorplan``
      - ``tests/cases/floorplan_compact_memories.def``, the derivative's
        outline, rows and memories, to which the make file adds 20,000

@@ -436,3 +436,46 @@ each layout:
    missing: stopped, Error: metal_eco.tcl, 130 tests/cases/eco_missing_spare.txt:3: spare spare_c00_nand2_1 is missing from the base layout
    taken: stopped, Error: metal_eco.tcl, 130 tests/cases/eco_valid.txt:3: spare spare_c01_inv_1 is taken: its pin A is on _011467_
    changed base layer: rejected, base layers differ: 11/0
+
+Release runs with each layout's own sources
+-------------------------------------------
+
+At commit df60278 the 4K derivative's make, started by ``make signoff``
+from the make of the mainline, takes the mainline's source list, and its
+synthesis stops with "there is no module 'vgc_4k_top' to be a top"; the
+release runs above started each layout's make on its own and did not meet
+it. Commit ffd48fa assigns each layout's list in its own make. Three clean
+checkouts of that commit, each with an empty build folder, ran ``make
+signoff LAYOUTS=NAME THREADS=5 SIGNOFF_FLAGS="--release -j 5"`` side by
+side, one for each layout, from 08:50 to between 13:02 and
+13:21 on 2026-12-28. Each starts its layout's make from the make of the
+mainline, as ``make signoff`` does. All three passed, the record check at
+19 of 19 items (20 of 20 for the 4K derivative) in each configuration:
+
+.. code-block:: text
+
+   SIGNOFF PASS vgc: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vgc_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vgc_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vgc_compact_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vgc_4k: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vgc_4k_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   floorplan check of vgc_4k: 15 of 15 items hold, 0 open, 0 failed
+   missing: passed, the stage refused the edit with Error: metal_eco.tcl, 130 tests/cases/eco_missing_spare_4k.txt:3: spare spare_c00_nand2_1 is missing from the base layout
+   taken: passed, the stage refused the edit with Error: metal_eco.tcl, 130 tests/cases/eco_valid_4k.txt:4: spare spare_c01_inv_1 is taken: its pin A is on _011441_
+   changed base layer: passed, the list rejected the base with base layers differ: 11/0
+   sign-off of vgc_4k passed: both grades, own checks and ECO stage tests
+   sign-off passed: vgc_4k
+
+The mainline's and the compact derivative's own checks and ECO stage tests
+passed in the same way (floorplan checks 14 of 14). With the three runs on
+the machine, the twelve bench runs took 56 and 60 s in the mainline, 45 and
+55 s in the compact derivative and 75 and 76 s in the 4K derivative, over
+the 40 s of the bench check's note. A single ``make signoff`` of the three
+layouts in turn was not run.
+
+A CI run from a clean checkout of commit 898894c, started at the lowest
+priority beside these runs, passed 28 of its 29 steps. The 4K derivative's
+bench step failed: its ``banks`` run gave no verdict within sign-off's 10
+minutes, and the step's twelve runs took 652 s in all. Another CI run of
+the same commit passed, in 1594 s.
